@@ -1,0 +1,921 @@
+==================
+SCL specification
+==================
+
+The static color limiter (SCL) sits between the scaler and the panel compensation block of the
+8K WRGB OLED TV processor. It splits each linear RGB pixel into white and color drive, keeps a
+stress count for each emitter of every 4x4-pixel cell of the panel, and moves luminance away from
+an emitter of a cell once that emitter is stressed.
+
+The panel is driven as four stripes of 1,920 pixels. Each stripe has its own partition, which
+takes one pixel per cycle of the 1.1 GHz pixel clock. The block therefore handles 4.4 Gpixel/s,
+the full 8K 120 Hz raster including blanking.
+
+The stress map (8 bytes a cell, 16.6 MB at 8K) lives in DRAM. A partition keeps only two cell rows
+of it in SRAM, the active row and the streaming row, and the top streams rows in and out over a
+128-bit AXI4 master. Ports, beat formats and register fields are given in *SCL ports and
+registers*.
+
+Levels and units
+================
+
+We build two levels. The partition ``scl_stripe`` is hardened once and placed four times, as
+``u_stripe0`` to ``u_stripe3`` from west to east. Stripe 0 is the left of the screen. The top
+``scl_top`` holds everything else and connects each stripe's pixel ports straight to its
+partition, with no logic between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Level
+     - Unit
+     - Clock
+     - Function
+   * - partition
+     - ``scl_pixel_in``
+     - clk_pix
+     - Registers the 36-bit pixel with valid, sol and sof. Counts column and line, so the cell
+       of each pixel is known when it arrives.
+   * -
+     - ``scl_decomp``
+     - clk_pix
+     - Constrained decomposition in three multiply levels.
+   * -
+     - ``scl_stress``
+     - clk_pix
+     - Drive-to-stress curve per emitter and the cell sum per line.
+   * -
+     - ``scl_cbank``
+     - clk_pix
+     - Eight counter banks, counter reads, leaky update, and the streaming half.
+   * -
+     - ``scl_pixel_out``
+     - clk_pix
+     - Registers the 48-bit WRGB pixel with valid, sol and sof.
+   * - top
+     - ``scl_reg_if``
+     - clk_reg
+     - Register port front end and its crossing to clk_pix.
+   * -
+     - ``scl_regfile``
+     - clk_pix
+     - Top registers, partition register accesses, commit sequencing.
+   * -
+     - ``scl_stream_seq``
+     - clk_pix
+     - Row sequencing for each stripe, writeback grants, loads.
+   * -
+     - ``scl_axi_master``
+     - clk_fab
+     - AXI4 master.
+   * -
+     - staging FIFOs
+     - clk_pix, clk_fab
+     - Read and write staging (two ``fakeregfile_128x64`` each), command FIFO pix to fab,
+       completion FIFO fab to pix.
+   * -
+     - stripe port stages
+     - clk_pix
+     - Register stages of the stripe ports in the channels.
+   * -
+     - reset synchronizers
+     - each clock
+     - One per reset port.
+
+SRAMs, clock gates and synchronizer chains are instantiated only inside the wrappers
+``scl_sram_sp`` (``fakeram7_128x64``), ``scl_sram_2c`` (``fakeregfile_128x64``), ``scl_icg``
+(``ICGx1_ASAP7_75t_R``) and ``scl_sync``. The kit ships no usable simulation model for either
+SRAM, so the project keeps its own, with the kit's pin names.
+
+Data flow
+---------
+
+A pixel enters ``scl_pixel_in`` and passes the three decomposition levels. When the first pixel
+of a cell arrives, ``scl_cbank`` reads that cell's counters, which level 3 needs to decide whether
+to move luminance. The result leaves through ``scl_pixel_out`` and also feeds ``scl_stress``,
+which converts each emitter's drive into stress and sums it over the cell's pixels on the line.
+``scl_cbank`` then applies the leaky update and writes the counters back to the same bank word.
+Alongside, the streaming half of the banks exchanges cell rows with DRAM through the stripe port,
+the top's staging FIFOs and the AXI master.
+
+Curve segments
+--------------
+
+``SEGMENTS`` (curve segments per emitter) is the sizing parameter. It is planned at 8 and may be
+set from 4 to 16 in ``scl_pkg``, never at instantiation. We set it after the first placement with
+repair, to bring the partition nearest its cell budget (see `Cells and area`_). Throughput does
+not depend on it.
+
+Pixel arithmetic
+================
+
+The arithmetic is integer and bit-exact. The RTL, the reference model and the testbench compute
+the same values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Quantity
+     - Bits
+     - Format
+   * - R, G, B input
+     - 12
+     - unsigned, linear
+   * - CR, CG, CB
+     - 12
+     - unsigned Q2.10, the reciprocals of the white emitter's R, G and B content
+   * - KR, KG, KB
+     - 12
+     - unsigned Q1.11, used as k = min(K, 2048), so at most 1.0
+   * - W, residues X_r, X_g, X_b, output drive
+     - 12
+     - unsigned
+   * - TOL
+     - 12
+     - drive units, the most luminance moved per pixel
+   * - THRESH, counters, LEAK_W/R/G/B
+     - 16
+     - stress units
+   * - breakpoint bp
+     - 12
+     - drive units
+   * - base
+     - 10
+     - stress units
+   * - slope
+     - 8
+     - unsigned Q4.4
+   * - pixel stress p
+     - 10
+     - stress units
+   * - cell sum per line
+     - 12
+     - stress units, at most 4 x 1023
+
+Level 1 extracts white. For each channel c of R, G and B:
+
+::
+
+   w_c = min(4095, (C * CR_c + 512) >> 10)
+   W   = min(w_r, w_g, w_b)
+
+Level 2 forms the color residue:
+
+::
+
+   k_c = min(K_c, 2048)
+   q_c = (W * k_c + 1024) >> 11
+   X_c = max(0, C - q_c)
+
+Level 3 moves luminance between the white and the color emitters. It uses the cell's counters
+cw, cr, cg and cb as read for the cell (zero where `Counter loop`_ says so), with
+cmax = max(cr, cg, cb):
+
+::
+
+   white stressed, if cw > cmax and cw > THRESH:
+       d    = min(W, TOL, 4095 - max(X_r, X_g, X_b))
+       W'   = W - d
+       X'_c = min(4095, X_c + ((d * k_c + 1024) >> 11))
+
+   color stressed, else if cmax > THRESH:
+       d    = min(4095 - W, TOL, min(X_r, X_g, X_b))
+       W'   = W + d
+       X'_c = max(0, X_c - ((d * k_c + 1024) >> 11))
+
+   otherwise:
+       W' = W,  X'_c = X_c
+
+The output pixel is ``vo_wrgb = {W', X'_r, X'_g, X'_b}``.
+
+- The three levels round half up before each shift. The stress curve truncates.
+- A tie between cw and cmax counts as color stressed.
+- The first term of each d is the gamut headroom of the receiving emitters, and TOL is the
+  luminance tolerance. Because k is at most 1.0, the amount moved into or out of a color channel
+  is at most d. The saturations of X'_c can therefore never act. They are kept so that every
+  intermediate value is closed over its width, and coverage will show them unreachable.
+- Example: R = G = B = 2048, CR = CG = CB = 0x400 and KR = KG = KB = 0x800 give W = 2048 and
+  X = 0. With cw = 5000, color counters 0, THRESH = 4000 and TOL = 256, the white emitter is
+  stressed, d = 256 and the output is {1792, 256, 256, 256}.
+
+Stress curves
+-------------
+
+Each emitter e (0 W, 1 R, 2 G, 3 B) has a piecewise-linear curve of ``SEGMENTS`` segments, each
+with a breakpoint, a base and a slope. The drive x is W' for e = 0 and X'_r, X'_g, X'_b for the
+colors.
+
+::
+
+   s = the highest i in 0 .. SEGMENTS-1 with bp[e][i] <= x
+   p = 0                                                         if there is no such i
+   p = min(1023, base[e][s] + (((x - bp[e][s]) * slope[e][s]) >> 4))   otherwise
+
+The breakpoints need not be sorted, since the rule picks the highest index that qualifies. A
+curve whose segment 0 starts above zero gives no stress below that breakpoint.
+
+Leaky counters
+--------------
+
+For each emitter the partition sums p over the pixels of one cell on one line (at most four
+pixels). Once per cell and line the counter is updated from the value that the cell read:
+
+::
+
+   c' = min(65535, max(0, c + sum_e - LEAK_e))
+
+A line of a cell row thus adds its stress and removes one leak. The counter saturates at both
+ends, so a stressed cell never wraps, and an unstressed cell leaks down to zero.
+
+Raster, cells and counter banks
+===============================
+
+WIDTH (pixels in a stripe line) and LINES (lines in a frame) are top registers. WIDTH is a
+multiple of 32 from 32 to 1,920, and LINES a multiple of 4 from 8 to 4,320. Both are taken when
+video is enabled. A cell row has N = WIDTH/4 cells, and a frame R = LINES/4 cell rows.
+
+- The column col counts valid pixels since the line start, from 0. The line counts line starts
+  since sof, which is line 0. A valid pixel with sof is a line start whether or not sol is set.
+- cell = col >> 2 and row = line >> 2.
+- A pixel with col >= WIDTH or line >= LINES is outside the raster. It is decomposed with zero
+  counters and updates nothing. Every test compares with "at least", so a wrong or changed size
+  cannot run a counter past its end.
+- Pixels before the first sof after enable, and every pixel while video is disabled, are
+  decomposed with zero counters and update nothing.
+
+A counter word is 64 bits, with W in [15:0], R in [31:16], G in [47:32] and B in [63:48]. DRAM
+uses the same layout, little endian, with cell c of row r of stripe s at
+
+::
+
+   BASE + r * ROW_STRIDE + s * STRIPE_STRIDE + 8 * c
+
+Each partition has eight ``fakeram7_128x64`` banks, and each bank holds both halves. Cell c of a
+half lives in bank ``c mod 8`` at word ``half * 64 + (c >> 3)``. A full row of 480 cells uses 60
+words of each bank half.
+
+Counter loop
+============
+
+The counters of cell c are read from its bank when the cell's first pixel (col = 4c) is accepted
+at the input register. The read completes before that pixel reaches level 3, so no prefetch is
+needed. Every pixel of the cell on that line uses the counters of that read.
+
+- The update of a cell is formed when its fourth pixel (col = 4c+3) has passed the stress curve.
+  A partial last cell is updated when its line ends, at the next line start, sof or disable. The
+  update is written to the same bank and word.
+- A line with fewer than 32 valid pixels (a runt line) updates no counters. The partition holds
+  the updates of a line's first eight cells until the line's pixel at col = 31 arrives, and drops
+  them if the line ends first.
+- A read of a cell whose update is held, or is still queued for its SRAM write, returns that
+  update (forwarding).
+- While the active half is invalid (see `Row streaming`_), every counter read returns zero. The
+  updates are still written into the half, which is never written back.
+
+Together these rules make the counters independent of timing. Once runt lines drop out, two reads
+of one cell are at least 32 valid pixels apart, and forwarding covers any update that has not
+reached the SRAM by then. So every read sees every earlier update of that cell.
+
+Bank slots
+----------
+
+A bank takes one access a cycle. Pixel-loop reads have priority. Pixel-loop writes and streaming
+accesses take the other cycles through small queues. Because cells are interleaved over the
+eight banks and WIDTH is a multiple of 32, full lines read each bank at most once in 32 cycles,
+across line ends too. Short lines can bring two reads of one bank closer, down to consecutive
+cycles for lines of one pixel, and the writes and streaming accesses of that bank wait
+meanwhile.
+
+The loop's write of a cell must land before that cell is read again. This holds when the update
+is written at most 24 cycles after the cell's fourth pixel is accepted. Forwarding covers the
+cycles that a write waits in its queue.
+
+Cycle budget
+------------
+
+Cycle 0 is the cycle in which the first pixel of cell c is accepted, at full rate. The stage counts
+follow from the pipelining rule for 909 ps at the slow corner: a 12x12 multiply takes two stages,
+and a 16-bit add or compare takes one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Step
+     - Stages
+     - Cycle reached
+   * - first pixel accepted, bank read issued
+     -
+     - 0
+   * - counters registered (SRAM read and capture)
+     - 2
+     - 2
+   * - fourth pixel accepted
+     -
+     - 3
+   * - level 1 (multiply, round, saturate and minimum)
+     - 3
+     - 6
+   * - level 2 (multiply, subtract and clamp)
+     - 3
+     - 9
+   * - level 3 (branch and d, multiply, add and saturate)
+     - 5
+     - 14
+   * - stress curve (compare, select, multiply, add and saturate)
+     - 5
+     - 19
+   * - cell line sum
+     - 1
+     - 20
+   * - leaky update and saturation
+     - 2
+     - 22
+   * - SRAM write
+     - 1
+     - 23
+   * - next pixel read of the bank (cell c+8)
+     -
+     - 32
+
+The first pixel reaches level 3 at cycle 7, five cycles after its counters. The write lands 20
+cycles after the fourth pixel, against the limit of 24, and the loop closes at cycle 23 of 32.
+The spare cycles are kept for retiming. The SRAM read time behind cycle 2 rests on the
+typical-only SRAM view and is an estimate (218 ps clock to output, 50 ps setup and hold, with
+sign-off's 10% derate).
+
+The pixel latency from the input port to the output port is fixed at ``PIXEL_LATENCY`` = 16
+cycles, against the target of 18. The decomposition uses about 13 of them.
+
+Row streaming
+=============
+
+Each bank half carries a valid flag, a 12-bit row tag and a loading flag. Reset, disable and an
+underrun clear the valid flag. A load sets it only when it completes without error. Only a valid
+half is ever written back, so a half that was never loaded can never overwrite the map.
+
+Swaps
+-----
+
+A row swap happens at the start of line l when l is a multiple of 4 and below LINES, provided
+video is enabled and a sof has been seen since enable. The sof line (line 0) swaps too. The new
+row is r = l/4.
+
+- The half that holds row r (tag r, valid, load complete) becomes active.
+- If neither half holds it, the half that was not active becomes active anyway, marked invalid.
+  This is an underrun. A load still running into that half is abandoned, and its later beats
+  are discarded until the next LOAD_START.
+- The half that leaves active is released to streaming. The first swap after enable releases
+  nothing.
+
+At each swap the partition sends a SWAP event with the frame-start flag, whether a half was
+released, its index, whether it was valid (wb_valid), its row tag (wb_row), and the new row.
+The top takes DRAM row numbers from these events only. A frame restarted by an early sof
+therefore stays aligned with the map.
+
+Writeback and load
+------------------
+
+The top handles the SWAP events of each stripe in order.
+
+#. If a half was released with wb_valid set, the top writes row wb_row back. It grants the
+   partition WB_GRANT bursts of up to 64 port beats (one AXI burst of 16 beats). On each grant
+   the partition sends the next beats of the released half in cell order from cell 0, two beats
+   a cell. It starts reading the half no sooner than 32 cycles after the swap, so every update
+   still in the loop has landed.
+#. The top then loads row (new_row + 1) mod R into the released half. It sends LOAD_START for
+   that half only after every writeback beat of the half has reached it, so no cell is
+   overwritten before it has been read out. LOAD_START sets the tag, clears valid, sets loading
+   and resets the cell pointer. The cell beats fill cells in order, and LOAD_END sets valid only
+   if it reports no error, exactly 2N beats arrived, and the load is still open.
+#. A read of a row is never issued while a write of the same row of that stripe is outstanding,
+   that is from its first grant until the B response of its last burst. In normal operation this
+   never waits. It binds at small rasters, where (new_row + 1) mod R can equal the row just
+   released.
+
+At enable, the top sends the ENABLE beat to the four partitions and then loads row 0 into half 0
+and row 1 into half 1 of every stripe. Eight rows of 2 x WIDTH bytes pass the read staging FIFO at
+four bytes a cycle, which takes 4 x WIDTH clk_pix cycles (7.0 us at 8K) plus the fabric's read
+latency. The first sof must come no sooner, or row 0 underruns.
+
+Special cases
+-------------
+
+- **Underrun.** A row that is not loaded when its first line starts runs with zero counters. Its
+  half is invalid, so its updates are never written back. The partition sets its sticky
+  underrun bit and sends an UNDERRUN event with the row, which sets the stripe's STATUS bit.
+  Late load data for that row is discarded, never stored as the next row. At the first swap
+  after enable no half is active yet, and an underrun then activates half 0.
+- **Early sof.** A sof before line LINES restarts the frame at line 0 and swaps to row 0. The
+  other half then normally holds the next row of the old frame, so row 0 underruns. The row that
+  was active is released and written back under its own tag. A sof within the first cell row
+  keeps row 0 active and releases nothing.
+- **Late sof (long frame).** Lines at and after LINES are outside the raster until the next sof.
+  Row 0 of the next frame is already loaded, since the last row's swap requested it.
+- **Short line.** A line start before col reaches WIDTH ends the line. The partial last cell is
+  updated, unless the line is a runt line.
+- **Long line.** Pixels at col >= WIDTH are outside until the next line start.
+- **Valid gaps.** Gaps may fall anywhere, including inside a cell. A cell keeps the counters of
+  its first pixel, and its update waits for its fourth pixel or the line end.
+- **AXI read error.** A load that sees an error response ends with LOAD_END(error). Its half
+  stays invalid, and the row underruns when it becomes due. STATUS records the read error.
+- **AXI write error.** STATUS records the write error. The row in DRAM is then undefined.
+- **Disable.** Clearing ENABLE sends the ENABLE beat with enable 0. The partitions clear both
+  valid flags and stop updates. The updates of the two resident rows are not written back, while
+  a writeback of a half released before the disable is completed. Whether a load requested
+  before the disable still runs is free, since its data is never used. STATUS shows streaming
+  busy until the last transfer has ended.
+
+Stripe port
+===========
+
+The stripe port links the top and each partition, 32 bits each way. Down (top to partition) it
+carries cell data, partition register accesses and control beats (LOAD_START, LOAD_END, WB_GRANT,
+COMMIT, ENABLE). Up it carries cell data, register read replies and events (SWAP, COMMIT_DONE,
+UNDERRUN). Beats of one direction keep their order.
+
+Flow control is by credits. A sender starts with ``PORT_CREDITS`` = 16 credits after reset and
+sends a beat only with a credit. The receiver returns a credit as a one-cycle pulse when it frees
+an entry of its ``PORT_BUFFER`` = 16-entry buffer.
+
+- Receive buffers always drain. The top grants a writeback burst only when the write staging
+  FIFO has room for all of it, so granted cell beats never wait at the top, and the event and
+  reply sinks always accept. Credits used by replies and events therefore always return, and a
+  SWAP event never waits for a grant.
+- The top has at most one writeback grant open at a time, so a burst in the write staging FIFO
+  never mixes stripes.
+- The port receivers, their buffers and the credit counters are behind the always-enabled clock
+  gate, so no beat or credit is lost while another gate is shut.
+
+The top registers the bus at each partition's edge and adds a stage for about every 120 um of
+channel (``STRIPE_HOPS`` = 3, 2, 2, 1 for stripes 0 to 3). The buffer depth follows from the
+round trip in `Credit depth`_.
+
+Registers, commit and enable
+============================
+
+Registers come in two groups.
+
+- The raster and address registers (WIDTH, LINES, BASE, ROW_STRIDE, STRIPE_STRIDE) are top
+  registers, taken when ENABLE goes from 0 to 1. A write while video runs is stored and takes
+  effect at the next enable. The rows loaded at enable therefore always use the values that the
+  frame will use.
+- The registers of the pixel arithmetic (decomposition coefficients, THRESH, TOL, leaks and
+  curves) live in each partition in a shadow and an active copy. Writes are broadcast to the
+  four shadows and reads return the shadow of the stripe selected by RD_STRIPE.
+
+Setting CTRL.COMMIT copies every shadow into its active copy. While video is disabled the top
+sends COMMIT at once and each partition applies it on arrival. While video runs the commit must
+reach all four partitions inside one frame.
+
+#. The top counts frame-start SWAP events for each stripe. After the request it waits for the
+   first frame-start event that leaves the four counts equal, and then sends COMMIT to all four.
+#. Each partition marks its shadow pending and applies it at its next sof, so all four switch on
+   the same frame and no frame runs with half a curve. It then sends COMMIT_DONE.
+#. From the request until all four COMMIT_DONE events, a write to partition registers is
+   refused. It is acknowledged, dropped and recorded in STATUS. A shadow can therefore not be
+   changed between a commit and the sof that applies it.
+
+A commit still waiting for frame starts is sent at once when video is disabled. The ENABLE beat
+follows a COMMIT beat on the same port, so a commit requested before enable is applied before the
+first frame.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Clock
+     - Period
+     - Use
+   * - clk_pix
+     - 0.909 ns (1.1 GHz)
+     - partitions, register file, stream sequencer, pixel sides of the staging FIFOs
+   * - clk_fab
+     - 1.25 ns (800 MHz)
+     - AXI4 master, fabric sides of the staging FIFOs
+   * - clk_reg
+     - 20 ns (50 MHz)
+     - register port front end
+
+The three clocks are asynchronous to each other. They cross only at these points:
+
+- pix to fab by the write staging FIFO and the command FIFO, with Gray pointers,
+- fab to pix by the read staging FIFO and the completion FIFO,
+- reg to pix and back by a four-phase request and acknowledge, with address and data held
+  stable.
+
+No configuration crosses quasi-statically. The AXI master gets every address in its commands.
+
+Modes are ``func`` and ``shift``. In ``shift`` each clock port carries the 100 MHz shift clock and
+keeps its name, with a 10 ns period, and scan_en is 1. Capture uses the ``func`` timing.
+
+Resets
+------
+
+Each domain has its own active-low reset port (rst_pix_n, rst_fab_n, rst_reg_n), synchronized at
+the top by ``scl_sync`` chains. The kit has no scan flop with an asynchronous reset, so every flop
+uses a synchronous reset and every clock must run during a reset. The synchronized rst_pix_n
+reaches the four partitions and the top's pixel logic on the same clock edge.
+
+The minimum length of each reset, alone or together with the others, is 16 clk_reg cycles
+(320 ns). It covers the slowest synchronizer (three clk_reg cycles), the one-cycle latency of the
+clock gates, and the acknowledge round trip of each crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What it does
+   * - rst_pix_n alone
+     - Resets the partitions, the register file and the stream sequencer. Both halves of every
+       partition become invalid, video is disabled and the registers take their reset values.
+       The AXI master issues nothing new, sends every W beat owed for an issued AW, takes every
+       outstanding R beat and B response, and only then clears its side of the crossings. Rows
+       being written back may be left partly written, cell by cell. Register accesses wait.
+   * - rst_fab_n alone
+     - Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface
+       reset, so transactions in flight are dropped on both sides of the interface. The pixel
+       side freezes its pointers until the fabric side acknowledges, ends each load in flight
+       with LOAD_END(error), and drops the writes in flight. Video and registers are unaffected.
+   * - rst_reg_n alone
+     - Resets the register port front end and its side of the handshake. An access in progress
+       may or may not have reached the register file, and it gets no acknowledge.
+   * - together
+     - Every domain returns to its reset state. The order in which the resets are released is
+       free.
+
+Crossings are reset as a unit. On a reset of either side, the pixel side freezes its FIFO
+pointers and requests a stop. The fabric side completes what it owes, acknowledges, and then both
+sides clear their pointers together, so a Gray pointer never jumps by several codes. A domain's
+internal reset is held after its port reset ends until every crossing that it owns has been
+acknowledged. When transactions are still outstanding at the end of the minimum length, the
+pixel domain's internal reset lasts until they drain.
+
+No port accepts a transfer while the logic behind it is in reset. The AXI valid and ready
+outputs are 0, reg_ack is 0, and pixels are dropped. The register handshake's acknowledge and
+read data hold until the request is seen low, so a pixel reset cannot change read data while
+clk_reg samples it.
+
+Clock gating
+------------
+
+Idle power (clocks running, no valid pixels) must stay below 15% of full load, so each partition
+gates its clock at the root. Four ``scl_icg`` gates sit at the partition's clock root, and every
+flop of the partition is behind exactly one of them. Each enable includes the reset, so a gate is
+open during reset and gated flops see the synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Gate
+     - Flops
+     - Enable
+   * - GATE_ALWAYS
+     - input registers, port receivers and buffers, credit counters, the enable registers of the
+       other gates, the reset register
+     - ``~rst_pix_n | always_en_q``. rst_pix_n and scan_en (SE) come straight from the
+       partition pins, and always_en_q is a flop behind this gate that reset sets to 1.
+   * - GATE_PIPE
+     - decomposition and stress pipeline
+     - a valid pixel in the input register or anywhere in the pipeline, or reset
+   * - GATE_BANK
+     - counter loop, banks (SRAM clocks), streaming
+     - any bank access, update or streaming work pending, or reset
+   * - GATE_REG
+     - shadow and active register copies
+     - a register write, a commit being applied, or reset
+
+Except for GATE_ALWAYS, each enable is a register computed one cycle ahead of need. Every branch
+of the tree thus starts with one gate and can be balanced. GATE_ALWAYS takes reset straight from
+the pin because a gate that powers up shut would otherwise never let its own enable register see
+reset. In shift mode scan_en opens every gate.
+
+The top gates its own clk_pix logic the same way where this saves idle power (sequencer idle,
+AXI idle). Its clk_fab and clk_reg logic is not gated.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH*``). The chains are stitched by location after placement. The
+partition has eight chains (scan_in[7:0], scan_out[7:0]), and scan_out is tied to 0 in the RTL
+until stitching. The top has 40 chains. Bits 8s to 8s+7 run through ``u_stripe<s>``, bits 32 to 36
+are the top's clk_pix chains, 37 and 38 its clk_fab chains, and 39 its clk_reg chain. A chain
+never mixes clock domains. The test enable of every clock gate is scan_en.
+
+Floorplan
+=========
+
+The die is a 1.6:1 rectangle. The four partitions stand in a row from the west edge, and the
+top's own region is a strip at the east edge. Two top channels, at most 12 um wide, run the
+length of the die. The south channel carries the down buses of the stripe ports westward and the
+pixel inputs across to the partitions. The north channel carries the up buses eastward and the
+pixel outputs. ASAP7's M7 is vertical, so the top cannot route east-west over a partition, and
+every east-west top wire runs in a channel. The gaps between partitions hold only power and
+spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Arrangement
+   * - partition
+     - Four banks along the west edge and four along the east edge, stacked at mid-height. The
+       SRAM pins are all on one edge of the macro, so the west column is mirrored (MY) and the
+       east column is not, and both pin edges face the middle. The bank controller and the
+       counter update sit between the columns. The input stage, the down port entry and levels 1
+       and 2 lie below them, and the stress unit, the output stage and the up port exit above.
+       The clock pin is at the middle of the south edge.
+   * - top region
+     - AXI and register ports on the east edge with the AXI master beside them. The four staging
+       SRAMs form a column west of it, pins facing west. The stream sequencer and the register
+       file lie nearest partition 3 and the channels. The fabric-side wires of the staging SRAMs
+       cross the column on M5 to M7, and those tracks are kept free.
+   * - channels
+     - Stripe port register stages at each partition's edge and about every 120 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Port group
+     - Die edge
+     - Position
+   * - vi<s>_*
+     - south
+     - under stripe s
+   * - vo<s>_*
+     - north
+     - over stripe s
+   * - clk_pix, rst_pix_n
+     - south
+     - near the middle
+   * - clk_fab, clk_reg, rst_fab_n, rst_reg_n
+     - east
+     -
+   * - m_axi_*, reg_*
+     - east
+     -
+   * - scan_en, scan_in
+     - south
+     - bits of stripe s beside vi<s>, the top's own bits east of stripe 3
+   * - scan_out
+     - north
+     - bits of stripe s beside vo<s>, the top's own bits east of stripe 3
+
+Partition pins follow the same pattern. vi_*, sd_*, sd_credit, clk_pix, rst_pix_n, scan_en and
+scan_in are on the south edge, and vo_*, su_*, su_credit and scan_out on the north edge.
+
+Routing and power
+-----------------
+
+Partitions route signals on M1 to M6, with power pins on M6. The top routes signals up to M7, and
+M8 and M9 carry its power mesh. The partitions use M1 rails and the kit's grid on M2 to M6. The
+top's mesh on M8 and M9 reaches the partition M6 pins through M7 vias, with M9 bumps as the IR
+sources.
+
+Cells and area
+--------------
+
+Utilization here is the area of placed standard cells (taps included, fill and decap not) over
+the core area outside the macros, measured on the final layout. Sign-off's own figure counts the
+macros as used area and reads higher.
+
+The placed count includes the hold and repair buffers that synthesis does not show. Each SRAM
+input needs 50 ps of hold (typical-only view, so an estimate), about five buffers an input unless
+the SRAM clocks arrive early by design. Scan adds about 0.3 hold buffers a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Item
+     - Figure
+   * - placed cells in a partition, buffers included
+     - 24,000
+   * - first synthesis of a partition
+     - 20,000 to 21,000 cells
+   * - SRAM hold buffers in a partition (8 x 73 inputs x 5)
+     - about 2,900 (estimate)
+   * - SRAM hold buffers in the top (4 x 80 switching inputs x 5)
+     - about 1,600 (estimate)
+   * - placed cells in the top's own logic
+     - 13,000
+   * - placed cells of the block (4 x 24,000 + 13,000)
+     - 109,000
+   * - mean placed cell area, scan flops and buffers included
+     - about 0.16 um2
+   * - standard-cell area of a partition
+     - 3,840 um2
+   * - needed outside the macros at 53%
+     - 7,245 um2
+   * - eight ``fakeram7_128x64`` at 16.72 x 21.6 um
+     - 2,889 um2 (abstract view)
+   * - partition core
+     - 63 x 160 um (10,080 um2), 53.4% at 24,000 cells
+   * - sign-off's utilization of that core
+     - about 67%
+   * - die height (160 + 2 x 12 channels + 2 x 1 margin)
+     - 186 um
+   * - die width (1.6 x 186)
+     - 298 um
+   * - width split (1 + 4 x 63 + 4 gaps of about 1.75 + 37 + 1)
+     - top region 37 um wide
+   * - staging SRAM column, four at 8.36 x 33.6 um
+     - 134.4 um tall, 1,124 um2
+   * - top region standard-cell utilization (2,080 um2 over 37 x 160 um less the column)
+     - 43%
+
+The first placement with repair and clock tree redoes this arithmetic with the placed count. If
+the partition lands far from 24,000 cells, ``SEGMENTS`` moves first. Going from 8 to 4 segments
+removes about 1,500 cells.
+
+Budgets
+=======
+
+The figures in this section are derived by hand from the targets and the floorplan above. None
+is measured yet. The layout runs measure them, and the run records report the results.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Budget
+     - Figure
+   * - setup corner
+     - SS, 0.63 V, 100 C, with 5% OCV
+   * - setup uncertainty
+     - 27 ps clk_pix, 38 ps clk_fab, 600 ps clk_reg
+   * - hold
+     - SS and FF, 8 ps uncertainty
+   * - top port delays, from the mean clock arrival
+     - pixel in 360 ps, pixel out 410 ps, AXI 625 ps each way, register port 8 ns
+   * - pixel latency, port to port
+     - at most 18 cycles (``PIXEL_LATENCY`` = 16)
+   * - idle standard-cell power
+     - at most 15% of full load
+   * - SLVT cells
+     - at most 25%
+   * - static IR drop
+     - 2% a rail, split as in `IR drop`_
+
+A clk_pix path thus has 909 - 27 = 882 ps before derates.
+
+Partition port budgets
+----------------------
+
+The partition is timed alone, from the mean clk_pix arrival at its own registers. That mean can
+differ from the top's by up to 35 ps, which is the top's registers within 20 ps of the
+partitions' mean plus one partition's mean within 15 ps of it (see `Clock skew`_). The top adds
+about 25 ps of port buffer and channel wire between a pixel pin of the die and the partition pin
+next to it. The stripe ports run from a top register at the partition's edge to a partition
+register, and the 882 ps are shared out with the 35 ps offset charged to the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 12 22 22
+
+   * - Partition ports
+     - Delay at the partition (max)
+     - Min
+     - Left inside the partition
+     - Left to the top
+   * - vi_* (input)
+     - 420 ps (360 + 25 + 35)
+     - -35 ps
+     - 462 ps, pin to register
+     - 25 ps, pin to pin
+   * - vo_* (output)
+     - 470 ps (410 + 25 + 35)
+     - -35 ps
+     - 412 ps, register to pin
+     - 25 ps, pin to pin
+   * - sd_valid, sd_kind, sd_data, su_credit (input)
+     - 440 ps
+     - -35 ps
+     - 442 ps, pin to register
+     - 405 ps, edge register to pin
+   * - su_valid, su_kind, su_data, sd_credit (output)
+     - 440 ps
+     - -35 ps
+     - 442 ps, register to pin
+     - 405 ps, pin to edge register
+
+The minimum delays carry the same 35 ps offset with the opposite sign, so the partition fixes
+the hold of its port registers against a clock that may arrive 35 ps late. Between two channel
+stages of the top the whole 882 ps are the top's, for about 120 um of wire.
+
+Clock skew
+----------
+
+The pixel-domain skew target is 100 ps through the hierarchy. Sign-off also holds every register
+on a port path within 45 ps (5% of the period) of the mean clk_pix arrival at every corner. We
+split the budget over the levels so that both hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 66 34
+
+   * - Item
+     - Budget
+   * - partition clock pins, spread
+     - 20 ps
+   * - one partition's mean from the four partitions' mean (3/4 of the spread)
+     - 15 ps
+   * - port registers of a partition from its own mean
+     - 15 ps
+   * - port registers from the partitions' mean (15 + 15)
+     - 30 ps, against 45 ps
+   * - top's own clk_pix registers from the partitions' mean
+     - 20 ps
+   * - any two registers inside a partition
+     - 60 ps
+   * - any two clk_pix registers of the block (20 + 15 + 60)
+     - 95 ps, against 100 ps
+
+IR drop
+-------
+
+The drops of the two levels add, so the 2% limit is shared out. The top has the longer path from
+the bumps and takes the larger share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Level
+     - Share
+     - At the 0.7 V typical supply
+   * - top, M9 bumps to the partition M6 pins
+     - 1.6%
+     - 11.2 mV
+   * - partition, M6 pins to the cells
+     - 0.4%
+     - 2.8 mV
+
+The analysis counts 1.5 mW for each ``fakeram7_128x64`` (12 mW a partition) and 1.2 mW for each
+``fakeregfile_128x64`` (4.8 mW in the top). The SRAM views carry no usable power, so IR figures
+that include them are estimates.
+
+Bandwidth
+---------
+
+At 8K a frame is 9.17 M clk_pix cycles a stripe. With about 4,500 lines including vertical
+blanking, a line is about 2,040 cycles and a cell row of four lines about 8,100 cycles (7.4 us).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Item
+     - Figure
+   * - one stripe row, each way (480 cells x 8 bytes)
+     - 3,840 bytes
+   * - one partition, each way
+     - 0.52 GB/s
+   * - four partitions, both ways
+     - 4.2 GB/s (2.1 GB/s each way)
+   * - AXI capacity, each way (16 bytes at 800 MHz)
+     - 12.8 GB/s
+   * - stripe port, each way (4 bytes at 1.1 GHz)
+     - 4.4 GB/s
+   * - read staging drain, in order over one port at a time
+     - 4.4 GB/s, about twice the read need
+   * - port cycles a row period, each way, four stripes
+     - 3,840 of about 8,100
+   * - worst order (load of a stripe after its own writeback, stripes served in turn)
+     - about 4,800 cycles plus fabric latency (estimate)
+
+Credit depth
+------------
+
+The credit round trip is longest for partition 0, whose buses cross three channel stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - sender register through three stages to the receiver's input register
+     - 4
+   * - buffer write and read
+     - 2
+   * - credit register through three stages to the sender's credit counter
+     - 4
+   * - round trip
+     - 10
+   * - buffer for one beat a cycle (round trip plus two)
+     - 12
+   * - buffer provided (``PORT_BUFFER``)
+     - 16
