@@ -306,8 +306,8 @@ Where requests meet
 Resets at the ports
 ===================
 
-Each reset is asserted for at least 16 clk_reg cycles (320 ns), alone or with the others, with
-all three clocks running. The order of release is free.
+Each reset is asserted for at least the minimum length given in *SCL specification*, Resets,
+alone or with the others, with all three clocks running. The order of release is free.
 
 .. csv-table::
    :header: "Reset", "Outputs during the reset", "After the reset"

@@ -24,64 +24,22 @@ We build two levels. The partition ``scl_stripe`` is hardened once and placed fo
 ``scl_top`` holds everything else and connects each stripe's pixel ports straight to its
 partition, with no logic between.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 12 54
+.. csv-table::
+   :header: "Level", "Unit", "Clock", "Function"
+   :widths: 12, 22, 12, 54
 
-   * - Level
-     - Unit
-     - Clock
-     - Function
-   * - partition
-     - ``scl_pixel_in``
-     - clk_pix
-     - Registers the 36-bit pixel with valid, sol and sof. Counts column and line, so the cell
-       of each pixel is known when it arrives.
-   * -
-     - ``scl_decomp``
-     - clk_pix
-     - Constrained decomposition in three multiply levels.
-   * -
-     - ``scl_stress``
-     - clk_pix
-     - Drive-to-stress curve per emitter and the cell sum per line.
-   * -
-     - ``scl_cbank``
-     - clk_pix
-     - Eight counter banks, counter reads, leaky update, and the streaming half.
-   * -
-     - ``scl_pixel_out``
-     - clk_pix
-     - Registers the 48-bit WRGB pixel with valid, sol and sof.
-   * - top
-     - ``scl_reg_if``
-     - clk_reg
-     - Register port front end and its crossing to clk_pix.
-   * -
-     - ``scl_regfile``
-     - clk_pix
-     - Top registers, partition register accesses, commit sequencing.
-   * -
-     - ``scl_stream_seq``
-     - clk_pix
-     - Row sequencing for each stripe, writeback grants, loads.
-   * -
-     - ``scl_axi_master``
-     - clk_fab
-     - AXI4 master.
-   * -
-     - staging FIFOs
-     - clk_pix, clk_fab
-     - Read and write staging (two ``fakeregfile_128x64`` each), command FIFO pix to fab,
-       completion FIFO fab to pix.
-   * -
-     - stripe port stages
-     - clk_pix
-     - Register stages of the stripe ports in the channels.
-   * -
-     - reset synchronizers
-     - each clock
-     - One per reset port.
+   partition, ``scl_pixel_in``, clk_pix, "Registers the 36-bit pixel with valid, sol and sof. Counts column and line, so the cell of each pixel is known when it arrives."
+   , ``scl_decomp``, clk_pix, Constrained decomposition in three multiply levels.
+   , ``scl_stress``, clk_pix, Drive-to-stress curve per emitter and the cell sum per line.
+   , ``scl_cbank``, clk_pix, "Eight counter banks, counter reads, leaky update, and the streaming half."
+   , ``scl_pixel_out``, clk_pix, "Registers the 48-bit WRGB pixel with valid, sol and sof."
+   top, ``scl_reg_if``, clk_reg, Register port front end and its crossing to clk_pix.
+   , ``scl_regfile``, clk_pix, "Top registers, partition register accesses, commit sequencing."
+   , ``scl_stream_seq``, clk_pix, "Row sequencing for each stripe, writeback grants, loads."
+   , ``scl_axi_master``, clk_fab, AXI4 master.
+   , staging FIFOs, "clk_pix, clk_fab", "Read and write staging (two ``fakeregfile_128x64`` each), command FIFO pix to fab, completion FIFO fab to pix."
+   , stripe port stages, clk_pix, Register stages of the stripe ports in the channels.
+   , reset synchronizers, each clock, One per reset port.
 
 SRAMs, clock gates and synchronizer chains are instantiated only inside the wrappers
 ``scl_sram_sp`` (``fakeram7_128x64``), ``scl_sram_2c`` (``fakeregfile_128x64``), ``scl_icg``
@@ -113,46 +71,21 @@ Pixel arithmetic
 The arithmetic is integer and bit-exact. The RTL, the reference model and the testbench compute
 the same values.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 12 54
+.. csv-table::
+   :header: "Quantity", "Bits", "Format"
+   :widths: 34, 12, 54
 
-   * - Quantity
-     - Bits
-     - Format
-   * - R, G, B input
-     - 12
-     - unsigned, linear
-   * - CR, CG, CB
-     - 12
-     - unsigned Q2.10, the reciprocals of the white emitter's R, G and B content
-   * - KR, KG, KB
-     - 12
-     - unsigned Q1.11, used as k = min(K, 2048), so at most 1.0
-   * - W, residues X_r, X_g, X_b, output drive
-     - 12
-     - unsigned
-   * - TOL
-     - 12
-     - drive units, the most luminance moved per pixel
-   * - THRESH, counters, LEAK_W/R/G/B
-     - 16
-     - stress units
-   * - breakpoint bp
-     - 12
-     - drive units
-   * - base
-     - 10
-     - stress units
-   * - slope
-     - 8
-     - unsigned Q4.4
-   * - pixel stress p
-     - 10
-     - stress units
-   * - cell sum per line
-     - 12
-     - stress units, at most 4 x 1023
+   "R, G, B input", 12, "unsigned, linear"
+   "CR, CG, CB", 12, "unsigned Q2.10, the reciprocals of the white emitter's R, G and B content"
+   "KR, KG, KB", 12, "unsigned Q1.11, used as k = min(K, 2048), so at most 1.0"
+   "W, residues X_r, X_g, X_b, output drive", 12, unsigned
+   TOL, 12, "drive units, the most luminance moved per pixel"
+   "THRESH, counters, LEAK_W/R/G/B", 16, stress units
+   breakpoint bp, 12, drive units
+   base, 10, stress units
+   slope, 8, unsigned Q4.4
+   pixel stress p, 10, stress units
+   cell sum per line, 12, "stress units, at most 4 x 1023"
 
 Level 1 extracts white. For each channel c of R, G and B:
 
@@ -232,16 +165,17 @@ ends, so a stressed cell never wraps, and an unstressed cell leaks down to zero.
 Raster, cells and counter banks
 ===============================
 
-WIDTH (pixels in a stripe line) and LINES (lines in a frame) are top registers. WIDTH is a
-multiple of 32 from 32 to 1,920, and LINES a multiple of 4 from 8 to 4,320. Both are taken when
-video is enabled. A cell row has N = WIDTH/4 cells, and a frame R = LINES/4 cell rows.
+WIDTH (pixels in a stripe line) and LINES (lines in a frame) are top registers, taken when video
+is enabled. WIDTH is a multiple of 32 and LINES a multiple of 4, within the ranges given with the
+registers in *SCL ports and registers*. A cell row has N = WIDTH/4 cells, and a frame has
+R = LINES/4 cell rows.
 
 - The column col counts valid pixels since the line start, from 0. The line counts line starts
   since sof, which is line 0. A valid pixel with sof is a line start whether or not sol is set.
 - cell = col >> 2 and row = line >> 2.
 - A pixel with col >= WIDTH or line >= LINES is outside the raster. It is decomposed with zero
-  counters and updates nothing. Every test compares with "at least", so a wrong or changed size
-  cannot run a counter past its end.
+  counters and updates nothing. Column and line tests compare with "at least", so a wrong or
+  changed size cannot run a counter past its end.
 - Pixels before the first sof after enable, and every pixel while video is disabled, are
   decomposed with zero counters and update nothing.
 
@@ -299,46 +233,21 @@ Cycle 0 is the cycle in which the first pixel of cell c is accepted, at full rat
 follow from the pipelining rule for 909 ps at the slow corner: a 12x12 multiply takes two stages,
 and a 16-bit add or compare takes one.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 12 28
+.. csv-table::
+   :header: "Step", "Stages", "Cycle reached"
+   :widths: 60, 12, 28
 
-   * - Step
-     - Stages
-     - Cycle reached
-   * - first pixel accepted, bank read issued
-     -
-     - 0
-   * - counters registered (SRAM read and capture)
-     - 2
-     - 2
-   * - fourth pixel accepted
-     -
-     - 3
-   * - level 1 (multiply, round, saturate and minimum)
-     - 3
-     - 6
-   * - level 2 (multiply, subtract and clamp)
-     - 3
-     - 9
-   * - level 3 (branch and d, multiply, add and saturate)
-     - 5
-     - 14
-   * - stress curve (compare, select, multiply, add and saturate)
-     - 5
-     - 19
-   * - cell line sum
-     - 1
-     - 20
-   * - leaky update and saturation
-     - 2
-     - 22
-   * - SRAM write
-     - 1
-     - 23
-   * - next pixel read of the bank (cell c+8)
-     -
-     - 32
+   "first pixel accepted, bank read issued", , 0
+   counters registered (SRAM read and capture), 2, 2
+   fourth pixel accepted, , 3
+   "level 1 (multiply, round, saturate and minimum)", 3, 6
+   "level 2 (multiply, subtract and clamp)", 3, 9
+   "level 3 (branch and d, multiply, add and saturate)", 5, 14
+   "stress curve (compare, select, multiply, add and saturate)", 5, 19
+   cell line sum, 1, 20
+   leaky update and saturation, 2, 22
+   SRAM write, 1, 23
+   next pixel read of the bank (cell c+8), , 32
 
 The first pixel reaches level 3 at cycle 7, five cycles after its counters. The write lands 20
 cycles after the fourth pixel, against the limit of 24, and the loop closes at cycle 23 of 32.
@@ -346,8 +255,8 @@ The spare cycles are kept for retiming. The SRAM read time behind cycle 2 rests 
 typical-only SRAM view and is an estimate (218 ps clock to output, 50 ps setup and hold, with
 sign-off's 10% derate).
 
-The pixel latency from the input port to the output port is fixed at ``PIXEL_LATENCY`` = 16
-cycles, against the target of 18. The decomposition uses about 13 of them.
+The input register, the three levels and the output register take about 13 cycles of the fixed
+pixel latency (see `Timing targets`_).
 
 Row streaming
 =============
@@ -436,9 +345,9 @@ carries cell data, partition register accesses and control beats (LOAD_START, LO
 COMMIT, ENABLE). Up it carries cell data, register read replies and events (SWAP, COMMIT_DONE,
 UNDERRUN). Beats of one direction keep their order.
 
-Flow control is by credits. A sender starts with ``PORT_CREDITS`` = 16 credits after reset and
-sends a beat only with a credit. The receiver returns a credit as a one-cycle pulse when it frees
-an entry of its ``PORT_BUFFER`` = 16-entry buffer.
+Flow control is by credits. A sender starts with ``PORT_CREDITS`` credits after reset and sends a
+beat only with a credit. The receiver returns a credit as a one-cycle pulse when it frees an entry
+of its buffer of ``PORT_BUFFER`` entries.
 
 - Receive buffers always drain. The top grants a writeback burst only when the write staging
   FIFO has room for all of it, so granted cell beats never wait at the top, and the event and
@@ -485,29 +394,20 @@ first frame.
 Clocks, resets and modes
 ========================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 26 62
+.. csv-table::
+   :header: "Clock", "Period", "Use"
+   :widths: 12, 26, 62
 
-   * - Clock
-     - Period
-     - Use
-   * - clk_pix
-     - 0.909 ns (1.1 GHz)
-     - partitions, register file, stream sequencer, pixel sides of the staging FIFOs
-   * - clk_fab
-     - 1.25 ns (800 MHz)
-     - AXI4 master, fabric sides of the staging FIFOs
-   * - clk_reg
-     - 20 ns (50 MHz)
-     - register port front end
+   clk_pix, 0.909 ns (1.1 GHz), "partitions, register file, stream sequencer, pixel sides of the staging FIFOs"
+   clk_fab, 1.25 ns (800 MHz), "AXI4 master, fabric sides of the staging FIFOs"
+   clk_reg, 20 ns (50 MHz), register port front end
 
 The three clocks are asynchronous to each other. They cross only at these points:
 
-- pix to fab by the write staging FIFO and the command FIFO, with Gray pointers,
-- fab to pix by the read staging FIFO and the completion FIFO,
+- pix to fab by the write staging FIFO and the command FIFO, with Gray pointers
+- fab to pix by the read staging FIFO and the completion FIFO, with Gray pointers
 - reg to pix and back by a four-phase request and acknowledge, with address and data held
-  stable.
+  stable
 
 No configuration crosses quasi-statically. The AXI master gets every address in its commands.
 
@@ -526,29 +426,14 @@ The minimum length of each reset, alone or together with the others, is 16 clk_r
 (320 ns). It covers the slowest synchronizer (three clk_reg cycles), the one-cycle latency of the
 clock gates, and the acknowledge round trip of each crossing.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
+.. csv-table::
+   :header: "Reset", "What it does"
+   :widths: 18, 82
 
-   * - Reset
-     - What it does
-   * - rst_pix_n alone
-     - Resets the partitions, the register file and the stream sequencer. Both halves of every
-       partition become invalid, video is disabled and the registers take their reset values.
-       The AXI master issues nothing new, sends every W beat owed for an issued AW, takes every
-       outstanding R beat and B response, and only then clears its side of the crossings. Rows
-       being written back may be left partly written, cell by cell. Register accesses wait.
-   * - rst_fab_n alone
-     - Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface
-       reset, so transactions in flight are dropped on both sides of the interface. The pixel
-       side freezes its pointers until the fabric side acknowledges, ends each load in flight
-       with LOAD_END(error), and drops the writes in flight. Video and registers are unaffected.
-   * - rst_reg_n alone
-     - Resets the register port front end and its side of the handshake. An access in progress
-       may or may not have reached the register file, and it gets no acknowledge.
-   * - together
-     - Every domain returns to its reset state. The order in which the resets are released is
-       free.
+   rst_pix_n alone, "Resets the partitions, the register file and the stream sequencer. Both halves of every partition become invalid, video is disabled and the registers take their reset values. The AXI master issues nothing new, sends every W beat owed for an issued AW, takes every outstanding R beat and B response, and only then clears its side of the crossings. Rows being written back may be left partly written, cell by cell. Register accesses wait."
+   rst_fab_n alone, "Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface reset, so transactions in flight are dropped on both sides of the interface. The pixel side freezes its pointers until the fabric side acknowledges, ends each load in flight with LOAD_END(error), and drops the writes in flight. Video and registers are unaffected."
+   rst_reg_n alone, "Resets the register port front end and its side of the handshake. An access in progress may or may not have reached the register file, and it gets no acknowledge."
+   together, Every domain returns to its reset state. The order in which the resets are released is free.
 
 Crossings are reset as a unit. On a reset of either side, the pixel side freezes its FIFO
 pointers and requests a stop. The fabric side completes what it owes, acknowledges, and then both
@@ -565,32 +450,19 @@ clk_reg samples it.
 Clock gating
 ------------
 
-Idle power (clocks running, no valid pixels) must stay below 15% of full load, so each partition
-gates its clock at the root. Four ``scl_icg`` gates sit at the partition's clock root, and every
+The idle power target (clocks running, no valid pixels) is met by gating each partition's clock
+at its root. Four ``scl_icg`` gates sit at the partition's clock root, and every
 flop of the partition is behind exactly one of them. Each enable includes the reset, so a gate is
 open during reset and gated flops see the synchronous reset.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
+.. csv-table::
+   :header: "Gate", "Flops", "Enable"
+   :widths: 16, 42, 42
 
-   * - Gate
-     - Flops
-     - Enable
-   * - GATE_ALWAYS
-     - input registers, port receivers and buffers, credit counters, the enable registers of the
-       other gates, the reset register
-     - ``~rst_pix_n | always_en_q``. rst_pix_n and scan_en (SE) come straight from the
-       partition pins, and always_en_q is a flop behind this gate that reset sets to 1.
-   * - GATE_PIPE
-     - decomposition and stress pipeline
-     - a valid pixel in the input register or anywhere in the pipeline, or reset
-   * - GATE_BANK
-     - counter loop, banks (SRAM clocks), streaming
-     - any bank access, update or streaming work pending, or reset
-   * - GATE_REG
-     - shadow and active register copies
-     - a register write, a commit being applied, or reset
+   GATE_ALWAYS, "input registers, port receivers and buffers, credit counters, the enable registers of the other gates, the reset register", "``~rst_pix_n | always_en_q``. rst_pix_n and scan_en (SE) come straight from the partition pins, and always_en_q is a flop behind this gate that reset sets to 1."
+   GATE_PIPE, decomposition and stress pipeline, "a valid pixel in the input register or anywhere in the pipeline, or reset"
+   GATE_BANK, "counter loop, banks (SRAM clocks), streaming", "any bank access, update or streaming work pending, or reset"
+   GATE_REG, shadow and active register copies, "a register write, a commit being applied, or reset"
 
 Except for GATE_ALWAYS, each enable is a register computed one cycle ahead of need. Every branch
 of the tree thus starts with one gate and can be balanced. GATE_ALWAYS takes reset straight from
@@ -604,10 +476,10 @@ Scan
 ----
 
 Every flop is a scan flop (``SDFH*``). The chains are stitched by location after placement. The
-partition has eight chains (scan_in[7:0], scan_out[7:0]), and scan_out is tied to 0 in the RTL
-until stitching. The top has 40 chains. Bits 8s to 8s+7 run through ``u_stripe<s>``, bits 32 to 36
-are the top's clk_pix chains, 37 and 38 its clk_fab chains, and 39 its clk_reg chain. A chain
-never mixes clock domains. The test enable of every clock gate is scan_en.
+partition has eight chains, and its scan_out is tied to 0 in the RTL until stitching. The top
+passes eight chains through each partition and adds chains of its own for each clock, numbered
+as in *SCL ports and registers*. A chain never mixes clock domains. The test enable of every
+clock gate is scan_en.
 
 Floorplan
 =========
@@ -620,55 +492,25 @@ pixel outputs. ASAP7's M7 is vertical, so the top cannot route east-west over a 
 every east-west top wire runs in a channel. The gaps between partitions hold only power and
 spacing.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+.. csv-table::
+   :header: "Region", "Arrangement"
+   :widths: 22, 78
 
-   * - Region
-     - Arrangement
-   * - partition
-     - Four banks along the west edge and four along the east edge, stacked at mid-height. The
-       SRAM pins are all on one edge of the macro, so the west column is mirrored (MY) and the
-       east column is not, and both pin edges face the middle. The bank controller and the
-       counter update sit between the columns. The input stage, the down port entry and levels 1
-       and 2 lie below them, and the stress unit, the output stage and the up port exit above.
-       The clock pin is at the middle of the south edge.
-   * - top region
-     - AXI and register ports on the east edge with the AXI master beside them. The four staging
-       SRAMs form a column west of it, pins facing west. The stream sequencer and the register
-       file lie nearest partition 3 and the channels. The fabric-side wires of the staging SRAMs
-       cross the column on M5 to M7, and those tracks are kept free.
-   * - channels
-     - Stripe port register stages at each partition's edge and about every 120 um.
+   partition, "Four banks along the west edge and four along the east edge, stacked at mid-height. The SRAM pins are all on one edge of the macro, so the west column is mirrored (MY) and the east column is not, and both pin edges face the middle. The bank controller and the counter update sit between the columns. The input stage, the down port entry and levels 1 and 2 lie below them, and the stress unit, the output stage and the up port exit above. The clock pin is at the middle of the south edge."
+   top region, "AXI and register ports on the east edge with the AXI master beside them. The four staging SRAMs form a column west of it, pins facing west. The stream sequencer and the register file lie nearest partition 3 and the channels. The fabric-side wires of the staging SRAMs cross the column on M5 to M7, and those tracks are kept free."
+   channels, Stripe port register stages at each partition's edge and about every 120 um.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 20 58
+.. csv-table::
+   :header: "Port group", "Die edge", "Position"
+   :widths: 22, 20, 58
 
-   * - Port group
-     - Die edge
-     - Position
-   * - vi<s>_*
-     - south
-     - under stripe s
-   * - vo<s>_*
-     - north
-     - over stripe s
-   * - clk_pix, rst_pix_n
-     - south
-     - near the middle
-   * - clk_fab, clk_reg, rst_fab_n, rst_reg_n
-     - east
-     -
-   * - m_axi_*, reg_*
-     - east
-     -
-   * - scan_en, scan_in
-     - south
-     - bits of stripe s beside vi<s>, the top's own bits east of stripe 3
-   * - scan_out
-     - north
-     - bits of stripe s beside vo<s>, the top's own bits east of stripe 3
+   vi<s>_*, south, under stripe s
+   vo<s>_*, north, over stripe s
+   "clk_pix, rst_pix_n", south, near the middle
+   "clk_fab, clk_reg, rst_fab_n, rst_reg_n", east, 
+   "m_axi_*, reg_*", east, 
+   "scan_en, scan_in", south, "bits of stripe s beside vi<s>, the top's own bits east of stripe 3"
+   scan_out, north, "bits of stripe s beside vo<s>, the top's own bits east of stripe 3"
 
 Partition pins follow the same pattern. vi_*, sd_*, sd_credit, clk_pix, rst_pix_n, scan_en and
 scan_in are on the south edge, and vo_*, su_*, su_credit and scan_out on the north edge.
@@ -692,46 +534,27 @@ The placed count includes the hold and repair buffers that synthesis does not sh
 input needs 50 ps of hold (typical-only view, so an estimate), about five buffers an input unless
 the SRAM clocks arrive early by design. Scan adds about 0.3 hold buffers a flop.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 62 38
+.. csv-table::
+   :header: "Item", "Figure"
+   :widths: 62, 38
 
-   * - Item
-     - Figure
-   * - placed cells in a partition, buffers included
-     - 24,000
-   * - first synthesis of a partition
-     - 20,000 to 21,000 cells
-   * - SRAM hold buffers in a partition (8 x 73 inputs x 5)
-     - about 2,900 (estimate)
-   * - SRAM hold buffers in the top (4 x 80 switching inputs x 5)
-     - about 1,600 (estimate)
-   * - placed cells in the top's own logic
-     - 13,000
-   * - placed cells of the block (4 x 24,000 + 13,000)
-     - 109,000
-   * - mean placed cell area, scan flops and buffers included
-     - about 0.16 um2
-   * - standard-cell area of a partition
-     - 3,840 um2
-   * - needed outside the macros at 53%
-     - 7,245 um2
-   * - eight ``fakeram7_128x64`` at 16.72 x 21.6 um
-     - 2,889 um2 (abstract view)
-   * - partition core
-     - 63 x 160 um (10,080 um2), 53.4% at 24,000 cells
-   * - sign-off's utilization of that core
-     - about 67%
-   * - die height (160 + 2 x 12 channels + 2 x 1 margin)
-     - 186 um
-   * - die width (1.6 x 186)
-     - 298 um
-   * - width split (1 + 4 x 63 + 4 gaps of about 1.75 + 37 + 1)
-     - top region 37 um wide
-   * - staging SRAM column, four at 8.36 x 33.6 um
-     - 134.4 um tall, 1,124 um2
-   * - top region standard-cell utilization (2,080 um2 over 37 x 160 um less the column)
-     - 43%
+   "placed cells in a partition, buffers included", "24,000"
+   first synthesis of a partition, "20,000 to 21,000 cells"
+   SRAM hold buffers in a partition (8 x 73 inputs x 5), "about 2,900 (estimate)"
+   SRAM hold buffers in the top (4 x 80 switching inputs x 5), "about 1,600 (estimate)"
+   placed cells in the top's own logic, "13,000"
+   "placed cells of the block (4 x 24,000 + 13,000)", "109,000"
+   "mean placed cell area, scan flops and buffers included", about 0.16 um2
+   standard-cell area of a partition, "3,840 um2"
+   needed outside the macros at 53%, "7,245 um2"
+   eight ``fakeram7_128x64`` at 16.72 x 21.6 um, "2,889 um2 (abstract view)"
+   partition core, "63 x 160 um (10,080 um2), 53.4% at 24,000 cells"
+   sign-off's utilization of that core, about 67%
+   die height (160 + 2 x 12 channels + 2 x 1 margin), 186 um
+   die width (1.6 x 186), 298 um
+   width split (1 + 4 x 63 + 4 gaps of about 1.75 + 37 + 1), top region 37 um wide
+   "staging SRAM column, four at 8.36 x 33.6 um", "134.4 um tall, 1,124 um2"
+   "top region standard-cell utilization (2,080 um2 over 37 x 160 um less the column)", 43%
 
 The first placement with repair and clock tree redoes this arithmetic with the placed count. If
 the partition lands far from 24,000 cells, ``SEGMENTS`` moves first. Going from 8 to 4 segments
@@ -746,28 +569,18 @@ is measured yet. The layout runs measure them, and the run records report the re
 Timing targets
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
+.. csv-table::
+   :header: "Budget", "Figure"
+   :widths: 36, 64
 
-   * - Budget
-     - Figure
-   * - setup corner
-     - SS, 0.63 V, 100 C, with 5% OCV
-   * - setup uncertainty
-     - 27 ps clk_pix, 38 ps clk_fab, 600 ps clk_reg
-   * - hold
-     - SS and FF, 8 ps uncertainty
-   * - top port delays, from the mean clock arrival
-     - pixel in 360 ps, pixel out 410 ps, AXI 625 ps each way, register port 8 ns
-   * - pixel latency, port to port
-     - at most 18 cycles (``PIXEL_LATENCY`` = 16)
-   * - idle standard-cell power
-     - at most 15% of full load
-   * - SLVT cells
-     - at most 25%
-   * - static IR drop
-     - 2% a rail, split as in `IR drop`_
+   setup corner, "SS, 0.63 V, 100 C, with 5% OCV"
+   setup uncertainty, "27 ps clk_pix, 38 ps clk_fab, 600 ps clk_reg"
+   hold, "SS and FF, 8 ps uncertainty"
+   "top port delays, from the mean clock arrival", "pixel in 360 ps, pixel out 410 ps, AXI 625 ps each way, register port 8 ns"
+   "pixel latency, port to port", at most 18 cycles (``PIXEL_LATENCY`` = 16)
+   idle standard-cell power, at most 15% of full load
+   SLVT cells, at most 25%
+   static IR drop, "2% a rail, split as in `IR drop`_"
 
 A clk_pix path thus has 909 - 27 = 882 ps before derates.
 
@@ -781,38 +594,17 @@ about 25 ps of port buffer and channel wire between a pixel pin of the die and t
 next to it. The stripe ports run from a top register at the partition's edge to a partition
 register, and the 882 ps are shared out with the 35 ps offset charged to the top.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 18 12 22 22
+.. csv-table::
+   :header: "Partition ports", "Delay at the partition (max)", "Min", "Left inside the partition", "Left to the top"
+   :widths: 26, 18, 12, 22, 22
 
-   * - Partition ports
-     - Delay at the partition (max)
-     - Min
-     - Left inside the partition
-     - Left to the top
-   * - vi_* (input)
-     - 420 ps (360 + 25 + 35)
-     - -35 ps
-     - 462 ps, pin to register
-     - 25 ps, pin to pin
-   * - vo_* (output)
-     - 470 ps (410 + 25 + 35)
-     - -35 ps
-     - 412 ps, register to pin
-     - 25 ps, pin to pin
-   * - sd_valid, sd_kind, sd_data, su_credit (input)
-     - 440 ps
-     - -35 ps
-     - 442 ps, pin to register
-     - 405 ps, edge register to pin
-   * - su_valid, su_kind, su_data, sd_credit (output)
-     - 440 ps
-     - -35 ps
-     - 442 ps, register to pin
-     - 405 ps, pin to edge register
+   vi_* (input), 420 ps (360 + 25 + 35), -35 ps, "462 ps, pin to register", "25 ps, pin to pin"
+   vo_* (output), 470 ps (410 + 25 + 35), -35 ps, "412 ps, register to pin", "25 ps, pin to pin"
+   "sd_valid, sd_kind, sd_data, su_credit (input)", 440 ps, -35 ps, "442 ps, pin to register", "405 ps, edge register to pin"
+   "su_valid, su_kind, su_data, sd_credit (output)", 440 ps, -35 ps, "442 ps, register to pin", "405 ps, pin to edge register"
 
-The minimum delays carry the same 35 ps offset with the opposite sign, so the partition fixes
-the hold of its port registers against a clock that may arrive 35 ps late. Between two channel
+The minimum delays apply the 35 ps offset in the direction that hurts hold, at inputs and
+outputs alike, and the partition fixes the hold of its port registers against them. Between two channel
 stages of the top the whole 882 ps are the top's, for about 120 um of wire.
 
 Clock skew
@@ -822,26 +614,17 @@ The pixel-domain skew target is 100 ps through the hierarchy. Sign-off also hold
 on a port path within 45 ps (5% of the period) of the mean clk_pix arrival at every corner. We
 split the budget over the levels so that both hold.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 66 34
+.. csv-table::
+   :header: "Item", "Budget"
+   :widths: 66, 34
 
-   * - Item
-     - Budget
-   * - partition clock pins, spread
-     - 20 ps
-   * - one partition's mean from the four partitions' mean (3/4 of the spread)
-     - 15 ps
-   * - port registers of a partition from its own mean
-     - 15 ps
-   * - port registers from the partitions' mean (15 + 15)
-     - 30 ps, against 45 ps
-   * - top's own clk_pix registers from the partitions' mean
-     - 20 ps
-   * - any two registers inside a partition
-     - 60 ps
-   * - any two clk_pix registers of the block (20 + 15 + 60)
-     - 95 ps, against 100 ps
+   "partition clock pins, spread", 20 ps
+   one partition's mean from the four partitions' mean (3/4 of the spread), 15 ps
+   port registers of a partition from its own mean, 15 ps
+   port registers from the partitions' mean (15 + 15), "30 ps, against 45 ps"
+   top's own clk_pix registers from the partitions' mean, 20 ps
+   any two registers inside a partition, 60 ps
+   any two clk_pix registers of the block (20 + 15 + 60), "95 ps, against 100 ps"
 
 IR drop
 -------
@@ -849,19 +632,12 @@ IR drop
 The drops of the two levels add, so the 2% limit is shared out. The top has the longer path from
 the bumps and takes the larger share.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 20 30
+.. csv-table::
+   :header: "Level", "Share", "At the 0.7 V typical supply"
+   :widths: 50, 20, 30
 
-   * - Level
-     - Share
-     - At the 0.7 V typical supply
-   * - top, M9 bumps to the partition M6 pins
-     - 1.6%
-     - 11.2 mV
-   * - partition, M6 pins to the cells
-     - 0.4%
-     - 2.8 mV
+   "top, M9 bumps to the partition M6 pins", 1.6%, 11.2 mV
+   "partition, M6 pins to the cells", 0.4%, 2.8 mV
 
 The analysis counts 1.5 mW for each ``fakeram7_128x64`` (12 mW a partition) and 1.2 mW for each
 ``fakeregfile_128x64`` (4.8 mW in the top). The SRAM views carry no usable power, so IR figures
@@ -873,49 +649,31 @@ Bandwidth
 At 8K a frame is 9.17 M clk_pix cycles a stripe. With about 4,500 lines including vertical
 blanking, a line is about 2,040 cycles and a cell row of four lines about 8,100 cycles (7.4 us).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 62 38
+.. csv-table::
+   :header: "Item", "Figure"
+   :widths: 62, 38
 
-   * - Item
-     - Figure
-   * - one stripe row, each way (480 cells x 8 bytes)
-     - 3,840 bytes
-   * - one partition, each way
-     - 0.52 GB/s
-   * - four partitions, both ways
-     - 4.2 GB/s (2.1 GB/s each way)
-   * - AXI capacity, each way (16 bytes at 800 MHz)
-     - 12.8 GB/s
-   * - stripe port, each way (4 bytes at 1.1 GHz)
-     - 4.4 GB/s
-   * - read staging drain, in order over one port at a time
-     - 4.4 GB/s, about twice the read need
-   * - port cycles a row period, each way, four stripes
-     - 3,840 of about 8,100
-   * - worst order (load of a stripe after its own writeback, stripes served in turn)
-     - about 4,800 cycles plus fabric latency (estimate)
+   "one stripe row, each way (480 cells x 8 bytes)", "3,840 bytes"
+   "one partition, each way", 0.52 GB/s
+   "four partitions, both ways", 4.2 GB/s (2.1 GB/s each way)
+   "AXI capacity, each way (16 bytes at 800 MHz)", 12.8 GB/s
+   "stripe port, each way (4 bytes at 1.1 GHz)", 4.4 GB/s
+   "read staging drain, in order over one port at a time", "4.4 GB/s, about twice the read need"
+   "port cycles a row period, each way, four stripes", "3,840 of about 8,100"
+   "worst order (load of a stripe after its own writeback, stripes served in turn)", "about 4,800 cycles plus fabric latency (estimate)"
 
 Credit depth
 ------------
 
 The credit round trip is longest for partition 0, whose buses cross three channel stages.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
+.. csv-table::
+   :header: "Step", "Cycles"
+   :widths: 70, 30
 
-   * - Step
-     - Cycles
-   * - sender register through three stages to the receiver's input register
-     - 4
-   * - buffer write and read
-     - 2
-   * - credit register through three stages to the sender's credit counter
-     - 4
-   * - round trip
-     - 10
-   * - buffer for one beat a cycle (round trip plus two)
-     - 12
-   * - buffer provided (``PORT_BUFFER``)
-     - 16
+   sender register through three stages to the receiver's input register, 4
+   buffer write and read, 2
+   credit register through three stages to the sender's credit counter, 4
+   round trip, 10
+   buffer for one beat a cycle (round trip plus two), 12
+   buffer provided (``PORT_BUFFER``), 16
