@@ -1,0 +1,155 @@
+=====================
+SCL integration notes
+=====================
+
+``scl_top`` is delivered as one hard block. It abuts the scaler on its south edge and the panel
+compensation block on its north edge, and it reaches DRAM through the chip's AXI4 fabric on its
+east edge. The stress map in DRAM belongs to the block while video is enabled. Software owns it
+otherwise and fills it before the first enable, with zeros for a new panel or with a saved map.
+Ports and registers are specified in *SCL ports and registers*, and sizes and budgets in *SCL
+specification*.
+
+Clocks and resets
+=================
+
+.. csv-table::
+   :header: "Port", "Frequency", "Source and relation"
+   :widths: 14, 16, 70
+
+   clk_pix, 1.1 GHz, "The pixel clock of the scaler and the panel compensation block. The pixel ports are timed against it at the south and north edges."
+   clk_fab, 800 MHz, "The fabric clock of the AXI4 port, asynchronous to the others."
+   clk_reg, 50 MHz, "The register bus clock, asynchronous to the others."
+
+- No clock is generated, divided or forwarded inside the block.
+- In shift mode each clock port carries the 100 MHz shift clock.
+- The three resets are asynchronous at the ports, active low, and synchronized inside. The flops
+  use synchronous resets, so every clock must run while any reset is asserted and until the
+  block leaves reset.
+- rst_fab_n is also the AXI interface reset. The fabric port facing the block must be reset with
+  it, because transactions in flight are dropped on both sides.
+
+Reset sequence
+--------------
+
+#. Start clk_pix, clk_fab and clk_reg.
+#. Assert rst_pix_n, rst_fab_n and rst_reg_n for at least the minimum length given in *SCL
+   specification*, Resets. They may be asserted and released in any order and may overlap.
+#. Release them. A register access may start at once. It is acknowledged when the pixel domain
+   has left reset.
+#. Read ID to check the block.
+
+A reset of one domain alone is allowed at any time. Its effect on the others is given in *SCL
+specification*, Resets. A pixel reset disables video and returns every register to its reset
+value, so software programs the block again afterwards.
+
+Register programming
+====================
+
+Start of video:
+
+#. Write WIDTH, LINES, BASE_LO, BASE_HI, ROW_STRIDE and STRIPE_STRIDE.
+#. Write the partition registers (coefficients, THRESH, TOL, leaks, curves). They reach all four
+   partitions by broadcast.
+#. Set CTRL.COMMIT and wait until it reads 0.
+#. Set CTRL.ENABLE. The first sof must follow no sooner than the load time given in *SCL
+   specification*, Row streaming.
+#. Check STATUS from time to time for underruns and AXI errors, and clear the bits by writing 1.
+
+Changing curves or coefficients during video:
+
+#. Write the new values. They go to the shadow copies and do not disturb the running frame.
+#. Set CTRL.COMMIT and wait until it reads 0. All four stripes switch at the same frame start.
+#. Do not write partition registers while the commit is pending. Such writes are refused and set
+   STATUS.REFUSED.
+
+Changing the raster size or the map address:
+
+#. Clear CTRL.ENABLE. The updates of the two resident rows are dropped.
+#. Wait until STATUS.BUSY reads 0.
+#. Write the new raster and address registers.
+#. Set CTRL.ENABLE.
+
+The map layout must keep rows and stripes apart. With a stripe row of 2 x WIDTH bytes, the packed
+layout at 8K is STRIPE_STRIDE = 3,840 and ROW_STRIDE = 15,360, both multiples of 256, for a map of
+16.6 MB.
+
+AXI4 fabric
+===========
+
+The fabric port must provide the following.
+
+- AXI4 with 40-bit addresses, 128-bit data and 4-bit IDs, taking INCR bursts of up to 16 beats of
+  16 bytes. The block issues no narrow, wrapping or exclusive transfer.
+- The port has no AxLOCK, AxCACHE, AxPROT, AxQOS or AxREGION signals. The fabric adapter ties them
+  to the system's values for a normal, non-exclusive data access to DRAM.
+- A write response only once a later read of the same address returns the written data. The
+  block relies on this when it reads a row back after writing it.
+- Up to eight read bursts and eight write bursts outstanding, in order for each direction, since
+  the block uses one ID in each.
+- About 2.1 GB/s each way, averaged over a cell row (7.4 us at 8K), with a latency low enough for
+  each stripe's writeback and reload to finish within that row. A fabric that falls behind causes
+  underruns, which the block reports and survives.
+- Error responses are reported in STATUS and never retried. After a read error the cell row runs
+  its four lines with zero counters, and its updates are lost.
+- The port timing budget is 625 ps each way, from the mean clk_fab arrival.
+
+Scan
+====
+
+The block has 40 scan chains on scan_in[39:0] and scan_out[39:0] with one scan_en. Eight chains
+run through each partition and eight belong to the top, and no chain mixes clock domains. The
+chain to domain assignment is listed with the ports in *SCL ports and registers*.
+
+- In shift mode scan_en is 1, and every clock port carries the 100 MHz shift clock. Capture uses
+  the functional timing.
+- Every flop is a mux-D scan flop, including the reset synchronizers. scan_en opens every clock
+  gate during shift.
+- There is no compression and no test-mode pin. The chip's scan controller drives the chains
+  directly.
+
+Floorplan and pins
+==================
+
+The outline, the partition arrangement and the pin side of every port are given in *SCL
+specification*, Floorplan. For the chip floorplan this means:
+
+- the four stripes of pixel inputs on the south edge, each under its stripe, in stripe order from
+  west to east, and clk_pix with rst_pix_n near the middle of that edge,
+- the pixel outputs on the north edge, each over its stripe,
+- AXI4, the register port, clk_fab, clk_reg, rst_fab_n and rst_reg_n on the east edge,
+- signal routing inside the block up to M7, with M8 and M9 used for power.
+
+The block uses every layer up to M9, so chip signals cannot cross it.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at the slow corner and
+0.77 V at the fast corner). Its mesh on M8 and M9 is fed at M9 bump positions, and the chip's
+grid must reach those. The static IR limit of 2% a rail is used up inside the block, so the
+chip's own drop to the bumps is budgeted separately.
+
+The power analysis counts 1.5 mW for each of the 32 ``fakeram7_128x64`` banks and 1.2 mW for each
+of the four ``fakeregfile_128x64`` staging memories, 52.8 mW for all SRAMs. These are estimates,
+because the SRAM views are abstract and typical only. The standard-cell power of the full load
+and of idle is measured on the final netlist by the sign-off run.
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views of ``scl_top`` from a clean checkout into
+``build/views/``.
+
+.. csv-table::
+   :header: "View", "Content"
+   :widths: 18, 82
+
+   GDS, "The full layout with the partitions merged. The SRAM cells are empty, since the kit ships no GDS for them."
+   LEF, "Outline, pins, and routing obstructions up to M9"
+   Liberty, "One timing model a corner: SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C"
+   netlist, "The final Verilog netlist with the partitions as instances"
+   SPEF, "Extracted parasitics a corner, of the top and of each partition"
+   SDC, "The constraints by mode, func and shift"
+
+The partition views that the top was built with (LEF, Liberty, netlist and SPEF of
+``scl_stripe``) come with them, for a flat timing run of the whole block.
