@@ -32,7 +32,7 @@ def shade(rng, color, col, width, noise):
     return model.pack_rgb(*channels)
 
 
-def scene(rng, width, lines, frames, stripe, names, noise=80, plain_sof=False, motion=2):
+def scene(rng, width, lines, frames, names, noise=80, plain_sof=False, motion=2):
     patches = width // 8
     layout = [[rng.choice(names) for _ in range(patches)] for _ in range(lines // 4)]
     stream = []
@@ -178,7 +178,7 @@ def basic_case():
     for index, word in enumerate(tie_words(thresh)):
         map_in[index * (width // 4 + 1)] = word
     names = ("white", "grey", "dark", "red", "green", "blue", "skin", "yellow")
-    pixels = [scene(rng, width, lines, frames, stripe, names) for stripe in range(model.STRIPES)]
+    pixels = [scene(rng, width, lines, frames, names) for _ in range(model.STRIPES)]
     return model.Case(frames, width, lines, base, row_stride, stripe_stride, registers, map_in, pixels)
 
 
@@ -192,7 +192,7 @@ def sat_case():
     registers += partition_writes((4095, 2600, 3000), (1200, 3000, 4095), 32768, 4095, (2500, 1800, 3000, 1200), curves)
     map_in = extreme_map(rng, width // 4 * model.STRIPES * lines // 4)
     names = ("peak", "white", "red", "green", "blue", "dark", "black", "black")
-    pixels = [scene(rng, width, lines, frames, stripe, names, noise=30) for stripe in range(model.STRIPES)]
+    pixels = [scene(rng, width, lines, frames, names, noise=30) for _ in range(model.STRIPES)]
     return model.Case(frames, width, lines, base, row_stride, stripe_stride, registers, map_in, pixels)
 
 
@@ -211,7 +211,7 @@ def wide_case():
     map_in = stressed_map(rng, width // 4 * model.STRIPES * lines // 4, thresh)
     names = ("white", "grey", "dark", "black", "red", "green", "blue", "skin", "yellow", "peak")
     pixels = [
-        scene(rng, width, lines, frames, stripe, names, plain_sof=bool(stripe % 2))
+        scene(rng, width, lines, frames, names, plain_sof=bool(stripe % 2))
         for stripe in range(model.STRIPES)
     ]
     return model.Case(frames, width, lines, base, row_stride, stripe_stride, registers, map_in, pixels)

@@ -423,6 +423,8 @@ class Stripe:
         if self.observer is not None:
             self.observer.update(self, self.cell, self.cell_counters, tuple(self.cell_sums), counters)
         word = pack_counters(counters)
+
+        # A line shorter than 32 pixels must update nothing, so the first eight cells wait for the 32nd pixel.
         if self.col >= RUNT_PIXELS - 1:
             self._write(self.cell, word)
         else:

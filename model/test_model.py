@@ -501,7 +501,7 @@ def test_block_matches_independent_raster_reference(seed):
     case = model.Case(frames, width, lines, layout[0], layout[1], layout[2], [], [], [])
     case.registers = make_cases.top_writes(width, lines, *layout) + registers(recip, gain, thresh, tol, leak, curves)
     case.map_in = make_cases.stressed_map(rng, width // 4 * model.STRIPES * lines // 4, thresh)
-    case.pixels = [make_cases.scene(rng, width, lines, frames, stripe, tuple(make_cases.PALETTE)) for stripe in range(4)]
+    case.pixels = [make_cases.scene(rng, width, lines, frames, tuple(make_cases.PALETTE)) for _ in range(4)]
     make_cases.check_layout(case)
     model.run_case(case)
     outputs, map_out = reference_raster(case, recip, gain, thresh, tol, leak, curves)
