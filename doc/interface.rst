@@ -155,7 +155,7 @@ Partition ports
    ``scan_out``, out, 8, "Chain outputs"
 
 Every partition input goes first to a flop and every output comes from one. All ports are on
-clk_pix and are 0 in reset.
+clk_pix, and every output is 0 in reset.
 
 Stripe port beats
 -----------------
@@ -200,7 +200,8 @@ beats as follows.
 - LOAD_START to a half that is not active opens a load into it. It sets the half's tag to the
   row, clears valid, sets loading and starts at cell 0. The top sends LOAD_START only while no
   load is open on that port.
-- A cell beat with a load open fills the next half of the next cell. Beats past 2N are dropped.
+- A cell beat with a load open fills the next 32 bits of the half, cell by cell, low word first.
+  Beats past 2N are dropped.
 - LOAD_END with a load open closes it and sets valid when error is 0, exactly 2N cell beats
   arrived and the load was not abandoned by an underrun.
 - WB_GRANT makes the partition send the next n cell beats of the released half, starting from
@@ -290,7 +291,7 @@ Where requests meet
    "Disable while a commit waits for frame starts", "The COMMIT is sent at once and applied on arrival."
    "Write of WIDTH, LINES, BASE or a stride during video", "Stored and read back at once. It takes effect at the next change of ENABLE from 0 to 1."
    "ENABLE set while STATUS.BUSY is 1", "Not supported. Software waits for BUSY to read 0 before enabling again."
-   "Register access against row streaming on one stripe port", "The kinds interleave on the port, and each keeps its order. A register write between cell beats of a load does not move the load's cell pointer, and a read reply may come between writeback beats. Neither delays the other by more than the beats ahead of it."
+   "Register access against row streaming on one stripe port", "The kinds interleave on the port, and each keeps its order. A register write between cell beats of a load does not move the load's cell pointer, and a read reply may come between writeback beats. Each waits only for the beats queued ahead of it on that port."
    "AXI read after a write of the same row", "The read waits for the B response of the write's last burst. Reads and writes of different rows or stripes are issued in any order."
    "LOAD_START to the active half", "Discarded. No load is then open, so its cell beats and LOAD_END are discarded too."
    "Cell data with no load open", "Discarded."
