@@ -23,8 +23,8 @@ Clocks and resets
 - No clock is generated, divided or forwarded inside the block.
 - In shift mode each clock port carries the 100 MHz shift clock.
 - The three resets are asynchronous at the ports, active low, and synchronized inside. The flops
-  use synchronous resets, so every clock must run while any reset is asserted and until the
-  block leaves reset.
+  use synchronous resets. All clocks must therefore run while any reset is asserted and until
+  the block leaves reset.
 - rst_fab_n is also the AXI interface reset. The fabric port facing the block must be reset with
   it, because transactions in flight are dropped on both sides.
 
@@ -39,8 +39,8 @@ Reset sequence
 #. Read ID to check the block.
 
 A reset of one domain alone is allowed at any time. Its effect on the others is given in *SCL
-specification*, Resets. A pixel reset disables video and returns every register to its reset
-value, so software programs the block again afterwards.
+specification*, Resets. A pixel reset disables video and returns the registers to their reset
+values, and software programs the block again afterwards.
 
 Register programming
 ====================
@@ -100,17 +100,17 @@ The block has 40 scan chains on scan_in[39:0] and scan_out[39:0] with one scan_e
 run through each partition and eight belong to the top, and no chain mixes clock domains. The
 chain to domain assignment is listed with the ports in *SCL ports and registers*.
 
-- In shift mode scan_en is 1, and every clock port carries the 100 MHz shift clock. Capture uses
+- In shift mode scan_en is 1, and each clock port carries the 100 MHz shift clock. Capture uses
   the functional timing.
-- Every flop is a mux-D scan flop, including the reset synchronizers. scan_en opens every clock
-  gate during shift.
+- All flops are mux-D scan flops, including the reset synchronizers. scan_en opens the clock
+  gates during shift.
 - There is no compression and no test-mode pin. The chip's scan controller drives the chains
   directly.
 
 Floorplan and pins
 ==================
 
-The outline, the partition arrangement and the pin side of every port are given in *SCL
+The outline, the partition arrangement and the pin side of each port are given in *SCL
 specification*, Floorplan. For the chip floorplan this means:
 
 - the four stripes of pixel inputs on the south edge, each under its stripe, in stripe order from
@@ -119,15 +119,15 @@ specification*, Floorplan. For the chip floorplan this means:
 - AXI4, the register port, clk_fab, clk_reg, rst_fab_n and rst_reg_n on the east edge,
 - signal routing inside the block up to M7, with M8 and M9 used for power.
 
-The block uses every layer up to M9, so chip signals cannot cross it.
+The block uses all layers up to M9, and chip signals cannot cross it.
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at the slow corner and
 0.77 V at the fast corner). Its mesh on M8 and M9 is fed at M9 bump positions, and the chip's
-grid must reach those. The static IR limit of 2% a rail is used up inside the block, so the
-chip's own drop to the bumps is budgeted separately.
+grid must reach those. The static IR limit of 2% a rail is used up inside the block, and the
+chip's drop to the bumps is budgeted separately.
 
 The power analysis counts 1.5 mW for each of the 32 ``fakeram7_128x64`` banks and 1.2 mW for each
 of the four ``fakeregfile_128x64`` staging memories, 52.8 mW for all SRAMs. These are estimates,

@@ -5,7 +5,7 @@ SCL ports and registers
 The block is seen through the ports of ``scl_top``: four pixel input and four pixel output
 stripes, a 128-bit AXI4 master for the stress map, a request and acknowledge register port, and
 scan. Inside, the top reaches each partition ``scl_stripe`` through its pixel ports and a 32-bit
-stripe port each way. This page gives every port, beat and register with the outcome wherever
+stripe port each way. This page gives the ports, beats and registers, with the outcome wherever
 two requests meet. The arithmetic, the counter loop and the streaming rules that stand behind
 them are given in *SCL specification*.
 
@@ -58,8 +58,8 @@ Pixel ports
 - Each accepted pixel appears at the outputs exactly ``PIXEL_LATENCY`` = 16 clk_pix cycles later,
   with vo_valid, vo_sol and vo_sof equal to the input flags. A cycle with vo_valid at 0 carries
   vo_wrgb, vo_sol and vo_sof at 0.
-- The output value follows the arithmetic of *SCL specification*. With every register at its
-  reset value, W is 0 and R, G and B pass unchanged.
+- The output value follows the arithmetic of *SCL specification*. With all registers at their
+  reset values, W is 0 and R, G and B pass unchanged.
 - vi<s> drives ``u_stripe<s>`` directly, with no register of the top between.
 
 Register port
@@ -73,8 +73,8 @@ An access is a four-phase handshake on clk_reg.
 #. The block then lowers reg_ack. The host may raise reg_req again once it sees reg_ack low.
 
 The host keeps address, direction and data stable while reg_req is high. Only one access is in
-progress at a time, so register accesses never overlap each other. Every access is acknowledged,
-including reserved addresses and refused writes.
+progress at a time, and register accesses cannot overlap. All accesses are acknowledged,
+including those to reserved addresses and refused writes.
 
 .. csv-table::
    :header: "Addresses", "Space"
@@ -115,7 +115,7 @@ one for writes, and only INCR bursts of 16-byte beats.
   holds N = WIDTH/4 cells of 8 bytes, little endian, in N/2 beats. The sum is taken modulo 2^40.
 - A row is cut into bursts of 16 beats. The last burst carries the rest, 4 to 16 beats, since
   WIDTH is a multiple of 32.
-- BASE and the strides are multiples of 256 bytes, and every burst starts 256-byte aligned and
+- BASE and the strides are multiples of 256 bytes, and each burst starts 256-byte aligned and
   carries at most 256 bytes. No burst crosses a 4 KB boundary.
 - A read burst is issued only when the read staging FIFO has room for all of its beats, so
   RREADY never throttles the fabric. An AW is issued only when its whole burst is in the write
@@ -154,8 +154,8 @@ Partition ports
    ``scan_in``, in, 8, "Chain inputs"
    ``scan_out``, out, 8, "Chain outputs"
 
-Every partition input goes first to a flop and every output comes from one. All ports are on
-clk_pix, and every output is 0 in reset.
+Each partition input goes first to a flop and each output comes from one. All ports are on
+clk_pix, and the outputs are 0 in reset.
 
 Stripe port beats
 -----------------
@@ -213,7 +213,7 @@ beats as follows.
 Top registers
 =============
 
-Every top register is reset by rst_pix_n only, since the register file runs on clk_pix.
+The top registers are reset by rst_pix_n only, since the register file runs on clk_pix.
 
 .. csv-table::
    :header: "Address", "Name", "Bits", "Access", "Reset", "Description"
@@ -247,7 +247,7 @@ Partition registers
 
 The partition registers exist in each partition as a shadow and an active copy, reset by
 rst_pix_n to 0. Writes go to the shadow of all four partitions. Reads return the shadow of the
-partition selected by RD_STRIPE. A commit copies every shadow to its active copy.
+partition selected by RD_STRIPE. A commit copies the shadows to their active copies.
 
 .. csv-table::
    :header: "Address", "Offset", "Name", "Bits", "Access", "Description"
@@ -296,12 +296,12 @@ Where requests meet
    "LOAD_START to the active half", "Discarded. No load is then open, so its cell beats and LOAD_END are discarded too."
    "Cell data with no load open", "Discarded."
    "LOAD_END with no load open", "Discarded."
-   "Load beats after an underrun abandoned the load", "Discarded until the next LOAD_START, so late data is never stored as the next row."
+   "Load beats after an underrun abandoned the load", "Discarded until the next LOAD_START. Late data is not stored as the next row."
    "SWAP and UNDERRUN events of one swap", "Either order. The top handles them independently."
    "COMMIT_DONE and the SWAP of the sof that applied it", "Either order."
    "Disable while a writeback is in progress", "A half released before the disable is still written back. The two resident rows are not."
    "Reset during a register access", "rst_pix_n: the access waits and completes after the pixel domain leaves reset. rst_reg_n: the access may or may not have been carried out, and it is not acknowledged."
-   "Reset during an AXI transfer", "rst_pix_n: the master completes every W beat owed and takes every R beat and B response before the crossing is cleared. rst_fab_n: every transfer in flight is dropped on both sides, and loads in flight end with LOAD_END(error)."
+   "Reset during an AXI transfer", "rst_pix_n: the master completes the W beats owed and takes all outstanding R beats and B responses before the crossing is cleared. rst_fab_n: every transfer in flight is dropped on both sides, and loads in flight end with LOAD_END(error)."
    "Reset during a stripe port transfer", "Both ends are in the pixel domain and reset together, so beats and credits in flight are cleared on both sides."
 
 Resets at the ports

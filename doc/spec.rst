@@ -4,7 +4,7 @@ SCL specification
 
 The static color limiter (SCL) sits between the scaler and the panel compensation block of the
 8K WRGB OLED TV processor. It splits each linear RGB pixel into white and color drive, keeps a
-stress count for each emitter of every 4x4-pixel cell of the panel, and moves luminance away from
+stress count for each emitter of each 4x4-pixel cell of the panel, and moves luminance away from
 an emitter of a cell once that emitter is stressed.
 
 The panel is driven as four stripes of 1,920 pixels. Each stripe has its own partition, which
@@ -127,8 +127,8 @@ The output pixel is ``vo_wrgb = {W', X'_r, X'_g, X'_b}``.
 - A tie between cw and cmax counts as color stressed.
 - The first term of each d is the gamut headroom of the receiving emitters, and TOL is the
   luminance tolerance. Because k is at most 1.0, the amount moved into or out of a color channel
-  is at most d. The saturations of X'_c can therefore never act. They are kept so that every
-  intermediate value is closed over its width, and coverage will show them unreachable.
+  is at most d. The saturations of X'_c therefore cannot act. They are kept to close each intermediate
+  value over its width, and coverage will show them unreachable.
 - Example: R = G = B = 2048, CR = CG = CB = 0x400 and KR = KG = KB = 0x800 give W = 2048 and
   X = 0. With cw = 5000, color counters 0, THRESH = 4000 and TOL = 256, the white emitter is
   stressed, d = 256 and the output is {1792, 256, 256, 256}.
@@ -160,7 +160,7 @@ pixels). Once per cell and line the counter is updated from the value that the c
    c' = min(65535, max(0, c + sum_e - LEAK_e))
 
 A line of a cell row thus adds its stress and removes one leak. The counter saturates at both
-ends, so a stressed cell never wraps, and an unstressed cell leaks down to zero.
+ends. A stressed cell cannot wrap, and an unstressed cell leaks down to zero.
 
 Raster, cells and counter banks
 ===============================
@@ -174,9 +174,9 @@ R = LINES/4 cell rows.
   since sof, which is line 0. A valid pixel with sof is a line start whether or not sol is set.
 - cell = col >> 2 and row = line >> 2.
 - A pixel with col >= WIDTH or line >= LINES is outside the raster. It is decomposed with zero
-  counters and updates nothing. Column and line tests compare with "at least", so a wrong or
-  changed size cannot run a counter past its end.
-- Pixels before the first sof after enable, and every pixel while video is disabled, are
+  counters and updates nothing. Column and line tests compare with "at least" to avoid running
+  a counter past its end after a wrong or changed size.
+- Pixels before the first sof after enable, and all pixels while video is disabled, are
   decomposed with zero counters and update nothing.
 
 A counter word is 64 bits, with W in [15:0], R in [31:16], G in [47:32] and B in [63:48]. DRAM
@@ -194,8 +194,8 @@ Counter loop
 ============
 
 The counters of cell c are read from its bank when the cell's first pixel (col = 4c) is accepted
-at the input register. The read completes before that pixel reaches level 3, so no prefetch is
-needed. Every pixel of the cell on that line uses the counters of that read.
+at the input register. The read completes before that pixel reaches level 3, and no prefetch is
+needed. All pixels of the cell on that line use the counters of that read.
 
 - The update of a cell is formed when its fourth pixel (col = 4c+3) has passed the stress curve.
   A partial last cell is updated when its line ends, at the next line start, sof or disable. The
@@ -205,12 +205,12 @@ needed. Every pixel of the cell on that line uses the counters of that read.
   them if the line ends first.
 - A read of a cell whose update is held, or is still queued for its SRAM write, returns that
   update (forwarding).
-- While the active half is invalid (see `Row streaming`_), every counter read returns zero. The
-  updates are still written into the half, which is never written back.
+- While the active half is invalid (see `Row streaming`_), counter reads return zero. The
+  updates are still written into the half, which is not written back.
 
 Together these rules make the counters independent of timing. Once runt lines drop out, two reads
 of one cell are at least 32 valid pixels apart, and forwarding covers any update that has not
-reached the SRAM by then. So every read sees every earlier update of that cell.
+reached the SRAM by then. A read therefore sees all earlier updates of its cell.
 
 Bank slots
 ----------
@@ -263,7 +263,7 @@ Row streaming
 
 Each bank half carries a valid flag, a 12-bit row tag and a loading flag. Reset, disable and an
 underrun clear the valid flag. A load sets it only when it completes without error. Only a valid
-half is ever written back, so a half that was never loaded can never overwrite the map.
+half is written back, which keeps a half that was not loaded from overwriting the map.
 
 Swaps
 -----
@@ -292,20 +292,20 @@ The top handles the SWAP events of each stripe in order.
 #. If a half was released with wb_valid set, the top writes row wb_row back. It grants the
    partition WB_GRANT bursts of up to 64 port beats (one AXI burst of 16 beats). On each grant
    the partition sends the next beats of the released half in cell order from cell 0, two beats
-   a cell. It starts reading the half no sooner than 32 cycles after the swap, so every update
-   still in the loop has landed.
+   a cell. It starts reading the half no sooner than 32 cycles after the swap, by which time the
+   updates still in the loop have landed.
 #. The top then loads row (new_row + 1) mod R into the released half. It sends LOAD_START for
-   that half only after every writeback beat of the half has reached it, so no cell is
+   that half only after all writeback beats of the half have reached it. No cell is then
    overwritten before it has been read out. LOAD_START sets the tag, clears valid, sets loading
    and resets the cell pointer. The cell beats fill cells in order, and LOAD_END sets valid only
    if it reports no error, exactly 2N beats arrived, and the load is still open.
-#. A read of a row is never issued while a write of the same row of that stripe is outstanding,
+#. A read of a row is not issued while a write of the same row of that stripe is outstanding,
    that is from its first grant until the B response of its last burst. In normal operation this
-   never waits. It binds at small rasters, where (new_row + 1) mod R can equal the row just
+   rule does not wait. It binds at small rasters, where (new_row + 1) mod R can equal the row just
    released.
 
 At enable, the top sends the ENABLE beat to the four partitions and then loads row 0 into half 0
-and row 1 into half 1 of every stripe. Eight rows of 2 x WIDTH bytes pass the read staging FIFO at
+and row 1 into half 1 of each stripe. Eight rows of 2 x WIDTH bytes pass the read staging FIFO at
 four bytes a cycle, which takes 4 x WIDTH clk_pix cycles (7.0 us at 8K) plus the fabric's read
 latency. The first sof must come no sooner, or row 0 underruns.
 
@@ -313,9 +313,9 @@ Special cases
 -------------
 
 - **Underrun.** A row that is not loaded when its first line starts runs with zero counters. Its
-  half is invalid, so its updates are never written back. The partition sets its sticky
+  half is invalid, and its updates are not written back. The partition sets its sticky
   underrun bit and sends an UNDERRUN event with the row, which sets the stripe's STATUS bit.
-  Late load data for that row is discarded, never stored as the next row. At the first swap
+  Late load data for that row is discarded rather than stored as the next row. At the first swap
   after enable no half is active yet, and an underrun then activates half 0.
 - **Early sof.** A sof before line LINES restarts the frame at line 0 and swaps to row 0. The
   other half then normally holds the next row of the old frame, so row 0 underruns. The row that
@@ -334,7 +334,7 @@ Special cases
 - **Disable.** Clearing ENABLE sends the ENABLE beat with enable 0. The partitions clear both
   valid flags and stop updates. The updates of the two resident rows are not written back, while
   a writeback of a half released before the disable is completed. Whether a load requested
-  before the disable still runs is free, since its data is never used. STATUS shows streaming
+  before the disable still runs is free, since its data is not used. STATUS shows streaming
   busy until the last transfer has ended.
 
 Stripe port
@@ -350,13 +350,12 @@ beat only with a credit. The receiver returns a credit as a one-cycle pulse when
 of its buffer of ``PORT_BUFFER`` entries.
 
 - Receive buffers always drain. The top grants a writeback burst only when the write staging
-  FIFO has room for all of it, so granted cell beats never wait at the top, and the event and
-  reply sinks always accept. Credits used by replies and events therefore always return, and a
-  SWAP event never waits for a grant.
-- The top has at most one writeback grant open at a time, so a burst in the write staging FIFO
-  never mixes stripes.
+  FIFO has room for all of it, and the event and reply sinks always accept. Credits used by
+  replies and events therefore return, and a SWAP event does not wait for a grant.
+- The top has at most one writeback grant open at a time. A burst in the write staging FIFO
+  thus holds cells of one stripe only.
 - The port receivers, their buffers and the credit counters are behind the always-enabled clock
-  gate, so no beat or credit is lost while another gate is shut.
+  gate. No beat or credit is lost while another gate is shut.
 
 The top registers the bus at each partition's edge and adds a stage for about every 120 um of
 channel (``STRIPE_HOPS`` = 3, 2, 2, 1 for stripes 0 to 3). The buffer depth follows from the
@@ -375,7 +374,7 @@ Registers come in two groups.
   curves) live in each partition in a shadow and an active copy. Writes are broadcast to the
   four shadows and reads return the shadow of the stripe selected by RD_STRIPE.
 
-Setting CTRL.COMMIT copies every shadow into its active copy. While video is disabled the top
+Setting CTRL.COMMIT copies the shadows into their active copies. While video is disabled the top
 sends COMMIT at once and each partition applies it on arrival. While video runs the commit must
 reach all four partitions inside one frame.
 
@@ -409,7 +408,7 @@ The three clocks are asynchronous to each other. They cross only at these points
 - reg to pix and back by a four-phase request and acknowledge, with address and data held
   stable
 
-No configuration crosses quasi-statically. The AXI master gets every address in its commands.
+No configuration crosses quasi-statically. The AXI master gets each address in its commands.
 
 Modes are ``func`` and ``shift``. In ``shift`` each clock port carries the 100 MHz shift clock and
 keeps its name, with a 10 ns period, and scan_en is 1. Capture uses the ``func`` timing.
@@ -418,8 +417,8 @@ Resets
 ------
 
 Each domain has its own active-low reset port (rst_pix_n, rst_fab_n, rst_reg_n), synchronized at
-the top by ``scl_sync`` chains. The kit has no scan flop with an asynchronous reset, so every flop
-uses a synchronous reset and every clock must run during a reset. The synchronized rst_pix_n
+the top by ``scl_sync`` chains. The kit has no scan flop with an asynchronous reset. All flops
+therefore use a synchronous reset, and all clocks must run during a reset. The synchronized rst_pix_n
 reaches the four partitions and the top's pixel logic on the same clock edge.
 
 The minimum length of each reset, alone or together with the others, is 16 clk_reg cycles
@@ -430,15 +429,15 @@ clock gates, and the acknowledge round trip of each crossing.
    :header: "Reset", "What it does"
    :widths: 18, 82
 
-   rst_pix_n alone, "Resets the partitions, the register file and the stream sequencer. Both halves of every partition become invalid, video is disabled and the registers take their reset values. The AXI master issues nothing new, sends every W beat owed for an issued AW, takes every outstanding R beat and B response, and only then clears its side of the crossings. Rows being written back may be left partly written, cell by cell. Register accesses wait."
+   rst_pix_n alone, "Resets the partitions, the register file and the stream sequencer. Both halves of each partition become invalid, video is disabled and the registers take their reset values. The AXI master issues nothing new, sends every W beat owed for an issued AW, takes every outstanding R beat and B response, and only then clears its side of the crossings. Rows being written back may be left partly written, cell by cell. Register accesses wait."
    rst_fab_n alone, "Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface reset, so transactions in flight are dropped on both sides of the interface. The pixel side freezes its pointers until the fabric side acknowledges, ends each load in flight with LOAD_END(error), and drops the writes in flight. Video and registers are unaffected."
    rst_reg_n alone, "Resets the register port front end and its side of the handshake. An access in progress may or may not have reached the register file, and it gets no acknowledge."
-   together, Every domain returns to its reset state. The order in which the resets are released is free.
+   together, All domains return to their reset state. The order in which the resets are released is free.
 
 Crossings are reset as a unit. On a reset of either side, the pixel side freezes its FIFO
 pointers and requests a stop. The fabric side completes what it owes, acknowledges, and then both
-sides clear their pointers together, so a Gray pointer never jumps by several codes. A domain's
-internal reset is held after its port reset ends until every crossing that it owns has been
+sides clear their pointers together. A Gray pointer thus cannot jump by several codes. A domain's
+internal reset is held after its port reset ends until each crossing that it owns has been
 acknowledged. When transactions are still outstanding at the end of the minimum length, the
 pixel domain's internal reset lasts until they drain.
 
@@ -451,9 +450,9 @@ Clock gating
 ------------
 
 The idle power target (clocks running, no valid pixels) is met by gating each partition's clock
-at its root. Four ``scl_icg`` gates sit at the partition's clock root, and every
-flop of the partition is behind exactly one of them. Each enable includes the reset, so a gate is
-open during reset and gated flops see the synchronous reset.
+at its root. Four ``scl_icg`` gates sit at the partition's clock root, and each flop of the
+partition is behind one of them. Each enable includes the reset, which opens the gate during
+reset and lets gated flops see the synchronous reset.
 
 .. csv-table::
    :header: "Gate", "Flops", "Enable"
@@ -464,32 +463,32 @@ open during reset and gated flops see the synchronous reset.
    GATE_BANK, "counter loop, banks (SRAM clocks), streaming", "any bank access, update or streaming work pending, or reset"
    GATE_REG, shadow and active register copies, "a register write, a commit being applied, or reset"
 
-Except for GATE_ALWAYS, each enable is a register computed one cycle ahead of need. Every branch
+Except for GATE_ALWAYS, each enable is a register computed one cycle ahead of need. Each branch
 of the tree thus starts with one gate and can be balanced. GATE_ALWAYS takes reset straight from
-the pin because a gate that powers up shut would otherwise never let its own enable register see
-reset. In shift mode scan_en opens every gate.
+the pin because a gate that powers up shut would otherwise keep reset from its own enable
+register. In shift mode scan_en opens all gates.
 
-The top gates its own clk_pix logic the same way where this saves idle power (sequencer idle,
+The top gates its clk_pix logic the same way where this saves idle power (sequencer idle,
 AXI idle). Its clk_fab and clk_reg logic is not gated.
 
 Scan
 ----
 
-Every flop is a scan flop (``SDFH*``). The chains are stitched by location after placement. The
+All flops are scan flops (``SDFH*``). The chains are stitched by location after placement. The
 partition has eight chains, and its scan_out is tied to 0 in the RTL until stitching. The top
 passes eight chains through each partition and adds chains of its own for each clock, numbered
-as in *SCL ports and registers*. A chain never mixes clock domains. The test enable of every
-clock gate is scan_en.
+as in *SCL ports and registers*. No chain mixes clock domains. The test enable of the clock
+gates is scan_en.
 
 Floorplan
 =========
 
 The die is a 1.6:1 rectangle. The four partitions stand in a row from the west edge, and the
-top's own region is a strip at the east edge. Two top channels, at most 12 um wide, run the
+top region is a strip at the east edge. Two top channels, at most 12 um wide, run the
 length of the die. The south channel carries the down buses of the stripe ports westward and the
 pixel inputs across to the partitions. The north channel carries the up buses eastward and the
-pixel outputs. ASAP7's M7 is vertical, so the top cannot route east-west over a partition, and
-every east-west top wire runs in a channel. The gaps between partitions hold only power and
+pixel outputs. ASAP7's M7 is vertical, and the top cannot route east-west over a partition.
+All east-west top wires therefore run in the channels. The gaps between partitions hold only power and
 spacing.
 
 .. csv-table::
@@ -527,11 +526,11 @@ Cells and area
 --------------
 
 Utilization here is the area of placed standard cells (taps included, fill and decap not) over
-the core area outside the macros, measured on the final layout. Sign-off's own figure counts the
+the core area outside the macros, measured on the final layout. Sign-off's figure counts the
 macros as used area and reads higher.
 
 The placed count includes the hold and repair buffers that synthesis does not show. Each SRAM
-input needs 50 ps of hold (typical-only view, so an estimate), about five buffers an input unless
+input needs 50 ps of hold (an estimate from the typical-only view), about five buffers an input unless
 the SRAM clocks arrive early by design. Scan adds about 0.3 hold buffers a flop.
 
 .. csv-table::
@@ -542,7 +541,7 @@ the SRAM clocks arrive early by design. Scan adds about 0.3 hold buffers a flop.
    first synthesis of a partition, "20,000 to 21,000 cells"
    SRAM hold buffers in a partition (8 x 73 inputs x 5), "about 2,900 (estimate)"
    SRAM hold buffers in the top (4 x 80 switching inputs x 5), "about 1,600 (estimate)"
-   placed cells in the top's own logic, "13,000"
+   placed cells in the top's logic, "13,000"
    "placed cells of the block (4 x 24,000 + 13,000)", "109,000"
    "mean placed cell area, scan flops and buffers included", about 0.16 um2
    standard-cell area of a partition, "3,840 um2"
@@ -610,8 +609,8 @@ stages of the top the whole 882 ps are the top's, for about 120 um of wire.
 Clock skew
 ----------
 
-The pixel-domain skew target is 100 ps through the hierarchy. Sign-off also holds every register
-on a port path within 45 ps (5% of the period) of the mean clk_pix arrival at every corner. We
+The pixel-domain skew target is 100 ps through the hierarchy. Sign-off also holds each register
+on a port path within 45 ps (5% of the period) of the mean clk_pix arrival at each corner. We
 split the budget over the levels so that both hold.
 
 .. csv-table::
@@ -622,14 +621,14 @@ split the budget over the levels so that both hold.
    one partition's mean from the four partitions' mean (3/4 of the spread), 15 ps
    port registers of a partition from its own mean, 15 ps
    port registers from the partitions' mean (15 + 15), "30 ps, against 45 ps"
-   top's own clk_pix registers from the partitions' mean, 20 ps
+   top's clk_pix registers from the partitions' mean, 20 ps
    any two registers inside a partition, 60 ps
    any two clk_pix registers of the block (20 + 15 + 60), "95 ps, against 100 ps"
 
 IR drop
 -------
 
-The drops of the two levels add, so the 2% limit is shared out. The top has the longer path from
+The drops of the two levels add, and the 2% limit is shared out. The top has the longer path from
 the bumps and takes the larger share.
 
 .. csv-table::
@@ -640,8 +639,8 @@ the bumps and takes the larger share.
    "partition, M6 pins to the cells", 0.4%, 2.8 mV
 
 The analysis counts 1.5 mW for each ``fakeram7_128x64`` (12 mW a partition) and 1.2 mW for each
-``fakeregfile_128x64`` (4.8 mW in the top). The SRAM views carry no usable power, so IR figures
-that include them are estimates.
+``fakeregfile_128x64`` (4.8 mW in the top). IR figures that include them are estimates, because
+the SRAM views carry no usable power.
 
 Bandwidth
 ---------
