@@ -330,7 +330,8 @@ Special cases
   its first pixel, and its update waits for its fourth pixel or the line end.
 - **AXI read error.** A load that sees an error response ends with LOAD_END(error). Its half
   stays invalid, and the row underruns when it becomes due. STATUS records the read error.
-- **AXI write error.** STATUS records the write error. The row in DRAM is then undefined.
+- **AXI write error.** STATUS records the write error. The cells of the failed burst are then
+  undefined in DRAM.
 - **Disable.** Clearing ENABLE sends the ENABLE beat with enable 0. The partitions clear both
   valid flags and stop updates. The updates of the two resident rows are not written back, while
   a writeback of a half released before the disable is completed. Whether a load requested
