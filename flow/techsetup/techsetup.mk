@@ -1,0 +1,10 @@
+# TECHNOLOGY SET-UP
+FLOW_HOME ?= /opt/orfs/flow
+TECHSETUP_DIR ?= build/techsetup
+
+.PHONY: techsetup
+techsetup: $(TECHSETUP_DIR)/techsetup.mk
+
+$(TECHSETUP_DIR)/techsetup.mk: flow/techsetup/techsetup.py flow/techsetup/liberty.py flow/techsetup/margins.toml
+	$(PYTHON) flow/techsetup/techsetup.py --platform $(FLOW_HOME)/platforms/asap7 \
+	  --margins flow/techsetup/margins.toml --out $(TECHSETUP_DIR)
