@@ -36,8 +36,8 @@ CLOCK_BUFFERS = ["BUFx4f", "BUFx6f", "BUFx12f", "BUFx16f"]
 CLOCK_ROOT = "BUFx16f"
 CLOCK_REASON = ("The f family has the least delay of each size, with rise and fall within 10% of each other at a "
                 "40 ps input slew and 20 fF. Below x4 the output slew at 20 fF passes 80 ps at the slow corner, "
-                "too slow for leaf nets under the clock slew limit. LVT, which the flow names first, keeps the "
-                "insertion delay and so the unshared OCV short.")
+                "too slow for leaf nets under the clock slew limit. Both levels build their trees from one "
+                "flavour, RVT, so that the top's and the partitions' insertion delays scale alike from SS to FF.")
 HOLD_BUFFERS = ["BUFx2", "BUFx4"]
 HOLD_REASON = ("RVT is the slowest flavour of the kit and leaks least, and counts nothing against the SLVT cap. "
                "BUFx2 gives the most delay per area on a light net. BUFx4 serves where the hold point drives a "
@@ -95,8 +95,7 @@ def find_no_scan_twin(cells):
 
 def find_falling_edge(cells):
     return {base_name(c.name) for c in cells.values()
-            if c.sequential and c.sequential["kind"] == "ff" and not scan_cell(c)
-            and c.sequential["clocked_on"].startswith("!")}
+            if c.sequential and c.sequential["kind"] == "ff" and c.sequential["clocked_on"].startswith("!")}
 
 
 def find_latches(cells):
@@ -105,6 +104,32 @@ def find_latches(cells):
 
 def find_multi_output(cells):
     return {base_name(c.name) for c in cells.values() if not c.sequential and len(c.outputs()) > 1}
+
+
+def dont_use_groups(cells, names, platform_list):
+    groups = {"platform": list(platform_list)}
+    found = {
+        "no_scan_twin": find_no_scan_twin(cells),
+        "falling_edge": find_falling_edge(cells),
+        "latch": find_latches(cells),
+        "multi_output": find_multi_output(cells),
+    }
+    taken = set()
+    for pattern in groups["platform"]:
+        taken.update(matches(pattern, names))
+    for group, bases in found.items():
+        patterns = []
+        for base in sorted(bases):
+            pattern = f"{base}_ASAP7_75t_*"
+            if set(matches(pattern, names)) - taken:
+                patterns.append(pattern)
+                taken.update(matches(pattern, names))
+        groups[group] = patterns
+    for group, patterns in groups.items():
+        for pattern in patterns:
+            if not matches(pattern, names):
+                sys.exit(f"techsetup: don't-use pattern {pattern} ({group}) matches no cell of the kit")
+    return groups, taken
 
 
 def matches(pattern, names):
@@ -239,7 +264,7 @@ def main():
     parser.add_argument("--platform", required=True, type=pathlib.Path)
     parser.add_argument("--margins", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
-    parser.add_argument("--clock-vt", default="L", choices=VT_TAGS, help="flavour of the clock tree buffers")
+    parser.add_argument("--clock-vt", default="R", choices=VT_TAGS, help="flavour of the clock tree buffers")
     parser.add_argument("--clock-layer", default="M5")
     args = parser.parse_args()
     platform = args.platform.resolve()
@@ -250,30 +275,17 @@ def main():
     names = sorted(cells)
 
     # DON'T USE
-    groups = {"platform": platform_dont_use(platform)}
-    found = {
-        "no_scan_twin": find_no_scan_twin(cells),
-        "falling_edge": find_falling_edge(cells),
-        "latch": find_latches(cells),
-        "multi_output": find_multi_output(cells),
-    }
-    taken = set()
-    for pattern in groups["platform"]:
-        taken.update(matches(pattern, names))
-    for group, bases in found.items():
-        patterns = []
-        for base in sorted(bases):
-            pattern = f"{base}_ASAP7_75t_*"
-            if set(matches(pattern, names)) - taken:
-                patterns.append(pattern)
-                taken.update(matches(pattern, names))
-        groups[group] = patterns
-    for group, patterns in groups.items():
-        for pattern in patterns:
-            if not matches(pattern, names):
-                sys.exit(f"techsetup: don't-use pattern {pattern} ({group}) matches no cell of the kit")
+    # After the scan swap every flop is an SDFH, which the resizer may then size. The synthesis list keeps the
+    # platform's bar on every scan flop, so that Yosys maps only plain flops.
+    platform_list = platform_dont_use(platform)
+    if "SDF*" not in platform_list:
+        sys.exit("techsetup: the platform's don't-use list no longer bars SDF*")
+    groups, taken = dont_use_groups(cells, names, platform_list)
+    scan_groups, scan_taken = dont_use_groups(cells, names, [p for p in platform_list if p != "SDF*"])
     if not any(fnmatch.fnmatchcase("DFFHQx4_ASAP7_75t_R", p) for p in groups["no_scan_twin"]):
         sys.exit("techsetup: DFFHQx4 was expected among the flops without a scan twin")
+    if any(fnmatch.fnmatchcase("SDFHx1_ASAP7_75t_R", p) for ps in scan_groups.values() for p in ps):
+        sys.exit("techsetup: the list after the scan swap bars SDFH")
 
     # CLOCK TREE AND HOLD
     clock_cells = [f"{name}_ASAP7_75t_{args.clock_vt}" for name in CLOCK_BUFFERS]
@@ -283,7 +295,7 @@ def main():
     for cell in clock_cells + hold_cells:
         if cell not in cells:
             sys.exit(f"techsetup: {cell} is not in the kit")
-        if cell in taken:
+        if cell in taken or cell in scan_taken:
             sys.exit(f"techsetup: {cell} is on the don't-use list")
         output = cells[cell].pins[cells[cell].outputs()[0]]
         if output["function"] != "A":
@@ -307,6 +319,10 @@ def main():
         cells_toml += [f"[dont_use.{group}]", f"reason = {toml_string(DONT_USE_REASONS[group])}",
                        "cells = [" + ", ".join(f'"{p}"' for p in patterns) + "]", ""]
         dont_use += patterns
+    cells_toml += ["[dont_use.after_scan_swap]",
+                   "reason = " + toml_string("From the scan swap on, SDF* gives way to the falling-edge scan flops "
+                                             "alone, so the resizer may size the SDFH flops the netlist holds."),
+                   "cells = [" + ", ".join(f'"{p}"' for ps in scan_groups.values() for p in ps) + "]", ""]
     cells_toml += ["[clock_tree]", f"reason = {toml_string(CLOCK_REASON)}",
                    "cells = [" + ", ".join(f'"{c}"' for c in clock_cells) + "]", f'root = "{clock_root}"',
                    "# area um2, rise and fall delay and worst slew in ps at 40 ps and 20 fF (SS 0.63 V 100 C)"]
@@ -331,7 +347,9 @@ def main():
     (out / "margins.tcl").write_text("\n".join(margins_tcl) + "\n")
     (out / "margins.toml").write_text(args.margins.read_text())
 
-    make = [f"TECHSETUP_DONT_USE_CELLS := {' '.join(dont_use)}",
+    scan_dont_use = [pattern for patterns in scan_groups.values() for pattern in patterns]
+    make = [f"TECHSETUP_DONT_USE_CELLS_SYNTH := {' '.join(dont_use)}",
+            f"TECHSETUP_DONT_USE_CELLS := {' '.join(scan_dont_use)}",
             f"TECHSETUP_CTS_BUF_LIST := {' '.join(clock_cells)}",
             f"TECHSETUP_CTS_ROOT_BUF := {clock_root}",
             f"TECHSETUP_HOLD_CELLS := {' '.join(hold_cells)}",
