@@ -2,12 +2,26 @@
 # Each prints one line, CHECK NAME PASS|FAIL FIGURE LIMIT, and exits non-zero on a fail.
 PYTHON ?= /usr/bin/python3
 CHECK_RUN = cd $(CURDIR) && nice -n 10 $(PYTHON) scripts
-CHECK_NAMES = xcheck
+CHECK_NAMES = xcheck slvt utilization channels
 
 .PHONY: checks check-selftest $(addprefix check-,$(CHECK_NAMES))
 
 check-xcheck:
 	$(CHECK_RUN)/check_xcheck.py
+
+# Layout checks read the latest database of each level unless one is given.
+CHECK_STRIPE_DB ?=
+CHECK_TOP_DB ?=
+check_db = $(if $(2),--$(1) $(abspath $(2)))
+
+check-slvt:
+	$(CHECK_RUN)/check_slvt.py $(call check_db,stripe,$(CHECK_STRIPE_DB)) $(call check_db,top,$(CHECK_TOP_DB))
+
+check-utilization:
+	$(CHECK_RUN)/check_utilization.py $(call check_db,stripe,$(CHECK_STRIPE_DB))
+
+check-channels:
+	$(CHECK_RUN)/check_channels.py $(call check_db,top,$(CHECK_TOP_DB))
 
 # Every check runs, and the target fails at the end if any failed.
 checks:
@@ -17,12 +31,17 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
 # SELF-TEST ON BAD INPUTS
-# Each check must fail on its own small bad input under tests/checks/.
+# Each check must fail on its own small bad input under tests/checks/, by a measured figure and not because it
+# could not run.
 CHECK_BAD = tests/checks
 check_expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | tail -1; \
-  if [ $$status -eq 0 ] || ! echo "$$out" | grep -q "^CHECK $(2) FAIL "; then \
+  if [ $$status -eq 0 ] || ! echo "$$out" | grep -q "^CHECK $(2) FAIL " || echo "$$out" | grep -q "^CHECK $(2) FAIL none "; then \
     echo "selftest: $(2) did not fail on its bad input"; exit 1; fi
 
 check-selftest:
 	@$(call check_expect_fail,$(CHECK_RUN)/check_xcheck.py --rtl $(CHECK_BAD)/xcheck/scl_top.v,xcheck)
+	@$(call check_expect_fail,$(CHECK_RUN)/check_slvt.py --stripe $(CHECK_BAD)/slvt/stripe.json \
+	  --top $(CHECK_BAD)/slvt/top.json,slvt)
+	@$(call check_expect_fail,$(CHECK_RUN)/check_utilization.py --stripe $(CHECK_BAD)/utilization/stripe.json,utilization)
+	@$(call check_expect_fail,$(CHECK_RUN)/check_channels.py --top $(CHECK_BAD)/channels/top.json,channels)
 	@echo "selftest: every check failed on its bad input"

@@ -87,3 +87,40 @@ def report_figure(report, key, path):
         return float(value)
     except (TypeError, ValueError):
         raise CheckError(f"{path}: figure {key} is not a number: {value!r}")
+
+
+# DATABASE CENSUS
+STAGES = ["6_final.odb", "5_3_fillcell.odb", "5_2_route.odb", "5_1_grt.odb", "4_1_cts.odb", "3_5_place_dp.odb",
+          "3_4_place_resized.odb", "3_3_place_gp.odb"]
+
+
+def latest_database(results):
+    for stage in STAGES:
+        if (Path(results) / stage).is_file():
+            return Path(results) / stage
+    raise CheckError(f"no placed database (3_3_place_gp.odb or later) in {results}")
+
+
+def census(path, timeout=600):
+    path = need_file(path)
+    if path.suffix == ".json":
+        return json.loads(path.read_text())
+    command = ["openroad", "-python", "-exit", "-no_init", "-no_splash", str(ROOT / "scripts" / "odb_census.py"),
+               str(path)]
+    status, output = run(command, timeout)
+    for line in output.splitlines():
+        if line.startswith("CENSUS "):
+            return json.loads(line[len("CENSUS "):])
+    raise CheckError(f"openroad could not read {path} (exit {status}): {output.strip()[-300:]}")
+
+
+def cell_kind(name, master):
+    if not (master["type"].startswith("CORE") and "_ASAP7_75t_" in name):
+        return "macro"
+    if name.startswith("TAPCELL") or master["type"] == "CORE_WELLTAP":
+        return "tap"
+    if name.startswith("DECAP"):
+        return "decap"
+    if name.startswith("FILLER") or master["type"] == "CORE_SPACER":
+        return "fill"
+    return "cell"
