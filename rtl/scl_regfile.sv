@@ -119,6 +119,7 @@ module scl_regfile
   logic [3:0]  reply_event;
   logic [3:0][3:0] frame_starts_next;
   logic        starts_equal;
+  logic [31:0] event_beat;
 
   // ACCESS DECODE
   assign decode = acc_state_q == A_DECODE;
@@ -134,10 +135,11 @@ module scl_regfile
   // UP EVENTS
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      swap_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && up_data[s][31:28] == EV_SWAP;
-      frame_start_event[s] = swap_event[s] && up_data[s][27];
-      commit_done_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && up_data[s][31:28] == EV_COMMIT_DONE;
-      underrun_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && up_data[s][31:28] == EV_UNDERRUN;
+      event_beat = up_data[s];
+      swap_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && event_beat[31:28] == EV_SWAP;
+      frame_start_event[s] = swap_event[s] && event_beat[27];
+      commit_done_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && event_beat[31:28] == EV_COMMIT_DONE;
+      underrun_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && event_beat[31:28] == EV_UNDERRUN;
       reply_event[s] = up_valid[s] && up_kind[s] == KIND_REG;
       frame_starts_next[s] = frame_starts_q[s] + {3'd0, frame_start_event[s]};
     end

@@ -94,11 +94,24 @@ module scl_stream_seq
   } reader_t;
 
   // per-stripe jobs
-  job_t [3:0][1:0]   job_q;
+  job_t              job_head_q [4];    // job being worked on
+  job_t              job_next_q [4];    // job waiting behind it
   logic [3:0][1:0]   job_count_q;
   job_state_t        job_state_q [4];
   job_state_t        job_state_d [4];
-  job_t [3:0][1:0]   job_d;
+  job_t              job_head_d [4];
+  job_t              job_next_d [4];
+  job_t              seq_head;
+  job_t              queue_head;
+  job_t              queue_next;
+  job_t              w_request_head;
+  job_t              r_request_head;
+  job_t              swap_job;
+  job_t              w_head;
+  job_t              w_head_pick;
+  job_t              r_head;
+  logic [31:0]       event_beat;
+  logic [31:0]       queue_beat;
   logic [3:0][1:0]   job_count_d;
   logic [3:0]        job_pop;
   logic [3:0]        end_fill;
@@ -211,25 +224,26 @@ module scl_stream_seq
   // SWAP EVENTS
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      swap_release[s] = up_valid[s] && up_kind[s] == KIND_EVENT && up_data[s][31:28] == EV_SWAP
-                     && up_data[s][26];
-      swap_half[s] = up_data[s][25];
-      swap_next_row[s] = (up_data[s][11:0] >= last_row) ? 12'd0 : up_data[s][11:0] + 12'd1;
+      event_beat = up_data[s];
+      swap_release[s] = up_valid[s] && up_kind[s] == KIND_EVENT && event_beat[31:28] == EV_SWAP && event_beat[26];
+      swap_half[s] = event_beat[25];
+      swap_next_row[s] = (event_beat[11:0] >= last_row) ? 12'd0 : event_beat[11:0] + 12'd1;
     end
   end
 
   // JOB SEQUENCE
   always_comb begin
     for (int s = 0; s < 4; s++) begin
+      seq_head = job_head_q[s];
       job_state_d[s] = job_state_q[s];
       job_pop[s] = 1'b0;
       end_fill[s] = 1'b0;
       case (job_state_q[s])
         J_IDLE: begin
           if (job_count_q[s] != 2'd0) begin
-            if (job_q[s][0].do_wb) begin
+            if (seq_head.do_wb) begin
               job_state_d[s] = J_WB_WAIT;
-            end else if (job_q[s][0].do_load && enabled) begin
+            end else if (seq_head.do_load && enabled) begin
               job_state_d[s] = J_LD_WAIT;
             end else begin
               job_pop[s] = 1'b1;
@@ -237,7 +251,7 @@ module scl_stream_seq
           end
         end
         J_WB_WAIT: begin
-          if (!job_q[s][0].do_wb) begin
+          if (!seq_head.do_wb) begin
             job_pop[s] = 1'b1;
           end else if (w_pick && w_pick_stripe == 2'(s)) begin
             job_state_d[s] = J_WB_RUN;
@@ -245,7 +259,7 @@ module scl_stream_seq
         end
         J_WB_RUN: begin
           if (w_done && w_stripe_q == 2'(s)) begin
-            if (job_q[s][0].do_load && enabled) begin
+            if (seq_head.do_load && enabled) begin
               job_state_d[s] = J_LD_WAIT;
             end else begin
               job_pop[s] = 1'b1;
@@ -253,7 +267,7 @@ module scl_stream_seq
           end
         end
         J_LD_WAIT: begin
-          if (!(job_q[s][0].do_load && enabled)) begin
+          if (!(seq_head.do_load && enabled)) begin
             job_pop[s] = 1'b1;
           end else if (r_pick && r_pick_stripe == 2'(s)) begin
             job_state_d[s] = J_LD_RUN;
@@ -287,33 +301,42 @@ module scl_stream_seq
   // sent LOAD_START always runs to its LOAD_END so the partition sees whole frames.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      job_d[s] = job_q[s];
+      queue_head = job_head_q[s];
+      queue_next = job_next_q[s];
+      queue_beat = up_data[s];
+      swap_job = {swap_half[s], queue_beat[24], queue_beat[23:12], enabled, swap_next_row[s]};
       job_count_d[s] = job_count_q[s];
       if (swap_release[s]) begin
-        for (int i = 0; i < 2; i++) begin
-          if (job_d[s][i].half != swap_half[s]) begin
-            job_d[s][i].do_wb = 1'b0;
-            job_d[s][i].do_load = 1'b0;
-          end
+        if (queue_head.half != swap_half[s]) begin
+          queue_head.do_wb = 1'b0;
+          queue_head.do_load = 1'b0;
+        end
+        if (queue_next.half != swap_half[s]) begin
+          queue_next.do_wb = 1'b0;
+          queue_next.do_load = 1'b0;
         end
       end
       if (job_pop[s]) begin
-        job_d[s][0] = job_d[s][1];
+        queue_head = queue_next;
         job_count_d[s] = job_count_d[s] - 2'd1;
       end
       if (swap_release[s]) begin
-        if (job_count_d[s] == 2'd2) begin
-          job_d[s][1] = {swap_half[s], up_data[s][24], up_data[s][23:12], enabled, swap_next_row[s]};
+        if (job_count_d[s] == 2'd0) begin
+          queue_head = swap_job;
         end else begin
-          job_d[s][job_count_d[s][0]] = {swap_half[s], up_data[s][24], up_data[s][23:12], enabled, swap_next_row[s]};
+          queue_next = swap_job;
+        end
+        if (job_count_d[s] != 2'd2) begin
           job_count_d[s] = job_count_d[s] + 2'd1;
         end
       end
       if (start) begin
-        job_d[s][0] = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
-        job_d[s][1] = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
+        queue_head = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
+        queue_next = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
         job_count_d[s] = 2'd2;
       end
+      job_head_d[s] = queue_head;
+      job_next_d[s] = queue_next;
     end
   end
 
@@ -332,7 +355,10 @@ module scl_stream_seq
   end
 
   always_ff @(posedge clk) begin
-    job_q <= job_d;
+    for (int s = 0; s < 4; s++) begin
+      job_head_q[s] <= job_head_d[s];
+      job_next_q[s] <= job_next_d[s];
+    end
   end
 
   // COMMAND ROOM
@@ -345,7 +371,10 @@ module scl_stream_seq
   assign r_mul_go = r_state_q == R_ADDR && !r_mul_q && !mul_busy && !w_mul_go;
   assign mul_start = w_mul_go || r_mul_go;
   assign mul_stripe = w_mul_go ? w_stripe_q : r_stripe_q;
-  assign mul_row = w_mul_go ? job_q[w_stripe_q][0].wb_row : r_row_q;
+  assign w_head = job_head_q[w_stripe_q];
+  assign w_head_pick = job_head_q[w_pick_stripe];
+  assign r_head = job_head_q[r_pick_stripe];
+  assign mul_row = w_mul_go ? w_head.wb_row : r_row_q;
 
   scl_top_addr_mul u_addr (
     .clk(clk),
@@ -366,12 +395,13 @@ module scl_stream_seq
   // FIFO never mixes stripes. A grant waits for room for the whole burst in that FIFO.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      w_request[s] = job_state_q[s] == J_WB_WAIT && job_q[s][0].do_wb && write_open_q[s] == 5'd0;
+      w_request_head = job_head_q[s];
+      w_request[s] = job_state_q[s] == J_WB_WAIT && w_request_head.do_wb && write_open_q[s] == 5'd0;
     end
   end
 
   assign {w_pick, w_pick_stripe} = (w_state_q == W_IDLE && !cross_down) ? pick_next(w_request, w_rr_q) : 3'd0;
-  assign w_cancel = !job_q[w_stripe_q][0].do_wb || cross_down;
+  assign w_cancel = !w_head.do_wb || cross_down;
   assign w_len = (w_grant_left_q >= 8'd16) ? 5'd16 : w_grant_left_q[4:0];
   assign w_used = wfifo_ptr - wfifo_rptr;
   assign w_grant = w_state_q == W_RUN && w_grant_left_q != 8'd0 && !w_cancel && !w_open_q
@@ -480,8 +510,9 @@ module scl_stream_seq
   // READER
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      r_request[s] = job_state_q[s] == J_LD_WAIT && job_q[s][0].do_load && enabled
-                  && !(write_open_q[s] != 5'd0 && write_row_q[s] == job_q[s][0].load_row);
+      r_request_head = job_head_q[s];
+      r_request[s] = job_state_q[s] == J_LD_WAIT && r_request_head.do_load && enabled
+                  && !(write_open_q[s] != 5'd0 && write_row_q[s] == r_request_head.load_row);
     end
   end
 
@@ -505,8 +536,8 @@ module scl_stream_seq
             r_state_q <= R_ADDR;
             r_stripe_q <= r_pick_stripe;
             r_rr_q <= r_pick_stripe;
-            r_half_q <= job_q[r_pick_stripe][0].half;
-            r_row_q <= job_q[r_pick_stripe][0].load_row;
+            r_half_q <= r_head.half;
+            r_row_q <= r_head.load_row;
           end
         end
         R_ADDR: begin
@@ -627,9 +658,9 @@ module scl_stream_seq
           load_abort_q[s] <= 1'b1;
         end
       end
-      if (w_pick && w_pick_stripe == 2'(s)) begin
-        write_row_q[s] <= job_q[s][0].wb_row;
-      end
+    end
+    if (w_pick) begin
+      write_row_q[w_pick_stripe] <= w_head_pick.wb_row;
     end
   end
 
