@@ -1,0 +1,31 @@
+# SCL implementation: model, bench, flow and sign-off of scl_stripe and scl_top.
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+.PHONY: all model cases test-model bench bench-stripe bench-top early ci signoff views clean-signoff
+
+all: signoff
+
+-include models/model.mk
+-include flow/techsetup/techsetup.mk
+-include flow/scl_stripe/stripe.mk
+-include flow/scl_top/top.mk
+
+# REFERENCE MODEL
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+# FUNCTION
+bench-stripe:
+	$(SIGNOFF) run signoff/scl_stripe.toml --only lock,design,bench --out build/signoff/ci_stripe_function
+
+bench-top:
+	$(SIGNOFF) run signoff/scl_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+
+bench: bench-stripe bench-top

@@ -1,0 +1,99 @@
+{
+  "top": "scl_stripe",
+  "files": [
+    "rtl/scl_pkg.sv",
+    "rtl/scl_icg.sv",
+    "rtl/scl_sync.sv",
+    "rtl/scl_sram_sp.sv",
+    "rtl/scl_port_rx.sv",
+    "rtl/scl_port_tx.sv",
+    "rtl/scl_pixel_in.sv",
+    "rtl/scl_decomp.sv",
+    "rtl/scl_stress.sv",
+    "rtl/scl_cbank.sv",
+    "rtl/scl_pixel_out.sv",
+    "rtl/scl_stripe_regs.sv",
+    "rtl/scl_stripe_ctrl.sv",
+    "rtl/scl_stripe.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_pix",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "scl_tb",
+    "files": [
+      "rtl/scl_axi_master.sv",
+      "rtl/scl_chan_link.sv",
+      "rtl/scl_chan_pipe.sv",
+      "rtl/scl_chan_stage.sv",
+      "rtl/scl_cmd_fifo.sv",
+      "rtl/scl_reg_if.sv",
+      "rtl/scl_regfile.sv",
+      "rtl/scl_rst_sync.sv",
+      "rtl/scl_sram_2c.sv",
+      "rtl/scl_stage_fifo.sv",
+      "rtl/scl_stage_fifo_ptr.sv",
+      "rtl/scl_stage_fifo_sync.sv",
+      "rtl/scl_stream_seq.sv",
+      "rtl/scl_top.sv",
+      "rtl/scl_top_addr_mul.sv",
+      "rtl/scl_top_cross_fab.sv",
+      "rtl/scl_top_cross_pix.sv",
+      "rtl/scl_top_drain.sv",
+      "rtl/scl_top_port_rx.sv",
+      "rtl/scl_top_port_tx.sv",
+      "rtl/scl_top_queue.sv",
+      "rtl/scl_top_reg_cdc.sv",
+      "tb/scl_tb_pkg.sv",
+      "tb/scl_axi_mem.sv",
+      "tb/scl_reg_host.sv",
+      "tb/scl_pix_src.sv",
+      "tb/scl_scoreboard.sv",
+      "tb/scl_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_stripe0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/scl_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/scl_stripe/config.mk",
+    "sdc": [
+      "constraints/scl_stripe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gpixel_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

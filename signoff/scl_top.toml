@@ -1,0 +1,36 @@
+include = "signoff/scl_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/scl_top/results/asap7/scl_top/base/1_2_yosys.v"
+odb = "build/scl_top/results/asap7/scl_top/base/6_final.odb"
+gds = "build/scl_top/results/asap7/scl_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scl_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scl_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "scl_stripe"
+lef = "build/scl_stripe/results/asap7/scl_stripe/base/scl_stripe.lef"
+gds = "build/scl_stripe/results/asap7/scl_stripe/base/6_final.gds"
+lib = { slow = "build/scl_stripe/results/asap7/scl_stripe/base/scl_stripe_slow.lib", typical = "build/scl_stripe/results/asap7/scl_stripe/base/scl_stripe_typical.lib", fast = "build/scl_stripe/results/asap7/scl_stripe/base/scl_stripe_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped to scan flops and stitched into chains after placement"
