@@ -2,7 +2,7 @@
 # Each prints one line, CHECK NAME PASS|FAIL FIGURE LIMIT, and exits non-zero on a fail.
 PYTHON ?= /usr/bin/python3
 CHECK_RUN = cd $(CURDIR) && nice -n 10 $(PYTHON) scripts
-CHECK_NAMES = xcheck slvt utilization channels
+CHECK_NAMES = xcheck latency slvt utilization channels ir-drop idle-power skew flat-timing stage-margin scan
 
 .PHONY: checks check-selftest $(addprefix check-,$(CHECK_NAMES))
 
@@ -22,6 +22,20 @@ check-utilization:
 
 check-channels:
 	$(CHECK_RUN)/check_channels.py $(call check_db,top,$(CHECK_TOP_DB))
+
+# Sign-off reports: the bench's latency figure, and the workload and idle power runs of each level.
+check-latency:
+	$(CHECK_RUN)/check_latency.py
+
+check-idle-power:
+	$(CHECK_RUN)/check_idle_power.py
+
+# Flat timing of both levels in sta, from sign-off's final netlists and SPEF (else the flow's).
+check-skew:
+	$(CHECK_RUN)/check_skew.py
+
+check-flat-timing:
+	$(CHECK_RUN)/check_flat_timing.py
 
 # Every check runs, and the target fails at the end if any failed.
 checks:
@@ -44,4 +58,10 @@ check-selftest:
 	  --top $(CHECK_BAD)/slvt/top.json,slvt)
 	@$(call check_expect_fail,$(CHECK_RUN)/check_utilization.py --stripe $(CHECK_BAD)/utilization/stripe.json,utilization)
 	@$(call check_expect_fail,$(CHECK_RUN)/check_channels.py --top $(CHECK_BAD)/channels/top.json,channels)
+	@$(call check_expect_fail,$(CHECK_RUN)/check_latency.py --report $(CHECK_BAD)/latency/report.json,latency)
+	@$(call check_expect_fail,$(CHECK_RUN)/check_idle_power.py \
+	  $(foreach run,full idle,$(foreach level,top stripe,--$(run)-$(level) $(CHECK_BAD)/idle-power/$(run)_$(level).json)),idle-power)
+	@$(foreach name,skew flat-timing,$(call check_expect_fail,$(CHECK_RUN)/check_$(subst -,_,$(name)).py \
+	  $(foreach level,top stripe,--$(level)-netlist $(CHECK_BAD)/$(name)/scl_$(level).v \
+	  --$(level)-spef $(CHECK_BAD)/$(name)/scl_$(level).spef) --sdc '$(CHECK_BAD)/$(name)/scl_top_{mode}.sdc',$(name));)
 	@echo "selftest: every check failed on its bad input"

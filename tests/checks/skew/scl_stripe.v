@@ -1,0 +1,22 @@
+module scl_stripe (clk_pix, vi_valid, vo_valid);
+  input clk_pix;
+  input vi_valid;
+  output vo_valid;
+  wire [11:0] late;
+  wire first_q, first_qn, sum;
+  DFFHQNx1_ASAP7_75t_R first (.CLK(clk_pix), .D(vi_valid), .QN(first_qn));
+  BUFx2_ASAP7_75t_R delay0 (.A(clk_pix), .Y(late[0]));
+  BUFx2_ASAP7_75t_R delay1 (.A(late[0]), .Y(late[1]));
+  BUFx2_ASAP7_75t_R delay2 (.A(late[1]), .Y(late[2]));
+  BUFx2_ASAP7_75t_R delay3 (.A(late[2]), .Y(late[3]));
+  BUFx2_ASAP7_75t_R delay4 (.A(late[3]), .Y(late[4]));
+  BUFx2_ASAP7_75t_R delay5 (.A(late[4]), .Y(late[5]));
+  BUFx2_ASAP7_75t_R delay6 (.A(late[5]), .Y(late[6]));
+  BUFx2_ASAP7_75t_R delay7 (.A(late[6]), .Y(late[7]));
+  BUFx2_ASAP7_75t_R delay8 (.A(late[7]), .Y(late[8]));
+  BUFx2_ASAP7_75t_R delay9 (.A(late[8]), .Y(late[9]));
+  BUFx2_ASAP7_75t_R delay10 (.A(late[9]), .Y(late[10]));
+  BUFx2_ASAP7_75t_R delay11 (.A(late[10]), .Y(late[11]));
+  XOR2xp5_ASAP7_75t_R mix (.A(first_qn), .B(vi_valid), .Y(sum));
+  DFFHQNx1_ASAP7_75t_R second (.CLK(late[11]), .D(sum), .QN(vo_valid));
+endmodule
