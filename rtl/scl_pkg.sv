@@ -11,7 +11,7 @@ package scl_pkg;
   localparam int MAX_WIDTH = 1920;
   localparam int MAX_CELLS = MAX_WIDTH / 4;
   localparam int MAX_LINES = 4320;
-  localparam int PIXEL_LATENCY = 16;           // vi to vo, cycles
+  localparam int PIXEL_LATENCY = 13;           // vi to vo, cycles
   localparam int PORT_BUFFER = 16;             // stripe port receive buffer, entries
   localparam int PORT_CREDITS = 16;            // credits a sender starts with
   localparam int SCAN_CHAINS_STRIPE = 8;
