@@ -181,6 +181,14 @@ module scl_top
   logic [3:0][31:0]    part_su_data;
   logic [3:0]          part_su_credit;
 
+  // AXI and register handshakes before the reset gating
+  logic                awvalid;
+  logic                wvalid;
+  logic                bready;
+  logic                arvalid;
+  logic                rready;
+  logic                reg_ack_q;
+
   // staging and command FIFOs
   logic                wfifo_push;
   logic [127:0]        wfifo_wdata;
@@ -311,7 +319,7 @@ module scl_top
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .reg_rdata(reg_rdata),
-    .reg_ack(reg_ack),
+    .reg_ack(reg_ack_q),
     .cross_req(cross_req),
     .cross_we(cross_we),
     .cross_addr(cross_addr),
@@ -510,31 +518,41 @@ module scl_top
     .m_axi_awlen(m_axi_awlen),
     .m_axi_awsize(m_axi_awsize),
     .m_axi_awburst(m_axi_awburst),
-    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awvalid(awvalid),
     .m_axi_awready(m_axi_awready),
     .m_axi_wdata(m_axi_wdata),
     .m_axi_wstrb(m_axi_wstrb),
     .m_axi_wlast(m_axi_wlast),
-    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wvalid(wvalid),
     .m_axi_wready(m_axi_wready),
     .m_axi_bid(m_axi_bid),
     .m_axi_bresp(m_axi_bresp),
     .m_axi_bvalid(m_axi_bvalid),
-    .m_axi_bready(m_axi_bready),
+    .m_axi_bready(bready),
     .m_axi_arid(m_axi_arid),
     .m_axi_araddr(m_axi_araddr),
     .m_axi_arlen(m_axi_arlen),
     .m_axi_arsize(m_axi_arsize),
     .m_axi_arburst(m_axi_arburst),
-    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arvalid(arvalid),
     .m_axi_arready(m_axi_arready),
     .m_axi_rid(m_axi_rid),
     .m_axi_rdata(m_axi_rdata),
     .m_axi_rresp(m_axi_rresp),
     .m_axi_rlast(m_axi_rlast),
     .m_axi_rvalid(m_axi_rvalid),
-    .m_axi_rready(m_axi_rready)
+    .m_axi_rready(rready)
   );
+
+  // PORT HANDSHAKES IN RESET
+  // The port resets gate the handshake outputs directly, so no transfer is offered or accepted
+  // from the first instant of a reset, before the synchronized reset reaches the flops.
+  assign m_axi_awvalid = awvalid & rst_fab_n;
+  assign m_axi_wvalid = wvalid & rst_fab_n;
+  assign m_axi_bready = bready & rst_fab_n;
+  assign m_axi_arvalid = arvalid & rst_fab_n;
+  assign m_axi_rready = rready & rst_fab_n;
+  assign reg_ack = reg_ack_q & rst_reg_n;
 
   // STRIPE 0
   scl_top_port_tx u_port_tx0 (
