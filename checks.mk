@@ -30,6 +30,13 @@ check-latency:
 check-idle-power:
 	$(CHECK_RUN)/check_idle_power.py
 
+check-ir-drop:
+	$(CHECK_RUN)/check_ir_drop.py
+
+# Each stage's endpoint slacks (scripts/stage_endpoints.tcl, from the flow's hooks) against sign-off's final ones.
+check-stage-margin:
+	$(CHECK_RUN)/check_stage_margin.py
+
 # Flat timing of both levels in sta, from sign-off's final netlists and SPEF (else the flow's).
 check-skew:
 	$(CHECK_RUN)/check_skew.py
@@ -61,6 +68,10 @@ check-selftest:
 	@$(call check_expect_fail,$(CHECK_RUN)/check_latency.py --report $(CHECK_BAD)/latency/report.json,latency)
 	@$(call check_expect_fail,$(CHECK_RUN)/check_idle_power.py \
 	  $(foreach run,full idle,$(foreach level,top stripe,--$(run)-$(level) $(CHECK_BAD)/idle-power/$(run)_$(level).json)),idle-power)
+	@$(call check_expect_fail,$(CHECK_RUN)/check_ir_drop.py --top $(CHECK_BAD)/ir-drop/top.json \
+	  --stripe $(CHECK_BAD)/ir-drop/stripe.json,ir-drop)
+	@$(call check_expect_fail,$(CHECK_RUN)/check_stage_margin.py --margins $(CHECK_BAD)/stage-margin/margins.toml \
+	  --level scl_stripe --signoff-timing $(CHECK_BAD)/stage-margin/timing --reports $(CHECK_BAD)/stage-margin,stage-margin)
 	@$(foreach name,skew flat-timing,$(call check_expect_fail,$(CHECK_RUN)/check_$(subst -,_,$(name)).py \
 	  $(foreach level,top stripe,--$(level)-netlist $(CHECK_BAD)/$(name)/scl_$(level).v \
 	  --$(level)-spef $(CHECK_BAD)/$(name)/scl_$(level).spef) --sdc '$(CHECK_BAD)/$(name)/scl_top_{mode}.sdc',$(name));)
