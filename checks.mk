@@ -44,6 +44,10 @@ check-skew:
 check-flat-timing:
 	$(CHECK_RUN)/check_flat_timing.py
 
+# Scan shift through every chain of the stitched netlists, the partition alone and the top with its partitions.
+check-scan:
+	$(CHECK_RUN)/check_scan.py
+
 # Every check runs, and the target fails at the end if any failed.
 checks:
 	@failed=""; for name in $(CHECK_NAMES); do \
@@ -75,4 +79,8 @@ check-selftest:
 	@$(foreach name,skew flat-timing,$(call check_expect_fail,$(CHECK_RUN)/check_$(subst -,_,$(name)).py \
 	  $(foreach level,top stripe,--$(level)-netlist $(CHECK_BAD)/$(name)/scl_$(level).v \
 	  --$(level)-spef $(CHECK_BAD)/$(name)/scl_$(level).spef) --sdc '$(CHECK_BAD)/$(name)/scl_top_{mode}.sdc',$(name));)
+	@mkdir -p build/checks/scan-selftest
+	@sed 's/\.SI(chain5_hold)/.SI()/' $(CHECK_BAD)/scan/scl_stripe.v > build/checks/scan-selftest/scl_stripe.v
+	@$(call check_expect_fail,$(CHECK_RUN)/check_scan.py --level scl_stripe --work build/checks/scan-selftest \
+	  --stripe-netlist build/checks/scan-selftest/scl_stripe.v --stripe-chains $(CHECK_BAD)/scan/scan_chains.rpt,scan)
 	@echo "selftest: every check failed on its bad input"
