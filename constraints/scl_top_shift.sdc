@@ -1,0 +1,107 @@
+# Units are ps and fF, as in the ASAP7 Liberty files.
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# The 100 MHz shift clock enters on every clock port, and each clock keeps its name.
+create_clock -name clk_pix -period 10000 [get_ports clk_pix]
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 27 [get_clocks clk_pix]
+set_clock_uncertainty -setup 38 [get_clocks clk_fab]
+set_clock_uncertainty -setup 600 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks {clk_pix clk_fab clk_reg}]
+
+# SCAN ENABLE
+# Shift mode: every scan flop takes SI and every clock gate is open through SE.
+set_case_analysis 1 [get_ports scan_en]
+
+# LOADS AND DRIVERS
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The staging SRAM Liberty has a typical view only.
+set staging [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
+set_timing_derate -early 0.90 -cell_delay $staging
+set_timing_derate -late 1.10 -cell_delay $staging
+
+# SCAN
+# Chains 0 to 36 shift on clk_pix, 37 and 38 on clk_fab and 39 on clk_reg. Each scan port takes the clock of
+# its chain, so that no shift path counts as a crossing.
+set pixel_clock [at_mean_arrival clk_pix]
+foreach {clock first last} {clk_pix 0 36 clk_fab 37 38 clk_reg 39 39} {
+  set scan_in {}
+  set scan_out {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend scan_in "scan_in\[$chain\]"
+    lappend scan_out "scan_out\[$chain\]"
+  }
+  set chain_clock [at_mean_arrival $clock]
+  set_input_delay {*}$chain_clock -max 2500 [get_ports $scan_in]
+  set_input_delay {*}$chain_clock -min 0 [get_ports $scan_in]
+  set_output_delay {*}$chain_clock -max 2500 [get_ports $scan_out]
+  set_output_delay {*}$chain_clock -min 0 [get_ports $scan_out]
+}
+
+# FUNCTIONAL PORTS
+# They keep their functional budgets, since the logic behind them shifts on the same clocks.
+set fabric_clock [at_mean_arrival clk_fab]
+set register_clock [at_mean_arrival clk_reg]
+set axi_in [get_ports m_axi_* -filter "direction == input"]
+set axi_out [get_ports m_axi_* -filter "direction == output"]
+set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_rdata[*] reg_ack}]
+set_input_delay {*}$pixel_clock -max 360 [get_ports vi*]
+set_input_delay {*}$pixel_clock -min 0 [get_ports vi*]
+set_output_delay {*}$pixel_clock -max 410 [get_ports vo*]
+set_output_delay {*}$pixel_clock -min 0 [get_ports vo*]
+set_input_delay {*}$fabric_clock -max 625 $axi_in
+set_input_delay {*}$fabric_clock -min 0 $axi_in
+set_output_delay {*}$fabric_clock -max 625 $axi_out
+set_output_delay {*}$fabric_clock -min 0 $axi_out
+set_input_delay {*}$register_clock -max 8000 $register_in
+set_input_delay {*}$register_clock -min 0 $register_in
+set_output_delay {*}$register_clock -max 8000 $register_out
+set_output_delay {*}$register_clock -min 0 $register_out
+
+# RESETS
+# The three reset ports are asynchronous and enter every domain that they reset through a synchronizer. The
+# input delays only mark them as driven from outside; every path from them is bounded below.
+set_input_delay -clock clk_pix 0 [get_ports rst_pix_n]
+set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
+# The delay to a synchronizer's first stage is bounded by one clk_pix period, the shortest that samples them.
+set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_pix_n rst_fab_n rst_reg_n}]
+# rst_fab_n also forces the AXI valid and ready outputs low through one gate each, so that no transfer is
+# accepted during reset. That path keeps the budget of a registered AXI output: a clk_fab period, of which
+# the fabric takes 625 ps.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_fab_n] \
+  -to [get_ports {m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_bready m_axi_rready}]
+# rst_reg_n forces reg_ack low the same way, within a clk_reg period of which the host takes 8 ns.
+set_max_delay -ignore_clock_latency 20000 -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+# An asynchronous input has no hold relation to any clock.
+set_false_path -hold -from [get_ports {rst_pix_n rst_fab_n rst_reg_n}]
+
+# CROSSINGS
+# While shifting, every flop takes SI and no chain changes domain, so a path between the clocks captures
+# nothing. The crossings keep their functional bounds, and hold between the trees of different clocks is not
+# checked. clk_pix to clk_fab:
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+# No hold from clk_pix to clk_fab, as above.
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_fab]
+# clk_fab to clk_pix:
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_fab] -to [get_clocks clk_pix]
+# No hold from clk_fab to clk_pix, as above.
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_pix]
+# clk_reg to clk_pix:
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+# No hold from clk_reg to clk_pix, as above.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+# clk_pix to clk_reg:
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+# No hold from clk_pix to clk_reg, as above.
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]

@@ -1,0 +1,69 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_ROOT
+
+# DESIGN
+export DESIGN_NAME = scl_top
+export DESIGN_NICKNAME = scl_top
+export PLATFORM = asap7
+
+TOP_RTL_DEFAULT = $(addprefix $(TOP_ROOT)/rtl/,scl_pkg.sv scl_icg.sv scl_sync.sv scl_sram_2c.sv) \
+  $(filter-out %/scl_pkg.sv %/scl_icg.sv %/scl_sync.sv %/scl_sram_2c.sv,$(sort $(wildcard \
+  $(addprefix $(TOP_ROOT)/rtl/,scl_top*.sv scl_reg_if*.sv scl_regfile*.sv scl_stream_seq*.sv scl_axi_master*.sv \
+  scl_stage_fifo*.sv scl_cmd_fifo*.sv scl_rst_sync*.sv scl_chan_*.sv scl_port_*.sv))))
+export VERILOG_FILES = $(if $(TOP_RTL),$(TOP_RTL),$(TOP_RTL_DEFAULT))
+export SDC_FILE = $(TOP_ROOT)/constraints/scl_top_func.sdc
+export SCL_SDC = $(SDC_FILE)
+
+# PARTITION AND STAGING VIEWS
+# The partition is a hardened block: its LEF and one Liberty view a corner come from its own flow.
+TOP_STRIPE_VIEWS ?= $(TOP_ROOT)/build/scl_stripe/results/asap7/scl_stripe/base
+STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_STRIPE_VIEWS)/scl_stripe.lef
+export ADDITIONAL_LIBS = $(STAGING_LIB) $(TOP_STRIPE_VIEWS)/scl_stripe_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Setup is judged at SS, hold at SS and FF. The staging SRAM has one typical view, loaded at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) $(TOP_STRIPE_VIEWS)/scl_stripe_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) $(TOP_STRIPE_VIEWS)/scl_stripe_fast.lib
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# TECHNOLOGY SET-UP
+include $(TOP_ROOT)/build/techsetup/techsetup.mk
+export LAYER_PARASITICS_FILE = $(TECHSETUP_RC_TCL)
+export CTS_BUF_LIST = $(TECHSETUP_CTS_BUF_LIST)
+export HOLD_SLACK_MARGIN = $(TECHSETUP_HOLD_MARGIN_PS)
+
+# SYNTHESIS
+# ABC maps for the clk_pix period less the synthesis margin.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = $(shell echo $$((909 - $(TECHSETUP_SETUP_MARGIN_SYNTHESIS_PS))))
+
+# FLOORPLAN
+export TOP_FLOORPLAN_TCL = $(TOP_ROOT)/build/scl_top/floorplan/floorplan.tcl
+include $(TOP_ROOT)/build/scl_top/floorplan/floorplan.mk
+export DIE_AREA
+export CORE_AREA
+export MACRO_ROWS_HALO_X
+export MACRO_ROWS_HALO_Y
+export FOOTPRINT_TCL = $(TOP_ROOT)/flow/scl_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scl_top/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scl_top/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(TOP_ROOT)/flow/scl_top/pdn.tcl
+export SCAN_CHAINS = clk_pix:32-36 clk_fab:37-38 clk_reg:39
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/scl_top/post_global_place.tcl
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,1 @@
+source $::env(TOP_ROOT)/flow/common/scan_stitch.tcl
