@@ -224,19 +224,34 @@ module scl_axi_master (
     if (w_pop) begin
       if (w_count_q == 2'd2) begin
         m_axi_wdata <= w_data1_q;
-        m_axi_wlast <= w_last1_q;
         w_data1_q <= wfifo_data;
-        w_last1_q <= w_pend_last_q;
       end else begin
         m_axi_wdata <= wfifo_data;
-        m_axi_wlast <= w_pend_last_q;
       end
     end else if (w_pend_q) begin
       if (w_count_q == 2'd0) begin
         m_axi_wdata <= wfifo_data;
-        m_axi_wlast <= w_pend_last_q;
       end else begin
         w_data1_q <= wfifo_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_axi_wlast <= 1'b0;
+      w_last1_q <= 1'b0;
+    end else if (w_pop) begin
+      if (w_count_q == 2'd2) begin
+        m_axi_wlast <= w_last1_q;
+        w_last1_q <= w_pend_last_q;
+      end else begin
+        m_axi_wlast <= w_pend_last_q;
+      end
+    end else if (w_pend_q) begin
+      if (w_count_q == 2'd0) begin
+        m_axi_wlast <= w_pend_last_q;
+      end else begin
         w_last1_q <= w_pend_last_q;
       end
     end
