@@ -222,12 +222,14 @@ module scl_cbank (
   logic        ld_write;
   logic        wb_active_q;
   logic        wb_half_q;
+  logic        wb_queued_q;                     // a second release waits for the running writeback
+  logic        wb_queued_half_q;
 
   assign ld_room = ld_beats_q < {1'b0, cells, 1'b0};
   assign cell_ready = !ld_open_q || !ld_room || !ld_beats_q[0] || !ld_word_valid_q;
   assign load_end_ready = !ld_word_valid_q;
-  assign load_start_ready[0] = !ld_word_valid_q && !(wb_active_q && !wb_half_q);
-  assign load_start_ready[1] = !ld_word_valid_q && !(wb_active_q && wb_half_q);
+  assign load_start_ready[0] = !ld_word_valid_q && !(wb_active_q && !wb_half_q) && !(wb_queued_q && !wb_queued_half_q);
+  assign load_start_ready[1] = !ld_word_valid_q && !(wb_active_q && wb_half_q) && !(wb_queued_q && wb_queued_half_q);
 
   always_ff @(posedge clk_bank) begin
     if (rst || take_enable) begin
@@ -275,16 +277,20 @@ module scl_cbank (
   logic             wb_issue;
   logic [63:0]      read_word;
   logic             wb_push_index;
+  logic [63:0]      wb_head_word;
 
   assign wb_want = wb_active_q && wb_grant_q >= 11'd2 && ({1'b0, wb_count_q} + {2'd0, wb_read_q}) < 3'd2;
   assign wb_valid = wb_count_q != 2'd0;
-  assign wb_data = wb_upper_q ? wb_fifo_q[wb_head_q][63:32] : wb_fifo_q[wb_head_q][31:0];
+  assign wb_head_word = wb_fifo_q[wb_head_q];
+  assign wb_data = wb_upper_q ? wb_head_word[63:32] : wb_head_word[31:0];
   assign wb_push_index = wb_head_q ^ (wb_count_q == 2'd1);
 
   always_ff @(posedge clk_bank) begin
     if (rst || take_enable) begin
       wb_active_q <= 1'b0;
       wb_half_q <= 1'b0;
+      wb_queued_q <= 1'b0;
+      wb_queued_half_q <= 1'b0;
       wb_cell_q <= '0;
       wb_grant_q <= '0;
       wb_count_q <= '0;
@@ -292,9 +298,19 @@ module scl_cbank (
       wb_upper_q <= 1'b0;
       wb_read_q <= 1'b0;
     end else begin
-      if (release_valid) begin
+      if (release_valid && (wb_active_q || wb_queued_q)) begin
+        wb_queued_q <= 1'b1;
+        wb_queued_half_q <= active_q;
+      end else if (wb_queued_q && !wb_active_q) begin
+        wb_queued_q <= 1'b0;
+      end
+      if (release_valid && !wb_active_q && !wb_queued_q) begin
         wb_active_q <= 1'b1;
         wb_half_q <= active_q;
+        wb_cell_q <= '0;
+      end else if (wb_queued_q && !wb_active_q) begin
+        wb_active_q <= 1'b1;
+        wb_half_q <= wb_queued_half_q;
         wb_cell_q <= '0;
       end else if (wb_issue) begin
         wb_cell_q <= wb_cell_q + 9'd1;
@@ -575,7 +591,6 @@ module scl_cbank (
   logic             small_cell;
   logic [3:0][16:0] base_q;
   logic [3:0][11:0] sum_e;
-  logic [3:0][17:0] total;
   logic [3:0][15:0] updated;
 
   assign cell_next = start_q[16] ? 9'd0 : cell_u_q + 9'd1;
@@ -588,14 +603,17 @@ module scl_cbank (
   assign sum_e = sums;
 
   always_comb begin
+    logic [16:0] base_one;
+    logic [17:0] total_one;
     for (int e = 0; e < EMITTERS; e++) begin
-      total[e] = {base_q[e][16], base_q[e]} + {6'd0, sum_e[e]};
-      if (total[e][17]) begin
+      base_one = base_q[e];
+      total_one = {base_one[16], base_one} + {6'd0, sum_e[e]};
+      if (total_one[17]) begin
         updated[e] = 16'd0;
-      end else if (total[e][16]) begin
+      end else if (total_one[16]) begin
         updated[e] = 16'hFFFF;
       end else begin
-        updated[e] = total[e][15:0];
+        updated[e] = total_one[15:0];
       end
     end
     capture_data = updated;
@@ -641,7 +659,7 @@ module scl_cbank (
     end
   end
 
-  assign bank_busy = (bank_ready != '0) || ld_word_valid_q || (wb_active_q && wb_grant_q >= 11'd2)
+  assign bank_busy = (bank_ready != '0) || ld_word_valid_q || (wb_active_q && wb_grant_q >= 11'd2) || wb_queued_q
                      || wb_count_q != 2'd0 || wb_read_q || guard_q != 6'd0 || acc_done_q;
 
 endmodule

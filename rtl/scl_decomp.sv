@@ -84,11 +84,13 @@ module scl_decomp (
   end
 
   always_ff @(posedge clk) begin
+    logic [13:0] scaled;
     for (int c = 0; c < 3; c++) begin
-      if (l1_total[c][23:22] != 2'd0) begin
+      scaled = 14'(l1_total[c] >> 10);
+      if (scaled[13:12] != 2'd0) begin
         white_c_q[c] <= 12'hFFF;
       end else begin
-        white_c_q[c] <= l1_total[c][21:10];
+        white_c_q[c] <= scaled[11:0];
       end
     end
     r3_color_q <= r2_color_q;
@@ -147,7 +149,7 @@ module scl_decomp (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      share_q[c] <= l2_total[c][22:11];
+      share_q[c] <= 12'(l2_total[c] >> 11);
     end
     r6_white_q <= r5_white_q;
     r6_color_q <= r5_color_q;
@@ -165,11 +167,13 @@ module scl_decomp (
   end
 
   always_ff @(posedge clk) begin
+    logic [12:0] diff;
     for (int c = 0; c < 3; c++) begin
-      if (residue_diff[c][12]) begin
+      diff = residue_diff[c];
+      if (diff[12]) begin
         r7_residue_q[c] <= 12'd0;
       end else begin
-        r7_residue_q[c] <= residue_diff[c][11:0];
+        r7_residue_q[c] <= diff[11:0];
       end
     end
     r7_white_q <= r6_white_q;
@@ -300,7 +304,7 @@ module scl_decomp (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      moved_q[c] <= l3_total[c][22:11];
+      moved_q[c] <= 12'(l3_total[c] >> 11);
     end
     r11_delta_q <= r10_delta_q;
     r11_white_mode_q <= r10_white_mode_q;
@@ -309,19 +313,19 @@ module scl_decomp (
   end
 
   // LEVEL 3, RESULT (R12)
-  logic [2:0][12:0] color_up;
-  logic [2:0][12:0] color_down;
   logic [2:0][11:0] color_out;
   logic [11:0] white_out;
 
   always_comb begin
+    logic [12:0] up;
+    logic [12:0] down;
     for (int c = 0; c < 3; c++) begin
-      color_up[c] = {1'b0, r11_residue_q[c]} + {1'b0, moved_q[c]};
-      color_down[c] = {1'b0, r11_residue_q[c]} - {1'b0, moved_q[c]};
+      up = {1'b0, r11_residue_q[c]} + {1'b0, moved_q[c]};
+      down = {1'b0, r11_residue_q[c]} - {1'b0, moved_q[c]};
       if (r11_white_mode_q) begin
-        color_out[c] = color_up[c][12] ? 12'hFFF : color_up[c][11:0];
+        color_out[c] = up[12] ? 12'hFFF : up[11:0];
       end else begin
-        color_out[c] = color_down[c][12] ? 12'd0 : color_down[c][11:0];
+        color_out[c] = down[12] ? 12'd0 : down[11:0];
       end
     end
     if (r11_white_mode_q) begin

@@ -46,21 +46,26 @@ module scl_stress (
     logic [SEGMENTS-1:0] above;
     logic [SEGMENTS-1:0] pick;
     logic [29:0]         segment;
+    logic [SEGMENTS-1:0][29:0] emitter_curves;
     logic [11:0]         s1_drive_q;
     logic [29:0]         s1_segment_q;
     logic                s1_hit_q;
 
     assign x = drive[(EMITTERS-1-e)*12 +: 12];
 
+    assign emitter_curves = curves[e];
+
     always_comb begin
-      logic higher;
+      logic        higher;
+      logic [29:0] entry;
       higher = 1'b0;
       segment = '0;
       for (int i = SEGMENTS - 1; i >= 0; i--) begin
-        above[i] = curves[e][i][11:0] <= x;
+        entry = emitter_curves[i];
+        above[i] = entry[11:0] <= x;
         pick[i] = above[i] && !higher;
         higher = higher || above[i];
-        segment = segment | (pick[i] ? curves[e][i] : 30'd0);
+        segment = segment | (pick[i] ? entry : 30'd0);
       end
     end
 

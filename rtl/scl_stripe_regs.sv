@@ -46,7 +46,7 @@ module scl_stripe_regs (
   logic [15:0]                             thresh_q;
   logic [11:0]                             tol_q;
   logic [EMITTERS-1:0][15:0]               leak_q;
-  logic [EMITTERS-1:0][SEGMENTS-1:0][29:0] curve_q;
+  logic [EMITTERS*SEGMENTS-1:0][29:0]      curve_q;     // emitter e, segment i at e*SEGMENTS+i
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,7 +77,7 @@ module scl_stripe_regs (
             end
             for (int i = 0; i < SEGMENTS; i++) begin
               if (write_offset == PREG_CURVE + 8'(e * 16 + i)) begin
-                curve_q[e][i] <= write_data[29:0];
+                curve_q[e*SEGMENTS+i] <= write_data[29:0];
               end
             end
           end
@@ -106,7 +106,7 @@ module scl_stripe_regs (
           end
           for (int i = 0; i < SEGMENTS; i++) begin
             if (read_offset == PREG_CURVE + 8'(e * 16 + i)) begin
-              read_data[29:0] = curve_q[e][i];
+              read_data[29:0] = curve_q[e*SEGMENTS+i];
             end
           end
         end
