@@ -80,6 +80,9 @@ check-selftest:
 	  $(foreach level,top stripe,--$(level)-netlist $(CHECK_BAD)/$(name)/scl_$(level).v \
 	  --$(level)-spef $(CHECK_BAD)/$(name)/scl_$(level).spef) --sdc '$(CHECK_BAD)/$(name)/scl_top_{mode}.sdc',$(name));)
 	@mkdir -p build/checks/scan-selftest
+	@out=$$($(CHECK_RUN)/check_scan.py --level scl_stripe --work build/checks/scan-selftest \
+	  --stripe-netlist $(CHECK_BAD)/scan/scl_stripe.v --stripe-chains $(CHECK_BAD)/scan/scan_chains.rpt) \
+	  || { echo "$$out"; echo "selftest: scan failed on its intact netlist"; exit 1; }; echo "$$out" | tail -1
 	@sed 's/\.SI(chain5_hold)/.SI()/' $(CHECK_BAD)/scan/scl_stripe.v > build/checks/scan-selftest/scl_stripe.v
 	@$(call check_expect_fail,$(CHECK_RUN)/check_scan.py --level scl_stripe --work build/checks/scan-selftest \
 	  --stripe-netlist build/checks/scan-selftest/scl_stripe.v --stripe-chains $(CHECK_BAD)/scan/scan_chains.rpt,scan)
