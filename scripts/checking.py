@@ -51,11 +51,11 @@ def first_file(candidates, what):
     raise CheckError(f"no {what} found; looked for " + ", ".join(str(p) for p in candidates if p))
 
 
-def run(command, timeout, log=None, cwd=ROOT):
+def run(command, timeout, log=None, cwd=ROOT, env=None):
     if log:
         Path(log).unlink(missing_ok=True)
     result = subprocess.run(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                            timeout=timeout)
+                            timeout=timeout, env=env)
     if log:
         Path(log).parent.mkdir(parents=True, exist_ok=True)
         Path(log).write_text(result.stdout)
@@ -90,8 +90,8 @@ def report_figure(report, key, path):
 
 
 # DATABASE CENSUS
-STAGES = ["6_final.odb", "5_3_fillcell.odb", "5_2_route.odb", "5_1_grt.odb", "4_1_cts.odb", "3_5_place_dp.odb",
-          "3_4_place_resized.odb", "3_3_place_gp.odb"]
+STAGES = ["6_final.odb", "6_1_fill.odb", "5_route.odb", "5_3_fillcell.odb", "5_2_route.odb", "5_1_grt.odb",
+          "4_cts.odb", "4_1_cts.odb", "3_place.odb", "3_5_place_dp.odb", "3_4_place_resized.odb", "3_3_place_gp.odb"]
 
 
 def latest_database(results):
