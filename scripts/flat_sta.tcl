@@ -23,6 +23,14 @@ foreach sdc $::env(FLAT_SDC) {
   source $sdc
 }
 set_propagated_clock [all_clocks]
+# The partition's SRAM derate lives in its own SDC, which the top does not read.
+foreach macro {fakeram7_128x64 fakeregfile_128x64} {
+  set typical_only [get_cells -quiet -hierarchical -filter "ref_name == $macro"]
+  if {[llength $typical_only]} {
+    set_timing_derate -early 0.90 -cell_delay $typical_only
+    set_timing_derate -late 1.10 -cell_delay $typical_only
+  }
+}
 
 # SLACK
 foreach {side label} {max setup min hold} {
