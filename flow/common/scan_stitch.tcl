@@ -1,0 +1,186 @@
+# SCAN CHAIN STITCHING
+# SCAN_CHAINS gives the chains of each clock, e.g. "clk_pix:0-4 clk_fab:5-6". The scan flops of a clock are
+# split by x into strips of equal count, one chain a strip from west to east, and each strip is walked from
+# south to north in bands of one power-strap pitch, alternating direction. Chain k runs from scan_in[k] to
+# scan_out[k], whose RTL tie is replaced by the last flop. No chain ends on the first stage of a synchronizer.
+
+set ::scan_block [ord::get_db_block]
+set scan_in_prefix [expr {[info exists ::env(SCAN_IN)] ? $::env(SCAN_IN) : "scan_in"}]
+set scan_out_prefix [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "scan_out"}]
+set sync_first {/stage_q(_reg)?\[0\]}
+set band [expr {round(5.4 * [$::scan_block getDbUnitsPerMicron])}]
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc scan_single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+}
+
+# The clock port behind a register's clock pin, through clock gates, buffers and inverters.
+proc scan_clock_root {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set input [scan_single_input $inst]
+      if {$input eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+  }
+  return ""
+}
+
+proc scan_net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::scan_block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The net that reaches a port's loads, past an input buffer that buffer_ports may have added.
+proc scan_input_net {port} {
+  set bterm [$::scan_block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::scan_block $port]
+    $bterm connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[scan_driver_of_inst $inst] getNet]
+    }
+  }
+  return $net
+}
+
+proc scan_driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# Replace the tie behind an output port, past any output buffer, by the net given.
+proc scan_drive_output {port net} {
+  set bterm [$::scan_block findBTerm $port]
+  set sink $bterm
+  set sink_net [$bterm getNet]
+  while {$sink_net ne "NULL"} {
+    set driver [scan_driver $sink_net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      break
+    }
+    if {![string match BUF* $master_name]} {
+      error "$port is driven by [$inst getName] ($master_name), not by a tie"
+    }
+    set sink [scan_single_input $inst]
+    set sink_net [$sink getNet]
+  }
+  if {$sink_net ne "NULL"} {
+    $sink disconnect
+    set tie [[scan_driver $sink_net] getInst]
+    if {[llength [$sink_net getITerms]] == 1 && [llength [$sink_net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $sink_net
+    }
+  }
+  $sink connect $net
+}
+
+# SCAN FLOPS BY CLOCK
+set flops {}
+foreach inst [$::scan_block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+  lassign [$inst getOrigin] x y
+  dict lappend flops $root [list $inst $x $y]
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+foreach plan $::env(SCAN_CHAINS) {
+  lassign [split $plan :] clock range
+  lassign [split $range -] first last
+  if {![dict exists $flops $clock]} {
+    error "no scan flop is clocked by $clock"
+  }
+  set members [lsort -integer -index 1 [dict get $flops $clock]]
+  dict unset flops $clock
+  set count [expr {$last - $first + 1}]
+  set total [llength $members]
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set from [expr {$chain * $total / $count}]
+    set to [expr {($chain + 1) * $total / $count - 1}]
+    set strip {}
+    foreach member [lrange $members $from $to] {
+      lassign $member inst x y
+      set row [expr {$y / $band}]
+      lappend strip [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+    }
+    set order {}
+    foreach member [lsort -integer -index 2 [lsort -integer -index 1 $strip]] {
+      lappend order [lindex $member 0]
+    }
+
+    if {[regexp $sync_first [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    set index [expr {$first + $chain}]
+    set net [scan_input_net "$scan_in_prefix\[$index\]"]
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [scan_net_of [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+    scan_drive_output "$scan_out_prefix\[$index\]" $net
+
+    puts $report "chain $index clock $clock length [llength $order]"
+    foreach inst $order {
+      puts $report "  [$inst getName]"
+    }
+  }
+}
+close $report
+
+if {[dict size $flops]} {
+  error "scan flops left without a chain, clocked by: [dict keys $flops]"
+}
+puts "scan: stitched $::env(SCAN_CHAINS)"

@@ -1,0 +1,63 @@
+SCL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SCL_ROOT
+
+# DESIGN
+export DESIGN_NAME = scl_stripe
+export DESIGN_NICKNAME = scl_stripe
+export PLATFORM = asap7
+
+STRIPE_RTL_DEFAULT = $(addprefix $(SCL_ROOT)/rtl/,scl_pkg.sv scl_icg.sv scl_sync.sv scl_sram_sp.sv) \
+  $(filter-out %/scl_pkg.sv %/scl_icg.sv %/scl_sync.sv %/scl_sram_sp.sv,$(sort $(wildcard \
+  $(addprefix $(SCL_ROOT)/rtl/,scl_stripe*.sv scl_pixel_in*.sv scl_decomp*.sv scl_stress*.sv \
+  scl_cbank*.sv scl_pixel_out*.sv scl_port_*.sv))))
+export VERILOG_FILES = $(if $(STRIPE_RTL),$(STRIPE_RTL),$(STRIPE_RTL_DEFAULT))
+export SDC_FILE = $(SCL_ROOT)/constraints/scl_stripe_func.sdc
+export SCL_SDC = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# CORNERS
+# Setup is judged at SS, hold at SS and FF. The SRAM has one typical view, loaded at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# FLOORPLAN
+# Core 63.018 x 160.38 um (1,167 sites by 594 rows) inside a margin that keeps rows and M4 tracks in step.
+export DIE_AREA = 0 0 64.746 162.540
+export CORE_AREA = 0.864 1.080 63.882 161.460
+export FOOTPRINT_TCL = $(SCL_ROOT)/flow/scl_stripe/pins.tcl
+export POST_FLOORPLAN_TCL = $(SCL_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SCL_ROOT)/flow/scl_stripe/macros.tcl
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(SCL_ROOT)/flow/scl_stripe/pdn.tcl
+export SCAN_CHAINS = clk_pix:0-7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(SCL_ROOT)/flow/common/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(SCL_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(SCL_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export OR_SEED = 7
