@@ -16,6 +16,7 @@ def main():
     args = parser.parse_args()
 
     found = []
+    runs = {}
     report_path = Path(args.report) if args.report else None
     if report_path is None:
         for name in ("scl_top", "ci_top_function", "scl_stripe", "ci_stripe_function"):
@@ -24,7 +25,11 @@ def main():
                 report_path = candidate
                 break
     if report_path is not None:
-        figures = read_report(report_path).get("figures", {})
+        report = read_report(report_path)
+        figures = report.get("figures", {})
+        for item in report.get("checks", {}).get("bench", {}).get("items", []):
+            if item["name"].startswith("run/"):
+                runs[item["name"][len("run/"):]] = item["status"]
         for key in ("bench_max_latency_cycles", "bench_latency_cycles"):
             if key in figures:
                 found.append((float(figures[key]), f"{report_path} {key}"))
@@ -35,7 +40,12 @@ def main():
         logs = []
     logs += [Path(path) for path in args.log]
 
+    # A figure from a run that failed is not taken: that run's pixels may not have come out at all.
     for log in logs:
+        run_name = log.name[len("run."):-len(".log")] if log.name.startswith("run.") else None
+        if run_name in runs and runs[run_name] != "pass":
+            print(f"latency: {log} is left out, the run {run_name} did not pass")
+            continue
         for value in FIGURE.findall(log.read_text(errors="replace")):
             found.append((float(value), str(log)))
     if not found:
