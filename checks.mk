@@ -45,13 +45,14 @@ check-flat-timing:
 	$(CHECK_RUN)/check_flat_timing.py
 
 # Scan shift through every chain of the stitched netlists, the partition alone and the top with its partitions.
+CHECK_SCAN_ARGS ?=
 check-scan:
-	$(CHECK_RUN)/check_scan.py
+	$(CHECK_RUN)/check_scan.py $(CHECK_SCAN_ARGS)
 
 # Every check runs, and the target fails at the end if any failed.
 checks:
 	@failed=""; for name in $(CHECK_NAMES); do \
-	  $(MAKE) --no-print-directory check-$$name || failed="$$failed $$name"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
