@@ -80,7 +80,7 @@ module scl_cbank (
   logic [LAST:2]    start_q;
   logic [LAST:2]    half_q;
   logic [11:2]      apply_q;
-  logic [8:2]       use_q;                      // counters of the active half are valid
+  logic [7:2]       use_q;                      // counters of the active half are valid
   logic [7:6]       coalesce_q;                 // same cell as the read one cycle earlier
   logic [LAST:7]    upper_q;                    // cell 8 or above
   logic [LAST:7]    odd_q;                      // odd cell
@@ -122,7 +122,7 @@ module scl_cbank (
 
   always_ff @(posedge clk_pipe) begin
     half_q <= {half_q[LAST-1:2], pixel_half};
-    use_q <= {use_q[7:2], pixel_use};
+    use_q <= {use_q[6:2], pixel_use};
     cell_q <= {cell_q[5:2], tag_cell};
     upper_q <= {upper_q[LAST-1:7], cell_q[6][8:3] != 6'd0};
     odd_q <= {odd_q[LAST-1:7], cell_q[6][0]};
@@ -278,12 +278,15 @@ module scl_cbank (
   logic [63:0]      read_word;
   logic             wb_push_index;
   logic [63:0]      wb_head_word;
+  logic [6:0]       grant_in_q;
+  logic [10:0]      grant_sum;
 
-  assign wb_want = wb_active_q && wb_grant_q >= 11'd2 && ({1'b0, wb_count_q} + {2'd0, wb_read_q}) < 3'd2;
+  assign wb_want = wb_active_q && wb_grant_q[10:1] != 10'd0 && (wb_count_q == 2'd0 || (wb_count_q == 2'd1 && !wb_read_q));
   assign wb_valid = wb_count_q != 2'd0;
   assign wb_head_word = wb_fifo_q[wb_head_q];
   assign wb_data = wb_upper_q ? wb_head_word[63:32] : wb_head_word[31:0];
   assign wb_push_index = wb_head_q ^ (wb_count_q == 2'd1);
+  assign grant_sum = wb_grant_q + {4'd0, grant_in_q};
 
   always_ff @(posedge clk_bank) begin
     if (rst || take_enable) begin
@@ -293,6 +296,7 @@ module scl_cbank (
       wb_queued_half_q <= 1'b0;
       wb_cell_q <= '0;
       wb_grant_q <= '0;
+      grant_in_q <= '0;
       wb_count_q <= '0;
       wb_head_q <= 1'b0;
       wb_upper_q <= 1'b0;
@@ -318,7 +322,8 @@ module scl_cbank (
           wb_active_q <= 1'b0;
         end
       end
-      wb_grant_q <= wb_grant_q - (wb_issue ? 11'd2 : 11'd0) + (take_grant ? {4'd0, head_data[6:0]} : 11'd0);
+      grant_in_q <= take_grant ? head_data[6:0] : 7'd0;
+      wb_grant_q <= wb_issue ? grant_sum - 11'd2 : grant_sum;
       wb_read_q <= wb_issue;
       wb_count_q <= wb_count_q + {1'b0, wb_read_q} - {1'b0, wb_taken && wb_upper_q};
       if (wb_taken) begin
@@ -366,31 +371,49 @@ module scl_cbank (
   logic [6:0]             capture_word;
   logic [63:0]            capture_data;
 
+  // A registered copy of the ready flags keeps the bank requests short.
+  logic [SLOTS-1:0][1:0] slot_state_next;
+  logic [SLOTS-1:0]      slot_ready_q;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_ready[b] = slot_state_q[b] == SLOT_READY;
+      bank_ready[b] = slot_ready_q[b];
       bank_slot_word[b] = slot_word_q[b];
       bank_slot_data[b] = slot_data_q[b];
     end
-    if (slot_state_q[0] != SLOT_READY && slot_state_q[BANKS] == SLOT_READY) begin
+    if (!slot_ready_q[0] && slot_ready_q[BANKS]) begin
       bank_ready[0] = 1'b1;
       bank_slot_word[0] = slot_word_q[BANKS];
       bank_slot_data[0] = slot_data_q[BANKS];
     end
   end
 
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (take_enable) begin
+        slot_state_next[s] = SLOT_EMPTY;
+      end else if (capture_to[s]) begin
+        slot_state_next[s] = capture_state;
+      end else if (slot_write[s]) begin
+        slot_state_next[s] = SLOT_EMPTY;
+      end else if (slot_state_q[s] == SLOT_HELD && release_held) begin
+        slot_state_next[s] = SLOT_READY;
+      end else if (slot_state_q[s] == SLOT_HELD && drop_held) begin
+        slot_state_next[s] = SLOT_EMPTY;
+      end else begin
+        slot_state_next[s] = slot_state_q[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk_bank) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (rst || take_enable) begin
+      if (rst) begin
         slot_state_q[s] <= SLOT_EMPTY;
-      end else if (capture_to[s]) begin
-        slot_state_q[s] <= capture_state;
-      end else if (slot_write[s]) begin
-        slot_state_q[s] <= SLOT_EMPTY;
-      end else if (slot_state_q[s] == SLOT_HELD && release_held) begin
-        slot_state_q[s] <= SLOT_READY;
-      end else if (slot_state_q[s] == SLOT_HELD && drop_held) begin
-        slot_state_q[s] <= SLOT_EMPTY;
+        slot_ready_q[s] <= 1'b0;
+      end else begin
+        slot_state_q[s] <= slot_state_next[s];
+        slot_ready_q[s] <= slot_state_next[s] == SLOT_READY;
       end
     end
   end
@@ -427,7 +450,7 @@ module scl_cbank (
   assign wb_bank = wb_cell_q[2:0];
   assign ld_bank = ld_cell_q[2:0];
   assign wb_issue = wb_want && stream_free && !bank_ready[wb_bank];
-  assign ld_write = ld_word_valid_q && stream_free && !bank_ready[ld_bank] && !wb_issue;
+  assign ld_write = ld_word_valid_q && stream_free && !bank_ready[ld_bank] && !(wb_want && wb_bank == ld_bank);
 
   always_comb begin
     slot_write = '0;
@@ -435,7 +458,7 @@ module scl_cbank (
       slot_write[b] = bank_ready[b] && !(pixel_read && pixel_bank == 3'(b));
     end
     if (bank_ready[0] && !(pixel_read && pixel_bank == 3'd0)) begin
-      if (slot_state_q[0] == SLOT_READY) begin
+      if (slot_ready_q[0]) begin
         slot_write[0] = 1'b1;
       end else begin
         slot_write[BANKS] = 1'b1;
@@ -522,8 +545,11 @@ module scl_cbank (
     forward_data_q <= hit_extra ? slot_data_q[BANKS] : slot_data_q[{1'b0, pixel_bank}];
   end
 
+  // A cell of an invalid half reads as zero; the zero is loaded here to keep the mode path short.
   always_ff @(posedge clk_bank) begin
-    if (track_q[7] && first_q[7] && use_q[7] && !coalesce_q[7]) begin
+    if (track_q[7] && first_q[7] && !use_q[7]) begin
+      counters_q <= 64'd0;
+    end else if (track_q[7] && first_q[7] && !coalesce_q[7]) begin
       counters_q <= forward_q ? forward_data_q : read_word;
     end
   end
@@ -531,7 +557,6 @@ module scl_cbank (
   // CELL CONTEXT (R8)
   // The cell's counters less the leak wait in a four-entry store indexed by
   // {cell >= 8, cell[0]}; the store is read eight cycles later by the same pixel.
-  logic [63:0]            counters;
   logic [3:0][15:0]       count;
   logic [3:0][15:0]       leak_e;
   logic                   white_hot;
@@ -540,8 +565,7 @@ module scl_cbank (
   logic [3:0][3:0][16:0]  base_store_q;
   logic [3:0][16:0]       base_new;
 
-  assign counters = (track_q[8] && use_q[8]) ? counters_q : 64'd0;
-  assign count = counters;
+  assign count = counters_q;
   assign leak_e = leak;
   assign white_hot = count[0] > count[1] && count[0] > count[2] && count[0] > count[3] && count[0] > thresh;
   assign color_hot = count[1] > thresh || count[2] > thresh || count[3] > thresh;
@@ -616,14 +640,41 @@ module scl_cbank (
         updated[e] = total_one[15:0];
       end
     end
-    capture_data = updated;
-    capture_word = {acc_half_q, cell_u_q[8:3]};
-    capture_state = (small_cell && !released_now) ? SLOT_HELD : SLOT_READY;
+  end
+
+  // UPDATE REGISTER (R18)
+  // The update waits here one cycle before it takes a slot; a hold, release or drop
+  // of its line in that cycle applies to it as to the slots.
+  logic        pending_q;
+  logic [1:0]  pending_state_q;
+  logic [2:0]  pending_bank_q;
+  logic [6:0]  pending_word_q;
+  logic [63:0] pending_data_q;
+  logic        pending_drop;
+
+  always_ff @(posedge clk_bank) begin
+    if (rst || take_enable) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= capture && (!small_cell || released_now || !line_end);
+    end
+    pending_state_q <= (small_cell && !released_now) ? SLOT_HELD : SLOT_READY;
+    pending_bank_q <= cell_u_q[2:0];
+    pending_word_q <= {acc_half_q, cell_u_q[8:3]};
+    pending_data_q <= updated;
+  end
+
+  assign pending_drop = pending_state_q == SLOT_HELD && drop_held;
+
+  always_comb begin
+    capture_data = pending_data_q;
+    capture_word = pending_word_q;
+    capture_state = (pending_state_q == SLOT_HELD && release_held) ? SLOT_READY : pending_state_q;
     capture_to = '0;
-    if (capture && (!small_cell || released_now || !line_end)) begin
-      if (slot_state_q[{1'b0, cell_u_q[2:0]}] == SLOT_EMPTY || slot_write[{1'b0, cell_u_q[2:0]}]) begin
-        capture_to[{1'b0, cell_u_q[2:0]}] = 1'b1;
-      end else if (cell_u_q[2:0] == 3'd0) begin
+    if (pending_q && !pending_drop) begin
+      if (slot_state_q[{1'b0, pending_bank_q}] == SLOT_EMPTY || slot_write[{1'b0, pending_bank_q}]) begin
+        capture_to[{1'b0, pending_bank_q}] = 1'b1;
+      end else if (pending_bank_q == 3'd0) begin
         capture_to[BANKS] = 1'b1;
       end
     end
@@ -659,7 +710,7 @@ module scl_cbank (
     end
   end
 
-  assign bank_busy = (bank_ready != '0) || ld_word_valid_q || (wb_active_q && wb_grant_q >= 11'd2) || wb_queued_q
+  assign bank_busy = (bank_ready != '0) || pending_q || ld_word_valid_q || (wb_active_q && wb_grant_q >= 11'd2) || wb_queued_q
                      || wb_count_q != 2'd0 || wb_read_q || guard_q != 6'd0 || acc_done_q;
 
 endmodule
