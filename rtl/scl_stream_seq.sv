@@ -109,7 +109,6 @@ module scl_stream_seq
   job_t              swap_job;
   job_t              w_head;
   job_t              w_head_pick;
-  job_t              r_head;
   logic [31:0]       event_beat;
   logic [31:0]       queue_beat;
   logic [3:0][1:0]   job_count_d;
@@ -165,8 +164,7 @@ module scl_stream_seq
   // reader
   reader_t           r_state_q;
   logic [1:0]        r_stripe_q;
-  logic              r_half_q;
-  logic [11:0]       r_row_q;
+  job_t              r_job;
   logic [31:0]       r_addr_q;
   logic [7:0]        r_issue_left_q;
   logic              r_mul_q;
@@ -184,6 +182,18 @@ module scl_stream_seq
   logic [CMD_ABITS:0] cmd_used;
   logic              cmd_room;
   logic              inflight_room;
+  logic              issue_ok_q;        // command slot and completion slot free
+  logic              reserve_gap_q;     // a grant or read was issued last cycle
+  logic              w_room_q;
+  logic              r_room_q;
+  logic              w_open_last_q;
+  logic [3:0]        w_select_q;        // writer's stripe, one-hot
+  logic [3:0]        up_cell;
+  logic [31:0]       w_up_data;
+  logic              r_push_ok;
+  logic              cmd_stage_valid_q;
+  logic [36:0]       cmd_stage_q;
+  logic              idle_now;
   logic              mul_start;
   logic              mul_busy;
   logic              mul_done;
@@ -362,7 +372,7 @@ module scl_stream_seq
   end
 
   // COMMAND ROOM
-  assign cmd_used = (cmd_ptr - cmd_rptr) + {{CMD_ABITS{1'b0}}, w_open_q};
+  assign cmd_used = (cmd_ptr - cmd_rptr) + {{CMD_ABITS{1'b0}}, w_open_q} + {{CMD_ABITS{1'b0}}, cmd_stage_valid_q};
   assign cmd_room = cmd_used < (CMD_ABITS + 1)'(CMD_DEPTH);
   assign inflight_room = (inflight_q + {4'd0, w_open_q}) < 5'(CPL_DEPTH);
 
@@ -373,8 +383,8 @@ module scl_stream_seq
   assign mul_stripe = w_mul_go ? w_stripe_q : r_stripe_q;
   assign w_head = job_head_q[w_stripe_q];
   assign w_head_pick = job_head_q[w_pick_stripe];
-  assign r_head = job_head_q[r_pick_stripe];
-  assign mul_row = w_mul_go ? w_head.wb_row : r_row_q;
+  assign r_job = job_head_q[r_stripe_q];
+  assign mul_row = w_mul_go ? w_head.wb_row : r_job.load_row;
 
   scl_top_addr_mul u_addr (
     .clk(clk),
@@ -404,15 +414,27 @@ module scl_stream_seq
   assign w_cancel = !w_head.do_wb || cross_down;
   assign w_len = (w_grant_left_q >= 8'd16) ? 5'd16 : w_grant_left_q[4:0];
   assign w_used = wfifo_ptr - wfifo_rptr;
-  assign w_grant = w_state_q == W_RUN && w_grant_left_q != 8'd0 && !w_cancel && !w_open_q
-                && w_used <= 8'd112 && cmd_room && inflight_room && !slot_valid_q[w_stripe_q];
-  assign w_beat = w_state_q == W_RUN && up_valid[w_stripe_q] && up_kind[w_stripe_q] == KIND_CELL;
+  assign w_grant = w_state_q == W_RUN && w_grant_left_q != 8'd0 && !w_cancel && !w_open_q && !w_open_last_q
+                && w_room_q && issue_ok_q && !reserve_gap_q && !slot_valid_q[w_stripe_q];
+
+  // The writer's stripe is held one-hot, so the beat select is a flat AND-OR.
+  always_comb begin
+    w_up_data = 32'd0;
+    for (int s = 0; s < 4; s++) begin
+      up_cell[s] = up_valid[s] && up_kind[s] == KIND_CELL;
+      if (w_select_q[s]) begin
+        w_up_data = w_up_data | up_data[s];
+      end
+    end
+  end
+
+  assign w_beat = (up_cell & w_select_q) != 4'd0;
   assign w_entry = w_beat && w_beat_q == 2'd3;
   assign w_burst_end = w_entry && (w_fill_q == 4'd15 || w_arrive_left_q == 8'd1);
   assign w_push = w_burst_end && !w_fail_q && !cross_down;
   assign w_done = w_state_q == W_RUN && w_grant_left_q == 8'd0 && w_arrive_left_q == 8'd0;
   assign wfifo_push = w_entry && !w_fail_q && !cross_down;
-  assign wfifo_data = {up_data[w_stripe_q], w_asm_q};
+  assign wfifo_data = {w_up_data, w_asm_q};
 
   always_comb begin
     w_grant_left_d = w_grant_left_q;
@@ -440,6 +462,7 @@ module scl_stream_seq
       w_fill_q <= 4'd0;
       w_grant_left_q <= 8'd0;
       w_arrive_left_q <= 8'd0;
+      w_select_q <= 4'd0;
     end else begin
       case (w_state_q)
         W_IDLE: begin
@@ -449,6 +472,7 @@ module scl_stream_seq
             w_stripe_q <= w_pick_stripe;
             w_rr_q <= w_pick_stripe;
           end
+          w_select_q <= 4'd0;
         end
         W_ADDR: begin
           if (cross_down) begin
@@ -464,6 +488,7 @@ module scl_stream_seq
             w_arrive_left_q <= row_beats;
             w_fill_q <= 4'd0;
             w_beat_q <= 2'd0;
+            w_select_q <= 4'd1 << w_stripe_q;
             w_state_q <= W_RUN;
           end
         end
@@ -498,9 +523,9 @@ module scl_stream_seq
   always_ff @(posedge clk) begin
     if (w_beat) begin
       case (w_beat_q)
-        2'd0: w_asm_q[31:0] <= up_data[w_stripe_q];
-        2'd1: w_asm_q[63:32] <= up_data[w_stripe_q];
-        2'd2: w_asm_q[95:64] <= up_data[w_stripe_q];
+        2'd0: w_asm_q[31:0] <= w_up_data;
+        2'd1: w_asm_q[63:32] <= w_up_data;
+        2'd2: w_asm_q[95:64] <= w_up_data;
         default: begin
         end
       endcase
@@ -519,8 +544,8 @@ module scl_stream_seq
   assign {r_pick, r_pick_stripe} = (r_state_q == R_IDLE && !cross_down) ? pick_next(r_request, r_rr_q) : 3'd0;
   assign r_len = (r_issue_left_q >= 8'd16) ? 5'd16 : r_issue_left_q[4:0];
   assign r_used = r_resv_q - rfifo_ptr;
-  assign r_push = r_state_q == R_ISSUE && !cross_down && r_issue_left_q != 8'd0 && !w_push && !w_grant
-               && r_used <= 8'd112 && cmd_room && inflight_room && !desc_full;
+  assign r_push_ok = r_room_q && issue_ok_q && !reserve_gap_q && !desc_full;
+  assign r_push = r_state_q == R_ISSUE && !cross_down && r_issue_left_q != 8'd0 && !w_push && !w_grant && r_push_ok;
   assign r_done = r_state_q == R_ISSUE && (cross_down || r_issue_left_q == 8'd0);
 
   always_ff @(posedge clk) begin
@@ -536,8 +561,6 @@ module scl_stream_seq
             r_state_q <= R_ADDR;
             r_stripe_q <= r_pick_stripe;
             r_rr_q <= r_pick_stripe;
-            r_half_q <= r_head.half;
-            r_row_q <= r_head.load_row;
           end
         end
         R_ADDR: begin
@@ -570,8 +593,36 @@ module scl_stream_seq
   end
 
   // COMMANDS
-  assign cmd_push = w_push || r_push;
-  assign cmd_data = w_push ? {1'b1, w_fill_q, w_addr_q} : {1'b0, 4'(r_len - 5'd1), r_addr_q};
+  // Grants and reads reserve their command slot and completion slot one cycle ahead from
+  // registered room, and never in consecutive cycles, so the registered figures are always current.
+  always_ff @(posedge clk) begin
+    if (rst || cross_clear) begin
+      issue_ok_q <= 1'b0;
+      reserve_gap_q <= 1'b0;
+      w_room_q <= 1'b0;
+      r_room_q <= 1'b0;
+      w_open_last_q <= 1'b0;
+      cmd_stage_valid_q <= 1'b0;
+    end else begin
+      issue_ok_q <= cmd_room && inflight_room;
+      reserve_gap_q <= w_grant || r_push;
+      w_room_q <= w_used <= 8'd112;
+      r_room_q <= r_used <= 8'd112;
+      w_open_last_q <= w_open_q;
+      cmd_stage_valid_q <= w_push || r_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_push) begin
+      cmd_stage_q <= {1'b1, w_fill_q, w_addr_q};
+    end else if (r_push) begin
+      cmd_stage_q <= {1'b0, 4'(r_len - 5'd1), r_addr_q};
+    end
+  end
+
+  assign cmd_push = cmd_stage_valid_q && !cross_down;
+  assign cmd_data = cmd_stage_q;
 
   // COMPLETIONS
   assign cpl_valid = cpl_wptr != cpl_ptr;
@@ -614,7 +665,7 @@ module scl_stream_seq
       inflight_q <= 5'd0;
       r_resv_q <= 8'd0;
     end else begin
-      inflight_q <= inflight_q + {4'd0, cmd_push} - {4'd0, cpl_pop};
+      inflight_q <= inflight_q + {4'd0, w_push || r_push} - {4'd0, cpl_pop};
       if (r_push) begin
         r_resv_q <= r_resv_q + {3'd0, r_len};
       end
@@ -674,7 +725,7 @@ module scl_stream_seq
         slot_data_q[s] <= {CTRL_WB_GRANT, 21'd0, w_len, 2'd0};
       end else if (r_state_q == R_START && r_stripe_q == 2'(s) && !slot_valid_q[s]) begin
         slot_valid_q[s] <= 1'b1;
-        slot_data_q[s] <= {CTRL_LOAD_START, r_half_q, 15'd0, r_row_q};
+        slot_data_q[s] <= {CTRL_LOAD_START, r_job.half, 15'd0, r_job.load_row};
       end else if (end_fill[s]) begin
         slot_valid_q[s] <= 1'b1;
         slot_data_q[s] <= {CTRL_LOAD_END, 27'd0, load_error_q[s] | load_abort_q[s]};
@@ -713,12 +764,20 @@ module scl_stream_seq
 
   // IDLE
   always_comb begin
-    idle = w_state_q == W_IDLE && r_state_q == R_IDLE && inflight_q == 5'd0 && drain_empty
-        && !mul_busy && slot_valid_q == 4'd0;
+    idle_now = w_state_q == W_IDLE && r_state_q == R_IDLE && inflight_q == 5'd0 && drain_empty
+        && !mul_busy && slot_valid_q == 4'd0 && !cmd_stage_valid_q;
     for (int s = 0; s < 4; s++) begin
       if (job_state_q[s] != J_IDLE || job_count_q[s] != 2'd0) begin
-        idle = 1'b0;
+        idle_now = 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= idle_now && !start;
     end
   end
 
