@@ -53,17 +53,28 @@ export CORE_AREA
 export MACRO_ROWS_HALO_X
 export MACRO_ROWS_HALO_Y
 export FOOTPRINT_TCL = $(TOP_ROOT)/flow/scl_top/pins.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scl_top/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/scl_top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/scl_top/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(TOP_ROOT)/flow/scl_top/pdn.tcl
-export SCAN_CHAINS = clk_pix:32-36 clk_fab:37-38 clk_reg:39
+export SCAN_CHAINS = clk_pix:32-36 clk_fab:37-38 clk_reg:39-39
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/scl_top/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/scl_top/post_detail_place.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# The flow's own repair after the tree is skipped: the hook reads the SDC again with the tree built, so that
+# port budgets count from the mean clock arrival, and repairs hold with the techsetup's hold cells.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_ROOT)/flow/scl_top/post_cts.tcl
+export TECHSETUP_HOLD_CELLS
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/scl_top/post_global_route.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/scl_top/post_final_report.tcl

@@ -41,3 +41,7 @@ foreach key [dict keys $regions] {
   }
   puts "channel stage $key: [dict get $counts $key] instances"
 }
+
+# FLOORPLAN ENDPOINTS
+source $::env(TOP_ROOT)/scripts/stage_endpoints.tcl
+write_stage_endpoints floorplan

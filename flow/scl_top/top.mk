@@ -53,3 +53,15 @@ top-place: top-floorplan
 # The trial netlist pass: constraints and taps of the placed top in every mode and corner.
 top-early: top-place
 	signoff run signoff/scl_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+top-cts: top-place
+	$(call top_refresh,4_1_cts.odb,$(TOP_REPO)/flow/scl_top/post_cts.tcl)
+	$(TOP_ORFS) DONT_USE_CELLS="$(call top_setting,TECHSETUP_DONT_USE_CELLS)" \
+	  SETUP_SLACK_MARGIN=$(call top_setting,TECHSETUP_SETUP_MARGIN_CTS_PS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) DONT_USE_CELLS="$(call top_setting,TECHSETUP_DONT_USE_CELLS)" \
+	  SETUP_SLACK_MARGIN=$(call top_setting,TECHSETUP_SETUP_MARGIN_GRT_PS) route
+
+top-final: top-route
+	$(TOP_ORFS) DONT_USE_CELLS="$(call top_setting,TECHSETUP_DONT_USE_CELLS)" finish
