@@ -2,7 +2,7 @@
 package scl_pkg;
 
   // SIZING
-  localparam int SEGMENTS = 8;                 // curve segments per emitter, 4 to 16
+  localparam int SEGMENTS = 4;                 // curve segments per emitter, 4 to 16
   localparam int EMITTERS = 4;                 // W, R, G, B
   localparam int STRIPES = 4;
   localparam int BANKS = 8;
@@ -73,6 +73,6 @@ package scl_pkg;
   localparam logic [7:0] PREG_CURVE = 8'h40;   // + emitter*16 + segment
 
   // CHANNEL REGISTER STAGES PER STRIPE (top channel hops, stripe 0 is farthest west)
-  localparam int STRIPE_HOPS [STRIPES] = '{3, 2, 2, 1};
+  localparam logic [STRIPES-1:0][3:0] STRIPE_HOPS = {4'd1, 4'd2, 4'd2, 4'd3};  // index 0 is stripe 0
 
 endpackage
