@@ -73,6 +73,13 @@ package scl_pkg;
   localparam logic [7:0] PREG_CURVE = 8'h40;   // + emitter*16 + segment
 
   // CHANNEL REGISTER STAGES PER STRIPE (top channel hops, stripe 0 is farthest west)
-  localparam logic [STRIPES-1:0][3:0] STRIPE_HOPS = {4'd1, 4'd2, 4'd2, 4'd3};  // index 0 is stripe 0
+  function automatic int stripe_hops(input int stripe);
+    case (stripe)
+      0: return 3;
+      1: return 2;
+      2: return 2;
+      default: return 1;
+    endcase
+  endfunction
 
 endpackage

@@ -591,7 +591,7 @@ module scl_top
   );
 
   scl_chan_link #(
-    .HOPS(int'(STRIPE_HOPS[0]))
+    .HOPS(stripe_hops(0))
   ) u_link0 (
     .clk(clk_always),
     .rst(rst_pix),
@@ -674,7 +674,7 @@ module scl_top
   );
 
   scl_chan_link #(
-    .HOPS(int'(STRIPE_HOPS[1]))
+    .HOPS(stripe_hops(1))
   ) u_link1 (
     .clk(clk_always),
     .rst(rst_pix),
@@ -757,7 +757,7 @@ module scl_top
   );
 
   scl_chan_link #(
-    .HOPS(int'(STRIPE_HOPS[2]))
+    .HOPS(stripe_hops(2))
   ) u_link2 (
     .clk(clk_always),
     .rst(rst_pix),
@@ -840,7 +840,7 @@ module scl_top
   );
 
   scl_chan_link #(
-    .HOPS(int'(STRIPE_HOPS[3]))
+    .HOPS(stripe_hops(3))
   ) u_link3 (
     .clk(clk_always),
     .rst(rst_pix),
