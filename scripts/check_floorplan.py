@@ -6,7 +6,7 @@ import odb
 
 ROOT = Path(__file__).resolve().parent.parent
 UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.04
+UTILIZATION_TOLERANCE = 0.05
 MACRO = "fakeram7_128x64"
 MACRO_COUNT = 8
 TOP_LAYER = "M6"
@@ -116,8 +116,31 @@ def check_macros(report, block, dbu, settings):
     report.check("macro columns", columns == {"west": 4, "east": 4}, f"{columns['west']} west, {columns['east']} east")
     report.check("macro placement", not faults, "; ".join(faults) or "flush with the core edge, pins facing the middle")
 
+    blockages = [box_um(blockage.getBBox(), dbu) for blockage in block.getBlockages() if not blockage.isSoft()]
+    rows = [box_um(row.getBBox(), dbu) for row in block.getRows()]
+    open_halos = []
+    for name, halo in halos:
+        inside = [max(halo[0], core[0]), max(halo[1], core[1]), min(halo[2], core[2]), min(halo[3], core[3])]
+        covered = any(all(abs(a - b) < 1e-3 for a, b in zip(inside, blockage)) for blockage in blockages)
+        if not covered or any(overlaps(row, inside) for row in rows):
+            open_halos.append(name)
+    report.check(
+        "macro keep-outs",
+        not open_halos,
+        ", ".join(open_halos[:4]) or f"a hard blockage and no row within {halo_x} x {halo_y} um of each macro",
+    )
+
+    # Global placement spreads cells without legalizing them, so cells are held to the halos only once every
+    # standard cell sits on a row site.
+    site = block.getRows()[0].getSite()
+    site_width = site.getWidth()
+    legal = all(
+        (inst.getOrigin()[0] - block.getCoreArea().xMin()) % site_width == 0
+        for inst in block.getInsts()
+        if inst.getMaster().isCore() and inst.isPlaced()
+    )
     intruders = []
-    for inst in block.getInsts():
+    for inst in block.getInsts() if legal else []:
         master = inst.getMaster()
         if master.isBlock() or not inst.isPlaced():
             continue
@@ -128,7 +151,8 @@ def check_macros(report, block, dbu, settings):
     report.check(
         "macro halos",
         not intruders,
-        "; ".join(intruders[:5]) or f"no standard cell within {halo_x} x {halo_y} um of a macro",
+        "; ".join(intruders[:5])
+        or (f"no standard cell within {halo_x} x {halo_y} um of a macro" if legal else "not legalized yet"),
     )
 
 

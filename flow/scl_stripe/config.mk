@@ -33,13 +33,14 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 909
+export POST_SYNTH_TCL = $(SCL_ROOT)/flow/scl_stripe/post_synth.tcl
 
 # FLOORPLAN
-# Core 63.018 x 160.38 um (1,167 sites by 594 rows) inside a margin that keeps rows and M4 tracks in step.
-export DIE_AREA = 0 0 64.746 162.540
-export CORE_AREA = 0.864 1.080 63.882 161.460
+# Core 74.52 x 187.92 um (1,380 sites by 696 rows) inside a margin that keeps rows and M4 tracks in step.
+export DIE_AREA = 0 0 76.248 190.080
+export CORE_AREA = 0.864 1.080 75.384 189.000
 export FOOTPRINT_TCL = $(SCL_ROOT)/flow/scl_stripe/pins.tcl
-export POST_FLOORPLAN_TCL = $(SCL_ROOT)/flow/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(SCL_ROOT)/flow/scl_stripe/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SCL_ROOT)/flow/scl_stripe/macros.tcl
 export MACRO_ROWS_HALO_X = 1.5
 export MACRO_ROWS_HALO_Y = 1.08
@@ -49,7 +50,7 @@ export SCAN_CHAINS = clk_pix:0-7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(SCL_ROOT)/flow/common/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 10
+export POST_DETAIL_PLACE_TCL = $(SCL_ROOT)/flow/scl_stripe/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -60,4 +61,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export OR_SEED = 7
+export POST_GLOBAL_ROUTE_TCL = $(SCL_ROOT)/flow/scl_stripe/post_global_route.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(SCL_ROOT)/flow/scl_stripe/post_final_report.tcl

@@ -16,8 +16,13 @@ stripe_setting = $(shell sed -n 's/^$(1) := //p' $(STRIPE_ROOT)/build/techsetup/
 STRIPE_TECH = LAYER_PARASITICS_FILE=$(call stripe_setting,TECHSETUP_RC_TCL) \
   HOLD_SLACK_MARGIN=$(call stripe_setting,TECHSETUP_HOLD_MARGIN_PS) \
   CTS_BUF_LIST="$(call stripe_setting,TECHSETUP_CTS_BUF_LIST)" \
-  SCL_CTS_ROOT_BUF=$(call stripe_setting,TECHSETUP_CTS_ROOT_BUF)
-STRIPE_AFTER_SYNTH = $(STRIPE_ORFS) $(STRIPE_TECH) DONT_USE_CELLS="$(call stripe_setting,TECHSETUP_DONT_USE_CELLS)"
+  SCL_CTS_ROOT_BUF=$(call stripe_setting,TECHSETUP_CTS_ROOT_BUF) \
+  TECHSETUP_HOLD_CELLS="$(call stripe_setting,TECHSETUP_HOLD_CELLS)"
+# Later stages take the netlist as it is: an RTL edit after stripe-synth must not start Yosys there with their list.
+STRIPE_AFTER_SYNTH = $(STRIPE_ORFS) $(STRIPE_TECH) DONT_USE_CELLS="$(call stripe_setting,TECHSETUP_DONT_USE_CELLS)" \
+  -o $(STRIPE_RESULTS)/1_1_yosys_canonicalize.rtlil -o $(STRIPE_RESULTS)/1_2_yosys.v
+# Synthesis maps to RVT and LVT only, so that SLVT enters by repair on the paths that need it, under the 25% cap.
+STRIPE_DONT_USE_SYNTH = $(call stripe_setting,TECHSETUP_DONT_USE_CELLS_SYNTH) *_ASAP7_75t_SL
 stripe_margin = SETUP_SLACK_MARGIN=$(call stripe_setting,TECHSETUP_SETUP_MARGIN_$(1)_PS)
 
 # STAGE INPUTS
@@ -25,11 +30,15 @@ STRIPE_RTL_FILES = $(if $(STRIPE_RTL),$(STRIPE_RTL),$(wildcard $(addprefix $(STR
   scl_sync.sv scl_sram_sp.sv scl_stripe*.sv scl_pixel_in*.sv scl_decomp*.sv scl_stress*.sv scl_cbank*.sv \
   scl_pixel_out*.sv scl_port_*.sv)))
 STRIPE_SDC = $(STRIPE_ROOT)/constraints/scl_stripe_func.sdc
-STRIPE_FLOORPLAN_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/,scl_stripe/pins.tcl common/scan_swap.tcl)
+STRIPE_FLOORPLAN_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/,scl_stripe/config.mk scl_stripe/pins.tcl \
+  scl_stripe/post_floorplan.tcl common/scan_swap.tcl)
 STRIPE_MACRO_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/macros.tcl
 STRIPE_PDN_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/pdn.tcl
 STRIPE_PLACE_INPUTS = $(STRIPE_ROOT)/flow/common/scan_stitch.tcl
+STRIPE_DETAIL_PLACE_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_detail_place.tcl
 STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl)
+STRIPE_GRT_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_global_route.tcl
+STRIPE_FINAL_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_final_report.tcl
 
 # Remove a stage's database when one of its inputs is newer.
 stripe_refresh = if [ -f $(STRIPE_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(STRIPE_RESULTS)/$(1) 2>/dev/null)" ]; \
@@ -49,7 +58,7 @@ stripe-synth: techsetup
 	$(call stripe_refresh,1_2_yosys.v,$(STRIPE_RTL_FILES))
 	$(call stripe_refresh,1_1_yosys_canonicalize.rtlil,$(STRIPE_RTL_FILES))
 	$(stripe_new_sdc)
-	$(STRIPE_ORFS) DONT_USE_CELLS="$(call stripe_setting,TECHSETUP_DONT_USE_CELLS_SYNTH)" synth
+	$(STRIPE_ORFS) DONT_USE_CELLS="$(STRIPE_DONT_USE_SYNTH)" synth
 
 stripe-floorplan: stripe-synth
 	$(call stripe_refresh,2_1_floorplan.odb,$(STRIPE_FLOORPLAN_INPUTS))
@@ -59,6 +68,7 @@ stripe-floorplan: stripe-synth
 
 stripe-place: stripe-floorplan
 	$(call stripe_refresh,3_3_place_gp.odb,$(STRIPE_PLACE_INPUTS))
+	$(call stripe_refresh,3_5_place_dp.odb,$(STRIPE_DETAIL_PLACE_INPUTS))
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,PLACE) place
 
 stripe-cts: stripe-place
@@ -66,9 +76,11 @@ stripe-cts: stripe-place
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,CTS) cts
 
 stripe-route: stripe-cts
+	$(call stripe_refresh,5_1_grt.odb,$(STRIPE_GRT_INPUTS))
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,GRT) route
 
 stripe-final: stripe-route
+	$(call stripe_refresh,6_1_fill.odb,$(STRIPE_FINAL_INPUTS))
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,DRT) finish
 
 # VIEWS FOR THE TOP
@@ -87,7 +99,7 @@ stripe-picture: stripe-place
 stripe-early: techsetup
 	$(call stripe_refresh,1_2_yosys.v,$(STRIPE_RTL_FILES))
 	$(stripe_new_sdc)
-	$(STRIPE_ORFS) DONT_USE_CELLS="$(call stripe_setting,TECHSETUP_DONT_USE_CELLS_SYNTH)" synth
+	$(STRIPE_ORFS) DONT_USE_CELLS="$(STRIPE_DONT_USE_SYNTH)" synth
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,FLOORPLAN) floorplan
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,PLACE) $(STRIPE_RESULTS)/3_3_place_gp.odb
 	nice -n 10 timeout 10m openroad -no_init -python -exit $(STRIPE_ROOT)/scripts/check_floorplan.py \

@@ -1,0 +1,69 @@
+# TIMING TRIAGE
+# Run through ORFS "make run" with TRIAGE_ODB and TRIAGE_SDC naming a stage's files in RESULTS_DIR. Prints the
+# slack at each corner, the worst paths with their logic depth, and the failing endpoints counted by the units
+# that start and end them.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TRIAGE_ODB) $::env(TRIAGE_SDC)
+set stage [string index $::env(TRIAGE_ODB) 0]
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+set count [expr {[info exists ::env(TRIAGE_PATHS)] ? $::env(TRIAGE_PATHS) : 30}]
+
+proc unit_of {pin} {
+  set name [get_full_name $pin]
+  return [expr {[string first / $name] < 0 ? "(port)" : [lindex [split $name /] 0]}]
+}
+
+# SLACK BY CORNER
+foreach name [sta::scenes] {
+  set scene [sta::find_scene $name]
+  puts [format "corner %-5s setup WNS %8.1f TNS %10.1f  hold WNS %7.1f" $name \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# WORST PATHS
+puts "\nslack  levels  cells  wires  start -> end"
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 \
+  -sort_by_slack]
+foreach path $paths {
+  set levels 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne ""} {
+      set step [expr {$arrival - $previous}]
+      if {[get_property $pin direction] eq "output"} {
+        set cell_delay [expr {$cell_delay + $step}]
+        incr levels
+      } else {
+        set wire_delay [expr {$wire_delay + $step}]
+      }
+    }
+    set previous $arrival
+  }
+  puts [format "%6.1f %6d %6.0f %6.0f  %s -> %s" [get_property $path slack] $levels $cell_delay $wire_delay \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# FAILING ENDPOINTS BY UNIT
+set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0]
+set units {}
+foreach path $failing {
+  dict incr units "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
+}
+puts "\nfailing endpoints at slow: [llength $failing]"
+foreach {pair number} [lsort -stride 2 -index 1 -integer -decreasing $units] {
+  puts [format "%6d  %s" $number $pair]
+}

@@ -1,0 +1,3 @@
+# SYNTHESIS ENDPOINTS
+source $::env(SCL_ROOT)/scripts/stage_endpoints.tcl
+write_stage_endpoints synthesis
