@@ -39,3 +39,26 @@ foreach inst [$::scan_block getInsts] {
   incr swapped
 }
 puts "scan: swapped $swapped flops for scan flops"
+
+# GATED GROUPS FROM SYNTHESIS
+# Synthesis ties the test enable of the register-group ICGs low; shift must open them, like the root gates.
+set joined 0
+foreach inst [$::scan_block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: joined $joined clock gates to $scan_enable_port"

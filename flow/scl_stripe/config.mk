@@ -65,3 +65,8 @@ export POST_GLOBAL_ROUTE_TCL = $(SCL_ROOT)/flow/scl_stripe/post_global_route.tcl
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(SCL_ROOT)/flow/scl_stripe/post_final_report.tcl
+
+# REGISTER-GROUP CLOCK GATES
+# Yosys's clockgate in front of dfflibmap; the scan swap joins their test enables to scan_en.
+export SYNTH_SCRIPT = $(SCL_ROOT)/flow/synth/synth_clockgate.tcl
+export SCL_CLOCKGATE_MIN = 8
