@@ -2,7 +2,7 @@ import argparse
 import re
 from pathlib import Path
 
-from checking import FLOW_HOME, ROOT, CheckError, first_file, finish, guarded, need_file, run, scratch
+from checking import FLOW_HOME, ROOT, CheckError, finish, guarded, latest_database, need_file, run, scratch
 
 NAME = "scan"
 LIMIT = 0
@@ -68,6 +68,7 @@ def chain_lengths(report):
 
 def as_verilog(path, work, level):
     path = need_file(path)
+    print(f"{NAME}: {level} from {path}")
     if path.suffix != ".odb":
         return path
     netlist = work / f"{level}.v"
@@ -82,8 +83,10 @@ def as_verilog(path, work, level):
 def default_netlist(level):
     signoff = ROOT / "build/signoff" / level / "layout/final.v"
     results = ROOT / "build" / level / "results/asap7" / level / "base"
-    return first_file([signoff, results / "6_final.v", results / "6_final.odb", results / "3_3_place_gp.odb"],
-                      f"stitched netlist of {level}")
+    for path in (signoff, results / "6_final.v"):
+        if path.is_file():
+            return path
+    return latest_database(results)
 
 
 def simulate(work, level, netlists, expected, timeout):
@@ -150,7 +153,6 @@ def main():
     if set(stripe_lengths) != set(range(STRIPE_CHAINS)):
         raise CheckError(f"the partition's chain report has chains {sorted(stripe_lengths)}")
     stripe = as_verilog(args.stripe_netlist or default_netlist("scl_stripe"), work, "scl_stripe")
-    print(f"{NAME}: scl_stripe netlist {stripe}")
 
     broken = 0
     if "scl_stripe" in args.level:
@@ -164,7 +166,6 @@ def main():
                 raise CheckError(f"the top's chain report has no chain {chain}")
             expected[chain] = top_lengths[chain]
         top = as_verilog(args.top_netlist or default_netlist("scl_top"), work, "scl_top")
-        print(f"{NAME}: scl_top netlist {top}")
         broken += simulate(work, "scl_top", [stripe, top], expected, args.timeout)
     finish(NAME, broken <= LIMIT, broken, LIMIT)
 
