@@ -23,7 +23,7 @@ loop_SOURCE := counter_loop
 loop_SET :=
 loop_DEADLOCK := off
 
-.PHONY: model model-clean
+.PHONY: model model-clean model-force
 
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)))
 	@for run in $(MODEL_RUNS); do grep -H "states, " $(MODEL_DIR)/$$run.log; done
@@ -42,7 +42,7 @@ $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
 
-$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin model-force
 	@rm -f $@
 	timeout $(MODEL_TIME) nice $< > $(MODEL_DIR)/$*.log 2>&1; status=$$?; \
 	  if [ $$status -eq 124 ]; then echo "$*: over $(MODEL_TIME) s"; exit 1; fi; \
@@ -50,6 +50,8 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	    grep -m 3 -E "failed|Deadlock|error" $(MODEL_DIR)/$*.log; echo "$*: FAIL"; exit 1; fi
 	@grep "states, " $(MODEL_DIR)/$*.log > $@
 	@echo "$*: pass"
+
+model-force:
 
 model-clean:
 	rm -rf $(MODEL_DIR)
