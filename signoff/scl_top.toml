@@ -34,3 +34,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flops and stitched into chains after placement"
+
+# SCAN PORTS
+# Test ports, timed against the clock of their chain; the tester's budget is the 200 ps the SDC gives.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
