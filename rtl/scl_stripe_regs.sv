@@ -37,6 +37,7 @@ module scl_stripe_regs (
   endfunction
 
   // SHADOW COPY
+  // Reset is folded into each group's enable, so synthesis gates every group with one clock gate.
   logic [11:0]                             cr_q;
   logic [11:0]                             cg_q;
   logic [11:0]                             cb_q;
@@ -47,42 +48,44 @@ module scl_stripe_regs (
   logic [11:0]                             tol_q;
   logic [EMITTERS-1:0][15:0]               leak_q;
   logic [EMITTERS*SEGMENTS-1:0][29:0]      curve_q;     // emitter e, segment i at e*SEGMENTS+i
+  logic [29:0]                             data;
+
+  assign data = rst ? 30'd0 : write_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      cr_q <= '0;
-      cg_q <= '0;
-      cb_q <= '0;
-      kr_q <= '0;
-      kg_q <= '0;
-      kb_q <= '0;
-      thresh_q <= '0;
-      tol_q <= '0;
-      leak_q <= '0;
-      curve_q <= '0;
-    end else if (write) begin
-      case (write_offset)
-        PREG_CR: cr_q <= write_data[11:0];
-        PREG_CG: cg_q <= write_data[11:0];
-        PREG_CB: cb_q <= write_data[11:0];
-        PREG_KR: kr_q <= write_data[11:0];
-        PREG_KG: kg_q <= write_data[11:0];
-        PREG_KB: kb_q <= write_data[11:0];
-        PREG_THRESH: thresh_q <= write_data[15:0];
-        PREG_TOL: tol_q <= write_data[11:0];
-        default: begin
-          for (int e = 0; e < EMITTERS; e++) begin
-            if (write_offset == PREG_LEAK_W + 8'(e)) begin
-              leak_q[e] <= write_data[15:0];
-            end
-            for (int i = 0; i < SEGMENTS; i++) begin
-              if (write_offset == PREG_CURVE + 8'(e * 16 + i)) begin
-                curve_q[e*SEGMENTS+i] <= write_data[29:0];
-              end
-            end
-          end
+    if (rst || (write && write_offset == PREG_CR)) begin
+      cr_q <= data[11:0];
+    end
+    if (rst || (write && write_offset == PREG_CG)) begin
+      cg_q <= data[11:0];
+    end
+    if (rst || (write && write_offset == PREG_CB)) begin
+      cb_q <= data[11:0];
+    end
+    if (rst || (write && write_offset == PREG_KR)) begin
+      kr_q <= data[11:0];
+    end
+    if (rst || (write && write_offset == PREG_KG)) begin
+      kg_q <= data[11:0];
+    end
+    if (rst || (write && write_offset == PREG_KB)) begin
+      kb_q <= data[11:0];
+    end
+    if (rst || (write && write_offset == PREG_THRESH)) begin
+      thresh_q <= data[15:0];
+    end
+    if (rst || (write && write_offset == PREG_TOL)) begin
+      tol_q <= data[11:0];
+    end
+    for (int e = 0; e < EMITTERS; e++) begin
+      if (rst || (write && write_offset == PREG_LEAK_W + 8'(e))) begin
+        leak_q[e] <= data[15:0];
+      end
+      for (int i = 0; i < SEGMENTS; i++) begin
+        if (rst || (write && write_offset == PREG_CURVE + 8'(e * 16 + i))) begin
+          curve_q[e*SEGMENTS+i] <= data;
         end
-      endcase
+      end
     end
   end
 
@@ -117,44 +120,28 @@ module scl_stripe_regs (
   // ACTIVE COPIES
   // Each group is copied when the committing sof reaches the stage that uses it.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      coeff_r <= '0;
-      coeff_g <= '0;
-      coeff_b <= '0;
-      kw_r <= '0;
-      kw_g <= '0;
-      kw_b <= '0;
-      kd_r <= '0;
-      kd_g <= '0;
-      kd_b <= '0;
-      tol <= '0;
-      thresh <= '0;
-      leak <= '0;
-      curves <= '0;
-    end else begin
-      if (apply_all || apply_coeff) begin
-        coeff_r <= cr_q;
-        coeff_g <= cg_q;
-        coeff_b <= cb_q;
-      end
-      if (apply_all || apply_kw) begin
-        kw_r <= limit_k(kr_q);
-        kw_g <= limit_k(kg_q);
-        kw_b <= limit_k(kb_q);
-      end
-      if (apply_all || apply_ctx) begin
-        tol <= tol_q;
-        thresh <= thresh_q;
-        leak <= leak_q;
-      end
-      if (apply_all || apply_kd) begin
-        kd_r <= limit_k(kr_q);
-        kd_g <= limit_k(kg_q);
-        kd_b <= limit_k(kb_q);
-      end
-      if (apply_all || apply_curve) begin
-        curves <= curve_q;
-      end
+    if (rst || apply_all || apply_coeff) begin
+      coeff_r <= rst ? '0 : cr_q;
+      coeff_g <= rst ? '0 : cg_q;
+      coeff_b <= rst ? '0 : cb_q;
+    end
+    if (rst || apply_all || apply_kw) begin
+      kw_r <= rst ? '0 : limit_k(kr_q);
+      kw_g <= rst ? '0 : limit_k(kg_q);
+      kw_b <= rst ? '0 : limit_k(kb_q);
+    end
+    if (rst || apply_all || apply_ctx) begin
+      tol <= rst ? '0 : tol_q;
+      thresh <= rst ? '0 : thresh_q;
+      leak <= rst ? '0 : leak_q;
+    end
+    if (rst || apply_all || apply_kd) begin
+      kd_r <= rst ? '0 : limit_k(kr_q);
+      kd_g <= rst ? '0 : limit_k(kg_q);
+      kd_b <= rst ? '0 : limit_k(kb_q);
+    end
+    if (rst || apply_all || apply_curve) begin
+      curves <= rst ? '0 : curve_q;
     end
   end
 
