@@ -118,31 +118,44 @@ module scl_stripe_regs (
   end
 
   // ACTIVE COPIES
-  // Each group is copied when the committing sof reaches the stage that uses it.
+  // Each group is copied when the committing sof reaches the stage that uses it. The copies
+  // are held inverted because the kit's flops have only a QN output, so neither side of a
+  // copy needs an inverter. Reset loads them from the shadow copy, which is zero from the
+  // first reset cycle on, and reset lasts far longer than the two cycles this takes.
+  logic [2:0][11:0]                        coeff_n_q;
+  logic [2:0][11:0]                        kw_n_q;
+  logic [2:0][11:0]                        kd_n_q;
+  logic [11:0]                             tol_n_q;
+  logic [15:0]                             thresh_n_q;
+  logic [EMITTERS-1:0][15:0]               leak_n_q;
+  logic [EMITTERS*SEGMENTS-1:0][29:0]      curves_n_q;
+
   always_ff @(posedge clk) begin
     if (rst || apply_all || apply_coeff) begin
-      coeff_r <= rst ? '0 : cr_q;
-      coeff_g <= rst ? '0 : cg_q;
-      coeff_b <= rst ? '0 : cb_q;
+      coeff_n_q <= ~{cr_q, cg_q, cb_q};
     end
     if (rst || apply_all || apply_kw) begin
-      kw_r <= rst ? '0 : limit_k(kr_q);
-      kw_g <= rst ? '0 : limit_k(kg_q);
-      kw_b <= rst ? '0 : limit_k(kb_q);
+      kw_n_q <= ~{limit_k(kr_q), limit_k(kg_q), limit_k(kb_q)};
     end
     if (rst || apply_all || apply_ctx) begin
-      tol <= rst ? '0 : tol_q;
-      thresh <= rst ? '0 : thresh_q;
-      leak <= rst ? '0 : leak_q;
+      tol_n_q <= ~tol_q;
+      thresh_n_q <= ~thresh_q;
+      leak_n_q <= ~leak_q;
     end
     if (rst || apply_all || apply_kd) begin
-      kd_r <= rst ? '0 : limit_k(kr_q);
-      kd_g <= rst ? '0 : limit_k(kg_q);
-      kd_b <= rst ? '0 : limit_k(kb_q);
+      kd_n_q <= ~{limit_k(kr_q), limit_k(kg_q), limit_k(kb_q)};
     end
     if (rst || apply_all || apply_curve) begin
-      curves <= rst ? '0 : curve_q;
+      curves_n_q <= ~curve_q;
     end
   end
+
+  assign {coeff_r, coeff_g, coeff_b} = ~coeff_n_q;
+  assign {kw_r, kw_g, kw_b} = ~kw_n_q;
+  assign {kd_r, kd_g, kd_b} = ~kd_n_q;
+  assign tol = ~tol_n_q;
+  assign thresh = ~thresh_n_q;
+  assign leak = ~leak_n_q;
+  assign curves = ~curves_n_q;
 
 endmodule
