@@ -55,6 +55,44 @@ module scl_decomp (
     return {carry, sum};
   endfunction
 
+  // The same for a k of at most 2048: k[11] is set only when k[10:0] is zero, so rows 10
+  // and 11 share one row and the tree reduces 12 rows to 2.
+  function automatic logic [47:0] compress_k(input logic [11:0] a, input logic [11:0] k,
+                                             input logic [23:0] addend);
+    logic [11:0][23:0] rows;
+    logic [7:0][23:0]  level1;
+    logic [5:0][23:0]  level2;
+    logic [3:0][23:0]  level3;
+    logic [2:0][23:0]  level4;
+    logic [23:0]       sum;
+    logic [23:0]       carry;
+    for (int i = 0; i < 10; i++) begin
+      rows[i] = k[i] ? ({12'd0, a} << i) : 24'd0;
+    end
+    rows[10] = (k[10] ? ({12'd0, a} << 10) : 24'd0) | (k[11] ? ({12'd0, a} << 11) : 24'd0);
+    rows[11] = addend;
+    for (int g = 0; g < 4; g++) begin
+      level1[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+      level1[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+    end
+    for (int g = 0; g < 2; g++) begin
+      level2[2*g] = level1[3*g] ^ level1[3*g+1] ^ level1[3*g+2];
+      level2[2*g+1] = ((level1[3*g] & level1[3*g+1]) | (level1[3*g] & level1[3*g+2]) | (level1[3*g+1] & level1[3*g+2])) << 1;
+    end
+    level2[4] = level1[6];
+    level2[5] = level1[7];
+    for (int g = 0; g < 2; g++) begin
+      level3[2*g] = level2[3*g] ^ level2[3*g+1] ^ level2[3*g+2];
+      level3[2*g+1] = ((level2[3*g] & level2[3*g+1]) | (level2[3*g] & level2[3*g+2]) | (level2[3*g+1] & level2[3*g+2])) << 1;
+    end
+    level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
+    level4[2] = level3[3];
+    sum = level4[0] ^ level4[1] ^ level4[2];
+    carry = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+    return {carry, sum};
+  endfunction
+
   // LEVEL 1, PARTIAL PRODUCTS (R2)
   logic [2:0][11:0] color;
   logic [2:0][11:0] coeff;
@@ -129,7 +167,7 @@ module scl_decomp (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      {l2_carry_q[c], l2_sum_q[c]} <= compress(r4_white_q, kw[c], 24'd1024);
+      {l2_carry_q[c], l2_sum_q[c]} <= compress_k(r4_white_q, kw[c], 24'd1024);
     end
     r5_white_q <= r4_white_q;
     r5_color_q <= r4_color_q;
@@ -267,33 +305,30 @@ module scl_decomp (
     r9_residue_q <= r8_residue_q;
   end
 
-  // LEVEL 3, TRANSFER PARTIAL PRODUCTS (R10)
+  // LEVEL 3, TRANSFER PARTIAL PRODUCTS AND WHITE (R10)
   logic [2:0][11:0] kd;
   logic [2:0][23:0] l3_sum_q;
   logic [2:0][23:0] l3_carry_q;
-  logic [11:0] r10_delta_q;
   logic        r10_white_mode_q;
-  logic [11:0] r10_white_q;
+  logic [11:0] r10_white_out_q;
   logic [2:0][11:0] r10_residue_q;
 
   assign kd = {kd_r, kd_g, kd_b};
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      {l3_carry_q[c], l3_sum_q[c]} <= compress(r9_delta_q, kd[c], 24'd1024);
+      {l3_carry_q[c], l3_sum_q[c]} <= compress_k(r9_delta_q, kd[c], 24'd1024);
     end
-    r10_delta_q <= r9_delta_q;
     r10_white_mode_q <= r9_white_mode_q;
-    r10_white_q <= r9_white_q;
+    r10_white_out_q <= r9_white_q + (r9_delta_q ^ {12{r9_white_mode_q}}) + 12'(r9_white_mode_q);
     r10_residue_q <= r9_residue_q;
   end
 
   // LEVEL 3, TRANSFER PER CHANNEL (R11)
   logic [2:0][23:0] l3_total;
   logic [2:0][11:0] moved_q;
-  logic [11:0] r11_delta_q;
   logic        r11_white_mode_q;
-  logic [11:0] r11_white_q;
+  logic [11:0] r11_white_out_q;
   logic [2:0][11:0] r11_residue_q;
 
   always_comb begin
@@ -306,37 +341,33 @@ module scl_decomp (
     for (int c = 0; c < 3; c++) begin
       moved_q[c] <= 12'(l3_total[c] >> 11);
     end
-    r11_delta_q <= r10_delta_q;
     r11_white_mode_q <= r10_white_mode_q;
-    r11_white_q <= r10_white_q;
+    r11_white_out_q <= r10_white_out_q;
     r11_residue_q <= r10_residue_q;
   end
 
   // LEVEL 3, RESULT (R12)
+  // One adder serves both directions: bit 12 is the overflow of an add or the borrow of a subtract.
   logic [2:0][11:0] color_out;
-  logic [11:0] white_out;
 
   always_comb begin
-    logic [12:0] up;
-    logic [12:0] down;
+    logic [12:0] moved;
+    logic [12:0] result;
     for (int c = 0; c < 3; c++) begin
-      up = {1'b0, r11_residue_q[c]} + {1'b0, moved_q[c]};
-      down = {1'b0, r11_residue_q[c]} - {1'b0, moved_q[c]};
-      if (r11_white_mode_q) begin
-        color_out[c] = up[12] ? 12'hFFF : up[11:0];
+      moved = r11_white_mode_q ? {1'b0, moved_q[c]} : ~{1'b0, moved_q[c]};
+      result = {1'b0, r11_residue_q[c]} + moved + 13'(!r11_white_mode_q);
+      if (!result[12]) begin
+        color_out[c] = result[11:0];
+      end else if (r11_white_mode_q) begin
+        color_out[c] = 12'hFFF;
       end else begin
-        color_out[c] = down[12] ? 12'd0 : down[11:0];
+        color_out[c] = 12'd0;
       end
-    end
-    if (r11_white_mode_q) begin
-      white_out = r11_white_q - r11_delta_q;
-    end else begin
-      white_out = r11_white_q + r11_delta_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    wrgb <= {white_out, color_out};
+    wrgb <= {r11_white_out_q, color_out};
   end
 
 endmodule
