@@ -57,6 +57,12 @@ set_output_delay {*}$register_clock -max 8000 $register_out
 set_output_delay {*}$register_clock -min 0 $register_out
 
 # SCAN
+# In the flow scan_en is free, and its own paths would be timed at the clk_pix period across the die. The
+# tester changes it only between shift and capture, so there it is bounded by one 10 ns shift period. Sign-off
+# holds it constant in each mode and never reads this bound.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 # Chains 0 to 36 shift on clk_pix, 37 and 38 on clk_fab and 39 on clk_reg, and each scan port takes the clock
 # of its chain. Chains 0 to 31 pass through the partitions, whose own scan budgets are 300 ps.
 set_input_delay {*}$pixel_clock -max 200 [get_ports scan_en]
