@@ -9,7 +9,8 @@ NAME = "stage-margin"
 LIMIT = 0
 LEVELS = ["scl_stripe", "scl_top"]
 END_LINE = re.compile(r"^(\S+)(?: \([^)]*\))?\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \((?:MET|VIOLATED)\)$")
-HEADER = re.compile(r"^(max_delay/setup group \S+|Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$")
+HEADER = re.compile(r"^(max_delay/setup group .+|Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)$")
+TOOL_MESSAGE = re.compile(r"^\[(WARNING|INFO) [A-Z]+-\d+\]")
 
 
 def clean(name):
@@ -21,7 +22,7 @@ def stage_slacks(path):
     slacks = {}
     for number, line in enumerate(need_file(path).read_text().splitlines(), 1):
         line = line.strip()
-        if not line or HEADER.match(line):
+        if not line or HEADER.match(line) or TOOL_MESSAGE.match(line):
             continue
         found = END_LINE.match(line)
         if not found:
