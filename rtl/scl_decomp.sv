@@ -111,9 +111,11 @@ module scl_decomp (
   end
 
   // LEVEL 1, WHITE PER CHANNEL (R3)
+  // Delay stages named _n_q hold the inverted value. The kit's flops have only a QN output,
+  // so a hop that inverts needs no inverter cell.
   logic [2:0][23:0] l1_total;
   logic [2:0][11:0] white_c_q;
-  logic [2:0][11:0] r3_color_q;
+  logic [2:0][11:0] r3_color_n_q;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -131,7 +133,7 @@ module scl_decomp (
         white_c_q[c] <= scaled[11:0];
       end
     end
-    r3_color_q <= r2_color_q;
+    r3_color_n_q <= ~r2_color_q;
   end
 
   // LEVEL 1, WHITE (R4)
@@ -153,15 +155,15 @@ module scl_decomp (
     end else begin
       r4_white_q <= white_c_q[0];
     end
-    r4_color_q <= r3_color_q;
+    r4_color_q <= ~r3_color_n_q;
   end
 
   // LEVEL 2, PARTIAL PRODUCTS (R5)
   logic [2:0][11:0] kw;
   logic [2:0][23:0] l2_sum_q;
   logic [2:0][23:0] l2_carry_q;
-  logic [11:0] r5_white_q;
-  logic [2:0][11:0] r5_color_q;
+  logic [11:0] r5_white_n_q;
+  logic [2:0][11:0] r5_color_n_q;
 
   assign kw = {kw_r, kw_g, kw_b};
 
@@ -169,8 +171,8 @@ module scl_decomp (
     for (int c = 0; c < 3; c++) begin
       {l2_carry_q[c], l2_sum_q[c]} <= compress_k(r4_white_q, kw[c], 24'd1024);
     end
-    r5_white_q <= r4_white_q;
-    r5_color_q <= r4_color_q;
+    r5_white_n_q <= ~r4_white_q;
+    r5_color_n_q <= ~r4_color_q;
   end
 
   // LEVEL 2, WHITE SHARE PER CHANNEL (R6)
@@ -189,14 +191,14 @@ module scl_decomp (
     for (int c = 0; c < 3; c++) begin
       share_q[c] <= 12'(l2_total[c] >> 11);
     end
-    r6_white_q <= r5_white_q;
-    r6_color_q <= r5_color_q;
+    r6_white_q <= ~r5_white_n_q;
+    r6_color_q <= ~r5_color_n_q;
   end
 
   // LEVEL 2, COLOR RESIDUE (R7)
   logic [2:0][12:0] residue_diff;
   logic [2:0][11:0] r7_residue_q;
-  logic [11:0] r7_white_q;
+  logic [11:0] r7_white_n_q;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -214,7 +216,7 @@ module scl_decomp (
         r7_residue_q[c] <= diff[11:0];
       end
     end
-    r7_white_q <= r6_white_q;
+    r7_white_n_q <= ~r6_white_q;
   end
 
   // LEVEL 3, RESIDUE EXTREMES (R8)
@@ -224,7 +226,7 @@ module scl_decomp (
   logic [11:0] r8_max_q;
   logic [11:0] r8_min_q;
   logic [11:0] r8_white_q;
-  logic [2:0][11:0] r8_residue_q;
+  logic [2:0][11:0] r8_residue_n_q;
 
   assign xrg_le = r7_residue_q[2] <= r7_residue_q[1];
   assign xrb_le = r7_residue_q[2] <= r7_residue_q[0];
@@ -245,8 +247,8 @@ module scl_decomp (
     end else begin
       r8_max_q <= r7_residue_q[0];
     end
-    r8_white_q <= r7_white_q;
-    r8_residue_q <= r7_residue_q;
+    r8_white_q <= ~r7_white_n_q;
+    r8_residue_n_q <= ~r7_residue_q;
   end
 
   // LEVEL 3, TRANSFER AMOUNT (R9)
@@ -263,7 +265,7 @@ module scl_decomp (
   logic [11:0] to_white;
   logic [11:0] r9_delta_q;
   logic        r9_white_mode_q;
-  logic [11:0] r9_white_q;
+  logic [11:0] r9_white_n_q;
   logic [2:0][11:0] r9_residue_q;
 
   assign room_color = ~r8_max_q;
@@ -301,8 +303,8 @@ module scl_decomp (
       default:    r9_delta_q <= 12'd0;
     endcase
     r9_white_mode_q <= mode == MODE_WHITE;
-    r9_white_q <= r8_white_q;
-    r9_residue_q <= r8_residue_q;
+    r9_white_n_q <= ~r8_white_q;
+    r9_residue_q <= ~r8_residue_n_q;
   end
 
   // LEVEL 3, TRANSFER PARTIAL PRODUCTS AND WHITE (R10)
@@ -311,7 +313,7 @@ module scl_decomp (
   logic [2:0][23:0] l3_carry_q;
   logic        r10_white_mode_q;
   logic [11:0] r10_white_out_q;
-  logic [2:0][11:0] r10_residue_q;
+  logic [2:0][11:0] r10_residue_n_q;
 
   assign kd = {kd_r, kd_g, kd_b};
 
@@ -320,15 +322,15 @@ module scl_decomp (
       {l3_carry_q[c], l3_sum_q[c]} <= compress_k(r9_delta_q, kd[c], 24'd1024);
     end
     r10_white_mode_q <= r9_white_mode_q;
-    r10_white_out_q <= r9_white_q + (r9_delta_q ^ {12{r9_white_mode_q}}) + 12'(r9_white_mode_q);
-    r10_residue_q <= r9_residue_q;
+    r10_white_out_q <= ~r9_white_n_q + (r9_delta_q ^ {12{r9_white_mode_q}}) + 12'(r9_white_mode_q);
+    r10_residue_n_q <= ~r9_residue_q;
   end
 
   // LEVEL 3, TRANSFER PER CHANNEL (R11)
   logic [2:0][23:0] l3_total;
   logic [2:0][11:0] moved_q;
   logic        r11_white_mode_q;
-  logic [11:0] r11_white_out_q;
+  logic [11:0] r11_white_out_n_q;
   logic [2:0][11:0] r11_residue_q;
 
   always_comb begin
@@ -342,8 +344,8 @@ module scl_decomp (
       moved_q[c] <= 12'(l3_total[c] >> 11);
     end
     r11_white_mode_q <= r10_white_mode_q;
-    r11_white_out_q <= r10_white_out_q;
-    r11_residue_q <= r10_residue_q;
+    r11_white_out_n_q <= ~r10_white_out_q;
+    r11_residue_q <= ~r10_residue_n_q;
   end
 
   // LEVEL 3, RESULT (R12)
@@ -367,7 +369,7 @@ module scl_decomp (
   end
 
   always_ff @(posedge clk) begin
-    wrgb <= {r11_white_out_q, color_out};
+    wrgb <= {~r11_white_out_n_q, color_out};
   end
 
 endmodule
