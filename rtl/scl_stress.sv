@@ -76,16 +76,17 @@ module scl_stress (
     end
 
     // OFFSET INTO THE SEGMENT (R14)
+    // Slope, base and hit are held inverted here, so the hop needs no inverter after the QN-only flops.
     logic [11:0] s2_offset_q;
-    logic [7:0]  s2_slope_q;
-    logic [9:0]  s2_base_q;
-    logic        s2_hit_q;
+    logic [7:0]  s2_slope_n_q;
+    logic [9:0]  s2_base_n_q;
+    logic        s2_hit_n_q;
 
     always_ff @(posedge clk) begin
       s2_offset_q <= s1_drive_q - s1_segment_q[11:0];
-      s2_slope_q <= s1_segment_q[29:22];
-      s2_base_q <= s1_segment_q[21:12];
-      s2_hit_q <= s1_hit_q;
+      s2_slope_n_q <= ~s1_segment_q[29:22];
+      s2_base_n_q <= ~s1_segment_q[21:12];
+      s2_hit_n_q <= !s1_hit_q;
     end
 
     // SLOPE PARTIAL PRODUCTS (R15)
@@ -94,8 +95,8 @@ module scl_stress (
     logic        s3_hit_q;
 
     always_ff @(posedge clk) begin
-      {s3_carry_q, s3_sum_q} <= compress(s2_offset_q, s2_slope_q, {7'd0, s2_base_q, 4'd0});
-      s3_hit_q <= s2_hit_q;
+      {s3_carry_q, s3_sum_q} <= compress(s2_offset_q, ~s2_slope_n_q, {7'd0, ~s2_base_n_q, 4'd0});
+      s3_hit_q <= !s2_hit_n_q;
     end
 
     // PIXEL STRESS (R16)
@@ -117,10 +118,8 @@ module scl_stress (
 
     // CELL SUM (R17)
     always_ff @(posedge clk) begin
-      if (rst) begin
-        sums[e] <= '0;
-      end else if (track) begin
-        sums[e] <= (first ? 12'd0 : sums[e]) + {2'd0, stress_q};
+      if (rst || track) begin
+        sums[e] <= rst ? 12'd0 : (first ? 12'd0 : sums[e]) + {2'd0, stress_q};
       end
     end
 
