@@ -91,16 +91,11 @@ module scl_stripe_ctrl (
 
   // VIDEO CONTROL
   always_ff @(posedge clk) begin
-    if (rst) begin
-      enabled <= 1'b0;
-      width_m1 <= '0;
-      lines_m1 <= '0;
-      cells <= '0;
-    end else if (take_enable) begin
-      enabled <= head_data[27];
-      width_m1 <= head_data[10:0] - 11'd1;
-      lines_m1 <= head_data[23:11] - 13'd1;
-      cells <= head_data[10:2];
+    if (rst || take_enable) begin
+      enabled <= !rst && head_data[27];
+      width_m1 <= rst ? 11'd0 : head_data[10:0] - 11'd1;
+      lines_m1 <= rst ? 13'd0 : head_data[23:11] - 13'd1;
+      cells <= rst ? 9'd0 : head_data[10:2];
     end
   end
 
