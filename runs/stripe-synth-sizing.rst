@@ -25,9 +25,13 @@ s1     9c03595   first synthesis, S=8   46,388     5,817           6,555
 s2     9c03595   ABC area script, S=8   54,430     6,405           --
 s3     4300875   S=4                    39,805     5,039           5,688
 s4     1ae5ac7   S=4, clock gating      35,538     4,633           5,688
+s5     1ec8839   RTL size pass          29,308     --              --
 =====  ========  =====================  =========  ==============  ===========
 
-Cell area excludes the eight SRAMs (2,752 um2). The partition is still about 1.7 times the estimate at
+Cell area excludes the eight SRAMs (2,752 um2). Run ``s5`` followed an RTL pass that changed no function, latency or port: register groups written so that
+reset lies inside their enable (one ICG a group instead of a multiplexer a flip-flop), active register copies
+held inverted, shared multiplier rows where k cannot exceed 2048, and delay stages of alternating polarity so
+that QN-only flip-flops need no inverter between them. The partition is still about 1.4 times the estimate at
 ``SEGMENTS`` = 4, so the estimate is missed with every accepted setting. The causes are the nine pipelined
 12x12 multipliers of the decomposition (about 10,000 cells with their pipeline registers), the held-update and
 forwarding store of the counter loop, and the inverter that every ASAP7 flip-flop (QN only) needs where Q is
