@@ -1,0 +1,159 @@
+module scl_pix_src (
+  input  logic             clk,
+  output logic [3:0]       vi_valid,
+  output logic [3:0]       vi_sol,
+  output logic [3:0]       vi_sof,
+  output logic [3:0][35:0] vi_rgb
+);
+
+  import scl_pkg::*;
+  import scl_tb_pkg::*;
+
+  int palette = 0;                             // 0 mixed, 1 gray ramp, 2 saturated
+  bit fixed_first = 1'b0;                      // the first pixel of a frame is mid gray on every stripe
+  longint pixels_sent = 0;
+
+  // model-driven pixel streams
+  logic [37:0] case_pixels [4][$];
+
+  initial begin
+    vi_valid = '0;
+    vi_sol = '0;
+    vi_sof = '0;
+    vi_rgb = '0;
+  end
+
+  function automatic logic [11:0] channel(int low, int high);
+    return 12'(low + ($urandom % (high - low + 1)));
+  endfunction
+
+  function automatic logic [35:0] random_rgb();
+    logic [11:0] level;
+    int pick;
+    pick = $urandom % 16;
+    if (palette == 1) begin
+      level = channel(0, 4095);
+      return {level, level, level};
+    end
+    if (palette == 2 || pick < 3) begin
+      case ($urandom % 6)
+        0: return {12'hfff, channel(0, 300), channel(0, 300)};
+        1: return {channel(0, 300), 12'hfff, channel(0, 300)};
+        2: return {channel(0, 300), channel(0, 300), 12'hfff};
+        3: return {12'hfff, 12'hfff, channel(0, 400)};
+        4: return {channel(3000, 4095), channel(0, 4095), channel(3000, 4095)};
+        default: return {channel(0, 4095), 12'hfff, 12'hfff};
+      endcase
+    end
+    if (pick < 7) begin
+      level = channel(1500, 4095);
+      return {level + channel(0, 200) - 12'd100, level, level - channel(0, 150)};
+    end
+    if (pick < 9) return {channel(3900, 4095), channel(3900, 4095), channel(3900, 4095)};
+    if (pick == 9) return {channel(0, 60), channel(0, 60), channel(0, 60)};
+    return {channel(0, 4095), channel(0, 4095), channel(0, 4095)};
+  endfunction
+
+  // One clk cycle on all four stripes; rgb of idle cycles is random to show it is ignored.
+  task automatic drive(input logic valid, input logic sol, input logic sof);
+    @(posedge clk);
+    for (int s = 0; s < 4; s++) begin
+      vi_valid[s] <= valid;
+      vi_sol[s] <= sol & valid;
+      vi_sof[s] <= sof & valid;
+      if (valid && sof && fixed_first) vi_rgb[s] <= {12'd2000, 12'd2000, 12'd2000};
+      else vi_rgb[s] <= random_rgb();
+    end
+    if (valid) pixels_sent += 4;
+  endtask
+
+  // COMMAND SERVER
+  // Callers queue commands and wait; the driving code then exists once.
+  typedef enum int {COMMAND_LINE, COMMAND_IDLE, COMMAND_REPLAY} command_kind_t;
+  typedef struct {
+    command_kind_t kind;
+    int pixels;
+    bit sof;
+    int gap_pct;
+    int blank;
+    bit sof_only;
+  } command_t;
+
+  command_t commands [$];
+  int commands_issued = 0;
+  int commands_done = 0;
+
+  initial begin : server
+    command_t c;
+    int count;
+    logic [37:0] p;
+    forever begin
+      wait (commands.size() > 0);
+      c = commands.pop_front();
+      case (c.kind)
+        COMMAND_LINE: begin
+          for (int i = 0; i < c.pixels; i++) begin
+            while (i > 0 && c.gap_pct > 0 && ($urandom % 100) < c.gap_pct) drive(1'b0, 1'b0, 1'b0);
+            drive(1'b1, (i == 0) && !c.sof_only, (i == 0) && c.sof);
+          end
+          repeat (c.blank) drive(1'b0, 1'b0, 1'b0);
+        end
+        COMMAND_IDLE: repeat (c.pixels) drive(1'b0, 1'b0, 1'b0);
+        COMMAND_REPLAY: begin
+          count = case_pixels[0].size();
+          for (int i = 0; i < count; i++) begin
+            p = case_pixels[0][i];
+            if (i > 0 && (p[36] || p[37])) repeat (p[37] ? c.pixels : c.blank) drive(1'b0, 1'b0, 1'b0);
+            @(posedge clk);
+            for (int s = 0; s < 4; s++) begin
+              p = case_pixels[s][i];
+              vi_valid[s] <= 1'b1;
+              vi_sof[s] <= p[37];
+              vi_sol[s] <= p[36];
+              vi_rgb[s] <= p[35:0];
+            end
+            pixels_sent += 4;
+          end
+          repeat (c.blank) drive(1'b0, 1'b0, 1'b0);
+        end
+      endcase
+      commands_done++;
+    end
+  end
+
+  task automatic submit(command_kind_t kind, int pixels, bit sof = 1'b0, int gap_pct = 0, int blank = 0,
+                        bit sof_only = 1'b0);
+    command_t c;
+    int id;
+    c.kind = kind;
+    c.pixels = pixels;
+    c.sof = sof;
+    c.gap_pct = gap_pct;
+    c.blank = blank;
+    c.sof_only = sof_only;
+    id = commands_issued;
+    commands_issued++;
+    commands.push_back(c);
+    wait (commands_done > id);
+  endtask
+
+  task automatic idle(int cycles);
+    submit(COMMAND_IDLE, cycles);
+  endtask
+
+  // A line of pixels with optional random gaps; sol is left out when sof_only is set.
+  task automatic line(int pixels, bit sof, int gap_pct, int blank, bit sof_only = 1'b0);
+    submit(COMMAND_LINE, pixels, sof, gap_pct, blank, sof_only);
+  endtask
+
+  task automatic frame(int width, int lines, int blank, int gap_pct, int vblank);
+    for (int l = 0; l < lines; l++) line(width, l == 0, gap_pct, blank);
+    idle(vblank);
+  endtask
+
+  // Replays case streams: pixels back to back within a line, blank cycles before every line start.
+  task automatic replay(int blank, int vblank);
+    submit(COMMAND_REPLAY, vblank, 1'b0, 0, blank);
+  endtask
+
+endmodule

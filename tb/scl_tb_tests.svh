@@ -1,0 +1,618 @@
+  // SHARED STEPS
+  realtime frame_start_time = 0;
+
+  task automatic frames(int count, int width, int lines, int blank, int gap_pct, int vblank);
+    repeat (count) begin
+      frame_start_time = $realtime;
+      u_src.frame(width, lines, blank, gap_pct, vblank);
+    end
+  endtask
+
+  task automatic wait_pixel_cycles(int cycles);
+    repeat (cycles) @(posedge clk_pix);
+  endtask
+
+  // Waits until the next AW or AR handshake of the memory.
+  task automatic wait_axi_request(bit write);
+    int start;
+    start = write ? u_mem.aw_count : u_mem.ar_count;
+    while ((write ? u_mem.aw_count : u_mem.ar_count) == start) @(posedge clk_fab);
+  endtask
+
+  function automatic coeff_t shifted_white(coeff_t g, int step);
+    coeff_t result;
+    result = g;
+    for (int i = 0; i < 3; i++) result.c[i] = 12'(int'(g.c[i]) + step);
+    return result;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    raster_t r;
+    logic [31:0] frames_before;
+    logic [31:0] frames_after;
+    real expected;
+    watchdog_ns = 300000.0;
+    r = make_raster(128, 16, 40'h12_3456_0000);
+    bring_up(r, random_coeff(), 1, 1'b1);
+    reg_read(top_reg(REG_FRAME_COUNT), frames_before);
+    u_sb.measure(1'b1);
+    frames(3, 128, 16, 64, 0, 2 * 192);
+    u_src.idle(40);
+    u_sb.measure(1'b0);
+    reg_read(top_reg(REG_FRAME_COUNT), frames_after);
+    if (frames_after - frames_before != 32'd3) fail($sformatf("FRAME_COUNT moved by %0d over 3 frames", frames_after - frames_before));
+    finish_scenario("workload");
+
+    figure_gpixel = u_sb.gpixel_s();
+    expected = 4.0 / period_ns;
+    if (figure_gpixel < 0.999 * expected) begin
+      fail($sformatf("throughput %0.4f Gpixel/s in active video, expected %0.4f", figure_gpixel, expected));
+    end
+    $display("FIGURE gpixel_s %0.4f", figure_gpixel);
+    $display("FIGURE raster_gpixel_s %0.4f", u_sb.raster_gpixel_s());
+    $display("FIGURE active_start_ns %0.1f", u_sb.first_output_time);
+    $display("FIGURE active_end_ns %0.1f", u_sb.last_output_time);
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    raster_t r;
+    realtime start;
+    watchdog_ns = 200000.0;
+    r = make_raster(128, 16, 40'h00_4000_0000);
+    bring_up(r, random_coeff(), 1, 1'b1);
+    frames(1, 128, 16, 64, 0, 200);
+    wait_streaming_idle("idle, before");
+    start = $realtime;
+    u_src.idle(12000);
+    if (u_mem.last_handshake > start) fail("idle: AXI traffic with video enabled and no valid pixels");
+    $display("FIGURE idle_start_ns %0.1f", start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    finish_scenario("idle");
+  endtask
+
+  // RESETS
+  function automatic string reset_name(int kind);
+    case (kind)
+      0: return "pixel";
+      1: return "fabric";
+      2: return "register";
+      default: return "all";
+    endcase
+  endfunction
+
+  // One reset in mid-traffic, accesses during it and in the first clk_reg cycle after it.
+  task automatic test_reset_alone();
+    raster_t r;
+    bit lost;
+    bit pixel;
+    bit fabric;
+    bit register_port;
+    logic [31:0] data;
+    watchdog_ns = 600000.0;
+    r = make_raster(64, 16, 40'h00_2000_0000);
+    lost = 1'b1;
+    for (int kind = 0; kind < 4; kind++) begin
+      pixel = (kind == 0 || kind == 3);
+      fabric = (kind == 1 || kind == 3);
+      register_port = (kind == 2 || kind == 3);
+      bring_up(r, random_coeff(), 1, lost);
+      fork
+        frames(2, 64, 16, 48, 5, 200);
+        begin
+          wait_pixel_cycles(700 + 37 * kind);
+          fork
+            pulse_reset(pixel, fabric, register_port);
+            begin
+              #100.0;
+              reg_read(top_reg(REG_ID), data);
+            end
+          join
+          reg_read(top_reg(REG_ID), data);
+        end
+      join
+      if (kind == 2) finish_scenario("register reset in mid-traffic");
+      lost = pixel;
+      if (pixel) begin
+        reg_expect(top_reg(REG_CTRL), 32'd0, 32'h3, "after pixel reset");
+      end
+      bring_up(r, random_coeff(), 1, lost);
+      frames(1, 64, 16, 48, 0, 200);
+      finish_scenario($sformatf("recovery after %s reset", reset_name(kind)));
+      lost = 1'b0;
+    end
+  endtask
+
+  // Sweeps each reset over consecutive clk_reg cycles of one register access.
+  task automatic test_reset_reg_sweep();
+    raster_t r;
+    logic [31:0] data;
+    bit pixel;
+    watchdog_ns = 1500000.0;
+    r = make_raster(32, 8, 40'h00_0300_0000);
+    coeff = random_coeff();
+    bring_up(r, coeff, 1, 1'b1);
+    for (int kind = 2; kind >= 0; kind--) begin
+      for (int k = 0; k < 8; k++) begin
+        pixel = (kind == 0);
+        u_host.drop_on_reset = (kind == 2);
+        fork
+          begin
+            if (k % 2 == 0) reg_read(top_reg(REG_ID), data);
+            else reg_write(part_reg(int'(PREG_TOL)), {20'd0, coeff.tol});
+          end
+          begin
+            @(posedge clk_reg);
+            repeat (k) @(posedge clk_reg);
+            #(1.0 + 0.7 * k);
+            pulse_reset(kind == 0, kind == 1, kind == 2);
+          end
+        join
+        u_host.drop_on_reset = 1'b0;
+        reg_read(top_reg(REG_ID), data);
+        if (data != ID_VALUE) fail($sformatf("ID reads %h in the first access after a %s reset", data,
+                                             reset_name(kind)));
+        bring_up(r, pixel ? random_coeff() : coeff, 1, pixel, 1'b1);
+        frames(1, 32, 8, 48, 0, 100);
+        finish_scenario($sformatf("%s reset at cycle %0d of a register access", reset_name(kind), k));
+      end
+    end
+  endtask
+
+  bit traffic_stop = 1'b0;
+  bit traffic_done = 1'b0;
+
+  task automatic background_frames(int width, int lines);
+    traffic_done = 1'b0;
+    while (!traffic_stop) frames(1, width, lines, 48, 0, 100);
+    traffic_done = 1'b1;
+  endtask
+
+  task automatic stop_background();
+    traffic_stop = 1'b1;
+    while (!traffic_done) @(posedge clk_pix);
+    traffic_stop = 1'b0;
+  endtask
+
+  // Sweeps the fabric and pixel resets over consecutive clk_fab cycles of AXI bursts.
+  task automatic test_reset_axi_sweep();
+    raster_t r;
+    logic [31:0] data;
+    bit pixel;
+    bit write;
+    int step;
+    int span;
+    watchdog_ns = 2000000.0;
+    r = make_raster(32, 8, 40'h00_0500_0000);
+    bring_up(r, random_coeff(), 1, 1'b1);
+    for (int pass = 0; pass < 4; pass++) begin
+      pixel = (pass >= 2);
+      write = (pass % 2 == 0);
+      step = pixel ? 2 : 1;
+      span = write ? 18 : 32;
+      if (!write) step = step + 2;
+      for (int k = 0; k < span; k += step) begin
+        fork
+          background_frames(32, 8);
+          begin
+            wait_axi_request(write);
+            repeat (k) @(posedge clk_fab);
+            pulse_reset(pixel, !pixel, 1'b0);
+            reg_read(top_reg(REG_ID), data);
+            stop_background();
+          end
+        join
+        bring_up(r, pixel ? random_coeff() : coeff, 1, pixel);
+        frames(1, 32, 8, 48, 0, 100);
+        finish_scenario($sformatf("%s reset %0d clk_fab cycles after an %s", pixel ? "pixel" : "fabric", k,
+                                  write ? "AW" : "AR"));
+      end
+    end
+
+    // a write burst staged but not accepted, then a pixel reset
+    for (int variant = 0; variant < 2; variant++) begin
+      fork
+        background_frames(32, 8);
+        begin
+          if (variant == 0) u_mem.aw_hold = 1'b1;
+          else u_mem.w_hold = 1'b1;
+          while (!(variant == 0 ? m_axi_awvalid : m_axi_wvalid)) @(posedge clk_fab);
+          repeat (20) @(posedge clk_fab);
+          fork
+            pulse_reset(1'b1, 1'b0, 1'b0);
+            begin
+              #150.0;
+              u_mem.aw_hold = 1'b0;
+              u_mem.w_hold = 1'b0;
+            end
+          join
+          reg_read(top_reg(REG_ID), data);
+          stop_background();
+        end
+      join
+      bring_up(r, random_coeff(), 1, 1'b1);
+      frames(1, 32, 8, 48, 0, 100);
+      finish_scenario($sformatf("pixel reset with a staged write burst held at %s", variant == 0 ? "AW" : "W"));
+    end
+  endtask
+
+  // COMMIT
+  task automatic test_commit();
+    raster_t r;
+    raster_t next;
+    coeff_t first;
+    coeff_t second;
+    realtime sof_time;
+    logic [31:0] data;
+    watchdog_ns = 1500000.0;
+    u_src.fixed_first = 1'b1;
+    r = make_raster(64, 16, 40'h00_0600_0000);
+    next = make_raster(96, 12, 40'h00_0700_0000, 128, 512);
+    first = random_coeff();
+    second = shifted_white(random_coeff(), 0);
+    for (int i = 0; i < 3; i++) second.c[i] = 12'(int'(first.c[i]) + 37);
+    bring_up(r, first, 1, 1'b1);
+
+    // shadow and raster rewritten during video, then a commit in mid-frame and a refused write
+    fork
+      background_frames(64, 16);
+      begin
+        program_coeff(second);
+        program_raster(next);
+        @(posedge vi_sof[0]);
+        wait_pixel_cycles(300);
+        reg_write(top_reg(REG_CTRL), 32'd3);
+        reg_write(part_reg(int'(PREG_TOL)), 32'h0000_0abc);
+        reg_expect(part_reg(int'(PREG_TOL)), {20'd0, second.tol}, 32'hffff_ffff, "shadow after a refused write");
+        wait_commit_clear("commit in mid-frame");
+        check_status("commit in mid-frame");
+        clear_status();
+        @(posedge vi_sof[0]);
+        wait_pixel_cycles(300);
+        stop_background();
+      end
+    join
+    finish_scenario("commit in mid-frame");
+    if (u_sb.commit_frame(1, 0) < 0) fail("the mid-frame commit never applied");
+
+    // the raster written during video takes effect at this enable
+    raster = next;
+    u_sb.init_map(next, 1);
+    reg_write(top_reg(REG_CTRL), 32'd1);
+    wait_streaming_idle("new raster");
+    u_src.idle(200);
+    frames(2, 96, 12, 64, 0, 300);
+    finish_scenario("raster taken at the next enable");
+
+    // commits swept across a sof
+    // a small TOL keeps the sof pixel's result apart under the two sets
+    r = make_raster(32, 8, 40'h00_0800_0000);
+    coeff = first;
+    coeff.tol = 12'd16;
+    bring_up(r, coeff, 1, 1'b0);
+    for (int offset = 0; offset < 92; offset += 4) begin
+      coeff = shifted_white(coeff, (offset % 8 == 0) ? 41 : -41);
+      reg_write(part_reg(int'(PREG_CR)), {20'd0, coeff.c[0]});
+      reg_write(part_reg(int'(PREG_CG)), {20'd0, coeff.c[1]});
+      reg_write(part_reg(int'(PREG_CB)), {20'd0, coeff.c[2]});
+      @(posedge clk_reg);
+      fork
+        reg_write(top_reg(REG_CTRL), 32'd3);
+        begin
+          wait_pixel_cycles(offset);
+          frames(1, 32, 8, 100, 0, 40);
+        end
+      join
+      data = 32'd2;
+      for (int f = 0; f < 3 && data[1]; f++) begin
+        frames(1, 32, 8, 100, 0, 300);
+        reg_read(top_reg(REG_CTRL), data);
+      end
+      if (data[1]) fail($sformatf("commit near sof (offset %0d): still pending after three more frames", offset));
+      wait_commit_clear("commit near sof");
+    end
+    finish_scenario("commits swept across a sof");
+    u_src.fixed_first = 1'b0;
+  endtask
+
+  // RASTERS
+  task automatic test_raster();
+    raster_t r;
+    watchdog_ns = 600000.0;
+
+    // smallest raster, the four lines of a row back to back
+    r = make_raster(32, 8, 40'h00_0900_0000);
+    bring_up(r, random_coeff(), 1, 1'b1);
+    for (int f = 0; f < 3; f++) begin
+      for (int row = 0; row < 2; row++) begin
+        for (int l = 0; l < 4; l++) u_src.line(32, row == 0 && l == 0, 0, 0);
+        u_src.idle(500);
+      end
+    end
+    finish_scenario("32x8, rows without blanking");
+
+    // 160 pixels: bursts of 16 and 4 beats, rows that end at 4 KB boundaries, 40-bit base, gaps between stripes
+    r = make_raster(160, 12, 40'hA5_1234_5F00, 64, 256);
+    bring_up(r, random_coeff(), 1, 1'b0);
+    frames(2, 160, 12, 96, 0, 300);
+    finish_scenario("160x12 with 4 KB boundaries");
+
+    // full width, five lines
+    r = make_raster(1920, 8, 40'h01_0000_0000);
+    bring_up(r, random_coeff(), 1, 1'b0);
+    for (int l = 0; l < 5; l++) u_src.line(1920, l == 0, 0, 64);
+    finish_scenario("1920 wide, five lines");
+  endtask
+
+  // SOF, LINE LENGTHS AND GAPS
+  task automatic test_timing();
+    raster_t r;
+    int lengths [16] = '{64, 48, 80, 20, 31, 32, 45, 64, 64, 3, 64, 70, 64, 64, 33, 64};
+    watchdog_ns = 600000.0;
+    r = make_raster(64, 16, 40'h00_0a00_0000);
+    bring_up(r, random_coeff(), 1, 1'b1);
+
+    // lines before the first sof
+    for (int l = 0; l < 3; l++) u_src.line(64, 1'b0, 0, 100);
+    u_src.idle(300);
+
+    // valid gaps, then an early sof, a long frame, odd line lengths and a sof without sol
+    frames(1, 64, 16, 100, 15, 300);
+    for (int l = 0; l < 10; l++) u_src.line(64, l == 0, 0, 100);
+    for (int l = 0; l < 19; l++) u_src.line(64, l == 0, 0, 100);
+    u_src.idle(300);
+    for (int l = 0; l < 16; l++) u_src.line(lengths[l], l == 0, 0, 100);
+    u_src.idle(300);
+    u_src.line(64, 1'b1, 0, 100, 1'b1);
+    for (int l = 1; l < 16; l++) u_src.line(64, 1'b0, 10, 100);
+    u_src.idle(300);
+    frames(1, 64, 16, 100, 0, 300);
+    finish_scenario("sof and line timing");
+  endtask
+
+  // AXI ERRORS, LATENCY AND UNDERRUN
+  task automatic test_axi_error();
+    raster_t r;
+    int line_cycles;
+    watchdog_ns = 800000.0;
+    r = make_raster(64, 24, 40'h00_0b00_0000);
+    bring_up(r, random_coeff(), 1, 1'b1);
+    line_cycles = 64 + 150;
+
+    // slow, throttled memory
+    u_mem.ar_ready_pct = 60;
+    u_mem.aw_ready_pct = 60;
+    u_mem.w_ready_pct = 60;
+    u_mem.r_gap_pct = 30;
+    u_mem.r_latency = 120;
+    u_mem.b_latency = 100;
+    frames(1, 64, 24, 150, 0, 400);
+
+    // one read burst and one write burst answer SLVERR
+    fork
+      frames(1, 64, 24, 150, 0, 400);
+      begin
+        wait_pixel_cycles(2 * line_cycles);
+        u_mem.r_error_bursts = 1;
+        u_mem.b_error_bursts = 1;
+      end
+    join
+
+    // starved reads: row 2 is late everywhere, row 3 must still come from its own DRAM row
+    u_mem.ar_ready_pct = 100;
+    u_mem.aw_ready_pct = 100;
+    u_mem.w_ready_pct = 100;
+    u_mem.r_gap_pct = 0;
+    u_mem.r_latency = 24;
+    u_mem.b_latency = 12;
+    fork
+      frames(1, 64, 24, 150, 0, 400);
+      begin
+        wait_pixel_cycles(3 * line_cycles);
+        u_mem.r_hold = 1'b1;
+        wait_pixel_cycles(5 * line_cycles + 30);
+        u_mem.r_hold = 1'b0;
+      end
+    join
+    frames(1, 64, 24, 150, 0, 400);
+    finish_scenario("AXI errors, latency and underrun");
+  endtask
+
+  // STRIPE PORTS
+  task automatic test_ports();
+    raster_t r;
+    coeff_t second;
+    logic [31:0] data;
+    watchdog_ns = 800000.0;
+    r = make_raster(64, 16, 40'h00_0c00_0000);
+    bring_up(r, random_coeff(), 1, 1'b1);
+
+    // first frame after enable, then the map with rows never written back
+    frames(1, 64, 16, 100, 0, 300);
+    finish_scenario("first frame after enable");
+
+    // register traffic to every partition with video stopped
+    second = random_coeff();
+    program_coeff(second);
+    for (int s = 0; s < 4; s++) begin
+      reg_write(top_reg(REG_RD_STRIPE), 32'(s));
+      for (int offset = 0; offset < 'h80; offset++) begin
+        if (coeff_offset_used(offset)) reg_read(part_reg(offset), data);
+      end
+    end
+    reg_write(top_reg(REG_RD_STRIPE), 32'd0);
+    commit("video stopped");
+    coeff = second;
+    u_sb.init_map(r, 1);
+    reg_write(top_reg(REG_CTRL), 32'd1);
+    wait_streaming_idle("ports, enable");
+    u_src.idle(200);
+
+    // reads between row transfers, then during the last row's write-back with the W channel held, so that
+    // read replies meet write-back beats on the up ports
+    for (int f = 0; f < 3; f++) begin
+      fork
+        frames(1, 64, 16, 100, 0, 2000);
+        begin
+          for (int i = 0; i < 8; i++) begin
+            reg_write(top_reg(REG_RD_STRIPE), 32'((i + f) % 4));
+            reg_read(part_reg((i * 5 + f) % 12), data);
+          end
+          while ($realtime < frame_start_time + 13 * 164 * period_ns) @(posedge clk_pix);
+          u_mem.w_hold = 1'b1;
+          for (int i = 0; i < 4; i++) begin
+            reg_write(top_reg(REG_RD_STRIPE), 32'(i));
+            reg_read(part_reg(int'(PREG_TOL)), data);
+          end
+          u_mem.w_hold = 1'b0;
+        end
+      join
+    end
+    finish_scenario("register accesses during streaming");
+  endtask
+
+  // MODEL-DRIVEN CASE
+  localparam int CASE_MAX = 1 << 16;
+  logic [31:0] case_info [0:7];
+  logic [43:0] case_regs [0:1023];
+  logic [63:0] case_map_in [0:CASE_MAX-1];
+  logic [63:0] case_map_out [0:CASE_MAX-1];
+  logic [37:0] case_pix0 [0:CASE_MAX-1];
+  logic [37:0] case_pix1 [0:CASE_MAX-1];
+  logic [37:0] case_pix2 [0:CASE_MAX-1];
+  logic [37:0] case_pix3 [0:CASE_MAX-1];
+  logic [47:0] case_exp0 [0:CASE_MAX-1];
+  logic [47:0] case_exp1 [0:CASE_MAX-1];
+  logic [47:0] case_exp2 [0:CASE_MAX-1];
+  logic [47:0] case_exp3 [0:CASE_MAX-1];
+  bit case_checking = 1'b0;
+  int case_index [4] = '{0, 0, 0, 0};
+  int case_count = 0;
+  int case_mismatches = 0;
+
+  function automatic logic [47:0] case_expected(int s, int i);
+    case (s)
+      0: return case_exp0[i];
+      1: return case_exp1[i];
+      2: return case_exp2[i];
+      default: return case_exp3[i];
+    endcase
+  endfunction
+
+  always @(posedge clk_pix) begin
+    if (case_checking) begin
+      for (int s = 0; s < 4; s++) begin
+        if (vo_valid[s]) begin
+          if (case_index[s] >= case_count) begin
+            fail($sformatf("case: stripe %0d put out more pixels than the case holds", s));
+          end else if (vo_wrgb[s] !== case_expected(s, case_index[s])) begin
+            case_mismatches++;
+            if (case_mismatches <= 8) begin
+              fail($sformatf("case: stripe %0d pixel %0d gives wrgb %h, the model expects %h", s, case_index[s],
+                             vo_wrgb[s], case_expected(s, case_index[s])));
+            end
+          end
+          case_index[s]++;
+        end
+      end
+    end
+  end
+
+  task automatic test_model();
+    string name;
+    string folder;
+    raster_t r;
+    logic [63:0] words [$];
+    int rows;
+    int count;
+    longint word;
+    int bad;
+    watchdog_ns = 3000000.0;
+    if (!$value$plusargs("case=%s", name)) begin
+      fail("model: no +case=NAME given");
+      return;
+    end
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 8; i++) case_info[i] = '1;
+    $readmemh({folder, "info.hex"}, case_info);
+    if (case_info[0] === '1 || case_info[5] === '1) begin
+      fail($sformatf("model: %sinfo.hex is missing or short", folder));
+      return;
+    end
+    r.width = case_info[1][10:0];
+    r.lines = case_info[2][12:0];
+    r.base = {8'd0, case_info[3]};
+    r.row_stride = case_info[4];
+    r.stripe_stride = case_info[5];
+    rows = int'(r.lines) / 4;
+    count = int'(case_info[0]) * int'(r.lines) * int'(r.width);
+    if (count > CASE_MAX || rows * 4 * int'(r.width) / 4 > CASE_MAX) begin
+      fail("model: the case is larger than the bench's arrays");
+      return;
+    end
+    for (int i = 0; i < 1024; i++) case_regs[i] = '1;
+    $readmemh({folder, "regs.hex"}, case_regs);
+    $readmemh({folder, "map_in.hex"}, case_map_in);
+    $readmemh({folder, "map_out.hex"}, case_map_out);
+    $readmemh({folder, "pix0.hex"}, case_pix0);
+    $readmemh({folder, "pix1.hex"}, case_pix1);
+    $readmemh({folder, "pix2.hex"}, case_pix2);
+    $readmemh({folder, "pix3.hex"}, case_pix3);
+    $readmemh({folder, "exp0.hex"}, case_exp0);
+    $readmemh({folder, "exp1.hex"}, case_exp1);
+    $readmemh({folder, "exp2.hex"}, case_exp2);
+    $readmemh({folder, "exp3.hex"}, case_exp3);
+    note($sformatf("model case %s: %0d frames of %0dx%0d", name, case_info[0], r.width, r.lines));
+
+    // registers as the case gives them; registers it leaves out are taken as reset to zero
+    reg_write(top_reg(REG_CTRL), 32'd0);
+    wait_streaming_idle("model, video off");
+    u_sb.resync(1'b1);
+    u_sb.shadow = '0;
+    clear_status();
+    for (int i = 0; i < 1024 && case_regs[i] !== 44'hfff_ffff_ffff; i++) begin
+      reg_write(case_regs[i][43:32], case_regs[i][31:0]);
+    end
+    u_sb.mark_top_known();
+    u_sb.mark_shadow_known();
+    commit("model");
+    raster = r;
+    for (int i = 0; i < rows * int'(r.width); i++) words.push_back(case_map_in[i]);
+    u_sb.load_map(r, words);
+    reg_write(top_reg(REG_CTRL), 32'd1);
+    wait_streaming_idle("model, rows 0 and 1");
+    u_src.idle(200);
+
+    for (int i = 0; i < count; i++) begin
+      u_src.case_pixels[0].push_back(case_pix0[i]);
+      u_src.case_pixels[1].push_back(case_pix1[i]);
+      u_src.case_pixels[2].push_back(case_pix2[i]);
+      u_src.case_pixels[3].push_back(case_pix3[i]);
+    end
+    case_count = count;
+    case_checking = 1'b1;
+    u_src.replay(int'(r.width) <= 256 ? 128 : int'(r.width) / 2, 400);
+    u_src.idle(100);
+    case_checking = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (case_index[s] != count) fail($sformatf("model: stripe %0d put out %0d of %0d pixels", s, case_index[s], count));
+    end
+
+    finish_scenario($sformatf("model case %s", name));
+    bad = 0;
+    for (int row = 0; row < rows; row++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int c = 0; c < int'(r.width) / 4; c++) begin
+          word = cell_word(r, s, row, c);
+          if (u_mem.read_word(word) !== case_map_out[(row * 4 + s) * (int'(r.width) / 4) + c]) begin
+            bad++;
+            if (bad <= 6) begin
+              fail($sformatf("model: map stripe %0d row %0d cell %0d holds %h, the model expects %h", s, row, c,
+                             u_mem.read_word(word), case_map_out[(row * 4 + s) * (int'(r.width) / 4) + c]));
+            end
+          end
+        end
+      end
+    end
+  endtask
