@@ -45,8 +45,9 @@ def box_um(box, dbu):
     return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlaps(a, b, tolerance=1e-4):
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance and a[1] < b[3] - tolerance
+            and b[1] < a[3] - tolerance)
 
 
 def layer_number(tech, name):

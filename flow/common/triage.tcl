@@ -29,6 +29,60 @@ foreach name [sta::scenes] {
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 
+# CLOCK TREE
+if {$stage >= 4} {
+  foreach name [sta::scenes] {
+    report_clock_skew -setup -scenes $name
+    report_clock_latency -scenes $name
+  }
+}
+
+# PORT REGISTERS
+# Late clock arrival at the registers behind the data ports, against the mean late arrival of all registers. The
+# late arrival is the worst over the corners, so this is the slow corner's.
+proc clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  return [expr {$path eq "NULL" ? "" : [sta::time_sta_ui [$path arrival]]}]
+}
+proc port_registers {} {
+  set inputs [get_ports -quiet {vi_* sd_* su_credit}]
+  set outputs [get_ports -quiet {vo_* su_* sd_credit}]
+  set cells {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    lappend cells [get_cells -quiet -of_objects $pin]
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    lappend cells [get_cells -quiet -of_objects $pin]
+  }
+  set pins {}
+  foreach cell [lsort -unique [concat {*}$cells]] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  return $pins
+}
+if {$stage >= 4} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  set mean [expr {$total / $count}]
+  set offsets {}
+  foreach pin [port_registers] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend offsets [list [expr {$arrival - $mean}] [get_full_name $pin]]
+    }
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  puts [format "port registers: %d, late mean arrival %.1f ps over %d registers, from %+.1f (%s) to %+.1f (%s)" \
+    [llength $offsets] $mean $count {*}[lindex $offsets 0] {*}[lindex $offsets end]]
+}
+
 # WORST PATHS
 puts "\nslack  levels  cells  wires  start -> end"
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 \

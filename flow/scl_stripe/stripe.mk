@@ -8,7 +8,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 STRIPE_ORFS = nice -n 10 timeout $(STRIPE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(STRIPE_ROOT)/flow/scl_stripe/config.mk WORK_HOME=$(STRIPE_WORK) FLOW_VARIANT=$(STRIPE_VARIANT) \
-  NUM_CORES=4 OR_SEED=7
+  NUM_CORES=4 OR_SEED=7 PLATFORM_TCL=$(STRIPE_ROOT)/flow/scl_stripe/suppressions.tcl
 
 # TECHNOLOGY SET-UP
 # The lists, RC and margins are read after 'make techsetup' has written them.

@@ -1,0 +1,93 @@
+# MACRO CLOCK PINS
+# Each detached macro clock pin joins the leaf net of its former clock net's tree whose driver lies nearest.
+proc cts_tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        # Dummy loads that balance the tree drive no net.
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::cts_macro_clocks {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set leaves [cts_tree_leaves [$block findNet $net_name]]
+  if {![llength $leaves]} {
+    error "the clock net $net_name of $inst_name reaches no register"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    set driver_inst ""
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver_inst [$candidate getInst]
+      }
+    }
+    if {$driver_inst eq ""} {
+      set distance 0
+    } else {
+      lassign [$driver_inst getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "cts: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its driver"
+}
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean clock arrival, which exists only now: read the SDC again.
+set ::clock_tree_built 1
+read_sdc $::env(SCL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+
+# HOLD REPAIR
+# The resizer takes no list of hold cells, so every other buffer is barred for this call.
+set barred {}
+foreach cell [get_lib_cells */BUF*] {
+  if {[get_name $cell] ni $::env(TECHSETUP_HOLD_CELLS)} {
+    lappend barred $cell
+  }
+}
+set_dont_use $barred
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_dont_use $barred
+set_dont_use $::env(DONT_USE_CELLS)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# CTS ENDPOINTS
+source $::env(SCL_ROOT)/scripts/stage_endpoints.tcl
+write_stage_endpoints cts

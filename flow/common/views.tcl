@@ -1,0 +1,22 @@
+# TIMING VIEW OF ONE CORNER
+# Run through ORFS "make run" with CORNERS naming one corner and SCL_VIEWS set, so that the SDC sets no driving
+# cell: write_timing_model would count it into every arc. With several corners loaded, every view would get
+# the slow clock-to-output.
+source $::env(SCRIPTS_DIR)/load.tcl
+if {[llength $::env(CORNERS)] != 1} {
+  error "views are written one corner a session, not for $::env(CORNERS)"
+}
+set corner $::env(CORNERS)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SCL_SDC)
+set_propagated_clock [all_clocks]
+
+# write_timing_model counts source latency into the model.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
