@@ -11,7 +11,7 @@ module scl_reg_host (
 
   import scl_tb_pkg::*;
 
-  int timeout_cycles = 1000;                   // clk cycles for either handshake edge
+  int timeout_cycles = 400;                    // clk cycles for either handshake edge
   bit drop_on_reset = 1'b0;                    // abandon an access when the register reset asserts
   bit pixel_in_reset = 1'b0;                   // set by the bench while rst_pix_n is low
   realtime pixel_reset_start = 0;

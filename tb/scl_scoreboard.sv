@@ -153,6 +153,7 @@ module scl_scoreboard (
 
   // Start judging stripe outputs afresh; earlier register events are forgotten.
   function automatic void resync(bit registers_lost);
+    flush();
     for (int s = 0; s < 4; s++) begin
       reset_stripe(s);
       underrun_sticky[s] = 1'b0;

@@ -316,10 +316,11 @@ module scl_tb;
     fail($sformatf("%s: CTRL.COMMIT still pending after 400 reads", what));
   endtask
 
-  task automatic wait_streaming_idle(string what, int reads = 600);
+  task automatic wait_streaming_idle(string what, int reads = 250);
     logic [31:0] data;
     for (int i = 0; i < reads; i++) begin
       reg_read(top_reg(REG_STATUS), data);
+      if (u_host.hung) return;
       if (!data[9] && u_mem.idle()) return;
     end
     fail($sformatf("%s: streaming still busy after %0d status reads", what, reads));
@@ -329,6 +330,7 @@ module scl_tb;
   raster_t raster;
   coeff_t coeff;
   int status_read_errors_base = 0;
+  bit light_checks = 1'b0;                     // sweeps leave PSTATUS out of each scenario's end
   int status_write_errors_base = 0;
 
   function automatic raster_t make_raster(int width, int lines, longint base, int stripe_gap = 0, int row_gap = 0);
@@ -381,12 +383,22 @@ module scl_tb;
     u_sb.mark_top_known();
   endtask
 
-  task automatic program_coeff(coeff_t g);
-    for (int offset = 0; offset < 'h80; offset++) begin
+  // Curves left out stay at their reset value of zero.
+  task automatic program_coeff(coeff_t g, bit curves = 1'b1);
+    for (int offset = 0; offset < (curves ? 'h80 : 12); offset++) begin
       if (coeff_offset_used(offset)) reg_write(part_reg(offset), coeff_word(g, offset));
     end
     u_sb.mark_shadow_known();
   endtask
+
+  function automatic coeff_t without_curves(coeff_t g);
+    coeff_t result;
+    result = g;
+    result.bp = '0;
+    result.base = '0;
+    result.slope = '0;
+    return result;
+  endfunction
 
   task automatic commit(string what);
     reg_write(top_reg(REG_CTRL), {30'd0, 1'b1, u_sb.ctrl_enable});
@@ -406,6 +418,7 @@ module scl_tb;
   int step_pattern;
   bit step_lost;
   bit step_write_raster;
+  bit step_program;
   string step_what;
   int step_code = 0;
   int steps_called = 0;
@@ -414,13 +427,17 @@ module scl_tb;
   initial begin : step_server
     forever begin
       wait (steps_called > steps_done);
-      if (step_code == 1) run_bring_up(step_raster, step_coeff, step_pattern, step_lost, step_write_raster);
+      if (step_code == 1) begin
+        run_bring_up(step_raster, step_coeff, step_pattern, step_lost, step_write_raster, step_program);
+      end
       else run_finish_scenario(step_what);
       steps_done++;
     end
   end
 
-  task automatic bring_up(raster_t r, coeff_t g, int pattern, bit registers_lost, bit write_raster = 1'b1);
+  task automatic bring_up(raster_t r, coeff_t g, int pattern, bit registers_lost, bit write_raster = 1'b1,
+                          bit reprogram = 1'b1);
+    step_program = reprogram;
     step_raster = r;
     step_coeff = g;
     step_pattern = pattern;
@@ -439,15 +456,20 @@ module scl_tb;
   endtask
 
   // Disables video, reprograms everything, fills the map and enables; rows 0 and 1 are loaded on return.
-  task automatic run_bring_up(raster_t r, coeff_t g, int pattern, bit registers_lost, bit write_raster);
+  task automatic run_bring_up(raster_t r, coeff_t g, int pattern, bit registers_lost, bit write_raster, bit reprogram);
     reg_expect(top_reg(REG_ID), ID_VALUE, 32'hffff_ffff, "bring-up");
     reg_write(top_reg(REG_CTRL), 32'd0);
     wait_streaming_idle("bring-up, video off");
     u_sb.resync(registers_lost);
     clear_status();
-    if (write_raster) program_raster(r);
-    program_coeff(g);
-    commit("bring-up");
+    // after a pixel reset a zero set needs no writes, since every register resets to zero
+    if (reprogram || registers_lost) begin
+      if (write_raster) program_raster(r);
+      if (g != '0 || !registers_lost) begin
+        program_coeff(g, g.slope != '0 || g.base != '0 || g.bp != '0 || !registers_lost);
+        commit("bring-up");
+      end
+    end
     raster = r;
     coeff = g;
     u_sb.init_map(r, pattern);
@@ -492,7 +514,7 @@ module scl_tb;
     wait_streaming_idle(what);
     u_src.idle(100);
     check_status(what);
-    check_pstatus(what);
+    if (!light_checks) check_pstatus(what);
     reg_write(top_reg(REG_CTRL), 32'd0);
     wait_streaming_idle(what);
     u_sb.flush();

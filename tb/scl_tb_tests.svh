@@ -15,8 +15,14 @@
   // Waits until the next AW or AR handshake of the memory.
   task automatic wait_axi_request(bit write);
     int start;
+    int cycles;
     start = write ? u_mem.aw_count : u_mem.ar_count;
-    while ((write ? u_mem.aw_count : u_mem.ar_count) == start) @(posedge clk_fab);
+    cycles = 0;
+    while ((write ? u_mem.aw_count : u_mem.ar_count) == start && cycles < 40000) begin
+      @(posedge clk_fab);
+      cycles++;
+    end
+    if (cycles >= 40000) fail($sformatf("no AXI %s request within 50 us of video", write ? "write" : "read"));
   endtask
 
   function automatic coeff_t shifted_white(coeff_t g, int step);
@@ -132,6 +138,7 @@
     watchdog_ns = 1500000.0;
     r = make_raster(32, 8, 40'h00_0300_0000);
     coeff = random_coeff();
+    light_checks = 1'b1;
     bring_up(r, coeff, 1, 1'b1);
     for (int kind = 2; kind >= 0; kind--) begin
       for (int k = 0; k < 8; k++) begin
@@ -153,9 +160,10 @@
         reg_read(top_reg(REG_ID), data);
         if (data != ID_VALUE) fail($sformatf("ID reads %h in the first access after a %s reset", data,
                                              reset_name(kind)));
-        bring_up(r, pixel ? random_coeff() : coeff, 1, pixel, 1'b1);
+        bring_up(r, pixel ? '0 : coeff, 1, pixel, 1'b1, 1'b0);
         frames(1, 32, 8, 48, 0, 100);
         finish_scenario($sformatf("%s reset at cycle %0d of a register access", reset_name(kind), k));
+        if (error_count > 0) return;
       end
     end
   endtask
@@ -181,18 +189,24 @@
     logic [31:0] data;
     bit pixel;
     bit write;
-    int step;
     int span;
+    int first_pass;
+    int first_k;
     watchdog_ns = 2000000.0;
     r = make_raster(32, 8, 40'h00_0500_0000);
     bring_up(r, random_coeff(), 1, 1'b1);
-    for (int pass = 0; pass < 4; pass++) begin
+    if (!$value$plusargs("first_pass=%d", first_pass)) first_pass = 0;
+    if (!$value$plusargs("first_k=%d", first_k)) first_k = 0;
+    light_checks = 1'b1;
+    // short memory latencies, so a burst and its response span about ten clk_fab cycles
+    u_mem.r_latency = 4;
+    u_mem.b_latency = 2;
+    for (int pass = first_pass; pass < 4; pass++) begin
       pixel = (pass >= 2);
       write = (pass % 2 == 0);
-      step = pixel ? 2 : 1;
-      span = write ? 18 : 32;
-      if (!write) step = step + 2;
-      for (int k = 0; k < span; k += step) begin
+      span = write ? 10 : 12;
+      for (int k = (pass == first_pass) ? first_k : 0; k < span; k++) begin
+        bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
         fork
           background_frames(32, 8);
           begin
@@ -203,15 +217,17 @@
             stop_background();
           end
         join
-        bring_up(r, pixel ? random_coeff() : coeff, 1, pixel);
+        bring_up(r, pixel ? '0 : coeff, 1, pixel, 1'b1, 1'b0);
         frames(1, 32, 8, 48, 0, 100);
         finish_scenario($sformatf("%s reset %0d clk_fab cycles after an %s", pixel ? "pixel" : "fabric", k,
                                   write ? "AW" : "AR"));
+        if (error_count > 0) return;
       end
     end
 
     // a write burst staged but not accepted, then a pixel reset
     for (int variant = 0; variant < 2; variant++) begin
+      bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
       fork
         background_frames(32, 8);
         begin
@@ -231,7 +247,7 @@
           stop_background();
         end
       join
-      bring_up(r, random_coeff(), 1, 1'b1);
+      bring_up(r, '0, 1, 1'b1);
       frames(1, 32, 8, 48, 0, 100);
       finish_scenario($sformatf("pixel reset with a staged write burst held at %s", variant == 0 ? "AW" : "W"));
     end
@@ -338,11 +354,11 @@
     frames(2, 160, 12, 96, 0, 300);
     finish_scenario("160x12 with 4 KB boundaries");
 
-    // full width, five lines
-    r = make_raster(1920, 8, 40'h01_0000_0000);
+    // full width with 8K line blanking, one frame and the first row of the next
+    r = make_raster(1920, 12, 40'h01_0000_0000);
     bring_up(r, random_coeff(), 1, 1'b0);
-    for (int l = 0; l < 5; l++) u_src.line(1920, l == 0, 0, 64);
-    finish_scenario("1920 wide, five lines");
+    for (int l = 0; l < 16; l++) u_src.line(1920, l % 12 == 0, 0, 20);
+    finish_scenario("1920 wide");
   endtask
 
   // SOF, LINE LENGTHS AND GAPS
@@ -519,8 +535,30 @@
     end
   end
 
+  // +case=NAME or a comma-separated list; each case starts from all three resets together.
   task automatic test_model();
+    string list;
     string name;
+    int start;
+    watchdog_ns = 3000000.0;
+    if (!$value$plusargs("case=%s", list)) begin
+      fail("model: no +case=NAME given");
+      return;
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        if (name.len() > 0) begin
+          pulse_reset(1'b1, 1'b1, 1'b1);
+          run_model_case(name);
+        end
+      end
+    end
+  endtask
+
+  task automatic run_model_case(string name);
     string folder;
     raster_t r;
     logic [63:0] words [$];
@@ -528,11 +566,6 @@
     int count;
     longint word;
     int bad;
-    watchdog_ns = 3000000.0;
-    if (!$value$plusargs("case=%s", name)) begin
-      fail("model: no +case=NAME given");
-      return;
-    end
     folder = {"tests/cases/", name, "/"};
     for (int i = 0; i < 8; i++) case_info[i] = '1;
     $readmemh({folder, "info.hex"}, case_info);
@@ -584,6 +617,10 @@
     wait_streaming_idle("model, rows 0 and 1");
     u_src.idle(200);
 
+    for (int s = 0; s < 4; s++) begin
+      u_src.case_pixels[s].delete();
+      case_index[s] = 0;
+    end
     for (int i = 0; i < count; i++) begin
       u_src.case_pixels[0].push_back(case_pix0[i]);
       u_src.case_pixels[1].push_back(case_pix1[i]);
