@@ -12,6 +12,7 @@ module scl_pix_src (
   int palette = 0;                             // 0 mixed, 1 gray ramp, 2 saturated
   bit fixed_first = 1'b0;                      // the first pixel of a frame is mid gray on every stripe
   longint pixels_sent = 0;
+  realtime last_sof_time = 0;
 
   // model-driven pixel streams
   logic [37:0] case_pixels [4][$];
@@ -57,6 +58,7 @@ module scl_pix_src (
   // One clk cycle on all four stripes; rgb of idle cycles is random to show it is ignored.
   task automatic drive(input logic valid, input logic sol, input logic sof);
     @(posedge clk);
+    if (valid && sof) last_sof_time = $realtime;
     for (int s = 0; s < 4; s++) begin
       vi_valid[s] <= valid;
       vi_sol[s] <= sol & valid;
@@ -83,59 +85,95 @@ module scl_pix_src (
   int commands_issued = 0;
   int commands_done = 0;
 
+  // Each command is a list of cycles; one drive call keeps the pixel code in one place.
   initial begin : server
     command_t c;
-    int count;
+    int cycles;
+    int i;
+    int pixel;
+    bit valid;
+    bit sol;
+    bit sof;
     logic [37:0] p;
     forever begin
       wait (commands.size() > 0);
       c = commands.pop_front();
-      case (c.kind)
-        COMMAND_LINE: begin
-          for (int i = 0; i < c.pixels; i++) begin
-            while (i > 0 && c.gap_pct > 0 && ($urandom % 100) < c.gap_pct) drive(1'b0, 1'b0, 1'b0);
-            drive(1'b1, (i == 0) && !c.sof_only, (i == 0) && c.sof);
+      if (c.kind == COMMAND_REPLAY) begin
+        for (i = 0; i < case_pixels[0].size(); i++) begin
+          p = case_pixels[0][i];
+          if (i > 0 && (p[36] || p[37])) begin
+            repeat (p[37] ? c.pixels : c.blank) drive(1'b0, 1'b0, 1'b0);
           end
-          repeat (c.blank) drive(1'b0, 1'b0, 1'b0);
-        end
-        COMMAND_IDLE: repeat (c.pixels) drive(1'b0, 1'b0, 1'b0);
-        COMMAND_REPLAY: begin
-          count = case_pixels[0].size();
-          for (int i = 0; i < count; i++) begin
-            p = case_pixels[0][i];
-            if (i > 0 && (p[36] || p[37])) repeat (p[37] ? c.pixels : c.blank) drive(1'b0, 1'b0, 1'b0);
-            @(posedge clk);
-            for (int s = 0; s < 4; s++) begin
-              p = case_pixels[s][i];
-              vi_valid[s] <= 1'b1;
-              vi_sof[s] <= p[37];
-              vi_sol[s] <= p[36];
-              vi_rgb[s] <= p[35:0];
-            end
-            pixels_sent += 4;
+          @(posedge clk);
+          for (int s = 0; s < 4; s++) begin
+            p = case_pixels[s][i];
+            vi_valid[s] <= 1'b1;
+            vi_sof[s] <= p[37];
+            vi_sol[s] <= p[36];
+            vi_rgb[s] <= p[35:0];
           end
-          repeat (c.blank) drive(1'b0, 1'b0, 1'b0);
+          pixels_sent += 4;
         end
-      endcase
+        cycles = c.blank;
+        pixel = 0;
+        c.pixels = 0;
+      end else if (c.kind == COMMAND_IDLE) begin
+        cycles = c.pixels;
+        c.pixels = 0;
+      end else begin
+        cycles = c.blank;
+      end
+      pixel = 0;
+      while (pixel < c.pixels || cycles > 0) begin
+        valid = 1'b0;
+        sol = 1'b0;
+        sof = 1'b0;
+        if (pixel < c.pixels) begin
+          if (pixel == 0 || c.gap_pct == 0 || ($urandom % 100) >= c.gap_pct) begin
+            valid = 1'b1;
+            sol = (pixel == 0) && !c.sof_only;
+            sof = (pixel == 0) && c.sof;
+            pixel++;
+          end
+        end else begin
+          cycles--;
+        end
+        drive(valid, sol, sof);
+      end
       commands_done++;
     end
   end
 
-  task automatic submit(command_kind_t kind, int pixels, bit sof = 1'b0, int gap_pct = 0, int blank = 0,
-                        bit sof_only = 1'b0);
+  function automatic void queue(command_kind_t kind, int pixels, bit sof = 1'b0, int gap_pct = 0, int blank = 0,
+                                bit sof_only = 1'b0);
     command_t c;
-    int id;
     c.kind = kind;
     c.pixels = pixels;
     c.sof = sof;
     c.gap_pct = gap_pct;
     c.blank = blank;
     c.sof_only = sof_only;
-    id = commands_issued;
     commands_issued++;
     commands.push_back(c);
-    wait (commands_done > id);
+  endfunction
+
+  task automatic submit(command_kind_t kind, int pixels, bit sof = 1'b0, int gap_pct = 0, int blank = 0,
+                        bit sof_only = 1'b0);
+    queue(kind, pixels, sof, gap_pct, blank, sof_only);
+    wait_done();
   endtask
+
+  task automatic wait_done();
+    wait (commands_done == commands_issued);
+  endtask
+
+  // Queues whole frames and returns at once.
+  function automatic void queue_frames(int count, int width, int lines, int blank, int gap_pct, int vblank);
+    repeat (count) begin
+      for (int l = 0; l < lines; l++) queue(COMMAND_LINE, width, l == 0, gap_pct, blank);
+      queue(COMMAND_IDLE, vblank);
+    end
+  endfunction
 
   task automatic idle(int cycles);
     submit(COMMAND_IDLE, cycles);

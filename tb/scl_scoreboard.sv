@@ -200,6 +200,22 @@ module scl_scoreboard (
   endfunction
 
   // REGISTER NOTES
+  function automatic void note_commit();
+    event_t e;
+    if (!shadow_known) fail("bench: commit of a shadow copy the bench does not know");
+    if (commit_pending) fail("bench: commit requested while one is pending");
+    e.kind = EV_COMMIT;
+    e.t_request = $realtime;
+    e.t_done = 1.0e18;
+    e.coeff = shadow;
+    e.raster = top_raster;
+    e.id = commit_count;
+    commit_count++;
+    events.push_back(e);
+    commit_pending = 1'b1;
+    commit_time = $realtime;
+  endfunction
+
   // Called at the clk_reg edge where the request rises; returns 1 when the write will be refused.
   function automatic bit note_write(logic [11:0] addr, logic [31:0] data);
     int offset;
@@ -209,34 +225,19 @@ module scl_scoreboard (
       case (offset)
         int'(REG_CTRL): begin
           // a commit and an enable in one write: the commit is sent first
-          if (data[1] && data[0] && !ctrl_enable) begin
-            void'(note_write(addr, 32'd2));
-            return note_write(addr, 32'd1);
-          end
-          if (data[0] != ctrl_enable) begin
-            e.kind = data[0] ? EV_ENABLE : EV_DISABLE;
-            e.t_request = $realtime;
-            e.t_done = 1.0e18;
-            e.coeff = shadow;
-            e.raster = top_raster;
-            e.id = -1;
-            if (data[0] && !top_known) fail("bench: enable with unknown raster registers");
-            events.push_back(e);
-          end
-          ctrl_enable = data[0];
-          if (data[1]) begin
-            if (!shadow_known) fail("bench: commit of a shadow copy the bench does not know");
-            if (commit_pending) fail("bench: commit requested while one is pending");
-            e.kind = EV_COMMIT;
-            e.t_request = $realtime;
-            e.t_done = 1.0e18;
-            e.coeff = shadow;
-            e.raster = top_raster;
-            e.id = commit_count;
-            commit_count++;
-            events.push_back(e);
-            commit_pending = 1'b1;
-            commit_time = $realtime;
+          for (int pass = 0; pass < 2; pass++) begin
+            if (pass == 0 ? (data[0] != ctrl_enable && !(data[1] && data[0])) : (data[0] != ctrl_enable)) begin
+              e.kind = data[0] ? EV_ENABLE : EV_DISABLE;
+              e.t_request = $realtime;
+              e.t_done = 1.0e18;
+              e.coeff = shadow;
+              e.raster = top_raster;
+              e.id = -1;
+              if (data[0] && !top_known) fail("bench: enable with unknown raster registers");
+              events.push_back(e);
+              ctrl_enable = data[0];
+            end
+            if (pass == 0 && data[1]) note_commit();
           end
         end
         int'(REG_STATUS): begin

@@ -276,18 +276,25 @@ module scl_tb;
     end
   end
 
-  task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
-    int id;
+  // Queues an access and returns its number at once.
+  function automatic int queue_access(bit write, logic [11:0] addr, logic [31:0] wdata);
     access_t request;
-    id = access_issued;
-    access_issued++;
     request.write = write;
     request.addr = addr;
     request.data = wdata;
     access_queue.push_back(request);
+    access_issued++;
+    return access_issued - 1;
+  endfunction
+
+  task automatic wait_access(int id, output logic [31:0] rdata);
     wait (access_served > id);
     rdata = access_result[id];
     access_result.delete(id);
+  endtask
+
+  task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    wait_access(queue_access(write, addr, wdata), rdata);
   endtask
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
@@ -346,7 +353,6 @@ module scl_tb;
   endfunction
 
   function automatic coeff_t random_coeff();
-    /*verilator no_inline_task*/
     coeff_t g;
     int bp;
     int base;
@@ -524,6 +530,11 @@ module scl_tb;
   endtask
 
   // RESET PULSES
+  // Optional actions inside a pulse: an ID read raised 100 ns in, and the memory's holds released.
+  bit read_during_reset = 1'b0;
+  int reset_read_id = -1;
+  realtime hold_release_ns = -1.0;
+
   task automatic pulse_reset(bit pixel, bit fabric, bit register_port, realtime length = RESET_NS);
     if (pixel || fabric) u_sb.loosen();
     if (pixel) begin
@@ -535,7 +546,16 @@ module scl_tb;
     if (register_port) rst_reg_n = 1'b0;
     #40.0;
     if (pixel) u_host.pixel_in_reset = 1'b1;
-    #(length - 40.0);
+    #60.0;
+    if (read_during_reset) reset_read_id = queue_access(1'b0, top_reg(REG_ID), 32'd0);
+    if (hold_release_ns >= 0.0) begin
+      #(hold_release_ns - 100.0);
+      u_mem.aw_hold = 1'b0;
+      u_mem.w_hold = 1'b0;
+      #(length - hold_release_ns);
+    end else begin
+      #(length - 100.0);
+    end
     rst_pix_n = 1'b1;
     rst_fab_n = 1'b1;
     rst_reg_n = 1'b1;
@@ -597,21 +617,85 @@ module scl_tb;
     repeat (30) @(posedge clk_pix);
     u_sb.check_outputs = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "reset_alone": test_reset_alone();
-      "reset_reg_sweep": test_reset_reg_sweep();
-      "reset_axi_sweep": test_reset_axi_sweep();
-      "commit": test_commit();
-      "raster": test_raster();
-      "timing": test_timing();
-      "axi_error": test_axi_error();
-      "ports": test_ports();
-      "model": test_model();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) if (test_names[i] == test_name) test_index = i;
+    if (test_index < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    wait (test_finished);
     finish_run();
+  end
+
+  // Each run has its own process, which keeps each one's generated code apart.
+  string test_names [11] = '{"workload", "idle", "reset_alone", "reset_reg_sweep", "reset_axi_sweep", "commit",
+                             "raster", "timing", "axi_error", "ports", "model"};
+  int test_index = -1;
+  bit test_finished = 1'b0;
+
+  initial begin : run_workload
+    wait (test_index == 0);
+    test_workload();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_idle
+    wait (test_index == 1);
+    test_idle();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_reset_alone
+    wait (test_index == 2);
+    test_reset_alone();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_reset_reg_sweep
+    wait (test_index == 3);
+    test_reset_reg_sweep();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_reset_axi_sweep
+    wait (test_index == 4);
+    test_reset_axi_sweep();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_commit
+    wait (test_index == 5);
+    test_commit();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_raster
+    wait (test_index == 6);
+    test_raster();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_timing
+    wait (test_index == 7);
+    test_timing();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_axi_error
+    wait (test_index == 8);
+    test_axi_error();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_ports
+    wait (test_index == 9);
+    test_ports();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_model
+    wait (test_index == 10);
+    test_model();
+    test_finished = 1'b1;
   end
 
 endmodule

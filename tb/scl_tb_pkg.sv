@@ -60,7 +60,6 @@ package scl_tb_pkg;
   // Decomposition and pixel stress of one pixel with the counters its cell read.
   function automatic void decompose(input coeff_t g, input logic [35:0] rgb, input logic [63:0] counters,
                                     output logic [47:0] wrgb, output int stress [4]);
-    /*verilator no_inline_task*/
     int color [3];
     int residue [3];
     int k [3];
@@ -130,7 +129,6 @@ package scl_tb_pkg;
 
   // Leaky counter update of one cell after one line.
   function automatic logic [63:0] leak_update(input coeff_t g, input logic [63:0] counters, input int sums [4]);
-    /*verilator no_inline_task*/
     logic [63:0] result;
     int value;
     for (int e = 0; e < 4; e++) begin

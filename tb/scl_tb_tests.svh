@@ -1,11 +1,33 @@
   // SHARED STEPS
-  realtime frame_start_time = 0;
-
   task automatic frames(int count, int width, int lines, int blank, int gap_pct, int vblank);
-    repeat (count) begin
-      frame_start_time = $realtime;
-      u_src.frame(width, lines, blank, gap_pct, vblank);
+    u_src.queue_frames(count, width, lines, blank, gap_pct, vblank);
+    u_src.wait_done();
+  endtask
+
+  // Frames of the given size, one after another, while traffic_on is set.
+  bit traffic_on = 1'b0;
+  bit traffic_busy = 1'b0;
+  int traffic_width = 32;
+  int traffic_lines = 8;
+
+  initial begin : background_traffic
+    forever begin
+      wait (traffic_on);
+      traffic_busy = 1'b1;
+      while (traffic_on) frames(1, traffic_width, traffic_lines, 48, 0, 100);
+      traffic_busy = 1'b0;
     end
+  end
+
+  task automatic start_background(int width, int lines);
+    traffic_width = width;
+    traffic_lines = lines;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic stop_background();
+    traffic_on = 1'b0;
+    wait (!traffic_busy);
   endtask
 
   task automatic wait_pixel_cycles(int cycles);
@@ -104,20 +126,15 @@
       fabric = (kind == 1 || kind == 3);
       register_port = (kind == 2 || kind == 3);
       bring_up(r, random_coeff(), 1, lost);
-      fork
-        frames(2, 64, 16, 48, 5, 200);
-        begin
-          wait_pixel_cycles(700 + 37 * kind);
-          fork
-            pulse_reset(pixel, fabric, register_port);
-            begin
-              #100.0;
-              reg_read(top_reg(REG_ID), data);
-            end
-          join
-          reg_read(top_reg(REG_ID), data);
-        end
-      join
+      u_src.queue_frames(2, 64, 16, 48, 5, 200);
+      wait_pixel_cycles(700 + 37 * kind);
+      read_during_reset = 1'b1;
+      pulse_reset(pixel, fabric, register_port);
+      read_during_reset = 1'b0;
+      reg_read(top_reg(REG_ID), data);
+      wait_access(reset_read_id, data);
+      if (data != ID_VALUE) fail($sformatf("ID read raised during a %s reset returns %h", reset_name(kind), data));
+      u_src.wait_done();
       if (kind == 2) finish_scenario("register reset in mid-traffic");
       lost = pixel;
       if (pixel) begin
@@ -134,6 +151,7 @@
   task automatic test_reset_reg_sweep();
     raster_t r;
     logic [31:0] data;
+    int id;
     bit pixel;
     watchdog_ns = 1500000.0;
     r = make_raster(32, 8, 40'h00_0300_0000);
@@ -144,18 +162,17 @@
       for (int k = 0; k < 8; k++) begin
         pixel = (kind == 0);
         u_host.drop_on_reset = (kind == 2);
-        fork
-          begin
-            if (k % 2 == 0) reg_read(top_reg(REG_ID), data);
-            else reg_write(part_reg(int'(PREG_TOL)), {20'd0, coeff.tol});
-          end
-          begin
-            @(posedge clk_reg);
-            repeat (k) @(posedge clk_reg);
-            #(1.0 + 0.7 * k);
-            pulse_reset(kind == 0, kind == 1, kind == 2);
-          end
-        join
+        @(posedge clk_reg);
+        if (k % 2 == 0) id = queue_access(1'b0, top_reg(REG_ID), 32'd0);
+        else id = queue_access(1'b1, part_reg(int'(PREG_TOL)), {20'd0, coeff.tol});
+        @(posedge clk_reg);
+        repeat (k) @(posedge clk_reg);
+        #(1.0 + 0.7 * k);
+        pulse_reset(kind == 0, kind == 1, kind == 2);
+        wait_access(id, data);
+        if (k % 2 == 0 && kind != 2 && data != ID_VALUE) begin
+          fail($sformatf("ID read across a %s reset returns %h", reset_name(kind), data));
+        end
         u_host.drop_on_reset = 1'b0;
         reg_read(top_reg(REG_ID), data);
         if (data != ID_VALUE) fail($sformatf("ID reads %h in the first access after a %s reset", data,
@@ -166,21 +183,6 @@
         if (error_count > 0) return;
       end
     end
-  endtask
-
-  bit traffic_stop = 1'b0;
-  bit traffic_done = 1'b0;
-
-  task automatic background_frames(int width, int lines);
-    traffic_done = 1'b0;
-    while (!traffic_stop) frames(1, width, lines, 48, 0, 100);
-    traffic_done = 1'b1;
-  endtask
-
-  task automatic stop_background();
-    traffic_stop = 1'b1;
-    while (!traffic_done) @(posedge clk_pix);
-    traffic_stop = 1'b0;
   endtask
 
   // Sweeps the fabric and pixel resets over consecutive clk_fab cycles of AXI bursts.
@@ -207,16 +209,12 @@
       span = write ? 10 : 12;
       for (int k = (pass == first_pass) ? first_k : 0; k < span; k++) begin
         bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
-        fork
-          background_frames(32, 8);
-          begin
-            wait_axi_request(write);
-            repeat (k) @(posedge clk_fab);
-            pulse_reset(pixel, !pixel, 1'b0);
-            reg_read(top_reg(REG_ID), data);
-            stop_background();
-          end
-        join
+        start_background(32, 8);
+        wait_axi_request(write);
+        repeat (k) @(posedge clk_fab);
+        pulse_reset(pixel, !pixel, 1'b0);
+        reg_read(top_reg(REG_ID), data);
+        stop_background();
         bring_up(r, pixel ? '0 : coeff, 1, pixel, 1'b1, 1'b0);
         frames(1, 32, 8, 48, 0, 100);
         finish_scenario($sformatf("%s reset %0d clk_fab cycles after an %s", pixel ? "pixel" : "fabric", k,
@@ -228,25 +226,16 @@
     // a write burst staged but not accepted, then a pixel reset
     for (int variant = 0; variant < 2; variant++) begin
       bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
-      fork
-        background_frames(32, 8);
-        begin
-          if (variant == 0) u_mem.aw_hold = 1'b1;
-          else u_mem.w_hold = 1'b1;
-          while (!(variant == 0 ? m_axi_awvalid : m_axi_wvalid)) @(posedge clk_fab);
-          repeat (20) @(posedge clk_fab);
-          fork
-            pulse_reset(1'b1, 1'b0, 1'b0);
-            begin
-              #150.0;
-              u_mem.aw_hold = 1'b0;
-              u_mem.w_hold = 1'b0;
-            end
-          join
-          reg_read(top_reg(REG_ID), data);
-          stop_background();
-        end
-      join
+      start_background(32, 8);
+      if (variant == 0) u_mem.aw_hold = 1'b1;
+      else u_mem.w_hold = 1'b1;
+      while (!(variant == 0 ? m_axi_awvalid : m_axi_wvalid)) @(posedge clk_fab);
+      repeat (20) @(posedge clk_fab);
+      hold_release_ns = 150.0;
+      pulse_reset(1'b1, 1'b0, 1'b0);
+      hold_release_ns = -1.0;
+      reg_read(top_reg(REG_ID), data);
+      stop_background();
       bring_up(r, '0, 1, 1'b1);
       frames(1, 32, 8, 48, 0, 100);
       finish_scenario($sformatf("pixel reset with a staged write burst held at %s", variant == 0 ? "AW" : "W"));
@@ -259,8 +248,8 @@
     raster_t next;
     coeff_t first;
     coeff_t second;
-    realtime sof_time;
     logic [31:0] data;
+    int id;
     watchdog_ns = 1500000.0;
     u_src.fixed_first = 1'b1;
     r = make_raster(64, 16, 40'h00_0600_0000);
@@ -271,24 +260,20 @@
     bring_up(r, first, 1, 1'b1);
 
     // shadow and raster rewritten during video, then a commit in mid-frame and a refused write
-    fork
-      background_frames(64, 16);
-      begin
-        program_coeff(second);
-        program_raster(next);
-        @(posedge vi_sof[0]);
-        wait_pixel_cycles(300);
-        reg_write(top_reg(REG_CTRL), 32'd3);
-        reg_write(part_reg(int'(PREG_TOL)), 32'h0000_0abc);
-        reg_expect(part_reg(int'(PREG_TOL)), {20'd0, second.tol}, 32'hffff_ffff, "shadow after a refused write");
-        wait_commit_clear("commit in mid-frame");
-        check_status("commit in mid-frame");
-        clear_status();
-        @(posedge vi_sof[0]);
-        wait_pixel_cycles(300);
-        stop_background();
-      end
-    join
+    start_background(64, 16);
+    program_coeff(second);
+    program_raster(next);
+    @(posedge vi_sof[0]);
+    wait_pixel_cycles(300);
+    reg_write(top_reg(REG_CTRL), 32'd3);
+    reg_write(part_reg(int'(PREG_TOL)), 32'h0000_0abc);
+    reg_expect(part_reg(int'(PREG_TOL)), {20'd0, second.tol}, 32'hffff_ffff, "shadow after a refused write");
+    wait_commit_clear("commit in mid-frame");
+    check_status("commit in mid-frame");
+    clear_status();
+    @(posedge vi_sof[0]);
+    wait_pixel_cycles(300);
+    stop_background();
     finish_scenario("commit in mid-frame");
     if (u_sb.commit_frame(1, 0) < 0) fail("the mid-frame commit never applied");
 
@@ -312,14 +297,12 @@
       reg_write(part_reg(int'(PREG_CR)), {20'd0, coeff.c[0]});
       reg_write(part_reg(int'(PREG_CG)), {20'd0, coeff.c[1]});
       reg_write(part_reg(int'(PREG_CB)), {20'd0, coeff.c[2]});
+      // the request rises at the next clk_reg edge and the sof comes offset clk_pix cycles after this one
       @(posedge clk_reg);
-      fork
-        reg_write(top_reg(REG_CTRL), 32'd3);
-        begin
-          wait_pixel_cycles(offset);
-          frames(1, 32, 8, 100, 0, 40);
-        end
-      join
+      id = queue_access(1'b1, top_reg(REG_CTRL), 32'd3);
+      wait_pixel_cycles(offset);
+      frames(1, 32, 8, 100, 0, 40);
+      wait_access(id, data);
       data = 32'd2;
       for (int f = 0; f < 3 && data[1]; f++) begin
         frames(1, 32, 8, 100, 0, 300);
@@ -406,14 +389,11 @@
     frames(1, 64, 24, 150, 0, 400);
 
     // one read burst and one write burst answer SLVERR
-    fork
-      frames(1, 64, 24, 150, 0, 400);
-      begin
-        wait_pixel_cycles(2 * line_cycles);
-        u_mem.r_error_bursts = 1;
-        u_mem.b_error_bursts = 1;
-      end
-    join
+    u_src.queue_frames(1, 64, 24, 150, 0, 400);
+    wait_pixel_cycles(2 * line_cycles);
+    u_mem.r_error_bursts = 1;
+    u_mem.b_error_bursts = 1;
+    u_src.wait_done();
 
     // starved reads: row 2 is late everywhere, row 3 must still come from its own DRAM row
     u_mem.ar_ready_pct = 100;
@@ -422,15 +402,12 @@
     u_mem.r_gap_pct = 0;
     u_mem.r_latency = 24;
     u_mem.b_latency = 12;
-    fork
-      frames(1, 64, 24, 150, 0, 400);
-      begin
-        wait_pixel_cycles(3 * line_cycles);
-        u_mem.r_hold = 1'b1;
-        wait_pixel_cycles(5 * line_cycles + 30);
-        u_mem.r_hold = 1'b0;
-      end
-    join
+    u_src.queue_frames(1, 64, 24, 150, 0, 400);
+    wait_pixel_cycles(3 * line_cycles);
+    u_mem.r_hold = 1'b1;
+    wait_pixel_cycles(5 * line_cycles + 30);
+    u_mem.r_hold = 1'b0;
+    u_src.wait_done();
     frames(1, 64, 24, 150, 0, 400);
     finish_scenario("AXI errors, latency and underrun");
   endtask
@@ -468,22 +445,20 @@
     // reads between row transfers, then during the last row's write-back with the W channel held, so that
     // read replies meet write-back beats on the up ports
     for (int f = 0; f < 3; f++) begin
-      fork
-        frames(1, 64, 16, 100, 0, 2000);
-        begin
-          for (int i = 0; i < 8; i++) begin
-            reg_write(top_reg(REG_RD_STRIPE), 32'((i + f) % 4));
-            reg_read(part_reg((i * 5 + f) % 12), data);
-          end
-          while ($realtime < frame_start_time + 13 * 164 * period_ns) @(posedge clk_pix);
-          u_mem.w_hold = 1'b1;
-          for (int i = 0; i < 4; i++) begin
-            reg_write(top_reg(REG_RD_STRIPE), 32'(i));
-            reg_read(part_reg(int'(PREG_TOL)), data);
-          end
-          u_mem.w_hold = 1'b0;
-        end
-      join
+      u_src.queue_frames(1, 64, 16, 100, 0, 2000);
+      wait_pixel_cycles(4);
+      for (int i = 0; i < 8; i++) begin
+        reg_write(top_reg(REG_RD_STRIPE), 32'((i + f) % 4));
+        reg_read(part_reg((i * 5 + f) % 12), data);
+      end
+      while ($realtime < u_src.last_sof_time + 13 * 164 * period_ns) @(posedge clk_pix);
+      u_mem.w_hold = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        reg_write(top_reg(REG_RD_STRIPE), 32'(i));
+        reg_read(part_reg(int'(PREG_TOL)), data);
+      end
+      u_mem.w_hold = 1'b0;
+      u_src.wait_done();
     end
     finish_scenario("register accesses during streaming");
   endtask
