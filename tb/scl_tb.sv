@@ -323,14 +323,22 @@ module scl_tb;
     fail($sformatf("%s: CTRL.COMMIT still pending after 400 reads", what));
   endtask
 
+  string scenario = "";                         // prefix of step messages inside sweeps
+
+  // Once streaming has been seen stuck, later waits in the run give up at once.
+  bit streaming_stuck = 1'b0;
+
   task automatic wait_streaming_idle(string what, int reads = 250);
     logic [31:0] data;
-    for (int i = 0; i < reads; i++) begin
+    for (int i = 0; i < (streaming_stuck ? 1 : reads); i++) begin
       reg_read(top_reg(REG_STATUS), data);
       if (u_host.hung) return;
       if (!data[9] && u_mem.idle()) return;
     end
-    fail($sformatf("%s: streaming still busy after %0d status reads", what, reads));
+    if (!streaming_stuck) begin
+      fail($sformatf("%s%s: streaming still busy after %0d status reads", scenario, what, reads));
+    end
+    streaming_stuck = 1'b1;
   endtask
 
   // CONFIGURATIONS

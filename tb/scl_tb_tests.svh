@@ -161,6 +161,7 @@
     for (int kind = 2; kind >= 0; kind--) begin
       for (int k = 0; k < 8; k++) begin
         pixel = (kind == 0);
+        scenario = $sformatf("%s reset at cycle %0d of a register access, ", reset_name(kind), k);
         u_host.drop_on_reset = (kind == 2);
         @(posedge clk_reg);
         if (k % 2 == 0) id = queue_access(1'b0, top_reg(REG_ID), 32'd0);
@@ -185,10 +186,13 @@
     end
   endtask
 
-  // Sweeps the fabric and pixel resets over consecutive clk_fab cycles of AXI bursts.
+  // Sweeps the pixel and fabric resets over consecutive clk_fab cycles of AXI bursts; between them, pixel resets
+  // with a write burst staged but not accepted.
   task automatic test_reset_axi_sweep();
     raster_t r;
     logic [31:0] data;
+    int order [5] = '{2, 3, 4, 0, 1};             // pixel AW, pixel AR, staged, fabric AW, fabric AR
+    int pass;
     bit pixel;
     bit write;
     int span;
@@ -203,42 +207,41 @@
     // short memory latencies, so a burst and its response span about ten clk_fab cycles
     u_mem.r_latency = 4;
     u_mem.b_latency = 2;
-    for (int pass = first_pass; pass < 4; pass++) begin
+    for (int step = first_pass; step < 5; step++) begin
+      pass = order[step];
       pixel = (pass >= 2);
       write = (pass % 2 == 0);
-      span = write ? 10 : 12;
-      for (int k = (pass == first_pass) ? first_k : 0; k < span; k++) begin
+      span = (pass == 4) ? 2 : write ? 10 : 12;
+      for (int k = (step == first_pass) ? first_k : 0; k < span; k++) begin
+        scenario = (pass == 4) ? $sformatf("pixel reset with a staged burst (%0d), ", k)
+                               : $sformatf("%s reset %0d clk_fab cycles after an %s, ", pixel ? "pixel" : "fabric", k,
+                                           write ? "AW" : "AR");
         bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
         start_background(32, 8);
-        wait_axi_request(write);
-        repeat (k) @(posedge clk_fab);
+        if (pass == 4) begin
+          if (k == 0) u_mem.aw_hold = 1'b1;
+          else u_mem.w_hold = 1'b1;
+          while (!(k == 0 ? m_axi_awvalid : m_axi_wvalid)) @(posedge clk_fab);
+          repeat (20) @(posedge clk_fab);
+          hold_release_ns = 150.0;
+        end else begin
+          wait_axi_request(write);
+          repeat (k) @(posedge clk_fab);
+        end
         pulse_reset(pixel, !pixel, 1'b0);
+        hold_release_ns = -1.0;
         reg_read(top_reg(REG_ID), data);
         stop_background();
         bring_up(r, pixel ? '0 : coeff, 1, pixel, 1'b1, 1'b0);
         frames(1, 32, 8, 48, 0, 100);
-        finish_scenario($sformatf("%s reset %0d clk_fab cycles after an %s", pixel ? "pixel" : "fabric", k,
-                                  write ? "AW" : "AR"));
+        if (pass == 4) begin
+          finish_scenario($sformatf("pixel reset with a staged write burst held at %s", k == 0 ? "AW" : "W"));
+        end else begin
+          finish_scenario($sformatf("%s reset %0d clk_fab cycles after an %s", pixel ? "pixel" : "fabric", k,
+                                    write ? "AW" : "AR"));
+        end
         if (error_count > 0) return;
       end
-    end
-
-    // a write burst staged but not accepted, then a pixel reset
-    for (int variant = 0; variant < 2; variant++) begin
-      bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
-      start_background(32, 8);
-      if (variant == 0) u_mem.aw_hold = 1'b1;
-      else u_mem.w_hold = 1'b1;
-      while (!(variant == 0 ? m_axi_awvalid : m_axi_wvalid)) @(posedge clk_fab);
-      repeat (20) @(posedge clk_fab);
-      hold_release_ns = 150.0;
-      pulse_reset(1'b1, 1'b0, 1'b0);
-      hold_release_ns = -1.0;
-      reg_read(top_reg(REG_ID), data);
-      stop_background();
-      bring_up(r, '0, 1, 1'b1);
-      frames(1, 32, 8, 48, 0, 100);
-      finish_scenario($sformatf("pixel reset with a staged write burst held at %s", variant == 0 ? "AW" : "W"));
     end
   endtask
 
