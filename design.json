@@ -93,7 +93,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_alone +verilator+rand+reset+2",
+      "+test=reset_reg_sweep +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_axi_sweep",
+      "+test=commit",
+      "+test=raster",
+      "+test=timing",
+      "+test=axi_error",
+      "+test=ports",
+      "+test=model +case=basic,sat,wide"
     ]
   },
   "spec": "doc/spec.rst",
