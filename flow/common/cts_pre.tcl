@@ -4,6 +4,9 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $
 if {[info exists ::env(SCL_CTS_ROOT_BUF)]} {
   lappend ::env(CTS_ARGS) -root_buf $::env(SCL_CTS_ROOT_BUF)
 }
+if {[info exists ::env(SCL_CTS_ARGS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(SCL_CTS_ARGS)
+}
 
 # MACRO CLOCK PINS
 # The builder would give the macros a tree of their own, clocked far ahead of the registers, and every macro

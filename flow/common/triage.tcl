@@ -71,6 +71,22 @@ if {$stage >= 4} {
     }
   }
   set mean [expr {$total / $count}]
+
+  # Spread of each gated branch, named by the root net of its tree.
+  set branches {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [clock_arrival $pin]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    regsub {^clknet_(leaf_)?[0-9_]*_} $net {} branch
+    if {$arrival ne ""} {
+      dict lappend branches $branch $arrival
+    }
+  }
+  dict for {branch arrivals} $branches {
+    set sorted [lsort -real $arrivals]
+    puts [format "branch %-20s %5d registers, late arrival %+.1f to %+.1f ps of the mean" $branch \
+      [llength $sorted] [expr {[lindex $sorted 0] - $mean}] [expr {[lindex $sorted end] - $mean}]]
+  }
   set offsets {}
   foreach pin [port_registers] {
     set arrival [clock_arrival $pin]
@@ -87,7 +103,7 @@ if {$stage >= 4} {
 puts "\nslack  levels  cells  wires  start -> end"
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 \
   -sort_by_slack]
-foreach path $paths {
+foreach path [lrange $paths 0 [expr {$count - 1}]] {
   set levels 0
   set cell_delay 0.0
   set wire_delay 0.0

@@ -36,9 +36,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export POST_SYNTH_TCL = $(SCL_ROOT)/flow/scl_stripe/post_synth.tcl
 
 # FLOORPLAN
-# Core 74.52 x 187.92 um (1,380 sites by 696 rows) inside a margin that keeps rows and M4 tracks in step.
-export DIE_AREA = 0 0 76.248 190.080
-export CORE_AREA = 0.864 1.080 75.384 189.000
+# Core 69.66 x 175.5 um (1,290 sites by 650 rows) inside a margin that keeps rows and M4 tracks in step.
+export DIE_AREA = 0 0 71.388 177.660
+export CORE_AREA = 0.864 1.080 70.524 176.580
 export FOOTPRINT_TCL = $(SCL_ROOT)/flow/scl_stripe/pins.tcl
 export POST_FLOORPLAN_TCL = $(SCL_ROOT)/flow/scl_stripe/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SCL_ROOT)/flow/scl_stripe/macros.tcl
@@ -57,6 +57,8 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(SCL_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(SCL_ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Small leaf clusters and balanced levels: the first tree spread 84 ps inside one gated branch.
+export SCL_CTS_ARGS = -balance_levels -sink_clustering_size 15 -sink_clustering_max_diameter 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
