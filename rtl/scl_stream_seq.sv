@@ -147,7 +147,7 @@ module scl_stream_seq
   logic [1:0]        w_rr_q;
   logic              w_pick;
   logic [1:0]        w_pick_stripe;
-  logic              w_cancel;
+  logic              w_drop;            // beats of a write failed by a fabric reset
   logic [4:0]        w_len;
   logic              w_grant;
   logic              w_beat;
@@ -261,9 +261,7 @@ module scl_stream_seq
           end
         end
         J_WB_WAIT: begin
-          if (!seq_head.do_wb) begin
-            job_pop[s] = 1'b1;
-          end else if (w_pick && w_pick_stripe == 2'(s)) begin
+          if (w_pick && w_pick_stripe == 2'(s)) begin
             job_state_d[s] = J_WB_RUN;
           end
         end
@@ -307,8 +305,10 @@ module scl_stream_seq
   end
 
   // JOB QUEUES
-  // A swap that makes a half active cancels the jobs still aimed at that half; a load that has
-  // sent LOAD_START always runs to its LOAD_END so the partition sees whole frames.
+  // A swap that makes a half active cancels the loads still aimed at that half, which the partition
+  // would discard. It keeps their writebacks, because the partition sends every beat of a released
+  // half before it takes a LOAD_START for it. A load that has sent LOAD_START always runs to its
+  // LOAD_END so the partition sees whole frames.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       queue_head = job_head_q[s];
@@ -318,11 +318,9 @@ module scl_stream_seq
       job_count_d[s] = job_count_q[s];
       if (swap_release[s]) begin
         if (queue_head.half != swap_half[s]) begin
-          queue_head.do_wb = 1'b0;
           queue_head.do_load = 1'b0;
         end
         if (queue_next.half != swap_half[s]) begin
-          queue_next.do_wb = 1'b0;
           queue_next.do_load = 1'b0;
         end
       end
@@ -403,6 +401,8 @@ module scl_stream_seq
   // WRITER
   // One stripe's row at a time and one grant open at a time, so a burst in the write staging
   // FIFO never mixes stripes. A grant waits for room for the whole burst in that FIFO.
+  // After a fabric reset the writer still grants the rest of the half and drops its beats, since the
+  // partition takes no LOAD_START for that half until it has sent every beat.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       w_request_head = job_head_q[s];
@@ -411,11 +411,11 @@ module scl_stream_seq
   end
 
   assign {w_pick, w_pick_stripe} = (w_state_q == W_IDLE && !cross_down) ? pick_next(w_request, w_rr_q) : 3'd0;
-  assign w_cancel = !w_head.do_wb || cross_down;
+  assign w_drop = w_fail_q || cross_down;
   assign w_len = (w_grant_left_q >= 8'd16) ? 5'd16 : w_grant_left_q[4:0];
   assign w_used = wfifo_ptr - wfifo_rptr;
-  assign w_grant = w_state_q == W_RUN && w_grant_left_q != 8'd0 && !w_cancel && !w_open_q && !w_open_last_q
-                && w_room_q && issue_ok_q && !reserve_gap_q && !slot_valid_q[w_stripe_q];
+  assign w_grant = w_state_q == W_RUN && w_grant_left_q != 8'd0 && !w_open_q && !w_open_last_q
+                && (w_drop || (w_room_q && issue_ok_q && !reserve_gap_q)) && !slot_valid_q[w_stripe_q];
 
   // The writer's stripe is held one-hot, so the beat select is a flat AND-OR.
   always_comb begin
@@ -431,22 +431,19 @@ module scl_stream_seq
   assign w_beat = (up_cell & w_select_q) != 4'd0;
   assign w_entry = w_beat && w_beat_q == 2'd3;
   assign w_burst_end = w_entry && (w_fill_q == 4'd15 || w_arrive_left_q == 8'd1);
-  assign w_push = w_burst_end && !w_fail_q && !cross_down;
+  assign w_push = w_burst_end && !w_drop;
   assign w_done = w_state_q == W_RUN && w_grant_left_q == 8'd0 && w_arrive_left_q == 8'd0;
-  assign wfifo_push = w_entry && !w_fail_q && !cross_down;
+  assign wfifo_push = w_entry && !w_drop;
   assign wfifo_data = {w_up_data, w_asm_q};
 
   always_comb begin
     w_grant_left_d = w_grant_left_q;
     w_arrive_left_d = w_arrive_left_q;
-    if (w_cancel && w_grant_left_q != 8'd0) begin
-      w_grant_left_d = 8'd0;
-      w_arrive_left_d = w_arrive_left_q - w_grant_left_q;
-    end else if (w_grant) begin
+    if (w_grant) begin
       w_grant_left_d = w_grant_left_q - {3'd0, w_len};
     end
     if (w_entry) begin
-      w_arrive_left_d = w_arrive_left_d - 8'd1;
+      w_arrive_left_d = w_arrive_left_q - 8'd1;
     end
   end
 
