@@ -52,6 +52,8 @@ module scl_axi_mem (
   int r_latency = 24;                          // clk cycles from AR to first R beat
   int b_latency = 12;                          // clk cycles from last W beat to B
   bit r_hold = 1'b0;                           // no R beat leaves while set
+  longint r_hold_base = 0;                     // nor one of a burst that starts in this range
+  longint r_hold_size = 0;
   bit aw_hold = 1'b0;
   bit w_hold = 1'b0;
   bit b_hold = 1'b0;
@@ -346,7 +348,8 @@ module scl_axi_mem (
         end
       end
       if (!rvalid || rready) begin
-        if (ar_queue.size() > 0 && ar_queue[0].ready_cycle <= cycle && !r_hold && !chance(r_gap_pct)) begin
+        if (ar_queue.size() > 0 && ar_queue[0].ready_cycle <= cycle && !r_hold && !chance(r_gap_pct)
+            && !(ar_queue[0].addr >= r_hold_base && ar_queue[0].addr < r_hold_base + r_hold_size)) begin
           first = ar_queue[0].addr + 16 * r_index;
           rvalid <= 1'b1;
           rid <= ar_queue[0].id;

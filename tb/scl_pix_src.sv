@@ -11,6 +11,7 @@ module scl_pix_src (
 
   int palette = 0;                             // 0 mixed, 1 gray ramp, 2 saturated
   bit fixed_first = 1'b0;                      // the first pixel of a frame is mid gray on every stripe
+  logic [3:0] sof_every_line = '0;             // these stripes start a frame at every line start
   longint pixels_sent = 0;
   realtime last_sof_time = 0;
 
@@ -57,13 +58,15 @@ module scl_pix_src (
 
   // One clk cycle on all four stripes; rgb of idle cycles is random to show it is ignored.
   task automatic drive(input logic valid, input logic sol, input logic sof);
+    logic stripe_sof;
     @(posedge clk);
     if (valid && sof) last_sof_time = $realtime;
     for (int s = 0; s < 4; s++) begin
+      stripe_sof = (sof || (sol && sof_every_line[s])) && valid;
       vi_valid[s] <= valid;
       vi_sol[s] <= sol & valid;
-      vi_sof[s] <= sof & valid;
-      if (valid && sof && fixed_first) vi_rgb[s] <= {12'd2000, 12'd2000, 12'd2000};
+      vi_sof[s] <= stripe_sof;
+      if (stripe_sof && fixed_first) vi_rgb[s] <= {12'd2000, 12'd2000, 12'd2000};
       else vi_rgb[s] <= random_rgb();
     end
     if (valid) pixels_sent += 4;

@@ -19,8 +19,16 @@ module scl_scoreboard (
   // Register writes reach the pixel domain within this time of their request; pixels closer than this to an
   // enable or disable cannot be judged, so the bench keeps them apart.
   localparam realtime REGISTER_WINDOW_NS = 300.0;
-  // A commit requested less than this before a sof may apply at that sof or at the next one.
-  localparam realtime COMMIT_WINDOW_NS = 300.0;
+  // The top sends COMMIT right after the frame-start SWAP that leaves the four frame counts equal, and each
+  // stripe applies it at its next sof. A request reaches the register file 20 ns (one clk_reg cycle) after it
+  // rises, plus the pixel-side synchronizer; a SWAP reaches the top a few cycles after its sof pixel. A request
+  // that lands between a sof and the arrival of that sof's last SWAP may apply one frame either way.
+  localparam realtime REQUEST_MIN_NS = 18.0;
+  localparam realtime REQUEST_MAX_NS = 34.0;
+  localparam realtime SWAP_MIN_NS = 2.0;
+  localparam realtime SWAP_MAX_NS = 40.0;
+  // Trip of COMMIT from the top to a partition, for commits judged by their send time alone.
+  localparam realtime COMMIT_TRIP_NS = 40.0;
 
   real period_ns = 0.909;
   // A pixel taken at clk edge n is on vo from edge n + PIXEL_LATENCY on, and the bench samples it one edge later.
@@ -52,6 +60,10 @@ module scl_scoreboard (
   bit refused_expected = 1'b0;
   int refused_writes = 0;
   int applied_frame [int];                     // key commit id * 4 + stripe
+  realtime applied_time [int];                 // input time of the applying sof, same key
+  realtime applied_after [int];                // the stripe's sof before it, or the request
+  bit commit_free [int];                       // key commit id: stripes start frames at different rates
+  bit free_commits = 1'b0;                     // commits requested now are judged by send time alone
 
   // STRIPE MODEL
   bit strict [4];
@@ -68,6 +80,7 @@ module scl_scoreboard (
   bit active_known [4];
   bit has_pending [4];
   bit pending_deferred [4];
+  realtime sof_before [4];                     // input time of the stripe's last sof since enable, 0 if none
   event_t pending [4];
   int frame_number [4];
   bit underrun_sticky [4];                     // STATUS bit, cleared by software
@@ -82,10 +95,17 @@ module scl_scoreboard (
   logic [63:0] line_read [4][CELLS];
   int line_sum [4][CELLS][4];
   realtime last_sof_input [4];
+  int sofs_since_commit [4];
+  realtime first_sof_after_commit [4];
   longint swaps [4];
   logic [63:0] last_counters [4];
   int frame_mismatches [4];
   int mismatch_frame [4];
+
+  // Stress sums of the last full line 0 of each stripe, taken while capture_sums is set.
+  bit capture_sums = 1'b0;
+  int captured_sums [4][CELLS][4];
+  int captured_cells [4];
 
   // EXPECTED DRAM
   logic [63:0] expected_map [longint];
@@ -113,6 +133,8 @@ module scl_scoreboard (
     for (int s = 0; s < 4; s++) begin
       strict[s] = 1'b0;
       event_next[s] = 0;
+      sofs_since_commit[s] = 0;
+      captured_cells[s] = 0;
       active_known[s] = 1'b0;
       measured_pixels[s] = 0;
       active_ns[s] = 0.0;
@@ -142,12 +164,14 @@ module scl_scoreboard (
     line_cells[s] = 0;
     has_pending[s] = 1'b0;
     frame_number[s] = 0;
+    sof_before[s] = 0;
     active_half[s] = -1;
     for (int h = 0; h < 2; h++) begin
       half_valid[s][h] = 1'b0;
       half_loading[s][h] = 1'b0;
       half_tag[s][h] = -1;
       half_issue[s][h] = 0;
+      release_open[s][h] = 1'b0;
     end
   endfunction
 
@@ -210,10 +234,12 @@ module scl_scoreboard (
     e.coeff = shadow;
     e.raster = top_raster;
     e.id = commit_count;
+    commit_free[commit_count] = free_commits;
     commit_count++;
     events.push_back(e);
     commit_pending = 1'b1;
     commit_time = $realtime;
+    for (int s = 0; s < 4; s++) sofs_since_commit[s] = 0;
   endfunction
 
   // Called at the clk_reg edge where the request rises; returns 1 when the write will be refused.
@@ -256,9 +282,12 @@ module scl_scoreboard (
       return 1'b0;
     end
     if (addr < 12'h800) begin
+      // The commit cannot have applied before the second sof after its request, or the first when that sof's
+      // SWAP may have come after the request.
       if (commit_pending) begin
         for (int s = 0; s < 4; s++) begin
-          if (last_sof_input[s] > commit_time) begin
+          if (sofs_since_commit[s] > 1 || (sofs_since_commit[s] == 1
+              && first_sof_after_commit[s] + SWAP_MIN_NS <= commit_time + REQUEST_MAX_NS)) begin
             fail("bench: partition register written after a sof while a commit may still be pending");
           end
         end
@@ -385,10 +414,41 @@ module scl_scoreboard (
     end
   endfunction
 
+  // A released half keeps its tag and valid flag until the top's LOAD_START reaches it, which is after all its
+  // writeback beats have reached the top. A swap in that time finds the row still there.
+  function automatic bit reactivate(int s, int h, int row, realtime t);
+    realtime elapsed;
+    int cells;
+    if (!release_open[s][h] || half_tag_released[s][h] != row || !half_valid_released[s][h]) return 1'b0;
+    elapsed = t - release_time[s][h];
+    cells = int'(raster[s].width) / 4;
+    if (elapsed >= RELEASE_OPEN_MAX_CYCLES * period_ns) begin
+      release_open[s][h] = 1'b0;
+      return 1'b0;
+    end
+    if (elapsed >= (32 + 2 * cells + 8) * period_ns) begin
+      // a reload of the same row brings back the same cells, so only another row is in doubt
+      if (half_tag[s][h] == row) return 1'b0;
+      fail($sformatf("bench: stripe %0d row %0d asked again %0.1f ns after its release, too close to the reload to call",
+                     s, row, elapsed));
+      return 1'b0;
+    end
+    half_tag[s][h] = row;
+    half_valid[s][h] = 1'b1;
+    half_loading[s][h] = 1'b0;
+    for (int c = 0; c < cells; c++) half_cells[s][h][c] = cells_released[s][h][c];
+    release_open[s][h] = 1'b0;
+    note($sformatf("stripe %0d: row %0d taken back into its released half %0.1f ns after the release", s, row, elapsed));
+    return 1'b1;
+  endfunction
+
   function automatic void swap(int s, int row, realtime t);
     int found;
     int previous;
     found = -1;
+    for (int h = 0; h < 2; h++) begin
+      if (h != active_half[s] && reactivate(s, h, row, t)) found = h;
+    end
     for (int h = 0; h < 2; h++) begin
       if (half_tag[s][h] == row) begin
         resolve(s, h, t);
@@ -413,13 +473,30 @@ module scl_scoreboard (
     end
     if (previous >= 0) begin
       if (half_valid[s][previous]) write_back(s, previous);
+      release_open[s][previous] = 1'b1;
+      release_time[s][previous] = t;
+      half_tag_released[s][previous] = half_tag[s][previous];
+      half_valid_released[s][previous] = half_valid[s][previous];
+      for (int c = 0; c < int'(raster[s].width) / 4; c++) cells_released[s][previous][c] = half_cells[s][previous][c];
       start_load(s, previous, (row + 1) % (int'(raster[s].lines) / 4), t);
     end
   endfunction
 
+  // released halves, until the reload surely reached them
+  localparam int RELEASE_OPEN_MAX_CYCLES = 400;
+  bit release_open [4][2];
+  realtime release_time [4][2];
+  int half_tag_released [4][2];
+  bit half_valid_released [4][2];
+  logic [63:0] cells_released [4][2][CELLS];
+
   // LINES
   function automatic void end_line(int s);
     if (!line_open[s]) return;
+    if (capture_sums && line_number[s] == 0 && line_pixels[s] >= 32) begin
+      for (int c = 0; c < line_cells[s]; c++) captured_sums[s][c] = line_sum[s][c];
+      captured_cells[s] = line_cells[s];
+    end
     if (line_pixels[s] >= 32 && line_half[s] >= 0) begin
       for (int c = 0; c < line_cells[s]; c++) begin
         half_cells[s][line_half[s]][c] = leak_update(active[s], line_read[s][c], line_sum[s][c]);
@@ -445,6 +522,8 @@ module scl_scoreboard (
           active[s] = pending[s].coeff;
           has_pending[s] = 1'b0;
           applied_frame[pending[s].id * 4 + s] = -2;
+          applied_time[pending[s].id * 4 + s] = t_in;
+          applied_after[pending[s].id * 4 + s] = t_in;
         end
         enabled[s] = 1'b0;
         sof_seen[s] = 1'b0;
@@ -463,6 +542,8 @@ module scl_scoreboard (
           active[s] = e.coeff;
           active_known[s] = 1'b1;
           applied_frame[e.id * 4 + s] = -1;
+          applied_time[e.id * 4 + s] = t_in;
+          applied_after[e.id * 4 + s] = t_in;
         end
       end
     endcase
@@ -494,6 +575,23 @@ module scl_scoreboard (
     end
   endfunction
 
+  // COMMIT TIMING
+  // Whether the pending commit of stripe s applies at a sof now: 0 not yet, 1 either way, 2 it must. The
+  // commit goes out after the SWAP of the stripe's previous sof when that SWAP reached the top after the
+  // request, and never after an earlier one, which the pending state already rules out.
+  function automatic int commit_due(int s);
+    realtime request_lo;
+    realtime request_hi;
+    if (pending_deferred[s]) return 2;
+    if (commit_free[pending[s].id]) return 1;
+    if (sof_before[s] <= 0) return 0;
+    request_lo = pending[s].t_request + REQUEST_MIN_NS;
+    request_hi = pending[s].t_request + REQUEST_MAX_NS;
+    if (sof_before[s] + SWAP_MIN_NS > request_hi) return 2;
+    if (sof_before[s] + SWAP_MAX_NS <= request_lo) return 0;
+    return 1;
+  endfunction
+
   // PIXEL STEP
   // Returns the expected output of one valid pixel; the actual output settles a commit that may apply at this sof.
   function automatic logic [47:0] step(int s, pixel_t p, realtime t_in, logic [47:0] actual);
@@ -519,8 +617,11 @@ module scl_scoreboard (
         if (enabled[s]) sof_seen[s] = 1'b1;
         line_number[s] = 0;
         if (has_pending[s]) begin
-          if (t_in > pending[s].t_request + COMMIT_WINDOW_NS && pending_deferred[s]) commit_now = 1'b1;
-          else commit_maybe = 1'b1;
+          case (commit_due(s))
+            2: commit_now = 1'b1;
+            1: commit_maybe = 1'b1;
+            default: ;
+          endcase
         end
       end else if (line_number[s] < 65535) begin
         line_number[s]++;
@@ -549,8 +650,22 @@ module scl_scoreboard (
       counters = line_read[s][cell_index];
     end
 
-    // The first sof after the request window must apply a commit. A stripe that keeps the old set there is
-    // reported once and held to the next sof, so the rest of the run is still judged.
+    // A stripe that keeps the old set at the sof that must apply the commit is reported once and switched at
+    // its next sof, so the rest of the run is still judged.
+    if (commit_now && !pending_deferred[s]) begin
+      decompose(active[s], p.rgb, counters, other, stress_other);
+      decompose(pending[s].coeff, p.rgb, counters, wrgb, stress);
+      if (wrgb == other) begin
+        fail($sformatf("bench: stripe %0d cannot tell whether the commit applied at this sof", s));
+      end else if (actual == other) begin
+        fail($sformatf("stripe %0d: commit requested at %0.1f ns not applied at the sof at %0.1f ns, which follows the frame-start SWAPs that came after it",
+                       s, pending[s].t_request, t_in));
+        pending_deferred[s] = 1'b1;
+        commit_now = 1'b0;
+      end
+    end else if (commit_now) begin
+      pending_deferred[s] = 1'b0;
+    end
     if (commit_maybe) begin
       decompose(active[s], p.rgb, counters, other, stress_other);
       decompose(pending[s].coeff, p.rgb, counters, wrgb, stress);
@@ -559,21 +674,17 @@ module scl_scoreboard (
         commit_now = 1'b1;
       end else if (actual == wrgb) begin
         commit_now = 1'b1;
-      end else if (t_in > pending[s].t_request + COMMIT_WINDOW_NS) begin
-        if (actual == other) begin
-          fail($sformatf("stripe %0d: commit requested at %0.1f ns not applied at the next sof (%0.1f ns)", s,
-                         pending[s].t_request, t_in));
-          pending_deferred[s] = 1'b1;
-        end else begin
-          commit_now = 1'b1;
-        end
       end
     end
     if (commit_now) begin
       active[s] = pending[s].coeff;
       has_pending[s] = 1'b0;
       applied_frame[pending[s].id * 4 + s] = frame_number[s];
+      applied_time[pending[s].id * 4 + s] = t_in;
+      applied_after[pending[s].id * 4 + s] = (sof_before[s] > pending[s].t_request) ? sof_before[s]
+                                                                                    : pending[s].t_request;
     end
+    if (p.sof && enabled[s]) sof_before[s] = t_in;
 
     last_counters[s] = counters;
     if (!active_known[s]) fail($sformatf("bench: stripe %0d pixel judged with unknown registers", s));
@@ -597,7 +708,11 @@ module scl_scoreboard (
       history[slot][s].sol = vi_sol[s];
       history[slot][s].sof = vi_sof[s];
       history[slot][s].rgb = vi_rgb[s];
-      if (vi_valid[s] && vi_sof[s]) last_sof_input[s] = $realtime;
+      if (vi_valid[s] && vi_sof[s]) begin
+        last_sof_input[s] = $realtime;
+        if (sofs_since_commit[s] == 0) first_sof_after_commit[s] = $realtime;
+        sofs_since_commit[s]++;
+      end
     end
     history_time[slot] = $realtime;
     if (first_input_cycle < 0 && strict[0] && check_outputs && vi_valid[0]) first_input_cycle = cycle;
@@ -684,9 +799,29 @@ module scl_scoreboard (
     return real'(window_pixels) / (last_output_time - first_output_time + period_ns);
   endfunction
 
-  // All stripes applied each commit on the same frame.
+  // All stripes applied each commit on the same frame. Where stripes start frames at different rates, one
+  // COMMIT sent at one time must explain every stripe's sof: each applies at its first sof after the COMMIT.
   function automatic void check_commits();
+    realtime latest_after;
+    realtime earliest_apply;
     for (int id = 0; id < commit_count; id++) begin
+      if (commit_free[id]) begin
+        latest_after = 0;
+        earliest_apply = 1.0e18;
+        for (int s = 0; s < 4; s++) begin
+          if (!applied_time.exists(id * 4 + s)) continue;
+          if (applied_after[id * 4 + s] > latest_after) latest_after = applied_after[id * 4 + s];
+          if (applied_time[id * 4 + s] < earliest_apply) earliest_apply = applied_time[id * 4 + s];
+        end
+        if (latest_after >= earliest_apply + COMMIT_TRIP_NS) begin
+          fail($sformatf("commit %0d: no single COMMIT explains the stripes' switch, one applied at %0.1f ns and another waited past a sof at %0.1f ns",
+                         id, earliest_apply, latest_after));
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (!applied_time.exists(id * 4 + s)) fail($sformatf("commit %0d never applied at stripe %0d", id, s));
+        end
+        continue;
+      end
       for (int s = 1; s < 4; s++) begin
         if (applied_frame.exists(id * 4) != applied_frame.exists(id * 4 + s)
             || (applied_frame.exists(id * 4) && applied_frame[id * 4] != applied_frame[id * 4 + s])) begin

@@ -469,7 +469,11 @@ module scl_tb;
     wait (steps_done == steps_called);
   endtask
 
-  // Disables video, reprograms everything, fills the map and enables; rows 0 and 1 are loaded on return.
+  // Disables video, reprograms everything, fills the map and enables; rows 0 and 1 are loaded on return, unless
+  // bring_up_hold_size holds the reads of an address range from enable on.
+  longint bring_up_hold_base = 0;
+  longint bring_up_hold_size = 0;
+
   task automatic run_bring_up(raster_t r, coeff_t g, int pattern, bit registers_lost, bit write_raster, bit reprogram);
     reg_expect(top_reg(REG_ID), ID_VALUE, 32'hffff_ffff, "bring-up");
     reg_write(top_reg(REG_CTRL), 32'd0);
@@ -487,6 +491,13 @@ module scl_tb;
     raster = r;
     coeff = g;
     u_sb.init_map(r, pattern);
+    if (bring_up_hold_size > 0) begin
+      u_mem.r_hold_base = bring_up_hold_base;
+      u_mem.r_hold_size = bring_up_hold_size;
+      reg_write(top_reg(REG_CTRL), 32'd1);
+      u_src.idle(1500);
+      return;
+    end
     reg_write(top_reg(REG_CTRL), 32'd1);
     wait_streaming_idle("bring-up, rows 0 and 1");
     u_src.idle(200);

@@ -218,6 +218,8 @@
                                            write ? "AW" : "AR");
         bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
         start_background(32, 8);
+        // k = 1 holds W after its AW was taken, so the pixel reset meets an issued AW with its beats still staged:
+        // the burst must complete and the reset end (row-streaming model, trace E, BREAK_PIX_CLEAR=1)
         if (pass == 4) begin
           if (k == 0) u_mem.aw_hold = 1'b1;
           else u_mem.w_hold = 1'b1;
@@ -253,6 +255,8 @@
     coeff_t second;
     logic [31:0] data;
     int id;
+    int request_frame;
+    int commit_id;
     watchdog_ns = 1500000.0;
     u_src.fixed_first = 1'b1;
     r = make_raster(64, 16, 40'h00_0600_0000);
@@ -268,9 +272,16 @@
     program_raster(next);
     @(posedge vi_sof[0]);
     wait_pixel_cycles(300);
+    request_frame = u_sb.frame_number[0];
     reg_write(top_reg(REG_CTRL), 32'd3);
     reg_write(part_reg(int'(PREG_TOL)), 32'h0000_0abc);
     reg_expect(part_reg(int'(PREG_TOL)), {20'd0, second.tol}, 32'hffff_ffff, "shadow after a refused write");
+    // still pending across the next sof, and shadow writes still refused there
+    @(posedge vi_sof[0]);
+    wait_pixel_cycles(300);
+    reg_expect(top_reg(REG_CTRL), 32'd3, 32'h3, "commit in mid-frame, one sof later");
+    reg_write(part_reg(int'(PREG_TOL)), 32'h0000_0bcd);
+    reg_expect(part_reg(int'(PREG_TOL)), {20'd0, second.tol}, 32'hffff_ffff, "shadow after a refused write, one sof later");
     wait_commit_clear("commit in mid-frame");
     check_status("commit in mid-frame");
     clear_status();
@@ -278,7 +289,10 @@
     wait_pixel_cycles(300);
     stop_background();
     finish_scenario("commit in mid-frame");
-    if (u_sb.commit_frame(1, 0) < 0) fail("the mid-frame commit never applied");
+    if (u_sb.commit_frame(1, 0) != request_frame + 2) begin
+      fail($sformatf("the commit requested in frame %0d applied at frame %0d, expected %0d", request_frame,
+                     u_sb.commit_frame(1, 0), request_frame + 2));
+    end
 
     // the raster written during video takes effect at this enable
     raster = next;
@@ -302,6 +316,8 @@
       reg_write(part_reg(int'(PREG_CB)), {20'd0, coeff.c[2]});
       // the request rises at the next clk_reg edge and the sof comes offset clk_pix cycles after this one
       @(posedge clk_reg);
+      commit_id = u_sb.commit_count;
+      request_frame = u_sb.frame_number[0];
       id = queue_access(1'b1, top_reg(REG_CTRL), 32'd3);
       wait_pixel_cycles(offset);
       frames(1, 32, 8, 100, 0, 40);
@@ -313,8 +329,47 @@
       end
       if (data[1]) fail($sformatf("commit near sof (offset %0d): still pending after three more frames", offset));
       wait_commit_clear("commit near sof");
+      note($sformatf("commit near sof, offset %0d: applied %0d frames after the request", offset,
+                     u_sb.commit_frame(commit_id, 0) - request_frame));
     end
     finish_scenario("commits swept across a sof");
+
+    // One stripe restarts its frame at every line, so it starts frames eight times as fast as the others. The
+    // top still sends one COMMIT to all four after a frame-start SWAP that levels the four counts, or at the
+    // disable, and each stripe applies it at its own next sof (row-streaming model, trace D, COMMIT_ASSUME=0).
+    bring_up(r, coeff, 1, 1'b0);
+    u_src.sof_every_line = 4'b0001;
+    u_sb.free_commits = 1'b1;
+    frames(1, 32, 8, 100, 0, 40);
+    for (int trial = 0; trial < 2; trial++) begin
+      coeff = shifted_white(coeff, (trial == 0) ? 53 : -53);
+      reg_write(part_reg(int'(PREG_CR)), {20'd0, coeff.c[0]});
+      reg_write(part_reg(int'(PREG_CG)), {20'd0, coeff.c[1]});
+      reg_write(part_reg(int'(PREG_CB)), {20'd0, coeff.c[2]});
+      u_src.queue_frames(1, 32, 8, 100, 0, 40);
+      wait_pixel_cycles(300 + 400 * trial);
+      reg_write(top_reg(REG_CTRL), 32'd3);
+      u_src.wait_done();
+      data = 32'd2;
+      for (int f = 0; f < 4 && data[1]; f++) begin
+        frames(1, 32, 8, 100, 0, 40);
+        reg_read(top_reg(REG_CTRL), data);
+      end
+      // still waiting for level counts: the disable sends it, and the next enable starts from equal counts
+      if (data[1]) begin
+        note("commit with uneven frame starts: still pending after four frames, sent at the disable");
+        reg_write(top_reg(REG_CTRL), 32'd0);
+        wait_commit_clear("commit with uneven frame starts, disabled");
+        wait_streaming_idle("commit with uneven frame starts, disabled");
+        u_sb.init_map(r, 1);
+        reg_write(top_reg(REG_CTRL), 32'd1);
+        wait_streaming_idle("commit with uneven frame starts, enabled again");
+        u_src.idle(200);
+      end
+    end
+    u_src.sof_every_line = 4'b0000;
+    finish_scenario("commit with one stripe on one-line frames");
+    u_sb.free_commits = 1'b0;
     u_src.fixed_first = 1'b0;
   endtask
 
@@ -323,13 +378,16 @@
     raster_t r;
     watchdog_ns = 600000.0;
 
-    // smallest raster, the four lines of a row back to back
+    // smallest raster, the four lines of a row back to back: line l+1 starts the cycle after the 32nd pixel of
+    // line l, so cell 0 is read again while its update still waits for the bank (counter-loop model, trace F,
+    // BREAK_NO_FORWARD=1); the map shows whether every read saw the update before it
     r = make_raster(32, 8, 40'h00_0900_0000);
     bring_up(r, random_coeff(), 1, 1'b1);
     for (int f = 0; f < 3; f++) begin
       for (int row = 0; row < 2; row++) begin
-        for (int l = 0; l < 4; l++) u_src.line(32, row == 0 && l == 0, 0, 0);
-        u_src.idle(500);
+        for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 32, row == 0 && l == 0, 0, 0);
+        u_src.queue(u_src.COMMAND_IDLE, 500);
+        u_src.wait_done();
       end
     end
     finish_scenario("32x8, rows without blanking");
@@ -350,6 +408,9 @@
   // SOF, LINE LENGTHS AND GAPS
   task automatic test_timing();
     raster_t r;
+    logic [31:0] data;
+    int storm_read;
+    int early_delays [4] = '{0, 20, 40, 1200};
     int lengths [16] = '{64, 48, 80, 20, 31, 32, 45, 64, 64, 3, 64, 70, 64, 64, 33, 64};
     watchdog_ns = 600000.0;
     r = make_raster(64, 16, 40'h00_0a00_0000);
@@ -371,6 +432,69 @@
     u_src.idle(300);
     frames(1, 64, 16, 100, 0, 300);
     finish_scenario("sof and line timing");
+
+    // A 4-pixel line and a line start right after it: the runt line's update of cell 0 is held and dropped, and
+    // the next read of cell 0 sees the counters from before it (counter-loop model, trace G, BREAK_NO_HOLD=1).
+    bring_up(r, random_coeff(), 1, 1'b0);
+    for (int l = 0; l < 16; l++) begin
+      u_src.queue(u_src.COMMAND_LINE, (l % 4 == 1) ? 4 : 64, l == 0, 0, (l % 4 == 1) ? 0 : 100);
+    end
+    u_src.queue(u_src.COMMAND_IDLE, 300);
+    u_src.wait_done();
+    frames(1, 64, 16, 100, 0, 300);
+    finish_scenario("runt line and an immediate line start");
+
+    // Early sofs while the writeback of row 0 and the load of row 2 are in flight: the released half must be
+    // written back before a load or the loop touches it again (row-streaming model, trace C, BREAK_LOAD_FIRST=1).
+    // Before the reload can have reached the released half, the sof takes row 0 back from it; long after, row 0
+    // underruns.
+    foreach (early_delays[i]) begin
+      bring_up(r, random_coeff(), 1, 1'b0);
+      for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 64, l == 0, 0, 100);
+      u_src.queue(u_src.COMMAND_LINE, 8, 1'b0, 0, early_delays[i]);
+      for (int l = 0; l < 16; l++) u_src.queue(u_src.COMMAND_LINE, 64, l == 0, 0, 300);
+      u_src.queue(u_src.COMMAND_IDLE, 300);
+      u_src.wait_done();
+      frames(1, 64, 16, 100, 0, 300);
+      finish_scenario($sformatf("early sof %0d cycles after line 4 with row transfers in flight",
+                                8 + early_delays[i]));
+    end
+
+    // A sof on every line, one pixel each on consecutive cycles: every swap underruns and gives a SWAP and an
+    // UNDERRUN faster than the up port sends them. No event that the top needs may be lost, the ports keep
+    // moving, and the block recovers once normal frames resume (row-streaming model, trace B, WRITTEN_SWAP=1
+    // EVENT_COALESCE=0).
+    bring_up(r, random_coeff(), 1, 1'b0);
+    for (int l = 0; l < 8; l++) u_src.queue(u_src.COMMAND_LINE, 64, l == 0, 0, 100);
+    u_src.wait_done();
+    storm_read = queue_access(1'b0, top_reg(REG_ID), 32'd0);
+    for (int l = 0; l < 48; l++) u_src.queue(u_src.COMMAND_LINE, 1, 1'b1, 0, 0);
+    u_src.queue(u_src.COMMAND_IDLE, 3000);
+    u_src.wait_done();
+    wait_access(storm_read, data);
+    if (data != ID_VALUE) fail($sformatf("ID read during a sof on every line returns %h", data));
+    frames(1, 64, 16, 100, 0, 300);
+    wait_streaming_idle("sof on every line, first frame after");
+    check_status("sof on every line, first frame after");
+    clear_status();
+    frames(1, 64, 16, 100, 0, 300);
+    finish_scenario("sof on every line, then normal frames");
+
+    // Line starts on consecutive cycles while row 0 is written back: bank 0 is read every cycle and streaming
+    // waits, without losing a beat, and finishes once normal lines resume (counter-loop model, trace H,
+    // STREAM_HOLD=0).
+    bring_up(r, random_coeff(), 1, 1'b0);
+    for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 64, l == 0, 0, 100);
+    u_src.queue(u_src.COMMAND_LINE, 40, 1'b0, 0, 0);
+    for (int l = 0; l < 40; l++) u_src.queue(u_src.COMMAND_LINE, 1, 1'b0, 0, 0);
+    u_src.queue(u_src.COMMAND_IDLE, 3000);
+    u_src.wait_done();
+    frames(1, 64, 16, 100, 0, 300);
+    wait_streaming_idle("line starts on consecutive cycles, first frame after");
+    check_status("line starts on consecutive cycles, first frame after");
+    clear_status();
+    frames(1, 64, 16, 100, 0, 300);
+    finish_scenario("line starts on consecutive cycles during a writeback");
   endtask
 
   // AXI ERRORS, LATENCY AND UNDERRUN
@@ -413,6 +537,91 @@
     u_src.wait_done();
     frames(1, 64, 24, 150, 0, 400);
     finish_scenario("AXI errors, latency and underrun");
+    test_early_sof_after_underrun();
+  endtask
+
+  // Row 1 is held in the fabric from enable on, so line 4 underruns and row 0 is released for writeback. An
+  // early sof then asks for row 0 while that writeback may still run. Whichever half the partition picks, DRAM
+  // row 0 must hold one version of the row: the one released at line 4, or that one after the single full line
+  // that follows the early sof (row-streaming model, trace A, WRITTEN_SWAP=1).
+  task automatic test_early_sof_after_underrun();
+    raster_t r;
+    coeff_t g;
+    int delays [4] = '{2, 20, 34, 1200};
+    longint word;
+    logic [63:0] released;
+    logic [63:0] later;
+    int same_released;
+    int same_later;
+    int written;
+    int cells;
+    logic [63:0] original [4][8];
+    r = make_raster(32, 8, 40'h00_0d00_0000);
+    cells = 8;
+    g = random_coeff();
+    // the transfer never acts, so the pixels do not depend on which half the early sof picks
+    g.thresh = 16'hffff;
+    light_checks = 1'b1;
+    foreach (delays[i]) begin
+      scenario = $sformatf("early sof %0d cycles after an underrun, ", delays[i]);
+      bring_up_hold_base = longint'(r.base) + longint'(r.row_stride);
+      bring_up_hold_size = longint'(r.row_stride);
+      bring_up(r, g, 1, 1'b0, 1'b1, i == 0);
+      bring_up_hold_size = 0;
+      for (int s = 0; s < 4; s++) for (int c = 0; c < cells; c++) original[s][c] = u_sb.expected_map[cell_word(r, s, 0, c)];
+      for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 32, l == 0, 0, 0);
+      u_src.queue(u_src.COMMAND_LINE, (delays[i] < 32) ? delays[i] : 32, 1'b0, 0, (delays[i] > 64) ? delays[i] - 32 : 0);
+      if (delays[i] > 32 && delays[i] <= 64) u_src.queue(u_src.COMMAND_LINE, delays[i] - 32, 1'b0, 0, 0);
+      u_sb.capture_sums = 1'b1;
+      u_src.queue(u_src.COMMAND_LINE, 32, 1'b1, 0, 0);
+      u_src.queue(u_src.COMMAND_LINE, 3, 1'b0, 0, 0);
+      u_src.queue(u_src.COMMAND_IDLE, 400);
+      u_src.wait_done();
+      u_sb.capture_sums = 1'b0;
+      u_mem.r_hold_size = 0;
+      wait_streaming_idle("after the early sof");
+      reg_write(top_reg(REG_CTRL), 32'd0);
+      wait_streaming_idle("after the disable");
+      u_sb.flush();
+      for (int s = 0; s < 4; s++) begin
+        same_released = 0;
+        same_later = 0;
+        written = 0;
+        for (int c = 0; c < cells; c++) begin
+          word = cell_word(r, s, 0, c);
+          released = u_sb.expected_map[word];
+          later = leak_update(g, released, u_sb.captured_sums[s][c]);
+          if (u_mem.read_word(word) == released) same_released++;
+          if (u_mem.read_word(word) == later) same_later++;
+          if (u_mem.write_count.exists(word)) written++;
+        end
+        // a row taken back before its writeback began stays resident, and the disable drops it
+        if (written == 0 && same_released != cells) begin
+          note($sformatf("stripe %0d: row 0 was taken back before its writeback and never written", s));
+          for (int c = 0; c < cells; c++) begin
+            word = cell_word(r, s, 0, c);
+            if (u_mem.read_word(word) != original[s][c]) begin
+              fail($sformatf("%sstripe %0d: DRAM row 0 cell %0d changed with no write", scenario, s, c));
+            end
+            u_sb.expected_map[word] = original[s][c];
+            u_sb.expected_written.delete(word);
+          end
+        end else if (same_later == cells && same_released != cells) begin
+          note($sformatf("stripe %0d: row 0 was written back after the line that followed the early sof", s));
+          for (int c = 0; c < cells; c++) begin
+            word = cell_word(r, s, 0, c);
+            u_sb.expected_map[word] = u_mem.read_word(word);
+          end
+        end else if (same_released != cells) begin
+          fail($sformatf("%sstripe %0d: DRAM row 0 mixes versions, %0d of %0d cells as released at line 4 and %0d after the next line",
+                         scenario, s, same_released, cells, same_later));
+        end
+      end
+      finish_scenario($sformatf("early sof %0d cycles after an underrun", delays[i]));
+      if (error_count > 0) break;
+    end
+    scenario = "";
+    light_checks = 1'b0;
   endtask
 
   // STRIPE PORTS
