@@ -20,6 +20,9 @@ def main():
         for owner in INSTANCES + ["top"]:
             if not counts.get(owner):
                 raise CheckError(f"{corner}: no {CLOCK} register in {owner}")
+        unclocked = re.search(r"^FLAT unclocked (\d+)$", output, re.M)
+        if not unclocked or int(unclocked.group(1)):
+            raise CheckError(f"{corner}: some {CLOCK} register clock pins have no rise arrival in sta")
         found = re.search(rf"^FLAT func {corner} skew {CLOCK} pins (\d+) spread_ps (\S+)$", output, re.M)
         if not found:
             raise CheckError(f"no arrival spread at {corner}")
