@@ -60,10 +60,12 @@ the top's staging FIFOs and the AXI master.
 Curve segments
 --------------
 
-``SEGMENTS`` (curve segments per emitter) is the sizing parameter. It is planned at 8 and may be
-set from 4 to 16 in ``scl_pkg``, never at instantiation. We set it after the first placement with
-repair, to bring the partition nearest its cell budget (see `Cells and area`_). Throughput does
-not depend on it.
+``SEGMENTS`` (curve segments per emitter) is the sizing parameter. It may be set from 4 to 16 in
+``scl_pkg``, never at instantiation, and throughput does not depend on it. The plan had 8. We set
+it to 4 after the first synthesis, which came out at 46,388 cells with 8 segments, about twice the
+estimate. The double-buffered curves and their read-back were the largest single item, and 4
+segments gave 39,805 cells (run record *Partition synthesis and the choice of SEGMENTS*). Every
+accepted setting misses the estimate (see `Cells and area`_).
 
 Pixel arithmetic
 ================
@@ -205,8 +207,9 @@ needed. All pixels of the cell on that line use the counters of that read.
   them if the line ends first.
 - A read of a cell whose update is held, or is still queued for its SRAM write, returns that
   update (forwarding).
-- While the active half is invalid (see `Row streaming`_), counter reads return zero. The
-  updates are still written into the half, which is not written back.
+- While the active half is invalid (see `Row streaming`_), counter reads return zero without an
+  SRAM read. The updates are still written into the half, which is not written back while it
+  stays invalid.
 
 Together these rules make the counters independent of timing. Once runt lines drop out, two reads
 of one cell are at least 32 valid pixels apart, and forwarding covers any update that has not
@@ -215,48 +218,53 @@ reached the SRAM by then. A read therefore sees all earlier updates of its cell.
 Bank slots
 ----------
 
-A bank takes one access a cycle. Pixel-loop reads have priority. Pixel-loop writes and streaming
-accesses take the other cycles through small queues. Because cells are interleaved over the
-eight banks and WIDTH is a multiple of 32, full lines read each bank at most once in 32 cycles,
-across line ends too. Short lines can bring two reads of one bank closer, down to consecutive
-cycles for lines of one pixel, and the writes and streaming accesses of that bank wait
-meanwhile.
+A bank takes one access a cycle. Pixel-loop reads have priority. Each bank has one update slot
+(bank 0 has two), and a waiting update is written in the next cycle without a pixel read of its
+bank. Streaming reads and writes take only cycles with no pixel read and no update for their bank,
+and none in the 32 cycles after a swap. Because cells are interleaved over the eight banks and
+WIDTH is a multiple of 32, full lines read each bank at most once in 32 cycles, across line ends
+too. Short lines can bring two reads of one bank closer, down to consecutive cycles for lines of
+one pixel, and the writes and streaming accesses of that bank wait meanwhile.
 
-The loop's write of a cell must land before that cell is read again. This holds when the update
-is written at most 24 cycles after the cell's fourth pixel is accepted. Forwarding covers the
-cycles that a write waits in its queue.
+- An update waiting in its slot, or held while its line is known to reach col = 31, is forwarded
+  to a read of its cell in the same cycle. At width 32 with no blanking, cell 0 is read again one cycle
+  after the line's 32nd pixel, while its update still waits behind that read.
+- The loop's write of a cell must land before that cell is read again. The counter-loop model
+  holds the rules with updates formed up to 29 cycles after the cell's fourth pixel and fails at
+  30. The RTL requests the write 19 cycles after the fourth pixel.
+- When the streaming queue is full, the partition stops taking cell beats from its down receive
+  buffer. With line starts on consecutive cycles bank 0 is read in every cycle, so streaming and
+  the down port wait until such input stops. No wait is circular, but the rule that receive
+  buffers always drain (see `Stripe port`_) holds only once the input leaves the bank free.
 
 Cycle budget
 ------------
 
-Cycle 0 is the cycle in which the first pixel of cell c is accepted, at full rate. The stage counts
-follow from the pipelining rule for 909 ps at the slow corner: a 12x12 multiply takes two stages,
-and a 16-bit add or compare takes one.
+The stages follow from the pipelining rule for 909 ps at the slow corner: a 12x12 multiply takes
+two stages, and a 16-bit add or compare takes one. The table counts register stages of the RTL,
+with the input register as R0. The first pixel of cell c is in R0 at cycle 0, so its fourth pixel
+is there at cycle 3 at full rate.
 
 .. csv-table::
-   :header: "Step", "Stages", "Cycle reached"
+   :header: "Step", "Stages", "Cycle of the first pixel's result"
    :widths: 60, 12, 28
 
-   "first pixel accepted, bank read issued", , 0
-   counters registered (SRAM read and capture), 2, 2
-   fourth pixel accepted, , 3
-   "level 1 (multiply, round, saturate and minimum)", 3, 6
-   "level 2 (multiply, subtract and clamp)", 3, 9
-   "level 3 (branch and d, multiply, add and saturate)", 5, 14
-   "stress curve (compare, select, multiply, add and saturate)", 5, 19
-   cell line sum, 1, 20
-   leaky update and saturation, 2, 22
-   SRAM write, 1, 23
-   next pixel read of the bank (cell c+8), , 32
+   "input register, then column, line and cell tags", "R0, R1", 1
+   "level 1 (multiply, round, saturate and minimum)", R2 to R4, 4
+   "level 2 (multiply, subtract and clamp)", R5 to R7, 7
+   "bank read issued, counters registered", "R6, R7", 7
+   "level 3 (mode from the counters at R8, d, multiply, add and saturate)", R8 to R12, 12
+   output register (vo_*), R13, 13
+   "stress curve (compare, select, multiply, add and saturate)", R13 to R16, 16
+   cell line sum, R17, "20, for the fourth pixel"
+   update register, R18, 21
+   "SRAM write request of the update", slot, 22
+   "next pixel read of the bank (cell c+8 in R6)", , 38
 
-The first pixel reaches level 3 at cycle 7, five cycles after its counters. The write lands 20
-cycles after the fourth pixel, against the limit of 24, and the loop closes at cycle 23 of 32.
-The spare cycles are kept for retiming. The SRAM read time behind cycle 2 rests on the
-typical-only SRAM view and is an estimate (218 ps clock to output, 50 ps setup and hold, with
-sign-off's 10% derate).
-
-The input register, the three levels and the output register take about 13 cycles of the fixed
-pixel latency (see `Timing targets`_).
+The write is requested 19 cycles after the fourth pixel, and the loop closes 16 cycles before the
+bank's next pixel read. The SRAM read time behind R7 rests on the typical-only SRAM view and is an
+estimate (218 ps clock to output, 50 ps setup and hold, with sign-off's 10% derate). The pixel
+latency is 13 cycles (``PIXEL_LATENCY``).
 
 Row streaming
 =============
@@ -272,12 +280,14 @@ A row swap happens at the start of line l when l is a multiple of 4 and below LI
 video is enabled and a sof has been seen since enable. The sof line (line 0) swaps too. The new
 row is r = l/4.
 
-- The half that holds row r (tag r, valid, load complete) becomes active.
-- If neither half holds it, the half that was not active becomes active anyway, marked invalid.
-  This is an underrun. A load still running into that half is abandoned, and its later beats
-  are discarded until the next LOAD_START.
+- If the active half holds row r (tag r, valid), it stays active and nothing is released. This
+  happens when a sof comes within the first cell row.
+- Otherwise, if the other half holds row r, it becomes active.
+- If neither half holds it, the other half becomes active anyway, marked invalid. This is an
+  underrun. A load still running into that half is abandoned, and its later beats are discarded
+  until the next LOAD_START.
 - The half that leaves active is released to streaming. The first swap after enable releases
-  nothing.
+  nothing, and an underrun at that swap activates half 0.
 
 At each swap the partition sends a SWAP event with the frame-start flag, whether a half was
 released, its index, whether it was valid (wb_valid), its row tag (wb_row), and the new row.
@@ -287,22 +297,30 @@ therefore stays aligned with the map.
 Writeback and load
 ------------------
 
-The top handles the SWAP events of each stripe in order.
+The sequencer takes each SWAP event as it arrives into the job list of its stripe (one job
+running and one waiting), and never queues events behind the work that they cause. A SWAP
+waiting behind writeback beats in the top's receive buffer would otherwise hold up the burst that
+the sequencer waits for. For each release it does the following.
 
-#. If a half was released with wb_valid set, the top writes row wb_row back. It grants the
-   partition WB_GRANT bursts of up to 64 port beats (one AXI burst of 16 beats). On each grant
-   the partition sends the next beats of the released half in cell order from cell 0, two beats
-   a cell. It starts reading the half no sooner than 32 cycles after the swap, by which time the
-   updates still in the loop have landed.
-#. The top then loads row (new_row + 1) mod R into the released half. It sends LOAD_START for
-   that half only after all writeback beats of the half have reached it. No cell is then
-   overwritten before it has been read out. LOAD_START sets the tag, clears valid, sets loading
-   and resets the cell pointer. The cell beats fill cells in order, and LOAD_END sets valid only
-   if it reports no error, exactly 2N beats arrived, and the load is still open.
-#. A read of a row is not issued while a write of the same row of that stripe is outstanding,
-   that is from its first grant until the B response of its last burst. In normal operation this
-   rule does not wait. It binds at small rasters, where (new_row + 1) mod R can equal the row just
-   released.
+#. If the released half was valid, the top writes row wb_row back. It grants the partition
+   WB_GRANT bursts of up to 64 port beats (one AXI burst of 16 beats). On each grant the partition
+   sends the next beats of the released half in cell order from cell 0, two beats a cell. It
+   starts reading the half no sooner than 32 cycles after the swap, by which time the updates
+   still in the loop have landed. The partition keeps one writeback running and one waiting.
+#. The top then loads row (new_row + 1) mod R into the released half, even when wb_valid was 0.
+   It sends LOAD_START for that half only after it has received every writeback beat of the
+   half. The partition also holds a LOAD_START for a half that still owes beats until they are
+   sent. No cell is then overwritten before it has been read out. LOAD_START sets the tag, clears
+   valid, sets loading and resets the cell pointer. The cell beats fill cells in order, and
+   LOAD_END sets valid only if it reports no error, exactly 2N beats arrived, and the load is
+   still open.
+#. A read of a row is issued only once every write of the same row of that stripe has its B
+   response back through the completion FIFO. In normal operation this rule does not wait. It
+   binds at small rasters, where (new_row + 1) mod R can equal the row just released.
+
+A swap that makes a half active cancels the loads still aimed at that half, which the partition
+would discard, but keeps its writeback. A load that has sent LOAD_START always runs to its
+LOAD_END, so the partition never sees a load without an end.
 
 At enable, the top sends the ENABLE beat to the four partitions and then loads row 0 into half 0
 and row 1 into half 1 of each stripe. Eight rows of 2 x WIDTH bytes pass the read staging FIFO at
@@ -318,9 +336,10 @@ Special cases
   Late load data for that row is discarded rather than stored as the next row. At the first swap
   after enable no half is active yet, and an underrun then activates half 0.
 - **Early sof.** A sof before line LINES restarts the frame at line 0 and swaps to row 0. The
-  other half then normally holds the next row of the old frame, so row 0 underruns. The row that
-  was active is released and written back under its own tag. A sof within the first cell row
-  keeps row 0 active and releases nothing.
+  other half then normally holds the next row of the old frame, so row 0 underruns. If the other
+  half still holds row 0 valid, because its reload has not started, it becomes active again (see
+  `Open points`_). The row that was active is released and written back under its own tag. A sof
+  within the first cell row keeps row 0 active and releases nothing.
 - **Late sof (long frame).** Lines at and after LINES are outside the raster until the next sof.
   Row 0 of the next frame is already loaded, since the last row's swap requested it.
 - **Short line.** A line start before col reaches WIDTH ends the line. The partial last cell is
@@ -334,9 +353,53 @@ Special cases
   undefined in DRAM.
 - **Disable.** Clearing ENABLE sends the ENABLE beat with enable 0. The partitions clear both
   valid flags and stop updates. The updates of the two resident rows are not written back, while
-  a writeback of a half released before the disable is completed. Whether a load requested
-  before the disable still runs is free, since its data is not used. STATUS shows streaming
-  busy until the last transfer has ended.
+  a writeback of a half released before the disable is completed (but see `Open points`_).
+  Whether a load requested before the disable still runs is free, since its data is not used.
+  STATUS shows streaming busy until the last transfer has ended.
+
+Protocol models
+---------------
+
+The row streaming and the counter loop were model-checked in Murphi at the smallest sizes at which
+requests collide (two stripes, two rows of two beats, one credit each way; one partition at width
+32 and 8 lines, cycle by cycle). ``make model`` runs five bounded configurations, and the results
+and what the models leave out are recorded in *Protocol models*. Among what is left out: video
+disable, register writes during a commit, widths above 32, partial last cells, and a fabric reset
+that leaves part of a write burst in DRAM. The rules above and in `Counter loop`_ include every
+model rule that the RTL follows. Each counterexample of the models is a check in a bench run
+(*SCL design review*, Protocol models).
+
+Open points
+-----------
+
+The RTL differs from the model's rules in these points. The bench covers the cases named, and
+none has been settled.
+
+- **Underrun.** The model keeps the active half active and frozen on an underrun. The RTL follows
+  the rule in `Swaps`_ instead and makes the other half active and invalid, and the loop writes
+  its updates from zero counters into it. If that half still owes writeback beats, those
+  updates can reach DRAM in its row.
+- **Half taken back.** The model lets the other half go active only after it has sent every
+  writeback beat that it owes. In the RTL a valid half that still owes beats goes active again
+  when a swap asks for its row (early sof). The loop then updates cells that the writeback may not
+  have read yet, so the row in DRAM can mix two versions. The model fails this way with the
+  written swap rule. The axi_error run checks for one version at width 32.
+- **Events.** The model merges a new SWAP into an unsent one. The partition keeps a queue of four
+  events instead, and a SWAP that finds it full is lost. This needs four swaps while the up port
+  is blocked. The timing run sends a swap on every line, one pixel a line.
+- **Commit frame.** The model's COMMIT carries the frame number at whose sof it applies. The RTL's
+  COMMIT carries none, and each partition applies it at its next sof after it arrives (see
+  `Registers, commit and enable`_). A stripe whose next sof comes before the COMMIT reaches it
+  applies it one frame later than the others, and the stripes then differ for one frame. The
+  commit run covers frames of very different length.
+- **Disable.** Every ENABLE beat, including enable 0, clears the partition's writeback state. A
+  disable that reaches a partition while it sends a writeback stops it, and the sequencer keeps
+  waiting for the rest of the row. From the RTL, STATUS.BUSY then stays 1 until a pixel reset.
+  No bench run disables during a writeback.
+- **Fabric reset.** After a fabric reset the sequencer keeps granting the rest of a started
+  writeback and drops its beats, so that row keeps its older DRAM copy. Loads in flight end with
+  LOAD_END(error). No STATUS bit records the dropped write or the failed load. A row left invalid
+  shows only as an underrun when it is due.
 
 Stripe port
 ===========
@@ -350,9 +413,10 @@ Flow control is by credits. A sender starts with ``PORT_CREDITS`` credits after 
 beat only with a credit. The receiver returns a credit as a one-cycle pulse when it frees an entry
 of its buffer of ``PORT_BUFFER`` entries.
 
-- Receive buffers always drain. The top grants a writeback burst only when the write staging
-  FIFO has room for all of it, and the event and reply sinks always accept. Credits used by
-  replies and events therefore return, and a SWAP event does not wait for a grant.
+- Receive buffers drain. The top grants a writeback burst only when the write staging FIFO has
+  room for all of it, and the event and reply sinks always accept. Credits used by replies and
+  events therefore return, and a SWAP event does not wait for a grant. The partition's down
+  buffer stops draining while its streaming queue is full (see `Bank slots`_).
 - The top has at most one writeback grant open at a time. A burst in the write staging FIFO
   thus holds cells of one stripe only.
 - The port receivers, their buffers and the credit counters are behind the always-enabled clock
@@ -380,14 +444,17 @@ sends COMMIT at once and each partition applies it on arrival. While video runs 
 reach all four partitions inside one frame.
 
 #. The top counts frame-start SWAP events for each stripe. After the request it waits for the
-   first frame-start event that leaves the four counts equal, and then sends COMMIT to all four.
-#. Each partition marks its shadow pending and applies it at its next sof, so all four switch on
-   the same frame and no frame runs with half a curve. It then sends COMMIT_DONE.
+   next frame-start event that leaves the four counts equal, and then sends COMMIT to all four.
+#. Each partition marks its shadow pending and applies it at its next sof, before the sof pixel
+   is processed, so all four switch on the same frame and no frame runs with half a curve. It
+   then sends COMMIT_DONE.
 #. From the request until all four COMMIT_DONE events, a write to partition registers is
    refused. It is acknowledged, dropped and recorded in STATUS. A shadow can therefore not be
    changed between a commit and the sof that applies it.
 
-A commit still waiting for frame starts is sent at once when video is disabled. The ENABLE beat
+A commit requested in the middle of frame N is therefore sent after the four frame starts of
+frame N+1 and applies at the sof of frame N+2. The commit run checks this. A commit still waiting
+for frame starts is sent at once when video is disabled. The ENABLE beat
 follows a COMMIT beat on the same port, so a commit requested before enable is applied before the
 first frame.
 
@@ -431,7 +498,7 @@ clock gates, and the acknowledge round trip of each crossing.
    :widths: 18, 82
 
    rst_pix_n alone, "Resets the partitions, the register file and the stream sequencer. Both halves of each partition become invalid, video is disabled and the registers take their reset values. The AXI master issues nothing new, sends every W beat owed for an issued AW, takes every outstanding R beat and B response, and only then clears its side of the crossings. Rows being written back may be left partly written, cell by cell. Register accesses wait."
-   rst_fab_n alone, "Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface reset, so transactions in flight are dropped on both sides of the interface. The pixel side freezes its pointers until the fabric side acknowledges, ends each load in flight with LOAD_END(error), and drops the writes in flight. Video and registers are unaffected."
+   rst_fab_n alone, "Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface reset, so transactions in flight are dropped on both sides of the interface. The pixel side freezes its pointers until the fabric side acknowledges and ends each load in flight with LOAD_END(error). The sequencer keeps granting the rest of a started writeback and drops its beats, so the row keeps its older DRAM copy. No STATUS bit records the dropped write or the failed load. Video and registers are unaffected."
    rst_reg_n alone, "Resets the register port front end and its side of the handshake. An access in progress may or may not have reached the register file, and it gets no acknowledge."
    together, All domains return to their reset state. The order in which the resets are released is free.
 
@@ -469,8 +536,19 @@ of the tree thus starts with one gate and can be balanced. GATE_ALWAYS takes res
 the pin because a gate that powers up shut would otherwise keep reset from its own enable
 register. In shift mode scan_en opens all gates.
 
-The top gates its clk_pix logic the same way where this saves idle power (sequencer idle,
-AXI idle). Its clk_fab and clk_reg logic is not gated.
+Behind the root gates, synthesis gates every group of eight or more registers that share an
+enable (Yosys ``clockgate`` ahead of flip-flop mapping), which replaces a hold multiplexer a
+flop with one ICG a group. The registers fold reset into their enables so that the groups
+qualify. The partition had 45 such gates at run s4 of *Partition synthesis and the choice of
+SEGMENTS*. Their test enables are tied low in synthesis and joined to scan_en at the scan swap.
+
+The top gates its clk_pix logic the same way, behind its own always-on, streaming and register
+gates. Its clk_fab and clk_reg logic is not gated.
+
+Because always_en_q holds 1 after reset, synthesis ties the enable of each always-on gate high.
+OpenSTA then passes no rising edge through that gate, and the registers behind it are left
+untimed (735 endpoints in the top's trial run, *scl_top flow notes*, Trial run). Flat timing
+cuts the enable and test-enable pins of such gates. The top flow still has to time them.
 
 Scan
 ----
@@ -478,8 +556,9 @@ Scan
 All flops are scan flops (``SDFH*``). The chains are stitched by location after placement. The
 partition has eight chains, and its scan_out is tied to 0 in the RTL until stitching. The top
 passes eight chains through each partition and adds chains of its own for each clock, numbered
-as in *SCL ports and registers*. No chain mixes clock domains. The test enable of the clock
-gates is scan_en.
+as in *SCL ports and registers*. No chain mixes clock domains. The test enable of every clock
+gate, root or synthesized, is scan_en. The first placed partition has 5,688 scan flops in eight
+chains of 711 (*scl_stripe implementation notes*, First placement).
 
 Floorplan
 =========
@@ -496,9 +575,9 @@ spacing.
    :header: "Region", "Arrangement"
    :widths: 22, 78
 
-   partition, "Four banks along the west edge and four along the east edge, stacked at mid-height. The SRAM pins are all on one edge of the macro, so the west column is mirrored (MY) and the east column is not, and both pin edges face the middle. The bank controller and the counter update sit between the columns. The input stage, the down port entry and levels 1 and 2 lie below them, and the stress unit, the output stage and the up port exit above. The clock pin is at the middle of the south edge."
+   partition, "Four banks along the west edge and four along the east edge, stacked at mid-height, with a halo of 1.5 um beside and 1.08 um above and below each column. The SRAM pins are all on one edge of the macro, so the west column is mirrored (MY) and the east column is not, and both pin edges face the middle. The bank controller and the counter update sit between the columns. The input stage, the down port entry and levels 1 and 2 lie below them, and the stress unit, the output stage and the up port exit above. The clock pin is at the middle of the south edge."
    top region, "AXI and register ports on the east edge with the AXI master beside them. The four staging SRAMs form a column west of it, pins facing west. The stream sequencer and the register file lie nearest partition 3 and the channels. The fabric-side wires of the staging SRAMs cross the column on M5 to M7, and those tracks are kept free."
-   channels, Stripe port register stages at each partition's edge and about every 120 um.
+   channels, "Stripe port register stages at each partition's edge and then spread towards the top region, at most 120 um apart. Partition origins sit on a 0.432 um grid (site width and M5 pitch), so the partition's M5 pins stay on the top's tracks."
 
 .. csv-table::
    :header: "Port group", "Die edge", "Position"
@@ -506,14 +585,12 @@ spacing.
 
    vi<s>_*, south, under stripe s
    vo<s>_*, north, over stripe s
-   "clk_pix, rst_pix_n", south, near the middle
-   "clk_fab, clk_reg, rst_fab_n, rst_reg_n", east, 
-   "m_axi_*, reg_*", east, 
-   "scan_en, scan_in", south, "bits of stripe s beside vi<s>, the top's own bits east of stripe 3"
-   scan_out, north, "bits of stripe s beside vo<s>, the top's own bits east of stripe 3"
+   "clk_pix, scan_en", south, "between partitions 1 and 2, at the mean x of the four partition clock pins"
+   "scan_in, scan_out of stripe s", "south, north", "under and over the partition pins that they feed"
+   "clk_fab, clk_reg, the three resets, m_axi_*, reg_*, the top's own scan bits", east, on M4
 
-Partition pins follow the same pattern. vi_*, sd_*, sd_credit, clk_pix, rst_pix_n, scan_en and
-scan_in are on the south edge, and vo_*, su_*, su_credit and scan_out on the north edge.
+Partition pins are on M5. scan_in, vi_*, clk_pix (at the middle), rst_pix_n, scan_en and the down
+port are on the south edge, and scan_out, vo_* and the up port on the north edge.
 
 Routing and power
 -----------------
@@ -530,41 +607,68 @@ Utilization here is the area of placed standard cells (taps included, fill and d
 the core area outside the macros, measured on the final layout. Sign-off's figure counts the
 macros as used area and reads higher.
 
-The placed count includes the hold and repair buffers that synthesis does not show. Each SRAM
-input needs 50 ps of hold (an estimate from the typical-only view), about five buffers an input unless
-the SRAM clocks arrive early by design. Scan adds about 0.3 hold buffers a flop.
+The plan's first cut sized the partition core from an estimate of 24,000 placed cells. It counted
+the hold and repair buffers that synthesis does not show: each SRAM input needs 50 ps of hold (an
+estimate from the typical-only view), about five buffers an input unless the SRAM clocks arrive
+early by design, and scan adds about 0.3 hold buffers a flop.
 
 .. csv-table::
-   :header: "Item", "Figure"
+   :header: "Item of the first cut", "Figure"
    :widths: 62, 38
 
    "placed cells in a partition, buffers included", "24,000"
    first synthesis of a partition, "20,000 to 21,000 cells"
    SRAM hold buffers in a partition (8 x 73 inputs x 5), "about 2,900 (estimate)"
-   SRAM hold buffers in the top (4 x 80 switching inputs x 5), "about 1,600 (estimate)"
-   placed cells in the top's logic, "13,000"
-   "placed cells of the block (4 x 24,000 + 13,000)", "109,000"
+   "placed cells in the top's logic", "13,000"
    "mean placed cell area, scan flops and buffers included", about 0.16 um2
-   standard-cell area of a partition, "3,840 um2"
-   needed outside the macros at 53%, "7,245 um2"
+   "standard-cell area of a partition, needed outside the macros at 53%", "3,840 um2, 7,245 um2"
    eight ``fakeram7_128x64`` at 16.72 x 21.6 um, "2,889 um2 (abstract view)"
-   partition core, "63 x 160 um (10,080 um2), 53.4% at 24,000 cells"
-   sign-off's utilization of that core, about 67%
-   die height (160 + 2 x 12 channels + 2 x 1 margin), 186 um
-   die width (1.6 x 186), 298 um
-   width split (1 + 4 x 63 + 4 gaps of about 1.75 + 37 + 1), top region 37 um wide
-   "staging SRAM column, four at 8.36 x 33.6 um", "134.4 um tall, 1,124 um2"
-   "top region standard-cell utilization (2,080 um2 over 37 x 160 um less the column)", 43%
+   partition core, "63 x 160 um (10,080 um2)"
+   "die (160 + 2 x 12 channels + 2 x 1 margin high, 1.6 times as wide)", "298 x 186 um, top region 37 um wide"
 
-The first placement with repair and clock tree redoes this arithmetic with the placed count. If
-the partition lands far from 24,000 cells, ``SEGMENTS`` moves first. Going from 8 to 4 segments
-removes about 1,500 cells.
+The cell counts came out well above this, and the floorplan was redone from measured area.
+
+.. csv-table::
+   :header: "Level", "Planned", "Measured", "Run"
+   :widths: 14, 26, 34, 26
+
+   partition, "20,000 to 21,000 synthesized", "46,388 synthesized at 8 segments, 29,308 at 4 after the size pass", "s1 and s5, *Partition synthesis and the choice of SEGMENTS*"
+   partition, "24,000 placed", "37,389 placed (RTL before the size pass)", "second placement, *scl_stripe implementation notes*"
+   top, "13,000 placed", "18,555 synthesized, 18,972 placed, 22,477 after the tree with 3,094 hold buffers", "trial run, *scl_top flow notes* (estimates)"
+
+- In the partition, every ASAP7 flop has only QN, so each flop whose Q is read brings an
+  inverter. The nine pipelined 12x12 multipliers of the decomposition take about 10,000 cells
+  with their pipeline registers, and the held-update and forwarding store of the counter loop adds
+  more. At 8 segments the double-buffered curves were the largest single item. No function was
+  cut, and the estimate is missed at every accepted ``SEGMENTS``.
+- In the top, the flops of the staging FIFOs and of the sequencer are most of the excess. The
+  3,094 hold buffers of the trial tree come from the partition-to-top paths, whose clock arrives
+  about 780 ps apart (see `Clock skew`_).
+
+Measured floorplan figures follow. Each core size was derived from the synthesis or placed area
+before it, for 53% after the tree and hold repair (about 6% of area in the second placement).
+
+.. csv-table::
+   :header: "Item", "Figure", "Run"
+   :widths: 36, 38, 26
+
+   "partition core, first", "80.028 x 202.5 um, placed at 40.1%", "first placement"
+   "partition core, second", "74.52 x 187.92 um (11,115 um2 outside the banks), placed at 48.0%", "second placement"
+   "partition core, current", "69.66 x 175.5 um, for about 50% at placement with 29,306 cells", "sized from run s5, not yet placed"
+   die, "365.472 x 228.420 um (1.6:1)", "top floorplan with the first placed partition (81.756 x 204.660 um)"
+   "channels, south and north", "10.80 um each (40 rows)", same
+   top region, "31.9 um at the east edge", same
+   gaps between partitions, "1.620 um, no rows", same
+
+The die follows the partition. Its height is the partition plus two channels of 40 rows and a
+1.08 um margin, its width follows from the 1.6:1 aspect, and the top region takes what the
+partitions leave (at least 28 um). It will be derived again from the current partition core.
 
 Budgets
 =======
 
-The figures in this section are derived by hand from the targets and the floorplan above. None
-is measured yet. The layout runs measure them, and the run records report the results.
+The figures in this section are derived by hand from the targets and the floorplan above. The
+layout runs measure them. Where a measured figure exists it is given with the run that made it.
 
 Timing targets
 --------------
@@ -577,7 +681,7 @@ Timing targets
    setup uncertainty, "27 ps clk_pix, 38 ps clk_fab, 600 ps clk_reg"
    hold, "SS and FF, 8 ps uncertainty"
    "top port delays, from the mean clock arrival", "pixel in 360 ps, pixel out 410 ps, AXI 625 ps each way, register port 8 ns"
-   "pixel latency, port to port", at most 18 cycles (``PIXEL_LATENCY`` = 16)
+   "pixel latency, port to port", at most 18 cycles (``PIXEL_LATENCY`` = 13)
    idle standard-cell power, at most 15% of full load
    SLVT cells, at most 25%
    static IR drop, "2% a rail, split as in `IR drop`_"
@@ -625,6 +729,14 @@ split the budget over the levels so that both hold.
    top's clk_pix registers from the partitions' mean, 20 ps
    any two registers inside a partition, 60 ps
    any two clk_pix registers of the block (20 + 15 + 60), "95 ps, against 100 ps"
+
+The partition's first clock tree misses two of these. At global route of its second placement the
+register skew is 129 ps and its port registers lie -26 to +40 ps from its mean (*scl_stripe
+implementation notes*, Second placement). Most of the spread is inside the gated branches (the
+always-on branch -41 to +43 ps, the bank branch -12 to +18 ps). In the top's trial run the tree
+drives the partition clock pins about 780 ps before the top's own registers, which sit behind the
+top's clock gates. The tree must be built with the partition pins delayed to the top registers'
+mean less the partition's own insertion.
 
 IR drop
 -------
