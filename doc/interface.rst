@@ -55,7 +55,7 @@ Pixel ports
   fall anywhere, including inside a line or a cell.
 - vi_sol and vi_sof count only with vi_valid. A valid pixel with vi_sof is a line start whether
   or not vi_sol is set.
-- Each accepted pixel appears at the outputs exactly ``PIXEL_LATENCY`` = 16 clk_pix cycles later,
+- Each accepted pixel appears at the outputs exactly ``PIXEL_LATENCY`` = 13 clk_pix cycles later,
   with vo_valid, vo_sol and vo_sof equal to the input flags. A cycle with vo_valid at 0 carries
   vo_wrgb, vo_sol and vo_sof at 0.
 - The output value follows the arithmetic of *SCL specification*. With all registers at their
@@ -199,7 +199,9 @@ beats as follows.
 
 - LOAD_START to a half that is not active opens a load into it. It sets the half's tag to the
   row, clears valid, sets loading and starts at cell 0. The top sends LOAD_START only while no
-  load is open on that port.
+  load is open on that port, and only after it has received every writeback beat of that half.
+  A LOAD_START for a half that still owes writeback beats waits at the head of the receive buffer
+  until they are sent.
 - A cell beat with a load open fills the next 32 bits of the half, cell by cell, low word first.
   Beats past 2N are dropped.
 - LOAD_END with a load open closes it and sets valid when error is 0, exactly 2N cell beats
@@ -286,6 +288,7 @@ Where requests meet
    "Partition register write against a commit", "A write acknowledged before the COMMIT request is part of that commit. A write between the request and the last COMMIT_DONE is refused. It is acknowledged and dropped, and STATUS.REFUSED is set."
    "Shadow write while a commit is pending", "Refused as above. Reads are still served and return the shadow."
    "Top register write while a commit is pending", "Accepted as usual."
+   "COMMIT written while video runs, in frame N", "COMMIT goes to the partitions after the next frame-start SWAP that leaves the four stripes' frame-start counts equal, and each partition applies it at its next sof. A request in the middle of frame N applies at the sof of frame N+2."
    "COMMIT written while one is pending", "No further effect."
    "COMMIT and ENABLE set by one write while disabled", "The commit is sent first, at once, so it is applied before the first frame."
    "Disable while a commit waits for frame starts", "The COMMIT is sent at once and applied on arrival."
@@ -301,7 +304,7 @@ Where requests meet
    "COMMIT_DONE and the SWAP of the sof that applied it", "Either order."
    "Disable while a writeback is in progress", "A half released before the disable is still written back. The two resident rows are not."
    "Reset during a register access", "rst_pix_n: the access waits and completes after the pixel domain leaves reset. rst_reg_n: the access may or may not have been carried out, and it is not acknowledged."
-   "Reset during an AXI transfer", "rst_pix_n: the master completes the W beats owed and takes all outstanding R beats and B responses before the crossing is cleared. rst_fab_n: every transfer in flight is dropped on both sides, and loads in flight end with LOAD_END(error)."
+   "Reset during an AXI transfer", "rst_pix_n: the master completes the W beats owed and takes all outstanding R beats and B responses before the crossing is cleared. rst_fab_n: every transfer in flight is dropped on both sides, and loads in flight end with LOAD_END(error). A writeback that has started is granted to its end and its beats are dropped, so the row keeps its older DRAM copy. No STATUS bit records the dropped write or the failed load."
    "Reset during a stripe port transfer", "Both ends are in the pixel domain and reset together, so beats and credits in flight are cleared on both sides."
 
 Resets at the ports
