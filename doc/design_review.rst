@@ -2,25 +2,30 @@
 SCL design review
 =================
 
-.. |workload| replace:: ``+test=workload``
-.. |idle| replace:: ``+test=idle``
-.. |reset| replace:: ``+test=reset_*``
-.. |commit| replace:: ``+test=commit``
-.. |raster| replace:: ``+test=raster``
-.. |sof_lines| replace:: ``+test=sof_lines``
-.. |axi_err| replace:: ``+test=axi_err``
-.. |underrun| replace:: ``+test=underrun``
-.. |model| replace:: ``+test=model``
+.. |workload| replace:: ``workload``
+.. |idle| replace:: ``idle``
+.. |reset_alone| replace:: ``reset_alone``
+.. |reset_reg| replace:: ``reset_reg_sweep``
+.. |reset_axi| replace:: ``reset_axi_sweep``
+.. |commit| replace:: ``commit``
+.. |raster| replace:: ``raster``
+.. |timing| replace:: ``timing``
+.. |axi_error| replace:: ``axi_error``
+.. |ports| replace:: ``ports``
+.. |model| replace:: ``model``
 .. |murphi| replace:: ``make model``
 
 The architecture was reviewed before any RTL was written, by working concrete cases through it and
 recomputing its budgets. The first review found nine serious faults and eight minor ones. A second
 review of the corrected architecture found six more faults, and one more came up while the
-specification was written. Every fix is part of *SCL specification* and *SCL ports and
-registers*.
+specification was written. The Murphi models of row streaming and of the counter loop then gave
+eight counterexamples, and the synthesis and layout runs three more findings. Every fix is part of
+*SCL specification* and *SCL ports and registers*. Where the RTL does not follow a fix, the row
+says so and the specification lists it under Open points.
 
-Each row gives the failing case, its severity, the fix and the run that covers it. Bench runs are
-named by their plusarg.
+Each row gives the failing case, its severity, the fix and what covers it. Bench runs are named
+as in the bench's run list (``+test=NAME``). A bench run in the covering column means that the
+run checks the case; the pass or fail of the bench is reported by sign-off.
 
 First review
 ============
@@ -29,37 +34,37 @@ First review
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 37, 8, 32, 18
 
-   1, "After reset and enable the streaming half writes back the last row of the map from SRAM that was never loaded. Every start corrupts that row.", serious, "A valid flag per half, set only by a complete load without error. Only a valid half is written back. Rows 0 and 1 are loaded at enable.", "|model|, |axi_err|"
-   2, "At a width of 32 a row is four beats, so a fixed 16-beat burst waits for beats that never come or writes into the next stripe. At 1,888 with packed strides a burst crosses 4 KB.", serious, "The last burst of a row carries the remaining 4 to 16 beats. WIDTH is a multiple of 32, BASE and the strides are multiples of 256 bytes.", "|raster| with AXI assertions on burst length and 4 KB"
-   3, "A register write while video is stopped reaches a partition whose port receiver is behind a shut gate. Lost beats take their credits with them until the port stops for good.", serious, "Receivers, their buffers and the credit counters are behind the always-enabled gate.", "|idle|, |commit|"
-   4, "The register gate opens only on a write, so curves and raster size never see reset, and random valid flops send pulses that no input caused.", serious, "Every gate enable includes the reset, and the minimum reset length counts the gate latency.", "four-state reset simulation, |reset|"
-   5, "A pixel reset clears the command FIFO write pointer from 6 to 0. The fabric side can sample Gray 0100 (7) and issue a stale AW, which AXI cannot withdraw.", serious, "Crossings are reset as a unit, with an acknowledge. An AW is issued only with its whole burst staged. Under a pixel reset the master drains R and B first.", "|reset|, protocol model (|murphi|)"
-   6, "LINES drops from 4,320 to 8 at row 250, past the wrap test, and the master runs past the map. A curve segment takes three writes, so cells are charged through a mixed curve.", serious, "Arithmetic registers are double-buffered and committed at sof. Column and line tests use ""at least"". Raster and address registers are taken at enable (second review, case 5).", "|commit|, |raster|"
-   7, "The source restarts a frame at line 1,001. The sequencer counts swaps, loads DRAM row 251 as row 1 and writes it back there, and the offset persists.", serious, "SWAP events carry the new row and a frame-start flag, and the sequencer takes DRAM rows from events only.", "|sof_lines|"
-   8, "With partition clock pins 30 ps apart and port flops at the late end of a 50 ps window, partition 3's output flops sit 47.5 ps from the mean, beyond sign-off's 45 ps, while the 100 ps target still passes.", serious, "Pins within 20 ps, port registers within 15 ps of their partition's mean, the top's registers within 20 ps of the partitions' mean.", "sign-off clocks check at both levels, the project's hierarchical skew script"
-   9, "Hold buffers for the SRAM inputs (about 2,900 a partition) and for scan are missing from the cell budget. The die lands near 125,000 cells and a partition near 65% after repair.", serious, "Buffers are counted. The first synthesis aims at 20,000 to 21,000 cells, SEGMENTS follows the placed count, and the core is sized for 53% after repair.", "placement with repair and clock tree, utilization script"
+   1, "After reset and enable the streaming half writes back the last row of the map from SRAM that was never loaded. Every start corrupts that row.", serious, "A valid flag per half, set only by a complete load without error. Only a valid half is written back. Rows 0 and 1 are loaded at enable.", "|ports| (map after the first frame, rows never written back), |model|, |axi_error|"
+   2, "At a width of 32 a row is four beats, so a fixed 16-beat burst waits for beats that never come or writes into the next stripe. At 1,888 with packed strides a burst crosses 4 KB.", serious, "The last burst of a row carries the remaining 4 to 16 beats. WIDTH is a multiple of 32, BASE and the strides are multiples of 256 bytes.", "|raster| (32 x 8 and 160 x 12 with rows ending at 4 KB), with the AXI memory's checks on burst length and 4 KB"
+   3, "A register write while video is stopped reaches a partition whose port receiver is behind a shut gate. Lost beats take their credits with them until the port stops for good.", serious, "Receivers, their buffers and the credit counters are behind the always-enabled gate.", "|ports| (register traffic with video stopped and between row transfers), |idle|"
+   4, "The register gate opens only on a write, so curves and raster size never see reset, and random valid flops send pulses that no input caused.", serious, "Every gate enable includes the reset, and the minimum reset length counts the gate latency.", "four-state reset simulation, |reset_alone| and |reset_reg| from a random state"
+   5, "A pixel reset clears the command FIFO write pointer from 6 to 0. The fabric side can sample Gray 0100 (7) and issue a stale AW, which AXI cannot withdraw.", serious, "Crossings are reset as a unit, with an acknowledge. An AW is issued only with its whole burst staged. Under a pixel reset the master drains R and B first.", "|reset_axi|, |reset_alone|, row-streaming model (|murphi|)"
+   6, "LINES drops from 4,320 to 8 at row 250, past the wrap test, and the master runs past the map. A curve segment takes three writes, so cells are charged through a mixed curve.", serious, "Arithmetic registers are double-buffered and committed at sof. Column and line tests use ""at least"". Raster and address registers are taken at enable (row 22).", "|commit|, |timing| (long frame, long lines)"
+   7, "The source restarts a frame at line 1,001. The sequencer counts swaps, loads DRAM row 251 as row 1 and writes it back there, and the offset persists.", serious, "SWAP events carry the new row and a frame-start flag, and the sequencer takes DRAM rows from events only.", "|timing| (early and late sof, map checked)"
+   8, "With partition clock pins 30 ps apart and port flops at the late end of a 50 ps window, partition 3's output flops sit 47.5 ps from the mean, beyond sign-off's 45 ps, while the 100 ps target still passes.", serious, "Pins within 20 ps, port registers within 15 ps of their partition's mean, the top's registers within 20 ps of the partitions' mean.", "sign-off clocks check at both levels, the project's hierarchical skew script (not yet run on a routed top)"
+   9, "Hold buffers for the SRAM inputs (about 2,900 a partition) and for scan are missing from the cell budget. The die lands near 125,000 cells and a partition near 65% after repair.", serious, "Buffers are counted. The first synthesis aims at 20,000 to 21,000 cells, SEGMENTS follows the first count, and the core is sized for 53% after repair. The counts came out higher (row 35).", "partition placement with repair and clock tree, utilization script"
    10, "Reading cells 0 and 1 at the line end puts two reads of bank 1 only 28 cycles apart.", minor, "First reduced to a read of cell 0 only, then replaced by reads on each cell's first pixel (row 24).", "counter-loop model (|murphi|), |raster| at width 32 without blanking"
    11, "With partition 0's credit round trip of about 10 cycles, four credits give 0.4 beats a cycle and stall the in-order read staging FIFO for every stripe.", minor, "Each receiver buffers at least its round trip plus two beats (16 entries).", "|workload|"
    12, "The four partitions start writeback together, and with independent credits one burst carries cells of four stripes.", minor, "The top grants one partition's burst at a time.", "|workload|, |model|"
-   13, "The register acknowledge and read data can clear under a pixel reset while clk_reg samples them.", minor, "Both hold until the request is seen low.", "|reset|"
+   13, "The register acknowledge and read data can clear under a pixel reset while clk_reg samples them.", minor, "Both hold until the request is seen low.", "|reset_reg|"
    14, "Sign-off counts the macros as used area and reads about two thirds where the standard-cell figure is 53%.", minor, "Utilization is defined as standard cells over the core outside the macros and measured by the project.", "utilization script"
-   15, "A 172 um die with 145 um partitions left 13.5 um for each channel, above the 12 um limit.", minor, "The die is recomputed with 12 um channels and 1 um of margin.", "floorplan check in CI"
-   16, "A two-clock SRAM has both ports' pins on one edge, so the wires of the other clock side cross the column.", minor, "M5 to M7 tracks over the column are kept free.", "top placement and global route"
+   15, "A 172 um die with 145 um partitions left 13.5 um for each channel, above the 12 um limit.", minor, "The die is recomputed with 12 um channels and 1 um of margin. The top floorplan now has 10.80 um channels.", "floorplan and channel checks"
+   16, "A two-clock SRAM has both ports' pins on one edge, so the wires of the other clock side cross the column.", minor, "M5 to M7 tracks over the column are kept free for them.", "top global route (not yet run)"
    17, "A 1.5% top share of the IR limit left the top, with its longer path from the bumps, the thinner margin.", minor, "1.6% at the top and 0.4% in a partition.", "sign-off IR check at both levels"
 
 Second review
 =============
 
 .. csv-table::
-   :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
+   :header: "No.", "Failing case", "Severity", "Fix and outcome", "Covered by"
    :widths: 5, 37, 8, 32, 18
 
-   18, "The always-enabled gate can power up shut. Its enable register and the reset register sit behind it, so reset never reaches them and the partition stays dead.", serious, "GATE_ALWAYS is enabled by rst_pix_n and scan_en straight from the pins (*SCL specification*, Clock gating).", "|reset| from a random state, four-state reset simulation"
-   19, "Register replies and events spend the credits that a write burst needs. A partition without a grant then has no credit left for its SWAP event, and writeback hangs.", serious, "Receive buffers always drain. A grant reserves staging room for its whole burst, and the event and reply sinks always accept.", "|workload|, |idle|"
-   20, "Load data that arrives late after an underrun is stored as the next row, shifted, and later written back as valid.", serious, "Loads are framed by LOAD_START and LOAD_END. An underrun abandons the load and its beats are discarded until the next LOAD_START.", "|underrun|"
-   21, "A pixel reset clears FIFO pointers while the AXI master still uses them. W beats are never sent, a B response never arrives, or stale commands are issued, and several Gray bits change at once.", serious, "Freeze, stop, drain and acknowledge before both sides clear their pointers (*SCL specification*, Resets).", "|reset|, protocol model (|murphi|)"
-   22, "Map addresses and raster size committed at sof apply only after rows 0 and 1 were loaded with the old values.", serious, "Raster and address registers are taken at enable.", "|raster|"
-   23, "A commit close to sof reaches the near and the far stripes on different frames. A shadow written after the commit but before the sof is applied half rewritten.", serious, "COMMIT is sent after all four frame-start events, and shadow writes are refused while a commit is pending.", "|commit|"
+   18, "The always-enabled gate can power up shut. Its enable register and the reset register sit behind it, so reset never reaches them and the partition stays dead.", serious, "GATE_ALWAYS is enabled by rst_pix_n and scan_en straight from the pins. The RTL does this at both levels. Synthesis then ties the enable high, which leaves the registers behind it untimed (row 33).", "|reset_alone| and |reset_reg| from a random state, four-state reset simulation"
+   19, "Register replies and events spend the credits that a write burst needs. A partition without a grant then has no credit left for its SWAP event, and writeback hangs.", serious, "Receive buffers drain, a grant reserves staging room for its whole burst, and the event and reply sinks always accept. In the RTL the down buffer waits while the streaming queue is full (trace H), which is not circular.", "|workload|, |idle|, |ports|"
+   20, "Load data that arrives late after an underrun is stored as the next row, shifted, and later written back as valid.", serious, "Loads are framed by LOAD_START and LOAD_END. An underrun abandons the load and its beats are discarded until the next LOAD_START. The RTL does this.", "|axi_error| (rows held in the fabric), |timing|"
+   21, "A pixel reset clears FIFO pointers while the AXI master still uses them. W beats are never sent, a B response never arrives, or stale commands are issued, and several Gray bits change at once.", serious, "Freeze, stop, drain and acknowledge before both sides clear their pointers. The RTL does this, and keeps the write staging until every W beat of an issued AW is sent (trace E).", "|reset_axi|, row-streaming model (|murphi|)"
+   22, "Map addresses and raster size committed at sof apply only after rows 0 and 1 were loaded with the old values.", serious, "Raster and address registers are taken at enable. The RTL does this.", "|commit| (raster written during video), |raster|"
+   23, "A commit close to sof reaches the near and the far stripes on different frames. A shadow written after the commit but before the sof is applied half rewritten.", serious, "COMMIT is sent after the frame-start SWAPs that follow the request, and shadow writes are refused while a commit is pending. A mid-frame request applies at frame N+2. COMMIT carries no frame number, so a stripe can still apply it one frame late (trace D, open point).", "|commit|"
 
 Specification
 =============
@@ -68,22 +73,59 @@ Specification
    :header: "No.", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 37, 8, 32, 18
 
-   24, "The line-end prefetch of cell 0 cannot know the next line. A short line ends before the prefetch point, and an early sof starts row 0 in the other half, so the next line's first cell gets the wrong counters.", serious, "Each cell's counters are read on its first pixel. Runt lines update nothing, and held or queued updates are forwarded to a later read.", "|sof_lines|, |raster|, counter-loop model (|murphi|)"
+   24, "The line-end prefetch of cell 0 cannot know the next line. A short line ends before the prefetch point, and an early sof starts row 0 in the other half, so the next line's first cell gets the wrong counters.", serious, "The line-end prefetch is dropped. Each cell's counters are read on its first pixel. Runt lines update nothing, and held or queued updates are forwarded to a later read.", "|timing|, |raster|, counter-loop model (|murphi|)"
+
+Protocol models
+===============
+
+Each row is a counterexample of a model run with one rule switched back to the first decision or
+broken (*Protocol models*, Rule variants and counterexamples). The letter is the one the bench
+uses for its check.
+
+.. csv-table::
+   :header: "No.", "Trace and failing case", "Severity", "Fix and outcome", "Covered by"
+   :widths: 5, 37, 8, 32, 18
+
+   25, "A (row streaming, written swap rule). An underrun makes the other half active, and an early sof takes a released half back while its writeback runs. The writeback reads a half that the loop is updating.", serious, "Model: freeze the active half on an underrun, and let a half go active only after it has sent every writeback beat. The RTL keeps the written rule (open point).", "|axi_error| (early sof after an underrun: DRAM row 0 must hold one version)"
+   26, "B (row streaming, written swap rule, events one at a time). Swaps on consecutive lines overflow the partition's event queue.", serious, "Model: merge a new SWAP into an unsent one, and let the sequencer take each event at once. The RTL's sequencer takes events at once, and the partition keeps a four-entry queue without merging (open point).", "|timing| (a sof on every line, one pixel a line)"
+   27, "C (row streaming, load before writeback). A load overwrites a released half before it is written back.", serious, "LOAD_START only after every writeback beat of the half, and the partition holds it until then. The RTL does this.", "|timing| (early sofs with writeback and load in flight)"
+   28, "D (row streaming, no frame assumption). COMMIT arrives after its frame has started in one stripe, so the stripes apply it on different frames.", serious, "Model: COMMIT carries the frame number. The RTL sends COMMIT after the frame-start SWAPs that level the four counts, and each stripe applies it at its own next sof (open point).", "|commit| (one stripe on one-line frames)"
+   29, "E (row streaming, pixel reset clears staging). A pixel reset clears the write staging after an AW was issued, its W beats are never sent, and the fabric deadlocks.", serious, "The write staging keeps its content and pointers until every W beat of each issued AW is sent. The RTL does this.", "|reset_axi| (pixel reset with a staged burst held at AW and at W)"
+   30, "F (counter loop, no forwarding from the write queue). At width 32 without blanking, cell 0 is read again one cycle after the line's 32nd pixel and misses its update.", serious, "An update in its slot or held is forwarded to a read in the same cycle. The RTL does this.", "|raster| (32 x 8, rows without blanking)"
+   31, "G (counter loop, runt lines update). A short line's update of cell 0 is still being formed when the next line reads cell 0.", serious, "Runt lines update nothing, and the first eight cells' updates are held until col = 31. The RTL does this.", "|timing| (4-pixel line and an immediate line start)"
+   32, "H (counter loop, streaming queue not held). Line starts on consecutive cycles keep bank 0 busy, and the port overfills the streaming queue.", minor, "The streaming queue holds back the down receiver while full. The RTL does this.", "|timing| (line starts on consecutive cycles during a writeback)"
+
+The models also show that the loop holds with updates formed up to 29 cycles after a cell's fourth
+pixel and fails at 30. The RTL forms them at 19.
+
+Synthesis and layout
+====================
+
+.. csv-table::
+   :header: "No.", "Failing case", "Severity", "Fix and outcome", "Covered by"
+   :widths: 5, 37, 8, 32, 18
+
+   33, "The always-on gate's enable register holds 1 after reset, so synthesis ties the gate's enable high. OpenSTA passes no rising edge through it, and the top's trial run left 735 endpoints behind it untimed (channel stages, port transmitters and receivers, crossing handshakes).", serious, "Flat timing cuts the enable and test-enable pins of such gates. In the top flow the registers are still untimed until the enable is a live net.", "flat timing script, top flow endpoint reports"
+   34, "The top's clock tree drives the four partition clock pins straight from the root, while the top's registers behind its clock gates sit about 780 ps later. Every partition pixel input fails by about 177 ps, and the partition-to-top paths take most of 3,094 hold buffers.", serious, "Build the top's tree with the partition pins delayed to the top registers' mean less the partition's own insertion. Open.", "top clock tree run, hierarchical skew script"
+   35, "The partition synthesized to 46,388 cells at 8 segments and 29,308 at 4 after a size pass, against 20,000 to 21,000 planned. The plan's 63 x 160 um core would be about 80% full.", serious, "SEGMENTS set to 4, register groups clock-gated in synthesis, reset folded into enables, shared multiplier rows. The rest is the QN-only flops' inverters, the nine pipelined multipliers and the loop's forwarding store. The core is sized from measured area (69.66 x 175.5 um).", "partition synthesis runs s1 to s5, utilization script"
+   36, "The top's own logic synthesized to 18,555 cells and placed at 18,972 in the trial run, against 13,000 placed planned. The staging FIFOs' and sequencer's flops are most of it.", minor, "None yet. The top region is sized from the placed count.", "top synthesis and placement, trial run (estimates)"
 
 Runs
 ====
 
 .. csv-table::
    :header: "Run", "What it exercises"
-   :widths: 26, 74
+   :widths: 22, 78
 
    |workload|, "Sustained video at full rate with row streaming. Gives the throughput figure and the activity for power."
-   |idle|, "Clocks running with no valid pixels, register accesses while video is stopped and between row transfers. Gives idle power."
-   |reset|, "Each reset alone and all together at the minimum length, from a random state, in mid-traffic and in each cycle of a transfer between clocks, with an access in the first cycle after each reset."
-   |commit|, "Curves and coefficients rewritten mid-frame, commits close to sof, shadow writes while a commit is pending."
-   |raster|, "Width 32 without blanking, a width that is not a multiple of 128, raster and address registers written during video."
-   |sof_lines|, "Early and late sof, short, long and runt lines, valid gaps."
-   |axi_err|, "Read and write error responses."
-   |underrun|, "Rows that arrive late, and load data after an underrun."
-   |model|, "Cases written by the reference model, checked pixel by pixel and against the DRAM map."
-   |murphi|, "Murphi models of the row-streaming protocol and of the counter loop."
+   |idle|, "Clocks running with no valid pixels after a frame. No AXI traffic is allowed. Gives idle power."
+   |reset_alone|, "Each reset alone and all together in mid-traffic from a random state, with an access during the reset and in the first clk_reg cycle after it, then recovery."
+   |reset_reg|, "Each reset over consecutive clk_reg cycles of one register access."
+   |reset_axi|, "Pixel and fabric resets over consecutive clk_fab cycles of AW and AR bursts, and pixel resets with a write burst staged but held at AW or W."
+   |commit|, "Shadow and raster writes during video, a mid-frame commit (applied at frame N+2) with refused writes, commits swept across a sof, one stripe on one-line frames."
+   |raster|, "32 x 8 without blanking, 160 x 12 with rows at 4 KB boundaries and a 40-bit base, full width with 8K blanking."
+   |timing|, "Lines before the first sof, valid gaps, early and late sof, odd, runt and long lines, early sofs with row transfers in flight, a sof on every line, line starts on consecutive cycles."
+   |axi_error|, "Slow and throttled memory, read and write error responses, starved reads with underruns, an early sof after an underrun."
+   |ports|, "First frame after enable, register traffic with video stopped and between row transfers, read replies meeting writeback beats."
+   |model|, "Cases written by the reference model (basic, sat, wide), checked pixel by pixel and against the DRAM map."
+   |murphi|, "Murphi models of the row-streaming protocol and of the counter loop, five bounded configurations."
