@@ -40,7 +40,9 @@ Reset sequence
 
 A reset of one domain alone is allowed at any time. Its effect on the others is given in *SCL
 specification*, Resets. A pixel reset disables video and returns the registers to their reset
-values, and software programs the block again afterwards.
+values, and software programs the block again afterwards. A fabric reset alone leaves video
+running, but a row whose writeback it cuts keeps its older copy in DRAM, and a load that it cuts
+shows only as an underrun when that row is due. No STATUS bit records either.
 
 Register programming
 ====================
@@ -58,14 +60,16 @@ Start of video:
 Changing curves or coefficients during video:
 
 #. Write the new values. They go to the shadow copies and do not disturb the running frame.
-#. Set CTRL.COMMIT and wait until it reads 0. All four stripes switch at the same frame start.
+#. Set CTRL.COMMIT and wait until it reads 0. All four stripes switch at the same frame start,
+   which is the second frame start after a request made in mid-frame.
 #. Do not write partition registers while the commit is pending. Such writes are refused and set
    STATUS.REFUSED.
 
 Changing the raster size or the map address:
 
 #. Clear CTRL.ENABLE. The updates of the two resident rows are dropped.
-#. Wait until STATUS.BUSY reads 0.
+#. Wait until STATUS.BUSY reads 0. A disable that meets a writeback can leave BUSY at 1 in the
+   present RTL (*SCL specification*, Open points), and a pixel reset then clears it.
 #. Write the new raster and address registers.
 #. Set CTRL.ENABLE.
 
@@ -102,8 +106,9 @@ chain to domain assignment is listed with the ports in *SCL ports and registers*
 
 - In shift mode scan_en is 1, and each clock port carries the 100 MHz shift clock. Capture uses
   the functional timing.
-- All flops are mux-D scan flops, including the reset synchronizers. scan_en opens the clock
-  gates during shift.
+- All flops are mux-D scan flops, including the reset synchronizers. scan_en opens every clock
+  gate during shift, the four root gates of each partition as well as the gates that synthesis
+  adds for register groups.
 - There is no compression and no test-mode pin. The chip's scan controller drives the chains
   directly.
 
@@ -113,11 +118,16 @@ Floorplan and pins
 The outline, the partition arrangement and the pin side of each port are given in *SCL
 specification*, Floorplan. For the chip floorplan this means:
 
-- the four stripes of pixel inputs on the south edge, each under its stripe, in stripe order from
-  west to east, and clk_pix with rst_pix_n near the middle of that edge,
-- the pixel outputs on the north edge, each over its stripe,
-- AXI4, the register port, clk_fab, clk_reg, rst_fab_n and rst_reg_n on the east edge,
+- the four stripes of pixel inputs and their scan inputs on the south edge, each under its
+  stripe, in stripe order from west to east, and clk_pix with scan_en between stripes 1 and 2,
+- the pixel outputs and the stripes' scan outputs on the north edge, each over its stripe,
+- AXI4, the register port, clk_fab, clk_reg, the three resets and the top's own scan chains on
+  the east edge,
 - signal routing inside the block up to M7, with M8 and M9 used for power.
+
+The top floorplan with the first placed partition gave a die of 365.472 x 228.420 um (*scl_top
+flow notes*, Floorplan). The partition has shrunk since, and the die will be derived again from
+its current core.
 
 The block uses all layers up to M9, and chip signals cannot cross it.
 
