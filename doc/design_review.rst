@@ -25,7 +25,7 @@ says so and the specification lists it under Open points.
 
 Each row gives the failing case, its severity, the fix and what covers it. Bench runs are named
 as in the bench's run list (``+test=NAME``). A bench run in the covering column means that the
-run checks the case; the pass or fail of the bench is reported by sign-off.
+run checks the case. Whether the bench passes is reported by sign-off.
 
 First review
 ============

@@ -361,8 +361,8 @@ Protocol models
 ---------------
 
 The row streaming and the counter loop were model-checked in Murphi at the smallest sizes at which
-requests collide (two stripes, two rows of two beats, one credit each way; one partition at width
-32 and 8 lines, cycle by cycle). ``make model`` runs five bounded configurations, and the results
+requests collide. The row-streaming model has two stripes, two rows of two beats and one credit
+each way, and the counter-loop model one partition at width 32 and 8 lines, cycle by cycle. ``make model`` runs five bounded configurations, and the results
 and what the models leave out are recorded in *Protocol models*. Among what is left out: video
 disable, register writes during a commit, widths above 32, partial last cells, and a fabric reset
 that leaves part of a write burst in DRAM. The rules above and in `Counter loop`_ include every
@@ -395,7 +395,7 @@ none has been settled.
 - **Disable.** Every ENABLE beat, including enable 0, clears the partition's writeback state. A
   disable that reaches a partition while it sends a writeback stops it, and the sequencer keeps
   waiting for the rest of the row. From the RTL, STATUS.BUSY then stays 1 until a pixel reset.
-  No bench run disables during a writeback.
+  No bench run aims a disable at a running writeback.
 - **Fabric reset.** After a fabric reset the sequencer keeps granting the rest of a started
   writeback and drops its beats, so that row keeps its older DRAM copy. Loads in flight end with
   LOAD_END(error). No STATUS bit records the dropped write or the failed load. A row left invalid
