@@ -372,8 +372,8 @@ model rule that the RTL follows. Each counterexample of the models is a check in
 Open points
 -----------
 
-The RTL differs from the model's rules in these points. The bench covers the cases named, and
-none has been settled.
+The RTL differs from the model's rules in these points, and none has been settled. Where a run
+is named, the bench checks that case.
 
 - **Underrun.** The model keeps the active half active and frozen on an underrun. The RTL follows
   the rule in `Swaps`_ instead and makes the other half active and invalid, and the loop writes
@@ -396,10 +396,6 @@ none has been settled.
   disable that reaches a partition while it sends a writeback stops it, and the sequencer keeps
   waiting for the rest of the row. From the RTL, STATUS.BUSY then stays 1 until a pixel reset.
   No bench run aims a disable at a running writeback.
-- **Fabric reset.** After a fabric reset the sequencer keeps granting the rest of a started
-  writeback and drops its beats, so that row keeps its older DRAM copy. Loads in flight end with
-  LOAD_END(error). No STATUS bit records the dropped write or the failed load. A row left invalid
-  shows only as an underrun when it is due.
 
 Stripe port
 ===========
