@@ -494,7 +494,7 @@ clock gates, and the acknowledge round trip of each crossing.
    :widths: 18, 82
 
    rst_pix_n alone, "Resets the partitions, the register file and the stream sequencer. Both halves of each partition become invalid, video is disabled and the registers take their reset values. The AXI master issues nothing new, sends every W beat owed for an issued AW, takes every outstanding R beat and B response, and only then clears its side of the crossings. Rows being written back may be left partly written, cell by cell. Register accesses wait."
-   rst_fab_n alone, "Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface reset, so transactions in flight are dropped on both sides of the interface. The pixel side freezes its pointers until the fabric side acknowledges and ends each load in flight with LOAD_END(error). The sequencer keeps granting the rest of a started writeback and drops its beats, so the row keeps its older DRAM copy. No STATUS bit records the dropped write or the failed load. Video and registers are unaffected."
+   rst_fab_n alone, "Resets the AXI master and the fabric sides of the crossings. It is also the AXI interface reset, so transactions in flight are dropped on both sides of the interface. The pixel side freezes its pointers until the fabric side acknowledges and ends each load in flight with LOAD_END(error). The sequencer keeps granting the rest of a started writeback and drops its beats, so the row keeps its older DRAM copy, apart from any part of a burst that the fabric had already written. No STATUS bit records the dropped write or the failed load. Video and registers are unaffected."
    rst_reg_n alone, "Resets the register port front end and its side of the handshake. An access in progress may or may not have reached the register file, and it gets no acknowledge."
    together, All domains return to their reset state. The order in which the resets are released is free.
 
