@@ -184,15 +184,11 @@ module scl_cbank (
       half_valid_q <= '0;
       half_tag_q <= '0;
       swapped_q <= 1'b0;
-      underrun_q <= 1'b0;
       active_row_q <= '0;
     end else if (take_enable) begin
       active_q <= 1'b1;
       half_valid_q <= '0;
       swapped_q <= 1'b0;
-      if (head_data[27]) begin
-        underrun_q <= 1'b0;
-      end
     end else begin
       if (tag_swap) begin
         active_q <= new_half;
@@ -200,7 +196,6 @@ module scl_cbank (
         active_row_q <= tag_row;
       end
       if (underrun) begin
-        underrun_q <= 1'b1;
         half_valid_q[new_half] <= 1'b0;
       end
       if (load_start_ok) begin
@@ -210,6 +205,15 @@ module scl_cbank (
       if (take_load_end && ld_open_q) begin
         half_valid_q[ld_half_q] <= load_complete;
       end
+    end
+  end
+
+  // Only the pixel reset clears the sticky underrun bit, and an underrun counts even in the cycle of an ENABLE beat.
+  always_ff @(posedge clk_bank) begin
+    if (rst) begin
+      underrun_q <= 1'b0;
+    end else if (underrun) begin
+      underrun_q <= 1'b1;
     end
   end
 
