@@ -96,14 +96,17 @@ module scl_stream_seq
   // per-stripe jobs
   job_t              job_head_q [4];    // job being worked on
   job_t              job_next_q [4];    // job waiting behind it
+  job_t              job_last_q [4];    // job waiting behind that
   logic [3:0][1:0]   job_count_q;
   job_state_t        job_state_q [4];
   job_state_t        job_state_d [4];
   job_t              job_head_d [4];
   job_t              job_next_d [4];
+  job_t              job_last_d [4];
   job_t              seq_head;
   job_t              queue_head;
   job_t              queue_next;
+  job_t              queue_last;
   job_t              w_request_head;
   job_t              r_request_head;
   job_t              swap_job;
@@ -309,10 +312,14 @@ module scl_stream_seq
   // would discard. It keeps their writebacks, because the partition sends every beat of a released
   // half before it takes a LOAD_START for it. A load that has sent LOAD_START always runs to its
   // LOAD_END so the partition sees whole frames.
+  // Underruns on close line starts release a half every few cycles, so a waiting job that the
+  // cancelling has emptied is dropped to make room. Three entries then hold both owed writebacks
+  // and the newest load.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       queue_head = job_head_q[s];
       queue_next = job_next_q[s];
+      queue_last = job_last_q[s];
       queue_beat = up_data[s];
       swap_job = {swap_half[s], queue_beat[24], queue_beat[23:12], enabled, swap_next_row[s]};
       job_count_d[s] = job_count_q[s];
@@ -323,18 +330,31 @@ module scl_stream_seq
         if (queue_next.half != swap_half[s]) begin
           queue_next.do_load = 1'b0;
         end
+        if (queue_last.half != swap_half[s]) begin
+          queue_last.do_load = 1'b0;
+        end
       end
       if (job_pop[s]) begin
         queue_head = queue_next;
+        queue_next = queue_last;
         job_count_d[s] = job_count_d[s] - 2'd1;
       end
       if (swap_release[s]) begin
+        if (job_count_d[s] == 2'd3 && !queue_last.do_wb && !queue_last.do_load) begin
+          job_count_d[s] = 2'd2;
+        end
+        if (job_count_d[s] >= 2'd2 && !queue_next.do_wb && !queue_next.do_load) begin
+          queue_next = queue_last;
+          job_count_d[s] = job_count_d[s] - 2'd1;
+        end
         if (job_count_d[s] == 2'd0) begin
           queue_head = swap_job;
-        end else begin
+        end else if (job_count_d[s] == 2'd1) begin
           queue_next = swap_job;
+        end else begin
+          queue_last = swap_job;
         end
-        if (job_count_d[s] != 2'd2) begin
+        if (job_count_d[s] != 2'd3) begin
           job_count_d[s] = job_count_d[s] + 2'd1;
         end
       end
@@ -345,6 +365,7 @@ module scl_stream_seq
       end
       job_head_d[s] = queue_head;
       job_next_d[s] = queue_next;
+      job_last_d[s] = queue_last;
     end
   end
 
@@ -366,6 +387,7 @@ module scl_stream_seq
     for (int s = 0; s < 4; s++) begin
       job_head_q[s] <= job_head_d[s];
       job_next_q[s] <= job_next_d[s];
+      job_last_q[s] <= job_last_d[s];
     end
   end
 
