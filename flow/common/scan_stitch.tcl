@@ -1,8 +1,10 @@
 # SCAN CHAIN STITCHING
 # SCAN_CHAINS gives the chains of each clock, e.g. "clk_pix:0-4 clk_fab:5-6". The scan flops of a clock are
-# split by x into strips of equal count, one chain a strip from west to east, and each strip is walked from
-# south to north in bands of one power-strap pitch, alternating direction. Chain k runs from scan_in[k] to
-# scan_out[k], whose RTL tie is replaced by the last flop. No chain ends on the first stage of a synchronizer.
+# split by x into strips of equal count, one chain a strip from west to east. Inside a strip the flops behind
+# one clock gate follow each other, gates taken from south to north, so that few hops cross between gated
+# branches, whose clocks can arrive tens of ps apart and would need hold buffers. Each gate's flops are walked
+# in bands of one power-strap pitch, alternating direction. Chain k runs from scan_in[k] to scan_out[k], whose
+# RTL tie is replaced by the last flop. No chain ends on the first stage of a synchronizer.
 
 set ::scan_block [ord::get_db_block]
 set scan_in_prefix [expr {[info exists ::env(SCAN_IN)] ? $::env(SCAN_IN) : "scan_in"}]
@@ -64,7 +66,8 @@ proc scan_net_of {iterm name} {
   return $net
 }
 
-# The net that reaches a port's loads, past an input buffer that buffer_ports may have added.
+# The net that reaches a port's loads, past an input buffer. A scan input has no loads when buffer_ports runs, so
+# it gets its buffer here: hold repair cannot pad a net that a port drives directly.
 proc scan_input_net {port} {
   set bterm [$::scan_block findBTerm $port]
   set net [$bterm getNet]
@@ -78,6 +81,16 @@ proc scan_input_net {port} {
     if {[string match BUF* [[$inst getMaster] getName]]} {
       return [[scan_driver_of_inst $inst] getNet]
     }
+  }
+  if {[llength $loads] == 0} {
+    regsub -all {[^A-Za-z0-9]+} $port _ stem
+    set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}buffer"]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::scan_block "${stem}buffered"]
+    [$buffer findITerm Y] connect $net
   }
   return $net
 }
@@ -129,9 +142,12 @@ foreach inst [$::scan_block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [scan_clock_root $clock_net]
+  set driver [scan_driver $clock_net]
+  set gate [expr {$driver eq "NULL" ? [$clock_net getName] : [[$driver getInst] getName]}]
   lassign [$inst getOrigin] x y
-  dict lappend flops $root [list $inst $x $y]
+  dict lappend flops $root [list $inst $x $y $gate]
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -149,15 +165,30 @@ foreach plan $::env(SCAN_CHAINS) {
   for {set chain 0} {$chain < $count} {incr chain} {
     set from [expr {$chain * $total / $count}]
     set to [expr {($chain + 1) * $total / $count - 1}]
-    set strip {}
+    set gates {}
     foreach member [lrange $members $from $to] {
-      lassign $member inst x y
-      set row [expr {$y / $band}]
-      lappend strip [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+      lassign $member inst x y gate
+      dict lappend gates $gate [list $inst $x $y]
+    }
+    set centres {}
+    dict for {gate group} $gates {
+      set sum 0
+      foreach member $group {
+        incr sum [lindex $member 2]
+      }
+      lappend centres [list $gate [expr {$sum / [llength $group]}]]
     }
     set order {}
-    foreach member [lsort -integer -index 2 [lsort -integer -index 1 $strip]] {
-      lappend order [lindex $member 0]
+    foreach centre [lsort -integer -index 1 $centres] {
+      set walk {}
+      foreach member [dict get $gates [lindex $centre 0]] {
+        lassign $member inst x y
+        set row [expr {$y / $band}]
+        lappend walk [list $inst [expr {$row % 2 ? -$x : $x}] $row]
+      }
+      foreach member [lsort -integer -index 2 [lsort -integer -index 1 $walk]] {
+        lappend order [lindex $member 0]
+      }
     }
 
     if {[regexp $sync_first [[lindex $order end] getName]]} {

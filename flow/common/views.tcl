@@ -1,15 +1,20 @@
 # TIMING VIEW OF ONE CORNER
 # Run through ORFS "make run" with CORNERS naming one corner and SCL_VIEWS set, so that the SDC sets no driving
 # cell: write_timing_model would count it into every arc. With several corners loaded, every view would get
-# the slow clock-to-output.
+# the slow clock-to-output. SCL_VIEWS_SOURCE names an earlier stage (4_cts) for an early abstract.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[llength $::env(CORNERS)] != 1} {
   error "views are written one corner a session, not for $::env(CORNERS)"
 }
 set corner $::env(CORNERS)
+set source [expr {[info exists ::env(SCL_VIEWS_SOURCE)] ? $::env(SCL_VIEWS_SOURCE) : "6_final"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $::env(RESULTS_DIR)/$source.odb
+if {$source eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(SCL_SDC)
 set_propagated_clock [all_clocks]
