@@ -86,7 +86,6 @@ module scl_stripe (
 
   always_ff @(posedge clk_always) begin
     if (rst) begin
-      always_en_q <= 1'b1;
       pipe_en_q <= 1'b1;
       bank_en_q <= 1'b1;
       reg_en_q <= 1'b1;
@@ -95,6 +94,12 @@ module scl_stripe (
       bank_en_q <= pixels || bank_busy || head_valid;
       reg_en_q <= reg_busy;
     end
+  end
+
+  // Reset sets the always-on enable and nothing clears it. It is written as a hold, not a constant, so that
+  // synthesis keeps the gate's enable live: the timer passes no clock edge through a gate whose enable is tied.
+  always_ff @(posedge clk_always) begin
+    always_en_q <= always_en_q || rst;
   end
 
   // PIXEL INPUT

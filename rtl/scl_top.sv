@@ -248,9 +248,14 @@ module scl_top
     .gated_clk(clk_cfg)
   );
 
+  // Reset sets the always-on enable and nothing clears it. It is written as a hold, not a constant, so that
+  // synthesis keeps the gate's enable live: the timer passes no clock edge through a gate whose enable is tied.
+  always_ff @(posedge clk_always) begin
+    always_en_q <= always_en_q | rst_pix;
+  end
+
   always_ff @(posedge clk_always) begin
     if (rst_pix) begin
-      always_en_q <= 1'b1;
       stream_en_q <= 1'b1;
       cfg_en_q <= 1'b1;
     end else begin
