@@ -43,3 +43,46 @@ input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# CLOCK AND RESET PORTS
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SHIFT MODE
+# The shift SDC keeps the functional budgets of the data ports.
+[[timing.port]]
+name = "vi*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "vo*"
+modes = ["shift"]
+output_ns = [0.0, 0.41]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
