@@ -39,6 +39,7 @@ module scl_axi_mem (
   bit map_word [longint];                      // words a test declares as the map
   int unsigned write_count [longint];          // per word
   realtime read_time [longint];                // last delivery per 16-byte beat, key = address >> 4
+  realtime ar_time [longint];                  // last read request per 16-byte beat, same key
   realtime drain_time [longint];               // earliest time the beat can have left the read staging FIFO
   bit read_error [longint];
   real drain_ns_per_beat = 4 * 0.909;          // the FIFO drains four bytes a clk_pix cycle at most
@@ -120,6 +121,7 @@ module scl_axi_mem (
   function automatic void clear_records();
     write_count.delete();
     read_time.delete();
+    ar_time.delete();
     drain_time.delete();
     read_error.delete();
   endfunction
@@ -315,7 +317,10 @@ module scl_axi_mem (
         end
         first = b.addr;
         last = first + 16 * (b.len + 1);
-        for (int beat = 0; beat <= b.len; beat++) check_in_map("read", first + 16 * beat);
+        for (int beat = 0; beat <= b.len; beat++) begin
+          check_in_map("read", first + 16 * beat);
+          ar_time[(first >>> 4) + beat] = $realtime;
+        end
         foreach (write_open[i]) begin
           if (write_open[i].addr < last && first < write_open[i].addr + 16 * (write_open[i].len + 1)) begin
             fail($sformatf("axi ar: read of %h issued while a write of %h is outstanding", first,

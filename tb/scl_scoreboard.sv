@@ -67,6 +67,10 @@ module scl_scoreboard (
 
   // STRIPE MODEL
   bit strict [4];
+  bit tracking [4];                            // rows followed, outputs not judged (after a fabric reset)
+  bit rows_uncertain [4];                      // the row model may differ from the partition's since then
+  bit underrun_unknown [4];                    // PSTATUS[0] cannot be told until the pixel reset
+  bit sticky_unknown [4];                      // STATUS underrun bit cannot be told until it is cleared
   bit check_outputs = 1'b0;
   bit enabled [4];
   bit sof_seen [4];
@@ -89,6 +93,7 @@ module scl_scoreboard (
   int active_half [4];
   bit half_valid [4][2];
   bit half_loading [4][2];
+  bit half_doubt [4][2];                       // the load may have been ended by a fabric reset
   int half_tag [4][2];
   realtime half_issue [4][2];
   logic [63:0] half_cells [4][2][CELLS];
@@ -132,6 +137,10 @@ module scl_scoreboard (
   initial begin
     for (int s = 0; s < 4; s++) begin
       strict[s] = 1'b0;
+      tracking[s] = 1'b0;
+      rows_uncertain[s] = 1'b0;
+      underrun_unknown[s] = 1'b0;
+      sticky_unknown[s] = 1'b0;
       event_next[s] = 0;
       sofs_since_commit[s] = 0;
       captured_cells[s] = 0;
@@ -169,6 +178,7 @@ module scl_scoreboard (
     for (int h = 0; h < 2; h++) begin
       half_valid[s][h] = 1'b0;
       half_loading[s][h] = 1'b0;
+      half_doubt[s][h] = 1'b0;
       half_tag[s][h] = -1;
       half_issue[s][h] = 0;
       release_open[s][h] = 1'b0;
@@ -181,7 +191,10 @@ module scl_scoreboard (
     for (int s = 0; s < 4; s++) begin
       reset_stripe(s);
       underrun_sticky[s] = 1'b0;
+      sticky_unknown[s] = 1'b0;
       strict[s] = 1'b1;
+      tracking[s] = 1'b0;
+      rows_uncertain[s] = 1'b0;
       event_next[s] = events.size();
     end
     // every register resets to zero with the pixel domain
@@ -198,6 +211,7 @@ module scl_scoreboard (
         active[s] = '0;
         active_known[s] = 1'b1;
         underrun_seen[s] = 1'b0;
+        underrun_unknown[s] = 1'b0;
       end
     end
   endfunction
@@ -215,12 +229,85 @@ module scl_scoreboard (
     rd_stripe = 2'd0;
     for (int s = 0; s < 4; s++) begin
       underrun_seen[s] = 1'b0;
+      underrun_unknown[s] = 1'b0;
       underrun_sticky[s] = 1'b0;
+      sticky_unknown[s] = 1'b0;
     end
   endfunction
 
   function automatic void loosen();
-    for (int s = 0; s < 4; s++) strict[s] = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      strict[s] = 1'b0;
+      tracking[s] = 1'b0;
+    end
+  endfunction
+
+  // Latest time from the fabric reset's assertion to the pixel side's stop of the read staging FIFO.
+  localparam realtime CROSS_DOWN_NS = 40.0;
+
+  // A fabric reset ends every load in flight with LOAD_END(error), and each such row underruns when it is due.
+  // Outputs are not judged until the next resync, since rows written back in part leave DRAM undefined, but the
+  // rows are still followed so that PSTATUS[0] and the STATUS underrun bits stay decidable.
+  function automatic void fabric_reset();
+    for (int s = 0; s < 4; s++) begin
+      tracking[s] = strict[s] || tracking[s];
+      strict[s] = 1'b0;
+      if (!tracking[s]) continue;
+      for (int h = 0; h < 2; h++) begin
+        if (!half_loading[s][h]) continue;
+        case (load_fate(s, h, $realtime))
+          0: begin
+            half_loading[s][h] = 1'b0;
+            half_valid[s][h] = 1'b0;
+            note($sformatf("stripe %0d: load of row %0d in flight at the fabric reset fails", s, half_tag[s][h]));
+          end
+          1: begin
+            half_loading[s][h] = 1'b0;
+            half_valid[s][h] = 1'b1;
+          end
+          default: half_doubt[s][h] = 1'b1;
+        endcase
+      end
+    end
+  endfunction
+
+  // Outcome of a load at a fabric reset at time t: 0 it fails, 1 it had ended, 2 either. A load with a read
+  // accepted but a beat missing or still in the read staging FIFO when the crossing stops is in flight. One with
+  // no read accepted yet may have sent LOAD_START or not, and only a row still missing at its swap is certain.
+  function automatic int load_fate(int s, int h, realtime t);
+    longint beat;
+    realtime latest;
+    bit started;
+    bit missing;
+    bit error;
+    latest = 0;
+    started = 1'b0;
+    missing = 1'b0;
+    error = 1'b0;
+    for (int j = 0; j < int'(raster[s].width) / 8; j++) begin
+      beat = cell_word(raster[s], s, half_tag[s][h], 2 * j) >>> 1;
+      if (scl_tb.u_mem.ar_time.exists(beat) && scl_tb.u_mem.ar_time[beat] > half_issue[s][h]
+          && scl_tb.u_mem.ar_time[beat] <= t) begin
+        started = 1'b1;
+      end
+      if (scl_tb.u_mem.read_time.exists(beat) && scl_tb.u_mem.read_time[beat] > half_issue[s][h]
+          && scl_tb.u_mem.read_time[beat] <= t) begin
+        if (scl_tb.u_mem.drain_time[beat] > latest) latest = scl_tb.u_mem.drain_time[beat];
+        if (scl_tb.u_mem.read_error[beat]) error = 1'b1;
+      end else begin
+        missing = 1'b1;
+      end
+    end
+    if (!missing && !error && latest + LOAD_TAIL_CYCLES * period_ns <= t) return 1;
+    if (started && (missing || error || latest > t + CROSS_DOWN_NS)) return 0;
+    return 2;
+  endfunction
+
+  // A bench limit: a judged stripe fails, a followed one no longer knows its rows for sure.
+  function automatic void undecided(int s, string message);
+    if (tracking[s] && !rows_uncertain[s]) note($sformatf("stripe %0d rows no longer certain, %s", s, message));
+    if (tracking[s]) rows_uncertain[s] = 1'b1;
+    else fail(message);
   endfunction
 
   // REGISTER NOTES
@@ -267,7 +354,12 @@ module scl_scoreboard (
           end
         end
         int'(REG_STATUS): begin
-          for (int s = 0; s < 4; s++) if (data[s]) underrun_sticky[s] = 1'b0;
+          for (int s = 0; s < 4; s++) begin
+            if (data[s]) begin
+              underrun_sticky[s] = 1'b0;
+              sticky_unknown[s] = 1'b0;
+            end
+          end
           if (data[6]) refused_expected = 1'b0;
         end
         int'(REG_WIDTH): top_raster.width = data[10:0];
@@ -353,6 +445,7 @@ module scl_scoreboard (
     half_tag[s][h] = row;
     half_valid[s][h] = 1'b0;
     half_loading[s][h] = 1'b1;
+    half_doubt[s][h] = 1'b0;
     half_issue[s][h] = t_issue;
     for (int c = 0; c < int'(raster[s].width) / 4; c++) begin
       longint word;
@@ -399,9 +492,12 @@ module scl_scoreboard (
     state = load_state(s, h, t);
     half_loading[s][h] = 1'b0;
     half_valid[s][h] = (state == 1);
-    if (state == 2) begin
-      fail($sformatf("bench: stripe %0d row %0d load ended too close to the swap at %0.1f ns to call", s,
-                     half_tag[s][h], t));
+    if (half_doubt[s][h] && state != 0) begin
+      undecided(s, $sformatf("bench: stripe %0d row %0d load may have been ended by the fabric reset", s,
+                             half_tag[s][h]));
+    end else if (state == 2) begin
+      undecided(s, $sformatf("bench: stripe %0d row %0d load ended too close to the swap at %0.1f ns to call", s,
+                             half_tag[s][h], t));
     end
   endfunction
 
@@ -429,8 +525,8 @@ module scl_scoreboard (
     if (elapsed >= (32 + 2 * cells + 8) * period_ns) begin
       // a reload of the same row brings back the same cells, so only another row is in doubt
       if (half_tag[s][h] == row) return 1'b0;
-      fail($sformatf("bench: stripe %0d row %0d asked again %0.1f ns after its release, too close to the reload to call",
-                     s, row, elapsed));
+      undecided(s, $sformatf("bench: stripe %0d row %0d asked again %0.1f ns after its release, too close to the reload to call",
+                             s, row, elapsed));
       return 1'b0;
     end
     half_tag[s][h] = row;
@@ -466,10 +562,17 @@ module scl_scoreboard (
       half_valid[s][active_half[s]] = 1'b0;
       half_loading[s][active_half[s]] = 1'b0;
       half_tag[s][active_half[s]] = row;
-      underrun_sticky[s] = 1'b1;
-      underrun_seen[s] = 1'b1;
-      underrun_total[s]++;
-      note($sformatf("stripe %0d: row %0d underruns (frame %0d)", s, row, frame_number[s]));
+      if (!rows_uncertain[s]) begin
+        underrun_sticky[s] = 1'b1;
+        underrun_seen[s] = 1'b1;
+        underrun_total[s]++;
+        note($sformatf("stripe %0d: row %0d underruns (frame %0d)", s, row, frame_number[s]));
+      end
+    end
+    // with the rows in doubt, any swap may underrun
+    if (rows_uncertain[s]) begin
+      underrun_unknown[s] = 1'b1;
+      sticky_unknown[s] = 1'b1;
     end
     if (previous >= 0) begin
       if (half_valid[s][previous]) write_back(s, previous);
@@ -554,11 +657,11 @@ module scl_scoreboard (
     while (event_next[s] < events.size() && events[event_next[s]].t_request < t_in) begin
       e = events[event_next[s]];
       if (t_in <= e.t_done + REGISTER_WINDOW_NS && e.kind != EV_COMMIT) begin
-        fail($sformatf("bench: stripe %0d pixel at %0.1f ns is too close to a register event at %0.1f ns", s, t_in,
+        undecided(s, $sformatf("bench: stripe %0d pixel at %0.1f ns is too close to a register event at %0.1f ns", s, t_in,
                        e.t_request));
       end
       if (e.kind == EV_COMMIT && !enabled[s] && t_in <= e.t_done + REGISTER_WINDOW_NS) begin
-        fail($sformatf("bench: stripe %0d pixel at %0.1f ns is too close to a commit while disabled", s, t_in));
+        undecided(s, $sformatf("bench: stripe %0d pixel at %0.1f ns is too close to a commit while disabled", s, t_in));
       end
       apply_event(s, e, t_in);
       event_next[s]++;
@@ -650,9 +753,16 @@ module scl_scoreboard (
       counters = line_read[s][cell_index];
     end
 
+    // Outputs of a followed stripe are not judged, and its commit is taken to apply at the first sof that may.
+    if (tracking[s] && (commit_now || commit_maybe)) begin
+      commit_now = 1'b1;
+      commit_maybe = 1'b0;
+      pending_deferred[s] = 1'b0;
+    end
+
     // A stripe that keeps the old set at the sof that must apply the commit is reported once and switched at
     // its next sof, so the rest of the run is still judged.
-    if (commit_now && !pending_deferred[s]) begin
+    if (commit_now && !pending_deferred[s] && !tracking[s]) begin
       decompose(active[s], p.rgb, counters, other, stress_other);
       decompose(pending[s].coeff, p.rgb, counters, wrgb, stress);
       if (wrgb == other) begin
@@ -759,6 +869,8 @@ module scl_scoreboard (
                              expected, last_counters[s]));
             end
           end
+        end else if (tracking[s] && in_pixel.valid) begin
+          void'(step(s, in_pixel, t_in, vo_wrgb[s]));
         end
         if (vo_valid[s] && measuring) begin
           if (vo_sol[s] || vo_sof[s] || !line_measured[s]) begin
@@ -843,12 +955,14 @@ module scl_scoreboard (
     value = '0;
     mask = 32'h0fff_0007;
     value[0] = underrun_seen[s];
+    if (underrun_unknown[s] && !underrun_seen[s]) mask[0] = 1'b0;
+    if (rows_uncertain[s]) mask[27:1] = '0;
     for (int h = 0; h < 2; h++) begin
       value[1 + h] = half_valid[s][h];
       if (half_loading[s][h]) begin
         state = load_state(s, h, $realtime);
         value[1 + h] = (state == 1);
-        if (state == 2) mask[1 + h] = 1'b0;
+        if (state == 2 || (half_doubt[s][h] && state != 0)) mask[1 + h] = 1'b0;
       end
     end
     if (active_half[s] >= 0) value[27:16] = 12'(half_tag[s][active_half[s]]);

@@ -513,6 +513,7 @@ module scl_tb;
     expected[4] = u_mem.r_error_count > status_read_errors_base;
     expected[5] = u_mem.b_error_count > status_write_errors_base;
     expected[6] = u_sb.refused_expected;
+    for (int s = 0; s < 4; s++) if (u_sb.sticky_unknown[s]) data[s] = expected[s];
     if (data[6:0] != expected[6:0]) begin
       fail($sformatf("%s: STATUS[6:0] reads %b, expected %b (refused, write error, read error, underrun 3..0)",
                      what, data[6:0], expected[6:0]));
@@ -555,7 +556,8 @@ module scl_tb;
   realtime hold_release_ns = -1.0;
 
   task automatic pulse_reset(bit pixel, bit fabric, bit register_port, realtime length = RESET_NS);
-    if (pixel || fabric) u_sb.loosen();
+    if (pixel) u_sb.loosen();
+    else if (fabric) u_sb.fabric_reset();
     if (pixel) begin
       rst_pix_n = 1'b0;
       u_host.pixel_reset_start = $realtime;
