@@ -80,7 +80,7 @@ module scl_cbank (
   logic [LAST:2]    start_q;
   logic [LAST:2]    half_q;
   logic [11:2]      apply_q;
-  logic [7:2]       use_q;                      // counters of the active half are valid
+  logic [LAST:2]    use_q;                      // counters of the active half are valid
   logic [7:6]       coalesce_q;                 // same cell as the read one cycle earlier
   logic [LAST:7]    upper_q;                    // cell 8 or above
   logic [LAST:7]    odd_q;                      // odd cell
@@ -122,7 +122,7 @@ module scl_cbank (
 
   always_ff @(posedge clk_pipe) begin
     half_q <= {half_q[LAST-1:2], pixel_half};
-    use_q <= {use_q[6:2], pixel_use};
+    use_q <= {use_q[LAST-1:2], pixel_use};
     cell_q <= {cell_q[5:2], tag_cell};
     upper_q <= {upper_q[LAST-1:7], cell_q[6][8:3] != 6'd0};
     odd_q <= {odd_q[LAST-1:7], cell_q[6][0]};
@@ -613,6 +613,7 @@ module scl_cbank (
   logic             acc_open_q;
   logic             acc_done_q;
   logic             acc_half_q;
+  logic             acc_use_q;                  // the cell's half is valid
   logic             released_q;
   logic             released_now;
   logic             line_end;
@@ -623,7 +624,7 @@ module scl_cbank (
 
   assign cell_next = start_q[16] ? 9'd0 : cell_u_q + 9'd1;
   assign line_end = valid_q[16] && start_q[16];
-  assign capture = enabled && (acc_done_q || (acc_open_q && line_end));
+  assign capture = enabled && acc_use_q && (acc_done_q || (acc_open_q && line_end));
   assign small_cell = cell_u_q[8:3] == 6'd0;
   assign released_now = released_q || col31_q[16];
   assign release_held = col31_q[16];
@@ -691,12 +692,14 @@ module scl_cbank (
       released_q <= 1'b0;
       cell_u_q <= '0;
       acc_half_q <= 1'b0;
+      acc_use_q <= 1'b0;
     end else begin
       acc_done_q <= track_q[16] && last_q[16];
       if (track_q[16] && first_q[16]) begin
         acc_open_q <= 1'b1;
         cell_u_q <= cell_next;
         acc_half_q <= half_q[16];
+        acc_use_q <= use_q[16];
       end else if ((track_q[16] && last_q[16]) || line_end) begin
         acc_open_q <= 1'b0;
       end
