@@ -284,6 +284,7 @@ module scl_cbank (
   logic [63:0]      wb_head_word;
   logic [6:0]       grant_in_q;
   logic [10:0]      grant_sum;
+  logic             wb_clear;
 
   assign wb_want = wb_active_q && wb_grant_q[10:1] != 10'd0 && (wb_count_q == 2'd0 || (wb_count_q == 2'd1 && !wb_read_q));
   assign wb_valid = wb_count_q != 2'd0;
@@ -292,8 +293,12 @@ module scl_cbank (
   assign wb_push_index = wb_head_q ^ (wb_count_q == 2'd1);
   assign grant_sum = wb_grant_q + {4'd0, grant_in_q};
 
+  // Only an ENABLE beat with enable 1 drops the writeback state. A half released before a disable
+  // is still written back, because the top keeps granting it until its last beat.
+  assign wb_clear = take_enable && head_data[27];
+
   always_ff @(posedge clk_bank) begin
-    if (rst || take_enable) begin
+    if (rst || wb_clear) begin
       wb_active_q <= 1'b0;
       wb_half_q <= 1'b0;
       wb_queued_q <= 1'b0;
