@@ -403,6 +403,41 @@
     bring_up(r, random_coeff(), 1, 1'b0);
     for (int l = 0; l < 16; l++) u_src.line(1920, l % 12 == 0, 0, 20);
     finish_scenario("1920 wide");
+    test_disable_in_writeback(r);
+  endtask
+
+  // Disable while row 0 is written back. W is held, so the write staging FIFO fills after eight of the row's
+  // fifteen bursts and the partition stops in the middle of its released half. The half released before the
+  // disable must still reach DRAM whole, STATUS.BUSY must clear, and the block must take a new enable.
+  task automatic test_disable_in_writeback(raster_t r);
+    int bursts;
+    logic [31:0] data;
+    bring_up(r, random_coeff(), 1, 1'b0);
+    for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 1920, l == 0, 0, 20);
+    u_src.wait_done();
+    bursts = u_mem.aw_count;
+    u_mem.w_hold = 1'b1;
+    u_src.line(64, 1'b0, 0, 0);
+    u_src.idle(1500);
+    bursts = u_mem.aw_count - bursts;
+    reg_read(top_reg(REG_STATUS), data);
+    if (bursts < 1 || bursts >= int'(r.width) / 128 || !data[9]) begin
+      fail($sformatf("bench: row 0's writeback is not running at the disable (%0d bursts staged, BUSY %0d)", bursts,
+                     data[9]));
+    end
+    note($sformatf("disable with %0d of %0d bursts of row 0 staged", bursts, int'(r.width) / 128));
+    reg_write(top_reg(REG_CTRL), 32'd0);
+    u_src.idle(300);
+    u_mem.w_hold = 1'b0;
+    wait_streaming_idle("disable during a writeback");
+    light_checks = 1'b1;
+    finish_scenario("disable during a writeback");
+    light_checks = 1'b0;
+
+    bring_up(r, random_coeff(), 1, 1'b0);
+    for (int l = 0; l < 5; l++) u_src.queue(u_src.COMMAND_LINE, 1920, l == 0, 0, 20);
+    u_src.wait_done();
+    finish_scenario("enable after a disable during a writeback");
   endtask
 
   // SOF, LINE LENGTHS AND GAPS
