@@ -13,6 +13,7 @@ all: signoff
 -include flow/techsetup/techsetup.mk
 -include flow/scl_stripe/stripe.mk
 -include flow/scl_top/top.mk
+-include checks.mk
 
 # REFERENCE MODEL
 cases:
@@ -29,3 +30,15 @@ bench-top:
 	$(SIGNOFF) run signoff/scl_top.toml --only lock,design,bench --out build/signoff/ci_top_function
 
 bench: bench-stripe bench-top
+
+# CI
+# The README's test command: model tests, lock, design and bench at both levels, the partition's flow through
+# global placement with its floorplan and scan check, and the early sign-off of both levels.
+ci: test-model bench check-xcheck check-selftest stripe-early top-ci-early
+
+# SIGN-OFF
+signoff-stripe:
+	$(SIGNOFF) run signoff/scl_stripe.toml -j 8
+
+signoff-top:
+	$(SIGNOFF) run signoff/scl_top.toml -j 8
