@@ -1,0 +1,77 @@
+Runs
+====
+
+One line per run that reached a stage worth keeping. WNS and TNS are setup at SS (0.63 V, 100 C) with 5% OCV,
+hold is the worst hold slack at SS / FF, overflow is global-route overflow, DRC is the router's count, area is
+standard-cell area without the macros. A run record (``.rst`` beside this file) gives the cause and fix where a
+run decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - s1
+     - scl_stripe
+     - 9c03595
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 5,817
+     - stripe-synth-sizing
+   * - s4
+     - scl_stripe
+     - 1ae5ac7
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4,633
+     - stripe-synth-sizing
+   * - p1
+     - scl_stripe
+     - 9a6237b
+     - placement (80.0 x 202.5 um core)
+     - +78.6
+     - 0
+     - -4.0 / -8.2
+     - --
+     - --
+     - 5,340 with taps
+     - flow notes
+   * - p2
+     - scl_stripe
+     - 685ec68
+     - global route (74.5 x 187.9 um core)
+     - +22.3
+     - 0
+     - +21.8 / +9.9
+     - 0
+     - --
+     - 5,670
+     - flow notes
+   * - t1
+     - scl_top
+     - 89199d6
+     - global route (trial, scratch partition view)
+     - -192
+     - -12,853
+     - --
+     - 0
+     - stopped
+     - --
+     - top flow notes
