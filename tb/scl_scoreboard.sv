@@ -436,7 +436,8 @@ module scl_scoreboard (
       int'(REG_ROW_STRIDE): if (top_known && data != top_raster.row_stride) fail($sformatf("ROW_STRIDE reads %h", data));
       int'(REG_STRIPE_STRIDE): if (top_known && data != top_raster.stripe_stride) fail($sformatf("STRIPE_STRIDE reads %h", data));
       int'(REG_RD_STRIPE): if (data != {30'd0, rd_stripe}) fail($sformatf("RD_STRIPE reads %h", data));
-      default: ;
+      int'(REG_STATUS), int'(REG_FRAME_COUNT): ;
+      default: if (data != 32'd0) fail($sformatf("top register %h (reserved) reads %h, expected 0", addr, data));
     endcase
   endfunction
 

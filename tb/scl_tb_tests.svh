@@ -664,6 +664,14 @@
     raster_t r;
     coeff_t second;
     logic [31:0] data;
+    logic [31:0] frames_before;
+    logic [11:0] probes [] = '{top_reg(REG_STATUS), top_reg(REG_WIDTH), top_reg(REG_LINES), top_reg(REG_BASE_LO),
+                               top_reg(REG_BASE_HI), top_reg(REG_ROW_STRIDE), top_reg(REG_STRIPE_STRIDE),
+                               top_reg(REG_RD_STRIPE), top_reg(REG_FRAME_COUNT), top_reg(REG_ID), 12'h02c, 12'h3fc,
+                               part_reg(int'(PREG_CR)), part_reg(int'(PREG_THRESH)), part_reg(int'(PREG_TOL)),
+                               part_reg(11), part_reg(int'(PREG_PSTATUS)), part_reg(13), part_reg('h3f),
+                               part_reg('h40 + SEGMENTS), part_reg('h70 + SEGMENTS - 1), part_reg('h7f),
+                               part_reg('h80), part_reg('hff), 12'h800, 12'hab4, 12'hffc};
     watchdog_ns = 800000.0;
     r = make_raster(64, 16, 40'h00_0c00_0000);
     bring_up(r, random_coeff(), 1, 1'b1);
@@ -671,6 +679,17 @@
     // first frame after enable, then the map with rows never written back
     frames(1, 64, 16, 100, 0, 300);
     finish_scenario("first frame after enable");
+
+    // all ones to every kind of address with video stopped: unused bits, read-only, unused and reserved
+    // offsets keep their values or read 0
+    reg_read(top_reg(REG_FRAME_COUNT), frames_before);
+    foreach (probes[i]) begin
+      reg_write(probes[i], 32'hffff_ffff);
+      reg_read(probes[i], data);
+    end
+    reg_expect(top_reg(REG_FRAME_COUNT), frames_before, 32'hffff_ffff, "FRAME_COUNT after a write");
+    reg_expect(top_reg(REG_CTRL), 32'd0, 32'hffff_ffff, "CTRL after the probes");
+    program_raster(r);
 
     // register traffic to every partition with video stopped
     second = random_coeff();
