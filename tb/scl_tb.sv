@@ -539,6 +539,7 @@ module scl_tb;
   task automatic run_finish_scenario(string what);
     wait_streaming_idle(what);
     u_src.idle(100);
+    u_sb.flush();
     check_status(what);
     if (!light_checks) check_pstatus(what);
     reg_write(top_reg(REG_CTRL), 32'd0);

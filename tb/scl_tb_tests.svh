@@ -198,6 +198,7 @@
     int span;
     int first_pass;
     int first_k;
+    int held_read;
     watchdog_ns = 2000000.0;
     r = make_raster(32, 8, 40'h00_0500_0000);
     bring_up(r, random_coeff(), 1, 1'b1);
@@ -211,16 +212,19 @@
       pass = order[step];
       pixel = (pass >= 2);
       write = (pass % 2 == 0);
-      span = (pass == 4) ? 2 : write ? 10 : 12;
+      span = (pass == 4) ? 3 : write ? 10 : 12;
       for (int k = (step == first_pass) ? first_k : 0; k < span; k++) begin
-        scenario = (pass == 4) ? $sformatf("pixel reset with a staged burst (%0d), ", k)
+        scenario = (pass == 4) ? $sformatf("pixel reset with a held burst (%0d), ", k)
                                : $sformatf("%s reset %0d clk_fab cycles after an %s, ", pixel ? "pixel" : "fabric", k,
                                            write ? "AW" : "AR");
         bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
         start_background(32, 8);
         // k = 1 holds W after its AW was taken, so the pixel reset meets an issued AW with its beats still staged:
         // the burst must complete and the reset end (row-streaming model, trace E, BREAK_PIX_CLEAR=1)
-        if (pass == 4) begin
+        if (pass == 4 && k == 2) begin
+          u_mem.b_hold = 1'b1;
+          while (u_mem.b_queue.size() == 0) @(posedge clk_fab);
+        end else if (pass == 4) begin
           if (k == 0) u_mem.aw_hold = 1'b1;
           else u_mem.w_hold = 1'b1;
           while (!(k == 0 ? m_axi_awvalid : m_axi_wvalid)) @(posedge clk_fab);
@@ -232,12 +236,22 @@
         end
         pulse_reset(pixel, !pixel, 1'b0);
         hold_release_ns = -1.0;
+        // A B response held past the port reset keeps the pixel domain in reset, so an access raised at once
+        // waits for it.
+        if (pass == 4 && k == 2) begin
+          held_read = queue_access(1'b0, top_reg(REG_ID), 32'd0);
+          #2000.0;
+          if (access_served > held_read) fail("ID read served while the pixel domain still waits for a B response");
+          u_mem.b_hold = 1'b0;
+          wait_access(held_read, data);
+          if (data != ID_VALUE) fail($sformatf("ID read after a held B response returns %h", data));
+        end
         reg_read(top_reg(REG_ID), data);
         stop_background();
         bring_up(r, pixel ? '0 : coeff, 1, pixel, 1'b1, 1'b0);
         frames(1, 32, 8, 48, 0, 100);
         if (pass == 4) begin
-          finish_scenario($sformatf("pixel reset with a staged write burst held at %s", k == 0 ? "AW" : "W"));
+          finish_scenario($sformatf("pixel reset with a write burst held at %s", k == 0 ? "AW" : k == 1 ? "W" : "B"));
         end else begin
           finish_scenario($sformatf("%s reset %0d clk_fab cycles after an %s", pixel ? "pixel" : "fabric", k,
                                     write ? "AW" : "AR"));
@@ -392,6 +406,13 @@
     end
     finish_scenario("32x8, rows without blanking");
 
+    // 34 cell rows, so row tags and row addresses use six bits
+    r = make_raster(32, 136, 40'h00_0e00_0000);
+    bring_up(r, random_coeff(), 1, 1'b0);
+    frames(1, 32, 136, 128, 0, 300);
+    frames(1, 32, 8, 128, 0, 300);
+    finish_scenario("32x136");
+
     // 160 pixels: bursts of 16 and 4 beats, rows that end at 4 KB boundaries, 40-bit base, gaps between stripes
     r = make_raster(160, 12, 40'hA5_1234_5F00, 64, 256);
     bring_up(r, random_coeff(), 1, 1'b0);
@@ -433,11 +454,46 @@
     light_checks = 1'b1;
     finish_scenario("disable during a writeback");
     light_checks = 1'b0;
+    test_fabric_reset_in_writeback(r);
+  endtask
 
+  // The next enable streams and judges row 0, and then a fabric reset meets its writeback. The sequencer grants
+  // the rest of the running writeback and drops its beats, so no write of that stripe's row 0 may follow the
+  // reset.
+  task automatic test_fabric_reset_in_writeback(raster_t r);
+    longint first_word;
+    int stripe;
+    int written_before;
+    int written_after;
     bring_up(r, random_coeff(), 1, 1'b0);
-    for (int l = 0; l < 5; l++) u_src.queue(u_src.COMMAND_LINE, 1920, l == 0, 0, 20);
+    for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 1920, l == 0, 0, 20);
+    u_src.queue(u_src.COMMAND_LINE, 64, 1'b0, 0, 20);
+    wait_axi_request(1'b1);
+    wait_axi_request(1'b1);
+    first_word = u_mem.last_aw_addr >>> 3;
+    stripe = int'((first_word - (longint'(r.base) >>> 3)) / (longint'(r.stripe_stride) >>> 3));
+    pulse_reset(1'b0, 1'b1, 1'b0);
+    written_before = 0;
+    for (int c = 0; c < int'(r.width) / 4; c++) begin
+      if (u_mem.write_count.exists(cell_word(r, stripe, 0, c))) written_before++;
+    end
     u_src.wait_done();
-    finish_scenario("enable after a disable during a writeback");
+    wait_streaming_idle("fabric reset during a writeback");
+    written_after = 0;
+    for (int c = 0; c < int'(r.width) / 4; c++) begin
+      if (u_mem.write_count.exists(cell_word(r, stripe, 0, c))) written_after++;
+    end
+    note($sformatf("fabric reset during the writeback of stripe %0d row 0: %0d of %0d cells written", stripe,
+                   written_before, int'(r.width) / 4));
+    if (written_before == 0 || written_before == int'(r.width) / 4) begin
+      fail($sformatf("bench: stripe %0d row 0 not in the middle of its writeback at the fabric reset", stripe));
+    end
+    if (written_after != written_before) begin
+      fail($sformatf("stripe %0d row 0: %0d cells written after a fabric reset that met its writeback", stripe,
+                     written_after - written_before));
+    end
+    bring_up(r, random_coeff(), 1, 1'b0);
+    finish_scenario("enable after a fabric reset during a writeback");
   endtask
 
   // SOF, LINE LENGTHS AND GAPS
