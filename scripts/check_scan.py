@@ -80,6 +80,11 @@ def as_verilog(path, work, level):
     return netlist
 
 
+def stale(netlist, report):
+    if Path(report).stat().st_mtime > Path(netlist).stat().st_mtime + 60:
+        raise CheckError(f"{report} is newer than {netlist}: the flow is running again")
+
+
 def default_netlist(level):
     signoff = ROOT / "build/signoff" / level / "layout/final.v"
     results = ROOT / "build" / level / "results/asap7" / level / "base"
@@ -152,7 +157,10 @@ def main():
     stripe_lengths = chain_lengths(args.stripe_chains or reports.format("scl_stripe"))
     if set(stripe_lengths) != set(range(STRIPE_CHAINS)):
         raise CheckError(f"the partition's chain report has chains {sorted(stripe_lengths)}")
-    stripe = as_verilog(args.stripe_netlist or default_netlist("scl_stripe"), work, "scl_stripe")
+    stripe_source = args.stripe_netlist or default_netlist("scl_stripe")
+    if not args.stripe_chains:
+        stale(stripe_source, reports.format("scl_stripe"))
+    stripe = as_verilog(stripe_source, work, "scl_stripe")
 
     broken = 0
     if "scl_stripe" in args.level:
@@ -165,7 +173,10 @@ def main():
             if chain not in top_lengths:
                 raise CheckError(f"the top's chain report has no chain {chain}")
             expected[chain] = top_lengths[chain]
-        top = as_verilog(args.top_netlist or default_netlist("scl_top"), work, "scl_top")
+        top_source = args.top_netlist or default_netlist("scl_top")
+        if not args.top_chains:
+            stale(top_source, reports.format("scl_top"))
+        top = as_verilog(top_source, work, "scl_top")
         broken += simulate(work, "scl_top", [stripe, top], expected, args.timeout)
     finish(NAME, broken <= LIMIT, broken, LIMIT)
 

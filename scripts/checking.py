@@ -95,10 +95,11 @@ STAGES = ["6_final.odb", "6_1_fill.odb", "5_route.odb", "5_3_fillcell.odb", "5_2
 
 
 def latest_database(results):
-    for stage in STAGES:
-        if (Path(results) / stage).is_file():
-            return Path(results) / stage
-    raise CheckError(f"no placed database (3_3_place_gp.odb or later) in {results}")
+    # The newest file wins, so that a later stage left over from an earlier run is not read during a new one.
+    found = [Path(results) / stage for stage in STAGES if (Path(results) / stage).is_file()]
+    if not found:
+        raise CheckError(f"no placed database (3_3_place_gp.odb or later) in {results}")
+    return max(reversed(found), key=lambda path: path.stat().st_mtime)
 
 
 def census(path, timeout=600):
