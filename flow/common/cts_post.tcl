@@ -69,6 +69,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SCL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(SCL_PORT_SKEW)]} {
+  source $::env(SCL_ROOT)/flow/common/cts_ports.tcl
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # HOLD REPAIR

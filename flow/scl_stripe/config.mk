@@ -57,8 +57,8 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(SCL_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(SCL_ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Small leaf clusters and balanced levels: the first tree spread 84 ps inside one gated branch.
-export SCL_CTS_ARGS = -balance_levels -sink_clustering_size 15 -sink_clustering_max_diameter 20
+# Port registers within 10 ps of the mean clock arrival, inside the partition's 15 ps budget.
+export SCL_PORT_SKEW = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

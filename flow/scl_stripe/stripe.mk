@@ -36,7 +36,7 @@ STRIPE_MACRO_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/macros.tcl
 STRIPE_PDN_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/pdn.tcl
 STRIPE_PLACE_INPUTS = $(STRIPE_ROOT)/flow/common/scan_stitch.tcl
 STRIPE_DETAIL_PLACE_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_detail_place.tcl
-STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl)
+STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl cts_ports.tcl)
 STRIPE_GRT_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_global_route.tcl
 STRIPE_FINAL_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_final_report.tcl
 
