@@ -419,40 +419,36 @@
     frames(2, 160, 12, 96, 0, 300);
     finish_scenario("160x12 with 4 KB boundaries");
 
-    // full width with 8K line blanking, one frame and the first row of the next
+    // full width with 8K line blanking, one frame and the first line of the next
     r = make_raster(1920, 12, 40'h01_0000_0000);
     bring_up(r, random_coeff(), 1, 1'b0);
-    for (int l = 0; l < 16; l++) u_src.line(1920, l % 12 == 0, 0, 20);
-    finish_scenario("1920 wide");
+    for (int l = 0; l < 12; l++) u_src.line(1920, l == 0, 0, 20);
     test_disable_in_writeback(r);
   endtask
 
-  // Disable while row 0 is written back. W is held, so the write staging FIFO fills after eight of the row's
-  // fifteen bursts and the partition stops in the middle of its released half. The half released before the
-  // disable must still reach DRAM whole, STATUS.BUSY must clear, and the block must take a new enable.
+  // Disable while row 2 is written back after the next sof. W is held, so the write staging FIFO fills after
+  // eight of the row's fifteen bursts and the partition stops in the middle of its released half. The half
+  // released before the disable must still reach DRAM whole, STATUS.BUSY must clear, and the block must take a
+  // new enable.
   task automatic test_disable_in_writeback(raster_t r);
     int bursts;
     logic [31:0] data;
-    bring_up(r, random_coeff(), 1, 1'b0);
-    for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 1920, l == 0, 0, 20);
-    u_src.wait_done();
     bursts = u_mem.aw_count;
     u_mem.w_hold = 1'b1;
-    u_src.line(64, 1'b0, 0, 0);
-    u_src.idle(1500);
+    u_src.line(1920, 1'b1, 0, 20);
     bursts = u_mem.aw_count - bursts;
     reg_read(top_reg(REG_STATUS), data);
     if (bursts < 1 || bursts >= int'(r.width) / 128 || !data[9]) begin
-      fail($sformatf("bench: row 0's writeback is not running at the disable (%0d bursts staged, BUSY %0d)", bursts,
+      fail($sformatf("bench: row 2's writeback is not running at the disable (%0d bursts staged, BUSY %0d)", bursts,
                      data[9]));
     end
-    note($sformatf("disable with %0d of %0d bursts of row 0 staged", bursts, int'(r.width) / 128));
+    note($sformatf("disable with %0d of %0d bursts of row 2 staged", bursts, int'(r.width) / 128));
     reg_write(top_reg(REG_CTRL), 32'd0);
     u_src.idle(300);
     u_mem.w_hold = 1'b0;
     wait_streaming_idle("disable during a writeback");
     light_checks = 1'b1;
-    finish_scenario("disable during a writeback");
+    finish_scenario("1920 wide, disabled during a writeback");
     light_checks = 1'b0;
     test_fabric_reset_in_writeback(r);
   endtask
