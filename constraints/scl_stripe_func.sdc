@@ -28,11 +28,10 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # LOADS AND DRIVERS
-set data_inputs [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 # The partition views are written without drivers, because write_timing_model adds the driving cell to every arc.
 if {![info exists ::env(SCL_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # DERATES
