@@ -42,3 +42,8 @@ signoff-stripe:
 
 signoff-top:
 	$(SIGNOFF) run signoff/scl_top.toml -j 8
+
+# Idle power: the power check again, on the bench's idle run.
+signoff-idle:
+	$(SIGNOFF) run signoff/scl_stripe.toml -D workload=idle --only power --out build/signoff/scl_stripe-idle
+	$(SIGNOFF) run signoff/scl_top.toml -D workload=idle --only power --out build/signoff/scl_top-idle

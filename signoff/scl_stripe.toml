@@ -2,6 +2,12 @@ include = "signoff/scl_stripe.limits.toml"
 design = "designs/scl_stripe.json"
 patience = 4
 
+[vars]
+workload = "workload"
+
+[power]
+workload = "test=$workload"
+
 [files]
 synth = "build/scl_stripe/results/asap7/scl_stripe/base/1_2_yosys.v"
 odb = "build/scl_stripe/results/asap7/scl_stripe/base/6_final.odb"

@@ -2,6 +2,12 @@ include = "signoff/scl_top.limits.toml"
 design = "design.json"
 patience = 6
 
+[vars]
+workload = "workload"
+
+[power]
+workload = "test=$workload"
+
 [files]
 synth = "build/scl_top/results/asap7/scl_top/base/1_2_yosys.v"
 odb = "build/scl_top/results/asap7/scl_top/base/6_final.odb"
