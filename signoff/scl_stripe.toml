@@ -25,6 +25,11 @@ sdc = ["constraints/scl_stripe_shift.sdc"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# The bench builds the top around the partition, so the staging SRAM needs its model here too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 # PORT BUDGETS
 # Pixel ports get the top's outside budgets plus the channel wire; stripe ports are register to register.
 [[timing.port]]
