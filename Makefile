@@ -24,10 +24,10 @@ test-model:
 
 # FUNCTION
 bench-stripe:
-	$(SIGNOFF) run signoff/scl_stripe.toml --only lock,design,bench --out build/signoff/ci_stripe_function
+	$(SIGNOFF) run signoff/scl_stripe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_stripe_function
 
 bench-top:
-	$(SIGNOFF) run signoff/scl_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/scl_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
 
 bench: bench-stripe bench-top
 
