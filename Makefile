@@ -37,6 +37,16 @@ bench: bench-stripe bench-top
 ci: test-model bench check-xcheck check-selftest stripe-early top-ci-early
 
 # SIGN-OFF
+# Every level from its sources to GDS and views, then the sign-off command and the project's own checks. Each
+# step runs even when an earlier one fails, and the target fails if any did.
+signoff: stripe-views top-views
+	status=0; \
+	$(SIGNOFF) run signoff/scl_stripe.toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/scl_top.toml -j 8 || status=1; \
+	$(MAKE) signoff-idle || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 signoff-stripe:
 	$(SIGNOFF) run signoff/scl_stripe.toml -j 8
 
@@ -47,3 +57,15 @@ signoff-top:
 signoff-idle:
 	$(SIGNOFF) run signoff/scl_stripe.toml -D workload=idle --only power --out build/signoff/scl_stripe-idle
 	$(SIGNOFF) run signoff/scl_top.toml -D workload=idle --only power --out build/signoff/scl_top-idle
+
+# HAND-OFF VIEWS
+# The top's GDS (partitions merged), abstract, timing views per corner, netlist, parasitics and constraints.
+TOP_VIEW_DIR = build/scl_top/results/asap7/scl_top/base
+views: top-views
+	mkdir -p build/views
+	cp $(TOP_VIEW_DIR)/6_final.gds build/views/scl_top.gds
+	cp $(TOP_VIEW_DIR)/scl_top.lef build/views/scl_top.lef
+	cp $(TOP_VIEW_DIR)/scl_top_slow.lib $(TOP_VIEW_DIR)/scl_top_typical.lib $(TOP_VIEW_DIR)/scl_top_fast.lib build/views/
+	cp $(TOP_VIEW_DIR)/6_final.v build/views/scl_top.v
+	cp $(TOP_VIEW_DIR)/6_final.spef build/views/scl_top.spef
+	cp constraints/scl_top_func.sdc constraints/scl_top_shift.sdc build/views/
