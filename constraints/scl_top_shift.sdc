@@ -17,14 +17,20 @@ set_case_analysis 1 [get_ports scan_en]
 
 # LOADS AND DRIVERS
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The top's views are written without drivers, because write_timing_model adds the driving cell to every arc.
+if {![info exists ::env(SCL_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # DERATES
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-# The staging SRAM Liberty has a typical view only.
+# The top's views carry no general derate, because whoever reads them derates their arcs.
+if {![info exists ::env(SCL_VIEWS)]} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+}
+# The staging SRAM Liberty has a typical view only, and no reader of the views can derate it.
 set staging [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
 set_timing_derate -early 0.90 -cell_delay $staging
 set_timing_derate -late 1.10 -cell_delay $staging

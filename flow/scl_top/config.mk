@@ -6,28 +6,43 @@ export DESIGN_NAME = scl_top
 export DESIGN_NICKNAME = scl_top
 export PLATFORM = asap7
 
-TOP_RTL_DEFAULT = $(addprefix $(TOP_ROOT)/rtl/,scl_pkg.sv scl_icg.sv scl_sync.sv scl_sram_2c.sv) \
-  $(filter-out %/scl_pkg.sv %/scl_icg.sv %/scl_sync.sv %/scl_sram_2c.sv,$(sort $(wildcard \
-  $(addprefix $(TOP_ROOT)/rtl/,scl_top*.sv scl_reg_if*.sv scl_regfile*.sv scl_stream_seq*.sv scl_axi_master*.sv \
-  scl_stage_fifo*.sv scl_cmd_fifo*.sv scl_rst_sync*.sv scl_chan_*.sv scl_port_*.sv))))
+TOP_RTL_ROOT = $(TOP_ROOT)
+include $(TOP_ROOT)/flow/scl_top/rtl.mk
 export VERILOG_FILES = $(if $(TOP_RTL),$(TOP_RTL),$(TOP_RTL_DEFAULT))
 export SDC_FILE = $(TOP_ROOT)/constraints/scl_top_func.sdc
 export SCL_SDC = $(SDC_FILE)
 
 # PARTITION AND STAGING VIEWS
-# The partition is a hardened block: its LEF and one Liberty view a corner come from its own flow.
+# The partition is a hardened block: its LEF and one Liberty view a corner come from its own flow. For the
+# early check alone, TOP_STRIPE_BLACK_BOX synthesizes the top with the partition as a black box of its RTL's
+# ports. TOP_STRIPE_RTL names the partition's sources, which the front end reads whole, with its SRAM's view.
 TOP_STRIPE_VIEWS ?= $(TOP_ROOT)/build/scl_stripe/results/asap7/scl_stripe/base
 STAGING_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+ifeq ($(TOP_STRIPE_BLACK_BOX),1)
+export VERILOG_FILES := $(sort $(VERILOG_FILES) $(TOP_STRIPE_RTL))
+export SYNTH_BLACKBOXES = scl_stripe
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(STAGING_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+TOP_STRIPE_LIBS =
+else
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_STRIPE_VIEWS)/scl_stripe.lef
 export ADDITIONAL_LIBS = $(STAGING_LIB) $(TOP_STRIPE_VIEWS)/scl_stripe_slow.lib
-export GDS_ALLOW_EMPTY = fake.*
+TOP_STRIPE_LIBS = $(TOP_STRIPE_VIEWS)/scl_stripe_
+export SCL_STRIPE_LIB_SLOW = $(TOP_STRIPE_VIEWS)/scl_stripe_slow.lib
+endif
+# The staging SRAMs have no layout. The partition's GDS is merged where its flow has written one; a scratch
+# abstract has none, and its cells are then left empty too.
+TOP_STRIPE_GDS = $(wildcard $(TOP_STRIPE_VIEWS)/6_final.gds)
+export ADDITIONAL_GDS = $(TOP_STRIPE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(TOP_STRIPE_GDS),fake.*,fake.*|scl_stripe)
 
 # CORNERS
 # Setup is judged at SS, hold at SS and FF. The staging SRAM has one typical view, loaded at both corners.
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) $(TOP_STRIPE_VIEWS)/scl_stripe_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) $(TOP_STRIPE_VIEWS)/scl_stripe_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STAGING_LIB) $(addsuffix slow.lib,$(TOP_STRIPE_LIBS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STAGING_LIB) $(addsuffix fast.lib,$(TOP_STRIPE_LIBS))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(STAGING_LIB) $(addsuffix typical.lib,$(TOP_STRIPE_LIBS))
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # TECHNOLOGY SET-UP
@@ -44,6 +59,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = $(shell echo $$((909 - $(TECHSETUP_SETUP_MARGIN_SYNTHESIS_PS))))
+# Register groups of eight or more that share an enable get an ICG in place of a hold mux each. The scan swap
+# joins their test enables to scan_en.
+export SYNTH_SCRIPT = $(TOP_ROOT)/flow/synth/synth_clockgate.tcl
+export SCL_CLOCKGATE_MIN = 8
 
 # FLOORPLAN
 export TOP_FLOORPLAN_TCL = $(TOP_ROOT)/build/scl_top/floorplan/floorplan.tcl
@@ -67,11 +86,15 @@ export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/scl_top/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# The flow's own repair after the tree is skipped: the hook reads the SDC again with the tree built, so that
-# port budgets count from the mean clock arrival, and repairs hold with the techsetup's hold cells.
+# The macros' clock pins are detached for the builder and joined again after it: the staging SRAMs to their
+# register trees, the partitions to their own delayed feeds. The flow's own repair is skipped: the hook reads
+# the SDC again with the tree built, so that port budgets count from the mean clock arrival, and repairs hold
+# with the techsetup's hold cells.
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/scl_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/scl_top/post_cts.tcl
 export TECHSETUP_HOLD_CELLS
+export TECHSETUP_CTS_ROOT_BUF
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

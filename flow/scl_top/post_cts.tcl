@@ -1,14 +1,462 @@
-# PORT BUDGETS AFTER THE TREE
-# The SDC is read again with the tree built, so that the port delays count from the mean clock arrival.
-set ::clock_tree_built 1
-source $::env(SCL_SDC)
-estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+set ::top_block [ord::get_db_block]
+set ::top_dbu [$::top_block getDbUnitsPerMicron]
+set ::top_delay_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set ::top_feed_buffer [lindex $::env(CTS_BUF_LIST) end-1]
+set ::top_report [open $::env(REPORTS_DIR)/clock_balance.rpt w]
 
-# SETUP REPAIR
+proc top_log {text} {
+  puts "cts: $text"
+  puts $::top_report $text
+}
+
+proc top_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc top_is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc top_is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc top_is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc top_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($::top_dbu)}] [expr {$y / double($::top_dbu)}]]
+}
+
+# Nets below a clock net, through tree buffers, that drive registers.
+proc top_tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[top_is_buffer $inst]} {
+        set output [top_driver_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[top_is_register $inst]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc top_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Register clock pins below a clock net, through tree buffers and clock gates.
+proc top_tree_registers {root} {
+  set pins {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[top_is_register $inst]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[top_is_buffer $inst] || ([top_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [top_driver_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Clock arrival of a rising edge at a pin, midway between early and late, in ps.
+proc top_arrival {pin corner} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  if {![dict exists $times clk_pix $corner]} {
+    error "no clk_pix arrival at $pin"
+  }
+  return [sta::time_sta_ui [dict get $times clk_pix $corner]]
+}
+
+proc top_mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [top_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc top_update {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# A clock buffer right in front of a load pin, beside it. The buffer is made in odb, because the resizer's
+# insert_buffer crashes on the hierarchical netlist (signal 11 in makeNewInstName).
+proc top_insert_buffer {iterms cell name location} {
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $::top_block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $::top_block "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign $location x y
+  $buffer setLocation [expr {round($x * $::top_dbu)}] [expr {round($y * $::top_dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc top_delay_pin {pin cell} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  top_insert_buffer [list $iterm] $cell "clock_delay_[incr ::top_buffer_count]" [top_location $iterm]
+}
+set ::top_buffer_count 0
+
+# Buffers of one step each that stay under a delay, at least one: the last is judged again after an update.
+proc top_buffers_for {delay step} {
+  return [expr {max(1, int($delay / max($step, 4.0)))}]
+}
+
+# LEAF BALANCE
+# The builder balances the registers behind the root gates coarsely and puts those behind the register-group
+# gates about 80 ps earlier, so the top's clk_pix registers spread over about 190 ps at SS. Every leaf net is
+# brought up to the arrival that 90% of the registers reach: delay buffers go in front of the leaf's driver
+# (a tree buffer or a clock gate) until the leaf's mean is within half a buffer's delay of that target. Leaves
+# that come out later stay as they are.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set port_net [[$::top_block findBTerm clk_pix] getNet]
+set root_gates {}
+set pending [list $port_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[top_is_gate $inst]} {
+      lappend root_gates $inst
+    } elseif {[top_is_buffer $inst] && [[top_driver_of $inst] getNet] ne "NULL"} {
+      lappend pending [[top_driver_of $inst] getNet]
+    }
+  }
+}
+
+# Leaf nets of the whole clk_pix tree, through the gates, in order from the root, with their register clock
+# pins and the pin in front of their driver. A leaf below one delayed in the same pass waits for the next.
+set leaves {}
+set parents {}
+set pending [list $port_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[top_is_register $inst]} {
+      lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[top_is_buffer $inst] || ([top_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      # Dummy loads that balance the tree drive no net.
+      set child [[top_driver_of $inst] getNet]
+      if {$child ne "NULL"} {
+        dict set parents [$child getName] [$net getName]
+        lappend pending $child
+      }
+    }
+  }
+  set driver [top_driver $net]
+  if {[llength $registers] && $driver ne "NULL"} {
+    set driver_inst [$driver getInst]
+    set input [expr {[top_is_gate $driver_inst] ? "CLK" : "A"}]
+    dict set leaves [$net getName] [list "[$driver_inst getName]/$input" $registers]
+  }
+}
+
+top_update
+set arrivals {}
+dict for {net leaf} $leaves {
+  foreach pin [lindex $leaf 1] {
+    lappend arrivals [top_arrival $pin slow]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+top_log [format "leaves: %d with %d registers, %.1f to %.1f ps at SS, target %.1f ps" [dict size $leaves] \
+  [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
+# Register-group gates first: delay put in front of such a gate also moves its clock check later, which its
+# enable path needs, where delay on its leaves would not.
+set gates 0
+foreach net [dict keys $parents] {
+  set driver [top_driver [$::top_block findNet $net]]
+  if {$driver eq "NULL" || ![top_is_gate [$driver getInst]] || [$driver getInst] in $root_gates} {
+    continue
+  }
+  set gate [[$driver getInst] getName]
+  set late [lindex [lsort -real [lmap pin [top_tree_registers [$::top_block findNet $net]] {top_arrival $pin slow}]] \
+    end-[expr {[llength [top_tree_registers [$::top_block findNet $net]]] / 10}]]
+  set buffers [expr {int(($target - $late) / 20.0)}]
+  for {set index 0} {$index < $buffers} {incr index} {
+    top_delay_pin $gate/CLK $::top_delay_buffer
+  }
+  incr gates [expr {$buffers > 0}]
+}
+top_log "register-group gates delayed: $gates"
+
+set steps {}
+set moved {}
+for {set pass 0} {$pass < 16} {incr pass} {
+  top_update
+  set count 0
+  set previous $moved
+  set moved {}
+  dict for {net leaf} $leaves {
+    lassign $leaf input registers
+    set mean [top_mean_arrival $registers slow]
+    if {[dict exists $previous $net]} {
+      dict set steps $net [expr {($mean - [lindex [dict get $previous $net] 0]) / [lindex [dict get $previous $net] 1]}]
+    }
+    set step [expr {[dict exists $steps $net] ? [dict get $steps $net] : 20.0}]
+    set above $net
+    set shifted 0
+    while {[dict exists $parents $above]} {
+      set above [dict get $parents $above]
+      if {[dict exists $moved $above]} {
+        set shifted 1
+      }
+    }
+    if {!$shifted && $target - $mean > max($step, 4.0) / 2.0} {
+      set buffers [top_buffers_for [expr {$target - $mean}] $step]
+      for {set index 0} {$index < $buffers} {incr index} {
+        top_delay_pin $input $::top_delay_buffer
+      }
+      dict set moved $net [list $mean $buffers]
+      incr count
+    }
+  }
+  top_log "leaf pass $pass: delayed $count leaves"
+  if {!$count} {
+    break
+  }
+}
+top_update
+set arrivals [lsort -real [lmap pin [concat {*}[lmap leaf [dict values $leaves] {lindex $leaf 1}]] {top_arrival $pin slow}]]
+set count [llength $arrivals]
+top_log [format "leaves balanced: %.1f, %.1f, %.1f, %.1f ps at SS (least, 10%%, 90%%, most), %d delay buffers" \
+  [lindex $arrivals 0] [lindex $arrivals [expr {$count / 10}]] [lindex $arrivals [expr {$count * 9 / 10}]] \
+  [lindex $arrivals end] $::top_buffer_count]
+
+# ROOT GATE ENABLES
+# A root gate's clock arrives about 400 ps before the registers behind it, and its enable register sits on
+# one of their leaves, so the gate's enable check missed by 245 ps. The registers that start the enable move to
+# the gate's own output net: they stay behind the same gate and launch that much earlier.
+foreach gate $root_gates {
+  set gated [[top_driver_of $gate] getNet]
+  foreach start [get_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![top_is_register $inst]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq $gated} {
+      continue
+    }
+    # The register moves beside the gate too: its clock wire would otherwise load the weak gate output and
+    # delay every register behind the gate (by 110 ps at SS when it stayed in place).
+    $clock disconnect
+    $clock connect $gated
+    $inst setLocation {*}[$gate getLocation]
+    top_log "[$inst getName] now clocked from [$gated getName], the output of [$gate getName]"
+  }
+}
+
+# SRAM CLOCK PINS
+# Each staging SRAM clock joins the leaf net of its former clock net's tree whose driver lies nearest.
+set partition_pins {}
+foreach entry $::top_macro_clocks {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$::top_block findInst $inst_name] findITerm $pin_name]
+  if {$pin_name eq "clk_pix"} {
+    lappend partition_pins $iterm
+    continue
+  }
+  set leaves [top_tree_leaves [$::top_block findNet $net_name]]
+  if {![llength $leaves]} {
+    error "the clock net $net_name of $inst_name reaches no register"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    set driver [top_driver $leaf]
+    set distance 0
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  top_log "$inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double($::top_dbu)}]] um from its driver"
+}
+
+# PARTITION CLOCK FEEDS
+# Each partition's registers must arrive at the top registers' mean, so its clock pin is fed at that mean less
+# the partition's own insertion, which its Liberty view gives as the early and late clock tree paths (their
+# middle is taken). One strong buffer at the clock port drives a buffer beside each partition pin; delay
+# buffers are then added in front of a pin until it is within half a buffer of its target. If the partitions
+# come out late, the top's root gates are delayed instead.
+set liberty [read [set file [open $::env(SCL_STRIPE_LIB_SLOW)]]]
+close $file
+set paths {}
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  set pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\("([-0-9.]+)"}]
+  if {![regexp $pattern $liberty -> value]} {
+    error "no $type of clk_pix in $::env(SCL_STRIPE_LIB_SLOW)"
+  }
+  lappend paths $value
+}
+set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+top_log "partition insertion at SS: [lindex $paths 0] to [lindex $paths 1] ps, middle [format %.1f $insertion] ps"
+
+# The feed taps the trunk after its first buffer: the port's own driver is weak, and every load on the port
+# net slowed the whole tree (by 136 ps at SS when the feed hung there).
+set tap_net $port_net
+set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $loads] == 1 && [top_is_buffer [[lindex $loads 0] getInst]]} {
+  set tap_net [[top_driver_of [[lindex $loads 0] getInst]] getNet]
+}
+top_log "partition feed taps [$tap_net getName]"
+foreach iterm $partition_pins {
+  $iterm connect $tap_net
+}
+set partition_names {}
+foreach iterm $partition_pins {
+  lappend partition_names "[[$iterm getInst] getName]/clk_pix"
+}
+set port_box [lindex [[lindex [[$::top_block findBTerm clk_pix] getBPins] 0] getBoxes] 0]
+set root_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $::top_dbu}] 3.0]
+if {[top_driver $tap_net] ne "NULL"} {
+  set root_location [top_location [top_driver $tap_net]]
+}
+top_insert_buffer $partition_pins $::env(TECHSETUP_CTS_ROOT_BUF) stripe_clock_root $root_location
+foreach iterm $partition_pins {
+  lassign [top_location $iterm] x y
+  top_insert_buffer [list $iterm] $::top_feed_buffer "stripe_clock_[[$iterm getInst] getName]" \
+    [list $x [expr {$y - 2.0}]]
+}
+
+set ::top_registers [top_tree_registers $port_net]
+set steps {}
+set moved_pins {}
+for {set pass 0} {$pass < 40} {incr pass} {
+  top_update
+  set top_mean [mean_clock_arrival clk_pix slow]
+  set target [expr {$top_mean - $insertion}]
+  set arrivals {}
+  foreach pin $partition_names {
+    set arrival [top_arrival $pin slow]
+    if {[dict exists $moved_pins $pin]} {
+      lassign [dict get $moved_pins $pin] before buffers
+      dict set steps $pin [expr {($arrival - $before) / $buffers}]
+    }
+    lappend arrivals $arrival
+  }
+  top_log "feed pass $pass: top mean [format %.1f $top_mean], target [format %.1f $target], pins\
+    [lmap value $arrivals {format %.1f $value}] ps at SS"
+  set moved_pins {}
+  if {[tcl::mathfunc::min {*}$arrivals] > $target + 12.0} {
+    foreach gate $root_gates {
+      top_delay_pin [$gate getName]/CLK $::top_delay_buffer
+    }
+    continue
+  }
+  foreach pin $partition_names arrival $arrivals {
+    set step [expr {[dict exists $steps $pin] ? [dict get $steps $pin] : 25.0}]
+    if {$target - $arrival > $step / 2.0} {
+      set buffers [top_buffers_for [expr {$target - $arrival}] $step]
+      for {set index 0} {$index < $buffers} {incr index} {
+        top_delay_pin $pin $::top_delay_buffer
+      }
+      dict set moved_pins $pin [list $arrival $buffers]
+    }
+  }
+  if {![dict size $moved_pins]} {
+    break
+  }
+}
+detailed_placement
+
+# CLOCK FIGURES
+proc top_clock_figures {label} {
+  top_update
+  foreach corner {slow fast} {
+    set top_mean [mean_clock_arrival clk_pix $corner]
+    set arrivals [lmap pin $::partition_names {top_arrival $pin $corner}]
+    set registers [lmap pin $::top_registers {top_arrival $pin $corner}]
+    set low [tcl::mathfunc::min {*}$registers]
+    set high [tcl::mathfunc::max {*}$registers]
+    top_log [format "%s %s: top registers mean %.1f, %.1f to %.1f ps; partition pins %s ps" $label $corner \
+      $top_mean $low $high [lmap value $arrivals {format %.1f $value}]]
+  }
+}
+set ::partition_names $partition_names
+top_clock_figures "after the feeds"
+
+# TIMING AFTER THE TREE
+# The port budgets count from the mean clock arrival, which exists only now: read the SDC again.
+read_sdc $::env(SCL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # HOLD REPAIR
-# The resizer takes no hold-cell list, so every other buffer is barred for this call.
+# The resizer takes no list of hold cells, so every other buffer is barred for this call.
 set barred {}
 foreach cell [get_lib_cells */BUF*] {
   if {[get_name $cell] ni $::env(TECHSETUP_HOLD_CELLS)} {
@@ -21,7 +469,10 @@ unset_dont_use $barred
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
+top_clock_figures "after repair"
+close $::top_report
 
 # CTS ENDPOINTS
+estimate_parasitics -placement
 source $::env(TOP_ROOT)/scripts/stage_endpoints.tcl
 write_stage_endpoints cts

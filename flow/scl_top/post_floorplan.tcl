@@ -9,14 +9,16 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(TOP_FLOORPLAN_TCL)
 lassign $::top_stage_size stage_width stage_height
 
+# The placers hold only the cells of a group to its region, and only an exclusive one.
 set regions {}
 foreach stage $::top_stages {
   lassign $stage stripe bus which x y
   set name "chan_${stripe}_${bus}_$which"
   set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round(($x + $stage_width) * $dbu)}] [expr {round(($y + $stage_height) * $dbu)}]
-  dict set regions "$stripe $bus $which" $region
+  dict set regions "$stripe $bus $which" [odb::dbGroup_create $region $name]
 }
 
 set counts {}
