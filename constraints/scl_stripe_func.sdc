@@ -65,12 +65,17 @@ set_output_delay {*}$outside -max 450 $port_out
 set_output_delay {*}$outside -min 0 $port_out
 
 # RESET
-set_input_delay {*}$outside -max 400 [get_ports rst_pix_n]
+# The reset pin also feeds the always-on gate's enable, whose clock pin sits at the root of the tree, well
+# ahead of the registers' mean arrival: its budget is the tighter for that.
+set_input_delay {*}$outside -max 250 [get_ports rst_pix_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_pix_n]
 
 # SCAN
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 300 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+# scan_en is held low in this mode at sign-off. Its budget here only serves the flow, which times it so that the
+# shift paths get hold repair; the clock gates' SE pins sit at the root of the tree, hence the small figure.
+set_input_delay {*}$outside -max 100 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
