@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
+set dbu $::dbu
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -21,6 +22,15 @@ proc bus_bits {name first last} {
   return $bits
 }
 
+# Partition origins come from the floorplan script: the partitions are placed only after this step, so their
+# own origins still read 0 here.
+proc partition_x {inst} {
+  if {![regexp {^u_stripe(\d)$} [$inst getName] -> stripe]} {
+    error "[$inst getName] is no partition of the floorplan"
+  }
+  return [expr {round([lindex $::top_partition_x $stripe] * $::dbu)}]
+}
+
 # PARTITION PORTS
 # Pixel and scan ports that wire straight to a partition are placed on the die edge right under (inputs) or
 # over (outputs) the partition pin they feed, on the same M5 track.
@@ -29,7 +39,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {[[$inst getMaster] getName] ne "scl_stripe"} {
     continue
   }
-  lassign [$inst getOrigin] origin_x origin_y
+  set origin_x [partition_x $inst]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![regexp {^(vi_|vo_|scan_in|scan_out)} $pin]} {
@@ -57,7 +67,7 @@ set clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scl_stripe"} {
     set box [[lindex [[[$inst findITerm clk_pix] getMTerm] getMPins] 0] getGeometry]
-    lappend clock_pins [expr {([lindex [$inst getOrigin] 0] + [[lindex $box 0] xMin]) / double($dbu)}]
+    lappend clock_pins [expr {([partition_x $inst] + [[lindex $box 0] xMin]) / double($dbu)}]
   }
 }
 set clock_x [on_track [expr {[tcl::mathop::+ {*}$clock_pins] / [llength $clock_pins]}] 0.012 0.048]

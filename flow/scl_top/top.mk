@@ -79,9 +79,10 @@ top-cts: top-place
 	$(call top_stamp,4_1_cts.odb,$(TOP_CTS_INPUTS))
 	$(TOP_AFTER_SYNTH) $(call top_margin,CTS) cts
 
+# Repair after global routing works on the worst fifth of the failing endpoints, as after the tree.
 top-route: top-cts
 	$(call top_stamp,5_1_grt.odb,$(TOP_GRT_INPUTS))
-	$(TOP_AFTER_SYNTH) $(call top_margin,GRT) route
+	$(TOP_AFTER_SYNTH) $(call top_margin,GRT) TNS_END_PERCENT=20 route
 
 top-final: top-route
 	$(call top_stamp,6_1_fill.odb,$(TOP_FINAL_INPUTS))
@@ -95,11 +96,12 @@ top-views: top-final
 	test -s $(TOP_RESULTS)/6_final.v && test -s $(TOP_RESULTS)/6_final.spef && test -s $(TOP_RESULTS)/scl_top.lef
 
 # PICTURE OF THE PLACED TOP
+# The partition flow's picture script knows no partition or staging SRAM, so the top has its own.
 top-picture: top-place
 	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def' | openroad -no_init -exit
 	mkdir -p $(TOP_REPO)/runs/pictures
-	$(PYTHON_EXE) $(TOP_REPO)/scripts/layout_picture.py $(TOP_WORK)/3_place.def \
-	  $(TOP_REPO)/runs/pictures/scl_top_placed.png
+	$(PYTHON_EXE) $(TOP_REPO)/scripts/scl_top_picture.py $(TOP_WORK)/3_place.def \
+	  $(TOP_REPO)/runs/pictures/scl_top_placed.png --stripe-lef $(TOP_STRIPE_VIEWS)/scl_stripe.lef
 
 # CI
 # The top synthesized for the early sign-off. Without partition views the partition is a black box with its
