@@ -69,6 +69,67 @@ set ::clock_tree_built 1
 read_sdc $::env(SCL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# MACRO CLOCK ARRIVAL
+# Each macro clock pin then moves to the leaf of its tree, within 40 um of the pin, whose registers' clock
+# arrives nearest the mean of all registers: the nearest leaf alone left the banks 200 ps apart.
+proc cts_leaf_arrival {net} {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+      set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+      if {$path ne "NULL"} {
+        return [sta::time_sta_ui [$path arrival]]
+      }
+    }
+  }
+  return ""
+}
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+    if {$path ne "NULL"} {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set moves {}
+foreach entry $::cts_macro_clocks {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf [cts_tree_leaves [$block findNet $net_name]] {
+    set near 0
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        lassign [[$candidate getInst] getLocation] x y
+        set near [expr {abs($x - $pin_x) + abs($y - $pin_y) <= 40 * $dbu}]
+      }
+    }
+    set arrival [cts_leaf_arrival $leaf]
+    if {!$near || $arrival eq ""} {
+      continue
+    }
+    if {$best eq "" || abs($arrival - $mean) < $best_error} {
+      set best $leaf
+      set best_error [expr {abs($arrival - $mean)}]
+    }
+  }
+  if {$best ne "" && $best ne [$iterm getNet]} {
+    lappend moves [list $iterm $best]
+    puts "cts: $inst_name/$pin_name to [$best getName], [format %+.1f [expr {$best_error}]] ps from the mean"
+  }
+}
+foreach move $moves {
+  lassign $move iterm leaf
+  $iterm disconnect
+  $iterm connect $leaf
+}
+estimate_parasitics -placement
+
 if {[info exists ::env(SCL_PORT_SKEW)]} {
   source $::env(SCL_ROOT)/flow/common/cts_ports.tcl
 }
