@@ -6,10 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if {[llength $::env(CORNERS)] != 1} {
   error "views are written one corner a session, not for $::env(CORNERS)"
 }
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 set source [expr {[info exists ::env(SCL_VIEWS_SOURCE)] ? $::env(SCL_VIEWS_SOURCE) : "6_final"}]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$source.odb
+source $::env(LAYER_PARASITICS_FILE)
 if {$source eq "6_final"} {
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
@@ -21,7 +22,7 @@ set_propagated_clock [all_clocks]
 
 # write_timing_model counts source latency into the model.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
