@@ -31,18 +31,59 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # PORT BUDGETS
-# Pixel ports get the top's outside budgets plus the channel wire; stripe ports are register to register.
+# Pixel ports keep the top's outside budgets; the channel wire comes out of the partition's side. Stripe ports
+# are register to register through the top's channel stages. The same budgets hold in shift mode.
 [[timing.port]]
 name = "vi*"
-modes = ["func"]
 input_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "vo*"
-modes = ["func"]
 output_ns = [0.0, 0.41]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "sd_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "su_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk_pix"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_pix_n"
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports: a third of the period in func, where they only meet capture, and 3 ns of the 10 ns shift clock.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -51,19 +92,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flops and stitched into chains after placement"
-
-[[timing.port]]
-name = "sd_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "su_*"
-modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
