@@ -66,7 +66,8 @@ export SCL_CLOCKGATE_MIN = 8
 
 # FLOORPLAN
 export TOP_FLOORPLAN_TCL = $(TOP_ROOT)/build/scl_top/floorplan/floorplan.tcl
-include $(TOP_ROOT)/build/scl_top/floorplan/floorplan.mk
+# Synthesis alone (the CI run) needs no floorplan yet.
+-include $(TOP_ROOT)/build/scl_top/floorplan/floorplan.mk
 export DIE_AREA
 export CORE_AREA
 export MACRO_ROWS_HALO_X
@@ -80,7 +81,9 @@ export PDN_TCL = $(TOP_ROOT)/flow/scl_top/pdn.tcl
 export SCAN_CHAINS = clk_pix:32-36 clk_fab:37-38 clk_reg:39-39
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The top strip holds the top logic only at a high density: at 0.55 the stream sequencer spilled 150 um into the
+# north channel and its own paths missed by 371 ps at placement.
+export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/scl_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/scl_top/post_detail_place.tcl
 export TNS_END_PERCENT = 100

@@ -453,7 +453,9 @@ top_clock_figures "after the feeds"
 read_sdc $::env(SCL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# The worst fifth of the failing endpoints only: with all 719 of the first tree the repair was still at
+# iteration 330 after 15 minutes.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -verbose
 
 # HOLD REPAIR
 # The resizer takes no list of hold cells, so every other buffer is barred for this call.

@@ -80,9 +80,12 @@ top-cts: top-place
 	$(TOP_AFTER_SYNTH) $(call top_margin,CTS) cts
 
 # Repair after global routing works on the worst fifth of the failing endpoints, as after the tree.
+# TOP_DRT_ITERATIONS bounds the detailed router's passes: a pass over the whole top took 22 minutes on four threads.
+TOP_DRT_ITERATIONS ?= 64
 top-route: top-cts
 	$(call top_stamp,5_1_grt.odb,$(TOP_GRT_INPUTS))
-	$(TOP_AFTER_SYNTH) $(call top_margin,GRT) TNS_END_PERCENT=20 route
+	$(TOP_AFTER_SYNTH) $(call top_margin,GRT) TNS_END_PERCENT=20 \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_ITERATIONS) route
 
 top-final: top-route
 	$(call top_stamp,6_1_fill.odb,$(TOP_FINAL_INPUTS))
