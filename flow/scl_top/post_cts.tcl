@@ -453,9 +453,10 @@ top_clock_figures "after the feeds"
 read_sdc $::env(SCL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The worst fifth of the failing endpoints only: with all 719 of the first tree the repair was still at
-# iteration 330 after 15 minutes.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -verbose
+# Both repairs are bounded. With all 719 failing endpoints of the first tree the setup repair was still at
+# iteration 330 after 15 minutes, and with a fifth of them it ran 20 minutes and left the worst path at -296 ps.
+# The hold repair then faced 2,124 endpoints at 20 ps a buffer.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 150 -verbose
 
 # HOLD REPAIR
 # The resizer takes no list of hold cells, so every other buffer is barred for this call.
@@ -466,7 +467,7 @@ foreach cell [get_lib_cells */BUF*] {
   }
 }
 set_dont_use $barred
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -verbose
 unset_dont_use $barred
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
