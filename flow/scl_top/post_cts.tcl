@@ -453,9 +453,10 @@ top_clock_figures "after the feeds"
 read_sdc $::env(SCL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Both repairs are bounded. With all 719 failing endpoints of the first tree the setup repair was still at
-# iteration 330 after 15 minutes, and with a fifth of them it ran 20 minutes and left the worst path at -296 ps.
-# The hold repair then faced 2,124 endpoints at 20 ps a buffer.
+# Both repairs are meant to be bounded. With all 719 failing endpoints of the first tree the setup repair was
+# still at iteration 330 after 15 minutes, and with a fifth of them it ran 20 minutes and left the worst path at
+# -296 ps. The hold repair then faced 2,124 endpoints at 20 ps a buffer. Note that -max_iterations 150 did not
+# stop the setup repair, which was at iteration 232 after 9 minutes.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 150 -verbose
 
 # HOLD REPAIR
