@@ -75,3 +75,36 @@ run decided something.
      - stopped
      - --
      - top flow notes
+   * - p3
+     - scl_stripe
+     - 9700409
+     - global route (69.7 x 175.5 um core, frozen RTL)
+     - -50.3
+     - -137
+     - +10.0 (SS)
+     - 0
+     - --
+     - 5,467 placed
+     - flow notes
+   * - p4
+     - scl_stripe
+     - 884737c
+     - placement (frozen RTL)
+     - -35.0
+     - -47
+     - +0.8
+     - --
+     - --
+     - 4,577
+     - trial-placement
+   * - t2
+     - scl_top
+     - 0910297
+     - placement (scratch partition view)
+     - -62.9
+     - -542
+     - -61.4
+     - --
+     - --
+     - --
+     - trial-placement
