@@ -1,0 +1,88 @@
+# Static color limiter (SCL)
+
+The SCL sits between the scaler and the panel compensation block of an 8K WRGB OLED TV processor. It splits
+each linear RGB pixel into white and color drive, keeps a leaky stress count for every emitter of every
+4x4-pixel cell of the panel, and moves luminance away from whichever emitter of a cell is stressed. Four
+partitions (`scl_stripe`, one per 1,920-pixel stripe) take one pixel per cycle at 1.1 GHz, 4.4 Gpixel/s in all.
+The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit AXI4 master in the top
+(`scl_top`). The block is built in ASAP7 with OpenROAD-flow-scripts.
+
+![placed top level](runs/pictures/scl_top_placed.png)
+
+**Status: not signed off.** The RTL is frozen (commit 884737c) and passes the bench, coverage and mutant checks
+at both levels. The partition is placed and routed at full size; the top is placed and has a clock tree, but
+has not been routed with the partition's final views. No level has had a whole `signoff` run, so no target that
+rests on the final layout is measured yet. `signoff/pending` lists what is open.
+
+## Targets and results
+
+Figures come from the run and commit named beside them; the runs table (`runs/runs.rst`) and its records
+give the reports behind them. RTL freeze is at commit 884737c.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, sign-off bench at 1387d5d |
+| pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, 1387d5d |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | STRIPE_SETUP | STRIPE_SETUP_RUN |
+| setup at SS, top | 0 ps | TOP_SETUP | TOP_SETUP_RUN |
+| hold at SS and FF, partition | 0 ps | STRIPE_HOLD | STRIPE_SETUP_RUN |
+| pixel-domain skew through the hierarchy | 100 ps | SKEW | SKEW_RUN |
+| port registers to the mean clk_pix arrival, partition | 45 ps (sign-off) | -26 / +40 ps at global route | partition run p2, 685ec68 |
+| idle standard-cell power | at most 15% of full load | IDLE | IDLE_RUN |
+| SLVT share | at most 25% of cells | SLVT | SLVT_RUN |
+| utilization, partition (cells and taps over core outside the macros) | 53% | UTIL | UTIL_RUN |
+| top channels | at most 12 um | 10.8 um | top placement, check-channels |
+| static IR drop, both levels added | 2% a rail | IR | IR_RUN |
+| RC correlation, nets over 20 um | 5% median, 15% at p90 | RC | RC_RUN |
+| stage margins hold at sign-off | no endpoint | MARGIN | MARGIN_RUN |
+| partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,612 placed at global route | runs s5, p3 |
+| top size, own logic | about 13,000 cells (estimate) | 18,555 synthesized | top trial run |
+| bench coverage, lines and branches | 90% | top 99.6% / 98.6%, partition 99.8% / 98.8% | CI run at 1387d5d |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, partition 26 and 18 | CI run at 1387d5d |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `scl_pkg.sv` holds sizes, beat codes and register offsets |
+| `tb/` | self-checking top-level testbench (Verilator) and the SRAM simulation models |
+| `model/` | bit-exact reference model in Python, its unit tests, and the generator of `tests/cases/` |
+| `models/` | Murphi models of row streaming and of the counter loop (`make model`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | technology set-up generator, synthesis hook, ORFS configurations and Tcl hooks of both levels |
+| `scripts/` | floorplan generation, timing triage, and the project's own checks |
+| `signoff/` | sign-off configurations, locked limits and the list of open items (`pending`) |
+| `doc/` | specification, ports and registers, design review, integration notes |
+| `runs/` | table of runs, a record of each run that decided something, layout pictures |
+
+## Tools
+
+The project needs OpenROAD-flow-scripts with OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog,
+KLayout, Python 3 with pytest, rumur for `make model`, and the `signoff` command, which is the project's
+sign-off: only its `SIGNOFF PASS` at both levels signs the block off. The ASAP7 kit is taken from the
+installed OpenROAD-flow-scripts platform.
+
+## Use
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the reference model's tests, the lock, design and bench checks of `signoff` at both levels, the
+four-state reset simulation, the self-tests of the project's checks, the partition's flow through global
+placement with its floorplan and scan check, and the early sign-off of both levels.
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make model` | Murphi models (outside CI; about seven minutes) |
+| `make cases` | regenerate `tests/cases/` from the reference model |
+| `make stripe-place`, `stripe-cts`, `stripe-route`, `stripe-final` | partition flow, stage by stage |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | top flow, stage by stage |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks |
+| `make checks` | the project's own checks of the targets that `signoff` does not measure |
+
+`build/` holds every generated file; make a link from `build` to a folder under `/var/cache` to keep it
+out of the checkout.
