@@ -10,7 +10,8 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 ![placed top level](runs/pictures/scl_top_placed.png)
 
 **Status: not signed off.** The RTL is frozen (commit 884737c) and passes the bench, coverage and mutant checks
-at both levels. The partition is placed and routed at full size; the top is placed and has a clock tree, but
+at both levels. The partition is placed and globally routed at full size, with no overflow; the top is placed and has a
+clock tree, but
 has not been routed with the partition's final views. No level has had a whole `signoff` run, so no target that
 rests on the final layout is measured yet. `signoff/pending` lists what is open.
 
