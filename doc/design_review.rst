@@ -19,9 +19,10 @@ The architecture was reviewed before any RTL was written, by working concrete ca
 recomputing its budgets. The first review found nine serious faults and eight minor ones. A second
 review of the corrected architecture found six more faults, and one more came up while the
 specification was written. The Murphi models of row streaming and of the counter loop then gave
-eight counterexamples, and the synthesis and layout runs three more findings. Every fix is part of
-*SCL specification* and *SCL ports and registers*. Where the RTL does not follow a fix, the row
-says so and the specification lists it under Open points.
+eight counterexamples, the synthesis and layout runs four more findings, and the RTL itself one
+more. Every fix is part of *SCL specification* and *SCL ports and
+registers*. The rows describe the RTL as frozen at commit 884737c. Where it does not follow a fix,
+the row says so and the specification lists it under Open points.
 
 Each row gives the failing case, its severity, the fix and what covers it. Bench runs are named
 as in the bench's run list (``+test=NAME``). A bench run in the covering column means that the
@@ -59,7 +60,7 @@ Second review
    :header: "No.", "Failing case", "Severity", "Fix and outcome", "Covered by"
    :widths: 5, 37, 8, 32, 18
 
-   18, "The always-enabled gate can power up shut. Its enable register and the reset register sit behind it, so reset never reaches them and the partition stays dead.", serious, "GATE_ALWAYS is enabled by rst_pix_n and scan_en straight from the pins. The RTL does this at both levels. Synthesis then ties the enable high, which leaves the registers behind it untimed (row 33).", "|reset_alone| and |reset_reg| from a random state, four-state reset simulation"
+   18, "The always-enabled gate can power up shut. Its enable register and the reset register sit behind it, so reset never reaches them and the partition stays dead.", serious, "GATE_ALWAYS is enabled by rst_pix_n and scan_en straight from the pins. The RTL does this at both levels, and reset sets always_en_q, which then holds its value (row 33).", "|reset_alone| and |reset_reg| from a random state, four-state reset simulation"
    19, "Register replies and events spend the credits that a write burst needs. A partition without a grant then has no credit left for its SWAP event, and writeback hangs.", serious, "Receive buffers drain, a grant reserves staging room for its whole burst, and the event and reply sinks always accept. In the RTL the down buffer waits while the streaming queue is full (trace H), which is not circular.", "|workload|, |idle|, |ports|"
    20, "Load data that arrives late after an underrun is stored as the next row, shifted, and later written back as valid.", serious, "Loads are framed by LOAD_START and LOAD_END. An underrun abandons the load and its beats are discarded until the next LOAD_START. The RTL does this.", "|axi_error| (rows held in the fabric), |timing|"
    21, "A pixel reset clears FIFO pointers while the AXI master still uses them. W beats are never sent, a B response never arrives, or stale commands are issued, and several Gray bits change at once.", serious, "Freeze, stop, drain and acknowledge before both sides clear their pointers. The RTL does this, and keeps the write staging until every W beat of an issued AW is sent (trace E).", "|reset_axi|, row-streaming model (|murphi|)"
@@ -86,7 +87,7 @@ uses for its check.
    :header: "No.", "Trace and failing case", "Severity", "Fix and outcome", "Covered by"
    :widths: 5, 37, 8, 32, 18
 
-   25, "A (row streaming, written swap rule). An underrun makes the other half active, and an early sof takes a released half back while its writeback runs. The writeback reads a half that the loop is updating.", serious, "Model: freeze the active half on an underrun, and let a half go active only after it has sent every writeback beat. The RTL keeps the written rule (open point).", "|axi_error| (early sof after an underrun: DRAM row 0 must hold one version)"
+   25, "A (row streaming, written swap rule). An underrun makes the other half active, and an early sof takes a released half back while its writeback runs. The writeback reads a half that the loop is updating.", serious, "Model: freeze the active half on an underrun, and let a half go active only after it has sent every writeback beat. The RTL keeps the written swap rule. It writes no update into an invalid half, so a writeback that an underrun meets reads its row as released. A half taken back by an early sof while it owes beats is still updated (open point).", "|axi_error| (early sof after an underrun: DRAM row 0 must hold one version)"
    26, "B (row streaming, written swap rule, events one at a time). Swaps on consecutive lines overflow the partition's event queue.", serious, "Model: merge a new SWAP into an unsent one, and let the sequencer take each event at once. The RTL's sequencer takes events at once, and the partition keeps a four-entry queue without merging (open point).", "|timing| (a sof on every line, one pixel a line)"
    27, "C (row streaming, load before writeback). A load overwrites a released half before it is written back.", serious, "LOAD_START only after every writeback beat of the half, and the partition holds it until then. The RTL does this.", "|timing| (early sofs with writeback and load in flight)"
    28, "D (row streaming, no frame assumption). COMMIT arrives after its frame has started in one stripe, so the stripes apply it on different frames.", serious, "Model: COMMIT carries the frame number. The RTL sends COMMIT after the frame-start SWAPs that level the four counts, and each stripe applies it at its own next sof (open point).", "|commit| (one stripe on one-line frames)"
@@ -105,10 +106,19 @@ Synthesis and layout
    :header: "No.", "Failing case", "Severity", "Fix and outcome", "Covered by"
    :widths: 5, 37, 8, 32, 18
 
-   33, "The always-on gate's enable register holds 1 after reset, so synthesis ties the gate's enable high. OpenSTA passes no rising edge through it, and the top's trial run left 735 endpoints behind it untimed (channel stages, port transmitters and receivers, crossing handshakes).", serious, "Flat timing cuts the enable and test-enable pins of such gates. In the top flow the registers are still untimed until the enable is a live net.", "flat timing script, top flow endpoint reports"
+   33, "The always-on gate's enable register was loaded with a constant 1, so synthesis tied the gate's enable high. OpenSTA passes no rising edge through it, and the top's trial run left 735 endpoints behind it untimed (channel stages, port transmitters and receivers, crossing handshakes).", serious, "At both levels reset sets the enable register and nothing clears it. Written as a hold, the enable stays a live net in synthesis. Flat timing still cuts an enable driven by a tie cell.", "four-state reset simulation, top synthesis, flat timing script"
    34, "The top's clock tree drives the four partition clock pins straight from the root, while the top's registers behind its clock gates sit about 780 ps later. Every partition pixel input fails by about 177 ps, and the partition-to-top paths take most of 3,094 hold buffers.", serious, "Build the top's tree with the partition pins delayed to the top registers' mean less the partition's own insertion. Open.", "top clock tree run, hierarchical skew script"
    35, "The partition synthesized to 46,388 cells at 8 segments and 29,308 at 4 after a size pass, against 20,000 to 21,000 planned. The plan's 63 x 160 um core would be about 80% full.", serious, "SEGMENTS set to 4, register groups clock-gated in synthesis, reset folded into enables, shared multiplier rows. The rest is the QN-only flops' inverters, the nine pipelined multipliers and the loop's forwarding store. The core is sized from measured area (69.66 x 175.5 um).", "partition synthesis runs s1 to s5, utilization script"
    36, "The top's own logic synthesized to 18,555 cells and placed at 18,972 in the trial run, against 13,000 placed planned. The staging FIFOs' and sequencer's flops are most of it.", minor, "None yet. The top region is sized from the placed count.", "top synthesis and placement, trial run (estimates)"
+
+RTL
+===
+
+.. csv-table::
+   :header: "No.", "Failing case", "Severity", "Fix and outcome", "Covered by"
+   :widths: 5, 37, 8, 32, 18
+
+   37, "Video is disabled while a partition sends the writeback of a released half. The ENABLE beat with enable 0 clears the partition's writeback state, the sequencer waits for the rest of the row, and STATUS.BUSY stays 1 until a pixel reset.", serious, "Only an ENABLE beat with enable 1 or a reset drops the writeback state. The released half is written back to its last beat, BUSY clears and video can be enabled again.", "|raster| (disable during a running writeback of a 1920-wide row with W held, then a new enable)"
 
 Runs
 ====
@@ -121,11 +131,11 @@ Runs
    |idle|, "Clocks running with no valid pixels after a frame. No AXI traffic is allowed. Gives idle power."
    |reset_alone|, "Each reset alone and all together in mid-traffic from a random state, with an access during the reset and in the first clk_reg cycle after it, then recovery."
    |reset_reg|, "Each reset over consecutive clk_reg cycles of one register access."
-   |reset_axi|, "Pixel and fabric resets over consecutive clk_fab cycles of AW and AR bursts, and pixel resets with a write burst staged but held at AW or W."
+   |reset_axi|, "Pixel and fabric resets over consecutive clk_fab cycles of AW and AR bursts, pixel resets with a write burst staged but held at AW or W, and a pixel reset with a B response held past the port reset and an access raised at once."
    |commit|, "Shadow and raster writes during video, a mid-frame commit (applied at frame N+2) with refused writes, commits swept across a sof, one stripe on one-line frames."
-   |raster|, "32 x 8 without blanking, 160 x 12 with rows at 4 KB boundaries and a 40-bit base, full width with 8K blanking."
+   |raster|, "32 x 8 without blanking, 32 x 136 with six-bit row tags, 160 x 12 with rows at 4 KB boundaries and a 40-bit base, full width with 8K blanking. At full width, a disable during a running writeback with W held, then a new enable and a fabric reset that meets a writeback."
    |timing|, "Lines before the first sof, valid gaps, early and late sof, odd, runt and long lines, early sofs with row transfers in flight, a sof on every line, line starts on consecutive cycles."
    |axi_error|, "Slow and throttled memory, read and write error responses, starved reads with underruns, an early sof after an underrun."
-   |ports|, "First frame after enable, register traffic with video stopped and between row transfers, read replies meeting writeback beats."
+   |ports|, "First frame after enable, register traffic with video stopped and between row transfers, read replies meeting writeback beats, writes of all ones to every kind of register address with video stopped."
    |model|, "Cases written by the reference model (basic, sat, wide), checked pixel by pixel and against the DRAM map."
    |murphi|, "Murphi models of the row-streaming protocol and of the counter loop, five bounded configurations."

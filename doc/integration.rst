@@ -68,8 +68,8 @@ Changing curves or coefficients during video:
 Changing the raster size or the map address:
 
 #. Clear CTRL.ENABLE. The updates of the two resident rows are dropped.
-#. Wait until STATUS.BUSY reads 0. A disable that meets a writeback can leave BUSY at 1 in the
-   present RTL (*SCL specification*, Open points), and a pixel reset then clears it.
+#. Wait until STATUS.BUSY reads 0. A writeback that was running at the disable is completed
+   first.
 #. Write the new raster and address registers.
 #. Set CTRL.ENABLE.
 

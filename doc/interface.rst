@@ -302,7 +302,7 @@ Where requests meet
    "Load beats after an underrun abandoned the load", "Discarded until the next LOAD_START. Late data is not stored as the next row."
    "SWAP and UNDERRUN events of one swap", "Either order. The top handles them independently."
    "COMMIT_DONE and the SWAP of the sof that applied it", "Either order."
-   "Disable while a writeback is in progress", "A half released before the disable is still written back. The two resident rows are not."
+   "Disable while a writeback is in progress", "A half released before the disable is still written back to its last beat, and STATUS.BUSY clears after it. The two resident rows are not written back."
    "Reset during a register access", "rst_pix_n: the access waits and completes after the pixel domain leaves reset. rst_reg_n: the access may or may not have been carried out, and it is not acknowledged."
    "Reset during an AXI transfer", "rst_pix_n: the master completes the W beats owed and takes all outstanding R beats and B responses before the crossing is cleared. rst_fab_n: every transfer in flight is dropped on both sides, and loads in flight end with LOAD_END(error). A writeback that has started is granted to its end and its beats are dropped, so the row keeps its older DRAM copy. No STATUS bit records the dropped write or the failed load."
    "Reset during a stripe port transfer", "Both ends are in the pixel domain and reset together, so beats and credits in flight are cleared on both sides."

@@ -208,8 +208,8 @@ needed. All pixels of the cell on that line use the counters of that read.
 - A read of a cell whose update is held, or is still queued for its SRAM write, returns that
   update (forwarding).
 - While the active half is invalid (see `Row streaming`_), counter reads return zero without an
-  SRAM read. The updates are still written into the half, which is not written back while it
-  stays invalid.
+  SRAM read, and no update is written into the half. A writeback of that half that is still
+  running therefore reads its row as it was released.
 
 Together these rules make the counters independent of timing. Once runt lines drop out, two reads
 of one cell are at least 32 valid pixels apart, and forwarding covers any update that has not
@@ -298,7 +298,7 @@ Writeback and load
 ------------------
 
 The sequencer takes each SWAP event as it arrives into the job list of its stripe (one job
-running and one waiting), and never queues events behind the work that they cause. A SWAP
+running and two waiting), and never queues events behind the work that they cause. A SWAP
 waiting behind writeback beats in the top's receive buffer would otherwise hold up the burst that
 the sequencer waits for. For each release it does the following.
 
@@ -319,8 +319,10 @@ the sequencer waits for. For each release it does the following.
    binds at small rasters, where (new_row + 1) mod R can equal the row just released.
 
 A swap that makes a half active cancels the loads still aimed at that half, which the partition
-would discard, but keeps its writeback. A load that has sent LOAD_START always runs to its
-LOAD_END, so the partition never sees a load without an end.
+would discard, but keeps its writeback. A waiting job left with neither a writeback nor a load is
+dropped. Underruns on line starts a few cycles apart then cannot push out a writeback that is
+still owed. A load that has sent LOAD_START always runs to its LOAD_END, so the partition never
+sees a load without an end.
 
 At enable, the top sends the ENABLE beat to the four partitions and then loads row 0 into half 0
 and row 1 into half 1 of each stripe. Eight rows of 2 x WIDTH bytes pass the read staging FIFO at
@@ -331,7 +333,7 @@ Special cases
 -------------
 
 - **Underrun.** A row that is not loaded when its first line starts runs with zero counters. Its
-  half is invalid, and its updates are not written back. The partition sets its sticky
+  half is invalid, and the loop writes no update into it. The partition sets its sticky
   underrun bit and sends an UNDERRUN event with the row, which sets the stripe's STATUS bit.
   Late load data for that row is discarded rather than stored as the next row. At the first swap
   after enable no half is active yet, and an underrun then activates half 0.
@@ -352,10 +354,12 @@ Special cases
 - **AXI write error.** STATUS records the write error. The cells of the failed burst are then
   undefined in DRAM.
 - **Disable.** Clearing ENABLE sends the ENABLE beat with enable 0. The partitions clear both
-  valid flags and stop updates. The updates of the two resident rows are not written back, while
-  a writeback of a half released before the disable is completed (but see `Open points`_).
-  Whether a load requested before the disable still runs is free, since its data is not used.
-  STATUS shows streaming busy until the last transfer has ended.
+  valid flags and stop updates, and the updates of the two resident rows are not written back.
+  A half released before the disable keeps its writeback state and is written back to its last
+  beat. Only an ENABLE beat with enable 1 or a reset drops that state. Whether a load requested
+  before the disable still runs is free, since its data is not used. STATUS shows streaming busy
+  until the last transfer has ended, and video can then be enabled again. The raster run disables
+  video in the middle of such a writeback.
 
 Protocol models
 ---------------
@@ -366,19 +370,17 @@ each way, and the counter-loop model one partition at width 32 and 8 lines, cycl
 and what the models leave out are recorded in *Protocol models*. Among what is left out: video
 disable, register writes during a commit, widths above 32, partial last cells, and a fabric reset
 that leaves part of a write burst in DRAM. The rules above and in `Counter loop`_ include every
-model rule that the RTL follows. Each counterexample of the models is a check in a bench run
-(*SCL design review*, Protocol models).
+model rule that the RTL follows. On an underrun the model freezes the active half, while the RTL
+makes the other half active and invalid (see `Swaps`_). The loop writes nothing into an invalid
+half, so a writeback that the underrun meets still reads its row as released. Each counterexample
+of the models is a check in a bench run (*SCL design review*, Protocol models).
 
 Open points
 -----------
 
-The RTL differs from the model's rules in these points, and none has been settled. Where a run
-is named, the bench checks that case.
+The RTL was frozen at commit 884737c. It differs from the model's rules in the points below, and
+none has been settled. Where a run is named, the bench checks that case.
 
-- **Underrun.** The model keeps the active half active and frozen on an underrun. The RTL follows
-  the rule in `Swaps`_ instead and makes the other half active and invalid, and the loop writes
-  its updates from zero counters into it. If that half still owes writeback beats, those
-  updates can reach DRAM in its row.
 - **Half taken back.** The model lets the other half go active only after it has sent every
   writeback beat that it owes. In the RTL a valid half that still owes beats goes active again
   when a swap asks for its row (early sof). The loop then updates cells that the writeback may not
@@ -392,10 +394,6 @@ is named, the bench checks that case.
   `Registers, commit and enable`_). A stripe whose next sof comes before the COMMIT reaches it
   applies it one frame later than the others, and the stripes then differ for one frame. The
   commit run covers frames of very different length.
-- **Disable.** Every ENABLE beat, including enable 0, clears the partition's writeback state. A
-  disable that reaches a partition while it sends a writeback stops it, and the sequencer keeps
-  waiting for the rest of the row. From the RTL, STATUS.BUSY then stays 1 until a pixel reset.
-  No bench run aims a disable at a running writeback.
 
 Stripe port
 ===========
@@ -541,10 +539,10 @@ SEGMENTS*. Their test enables are tied low in synthesis and joined to scan_en at
 The top gates its clk_pix logic the same way, behind its own always-on, streaming and register
 gates. Its clk_fab and clk_reg logic is not gated.
 
-Because always_en_q holds 1 after reset, synthesis ties the enable of each always-on gate high.
-OpenSTA then passes no rising edge through that gate, and the registers behind it are left
-untimed (735 endpoints in the top's trial run, *scl_top flow notes*, Trial run). Flat timing
-cuts the enable and test-enable pins of such gates. The top flow still has to time them.
+Reset sets always_en_q, and the register then holds its own value rather than loading a
+constant. Synthesis had folded the constant register and tied the always-on gate's enable high.
+OpenSTA passes no rising edge through a gate with a tied enable, and 735 endpoints of the top
+were left untimed. With the hold the enable stays a live net (*scl_top flow notes*, Synthesis).
 
 Scan
 ----
