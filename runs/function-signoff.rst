@@ -44,5 +44,5 @@ Surviving mutants, each still to get a better test:
 
 The bench's runs take 47 s and 51 s of processor time in all, over the 40 s that the tool advises; it notes
 this and passes. Not reached by coverage, all reachable: the column and line counters saturating (a line of
-over 2,047 pixels or over 8,191 lines without a sof), bank-0 forwarding, two register-file lines and four lines
+about 4,100 pixels, or over 8,192 lines without a sof), bank-0 forwarding, two register-file lines and four lines
 of the stream sequencer.
