@@ -108,3 +108,25 @@ run decided something.
      - --
      - --
      - trial-placement
+   * - p5
+     - scl_stripe
+     - 5449637
+     - detailed route, second pass (stopped by the session's end)
+     - -50.3 at global route
+     - -137 at global route
+     - +10.0 at global route
+     - 0
+     - 915 (second pass, 80%)
+     - 5,467 placed
+     - detailed-route
+   * - t3
+     - scl_top
+     - 3d93cc7
+     - clock tree (scratch partition view)
+     - -296
+     - -30,500
+     - -418 (2,086 endpoints)
+     - --
+     - --
+     - --
+     - top-clock-tree

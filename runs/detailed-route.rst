@@ -1,0 +1,21 @@
+Partition detailed route
+========================
+
+Run ``p5`` took the frozen partition (RTL 884737c, flow at 5449637) from global route into detailed route on four
+threads. Global routing had no overflow (M2 35%, M3 48%, M4 13%, M5 26%, M6 0.6% of their tracks) and ended at
+WNS -50.3 ps, TNS -137 ps at SS with hold +10.0 ps, 53.8% utilization by the plan's definition. The router's
+own lines::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 90% with 3166 violations.
+        elapsed time = 00:49:51, memory = 11694.15 (MB).
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 80% with 915 violations.
+        elapsed time = 00:28:32, memory = 11745.30 (MB).
+
+The first pass took about 50 minutes and left about 3,200 violations, the second about 900; the run was still
+in its second pass when this session ended, so no routed database, GDS, extraction or sign-off run exists for
+the partition yet. The pace points to the pin access of the dense middle column between the banks (M2 and M3
+carry most of the demand) as the next thing to read on the congestion map; the router's violation report was
+not read yet. Eight threads (in place of four) are the plain first step for the next run, since each pass is
+bound by its own worst region.
