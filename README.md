@@ -10,10 +10,10 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 ![placed top level](runs/pictures/scl_top_placed.png)
 
 **Status: not signed off.** The RTL is frozen (commit 884737c) and passes the bench, coverage and mutant checks
-at both levels. The partition is placed and globally routed at full size, with no overflow; the top is placed and has a
-clock tree, but
-has not been routed with the partition's final views. No level has had a whole `signoff` run, so no target that
-rests on the final layout is measured yet. `signoff/pending` lists what is open.
+of `signoff` at both levels. Both levels are placed at full size. The partition has a clock tree and a global
+route with no overflow, and was in detailed routing when the last run stopped; the top has a clock tree on a
+scratch view of the partition and misses setup by 296 ps there. No level has had a whole `signoff` run yet, so
+the targets that rest on the final layout are not measured. `signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -22,24 +22,30 @@ give the reports behind them. RTL freeze is at commit 884737c.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, sign-off bench at 1387d5d |
+| throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off at 1387d5d |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, 1387d5d |
-| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | STRIPE_SETUP | STRIPE_SETUP_RUN |
-| setup at SS, top | 0 ps | TOP_SETUP | TOP_SETUP_RUN |
-| hold at SS and FF, partition | 0 ps | STRIPE_HOLD | STRIPE_SETUP_RUN |
-| pixel-domain skew through the hierarchy | 100 ps | SKEW | SKEW_RUN |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | -35.0 ps placed; -50.3 ps at global route | runs p4 (884737c), p5 (5449637) |
+| setup at SS, top (scratch partition view) | 0 ps | -62.9 ps placed; -296 ps after the clock tree | runs t2 (0910297), t3 (3d93cc7) |
+| hold at SS and FF, partition | 0 ps | +10.0 ps at SS at global route | run p5 (5449637) |
+| pixel-domain skew through the hierarchy | 100 ps | not measured (needs both levels routed) | -- |
 | port registers to the mean clk_pix arrival, partition | 45 ps (sign-off) | -26 / +40 ps at global route | partition run p2, 685ec68 |
-| idle standard-cell power | at most 15% of full load | IDLE | IDLE_RUN |
-| SLVT share | at most 25% of cells | SLVT | SLVT_RUN |
-| utilization, partition (cells and taps over core outside the macros) | 53% | UTIL | UTIL_RUN |
-| top channels | at most 12 um | 10.8 um | top placement, check-channels |
-| static IR drop, both levels added | 2% a rail | IR | IR_RUN |
-| RC correlation, nets over 20 um | 5% median, 15% at p90 | RC | RC_RUN |
-| stage margins hold at sign-off | no endpoint | MARGIN | MARGIN_RUN |
-| partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,612 placed at global route | runs s5, p3 |
-| top size, own logic | about 13,000 cells (estimate) | 18,555 synthesized | top trial run |
-| bench coverage, lines and branches | 90% | top 99.6% / 98.6%, partition 99.8% / 98.8% | CI run at 1387d5d |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, partition 26 and 18 | CI run at 1387d5d |
+| idle standard-cell power | at most 15% of full load | not measured (needs the final netlists) | -- |
+| SLVT share | at most 25% of cells | 0.0% partition, 0.4% top, at placement | check-slvt on runs p4, t2 |
+| utilization, partition (cells and taps over core outside the macros) | 53% | 49.0% placed, 53.8% at global route | check-utilization on runs p4, p5 |
+| top channels | at most 12 um | 10.8 um | check-channels on run t2 |
+| static IR drop, both levels added | 2% a rail | not measured | -- |
+| RC correlation, nets over 20 um | 5% median, 15% at p90 | not measured (no routed level yet) | -- |
+| stage margins hold at sign-off | no endpoint | not measured (no whole sign-off run yet) | -- |
+| partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,612 at global route | runs s5 (c9cb904), p5 |
+| top size, own logic | about 13,000 cells (estimate) | 16,363 synthesized with register-group gating | run t3 (3d93cc7) |
+| bench coverage, lines and branches | 90% | top 99.6% / 98.6%, partition 99.8% / 98.8% | function sign-off at 1387d5d |
+| no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 884737c |
+| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains | check-scan on the placed databases |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, partition 26 and 18 | function sign-off at 1387d5d |
+
+The locked limits give a planned size (`cells`) of 48,000 for the partition and 26,000 for the top, twice the
+specification's estimates of 24,000 and 13,000; the lock is kept as it is and the item is listed in
+`signoff/pending`.
 
 ## Layout of the repository
 
