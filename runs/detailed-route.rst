@@ -12,9 +12,12 @@ own lines::
     [INFO DRT-0195] Start 2nd optimization iteration.
         Completing 80% with 915 violations.
         elapsed time = 00:28:32, memory = 11745.30 (MB).
+    [INFO DRT-0195] Start 3rd optimization iteration.
+        Completing 90% with 275 violations.
+        elapsed time = 00:27:28, memory = 11764.25 (MB).
 
-The first pass took about 50 minutes and left about 3,200 violations, the second about 900; the run was still
-in its second pass when this session ended, so no routed database, GDS, extraction or sign-off run exists for
+The first pass took about 50 minutes and left about 3,200 violations, the second about 900 and the third about
+300, each pass taking about half an hour; the run was still in its third pass when this session ended, so no routed database, GDS, extraction or sign-off run exists for
 the partition yet. The pace points to the pin access of the dense middle column between the banks (M2 and M3
 carry most of the demand) as the next thing to read on the congestion map; the router's violation report was
 not read yet. Eight threads (in place of four) are the plain first step for the next run, since each pass is

@@ -111,12 +111,12 @@ run decided something.
    * - p5
      - scl_stripe
      - 5449637
-     - detailed route, second pass (stopped by the session's end)
+     - detailed route, third pass (stopped by the session's end)
      - -50.3 at global route
      - -137 at global route
      - +10.0 at global route
      - 0
-     - 915 (second pass, 80%)
+     - 275 (third pass, 90%)
      - 5,467 placed
      - detailed-route
    * - t3
