@@ -18,7 +18,8 @@ own lines::
 
 The first pass took about 50 minutes and left about 3,200 violations, the second about 900 and the third about
 300, each pass taking about half an hour; the run was still in its third pass when this session ended, so no routed database, GDS, extraction or sign-off run exists for
-the partition yet. The pace points to the pin access of the dense middle column between the banks (M2 and M3
-carry most of the demand) as the next thing to read on the congestion map; the router's violation report was
-not read yet. Eight threads (in place of four) are the plain first step for the next run, since each pass is
-bound by its own worst region.
+the partition yet. The violations are mostly end-of-line and spacing on M2 and M3, while global routing leaves M4 and M6 nearly
+empty (the partition flow notes). Layer adjustments that move wires off M2 and M3 at global route, judged
+there before the next detailed route, and eight threads in place of four are the next steps. The worst setup
+path at global route runs from rst_pix_n to the always-on gate's enable, which the tightened reset budget of
+the constraints addresses.
