@@ -75,9 +75,12 @@ stripe-cts: stripe-place
 	$(call stripe_refresh,4_1_cts.odb,$(STRIPE_CTS_INPUTS))
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,CTS) cts
 
+# STRIPE_DRT_ITERATIONS bounds the detailed router: its first passes took 40 minutes each on four threads, and the
+# last six violations of the first route stayed through passes 6 to 11.
+STRIPE_DRT_ITERATIONS ?= 12
 stripe-route: stripe-cts
 	$(call stripe_refresh,5_1_grt.odb,$(STRIPE_GRT_INPUTS))
-	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,GRT) route
+	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,GRT) DETAILED_ROUTE_END_ITERATION=$(STRIPE_DRT_ITERATIONS) route
 
 stripe-final: stripe-route
 	$(call stripe_refresh,6_1_fill.odb,$(STRIPE_FINAL_INPUTS))
