@@ -23,3 +23,8 @@ empty (the partition flow notes). Layer adjustments that move wires off M2 and M
 there before the next detailed route, and eight threads in place of four are the next steps. The worst setup
 path at global route runs from rst_pix_n to the always-on gate's enable, which the tightened reset budget of
 the constraints addresses.
+
+Later in the session the same route went on to 47, 12 and then 6 violations, which stayed from pass 6 to pass
+11; it was stopped in pass 12 and nothing was saved. ``stripe-route`` now stops at 12 passes so that such a
+route is kept (commit 8bf2836). The frozen RTL was then taken through the clock tree (run p6, variant ``next``):
+setup +11.7 ps, hold +25.7 ps at SS and +10.0 ps at FF, port registers within -1.5 / +14.5 ps of the mean.

@@ -111,12 +111,12 @@ run decided something.
    * - p5
      - scl_stripe
      - 5449637
-     - detailed route, third pass (stopped by the session's end)
+     - detailed route, stopped in pass 12, not saved
      - -50.3 at global route
      - -137 at global route
      - +10.0 at global route
      - 0
-     - 275 (third pass, 90%)
+     - 6 (from pass 6 on)
      - 5,467 placed
      - detailed-route
    * - t3
@@ -130,3 +130,14 @@ run decided something.
      - --
      - --
      - top-clock-tree
+   * - p6
+     - scl_stripe
+     - 5a780e5
+     - clock tree (frozen RTL, variant next)
+     - +11.7
+     - 0
+     - +25.7 / +10.0
+     - --
+     - --
+     - 54.3% utilization
+     - partition flow notes
