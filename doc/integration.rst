@@ -28,6 +28,38 @@ Clocks and resets
 - rst_fab_n is also the AXI interface reset. The fabric port facing the block must be reset with
   it, because transactions in flight are dropped on both sides.
 
+Clock-domain crossings
+----------------------
+
+Every crossing lies inside the block. The register port is synchronous to clk_reg and the AXI4
+port to clk_fab, so the only asynchronous inputs are the three resets. The sign-off crossing check
+holds each crossing of the top to one of the schemes below. The partition has clk_pix alone, and
+its rst_pix_n comes from the top's synchronizer through a flop, so it has no crossing.
+
+.. csv-table::
+   :header: "Crossing", "Clocks", "Scheme"
+   :widths: 44, 20, 36
+
+   "Port resets into their reset synchronizers", "each into its own", "reset, two-stage scl_sync"
+   "rst_pix_n into the enable of the top's always-on clock gate", "into clk_pix", "listed with its reason, not verified by the tool"
+   "Register request and acknowledge", "clk_reg, clk_pix", "two-stage synchronizer"
+   "Register address, write data and read data", "clk_reg, clk_pix", "held, taken after the synchronized request or acknowledge"
+   "Reset handshake: stop request, acknowledge, fabric port reset", "clk_pix, clk_fab", "two-stage synchronizer"
+   "Gray pointers of the command, completion and staging FIFOs", "clk_pix, clk_fab", "two-stage synchronizer per bit, cleared while the crossings are frozen"
+   "Command and completion FIFO entries", "clk_pix, clk_fab", "held, read after the synchronized write pointer"
+   "Staging data inside the fakeregfile_128x64 memories", "clk_pix, clk_fab", "inside the macro, not seen by the tool"
+
+The gate enable changes asynchronously only at power-up, while the reset is held, because the
+enable register that the pin term backs up is set by the reset and never cleared. The check judges
+structure only. Gray coding, the stability of held words and the staging memories are left to the
+testbench's reset and crossing runs.
+
+On the synthesized top netlist the check found 2,348 crossings in each mode, all listed, and it
+passed. On an earlier placed top with its clock tree and scan chains it passed as well. That
+database no longer has the read-pointer synchronizers of the completion and read staging FIFOs,
+whose outputs nothing reads, and the pointer entries name each FIFO's pointers by pattern so that
+both netlists match.
+
 Reset sequence
 --------------
 
@@ -125,9 +157,8 @@ specification*, Floorplan. For the chip floorplan this means:
   the east edge,
 - signal routing inside the block up to M7, with M8 and M9 used for power.
 
-The top floorplan with the first placed partition gave a die of 365.472 x 228.420 um (*scl_top
-flow notes*, Floorplan). The partition has shrunk since, and the die will be derived again from
-its current core.
+The top floorplan with the current partition gives a die of 322.272 x 201.420 um (*scl_top flow
+notes*, Floorplan). The die follows the partition's size and moves again if the partition does.
 
 The block uses all layers up to M9, and chip signals cannot cross it.
 
@@ -143,6 +174,40 @@ The power analysis counts 1.5 mW for each of the 32 ``fakeram7_128x64`` banks an
 of the four ``fakeregfile_128x64`` staging memories, 52.8 mW for all SRAMs. These are estimates,
 because the SRAM views are abstract and typical only. The standard-cell power of the full load
 and of idle is measured on the final netlist by the sign-off run.
+
+Bumps and IR drop
+-----------------
+
+The chip's bump map is not known yet, so the sign-off IR check of the top feeds the grid at an
+assumed flip-chip map. Bumps are 16 um pads on a staggered lattice. Each rail's bumps stand
+43.2 um apart in x, over every second M9 strap pair, and 50.4 um apart in y. The other rail's
+lattice is shifted by about half a step each way, so neighbouring bumps of opposite rails are 31 to
+35 um apart.
+
+.. csv-table::
+   :header: "Rail", "Bumps", "Columns x (um)", "Rows y (um)"
+   :widths: 10, 10, 40, 40
+
+   VDD, 32, "8.064 + 43.2m, m = 0 to 7", "12.6, 63.0, 113.4, 163.8"
+   VSS, 28, "26.464 + 43.2m, m = 0 to 6", "37.8, 88.2, 138.6, 189.0"
+
+The columns are the centres of the M9 straps of the top's grid, VSS at 4.864 + 21.6k um and VDD
+at 8.064 + 21.6k um, so each pad lands on one strap of its own net. M9 is thin, and a single feed
+point a bump overstates the drop, so each bump feeds its strap at eight points 2 um apart under the
+pad, as its via array would. The points are tied to the die and the grid above and must be derived
+again if either changes.
+
+The 2% limit a rail is shared between the levels: 1.6% at the top, from the bumps to the
+partitions' pins and the top's own cells, and 0.4% inside a partition. A partition is fed over its
+M6 pins, its 33 M6 straps of each net, which the top's M7 straps tie down every 10.8 um. The
+sign-off tool feeds a hardened block over its pins on their highest layer, so the partition's
+check has no sources of its own.
+
+The check has not run, since neither level is routed. Each rail's lattice is somewhat denser than
+the 50 um map for which the tool's notes give 1.3% at 1.6 W/mm2. The SRAMs alone draw 0.81 W/mm2
+over the die, so the top may exceed that density. If the drop is over 1.6%, the next steps are a
+denser map or wider M9 straps. The chip's own map over the block must be at least as dense, with
+each bump on a strap of its own net, or the IR figure must be taken again with it.
 
 Hand-off views
 ==============

@@ -4,9 +4,16 @@ patience = 4
 
 [vars]
 workload = "workload"
+window = "active"
 
+# POWER
+# Power is taken over the run's own window, as at the top. The partition gets no power.sources: each supply net
+# is fed over its M6 pins, which are the partition's M6 straps, and the top ties its M7 straps down to every one of
+# them at a 10.8 um pitch.
 [power]
 workload = "test=$workload"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 [files]
 synth = "build/scl_stripe/results/asap7/scl_stripe/base/1_2_yosys.v"
