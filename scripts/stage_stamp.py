@@ -11,7 +11,7 @@ def digest(files, settings):
     for name in files:
         path = pathlib.Path(name)
         if not path.is_file():
-            sys.exit(f"scl_top_stamp: input {name} does not exist")
+            sys.exit(f"stage_stamp: input {name} does not exist")
         total.update(str(path.resolve()).encode() + b"\0")
         total.update(hashlib.sha256(path.read_bytes()).digest())
     for setting in settings:
@@ -26,6 +26,8 @@ def main():
     parser.add_argument("--setting", action="append", default=[], help="a flow setting that the stage reads")
     parser.add_argument("--also", action="append", default=[], type=pathlib.Path,
                         help="a further output of the stage, removed with the database")
+    parser.add_argument("--seed", action="store_true",
+                        help="write a missing stamp and keep the outputs (adopting results made before stamps)")
     args = parser.parse_args()
 
     stamp = args.database.with_name(args.database.name + ".inputs")
@@ -33,10 +35,14 @@ def main():
     found = stamp.read_text().strip() if stamp.is_file() else ""
     if found == wanted:
         return
+    if args.seed and not found:
+        stamp.write_text(wanted + "\n")
+        print(f"stage_stamp: seeded {stamp.name}")
+        return
     for output in [args.database] + args.also:
         if output.exists():
             output.unlink()
-            print(f"scl_top_stamp: inputs of {output.name} changed, removed it")
+            print(f"stage_stamp: inputs of {output.name} changed, removed it")
     stamp.parent.mkdir(parents=True, exist_ok=True)
     stamp.write_text(wanted + "\n")
 

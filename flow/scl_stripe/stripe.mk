@@ -40,25 +40,26 @@ STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post
 STRIPE_GRT_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_global_route.tcl
 STRIPE_FINAL_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_final_report.tcl
 
-# Remove a stage's database when one of its inputs is newer.
-stripe_refresh = if [ -f $(STRIPE_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(STRIPE_RESULTS)/$(1) 2>/dev/null)" ]; \
-  then rm -f $(STRIPE_RESULTS)/$(1); fi
+# Remove a stage's database when the content of its inputs has changed since it ran (a stamp beside it).
+stripe_refresh = $(PYTHON_EXE) $(STRIPE_ROOT)/scripts/stage_stamp.py $(STRIPE_RESULTS)/$(1) $(2)
 
 # Synthesis reads the SDC for its clock period alone, which config.mk fixes, so a changed SDC restarts the flow at
 # the floorplan: it replaces the synthesis copies, and the synthesis results are touched to stay current.
-stripe_new_sdc = if [ -f $(STRIPE_RESULTS)/1_synth.sdc ] && [ $(STRIPE_SDC) -nt $(STRIPE_RESULTS)/1_synth.sdc ]; then \
+stripe_new_sdc = if [ -f $(STRIPE_RESULTS)/1_2_yosys.sdc ] && ! cmp -s $(STRIPE_SDC) $(STRIPE_RESULTS)/1_2_yosys.sdc; then \
   cp $(STRIPE_SDC) $(STRIPE_RESULTS)/1_2_yosys.sdc; cp $(STRIPE_SDC) $(STRIPE_RESULTS)/1_synth.sdc; \
   touch -c $(addprefix $(STRIPE_RESULTS)/,clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v \
   1_2_yosys.sdc 1_synth.odb 1_synth.sdc); fi
 
-.PHONY: stripe-synth stripe-floorplan stripe-place stripe-cts stripe-route stripe-final stripe-early stripe-views \
+.PHONY: stripe-synth stripe-floorplan stripe-place stripe-cts stripe-grt stripe-route stripe-final stripe-early stripe-views \
   stripe-picture
 
 stripe-synth: techsetup
 	$(call stripe_refresh,1_2_yosys.v,$(STRIPE_RTL_FILES))
 	$(call stripe_refresh,1_1_yosys_canonicalize.rtlil,$(STRIPE_RTL_FILES))
 	$(stripe_new_sdc)
-	$(STRIPE_ORFS) DONT_USE_CELLS="$(STRIPE_DONT_USE_SYNTH)" synth
+	keep=""; for file in 1_1_yosys_canonicalize.rtlil 1_2_yosys.v; do \
+	  if [ -f $(STRIPE_RESULTS)/$$file ]; then keep="$$keep -o $(STRIPE_RESULTS)/$$file"; fi; done; \
+	$(STRIPE_ORFS) DONT_USE_CELLS="$(STRIPE_DONT_USE_SYNTH)" $$keep synth
 
 stripe-floorplan: stripe-synth
 	$(call stripe_refresh,2_1_floorplan.odb,$(STRIPE_FLOORPLAN_INPUTS))
@@ -77,10 +78,16 @@ stripe-cts: stripe-place
 
 # STRIPE_DRT_ITERATIONS bounds the detailed router: its first passes took 40 minutes each on four threads, and the
 # last six violations of the first route stayed through passes 6 to 11.
+# Routing runs on eight threads (pinned, so that it repeats), the other stages on four.
 STRIPE_DRT_ITERATIONS ?= 12
-stripe-route: stripe-cts
+STRIPE_ROUTE_CORES ?= 8
+stripe-grt: stripe-cts
 	$(call stripe_refresh,5_1_grt.odb,$(STRIPE_GRT_INPUTS))
-	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,GRT) DETAILED_ROUTE_END_ITERATION=$(STRIPE_DRT_ITERATIONS) route
+	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,GRT) NUM_CORES=$(STRIPE_ROUTE_CORES) $(STRIPE_RESULTS)/5_1_grt.odb
+
+stripe-route: stripe-grt
+	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,GRT) NUM_CORES=$(STRIPE_ROUTE_CORES) \
+	  DETAILED_ROUTE_END_ITERATION=$(STRIPE_DRT_ITERATIONS) route
 
 stripe-final: stripe-route
 	$(call stripe_refresh,6_1_fill.odb,$(STRIPE_FINAL_INPUTS))

@@ -46,7 +46,7 @@ TOP_CTS_INPUTS = $(addprefix $(TOP_REPO)/flow/scl_top/,pre_cts.tcl post_cts.tcl)
 TOP_GRT_INPUTS = $(TOP_REPO)/flow/scl_top/post_global_route.tcl
 TOP_FINAL_INPUTS = $(TOP_REPO)/flow/scl_top/post_final_report.tcl $(wildcard $(TOP_STRIPE_VIEWS)/6_final.gds)
 
-top_stamp = $(PYTHON) $(TOP_REPO)/scripts/scl_top_stamp.py $(TOP_RESULTS)/$(1) $(2)
+top_stamp = $(PYTHON) $(TOP_REPO)/scripts/stage_stamp.py $(TOP_RESULTS)/$(1) $(2)
 
 .PHONY: top-geometry top-synth top-floorplan top-place top-early top-ci-early top-cts top-route top-final \
   top-views top-picture
@@ -58,7 +58,9 @@ top-geometry: techsetup
 top-synth: top-geometry
 	$(call top_stamp,1_2_yosys.v,$(TOP_SYNTH_INPUTS) --setting "$(TOP_DONT_USE_SYNTH)" \
 	  --also $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil)
-	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_SYNTH)" synth
+	keep=""; for file in 1_1_yosys_canonicalize.rtlil 1_2_yosys.v; do \
+	  if [ -f $(TOP_RESULTS)/$$file ]; then keep="$$keep -o $(TOP_RESULTS)/$$file"; fi; done; \
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE_SYNTH)" $$keep synth
 
 top-floorplan: top-synth
 	$(call top_stamp,2_1_floorplan.odb,$(TOP_FLOORPLAN_INPUTS) --setting "$(TOP_DONT_USE)")
