@@ -223,8 +223,24 @@ set arrivals [lsort -real $arrivals]
 set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
 top_log [format "leaves: %d with %d registers, %.1f to %.1f ps at SS, target %.1f ps" [dict size $leaves] \
   [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target]
-# Register-group gates first: delay put in front of such a gate also moves its clock check later, which its
-# enable path needs, where delay on its leaves would not.
+# Root gates first, then register-group gates: delay put in front of a gate also moves its clock check later,
+# which its enable path needs, where delay on its leaves would not. The root gates of the channels come out
+# early, because their trunks are short.
+set gates 0
+foreach gate $root_gates {
+  set registers [top_tree_registers [[top_driver_of $gate] getNet]]
+  if {![llength $registers]} {
+    continue
+  }
+  set late [lindex [lsort -real [lmap pin $registers {top_arrival $pin slow}]] end-[expr {[llength $registers] / 10}]]
+  set buffers [expr {int(($target - $late) / 20.0)}]
+  for {set index 0} {$index < $buffers} {incr index} {
+    top_delay_pin [$gate getName]/CLK $::top_delay_buffer
+  }
+  top_log [format "root gate %s: 90%% of %d registers by %.1f ps, %d delay buffers" [$gate getName] \
+    [llength $registers] $late $buffers]
+}
+top_update
 set gates 0
 foreach net [dict keys $parents] {
   set driver [top_driver [$::top_block findNet $net]]
@@ -289,7 +305,8 @@ top_log [format "leaves balanced: %.1f, %.1f, %.1f, %.1f ps at SS (least, 10%%, 
 # A root gate's clock arrives about 400 ps before the registers behind it, and its enable register sits on
 # one of their leaves, so the gate's enable check missed by 245 ps. The registers that start the enable move to
 # the gate's own output net: they stay behind the same gate and launch that much earlier.
-foreach gate $root_gates {
+set moved_enables {}
+foreach gate [lsort -command {apply {{a b} {expr {[lindex [$b getLocation] 0] - [lindex [$a getLocation] 0]}}}} $root_gates] {
   set gated [[top_driver_of $gate] getNet]
   foreach start [get_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -flat] {
     set cell [get_cells -quiet -of_objects $start]
@@ -301,9 +318,10 @@ foreach gate $root_gates {
       continue
     }
     set clock [$inst findITerm CLK]
-    if {[$clock getNet] eq $gated} {
+    if {[$clock getNet] eq $gated || [$inst getName] in $moved_enables} {
       continue
     }
+    lappend moved_enables [$inst getName]
     # The register moves beside the gate too: its clock wire would otherwise load the weak gate output and
     # delay every register behind the gate (by 110 ps at SS when it stayed in place).
     $clock disconnect
