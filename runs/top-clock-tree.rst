@@ -29,3 +29,37 @@ so at FF the partitions arrive 26 ps early against the 20 ps budget.
 Next: a faster gated tree (stronger root gates placed at the centre of their registers, a trunk of our own to
 the top strip), re-stitching the moved registers, and balancing the feeds at both corners. The top has not been
 routed.
+
+Second tree: regional root gates and an own trunk
+-------------------------------------------------
+
+Runs on the placement of ``t2`` showed where the time went. The builder itself left the clk_pix registers at
+557 to 745 ps before legalization, but it had centred each gated tree's upper levels on all of that gate's
+sinks, which for the always-on and stream gates lie in the strip and in both channels. Those buffers sat over
+the partitions or in the 1.6 um gaps between them, where no row lies, and legalization moved them by up to
+90 um (``clkbuf_regs_1_clk_pix``, ``clkbuf_0_clk_always_regs``). The latest register then sat 941 ps behind the
+port, and the leaf balance dragged every leaf up to that. The root gates were ICGx1 cells taking 121 ps to
+drive their first tree buffer.
+
+Fix, in ``pre_cts.tcl``: each root gate is an ICGx4 cloned once for every region that holds its loads, the
+clk_pix port gets a trunk of our own to the gates of each region, and the builder is given only the gated nets
+and the other clocks. In ``post_cts.tcl`` the root gates are balanced against each other before the leaves.
+A trunk of our own all the way into the strip, with the old single gate tree below it, was tried too and was
+worse (709 to 876 ps), and ``-obstruction_aware`` changed nothing.
+
+Run ``t4`` (commit b14a7a3, partition views written from the partition's global-route database of run
+``p7``) then placed with setup repaired to the placement margin and built the new tree:
+
+==================================================  ====================  ====================
+item (SS unless noted)                              t3                    t4
+==================================================  ====================  ====================
+worst setup slack after placement, ideal clocks     -62.9 ps              +69.1 ps
+top clk_pix registers as the builder left them      636.6 to 1,243.5 ps   250 to 576 ps
+after gate and leaf balance (10% to 90%)            1,118.5 to 1,146.7    541.6 to 558.5 ps
+delay buffers for the balance                       2,336                 232
+top registers' mean, SS and FF                      1,153.1 and 642.4 ps  576.5 and 320.8 ps
+partition clock pins (SS)                           724 to 740 ps         167 to 182 ps
+setup after the tree's repair                       -296 ps               +40.4 ps
+hold endpoints before repair                        2,086 failing         723 failing
+global route: worst setup, hold misses, overflow    --                    +14.9 ps, 0, 0
+==================================================  ====================  ====================
