@@ -93,17 +93,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=reset_alone +verilator+rand+reset+2",
-      "+test=reset_reg_sweep +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset_axi_sweep",
-      "+test=commit",
-      "+test=raster",
-      "+test=timing",
-      "+test=axi_error",
-      "+test=ports",
-      "+test=model +case=basic,sat,wide"
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=idle +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_reg_sweep +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_axi_sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=commit +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=raster +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=timing +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=axi_error +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=ports +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=model +case=basic,sat,wide +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",

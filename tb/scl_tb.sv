@@ -233,9 +233,15 @@ module scl_tb;
   // PORTS UNDER RESET
   int pixel_reset_cycles = 0;
 
+  // Every vo field is 0 from the second cycle of the internal reset; 12 cycles leave room for the synchronizer
+  // and the clock gates. The power-up reset counts too, so a pipeline that powers up full or unclocked shows here.
   always @(posedge clk_pix) begin
     pixel_reset_cycles = rst_pix_n ? 0 : pixel_reset_cycles + 1;
     if (pixel_reset_cycles > 12 && vo_valid != 4'd0) fail("pixel output valid while the pixel reset is asserted");
+    if (pixel_reset_cycles > 12 && (vo_sol != 4'd0 || vo_sof != 4'd0 || vo_wrgb != '0)) begin
+      fail($sformatf("pixel outputs not 0 while the pixel reset is asserted (sol %b, sof %b, wrgb %h)", vo_sol, vo_sof,
+                     vo_wrgb));
+    end
   end
 
   // REGISTER ACCESS
@@ -535,6 +541,20 @@ module scl_tb;
     reg_write(top_reg(REG_RD_STRIPE), 32'd0);
   endtask
 
+  // REGISTERS AFTER RESET
+  // Every register of both levels resets to 0 except ID, and BUSY is 0 with no transfer left.
+  task automatic check_reset_values(string what);
+    logic [7:0] offsets [] = '{REG_CTRL, REG_STATUS, REG_WIDTH, REG_LINES, REG_BASE_LO, REG_BASE_HI, REG_ROW_STRIDE,
+                               REG_STRIPE_STRIDE, REG_RD_STRIPE, REG_FRAME_COUNT};
+    foreach (offsets[i]) reg_expect(top_reg(offsets[i]), 32'd0, 32'hffff_ffff, what);
+    reg_expect(top_reg(REG_ID), ID_VALUE, 32'hffff_ffff, what);
+    for (int s = 3; s >= 0; s--) begin
+      reg_write(top_reg(REG_RD_STRIPE), 32'(s));
+      reg_expect(part_reg(int'(PREG_PSTATUS)), 32'd0, 32'hffff_ffff, $sformatf("%s, stripe %0d", what, s));
+      reg_expect(part_reg(int'(PREG_THRESH)), 32'd0, 32'hffff_ffff, $sformatf("%s, stripe %0d", what, s));
+    end
+  endtask
+
   // Ends a scenario: status, video off, map compared with the model.
   task automatic run_finish_scenario(string what);
     wait_streaming_idle(what);
@@ -620,6 +640,43 @@ module scl_tb;
     end
   end
 
+  // POWER-UP
+  // All three resets start together from the power-up state. The pixel reset is held for another minimum length
+  // after the other two, so the pixel logic meets a running fabric and register port while it is still in reset:
+  // the master must stay idle, an access must wait, and the pixels sent meanwhile must be dropped.
+  bit axi_quiet = 1'b0;
+
+  always @(posedge clk_fab) begin
+    if (axi_quiet && (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid)) begin
+      fail("AXI request with nothing owed while the pixel reset is held");
+    end
+  end
+
+  task automatic power_up();
+    int id;
+    logic [31:0] data;
+    u_src.queue(u_src.COMMAND_IDLE, 16);
+    u_src.queue(u_src.COMMAND_LINE, 600, 1'b1, 10, 8);
+    #(RESET_NS);
+    rst_fab_n = 1'b1;
+    rst_reg_n = 1'b1;
+    u_host.pixel_reset_start = 0.0;
+    u_host.pixel_in_reset = 1'b1;
+    axi_quiet = 1'b1;
+    #40.0;
+    id = queue_access(1'b0, top_reg(REG_ID), 32'd0);
+    #(RESET_NS - 40.0);
+    rst_pix_n = 1'b1;
+    u_host.pixel_in_reset = 1'b0;
+    axi_quiet = 1'b0;
+    wait_access(id, data);
+    if (data != ID_VALUE) fail($sformatf("ID read raised during the power-up pixel reset returns %h", data));
+    u_src.wait_done();
+    repeat (30) @(posedge clk_pix);
+    u_sb.check_outputs = 1'b1;
+    check_reset_values("power-up");
+  endtask
+
   // TESTS
   `include "tb/scl_tb_tests.svh"
 
@@ -631,13 +688,7 @@ module scl_tb;
     u_sb.period_ns = period_ns;
     u_mem.drain_ns_per_beat = 4.0 * period_ns;
 
-    // all three resets together from the power-up state
-    #(RESET_NS);
-    rst_pix_n = 1'b1;
-    rst_fab_n = 1'b1;
-    rst_reg_n = 1'b1;
-    repeat (30) @(posedge clk_pix);
-    u_sb.check_outputs = 1'b1;
+    power_up();
 
     foreach (test_names[i]) if (test_names[i] == test_name) test_index = i;
     if (test_index < 0) begin

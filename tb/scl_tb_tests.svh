@@ -509,6 +509,12 @@
 
     // valid gaps, then an early sof, a long frame, odd line lengths and a sof without sol
     frames(1, 64, 16, 100, 15, 300);
+
+    // Lines from LINES on are outside the raster, so a long frame after full frames swaps no row and underruns
+    // nowhere.
+    for (int l = 0; l < 21; l++) u_src.line(64, l == 0, 0, 100);
+    u_src.idle(300);
+    check_status("long frame after a full frame");
     for (int l = 0; l < 10; l++) u_src.line(64, l == 0, 0, 100);
     for (int l = 0; l < 19; l++) u_src.line(64, l == 0, 0, 100);
     u_src.idle(300);
@@ -522,9 +528,11 @@
 
     // A 4-pixel line and a line start right after it: the runt line's update of cell 0 is held and dropped, and
     // the next read of cell 0 sees the counters from before it (counter-loop model, trace G, BREAK_NO_HOLD=1).
+    // Line 2 is a runt line of 24 pixels, whose held updates of cells 0 to 5 wait in their bank slots when it
+    // ends; they must be dropped there, so that the next line's updates of those cells take the slots.
     bring_up(r, random_coeff(), 1, 1'b0);
     for (int l = 0; l < 16; l++) begin
-      u_src.queue(u_src.COMMAND_LINE, (l % 4 == 1) ? 4 : 64, l == 0, 0, (l % 4 == 1) ? 0 : 100);
+      u_src.queue(u_src.COMMAND_LINE, (l % 4 == 1) ? 4 : (l == 2) ? 24 : 64, l == 0, 0, (l % 4 == 1) ? 0 : 100);
     end
     u_src.queue(u_src.COMMAND_IDLE, 300);
     u_src.wait_done();
