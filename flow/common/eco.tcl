@@ -1,0 +1,287 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# ROUTED DATABASE
+log_cmd read_db $::env(ECO_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, which needs the tree and its parasitics: read the SDC last.
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(SCL_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SLACK REPORT
+proc eco_report {label} {
+  set lines {}
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    lappend lines [format "eco: %-8s %-5s setup WNS %8.2f TNS %10.2f  hold WNS %8.2f TNS %10.2f ps" $label $name \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  lappend lines [format "eco: %-8s max slew %d, max capacitance %d violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set report [open $::env(REPORTS_DIR)/eco.rpt a]
+  foreach line $lines {
+    puts $line
+    puts $report $line
+  }
+  close $report
+}
+
+file delete $::env(REPORTS_DIR)/eco.rpt
+eco_report before
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_setup_before.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_hold_before.rpt
+
+# SNAPSHOT
+set block [ord::get_db_block]
+array set placed {}
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+array set connected {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set connected([$net getName]) [net_terms $net]
+  }
+}
+
+# INCREMENTAL GLOBAL ROUTE
+# The global router follows every net that the repairs and the placer change from here on.
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+# repair_design does not switch to the routed parasitics by itself as repair_timing does. Left on wire load
+# models, it ran for 18 minutes on a 450-cell block and took 25 GB.
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  est::set_parasitics_src placement
+  log_cmd repair_design -verbose
+}
+
+# HOLD REPAIR
+# The resizer takes no list of hold cells, so every other buffer is barred while it repairs hold.
+proc eco_repair_hold {} {
+  set barred {}
+  foreach cell [get_lib_cells */BUF*] {
+    if {[get_name $cell] ni $::env(TECHSETUP_HOLD_CELLS)} {
+      lappend barred $cell
+    }
+  }
+  set_dont_use $barred
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  unset_dont_use $barred
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+eco_repair_hold
+
+# SETUP REPAIR
+# Setup is repaired by sizing, Vt and pin swaps and cloning. Rebuffering builds its trees from the global routes,
+# which on a routed database stopped at a resized cell's pin (RSZ-0074), and buffer removal would take out the
+# hold buffers just added.
+log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]} {
+  eco_repair_hold
+}
+eco_report repaired
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && [lindex $placed($name) 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REDO
+# A net is routed again when its pins changed or when one of its cells is new, resized or moved.
+array set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed($name)]
+      || $placed($name) ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    set changed($name) 1
+  }
+}
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set redo [expr {![info exists connected($name)] || $connected($name) ne [net_terms $net]}]
+  if {!$redo} {
+    foreach iterm [$net getITerms] {
+      if {[info exists changed([[$iterm getInst] getName])]} {
+        set redo 1
+        break
+      }
+    }
+  }
+  if {$redo && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted $name
+  }
+}
+puts "eco: [array size changed] new, resized or moved cells, [llength $rerouted] nets unrouted"
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set unrouted 0
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+    if {![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+}
+puts "eco: $unrouted nets to route, $unguided of them without guides"
+
+# DETAILED ROUTE
+# On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the ECO did
+# not touch. That net's wires are destroyed too and the route is run again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set attempts 0
+while {[catch {tee -file $::env(LOG_DIR)/eco_route.log [list detailed_route {*}$route_args]} message]} {
+  set stream [open $::env(LOG_DIR)/eco_route.log]
+  set found [lsearch -all -inline [split [read $stream] \n] *DRT-1231*]
+  close $stream
+  if {![llength $found] || [incr attempts] > 2} {
+    error $message
+  }
+  set stranded {}
+  foreach word [regexp -all -inline {[^\s,;:()]+} [join $found]] {
+    set word [string trimright $word .]
+    set net [$block findNet $word]
+    if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+        set net [[$inst findITerm $pin_name] getNet]
+      }
+    }
+    if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend stranded [$net getName]
+    }
+  }
+  if {![llength $stranded]} {
+    error "eco: no routed net named in [join $found]"
+  }
+  puts "eco: DRT-1231 on [join $stranded {, }], routing again"
+}
+# ROUTING VIOLATIONS
+# A violation that the source's own route reported at the same place is inherited: it is listed, and sign-off's
+# DRC judges it. Any other violation fails the ECO.
+proc drc_markers {file} {
+  set markers {}
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        continue
+      }
+      if {[regexp {^\s*bbox = (.*)$} $line -> place]} {
+        lappend markers "$type, $place"
+      }
+    }
+    close $stream
+  }
+  return $markers
+}
+set violations [drt::detailed_route_num_drvs]
+set markers [drc_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]
+if {[llength $markers] != $violations} {
+  error "eco: the router counts $violations violations, and its report lists [llength $markers]"
+}
+set inherited [drc_markers $::env(ECO_SOURCE_DRC)]
+set new {}
+foreach marker $markers {
+  if {$marker in $inherited} {
+    puts "eco: inherited violation $marker"
+  } else {
+    lappend new $marker
+  }
+}
+set report [open $::env(REPORTS_DIR)/eco.rpt a]
+puts $report "eco: router   $violations violations, [expr {$violations - [llength $new]}] of them inherited"
+close $report
+if {[llength $new]} {
+  write_db $::env(RESULTS_DIR)/eco-failed.odb
+  error "eco: the router left [llength $new] new violations after $::env(ECO_DRT_ITERATIONS) passes"
+}
+if {![design_is_routed]} {
+  write_db $::env(RESULTS_DIR)/eco-failed.odb
+  error "eco: the design has unrouted nets"
+}
+
+# FILL
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/eco_routed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/eco_routed.sdc
+
+# TIMING AFTER THE ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+}
+eco_report after
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_setup_after.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_hold_after.rpt
+
+set failures {}
+foreach name [sta::scenes] {
+  set scene [sta::find_scene $name]
+  foreach {side check} {max setup min hold} {
+    if {[sta::worst_slack_scene $scene $side] < 0} {
+      lappend failures "$check at $name"
+    }
+  }
+}
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  lappend failures "slew or capacitance"
+}
+if {[llength $failures]} {
+  error "eco: timing still fails after the ECO: [join $failures {, }]"
+}
+
+file rename -force $::env(RESULTS_DIR)/eco_routed.odb $::env(RESULTS_DIR)/6_1_fill.odb
+file rename -force $::env(RESULTS_DIR)/eco_routed.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
