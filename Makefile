@@ -55,8 +55,8 @@ signoff-top:
 
 # Idle power: the power check again, on the bench's idle run.
 signoff-idle:
-	$(SIGNOFF) run signoff/scl_stripe.toml -D workload=idle -D window=idle --only power --out build/signoff/scl_stripe-idle
-	$(SIGNOFF) run signoff/scl_top.toml -D workload=idle -D window=idle --only power --out build/signoff/scl_top-idle
+	$(SIGNOFF) run signoff/scl_stripe.toml -D workload=test=idle,verilator+rand+reset+2,verilator+seed+2 -D window=idle --only power --out build/signoff/scl_stripe-idle
+	$(SIGNOFF) run signoff/scl_top.toml -D workload=test=idle,verilator+rand+reset+2,verilator+seed+2 -D window=idle --only power --out build/signoff/scl_top-idle
 
 # HAND-OFF VIEWS
 # The top's GDS (partitions merged), abstract, timing views per corner, netlist, parasitics and constraints.

@@ -141,3 +141,25 @@ run decided something.
      - --
      - 54.3% utilization
      - partition flow notes
+   * - t4
+     - scl_top
+     - b14a7a3
+     - global route (partition views of run p7's global route)
+     - +23.8 at global route (+69.1 placed)
+     - 0
+     - 0 misses at global route
+     - 0
+     - --
+     - --
+     - top-clock-tree
+   * - p7
+     - scl_stripe
+     - ff00f84
+     - GDS, whole sign-off run
+     - +10.6 (sign-off, SS)
+     - 0
+     - -18.5 / -21.9 (sign-off)
+     - 0
+     - 6 (M4, stacked banks)
+     - 5,057 (54.7% utilization)
+     - partition-signoff

@@ -3,7 +3,7 @@ design = "designs/scl_stripe.json"
 patience = 4
 
 [vars]
-workload = "workload"
+workload = "test=workload,verilator+rand+reset+2,verilator+seed+1"
 window = "active"
 
 # POWER
@@ -11,7 +11,7 @@ window = "active"
 # is fed over its M6 pins, which are the partition's M6 straps, and the top ties its M7 straps down to every one of
 # them at a 10.8 um pitch.
 [power]
-workload = "test=$workload"
+workload = "$workload"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 

@@ -4,7 +4,7 @@ patience = 6
 
 # Views and layout can be pointed at an earlier stage with -D, for the logic checks before the final run.
 [vars]
-workload = "workload"
+workload = "test=workload,verilator+rand+reset+2,verilator+seed+1"
 window = "active"
 stripe_views = "build/scl_stripe/results/asap7/scl_stripe/base"
 top_layout = "build/scl_top/results/asap7/scl_top/base/6_final.odb"
@@ -162,7 +162,7 @@ reason = "command and completion FIFO entries, read in the far clock only once t
 
 # POWER
 # Power is taken over the run's own window: active video in the workload run, and the idle stretch in the idle
-# run (-D workload=idle -D window=idle).
+# run (-D workload=test=idle,... -D window=idle, the idle run's whole argument list).
 #
 # The sources are flip-chip bumps of 16 um, VDD and VSS on a staggered lattice. Each rail's bumps stand 43.2 um
 # apart in x (every second M9 pair) and 50.4 um in y, and the other rail's are shifted about half a step each way.
@@ -170,7 +170,7 @@ reason = "command and completion FIFO entries, read in the far clock only once t
 # the M9 straps of pdn.tcl on the 322.272 x 201.420 um die (VSS at x = 4.864 + 21.6k um, VDD at 8.064 + 21.6k um),
 # so they must be derived again after a change of die or grid.
 [power]
-workload = "test=$workload"
+workload = "$workload"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
 sources.VDD = [
