@@ -10,10 +10,14 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 ![placed top level](runs/pictures/scl_top_placed.png)
 
 **Status: not signed off.** The RTL is frozen (commit 884737c) and passes the bench, coverage and mutant checks
-of `signoff` at both levels. Both levels are placed at full size. The partition has a clock tree and a global
-route with no overflow, and was in detailed routing when the last run stopped; the top has a clock tree on a
-scratch view of the partition and misses setup by 296 ps there. No level has had a whole `signoff` run yet, so
-the targets that rest on the final layout are not measured. `signoff/pending` lists every open item.
+of `signoff` at both levels. The partition is routed to GDS (run p7), and its whole `signoff` run ended
+SIGNOFF FAIL. Gate-level simulation of the final netlist fails every bench run, although equivalence with the
+synthesized netlist passes. Hold misses by 21.9 ps at FF, and the route leaves six M4 spacing errors where
+stacked banks abut. Clock slew is over the limit at TT, four data pins are over the slew limit, and the scan_out
+ports have no port buffers. Power and IR drop run the workload on the final netlist and wait for the gate-level
+failure to be cleared. The top has a new clock tree and was placed and globally routed (run t4) against views
+of the partition's global route, and it is now routed with the final partition views. Top status: placed and
+globally routed; detailed routing in progress. `signoff/pending` lists every open item.
 
 ## Targets and results
 
@@ -22,26 +26,26 @@ give the reports behind them. RTL freeze is at commit 884737c.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off at 1387d5d |
-| pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, 1387d5d |
-| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | -35.0 ps placed; -50.3 ps at global route | runs p4 (884737c), p5 (5449637) |
-| setup at SS, top (scratch partition view) | 0 ps | -62.9 ps placed; -296 ps after the clock tree | runs t2 (0910297), t3 (3d93cc7) |
-| hold at SS and FF, partition | 0 ps | +10.0 ps at SS at global route | run p5 (5449637) |
+| throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
+| pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +10.6 ps at sign-off, positive at every corner | run p7 (ff00f84) |
+| setup at SS, top (partition views of run p7's global route) | 0 ps | +69.1 ps placed, +23.8 ps at global route with no hold miss | run t4 (b14a7a3) |
+| hold at SS and FF, partition | 0 ps | misses at both corners, -18.5 ps at SS (4 endpoints) and -21.9 ps at FF (83 of 12,000, scan_in to SI hops and port inputs) | run p7 (ff00f84) |
 | pixel-domain skew through the hierarchy | 100 ps | not measured (needs both levels routed) | -- |
-| port registers to the mean clk_pix arrival, partition | 45 ps (sign-off) | -26 / +40 ps at global route | partition run p2, 685ec68 |
-| idle standard-cell power | at most 15% of full load | not measured (needs the final netlists) | -- |
+| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 34.2 ps at SS over 177 port registers | run p7 (ff00f84) |
+| idle standard-cell power | at most 15% of full load | not measured (needs power runs on both final netlists) | -- |
 | SLVT share | at most 25% of cells | 0.0% partition, 0.4% top, at placement | check-slvt on runs p4, t2 |
-| utilization, partition (cells and taps over core outside the macros) | 53% | 49.0% placed, 53.8% at global route | check-utilization on runs p4, p5 |
+| utilization, partition (cells and taps over core outside the macros) | at least 53% | 54.7% at sign-off | check-utilization on run p7 |
 | top channels | at most 12 um | 10.8 um | check-channels on run t2 |
 | static IR drop, both levels added | 2% a rail | not measured | -- |
-| RC correlation, nets over 20 um | 5% median, 15% at p90 | not measured (no routed level yet) | -- |
-| stage margins hold at sign-off | no endpoint | not measured (no whole sign-off run yet) | -- |
-| partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,612 at global route | runs s5 (c9cb904), p5 |
+| RC correlation, nets over 20 um | 5% median, 15% at p90 | 11.5% median, 40.6% at p90 over 2,882 nets, 2.3 and 2.7 times the limits. The error is per net, and the signed median of +0.9% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p7 |
+| stage margins hold at sign-off | no endpoint | not measured (needs whole sign-off runs at both levels) | -- |
+| partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,110 placed at sign-off | runs s5 (c9cb904), p7 (ff00f84) |
 | top size, own logic | about 13,000 cells (estimate) | 16,363 synthesized with register-group gating | run t3 (3d93cc7) |
-| bench coverage, lines and branches | 90% | top 99.6% / 98.6%, partition 99.8% / 98.8% | function sign-off at 1387d5d |
+| bench coverage, lines and branches | 90% | top 99.64% / 98.90%, partition 99.75% / 98.75% | function sign-off with the bench of 8af7d8f |
 | no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 884737c |
 | scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains | check-scan on the placed databases |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17, partition 26 and 18 | function sign-off at 1387d5d |
+| mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, partition 26 and 18 | function sign-off with the bench of 8af7d8f |
 
 The locked limits give a planned size (`cells`) of 48,000 for the partition and 26,000 for the top, twice the
 specification's estimates of 24,000 and 13,000; the lock is kept as it is and the item is listed in
@@ -90,6 +94,12 @@ Other targets:
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
+| `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
+| `make stripe-eco`, `top-eco` | hold, then setup, repair of a routed level on its extracted parasitics, rerouting only the touched nets, into the `eco` variant under `build/eco_work/` |
+
+The ECO targets are defined in `flow/common/eco.mk`, which the Makefile does not include yet. They are run as
+`make -f Makefile -f flow/common/eco.mk stripe-eco` (or `top-eco`), and the level must be routed first because
+neither target runs the flow before it.
 
 `build/` holds every generated file; make a link from `build` to a folder under `/var/cache` to keep it
 out of the checkout.
