@@ -13,6 +13,7 @@ all: signoff
 -include flow/techsetup/techsetup.mk
 -include flow/scl_stripe/stripe.mk
 -include flow/scl_top/top.mk
+-include flow/common/eco.mk
 -include checks.mk
 
 # REFERENCE MODEL

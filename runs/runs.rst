@@ -145,7 +145,7 @@ run decided something.
      - scl_top
      - b14a7a3
      - global route (partition views of run p7's global route)
-     - +23.8 at global route (+69.1 placed)
+     - +14.9 at global route (+69.1 placed)
      - 0
      - 0 misses at global route
      - 0

@@ -59,7 +59,9 @@ module scl_pix_src (
   // One clk cycle on all four stripes; rgb of idle cycles is random to show it is ignored.
   task automatic drive(input logic valid, input logic sol, input logic sof);
     logic stripe_sof;
-    @(posedge clk);
+    // Inputs change 100 ps after the edge. Driven on the edge itself, a netlist's input flops behind clock gates
+    // took them one edge later than the RTL did in the zero-delay simulation.
+    @(posedge clk); #0.1;
     if (valid && sof) last_sof_time = $realtime;
     for (int s = 0; s < 4; s++) begin
       stripe_sof = (sof || (sol && sof_every_line[s])) && valid;
@@ -107,7 +109,7 @@ module scl_pix_src (
           if (i > 0 && (p[36] || p[37])) begin
             repeat (p[37] ? c.pixels : c.blank) drive(1'b0, 1'b0, 1'b0);
           end
-          @(posedge clk);
+          @(posedge clk); #0.1;
           for (int s = 0; s < 4; s++) begin
             p = case_pixels[s][i];
             vi_valid[s] <= 1'b1;
