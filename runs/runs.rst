@@ -163,3 +163,14 @@ run decided something.
      - 6 (M4, stacked banks)
      - 5,057 (54.7% utilization)
      - partition-signoff
+   * - t5
+     - scl_top
+     - 2a4c94c
+     - GDS (final partition views of run p7)
+     - +2.9 (flow's final report); +23.8 at global route
+     - 0
+     - 0 misses at global route
+     - 0
+     - 0 after 8 passes
+     - 20,433 own cells, 2.5% SLVT
+     - top-clock-tree

@@ -63,3 +63,10 @@ setup after the tree's repair                       -296 ps               +40.4 
 hold endpoints before repair                        2,086 failing         723 failing
 global route: worst setup, hold misses, overflow    --                    +14.9 ps, 0, 0
 ==================================================  ====================  ====================
+
+Run ``t5`` repeated the flow from the floorplan with the final views of the routed partition (run ``p7``),
+whose abstract blocks the partition's whole outline on M1 to M6 and whose insertion is 318 to 482 ps at SS.
+Placement met with +66.5 ps, the tree put the partition pins at 163 to 178 ps against a target of 172 ps
+(partition registers within 12 ps of the top's mean of 575 ps at SS), global route had no overflow, no hold
+miss and +23.8 ps, and detailed routing on eight threads took 54 minutes to reach no violation after eight
+passes (6,719, 924, 509, 12, 3, 2, 2, 0). The flow's final report gives +2.9 ps at SS.
