@@ -301,36 +301,6 @@ top_log [format "leaves balanced: %.1f, %.1f, %.1f, %.1f ps at SS (least, 10%%, 
   [lindex $arrivals 0] [lindex $arrivals [expr {$count / 10}]] [lindex $arrivals [expr {$count * 9 / 10}]] \
   [lindex $arrivals end] $::top_buffer_count]
 
-# ROOT GATE ENABLES
-# A root gate's clock arrives about 400 ps before the registers behind it, and its enable register sits on
-# one of their leaves, so the gate's enable check missed by 245 ps. The registers that start the enable move to
-# the gate's own output net: they stay behind the same gate and launch that much earlier.
-set moved_enables {}
-foreach gate [lsort -command {apply {{a b} {expr {[lindex [$b getLocation] 0] - [lindex [$a getLocation] 0]}}}} $root_gates] {
-  set gated [[top_driver_of $gate] getNet]
-  foreach start [get_fanin -to [get_pins [$gate getName]/ENA] -startpoints_only -flat] {
-    set cell [get_cells -quiet -of_objects $start]
-    if {$cell eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![top_is_register $inst]} {
-      continue
-    }
-    set clock [$inst findITerm CLK]
-    if {[$clock getNet] eq $gated || [$inst getName] in $moved_enables} {
-      continue
-    }
-    lappend moved_enables [$inst getName]
-    # The register moves beside the gate too: its clock wire would otherwise load the weak gate output and
-    # delay every register behind the gate (by 110 ps at SS when it stayed in place).
-    $clock disconnect
-    $clock connect $gated
-    $inst setLocation {*}[$gate getLocation]
-    top_log "[$inst getName] now clocked from [$gated getName], the output of [$gate getName]"
-  }
-}
-
 # SRAM CLOCK PINS
 # Each staging SRAM clock joins the leaf net of its former clock net's tree whose driver lies nearest.
 set partition_pins {}
