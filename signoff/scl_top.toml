@@ -124,8 +124,8 @@ reason = "each port reset is asynchronous and enters its own domain through a tw
 [[crossing]]
 scheme = "other"
 from = ["rst_pix_n"]
-to = ["*u_gate_always.u_cell.ENA"]
-reason = "rst_pix_n opens the always-on clock gate straight from the pin, so that a gate that powers up shut is opened by reset. The enable can only change while the held enable register is low, which is at power-up under reset, and the reset lasts at least 16 clk_reg cycles, so a short first pulse of the gated clock meets only flops that are being reset"
+to = ["*u_gate_always.u_cell.ENA", "*u_gate_always.u_cell_*.ENA"]
+reason = "rst_pix_n opens the always-on clock gate and its regional copies straight from the pin, so that a gate that powers up shut is opened by reset. The enable can only change while the held enable register is low, which is at power-up under reset, and the reset lasts at least 16 clk_reg cycles, so a short first pulse of the gated clock meets only flops that are being reset"
 
 # Handshakes
 [[crossing]]
