@@ -1,0 +1,41 @@
+Top sign-off
+============
+
+Run ``t5`` is the top of commit 2a4c94c routed against the final views of partition run ``p7``: placed with
++66.5 ps, the regional clock tree, no global-route overflow, and no detailed-route violation after eight
+passes in 54 minutes on eight threads. Its whole ``signoff run signoff/scl_top.toml`` gave:
+
+- Setup passes at every corner in both modes. Hold misses by 8.0 ps at FF (22 of 7,772 endpoints, scan hops
+  in the stream sequencer), 2.2 ps at TT and 1.8 ps at SS.
+- Equivalence fails on two registers, ``cfg_en_q`` and ``stream_en_q``. The clock-tree hook had moved the
+  registers that start a root gate's enable onto the gate's own output, which the first tree needed for
+  timing. A register behind its own gate keeps its state while the gate is off, so its next state differs.
+  The same two registers differ from the RTL, and gate-level simulation of the final netlist reads DRAM
+  outside the map 652 ns into every run. Power and IR drop, which take their activity from that simulation,
+  could not run. The hook no longer moves them (commit 69186a9), and run ``t6`` repeats the flow from the
+  clock tree.
+- Clock slew at TT: 156 ps against 60 ps at the first stage of a register-port synchronizer, 24 of 3,563
+  clock pins over. The same figure appears in the partition; both are short gated nets driven by an ICGx1.
+- Data slew: seven pins over 0.32 ns at SS (worst 0.374 ns) and the always-on gate's enable net, which now
+  reaches three regional copies, at 0.329 ns at TT. The six top scan_out ports have no port buffer.
+- Crossings: rst_pix_n reaching the regional copies of the always-on gate was not yet listed; the list now
+  names them.
+- Passed: lock, size, design, bench, coverage, sdc, constrained, exceptions; placement, grid, structure,
+  parasitics, corners, lvs and macros passed apart from pending rows that no longer had anything under them.
+
+Project checks on the routed levels (``t5`` with ``p7``):
+
+=========================  ==========================================  ============
+check                      figure                                      limit
+=========================  ==========================================  ============
+flat-timing                setup +2.9 ps at SS; hold -33.1 ps at SS,   0 ps
+                           -23.0 ps at FF (both modes)
+skew                       324.4 ps at SS (enable register at 352 ps   100 ps
+                           to a partition bank clock at 676 ps)
+scan                       40 of 40 top chains, 8 of 8 partition       every chain
+                           chains shift through (966 cycles)
+latency                    13 cycles                                   18 cycles
+slvt                       0.8% of all cells (top 2.5%, partition      25%
+                           0.5%)
+channels                   10.8 um                                     12 um
+=========================  ==========================================  ============
