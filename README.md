@@ -10,14 +10,13 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 ![placed top level](runs/pictures/scl_top_placed.png)
 
 **Status: not signed off.** The RTL is frozen (commit 884737c) and passes the bench, coverage and mutant checks
-of `signoff` at both levels. The partition is routed to GDS (run p7), and its whole `signoff` run ended
-SIGNOFF FAIL. Gate-level simulation of the final netlist fails every bench run, although equivalence with the
-synthesized netlist passes. Hold misses by 21.9 ps at FF, and the route leaves six M4 spacing errors where
-stacked banks abut. Clock slew is over the limit at TT, four data pins are over the slew limit, and the scan_out
-ports have no port buffers. Power and IR drop run the workload on the final netlist and wait for the gate-level
-failure to be cleared. The top has a new clock tree and was placed and globally routed (run t4) against views
-of the partition's global route, and it is now routed with the final partition views. Top status: placed and
-globally routed; detailed routing in progress. `signoff/pending` lists every open item.
+of `signoff` at both levels. Both levels are routed to GDS and have had whole `signoff` runs, which end in
+SIGNOFF FAIL with every miss listed in `signoff/pending`. The partition (run p7) meets setup at every corner
+and passes gate-level simulation, equivalence, LVS, DRC and power, and misses hold by 21.9 ps at FF, IR drop
+by 0.06 points of its 0.4% share, clock and data slew limits on a few pins, and six M4 spacing rules where
+stacked banks abut. The top (run t5) meets setup at every corner and misses hold by 8 ps at FF, but its
+clock-tree hook had moved two enable registers onto their own gated clock, which breaks equivalence and the
+gate-level runs. The hook is fixed and the top is being rebuilt from its clock tree (run t6).
 
 ## Targets and results
 
@@ -29,22 +28,24 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
 | setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +10.6 ps at sign-off, positive at every corner | run p7 (ff00f84) |
-| setup at SS, top (partition views of run p7's global route) | 0 ps | +69.1 ps placed, +23.8 ps at global route with no hold miss | run t4 (b14a7a3) |
+| setup at SS, top | 0 ps | +66.5 ps placed; passes at every corner at sign-off | run t5 (2a4c94c) |
+| hold at SS and FF, top | 0 ps | -1.8 ps at SS (1 endpoint), -8.0 ps at FF (22 of 7,772, scan hops) | run t5 (2a4c94c) |
 | hold at SS and FF, partition | 0 ps | misses at both corners, -18.5 ps at SS (4 endpoints) and -21.9 ps at FF (83 of 12,000, scan_in to SI hops and port inputs) | run p7 (ff00f84) |
-| pixel-domain skew through the hierarchy | 100 ps | not measured (needs both levels routed) | -- |
+| pixel-domain skew through the hierarchy | 100 ps | 324.4 ps at SS (fails), enable register at 352 ps to a partition bank clock at 676 ps | check-skew on runs t5 and p7 |
+| flat timing of both levels | 0 ps | setup +2.9 ps at SS; hold -33.1 ps at SS and -23.0 ps at FF (fails) | check-flat-timing on runs t5 and p7 |
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 34.2 ps at SS over 177 port registers | run p7 (ff00f84) |
-| idle standard-cell power | at most 15% of full load | not measured (needs power runs on both final netlists) | -- |
-| SLVT share | at most 25% of cells | 0.0% partition, 0.4% top, at placement | check-slvt on runs p4, t2 |
+| idle standard-cell power | at most 15% of full load | partition 1.93 of 9.86 mW at TT, 19.6% (fails); top not measured (its gate-level run fails) | sign-off power runs on p7 |
+| SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.5%, top 2.5%) | check-slvt on runs p7, t5 |
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 54.7% at sign-off | check-utilization on run p7 |
-| top channels | at most 12 um | 10.8 um | check-channels on run t2 |
-| static IR drop, both levels added | 2% a rail | not measured | -- |
+| top channels | at most 12 um | 10.8 um | check-channels on run t5 |
+| static IR drop, both levels added | 2% a rail | partition 0.455% VDD and 0.427% VSS against its 0.4% share (fails); top not measured (its gate-level run fails) | sign-off on p7 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | 11.5% median, 40.6% at p90 over 2,882 nets, 2.3 and 2.7 times the limits. The error is per net, and the signed median of +0.9% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p7 |
 | stage margins hold at sign-off | no endpoint | not measured (needs whole sign-off runs at both levels) | -- |
 | partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,110 placed at sign-off | runs s5 (c9cb904), p7 (ff00f84) |
-| top size, own logic | about 13,000 cells (estimate) | 16,363 synthesized with register-group gating | run t3 (3d93cc7) |
+| top size, own logic | about 13,000 cells (estimate) | 16,363 synthesized with register-group gating, 20,433 placed at GDS | runs t3 (3d93cc7), t5 |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.90%, partition 99.75% / 98.75% | function sign-off with the bench of 8af7d8f |
 | no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 884737c |
-| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains | check-scan on the placed databases |
+| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains | check-scan on the final netlists of p7 and t5 |
 | mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, partition 26 and 18 | function sign-off with the bench of 8af7d8f |
 
 The locked limits give a planned size (`cells`) of 48,000 for the partition and 26,000 for the top, twice the
