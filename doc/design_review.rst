@@ -42,7 +42,7 @@ First review
    5, "A pixel reset clears the command FIFO write pointer from 6 to 0. The fabric side can sample Gray 0100 (7) and issue a stale AW, which AXI cannot withdraw.", serious, "Crossings are reset as a unit, with an acknowledge. An AW is issued only with its whole burst staged. Under a pixel reset the master drains R and B first.", "|reset_axi|, |reset_alone|, row-streaming model (|murphi|)"
    6, "LINES drops from 4,320 to 8 at row 250, past the wrap test, and the master runs past the map. A curve segment takes three writes, so cells are charged through a mixed curve.", serious, "Arithmetic registers are double-buffered and committed at sof. Column and line tests use ""at least"". Raster and address registers are taken at enable (row 22).", "|commit|, |timing| (long frame, long lines)"
    7, "The source restarts a frame at line 1,001. The sequencer counts swaps, loads DRAM row 251 as row 1 and writes it back there, and the offset persists.", serious, "SWAP events carry the new row and a frame-start flag, and the sequencer takes DRAM rows from events only.", "|timing| (early and late sof, map checked)"
-   8, "With partition clock pins 30 ps apart and port flops at the late end of a 50 ps window, partition 3's output flops sit 47.5 ps from the mean, beyond sign-off's 45 ps, while the 100 ps target still passes.", serious, "Pins within 20 ps, port registers within 15 ps of their partition's mean, the top's registers within 20 ps of the partitions' mean.", "sign-off clocks check at both levels, the project's hierarchical skew script (not yet run on a routed top)"
+   8, "With partition clock pins 30 ps apart and port flops at the late end of a 50 ps window, partition 3's output flops sit 47.5 ps from the mean, beyond sign-off's 45 ps, while the 100 ps target still passes.", serious, "Pins within 20 ps, port registers within 15 ps of their partition's mean, the top's registers within 20 ps of the partitions' mean.", "sign-off clocks check at both levels (port skew 34.2 ps in the partition, run p7); the hierarchical skew script reads 324 ps at SS on runs t5 and p7, which fails"
    9, "Hold buffers for the SRAM inputs (about 2,900 a partition) and for scan are missing from the cell budget. The die lands near 125,000 cells and a partition near 65% after repair.", serious, "Buffers are counted. The first synthesis aims at 20,000 to 21,000 cells, SEGMENTS follows the first count, and the core is sized for 53% after repair. The counts came out higher (row 35).", "partition placement with repair and clock tree, utilization script"
    10, "Reading cells 0 and 1 at the line end puts two reads of bank 1 only 28 cycles apart.", minor, "First reduced to a read of cell 0 only, then replaced by reads on each cell's first pixel (row 24).", "counter-loop model (|murphi|), |raster| at width 32 without blanking"
    11, "With partition 0's credit round trip of about 10 cycles, four credits give 0.4 beats a cycle and stall the in-order read staging FIFO for every stripe.", minor, "Each receiver buffers at least its round trip plus two beats (16 entries).", "|workload|"
@@ -107,9 +107,15 @@ Synthesis and layout
    :widths: 5, 37, 8, 32, 18
 
    33, "The always-on gate's enable register was loaded with a constant 1, so synthesis tied the gate's enable high. OpenSTA passes no rising edge through it, and the top's trial run left 735 endpoints behind it untimed (channel stages, port transmitters and receivers, crossing handshakes).", serious, "At both levels reset sets the enable register and nothing clears it. Written as a hold, the enable stays a live net in synthesis. Flat timing still cuts an enable driven by a tie cell.", "four-state reset simulation, top synthesis, flat timing script"
-   34, "The top's clock tree drives the four partition clock pins straight from the root, while the top's registers behind its clock gates sit about 780 ps later. Every partition pixel input fails by about 177 ps, and the partition-to-top paths take most of 3,094 hold buffers.", serious, "Build the top's tree with the partition pins delayed to the top registers' mean less the partition's own insertion. Open.", "top clock tree run, hierarchical skew script"
+   34, "The top's clock tree drives the four partition clock pins straight from the root, while the top's registers behind its clock gates sit about 780 ps later. Every partition pixel input fails by about 177 ps, and the partition-to-top paths take most of 3,094 hold buffers.", serious, "The top's tree feeds the partition pins at the top registers' mean less the partition's insertion: pins at 163 to 178 ps, partition registers within 12 ps of the top's mean at SS (run t5).", "top clock tree run, hierarchical skew script"
    35, "The partition synthesized to 46,388 cells at 8 segments and 29,308 at 4 after a size pass, against 20,000 to 21,000 planned. The plan's 63 x 160 um core would be about 80% full.", serious, "SEGMENTS set to 4, register groups clock-gated in synthesis, reset folded into enables, shared multiplier rows. The rest is the QN-only flops' inverters, the nine pipelined multipliers and the loop's forwarding store. The core is sized from measured area (69.66 x 175.5 um).", "partition synthesis runs s1 to s5, utilization script"
    36, "The top's own logic synthesized to 18,555 cells and placed at 18,972 in the trial run, against 13,000 placed planned. The staging FIFOs' and sequencer's flops are most of it.", minor, "None yet. The top region is sized from the placed count.", "top synthesis and placement, trial run (estimates)"
+   38, "The top's clock tree centred each gated tree's upper buffers on sinks in the strip and both channels. They fell on the partitions, where no row lies, and legalization moved them by up to 90 um, so the latest top register sat 941 ps behind the port.", serious, "Root gates upsized to ICGx4 and cloned for each region, an own clk_pix trunk, root gates balanced before the leaves. Leaves at 530 to 579 ps, setup +40 ps after the tree (run t4).", "top clock tree runs t4, t5 (runs/top-clock-tree.rst)"
+   39, "The tree hook moved the registers that start a root gate's enable onto the gate's own output. Behind its own gate such a register holds its state while the gate is off, so cfg_en_q and stream_en_q changed function.", serious, "The hook leaves them on their clock (commit 69186a9); the regional tree no longer needs the move.", "sign-off equiv and rtl at the top, run t5 fails and run t6 repeats"
+   40, "The bench drove pixels on the clock edge. In the zero-delay gate-level simulation the final partition netlist's input flops, behind clock gates and swapped to scan flops, took them one edge later than the RTL did, and every run failed.", serious, "Pixels are driven 100 ps after the edge (commit 2a4c94c). Gate-level simulation of the final partition netlist then passed every run.", "sign-off gatesim of the partition, run p7"
+   41, "Stacked banks abut, and rd_out[0] lies 0.048 um above a bank's lower edge, so its wire breaks M4 spacing to the bank below (six places).", minor, "Open: a row between stacked banks in the next floorplan pass.", "sign-off routing of the partition, run p7"
+   42, "Short gated nets driven straight by an ICGx1 reach 156 ps of clock slew at TT against 60 ps (32 partition and 24 top clock pins).", minor, "Open: larger gates or a buffer on such nets.", "sign-off clocks, runs p7 and t5"
+   43, "Idle standard-cell power of the partition is 1.93 mW of 9.86 mW at full load, 19.6% against 15%; leakage alone is about 1 mW.", serious, "Open.", "sign-off power on the workload and idle runs, run p7"
 
 RTL
 ===
