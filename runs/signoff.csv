@@ -18,3 +18,22 @@ scl_stripe,setup_slack_ns,0.010637
 scl_stripe,synth_cells,29520
 scl_stripe,timed_endpoints,24190
 scl_stripe,wire_length_um,206554
+scl_top,bench_active_end_ns,21221.1
+scl_top,bench_active_start_ns,12204.7
+scl_top,bench_gpixel_s,4.4004
+scl_top,bench_idle_end_ns,26057.9
+scl_top,bench_idle_start_ns,15150.3
+scl_top,bench_latency_cycles,13
+scl_top,bench_raster_gpixel_s,2.7254
+scl_top,cell_area_um2,2850.22
+scl_top,core_area_um2,63871.6
+scl_top,die_area_um2,64912
+scl_top,excepted_endpoints,1240
+scl_top,exceptions,26
+scl_top,hold_slack_ns,-0.007969
+scl_top,max_delays_ns,22.159
+scl_top,period_ns,0.909
+scl_top,setup_slack_ns,0.002932
+scl_top,synth_cells,16355
+scl_top,timed_endpoints,16612
+scl_top,wire_length_um,174626
