@@ -40,7 +40,7 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | top channels | at most 12 um | 10.8 um | check-channels on run t5 |
 | static IR drop, both levels added | 2% a rail | partition 0.455% VDD and 0.427% VSS against its 0.4% share (fails); top not measured (its gate-level run fails) | sign-off on p7 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | 11.5% median, 40.6% at p90 over 2,882 nets, 2.3 and 2.7 times the limits. The error is per net, and the signed median of +0.9% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p7 |
-| stage margins hold at sign-off | no endpoint | not measured (needs whole sign-off runs at both levels) | -- |
+| stage margins hold at sign-off | no endpoint | none: 0 of 12,095 partition and 0 of 8,306 top endpoints that met a stage margin fail sign-off setup | check-stage-margin on runs p7, t5 |
 | partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,110 placed at sign-off | runs s5 (c9cb904), p7 (ff00f84) |
 | top size, own logic | about 13,000 cells (estimate) | 16,363 synthesized with register-group gating, 20,433 placed at GDS | runs t3 (3d93cc7), t5 |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.90%, partition 99.75% / 98.75% | function sign-off with the bench of 8af7d8f |
