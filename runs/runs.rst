@@ -174,3 +174,14 @@ run decided something.
      - 0 after 8 passes
      - 20,433 own cells, 2.5% SLVT
      - top-clock-tree
+   * - t6
+     - scl_top
+     - 69186a9
+     - GDS, whole sign-off run (enable registers left on their clock)
+     - -5.5 (sign-off, SS; 2 endpoints)
+     - -6
+     - -10.1 / -20.7 (sign-off)
+     - 0
+     - 0 after 7 passes
+     - 20,343 own cells, 2.4% SLVT
+     - top-signoff

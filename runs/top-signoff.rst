@@ -39,3 +39,18 @@ slvt                       0.8% of all cells (top 2.5%, partition      25%
                            0.5%)
 channels                   10.8 um                                     12 um
 =========================  ==========================================  ============
+
+Run ``t6`` repeated the top from its clock tree with the enable registers left on their clock (commit 69186a9):
+leaves at 508 to 558 ps at SS, setup +40.2 ps after the tree, +27.2 ps and no hold miss at global route, and
+no detailed-route violation after seven passes in 55 minutes. Its whole sign-off run:
+
+- Equivalence with the synthesized netlist, the RTL comparison, crossings, placement, grid, structure,
+  routing, parasitics, corners, macros and LVS pass, and the workload now runs on the final netlist, so power
+  is measured.
+- Setup misses by 5.5 ps at SS on two endpoints, the enable of the stream sequencer's register-group gate.
+  Hold misses by 10.1 ps at SS, 14.3 ps at TT and 20.7 ps at FF (31 endpoints, partition port receivers and
+  scan hops). These are what the ECO stage is for; no ECO round on the top has run yet.
+- IR drop is 2.82% on VDD and 4.78% on VSS against the top's 1.6%, worst at the read staging SRAM, whose M4
+  bars reach the grid only through the M5 straps. The grid over the staging SRAMs needs its own straps.
+- Clock slew at TT (153 ps against 60 ps on 30 pins) and data slew (five pins at SS, the always-on gate's
+  enable net at TT) stay as in ``t5``.
