@@ -14,9 +14,10 @@ of `signoff` at both levels. Both levels are routed to GDS and have had whole `s
 SIGNOFF FAIL with every miss listed in `signoff/pending`. The partition (run p7) meets setup at every corner
 and passes gate-level simulation, equivalence, LVS, DRC and power, and misses hold by 21.9 ps at FF, IR drop
 by 0.06 points of its 0.4% share, clock and data slew limits on a few pins, and six M4 spacing rules where
-stacked banks abut. The top (run t5) meets setup at every corner and misses hold by 8 ps at FF, but its
-clock-tree hook had moved two enable registers onto their own gated clock, which breaks equivalence and the
-gate-level runs. The hook is fixed and the top is being rebuilt from its clock tree (run t6).
+stacked banks abut. The top (run t6) passes equivalence, crossings, LVS and gate-level simulation of the
+workload, and misses setup by 5.5 ps on two endpoints, hold by 20.7 ps at FF, its 1.6% IR share at the
+staging SRAMs (2.82% VDD, 4.78% VSS), and the same slew limits. An ECO stage for the routed databases exists
+(`make stripe-eco`, `top-eco`) but no round of it has finished.
 
 ## Targets and results
 
@@ -28,8 +29,8 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
 | setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +10.6 ps at sign-off, positive at every corner | run p7 (ff00f84) |
-| setup at SS, top | 0 ps | +66.5 ps placed; passes at every corner at sign-off | run t5 (2a4c94c) |
-| hold at SS and FF, top | 0 ps | -1.8 ps at SS (1 endpoint), -8.0 ps at FF (22 of 7,772, scan hops) | run t5 (2a4c94c) |
+| setup at SS, top | 0 ps | +66.5 ps placed; -5.5 ps at sign-off on 2 of 7,823 endpoints (fails) | runs t5 (2a4c94c), t6 (69186a9) |
+| hold at SS and FF, top | 0 ps | -10.1 ps at SS (8 endpoints), -20.7 ps at FF (31 of 7,772, port receivers and scan hops) | run t6 (69186a9) |
 | hold at SS and FF, partition | 0 ps | misses at both corners, -18.5 ps at SS (4 endpoints) and -21.9 ps at FF (83 of 12,000, scan_in to SI hops and port inputs) | run p7 (ff00f84) |
 | pixel-domain skew through the hierarchy | 100 ps | 324.4 ps at SS (fails), enable register at 352 ps to a partition bank clock at 676 ps | check-skew on runs t5 and p7 |
 | flat timing of both levels | 0 ps | setup +2.9 ps at SS; hold -33.1 ps at SS and -23.0 ps at FF (fails) | check-flat-timing on runs t5 and p7 |
@@ -38,7 +39,7 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.5%, top 2.5%) | check-slvt on runs p7, t5 |
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 54.7% at sign-off | check-utilization on run p7 |
 | top channels | at most 12 um | 10.8 um | check-channels on run t5 |
-| static IR drop, both levels added | 2% a rail | partition 0.455% VDD and 0.427% VSS against its 0.4% share (fails); top not measured (its gate-level run fails) | sign-off on p7 |
+| static IR drop, both levels added | 2% a rail | top 2.82% VDD and 4.78% VSS against its 1.6% share, partition 0.455% and 0.427% against 0.4% (fails) | sign-off on t6 and p7 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | 11.5% median, 40.6% at p90 over 2,882 nets, 2.3 and 2.7 times the limits. The error is per net, and the signed median of +0.9% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p7 |
 | stage margins hold at sign-off | no endpoint | none: 0 of 12,095 partition and 0 of 8,306 top endpoints that met a stage margin fail sign-off setup | check-stage-margin on runs p7, t5 |
 | partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,110 placed at sign-off | runs s5 (c9cb904), p7 (ff00f84) |
