@@ -54,3 +54,8 @@ no detailed-route violation after seven passes in 55 minutes. Its whole sign-off
   bars reach the grid only through the M5 straps. The grid over the staging SRAMs needs its own straps.
 - Clock slew at TT (153 ps against 60 ps on 30 pins) and data slew (five pins at SS, the always-on gate's
   enable net at TT) stay as in ``t5``.
+
+Project checks on ``t6`` with ``p7``: flat timing gives setup -5.5 ps at SS and hold -25.8 ps at SS and -20.7 ps
+at FF in both modes, and the clk_pix spread through the hierarchy is 157.6 ps at SS against 100 ps, now set by
+the partition itself (a register at 518 ps to a bank clock at 675 ps) rather than by the top's enable
+registers (324.4 ps in ``t5``).

@@ -32,8 +32,8 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | setup at SS, top | 0 ps | +66.5 ps placed; -5.5 ps at sign-off on 2 of 7,823 endpoints (fails) | runs t5 (2a4c94c), t6 (69186a9) |
 | hold at SS and FF, top | 0 ps | -10.1 ps at SS (8 endpoints), -20.7 ps at FF (31 of 7,772, port receivers and scan hops) | run t6 (69186a9) |
 | hold at SS and FF, partition | 0 ps | misses at both corners, -18.5 ps at SS (4 endpoints) and -21.9 ps at FF (83 of 12,000, scan_in to SI hops and port inputs) | run p7 (ff00f84) |
-| pixel-domain skew through the hierarchy | 100 ps | 324.4 ps at SS (fails), enable register at 352 ps to a partition bank clock at 676 ps | check-skew on runs t5 and p7 |
-| flat timing of both levels | 0 ps | setup +2.9 ps at SS; hold -33.1 ps at SS and -23.0 ps at FF (fails) | check-flat-timing on runs t5 and p7 |
+| pixel-domain skew through the hierarchy | 100 ps | 157.6 ps at SS (fails), from a partition register at 518 ps to a partition bank clock at 675 ps | check-skew on runs t6 and p7 |
+| flat timing of both levels | 0 ps | setup -5.5 ps at SS; hold -25.8 ps at SS and -20.7 ps at FF (fails) | check-flat-timing on runs t6 and p7 |
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 34.2 ps at SS over 177 port registers | run p7 (ff00f84) |
 | idle standard-cell power | at most 15% of full load | partition 1.93 of 9.86 mW at TT, 19.6% (fails); top not measured (its gate-level run fails) | sign-off power runs on p7 |
 | SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.5%, top 2.5%) | check-slvt on runs p7, t5 |
