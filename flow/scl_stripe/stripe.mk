@@ -4,6 +4,7 @@ STRIPE_VARIANT ?= base
 STRIPE_RESULTS = $(STRIPE_WORK)/results/asap7/scl_stripe/$(STRIPE_VARIANT)
 STRIPE_TIMEOUT ?= 4h
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 STRIPE_ORFS = nice -n 10 timeout $(STRIPE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -41,7 +42,7 @@ STRIPE_GRT_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_global_route.tcl
 STRIPE_FINAL_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_final_report.tcl
 
 # Remove a stage's database when the content of its inputs has changed since it ran (a stamp beside it).
-stripe_refresh = $(PYTHON_EXE) $(STRIPE_ROOT)/scripts/stage_stamp.py $(STRIPE_RESULTS)/$(1) $(2)
+stripe_refresh = $(PYTHON) $(STRIPE_ROOT)/scripts/stage_stamp.py $(STRIPE_RESULTS)/$(1) $(2)
 
 # Synthesis reads the SDC for its clock period alone, which config.mk fixes, so a changed SDC restarts the flow at
 # the floorplan: it replaces the synthesis copies, and the synthesis results are touched to stay current.
