@@ -115,4 +115,4 @@ stripe-early: techsetup
 	$(STRIPE_AFTER_SYNTH) $(call stripe_margin,PLACE) $(STRIPE_RESULTS)/3_3_place_gp.odb
 	nice -n 10 timeout 10m openroad -no_init -python -exit $(STRIPE_ROOT)/scripts/check_floorplan.py \
 	  $(STRIPE_RESULTS)/3_3_place_gp.odb
-	signoff run signoff/scl_stripe.toml --early $(STRIPE_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/scl_stripe.toml --early $(STRIPE_RESULTS)/3_3_place_gp.odb --out build/signoff/scl_stripe.early
