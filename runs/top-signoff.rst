@@ -59,3 +59,8 @@ Project checks on ``t6`` with ``p7``: flat timing gives setup -5.5 ps at SS and 
 at FF in both modes, and the clk_pix spread through the hierarchy is 157.6 ps at SS against 100 ps, now set by
 the partition itself (a register at 518 ps to a bank clock at 675 ps) rather than by the top's enable
 registers (324.4 ps in ``t5``).
+
+The whole run on ``t6`` also passed DRC, LVS, bench, coverage and mutants, and was recorded in
+``runs/signoff.csv``. With the top's idle run, the block's standard cells draw 10.92 mW idle against 45.39 mW
+at full load (24.1%, check-idle-power), and the static drop of the two levels adds up to 3.28% on VDD and
+5.20% on VSS (check-ir-drop), both against their limits of 15% and 2%.

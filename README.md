@@ -15,7 +15,7 @@ SIGNOFF FAIL with every miss listed in `signoff/pending`. The partition (run p7)
 and passes gate-level simulation, equivalence, LVS, DRC and power, and misses hold by 21.9 ps at FF, IR drop
 by 0.06 points of its 0.4% share, clock and data slew limits on a few pins, and six M4 spacing rules where
 stacked banks abut. The top (run t6) passes equivalence, crossings, LVS and gate-level simulation of the
-workload, and misses setup by 5.5 ps on two endpoints, hold by 20.7 ps at FF, its 1.6% IR share at the
+workload, DRC and its mutants, and misses setup by 5.5 ps on two endpoints, hold by 20.7 ps at FF, its 1.6% IR share at the
 staging SRAMs (2.82% VDD, 4.78% VSS), and the same slew limits. An ECO stage for the routed databases exists
 (`make stripe-eco`, `top-eco`) but no round of it has finished.
 
@@ -35,11 +35,11 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | pixel-domain skew through the hierarchy | 100 ps | 157.6 ps at SS (fails), from a partition register at 518 ps to a partition bank clock at 675 ps | check-skew on runs t6 and p7 |
 | flat timing of both levels | 0 ps | setup -5.5 ps at SS; hold -25.8 ps at SS and -20.7 ps at FF (fails) | check-flat-timing on runs t6 and p7 |
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 34.2 ps at SS over 177 port registers | run p7 (ff00f84) |
-| idle standard-cell power | at most 15% of full load | partition 1.93 of 9.86 mW at TT, 19.6% (fails); top not measured (its gate-level run fails) | sign-off power runs on p7 |
+| idle standard-cell power | at most 15% of full load | 10.92 of 45.39 mW at TT for the whole block, 24.1% (fails); the partition alone 19.6% | check-idle-power on runs t6 and p7 |
 | SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.5%, top 2.5%) | check-slvt on runs p7, t5 |
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 54.7% at sign-off | check-utilization on run p7 |
 | top channels | at most 12 um | 10.8 um | check-channels on run t5 |
-| static IR drop, both levels added | 2% a rail | top 2.82% VDD and 4.78% VSS against its 1.6% share, partition 0.455% and 0.427% against 0.4% (fails) | sign-off on t6 and p7 |
+| static IR drop, both levels added | 2% a rail | VDD 2.82% + 0.455% = 3.28%, VSS 4.78% + 0.427% = 5.20% (fails), worst at the top's read staging SRAM | check-ir-drop on runs t6 and p7 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | 11.5% median, 40.6% at p90 over 2,882 nets, 2.3 and 2.7 times the limits. The error is per net, and the signed median of +0.9% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p7 |
 | stage margins hold at sign-off | no endpoint | none: 0 of 12,095 partition and 0 of 8,306 top endpoints that met a stage margin fail sign-off setup | check-stage-margin on runs p7, t5 |
 | partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,110 placed at sign-off | runs s5 (c9cb904), p7 (ff00f84) |
