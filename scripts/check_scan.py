@@ -58,7 +58,7 @@ def extra_models(work, netlists, models):
 def chain_lengths(report):
     lengths = {}
     for line in need_file(report).read_text().splitlines():
-        found = re.match(r"^chain (\d+) clock (\S+) length (\d+)$", line)
+        found = re.match(r"^chain (\d+) clock (\S+) length (\d+)(?: lockups \d+)?$", line)
         if found:
             lengths[int(found.group(1))] = int(found.group(3))
     if not lengths:

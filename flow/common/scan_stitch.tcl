@@ -4,7 +4,13 @@
 # one clock gate follow each other, gates taken from south to north, so that few hops cross between gated
 # branches, whose clocks can arrive tens of ps apart and would need hold buffers. Each gate's flops are walked
 # in bands of one power-strap pitch, alternating direction. Chain k runs from scan_in[k] to scan_out[k], whose
-# RTL tie is replaced by the last flop. No chain ends on the first stage of a synchronizer.
+# RTL tie is replaced by the last flop, through a port buffer. No chain ends on the first stage of a synchronizer.
+# LOCKUP LATCHES
+# The clock branches are the root clock gates, the gates nearest the clock port. A strip's flops are taken branch
+# by branch, so that a chain crosses branches as seldom as it can, and every hop that does cross goes through a
+# lockup latch (DLLx1, open while the clock is low) on the launching flop's clock. The capturing flop then sees the
+# new bit half a period after the launch edge, whatever the skew between the two branches. Run p7 missed hold by
+# up to 21.9 ps on such hops and on the scan inputs.
 
 set ::scan_block [ord::get_db_block]
 set scan_in_prefix [expr {[info exists ::env(SCAN_IN)] ? $::env(SCAN_IN) : "scan_in"}]
@@ -31,11 +37,16 @@ proc scan_single_input {inst} {
   return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
 }
 
-# The clock port behind a register's clock pin, through clock gates, buffers and inverters.
-proc scan_clock_root {net} {
+# The clock port behind a register's clock pin, through clock gates, buffers and inverters. With branch 1, the
+# root clock gate instead: the gate nearest the port, or the port itself where no gate is on the way.
+proc scan_clock_root {net {branch 0}} {
+  set root_gate ""
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
+        if {$branch && $root_gate ne ""} {
+          return $root_gate
+        }
         return [$bterm getName]
       }
     }
@@ -45,6 +56,7 @@ proc scan_clock_root {net} {
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} {
+      set root_gate [$inst getName]
       set net [[$inst findITerm CLK] getNet]
     } else {
       set input [scan_single_input $inst]
@@ -133,7 +145,32 @@ proc scan_drive_output {port net} {
       odb::dbNet_destroy $sink_net
     }
   }
+  if {$sink eq $bterm} {
+    # A port that the tie drove directly gets its port buffer here, at the pin.
+    regsub -all {[^A-Za-z0-9]+} $port _ stem
+    set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}buffer"]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::scan_block "${stem}buffered"]
+    [$buffer findITerm Y] connect $net
+  }
   $sink connect $net
+}
+
+# A lockup latch between two flops of a chain, at their midpoint, on the launching flop's clock.
+set ::scan_lockups 0
+proc scan_lockup {net launch capture} {
+  set latch [odb::dbInst_create $::scan_block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$::scan_lockups"]
+  incr ::scan_lockups
+  lassign [$launch getOrigin] x0 y0
+  lassign [$capture getOrigin] x1 y1
+  $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  return [scan_net_of [$latch findITerm Q] "[$latch getName]_q"]
 }
 
 # SCAN FLOPS BY CLOCK
@@ -146,8 +183,10 @@ foreach inst [$::scan_block getInsts] {
   set root [scan_clock_root $clock_net]
   set driver [scan_driver $clock_net]
   set gate [expr {$driver eq "NULL" ? [$clock_net getName] : [[$driver getInst] getName]}]
+  set branch [scan_clock_root $clock_net 1]
+  set ::scan_branch($inst) $branch
   lassign [$inst getOrigin] x y
-  dict lappend flops $root [list $inst $x $y $gate]
+  dict lappend flops $root [list $inst $x $y "$branch $gate"]
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -176,10 +215,10 @@ foreach plan $::env(SCAN_CHAINS) {
       foreach member $group {
         incr sum [lindex $member 2]
       }
-      lappend centres [list $gate [expr {$sum / [llength $group]}]]
+      lappend centres [list $gate [expr {$sum / [llength $group]}] [lindex $gate 0]]
     }
     set order {}
-    foreach centre [lsort -integer -index 1 $centres] {
+    foreach centre [lsort -stable -index 2 [lsort -integer -index 1 $centres]] {
       set walk {}
       foreach member [dict get $gates [lindex $centre 0]] {
         lassign $member inst x y
@@ -197,13 +236,20 @@ foreach plan $::env(SCAN_CHAINS) {
 
     set index [expr {$first + $chain}]
     set net [scan_input_net "$scan_in_prefix\[$index\]"]
+    set previous ""
+    set lockups 0
     foreach inst $order {
+      if {$previous ne "" && $::scan_branch($previous) ne $::scan_branch($inst)} {
+        set net [scan_lockup $net $previous $inst]
+        incr lockups
+      }
       [$inst findITerm SI] connect $net
       set net [scan_net_of [$inst findITerm QN] "[$inst getName]_scan"]
+      set previous $inst
     }
     scan_drive_output "$scan_out_prefix\[$index\]" $net
 
-    puts $report "chain $index clock $clock length [llength $order]"
+    puts $report "chain $index clock $clock length [llength $order] lockups $lockups"
     foreach inst $order {
       puts $report "  [$inst getName]"
     }
@@ -214,4 +260,4 @@ close $report
 if {[dict size $flops]} {
   error "scan flops left without a chain, clocked by: [dict keys $flops]"
 }
-puts "scan: stitched $::env(SCAN_CHAINS)"
+puts "scan: stitched $::env(SCAN_CHAINS) with $::scan_lockups lockup latches"

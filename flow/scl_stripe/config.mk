@@ -72,3 +72,8 @@ export POST_FINAL_REPORT_TCL = $(SCL_ROOT)/flow/scl_stripe/post_final_report.tcl
 # Yosys's clockgate in front of dfflibmap; the scan swap joins their test enables to scan_en.
 export SYNTH_SCRIPT = $(SCL_ROOT)/flow/synth/synth_clockgate.tcl
 export SCL_CLOCKGATE_MIN = 8
+
+# TREE CLUSTERS
+# Clustered by the root buffer's maximum capacitance alone, a leaf buffer took up to 29 flops over a wide spread,
+# and 32 clock pins had 156 ps of slew at TT against the SDC's 60 ps (run p7). Clusters are bounded here.
+export SCL_CTS_ARGS = -sink_clustering_size 16 -sink_clustering_max_diameter 30

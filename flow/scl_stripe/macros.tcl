@@ -2,7 +2,9 @@
 # The eight counter banks stand in two columns of four, flush with the west and east core edges and stacked
 # about mid-height. Every pin of fakeram7_128x64 is on its west edge, so the west column is mirrored (MY) and
 # both columns face the bank controller in the middle. The stack origin is on a 2.16 um grid (8 rows, 45 M4
-# tracks), which keeps the M4 pins on track and the cut rows aligned.
+# tracks), which keeps the M4 pins on track and the cut rows aligned. Banks of one column stand one grid step
+# apart: abutted, the lowest rd_out pin of each upper bank lay 0.048 um above the bank below it, and its M4 escape
+# broke the spacing rule against that bank's obstruction (6 errors in run p7). The halos fill the step.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,11 +29,12 @@ set master [[ord::get_db] findMaster fakeram7_128x64]
 set bank_width [expr {[$master getWidth] / double($dbu)}]
 set bank_height [expr {[$master getHeight] / double($dbu)}]
 set grid 2.16
-set stack_height [expr {4 * $bank_height}]
+set bank_pitch [expr {$bank_height + $grid}]
+set stack_height [expr {3 * $bank_pitch + $bank_height}]
 set stack_bottom [expr {round(($core_bottom + $core_top - $stack_height) / 2.0 / $grid) * $grid}]
 
 foreach name $banks index {0 1 2 3 4 5 6 7} {
-  set y [expr {$stack_bottom + ($index % 4) * $bank_height}]
+  set y [expr {$stack_bottom + ($index % 4) * $bank_pitch}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $core_left $y] -orientation MY
   } else {
