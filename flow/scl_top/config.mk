@@ -99,6 +99,11 @@ export POST_CTS_TCL = $(TOP_ROOT)/flow/scl_top/post_cts.tcl
 export TECHSETUP_HOLD_CELLS
 export TECHSETUP_CTS_ROOT_BUF
 
+# SLEW MARGIN
+# Repair aims 20% under each pin's slew limit: the global-route estimate passed 5 pins and the always-on gate's
+# enable net that extraction put up to 0.338 ns against the 0.32 ns limit (run t6).
+export SLEW_MARGIN = 20
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
