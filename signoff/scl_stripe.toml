@@ -99,3 +99,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped to scan flops and stitched into chains after placement"
+
+# LOCKUP LATCHES
+# The scan stitch puts a lockup latch (DLLx1, open while the clock is low) on each hop of a chain that crosses
+# from one root clock branch to another, clocked by the launching flop's clock.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, on the scan path alone: a flop's scan input is their only load"

@@ -237,3 +237,11 @@ sources.VSS = [
   ["M9", 242.464, 182.0], ["M9", 242.464, 184.0], ["M9", 242.464, 186.0], ["M9", 242.464, 188.0], ["M9", 242.464, 190.0], ["M9", 242.464, 192.0], ["M9", 242.464, 194.0], ["M9", 242.464, 196.0],
   ["M9", 285.664, 182.0], ["M9", 285.664, 184.0], ["M9", 285.664, 186.0], ["M9", 285.664, 188.0], ["M9", 285.664, 190.0], ["M9", 285.664, 192.0], ["M9", 285.664, 194.0], ["M9", 285.664, 196.0],
 ]
+
+# LOCKUP LATCHES
+# The scan stitch puts a lockup latch (DLLx1, open while the clock is low) on each hop of a chain that crosses
+# from one root clock branch to another, clocked by the launching flop's clock.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, on the scan path alone: a flop's scan input is their only load"
