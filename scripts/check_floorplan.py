@@ -17,6 +17,8 @@ SOUTH = ("vi_", "sd_", "scan_in[", "scan_en", "rst_pix_n", CLOCK_PORT)
 NORTH = ("vo_", "su_", "scan_out[")
 SYNC_FIRST = re.compile(r"/stage_q(_reg)?\[0\]")
 PASS_THROUGH = ("BUF", "HB")
+# The scan stitch's lockup latches, which a chain passes through where it crosses root clock branches.
+LOCKUP = re.compile(r"^scan_lockup_\d+$")
 
 
 def read_settings(path):
@@ -192,8 +194,12 @@ def check_pins(report, block, dbu, tech):
     report.check("supply pins", supplies == 2 and not faults, f"{supplies} supply pins on {SUPPLY_LAYER}")
 
 
+def is_lockup(inst):
+    return inst.getMaster().getName().startswith("DLL") and LOCKUP.match(inst.getName()) is not None
+
+
 def is_pass_through(inst):
-    return inst.getMaster().getName().startswith(PASS_THROUGH)
+    return inst.getMaster().getName().startswith(PASS_THROUGH) or is_lockup(inst)
 
 
 def output_of(inst):
@@ -247,7 +253,8 @@ def check_scan(report, block, settings):
         first, last = (int(number) for number in span.split("-"))
         chains.extend(range(first, last + 1))
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
-    plain = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
+    plain = [inst.getName() for inst in block.getInsts()
+             if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName()) and not is_lockup(inst)]
     report.check("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain flops or latches")
 
     enable = block.findBTerm("scan_en")

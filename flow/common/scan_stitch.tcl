@@ -218,7 +218,7 @@ foreach plan $::env(SCAN_CHAINS) {
       lappend centres [list $gate [expr {$sum / [llength $group]}] [lindex $gate 0]]
     }
     set order {}
-    foreach centre [lsort -stable -index 2 [lsort -integer -index 1 $centres]] {
+    foreach centre [lsort -index 2 [lsort -integer -index 1 $centres]] {
       set walk {}
       foreach member [dict get $gates [lindex $centre 0]] {
         lassign $member inst x y
