@@ -73,11 +73,6 @@ export POST_FINAL_REPORT_TCL = $(SCL_ROOT)/flow/scl_stripe/post_final_report.tcl
 export SYNTH_SCRIPT = $(SCL_ROOT)/flow/synth/synth_clockgate.tcl
 export SCL_CLOCKGATE_MIN = 8
 
-# TREE CLUSTERS
-# Clustered by the root buffer's maximum capacitance alone, a leaf buffer took up to 29 flops over a wide spread,
-# and 32 clock pins had 156 ps of slew at TT against the SDC's 60 ps (run p7). Clusters are bounded here.
-export SCL_CTS_ARGS = -sink_clustering_size 12 -sink_clustering_max_diameter 30
-
 # SLEW MARGIN
 # Repair aims 20% under each pin's slew limit: the global-route estimate passed pins that extraction put up to
 # 0.354 ns against the 0.32 ns limit (4 pins in run p7).

@@ -2,10 +2,7 @@
 # ORFS has no setting for the root buffer, so the whole argument list is given here. The long trunks from the
 # clk_pix port to the top strip are buffered every 50 um: with the builder's own spacing each 150 um stage took
 # 145 ps at SS.
-# Clusters are bounded: by the buffer's maximum capacitance alone, leaf buffers took 14 to 24 flops over a wide
-# spread, and 30 clock pins had up to 153 ps of slew at TT against the SDC's 60 ps (run t6).
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -distance_between_buffers 50 \
-  -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(TECHSETUP_CTS_ROOT_BUF)]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
