@@ -40,7 +40,12 @@ ci: test-model bench check-xcheck check-selftest stripe-early top-ci-early
 # SIGN-OFF
 # Every level from its sources to GDS and views, then the sign-off command and the project's own checks. Each
 # step runs even when an earlier one fails, and the target fails if any did.
-signoff: stripe-views top-views
+signoff:
+	$(MAKE) stripe-final
+	if $(call eco_needed,$(STRIPE_RESULTS)); then $(MAKE) stripe-eco; fi
+	$(MAKE) stripe-views top-final
+	if $(call eco_needed,$(TOP_RESULTS)); then $(MAKE) top-eco; fi
+	$(MAKE) top-views
 	status=0; \
 	$(SIGNOFF) run signoff/scl_stripe.toml -j 8 || status=1; \
 	$(SIGNOFF) run signoff/scl_top.toml -j 8 || status=1; \

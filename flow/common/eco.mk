@@ -60,7 +60,23 @@ define eco_round
 	ulimit -v $$(($(ECO_MEMORY) * 1048576)) && $(5) do-6_report do-gds
 	test -s $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.gds
 	cat $(ECO_WORK)/reports/asap7/$(1)/$(ECO_VARIANT)/eco.rpt
+	$(if $(filter 1,$(ECO_ADOPT)),$(call eco_adopt,$(1),$(2)))
 endef
+
+# ADOPTION
+# With ECO_ADOPT=1 the round's final files replace the level's own, so that its views and sign-off read the
+# repaired layout; the routed files before the ECO stay beside them as 6_route.*.
+ECO_ADOPT ?= 1
+ECO_FINAL_FILES = odb gds spef v def sdc
+define eco_adopt
+	if [ ! -f $(2)/6_route.odb ] || [ $(2)/6_1_fill.odb -nt $(2)/6_route.odb ]; then \
+	  for kind in $(ECO_FINAL_FILES); do cp $(2)/6_final.$$kind $(2)/6_route.$$kind; done; fi
+	for kind in $(ECO_FINAL_FILES); do cp $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.$$kind $(2)/6_final.$$kind; done
+	touch $(2)/6_final.eco
+endef
+
+# A level's ECO round runs once after each new route: when its final files are newer than the last adoption.
+eco_needed = [ ! -f $(1)/6_final.eco ] || [ $(1)/6_1_fill.odb -nt $(1)/6_final.eco ]
 
 .PHONY: stripe-eco top-eco
 
