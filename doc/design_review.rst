@@ -113,9 +113,13 @@ Synthesis and layout
    38, "The top's clock tree centred each gated tree's upper buffers on sinks in the strip and both channels. They fell on the partitions, where no row lies, and legalization moved them by up to 90 um, so the latest top register sat 941 ps behind the port.", serious, "Root gates upsized to ICGx4 and cloned for each region, an own clk_pix trunk, root gates balanced before the leaves. Leaves at 530 to 579 ps, setup +40 ps after the tree (run t4).", "top clock tree runs t4, t5 (runs/top-clock-tree.rst)"
    39, "The tree hook moved the registers that start a root gate's enable onto the gate's own output. Behind its own gate such a register holds its state while the gate is off, so cfg_en_q and stream_en_q changed function.", serious, "The hook leaves them on their clock (commit 69186a9); the regional tree no longer needs the move.", "sign-off equiv and rtl at the top, run t5 fails and run t6 repeats"
    40, "The bench drove pixels on the clock edge. In the zero-delay gate-level simulation the final partition netlist's input flops, behind clock gates and swapped to scan flops, took them one edge later than the RTL did, and every run failed.", serious, "Pixels are driven 100 ps after the edge (commit 2a4c94c). Gate-level simulation of the final partition netlist then passed every run.", "sign-off gatesim of the partition, run p7"
-   41, "Stacked banks abut, and rd_out[0] lies 0.048 um above a bank's lower edge, so its wire breaks M4 spacing to the bank below (six places).", minor, "Open: a row between stacked banks in the next floorplan pass.", "sign-off routing of the partition, run p7"
-   42, "Short gated nets driven straight by an ICGx1 reach 156 ps of clock slew at TT against 60 ps (32 partition and 24 top clock pins).", minor, "Open: larger gates or a buffer on such nets.", "sign-off clocks, runs p7 and t5"
+   41, "Stacked banks abut, and rd_out[0] lies 0.048 um above a bank's lower edge, so its wire breaks M4 spacing to the bank below (six places).", minor, "Banks of a column stand one 2.16 um grid step apart, which the halos fill (commit 12c8bcf). The router ended at 0 violations after 8 passes (run p8).", "sign-off routing of the partition, runs p7 and p8"
+   42, "Leaf buffers of the clock tree that drive 14 to 29 flops spread wide reach 156 ps of clock slew at TT against 60 ps (32 partition and 30 top clock pins, runs p7 and t6).", minor, "Bounded sink clusters were tried (runs p8 and t7 at the tree stage) and taken out again: they left partition port registers up to 50 ps late of the mean and widened the top's register spread by 36 ps (runs/second-pass.rst). Open: 13 partition pins at up to 134.9 ps remain (run p8).", "sign-off clocks, runs p7, t6 and p8"
    43, "Idle standard-cell power of the partition is 1.93 mW of 9.86 mW at full load, 19.6% against 15%; leakage alone is about 1 mW.", serious, "Open.", "sign-off power on the workload and idle runs, run p7"
+   44, "Repaired to 10 ps of hold after global route, the partition still missed hold by 21.9 ps at FF and the top by 20.7 ps in sign-off, on scan inputs, scan hops between clock branches and port receivers (runs p7, t6).", serious, "Hold is repaired to 30 ps (techsetup margins), and chains cross root clock branches through lockup latches. Sign-off hold passes at every corner of the partition (run p8).", "sign-off slack, runs p7 and p8"
+   45, "Scan chains cross from one root clock branch to another on plain flop-to-flop hops, whose clocks can arrive tens of ps apart.", serious, "A lockup latch (DLLx1, open while the clock is low) on the launching flop's clock at every such hop, and a strip's flops taken branch by branch: 22 latches in the partition, 17 at the top. Scan shift passes through them.", "check-scan, sign-off structure (latches listed), check_floorplan"
+   46, "The scan outputs were driven by the chains' last flops with no port buffer, because stitching comes after the port buffers (partition scan_out[0..7], top scan_out[34..39]).", minor, "The stitch puts a BUFx2 at each scan output pin it drives. Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"
+   47, "Data pins and the always-on gate's enable net passed the flow's repair but reached up to 0.354 ns of slew after extraction against 0.32 ns (runs p7, t6).", minor, "Repair aims 20% under each slew limit (SLEW_MARGIN). Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"
 
 RTL
 ===
