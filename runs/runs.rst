@@ -185,3 +185,36 @@ run decided something.
      - 0 after 7 passes
      - 20,343 own cells, 2.4% SLVT
      - top-signoff
+   * - p8
+     - scl_stripe
+     - a914290
+     - GDS, whole sign-off run (banks a grid step apart, lockup latches, hold to 30 ps)
+     - +7.7 (sign-off, SS)
+     - 0
+     - +20.3 worst of all corners (sign-off)
+     - 0
+     - 0 after 8 passes (106 min, 8 threads)
+     - 5,586
+     - second-pass
+   * - t7
+     - scl_top
+     - a914290
+     - GDS against the p8 partitions, whole sign-off run
+     - -28.0 (flow's final report, SS)
+     - -210
+     - +9.5 (flow's final report)
+     - 0
+     - 0 after 7 passes (73 min, 6 threads)
+     - --
+     - second-pass
+   * - t7-eco
+     - scl_top
+     - a7f5d6c
+     - ECO repair done, detailed route stopped (did not converge)
+     - +13.5 (repair, SS, before routing)
+     - 0
+     - +30.0 (repair, FF)
+     - --
+     - 1,625, 1,066, 1,053, 740, then 721 through pass 20
+     - 231 cells changed
+     - second-pass

@@ -37,3 +37,33 @@ from 540.8 to 642.3 ps (t6: 552.8 to 606.3 ps). Moving late port registers to ea
 was tried on that database: every pass moved about 70 of them and left the latest at +55 to +59 ps, because
 they all chose the same leaf. The cluster bounds were taken out again (commit a914290) and both levels were
 clocked once more with the builder's defaults. The clock slew of both levels stays open.
+
+Partition, run p8
+-----------------
+
+==================================  ===============================================
+stage                               figure
+==================================  ===============================================
+placement (scan stitch)             22 lockup latches in 8 chains of 709 to 710 flops
+clock tree                          port registers -7.7 to +34.1 ps of the mean late
+                                    arrival 950.3 ps after the delay pass; hold
+                                    repair to 30 ps found 5,927 endpoints
+global route                        overflow 0, worst setup +20.5 ps after repair,
+                                    worst hold +27.3 ps (824 endpoints repaired)
+detailed route                      106 minutes on 8 threads; 12,104, 1,856, 1,433,
+                                    18, 4, 1, 1, then 0 violations after passes 0 to 7
+final (flow's own report)           worst setup +7.7 ps, worst hold +13.9 ps
+==================================  ===============================================
+
+The first whole ``signoff run signoff/scl_stripe.toml`` on it ended SIGNOFF FAIL only because three pending
+rows no longer had anything under them: routing, slack and electrical. Setup is +7.7 ps at SS, hold +20.3 ps
+at its worst corner (p7: -21.9 ps at FF), DRC, LVS, equivalence, gate-level simulation, coverage, mutants and
+power (41.98 mW on the workload at TT) pass. Two checks stay open:
+
+- clocks: slew 134.9 ps at TT against 60 ps at ``u_pixel_in/rgb_q[0]``, 13 of 5,697 clock pins (p7: 156 ps,
+  32 pins); port skew passes.
+- ir: 0.491% on VDD and 0.533% on VSS against the partition's 0.4% (p7: 0.455% and 0.427%), worst at the
+  clock leaf buffer ``clkbuf_leaf_18_clk_bank_regs`` between the two bank columns. Standard-cell area grew
+  10.4% (5,057 to 5,586 um2), most of it hold buffers for the 30 ps margin.
+
+The rows were removed and the run repeated with ``--record``.

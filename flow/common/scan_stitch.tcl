@@ -233,6 +233,17 @@ foreach plan $::env(SCAN_CHAINS) {
     if {[regexp $sync_first [[lindex $order end] getName]]} {
       set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
     }
+    # Nor does a branch crossing follow one: its lockup latch would load the first stage (crossings failed on
+    # scan_lockup_8 after u_cmd_fifo's write-pointer synchronizer in run t7). Such a stage trades places with
+    # the flop before it, which is on its branch.
+    for {set i 1} {$i < [llength $order] - 1} {incr i} {
+      set here [lindex $order $i]
+      if {[regexp $sync_first [$here getName]]
+          && $::scan_branch($here) ne $::scan_branch([lindex $order [expr {$i + 1}]])
+          && $::scan_branch($here) eq $::scan_branch([lindex $order [expr {$i - 1}]])} {
+        set order [lreplace $order [expr {$i - 1}] $i $here [lindex $order [expr {$i - 1}]]]
+      }
+    }
 
     set index [expr {$first + $chain}]
     set net [scan_input_net "$scan_in_prefix\[$index\]"]
