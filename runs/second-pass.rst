@@ -67,3 +67,58 @@ power (41.98 mW on the workload at TT) pass. Two checks stay open:
   10.4% (5,057 to 5,586 um2), most of it hold buffers for the 30 ps margin.
 
 The rows were removed and the run repeated with ``--record``.
+
+The second run ended SIGNOFF OPEN: 25 checks pass, and ir and clocks are open. The idle-power run of the same
+layout followed (``make signoff-idle``, partition part).
+
+.. image:: pictures/scl_stripe_placed.png
+   :alt: placed partition, run p8: two bank columns with a grid step between stacked banks
+   :width: 30%
+
+Top, run t7
+-----------
+
+==================================  ===============================================
+stage                               figure
+==================================  ===============================================
+placement (scan stitch)             17 lockup latches in chains 32 to 39
+clock tree                          top registers 540.7 to 607.0 ps at SS after the
+                                    feeds (t6: 552.8 to 606.3 ps)
+global route                        overflow 0, worst setup +20.2 ps after repair,
+                                    worst hold +17.6 ps (at ``scan_lockup_4/D``)
+detailed route                      73 minutes on 6 threads; 6,695, 966, 752, 16, 2, 2,
+                                    then 0 violations after passes 0 to 6
+final (flow's own report)           worst setup -28.0 ps at SS (TNS -210 ps), worst
+                                    hold +9.5 ps, 2 slew violations
+==================================  ===============================================
+
+The top was placed and routed against the p8 floorplan's predecessor views (p7), whose pins and outline p8
+keeps; before sign-off its GDS was merged again with the p8 partition GDS, and sign-off read the p8 views.
+The whole ``signoff run signoff/scl_top.toml --record`` ended SIGNOFF FAIL with 22 checks passing, among them
+DRC, LVS, equivalence, RTL comparison, gate-level simulation, power (27.0 mW for the top's own cells on the
+workload), bench, coverage and mutants. Hold passes at every corner (t6: -20.7 ps at FF). Open or failing:
+
+- slack: setup -28.0 ps at SS, 19 of 7,840 endpoints, from ``u_stream_seq/w_arrive_left_q`` to
+  ``job_next_q`` (clk_fab). The stage-margin check shows that these endpoints had 21 to 29 ps at global route and
+  lost 40 to 50 ps in detailed routing, in the densest part of the top strip.
+- ir: VSS 2.67% against the top's 1.6% at the read staging SRAM (t6: 4.78%); VDD passes (t6: 2.82%), after the
+  M8 and M9 mesh pitch was halved.
+- clocks: slew 169.8 ps at TT at ``cfg_en_q``, 37 of 3,580 pins (t6: 153 ps, 30 pins); port skew passes.
+- electrical: the always-on gate's ENA and SE nets at 0.333 and 0.340 ns against 0.32 ns at SS; the scan
+  outputs now have their port buffers.
+- crossings (fails): the chain through u_cmd_fifo's write-pointer synchronizer crossed clock branches right
+  after its first stage, so ``scan_lockup_8`` loads that stage. The stitch now swaps such a stage with the flop
+  before it (commit after a914290); the layout keeps the fault until the top is placed again.
+- macros (fails): the layout was made with the p7 partition LEF, which differs from p8's in the implant-layer
+  obstructions (12 differences). The next top pass reads the p8 views from the floorplan on.
+- levels: the partition's GDS has no whole run of its own that passed.
+
+ECO round on t7
+---------------
+
+``make top-eco ECO_CORES=6`` (commit a7f5d6c) read the routed t7 database and its SPEF. Its repair took setup at
+SS from -28.00 to +13.47 ps, hold to at least 30.0 ps at both corners and the two slew violations to none, with
+231 cells new, resized or moved and 459 nets to route. Its router then went 1,625, 1,066, 1,053, 740 and 721
+violations after passes 0 to 4, and stayed at 721 through pass 20 (179 M2 spacing, 112 M2 shorts, 82 M1
+spacing, 73 M3 shorts, 72 M2 end-of-line keep-out among them). It was stopped, nothing was adopted, and sign-off
+judged the routed t7 layout.

@@ -7,17 +7,19 @@ partitions (`scl_stripe`, one per 1,920-pixel stripe) take one pixel per cycle a
 The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit AXI4 master in the top
 (`scl_top`). The block is built in ASAP7 with OpenROAD-flow-scripts.
 
-![placed top level, run t6: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
+![placed top level, run t7: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
 **Status: not signed off.** The RTL is frozen (commit 884737c) and passes the bench, coverage and mutant checks
-of `signoff` at both levels. Both levels are routed to GDS and have had whole `signoff` runs, which end in
-SIGNOFF FAIL with every miss listed in `signoff/pending`. The partition (run p7) meets setup at every corner
-and passes gate-level simulation, equivalence, LVS, DRC and power, and misses hold by 21.9 ps at FF, IR drop
-by 0.06 points of its 0.4% share, clock and data slew limits on a few pins, and six M4 spacing rules where
-stacked banks abut. The top (run t6) passes equivalence, crossings, LVS and gate-level simulation of the
-workload, DRC and its mutants, and misses setup by 5.5 ps on two endpoints, hold by 20.7 ps at FF, its 1.6% IR share at the
-staging SRAMs (2.82% VDD, 4.78% VSS), and the same slew limits. An ECO stage for the routed databases exists
-(`make stripe-eco`, `top-eco`) but no round of it has finished.
+of `signoff` at both levels. Both levels are routed to GDS and have had whole `signoff` runs. The partition
+(run p8) ends SIGNOFF OPEN: setup (+7.7 ps), hold at every corner, DRC, LVS, equivalence, gate-level simulation,
+power and routing pass, and only IR drop (0.53% against its 0.4% share) and clock slew on 13 pins stay open. The
+top (run t7) ends SIGNOFF FAIL: it passes hold, DRC, LVS, equivalence, gate-level simulation and mutants, misses
+setup by 28.0 ps on 19 stream-sequencer endpoints, VSS IR drop (2.67% against 1.6%), clock slew and the slew of
+the always-on enable net, and fails two checks that this pass itself caused: a scan lockup latch behind a
+synchronizer's first stage (crossings), and the partition LEF it was routed against (macros). The scan stitch is
+fixed for the first; the second needs the top to be placed again against the p8 views. An ECO stage for routed
+databases exists (`make stripe-eco`, `top-eco`); its round on t7 repaired setup to +13.5 ps, but its router did
+not converge (721 violations from pass 5 to 20) and nothing was adopted.
 
 ## Targets and results
 
@@ -28,25 +30,25 @@ give the reports behind them. RTL freeze is at commit 884737c.
 |---|---|---|---|
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
-| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +10.6 ps at sign-off, positive at every corner | run p7 (ff00f84) |
-| setup at SS, top | 0 ps | +66.5 ps placed; -5.5 ps at sign-off on 2 of 7,823 endpoints (fails) | runs t5 (2a4c94c), t6 (69186a9) |
-| hold at SS and FF, top | 0 ps | -10.1 ps at SS (8 endpoints), -20.7 ps at FF (31 of 7,772, port receivers and scan hops) | run t6 (69186a9) |
-| hold at SS and FF, partition | 0 ps | misses at both corners, -18.5 ps at SS (4 endpoints) and -21.9 ps at FF (83 of 12,000, scan_in to SI hops and port inputs) | run p7 (ff00f84) |
-| pixel-domain skew through the hierarchy | 100 ps | 157.6 ps at SS (fails), from a partition register at 518 ps to a partition bank clock at 675 ps | check-skew on runs t6 and p7 |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +7.7 ps at sign-off, positive at every corner | run p8 (a914290) |
+| setup at SS, top | 0 ps | -28.0 ps at sign-off on 19 of 7,840 endpoints in the stream sequencer (fails); an ECO repair reached +13.5 ps but did not finish routing | run t7 (a914290) |
+| hold at SS and FF, top | 0 ps | passes at every corner, worst +9.9 ps | run t7 (a914290) |
+| hold at SS and FF, partition | 0 ps | passes at every corner, worst +20.3 ps (run p7: -21.9 ps at FF) | run p8 (a914290) |
+| pixel-domain skew through the hierarchy | 100 ps | 187.8 ps at SS (fails), from a partition register at 524 ps to a partition bank clock at 711.7 ps | check-skew on runs t7 and p8 |
 | flat timing of both levels | 0 ps | setup -5.5 ps at SS; hold -25.8 ps at SS and -20.7 ps at FF (fails) | check-flat-timing on runs t6 and p7 |
-| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 34.2 ps at SS over 177 port registers | run p7 (ff00f84) |
-| idle standard-cell power | at most 15% of full load | 10.92 of 45.39 mW at TT for the whole block, 24.1% (fails); the partition alone 19.6% | check-idle-power on runs t6 and p7 |
-| SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.5%, top 2.5%) | check-slvt on runs p7, t5 |
-| utilization, partition (cells and taps over core outside the macros) | at least 53% | 54.7% at sign-off | check-utilization on run p7 |
-| top channels | at most 12 um | 10.8 um | check-channels on run t5 |
-| static IR drop, both levels added | 2% a rail | VDD 2.82% + 0.455% = 3.28%, VSS 4.78% + 0.427% = 5.20% (fails), worst at the top's read staging SRAM | check-ir-drop on runs t6 and p7 |
+| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 41.0 ps at SS over 176 port registers | run p8 (a914290) |
+| idle standard-cell power | at most 15% of full load | 11.61 of 47.42 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t7 and p8 |
+| SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.7%, top 1.6%) | check-slvt on runs p8, t7 |
+| utilization, partition (cells and taps over core outside the macros) | at least 53% | 60.4% at sign-off | check-utilization on run p8 |
+| top channels | at most 12 um | 10.8 um | check-channels on run t7 |
+| static IR drop, both levels added | 2% a rail | VDD 1.577% + 0.491% = 2.07%, VSS 2.675% + 0.533% = 3.21% (fails), worst at the top's read staging SRAM | check-ir-drop on runs t7 and p8 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | 11.5% median, 40.6% at p90 over 2,882 nets, 2.3 and 2.7 times the limits. The error is per net, and the signed median of +0.9% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p7 |
-| stage margins hold at sign-off | no endpoint | none: 0 of 12,095 partition and 0 of 8,306 top endpoints that met a stage margin fail sign-off setup | check-stage-margin on runs p7, t5 |
-| partition size | about 24,000 cells (estimate) | 29,308 synthesized, 34,110 placed at sign-off | runs s5 (c9cb904), p7 (ff00f84) |
-| top size, own logic | about 13,000 cells (estimate) | 16,363 synthesized with register-group gating, 20,433 placed at GDS | runs t3 (3d93cc7), t5 |
+| stage margins hold at sign-off | no endpoint | partition: none; top: 16 to 19 stream-sequencer endpoints a stage, from synthesis to global route, met the margin and fail sign-off setup; none after detailed route (fails) | check-stage-margin on runs p8, t7 |
+| partition size | about 24,000 cells (estimate) | 29,520 synthesized, 27,676 at sign-off with buffers and ties aside (41,307 instances with hold buffers, taps and tree) | runs s5 (c9cb904), p8 (a914290) |
+| top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,913 instances) | run t7 (a914290) |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.90%, partition 99.75% / 98.75% | function sign-off with the bench of 8af7d8f |
 | no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 884737c |
-| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains | check-scan on the final netlists of p7 and t5 |
+| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, through 22 and 17 lockup latches | check-scan on the final netlists of p8 and t7 |
 | mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, partition 26 and 18 | function sign-off with the bench of 8af7d8f |
 
 The locked limits give a planned size (`cells`) of 48,000 for the partition and 26,000 for the top, twice the
