@@ -120,6 +120,8 @@ Synthesis and layout
    45, "Scan chains cross from one root clock branch to another on plain flop-to-flop hops, whose clocks can arrive tens of ps apart.", serious, "A lockup latch (DLLx1, open while the clock is low) on the launching flop's clock at every such hop, and a strip's flops taken branch by branch: 22 latches in the partition, 17 at the top. Scan shift passes through them.", "check-scan, sign-off structure (latches listed), check_floorplan"
    46, "The scan outputs were driven by the chains' last flops with no port buffer, because stitching comes after the port buffers (partition scan_out[0..7], top scan_out[34..39]).", minor, "The stitch puts a BUFx2 at each scan output pin it drives. Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"
    47, "Data pins and the always-on gate's enable net passed the flow's repair but reached up to 0.354 ns of slew after extraction against 0.32 ns (runs p7, t6).", minor, "Repair aims 20% under each slew limit (SLEW_MARGIN). Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"
+   48, "A chain crossed clock branches right after the first stage of u_cmd_fifo's write-pointer synchronizer, so its lockup latch loaded that stage, and sign-off crossings failed (run t7).", serious, "The stitch swaps such a stage with the flop before it on its own branch (commit 57b9618). Open until the top is placed again.", "sign-off crossings, run t7"
+   49, "The top's stream-sequencer paths into job_next_q had 21 to 29 ps of setup slack at global route and lost 40 to 50 ps in detailed routing, so 19 endpoints miss setup by up to 28.0 ps (run t7).", serious, "Open. The ECO repair reaches +13.5 ps, but its router did not converge on the routed database.", "sign-off slack, check-stage-margin, ECO round on t7"
 
 RTL
 ===

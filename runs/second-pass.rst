@@ -108,7 +108,7 @@ workload), bench, coverage and mutants. Hold passes at every corner (t6: -20.7 p
   outputs now have their port buffers.
 - crossings (fails): the chain through u_cmd_fifo's write-pointer synchronizer crossed clock branches right
   after its first stage, so ``scan_lockup_8`` loads that stage. The stitch now swaps such a stage with the flop
-  before it (commit after a914290); the layout keeps the fault until the top is placed again.
+  before it (commit 57b9618); the layout keeps the fault until the top is placed again.
 - macros (fails): the layout was made with the p7 partition LEF, which differs from p8's in the implant-layer
   obstructions (12 differences). The next top pass reads the p8 views from the floorplan on.
 - levels: the partition's GDS has no whole run of its own that passed.
@@ -122,3 +122,29 @@ SS from -28.00 to +13.47 ps, hold to at least 30.0 ps at both corners and the tw
 violations after passes 0 to 4, and stayed at 721 through pass 20 (179 M2 spacing, 112 M2 shorts, 82 M1
 spacing, 73 M3 shorts, 72 M2 end-of-line keep-out among them). It was stopped, nothing was adopted, and sign-off
 judged the routed t7 layout.
+
+Project checks on t7 and p8
+---------------------------
+
+=========================  ===================================================================  =========
+check                      figure                                                               verdict
+=========================  ===================================================================  =========
+flat-timing                func: setup -28.0 ps at SS, +233.7 ps at FF; hold +27.4 ps at SS,    fails
+                           +9.7 ps at FF. shift: setup +172.2 / +530.4 ps, hold +27.4 / +9.7 ps
+skew                       187.8 ps at SS, from u_stripe1/u_stress/sums[28] at 524.0 ps to     fails
+                           u_stripe3's bank 0 clock pin at 711.7 ps (t6 and p7: 157.6 ps)
+idle-power                 11.61 mW idle against 47.42 mW at full load, 24.5% (t6, p7: 24.1%)  fails
+ir-drop                    VDD 1.577% + 0.491% = 2.07%, VSS 2.675% + 0.533% = 3.21%             fails
+                           (t6, p7: 3.28% and 5.20%)
+stage-margin               partition none; top 16 to 19 endpoints a stage from synthesis to     fails
+                           global route, none after detailed route
+rc-correlation (p8)        median 12.1%, p90 36.0% on 3,098 nets, signed median -1.5%           fails
+scan                       8 of 8 and 40 of 40 chains shift through                             passes
+latency                    13 cycles                                                            passes
+slvt                       0.8% (partition 0.7%, top 1.6%)                                      passes
+utilization                60.4% (p7: 54.7%), the hold buffers of the 30 ps margin              passes
+channels                   10.8 um                                                              passes
+=========================  ===================================================================  =========
+
+The flat sessions report 1,827 drivers without parasitics in each corner (the t6 and p7 sessions: 1,849). Which
+nets these are was not examined in this pass.

@@ -35,14 +35,14 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | hold at SS and FF, top | 0 ps | passes at every corner, worst +9.9 ps | run t7 (a914290) |
 | hold at SS and FF, partition | 0 ps | passes at every corner, worst +20.3 ps (run p7: -21.9 ps at FF) | run p8 (a914290) |
 | pixel-domain skew through the hierarchy | 100 ps | 187.8 ps at SS (fails), from a partition register at 524 ps to a partition bank clock at 711.7 ps | check-skew on runs t7 and p8 |
-| flat timing of both levels | 0 ps | setup -5.5 ps at SS; hold -25.8 ps at SS and -20.7 ps at FF (fails) | check-flat-timing on runs t6 and p7 |
+| flat timing of both levels | 0 ps | setup -28.0 ps at SS in func (fails); hold +27.4 ps at SS and +9.7 ps at FF in both modes | check-flat-timing on runs t7 and p8 |
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 41.0 ps at SS over 176 port registers | run p8 (a914290) |
 | idle standard-cell power | at most 15% of full load | 11.61 of 47.42 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t7 and p8 |
 | SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.7%, top 1.6%) | check-slvt on runs p8, t7 |
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 60.4% at sign-off | check-utilization on run p8 |
 | top channels | at most 12 um | 10.8 um | check-channels on run t7 |
 | static IR drop, both levels added | 2% a rail | VDD 1.577% + 0.491% = 2.07%, VSS 2.675% + 0.533% = 3.21% (fails), worst at the top's read staging SRAM | check-ir-drop on runs t7 and p8 |
-| RC correlation, nets over 20 um | 5% median, 15% at p90 | 11.5% median, 40.6% at p90 over 2,882 nets, 2.3 and 2.7 times the limits. The error is per net, and the signed median of +0.9% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p7 |
+| RC correlation, nets over 20 um | 5% median, 15% at p90 | 12.1% median, 36.0% at p90 over 3,098 nets (fails). The error is per net, and the signed median of -1.5% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p8 |
 | stage margins hold at sign-off | no endpoint | partition: none; top: 16 to 19 stream-sequencer endpoints a stage, from synthesis to global route, met the margin and fail sign-off setup; none after detailed route (fails) | check-stage-margin on runs p8, t7 |
 | partition size | about 24,000 cells (estimate) | 29,520 synthesized, 27,676 at sign-off with buffers and ties aside (41,307 instances with hold buffers, taps and tree) | runs s5 (c9cb904), p8 (a914290) |
 | top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,913 instances) | run t7 (a914290) |
