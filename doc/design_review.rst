@@ -116,7 +116,7 @@ Synthesis and layout
    41, "Stacked banks abut, and rd_out[0] lies 0.048 um above a bank's lower edge, so its wire breaks M4 spacing to the bank below (six places).", minor, "Banks of a column stand one 2.16 um grid step apart, which the halos fill (commit 12c8bcf). The router ended at 0 violations after 8 passes (run p8).", "sign-off routing of the partition, runs p7 and p8"
    42, "Leaf buffers of the clock tree that drive 14 to 29 flops spread wide reach 156 ps of clock slew at TT against 60 ps (32 partition and 30 top clock pins, runs p7 and t6).", minor, "Bounded sink clusters were tried (runs p8 and t7 at the tree stage) and taken out again: they left partition port registers up to 50 ps late of the mean and widened the top's register spread by 36 ps (runs/second-pass.rst). Open: 13 partition pins at up to 134.9 ps remain (run p8).", "sign-off clocks, runs p7, t6 and p8"
    43, "Idle standard-cell power of the partition is 1.93 mW of 9.86 mW at full load, 19.6% against 15%; leakage alone is about 1 mW.", serious, "Open.", "sign-off power on the workload and idle runs, run p7"
-   44, "Repaired to 10 ps of hold after global route, the partition still missed hold by 21.9 ps at FF and the top by 20.7 ps in sign-off, on scan inputs, scan hops between clock branches and port receivers (runs p7, t6).", serious, "Hold is repaired to 30 ps (techsetup margins), and chains cross root clock branches through lockup latches. Sign-off hold passes at every corner of the partition (run p8).", "sign-off slack, runs p7 and p8"
+   44, "Repaired to 10 ps of hold after global route, the partition still missed hold by 21.9 ps at FF and the top by 20.7 ps in sign-off, on scan inputs, scan hops between clock branches and port receivers (runs p7, t6).", serious, "Hold is repaired to 30 ps (techsetup margins), and chains cross root clock branches through lockup latches. Sign-off hold passes at every corner of the partition (run p8) and of the top (run t7).", "sign-off slack, runs p7 and p8"
    45, "Scan chains cross from one root clock branch to another on plain flop-to-flop hops, whose clocks can arrive tens of ps apart.", serious, "A lockup latch (DLLx1, open while the clock is low) on the launching flop's clock at every such hop, and a strip's flops taken branch by branch: 22 latches in the partition, 17 at the top. Scan shift passes through them.", "check-scan, sign-off structure (latches listed), check_floorplan"
    46, "The scan outputs were driven by the chains' last flops with no port buffer, because stitching comes after the port buffers (partition scan_out[0..7], top scan_out[34..39]).", minor, "The stitch puts a BUFx2 at each scan output pin it drives. Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"
    47, "Data pins and the always-on gate's enable net passed the flow's repair but reached up to 0.354 ns of slew after extraction against 0.32 ns (runs p7, t6).", minor, "Repair aims 20% under each slew limit (SLEW_MARGIN). Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"

@@ -200,12 +200,12 @@ run decided something.
      - scl_top
      - a914290
      - GDS against the p8 partitions, whole sign-off run
-     - -28.0 (flow's final report, SS)
+     - -28.0 (sign-off, SS; 19 endpoints)
      - -210
-     - +9.5 (flow's final report)
+     - +9.9 worst of all corners (sign-off)
      - 0
      - 0 after 7 passes (73 min, 6 threads)
-     - --
+     - 3,180 (24,913 own instances, 1.6% SLVT)
      - second-pass
    * - t7-eco
      - scl_top
