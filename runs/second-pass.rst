@@ -77,5 +77,8 @@ Partition, run p8
      - 10.8 um
      - passes
 
-The flat sessions report 1,827 drivers without parasitics in each corner (the t6 and p7 sessions: 1,849). Which
-nets these are was not examined in this pass.
+The flat sessions report 1,827 drivers without parasitics in each corner (the t6 and p7 sessions: 1,849).
+``report_parasitic_annotation -report_unannotated`` on the SS session lists them: 1,815 are the outputs of the
+clock builder's dummy loads (``clkload*/Y``, which drive no net), and 12 are the top's unread inputs
+(m_axi_bid, m_axi_rid, m_axi_bresp[0], m_axi_rresp[0], reg_addr[0..1], allowed in its sign-off configuration).
+No timed net lacks parasitics.
