@@ -38,13 +38,14 @@ bench: bench-stripe bench-top
 ci: test-model bench check-xcheck check-selftest stripe-early top-ci-early
 
 # SIGN-OFF
-# Every level from its sources to GDS and views, then the sign-off command and the project's own checks. Each
-# step runs even when an earlier one fails, and the target fails if any did.
+# Every level from its sources to GDS and views, then the sign-off command and the project's own checks. An ECO
+# round that is not adopted leaves the routed layout as the level's final one. Each sign-off step runs even when
+# an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) stripe-final
-	if $(call eco_needed,$(STRIPE_RESULTS)); then $(MAKE) stripe-eco; fi
+	if $(call eco_needed,$(STRIPE_RESULTS)); then $(MAKE) stripe-eco || echo "signoff: the partition's ECO round was not adopted"; fi
 	$(MAKE) stripe-views top-final
-	if $(call eco_needed,$(TOP_RESULTS)); then $(MAKE) top-eco; fi
+	if $(call eco_needed,$(TOP_RESULTS)); then $(MAKE) top-eco || echo "signoff: the top's ECO round was not adopted"; fi
 	$(MAKE) top-views
 	status=0; \
 	$(SIGNOFF) run signoff/scl_stripe.toml -j 8 || status=1; \

@@ -99,11 +99,11 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
-| `make stripe-eco`, `top-eco` | hold, then setup, repair of a routed level on its extracted parasitics, rerouting only the touched nets, into the `eco` variant under `build/eco_work/` |
+| `make stripe-eco`, `top-eco` | slew, hold, then setup repair of a routed level on its extracted parasitics, rerouting the touched nets in the `eco` variant under `build/eco_work/`; a round whose router leaves no new violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
 
-The ECO targets are defined in `flow/common/eco.mk`, which the Makefile does not include yet. They are run as
-`make -f Makefile -f flow/common/eco.mk stripe-eco` (or `top-eco`), and the level must be routed first because
-neither target runs the flow before it.
+The ECO targets are defined in `flow/common/eco.mk`, which the Makefile includes. The level must be routed
+first, because neither target runs the flow before it. The one round run to its end so far (on top run t7)
+repaired timing but its router did not converge, so nothing was adopted (runs/second-pass.rst).
 
 `build/` holds every generated file; make a link from `build` to a folder under `/var/cache` to keep it
 out of the checkout.
