@@ -19,7 +19,7 @@ the always-on enable net, and fails two checks that this pass itself caused: a s
 synchronizer's first stage (crossings), and the partition LEF it was routed against (macros). The scan stitch is
 fixed for the first; the second needs the top to be placed again against the p8 views. An ECO stage for routed
 databases exists (`make stripe-eco`, `top-eco`); its round on t7 repaired setup to +13.5 ps, but its router did
-not converge (721 violations from pass 5 to 20) and nothing was adopted.
+not converge (721 violations from its fifth pass to its twentieth) and nothing was adopted.
 
 ## Targets and results
 
