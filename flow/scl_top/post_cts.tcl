@@ -302,8 +302,15 @@ top_log [format "leaves balanced: %.1f, %.1f, %.1f, %.1f ps at SS (least, 10%%, 
   [lindex $arrivals end] $::top_buffer_count]
 
 # SRAM CLOCK PINS
-# Each staging SRAM clock joins the leaf net of its former clock net's tree whose driver lies nearest.
+# Each staging SRAM clock is driven from the leaf net of its former clock net's tree whose driver lies nearest.
+# An SRAM clock pin loads 25 fF. Hung straight on that leaf, up to 100 um from its driver, three of them came 75
+# to 150 ps after the leaf's registers at FF (run t8's first tree), the hold repair against the SRAMs' 50 ps hold
+# time ran out of buffers (RSZ-0060), and the tree step failed. Each SRAM clock pin therefore gets a buffer of
+# its own beside it, fed from the net in front of that leaf's driver: the long wire then loads one buffer input,
+# and the buffer's delay stands in for the leaf driver's.
 set partition_pins {}
+set ::top_sram_buffer [lindex $::env(CTS_BUF_LIST) 1]
+set ::top_sram_count 0
 foreach entry $::top_macro_clocks {
   lassign $entry inst_name pin_name net_name
   set iterm [[$::top_block findInst $inst_name] findITerm $pin_name]
@@ -329,8 +336,20 @@ foreach entry $::top_macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  top_log "$inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / double($::top_dbu)}]] um from its driver"
+  set feed $best
+  set driver [top_driver $best]
+  if {$driver ne "NULL"} {
+    set leaf_driver [$driver getInst]
+    set input [$leaf_driver findITerm [expr {[top_is_gate $leaf_driver] ? "CLK" : "A"}]]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set feed [$input getNet]
+    }
+  }
+  $iterm connect $feed
+  set buffer [top_insert_buffer [list $iterm] $::top_sram_buffer "sram_clock_[incr ::top_sram_count]" \
+    [top_location $iterm]]
+  top_log "$inst_name/$pin_name by [$buffer getName] on [$feed getName], in front of [$best getName] whose driver\
+    lies [format %.1f [expr {$best_distance / double($::top_dbu)}]] um away"
 }
 
 # PARTITION CLOCK FEEDS
@@ -456,7 +475,15 @@ foreach cell [get_lib_cells */BUF*] {
   }
 }
 set_dont_use $barred
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -verbose
+# The repair stops with RSZ-0060 once it has added its share of buffers. What is left then goes on to the
+# repairs after global routing and the ECO round, rather than ending the step.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 150 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  top_log "hold repair stopped at its buffer limit (RSZ-0060); worst hold slack [format %.1f \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+}
 unset_dont_use $barred
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
