@@ -169,6 +169,10 @@ reason = "command and completion FIFO entries, read in the far clock only once t
 # Each bump feeds the M9 strap of its own net under the pad, at points 2 um apart along the strap. The points follow
 # the M9 straps of pdn.tcl on the 322.272 x 201.420 um die (VSS at x = 4.864 + 21.6k um, VDD at 8.064 + 21.6k um),
 # so they must be derived again after a change of die or grid.
+# That lattice left the east 36 um of the die, where the top strip's logic and staging SRAMs draw their current,
+# without a VSS bump: run t7 read its worst VSS drop (18.7 mV) at the staging SRAM u_read_fifo/u_ram_lo, 23 um east
+# of the last VSS column. An east column of VSS bumps on the strap at x = 307.264 um stands 25.2 um in y from each
+# VDD bump of the east column at 310.464, so that the 16 um pads do not meet.
 [power]
 workload = "$workload"
 from_ns = "${window}_start_ns"
@@ -236,6 +240,10 @@ sources.VSS = [
   ["M9", 199.264, 182.0], ["M9", 199.264, 184.0], ["M9", 199.264, 186.0], ["M9", 199.264, 188.0], ["M9", 199.264, 190.0], ["M9", 199.264, 192.0], ["M9", 199.264, 194.0], ["M9", 199.264, 196.0],
   ["M9", 242.464, 182.0], ["M9", 242.464, 184.0], ["M9", 242.464, 186.0], ["M9", 242.464, 188.0], ["M9", 242.464, 190.0], ["M9", 242.464, 192.0], ["M9", 242.464, 194.0], ["M9", 242.464, 196.0],
   ["M9", 285.664, 182.0], ["M9", 285.664, 184.0], ["M9", 285.664, 186.0], ["M9", 285.664, 188.0], ["M9", 285.664, 190.0], ["M9", 285.664, 192.0], ["M9", 285.664, 194.0], ["M9", 285.664, 196.0],
+  ["M9", 307.264, 30.8], ["M9", 307.264, 32.8], ["M9", 307.264, 34.8], ["M9", 307.264, 36.8], ["M9", 307.264, 38.8], ["M9", 307.264, 40.8], ["M9", 307.264, 42.8], ["M9", 307.264, 44.8],
+  ["M9", 307.264, 81.2], ["M9", 307.264, 83.2], ["M9", 307.264, 85.2], ["M9", 307.264, 87.2], ["M9", 307.264, 89.2], ["M9", 307.264, 91.2], ["M9", 307.264, 93.2], ["M9", 307.264, 95.2],
+  ["M9", 307.264, 131.6], ["M9", 307.264, 133.6], ["M9", 307.264, 135.6], ["M9", 307.264, 137.6], ["M9", 307.264, 139.6], ["M9", 307.264, 141.6], ["M9", 307.264, 143.6], ["M9", 307.264, 145.6],
+  ["M9", 307.264, 182.0], ["M9", 307.264, 184.0], ["M9", 307.264, 186.0], ["M9", 307.264, 188.0], ["M9", 307.264, 190.0], ["M9", 307.264, 192.0], ["M9", 307.264, 194.0], ["M9", 307.264, 196.0],
 ]
 
 # LOCKUP LATCHES
