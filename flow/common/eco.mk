@@ -2,13 +2,26 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 ECO_WORK ?= $(ECO_ROOT)/build/eco_work
 ECO_VARIANT ?= eco
 ECO_TIMEOUT ?= 3h
-ECO_CORES ?= 4
+ECO_CORES ?= 8
 # A bound on each OpenROAD session's virtual memory, in GB, so that a runaway repair fails alone.
 ECO_MEMORY ?= 24
 FLOW_HOME ?= /opt/orfs/flow
 
-# The router's passes are bounded, so that a route that does not converge fails instead of running on.
-ECO_DRT_ITERATIONS ?= 20
+# ECO_REROUTE=all routes every signal net again along its global route; changed routes only the nets whose pins
+# changed or whose cells were added, resized or moved. On the top of run t7 the second stayed at 721 violations
+# for 17 passes; a full route of that layout from scratch had reached 0.
+ECO_REROUTE ?= all
+# The router's passes are bounded, so that a route that does not converge fails instead of running on. A full
+# reroute is given the passes of the level's own detailed route.
+ECO_DRT_ITERATIONS ?= $(if $(filter all,$(ECO_REROUTE)),64,20)
+
+# Clock pins over ECO_CLOCK_SLEW_PS at the slow corner get a buffer for each cluster of ECO_CLOCK_SLEW_RADIUS um
+# (see eco_clock_slew.tcl); 0 turns it off. Sign-off's 60 ps at TT read at most 0.95 of the slow slew on run t7.
+ECO_CLOCK_SLEW_PS ?= 60
+ECO_CLOCK_SLEW_CELL ?= BUFx4f_ASAP7_75t_R
+ECO_CLOCK_SLEW_RADIUS ?= 25
+# The round's OpenROAD script; another one serves for a trial of its first steps.
+ECO_SCRIPT ?= $(ECO_ROOT)/flow/common/eco.tcl
 
 # SOURCES
 # The routed database of each level, one SPEF a corner (the final report's by default, or the ones that sign-off
@@ -33,7 +46,9 @@ ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(F
   TECHSETUP_HOLD_CELLS="$(call eco_setting,TECHSETUP_HOLD_CELLS)" \
   HOLD_SLACK_MARGIN=$(call eco_setting,TECHSETUP_HOLD_MARGIN_PS) \
   SETUP_SLACK_MARGIN=$(call eco_setting,TECHSETUP_SETUP_MARGIN_DRT_PS) \
-  ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS)
+  ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_REROUTE=$(ECO_REROUTE) \
+  ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) \
+  ECO_CLOCK_SLEW_RADIUS=$(ECO_CLOCK_SLEW_RADIUS)
 STRIPE_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_stripe/config.mk OR_SEED=7 \
   PLATFORM_TCL=$(ECO_ROOT)/flow/scl_stripe/suppressions.tcl
 TOP_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_top/config.mk OR_SEED=11 \
@@ -46,14 +61,14 @@ TOP_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_top/config.mk OR_S
 # ECO writes 6_1_fill.odb only when routing and timing pass, and ORFS's finish steps then give 6_final.
 define eco_round
 	test -s $(2)/6_final.odb
-	rm -rf $(ECO_WORK)/source/$(1) $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)
-	mkdir -p $(ECO_WORK)/source/$(1)
-	cp $(2)/6_final.odb $(ECO_WORK)/source/$(1)/6_final.odb
-	cp $(3) $(ECO_WORK)/source/$(1)/slow.spef
-	cp $(4) $(ECO_WORK)/source/$(1)/fast.spef
-	if [ -f "$(6)" ]; then cp $(6) $(ECO_WORK)/source/$(1)/route_drc.rpt; fi
-	ulimit -v $$(($(ECO_MEMORY) * 1048576)) && $(5) ECO_ODB=$(ECO_WORK)/source/$(1)/6_final.odb ECO_SPEF_SLOW=$(ECO_WORK)/source/$(1)/slow.spef \
-	  ECO_SPEF_FAST=$(ECO_WORK)/source/$(1)/fast.spef ECO_SOURCE_DRC=$(ECO_WORK)/source/$(1)/route_drc.rpt RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl \
+	rm -rf $(ECO_WORK)/source/$(1)-$(ECO_VARIANT) $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)
+	mkdir -p $(ECO_WORK)/source/$(1)-$(ECO_VARIANT)
+	cp $(2)/6_final.odb $(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/6_final.odb
+	cp $(3) $(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/slow.spef
+	cp $(4) $(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/fast.spef
+	if [ -f "$(6)" ]; then cp $(6) $(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/route_drc.rpt; fi
+	ulimit -v $$(($(ECO_MEMORY) * 1048576)) && $(5) ECO_ODB=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/6_final.odb ECO_SPEF_SLOW=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/slow.spef \
+	  ECO_SPEF_FAST=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/fast.spef ECO_SOURCE_DRC=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/route_drc.rpt RUN_SCRIPT=$(ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=eco run
 	test -s $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.odb
 	cp $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc

@@ -29,6 +29,9 @@ proc eco_report {label} {
   }
   lappend lines [format "eco: %-8s max slew %d, max capacitance %d violations" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  if {[info procs eco_clock_slew_count] ne ""} {
+    lappend lines [format "eco: %-8s %s" $label [eco_clock_slew_count $::env(ECO_CLOCK_SLEW_PS)]]
+  }
   set report [open $::env(REPORTS_DIR)/eco.rpt a]
   foreach line $lines {
     puts $line
@@ -37,6 +40,7 @@ proc eco_report {label} {
   close $report
 }
 
+source [file join [file dirname [file normalize [info script]]] eco_clock_slew.tcl]
 file delete $::env(REPORTS_DIR)/eco.rpt
 eco_report before
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_setup_before.rpt
@@ -69,6 +73,11 @@ foreach net [$block getNets] {
 # The global router follows every net that the repairs and the placer change from here on.
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
+
+# CLOCK-PIN SLEW
+if {$::env(ECO_CLOCK_SLEW_PS) > 0} {
+  eco_clock_slew $::env(ECO_CLOCK_SLEW_PS) $::env(ECO_CLOCK_SLEW_CELL) $::env(ECO_CLOCK_SLEW_RADIUS)
+}
 
 # SLEW AND CAPACITANCE
 # repair_design does not switch to the routed parasitics by itself as repair_timing does. Left on wire load
@@ -153,6 +162,24 @@ foreach net [$block getNets] {
 puts "eco: [array size changed] new, resized or moved cells, [llength $rerouted] nets unrouted"
 
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# FULL REROUTE
+# With ECO_REROUTE=all every signal wire is destroyed and the guides are kept, so that the detailed router routes
+# the whole level again along the same global routes. On the top of run t7 the router, given only the changed
+# nets, stayed at 721 violations from its 4th to its 20th pass, where the same layout routed from scratch to 0.
+if {[env_var_equals ECO_REROUTE all]} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: full reroute, the wires of $destroyed more nets destroyed, guides kept"
+} elseif {![env_var_equals ECO_REROUTE changed]} {
+  error "eco: ECO_REROUTE is '[expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : {}}]', not all or changed"
+}
+
 set unrouted 0
 set unguided 0
 foreach net [$block getNets] {
@@ -164,6 +191,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $unrouted nets to route, $unguided of them without guides"
+if {$unguided} {
+  error "eco: $unguided nets to route have no global route"
+}
 
 # DETAILED ROUTE
 # On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the ECO did
@@ -226,7 +256,8 @@ set markers [drc_markers $::env(REPORTS_DIR)/eco_route_drc.rpt]
 if {[llength $markers] != $violations} {
   error "eco: the router counts $violations violations, and its report lists [llength $markers]"
 }
-set inherited [drc_markers $::env(ECO_SOURCE_DRC)]
+# A full reroute inherits nothing.
+set inherited [expr {[env_var_equals ECO_REROUTE all] ? {} : [drc_markers $::env(ECO_SOURCE_DRC)]}]
 set new {}
 foreach marker $markers {
   if {$marker in $inherited} {
