@@ -37,7 +37,92 @@ clocked once more with the builder's defaults. The clock slew of both levels sta
 Partition, run p8
 -----------------
 
-=========.. list-table::
+==================================  ===============================================
+stage                               figure
+==================================  ===============================================
+placement (scan stitch)             22 lockup latches in 8 chains of 709 to 710 flops
+clock tree                          port registers -7.7 to +34.1 ps of the mean late
+                                    arrival 950.3 ps after the delay pass; hold
+                                    repair to 30 ps found 5,927 endpoints
+global route                        overflow 0, worst setup +20.5 ps after repair,
+                                    worst hold +27.3 ps (824 endpoints repaired)
+detailed route                      106 minutes on 8 threads; 12,104, 1,856, 1,433,
+                                    18, 4, 1, 1, then 0 violations after passes 0 to 7
+final (flow's own report)           worst setup +7.7 ps, worst hold +13.9 ps
+==================================  ===============================================
+
+The first whole ``signoff run signoff/scl_stripe.toml`` on it ended SIGNOFF FAIL only because three pending
+rows no longer had anything under them: routing, slack and electrical. Setup is +7.7 ps at SS, hold +20.3 ps
+at its worst corner (p7: -21.9 ps at FF), DRC, LVS, equivalence, gate-level simulation, coverage, mutants and
+power (41.98 mW on the workload at TT) pass. Two checks stay open:
+
+- clocks: slew 134.9 ps at TT against 60 ps at ``u_pixel_in/rgb_q[0]``, 13 of 5,697 clock pins (p7: 156 ps,
+  32 pins); port skew passes.
+- ir: 0.491% on VDD and 0.533% on VSS against the partition's 0.4% (p7: 0.455% and 0.427%), worst at the
+  clock leaf buffer ``clkbuf_leaf_18_clk_bank_regs`` between the two bank columns. Standard-cell area grew
+  10.4% (5,057 to 5,586 um2), most of it hold buffers for the 30 ps margin.
+
+The rows were removed and the run repeated with ``--record``.
+
+The second run ended SIGNOFF OPEN: 25 checks pass, and ir and clocks are open. The idle-power run of the same
+layout followed (``make signoff-idle``, partition part).
+
+.. image:: pictures/scl_stripe_placed.png
+   :alt: placed partition, run p8: two bank columns with a grid step between stacked banks
+   :width: 30%
+
+Top, run t7
+-----------
+
+==================================  ===============================================
+stage                               figure
+==================================  ===============================================
+placement (scan stitch)             17 lockup latches in chains 32 to 39
+clock tree                          top registers 540.7 to 607.0 ps at SS after the
+                                    feeds (t6: 552.8 to 606.3 ps)
+global route                        overflow 0, worst setup +20.2 ps after repair,
+                                    worst hold +17.6 ps (at ``scan_lockup_4/D``)
+detailed route                      73 minutes on 6 threads; 6,695, 966, 752, 16, 2, 2,
+                                    then 0 violations after passes 0 to 6
+final (flow's own report)           worst setup -28.0 ps at SS (TNS -210 ps), worst
+                                    hold +9.5 ps, 2 slew violations
+==================================  ===============================================
+
+The top was placed and routed against the p8 floorplan's predecessor views (p7), whose pins and outline p8
+keeps; before sign-off its GDS was merged again with the p8 partition GDS, and sign-off read the p8 views.
+The whole ``signoff run signoff/scl_top.toml --record`` ended SIGNOFF FAIL with 22 checks passing, among them
+DRC, LVS, equivalence, RTL comparison, gate-level simulation, power (27.0 mW for the top's own cells on the
+workload), bench, coverage and mutants. Hold passes at every corner (t6: -20.7 ps at FF). Open or failing:
+
+- slack: setup -28.0 ps at SS, 19 of 7,840 endpoints, from ``u_stream_seq/w_arrive_left_q`` to
+  ``job_next_q`` (clk_pix). The stage-margin check shows that these endpoints had 21 to 29 ps at global route and
+  lost 40 to 50 ps in detailed routing, in the densest part of the top strip.
+- ir: VSS 2.67% against the top's 1.6% at the read staging SRAM (t6: 4.78%); VDD passes (t6: 2.82%), after the
+  M8 and M9 mesh pitch was halved.
+- clocks: slew 169.8 ps at TT at ``cfg_en_q``, 37 of 3,580 pins (t6: 153 ps, 30 pins); port skew passes.
+- electrical: the always-on gate's ENA and SE nets at 0.333 and 0.340 ns against 0.32 ns at SS; the scan
+  outputs now have their port buffers.
+- crossings (fails): the chain through u_cmd_fifo's write-pointer synchronizer crossed clock branches right
+  after its first stage, so ``scan_lockup_8`` loads that stage. The stitch now swaps such a stage with the flop
+  before it (commit 57b9618); the layout keeps the fault until the top is placed again.
+- macros (fails): the layout was made with the p7 partition LEF, which differs from p8's in the implant-layer
+  obstructions (12 differences). The next top pass reads the p8 views from the floorplan on.
+- levels: the partition's GDS has no whole run of its own that passed.
+
+ECO round on t7
+---------------
+
+``make top-eco ECO_CORES=6`` (commit a7f5d6c) read the routed t7 database and its SPEF. Its repair took setup at
+SS from -28.00 to +13.47 ps, hold to at least 30.0 ps at both corners and the two slew violations to none, with
+231 cells new, resized or moved and 459 nets to route. Its router then went 1,625, 1,066, 1,053, 740 and 721
+violations after passes 0 to 4, and stayed at 721 through pass 20 (179 M2 spacing, 112 M2 shorts, 82 M1
+spacing, 73 M3 shorts, 72 M2 end-of-line keep-out among them). It was stopped, nothing was adopted, and sign-off
+judged the routed t7 layout.
+
+Project checks on t7 and p8
+---------------------------
+
+.. list-table::
    :header-rows: 1
 
    * - check
@@ -50,10 +135,10 @@ Partition, run p8
      - 187.8 ps at SS, from u_stripe1/u_stress/sums[28] at 524.0 ps to u_stripe3's bank 0 clock pin at 711.7 ps (t6 and p7: 157.6 ps)
      - fails
    * - idle-power
-     - 11.61 mW idle against 47.42 mW at full load, 24.5% (t6 and p7: 24.1%)
+     - 11.61 mW idle against 47.42 mW at full load, 24.5% (t6, p7: 24.1%)
      - fails
    * - ir-drop
-     - VDD 1.577% + 0.491% = 2.07%, VSS 2.675% + 0.533% = 3.21% (t6 and p7: 3.28% and 5.20%)
+     - VDD 1.577% + 0.491% = 2.07%, VSS 2.675% + 0.533% = 3.21% (t6, p7: 3.28% and 5.20%)
      - fails
    * - stage-margin
      - partition none; top 16 to 19 endpoints a stage from synthesis to global route, none after detailed route
@@ -71,7 +156,7 @@ Partition, run p8
      - 0.8% (partition 0.7%, top 1.6%)
      - passes
    * - utilization
-     - 60.4% (p7: 54.7%), with the hold buffers of the 30 ps margin
+     - 60.4% (p7: 54.7%), the hold buffers of the 30 ps margin
      - passes
    * - channels
      - 10.8 um
