@@ -28,7 +28,7 @@ hold WNS                           +0.8 ps
 SLVT share                         0.0%         5 of 29,322 cells, check-slvt
 utilization (plan's definition)    49.0%        check-utilization; 53.8% after the tree and
                                                 hold repair at global route
-scan chains                        8 of 709-710 flops, check_floorplan
+scan chains                        8            709 to 710 flops each, check_floorplan
 =================================  ===========  ===================================
 
 The worst path runs from the stripe-port control into the receive buffer's read pointer. Synthesis maps to RVT
