@@ -37,7 +37,13 @@ TOP_ECO_SOURCE_DRC ?= $(ECO_ROOT)/build/scl_top/reports/asap7/scl_top/base/5_rou
 TOP_ECO_STRIPE_VIEWS ?= $(ECO_ROOT)/build/scl_stripe/results/asap7/scl_stripe/base
 
 # SETTINGS
-# The ECO repairs to the detailed-route margin, with the techsetup's hold margin and hold cells.
+# The ECO repairs setup to ECO_SETUP_MARGIN, with the techsetup's hold margin and hold cells, and slew to
+# ECO_SLEW_MARGIN percent under each limit, as the flow does (SLEW_MARGIN). The full reroute of the t7 round
+# took setup at SS from +13.5 ps after the repair to -1.3 ps after extraction, and two slews that the repair had
+# mended came back over their limit: the detailed-route margin (10 ps) is too small for a round that routes the
+# level again.
+ECO_SETUP_MARGIN ?= 30
+ECO_SLEW_MARGIN ?= 20
 eco_setting = $(shell sed -n 's/^$(1) := //p' $(ECO_ROOT)/build/techsetup/techsetup.mk)
 ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
@@ -45,7 +51,7 @@ ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(F
   DONT_USE_CELLS="$(call eco_setting,TECHSETUP_DONT_USE_CELLS)" \
   TECHSETUP_HOLD_CELLS="$(call eco_setting,TECHSETUP_HOLD_CELLS)" \
   HOLD_SLACK_MARGIN=$(call eco_setting,TECHSETUP_HOLD_MARGIN_PS) \
-  SETUP_SLACK_MARGIN=$(call eco_setting,TECHSETUP_SETUP_MARGIN_DRT_PS) \
+  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_REROUTE=$(ECO_REROUTE) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) \
   ECO_CLOCK_SLEW_RADIUS=$(ECO_CLOCK_SLEW_RADIUS)

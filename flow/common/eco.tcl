@@ -84,7 +84,7 @@ if {$::env(ECO_CLOCK_SLEW_PS) > 0} {
 # models, it ran for 18 minutes on a 450-cell block and took 25 GB.
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   est::set_parasitics_src placement
-  log_cmd repair_design -verbose
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 }
 
 # HOLD REPAIR
