@@ -2,9 +2,12 @@ include = "signoff/scl_stripe.limits.toml"
 design = "designs/scl_stripe.json"
 patience = 4
 
+# The layout can be pointed at another result folder with -D stripe_results=..., such as an ECO round's that
+# has not been adopted.
 [vars]
 workload = "test=workload,verilator+rand+reset+2,verilator+seed+1"
 window = "active"
+stripe_results = "build/scl_stripe/results/asap7/scl_stripe/base"
 
 # POWER
 # Power is taken over the run's own window, as at the top. The partition gets no power.sources: each supply net
@@ -17,8 +20,8 @@ to_ns = "${window}_end_ns"
 
 [files]
 synth = "build/scl_stripe/results/asap7/scl_stripe/base/1_2_yosys.v"
-odb = "build/scl_stripe/results/asap7/scl_stripe/base/6_final.odb"
-gds = "build/scl_stripe/results/asap7/scl_stripe/base/6_final.gds"
+odb = "$stripe_results/6_final.odb"
+gds = "$stripe_results/6_final.gds"
 
 [[mode]]
 name = "func"
