@@ -218,3 +218,47 @@ run decided something.
      - 1,625, 1,066, 1,053, 740, then 721 through pass 20
      - 231 cells changed
      - second-pass
+   * - t7-eco2
+     - scl_top
+     - 75ccb40 (before the clock-slew step)
+     - ECO round with a full reroute of t7, routed and extracted, not adopted (t8 replaces t7)
+     - -1.3 (after extraction, SS)
+     - -2
+     - +28.5 (FF)
+     - --
+     - 0 after 8 passes (6 threads)
+     - 231 cells changed
+     - third-pass
+   * - t8
+     - scl_top
+     - 791b443
+     - GDS against the p8 views, from the floorplan; flow's own final report
+     - -33.1 (flow's report, SS)
+     - -856
+     - +1.1 / -1.2
+     - 0
+     - 0 after 8 passes (57 min, 8 threads)
+     - --
+     - third-pass
+   * - t8-eco
+     - scl_top
+     - c892e7b
+     - ECO round adopted as the top's final layout; whole sign-off runs
+     - +12.4 (sign-off, SS)
+     - 0
+     - +0.4 worst of all corners (sign-off, FF)
+     - --
+     - 0 after 7 passes (68 min, 8 threads)
+     - 3,187 (24,987 placed cells)
+     - third-pass
+   * - p8-eco
+     - scl_stripe
+     - c892e7b
+     - ECO round trial, stopped by its 3-hour time-out in detailed route, not adopted
+     - +30.4 (repair, SS, before routing)
+     - 0
+     - +30.0 (repair, FF)
+     - --
+     - 3 or 4 from pass 7 to pass 17 (6 threads)
+     - 254 cells changed
+     - third-pass

@@ -112,4 +112,86 @@ t8 end at SRAM inputs.ECO
 ECO round on p8 (run p8-eco)
 ----------------------------
 
-PLACEHOLDER_P8ECO
+``make stripe-eco ECO_VARIANT=eco_p8 ECO_ADOPT=0 ECO_CORES=6`` on the routed p8 database, beside the top's
+runs, as a trial that was not to be adopted: the top t8 had been built against p8's views. The clock-slew step
+put 12 buffers on 40 clock pins over 60 ps at SS (worst 170.5 ps). The repairs reached setup +30.44 ps and hold
+30.0 ps, no slew violation and no clock pin over 60 ps at SS (estimate). Its router went 12,563, 2,003,
+1,561, 70, 17, 7 and 7 violations after passes 0 to 6, then stayed at 3 or 4 from pass 7 to pass 17, when the
+round's 3-hour time-out stopped it (18 passes; p8's own route reached 0 after 8). Nothing of it was adopted or signed off; the partition stays as run p8 left it.
+
+Sign-off of t8-eco
+------------------
+
+The first whole ``signoff run signoff/scl_top.toml -j 8 --record`` on the adopted layout ended SIGNOFF FAIL only
+because four pending rows had nothing left under them: slack, electrical, crossings and macros now pass. The
+rows were removed and the run repeated with ``--record`` (``--out build/signoff/scl_top.final``); it ended
+SIGNOFF OPEN with 26 checks passing. Its figures are in runs/signoff.csv.
+
+- Passing, among others: setup +12.4 ps at SS (t7: -28.0 ps), hold at every corner (worst +0.4 ps at FF),
+  electrical (t7: the always-on gate's SE and ENA over 0.32 ns), crossings (t7: a lockup latch behind a
+  synchronizer's first stage), macros (t7: the p7 LEF), port skew (44.5 ps at SS on clk_pix, against 45.45),
+  DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants, power (194.9 mW on the workload at TT,
+  188.8 mW of it in the partitions' and SRAMs' views).
+- Open: clocks, slew 61.1 ps at TT at ``u_rst_pix/rst``, 2 of 3,580 pins (t7: 169.8 ps, 37 pins); ir, VDD 1.795%
+  and VSS 1.976% against 1.6%, worst inside partitions 1 and 2 halfway between bump rows (t7: VSS 2.67% at the
+  staging SRAM); levels, since the partition has no whole run that passed.
+
+Project checks on t8-eco and p8
+-------------------------------
+
+``make -k checks`` after the first sign-off run, and the idle-power run of the top
+(``signoff run signoff/scl_top.toml -D workload=test=idle,... -D window=idle --only power``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - flat-timing
+     - func: setup +7.7 ps at SS, +234.1 ps at FF; hold +15.9 ps at SS, +0.4 ps at FF. shift: setup +185.5 / +536.0 ps, hold +15.9 / +0.4 ps (t7: setup -28.0 ps)
+     - passes
+   * - stage-margin
+     - no endpoint fails sign-off setup at either level (t7: 16 to 19 a stage)
+     - passes
+   * - skew
+     - 230.7 ps at SS, from the top channel register u_link1/u_up_edge/out_data[7] at 455.5 ps to partition 3's bank 0 SRAM clock at 686.2 ps (t7 and p8: 187.8 ps)
+     - fails
+   * - idle-power
+     - 11.64 mW idle against 47.43 mW at full load, 24.5%
+     - fails
+   * - ir-drop
+     - VDD 1.795% + 0.491% = 2.29%, VSS 1.976% + 0.533% = 2.51% (t7 and p8: 2.07% and 3.21%)
+     - fails
+   * - scan
+     - 8 of 8 and 40 of 40 chains shift through
+     - passes
+   * - latency
+     - 13 cycles
+     - passes
+   * - slvt
+     - 0.8%
+     - passes
+   * - utilization
+     - 60.4% (partition, p8)
+     - passes
+   * - channels
+     - 10.8 um
+     - passes
+   * - xcheck
+     - no control output unknown after reset
+     - passes
+
+RC correlation was not run again: the partition is still p8 (median 12.1%, p90 36.0%).
+
+The skew grew because the top's channel registers now come about 100 ps before the top's mean: after the
+tree's hold repair the top registers spread from 471 to 589 ps at SS (mean 558), where the feeds had left them
+at 576 to 628 ps (mean 592). Why the repair step moved them was not found in this pass.
+
+What is open after this pass
+----------------------------
+
+- The partition's clock slew and IR drop (run p8); its ECO round needs a longer time-out or a fix for the
+  router's last 3 violations, and the top must then be judged against its new views.
+- The top's IR drop, which now peaks over the partitions between bump rows, and its clock slew on 2 pins.
+- Skew through the hierarchy, idle power, summed IR drop and RC correlation.

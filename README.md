@@ -13,13 +13,13 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 of `signoff` at both levels. Both levels are routed to GDS and have had whole `signoff` runs. The partition
 (run p8) ends SIGNOFF OPEN: setup (+7.7 ps), hold at every corner, DRC, LVS, equivalence, gate-level simulation,
 power and routing pass, and only IR drop (0.53% against its 0.4% share) and clock slew on 13 pins stay open. The
-top (run t7) ends SIGNOFF FAIL: it passes hold, DRC, LVS, equivalence, gate-level simulation and mutants, misses
-setup by 28.0 ps on 19 stream-sequencer endpoints, VSS IR drop (2.67% against 1.6%), clock slew and the slew of
-the always-on enable net, and fails two checks that this pass itself caused: a scan lockup latch behind a
-synchronizer's first stage (crossings), and the partition LEF it was routed against (macros). The scan stitch is
-fixed for the first; the second needs the top to be placed again against the p8 views. An ECO stage for routed
-databases exists (`make stripe-eco`, `top-eco`); its round on t7 repaired setup to +13.5 ps, but its router did
-not converge (721 violations from its fifth pass to its twentieth) and nothing was adopted.
+top (run t8, placed against the p8 views, with an adopted ECO round, t8-eco) ends SIGNOFF OPEN: setup (+12.4 ps
+at SS), hold at every corner (+0.4 ps at FF), electrical, crossings, macros, DRC, LVS, equivalence, gate-level
+simulation and mutants pass; IR drop (VDD 1.80%, VSS 1.98% against its 1.6% share), clock slew (61.1 ps at TT on
+2 pins against 60) and levels (the partition is not signed off) stay open. The ECO round repairs a routed level
+and routes it again in full (`make top-eco`, `stripe-eco`); on the partition its trial was stopped by its
+time-out with 3 router violations and is not adopted. Of the project's own checks, pixel skew through the
+hierarchy, idle power, summed IR drop and RC correlation fail.
 
 ## Targets and results
 
@@ -31,24 +31,25 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
 | setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +7.7 ps at sign-off, positive at every corner | run p8 (a914290) |
-| setup at SS, top | 0 ps | -28.0 ps at sign-off on 19 of 7,840 endpoints in the stream sequencer (fails); an ECO repair reached +13.5 ps but did not finish routing | run t7 (a914290) |
-| hold at SS and FF, top | 0 ps | passes at every corner, worst +9.9 ps | run t7 (a914290) |
+| setup at SS, top | 0 ps | +12.4 ps at sign-off after the ECO round (routed t8: -33.1 ps in the flow's report) | run t8-eco (c892e7b) |
+| hold at SS and FF, top | 0 ps | passes at every corner, worst +0.4 ps at FF | run t8-eco (c892e7b) |
 | hold at SS and FF, partition | 0 ps | passes at every corner, worst +20.3 ps (run p7: -21.9 ps at FF) | run p8 (a914290) |
-| pixel-domain skew through the hierarchy | 100 ps | 187.8 ps at SS (fails), from a partition register at 524 ps to a partition bank clock at 711.7 ps | check-skew on runs t7 and p8 |
-| flat timing of both levels | 0 ps | setup -28.0 ps at SS in func (fails); hold +27.4 ps at SS and +9.7 ps at FF in both modes | check-flat-timing on runs t7 and p8 |
+| pixel-domain skew through the hierarchy | 100 ps | 230.7 ps at SS (fails), from a top channel register at 455.5 ps to a partition bank SRAM clock at 686.2 ps | check-skew on runs t8-eco and p8 |
+| flat timing of both levels | 0 ps | setup +7.7 ps at SS, hold +0.4 ps at FF, in both modes | check-flat-timing on runs t8-eco and p8 |
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 41.0 ps at SS over 176 port registers | run p8 (a914290) |
-| idle standard-cell power | at most 15% of full load | 11.61 of 47.42 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t7 and p8 |
-| SLVT share | at most 25% of cells | 0.8% of all cells (partition 0.7%, top 1.6%) | check-slvt on runs p8, t7 |
+| port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 44.5 ps at SS over 10 port registers | run t8-eco (c892e7b) |
+| idle standard-cell power | at most 15% of full load | 11.64 of 47.43 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t8-eco and p8 |
+| SLVT share | at most 25% of cells | 0.8% of all cells | check-slvt on runs p8, t8-eco |
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 60.4% at sign-off | check-utilization on run p8 |
-| top channels | at most 12 um | 10.8 um | check-channels on run t7 |
-| static IR drop, both levels added | 2% a rail | VDD 1.577% + 0.491% = 2.07%, VSS 2.675% + 0.533% = 3.21% (fails), worst at the top's read staging SRAM | check-ir-drop on runs t7 and p8 |
+| top channels | at most 12 um | 10.8 um | check-channels on run t8-eco |
+| static IR drop, both levels added | 2% a rail | VDD 1.795% + 0.491% = 2.29%, VSS 1.976% + 0.533% = 2.51% (fails), worst inside partitions 1 and 2 halfway between bump rows | check-ir-drop on runs t8-eco and p8 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | 12.1% median, 36.0% at p90 over 3,098 nets (fails). The error is per net, and the signed median of -1.5% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p8 |
-| stage margins hold at sign-off | no endpoint | partition: none; top: 16 to 19 stream-sequencer endpoints a stage, from synthesis to global route, met the margin and fail sign-off setup; none after detailed route (fails) | check-stage-margin on runs p8, t7 |
+| stage margins hold at sign-off | no endpoint | none at either level | check-stage-margin on runs p8, t8-eco |
 | partition size | about 24,000 cells (estimate) | 29,520 synthesized, 27,676 at sign-off with buffers and ties aside (41,307 instances with hold buffers, taps and tree) | runs s5 (c9cb904), p8 (a914290) |
-| top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,913 instances) | run t7 (a914290) |
+| top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,987 placed cells) | run t8-eco (c892e7b) |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.90%, partition 99.75% / 98.75% | function sign-off with the bench of 8af7d8f |
 | no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 884737c |
-| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, through 22 and 17 lockup latches | check-scan on the final netlists of p8 and t7 |
+| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, through 22 and 17 lockup latches | check-scan on the final netlists of p8 and t8-eco |
 | mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, partition 26 and 18 | function sign-off with the bench of 8af7d8f |
 
 The locked limits give a planned size (`cells`) of 48,000 for the partition and 26,000 for the top, twice the
