@@ -182,7 +182,10 @@ Project checks on t8-eco and p8
      - no control output unknown after reset
      - passes
 
-RC correlation was not run again: the partition is still p8 (median 12.1%, p90 36.0%).
+RC correlation on the top (``make techsetup-rc-check TECHSETUP_RC_RUN=...`` on t8 as routed, before the ECO
+round, with its own global routes; the partition's view added): 2,353 nets over 20 um, median error 11.5%,
+p90 38.9%, signed median +0.5%; it fails as the partition's did (p8: 12.1%, 36.0%). The partition was not run
+again.
 
 The skew grew because the top's channel registers now come about 100 ps before the top's mean: after the
 tree's hold repair the top registers spread from 471 to 589 ps at SS (mean 558), where the feeds had left them
@@ -194,4 +197,4 @@ What is open after this pass
 - The partition's clock slew and IR drop (run p8); its ECO round needs a longer time-out or a fix for the
   router's last 3 violations, and the top must then be judged against its new views.
 - The top's IR drop, which now peaks over the partitions between bump rows, and its clock slew on 2 pins.
-- Skew through the hierarchy, idle power, summed IR drop and RC correlation.
+- Skew through the hierarchy, idle power, summed IR drop and RC correlation at both levels.

@@ -43,7 +43,7 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 60.4% at sign-off | check-utilization on run p8 |
 | top channels | at most 12 um | 10.8 um | check-channels on run t8-eco |
 | static IR drop, both levels added | 2% a rail | VDD 1.795% + 0.491% = 2.29%, VSS 1.976% + 0.533% = 2.51% (fails), worst inside partitions 1 and 2 halfway between bump rows | check-ir-drop on runs t8-eco and p8 |
-| RC correlation, nets over 20 um | 5% median, 15% at p90 | 12.1% median, 36.0% at p90 over 3,098 nets (fails). The error is per net, and the signed median of -1.5% leaves no bias for a layer fit to remove | `make techsetup-rc-check` on run p8 |
+| RC correlation, nets over 20 um | 5% median, 15% at p90 | partition: 12.1% median, 36.0% at p90 over 3,098 nets; top: 11.5% and 38.9% over 2,353 nets (fails). The error is per net: the signed medians of -1.5% and +0.5% leave no bias for a layer fit to remove | `make techsetup-rc-check` on runs p8 and t8 (routed, before the ECO round) |
 | stage margins hold at sign-off | no endpoint | none at either level | check-stage-margin on runs p8, t8-eco |
 | partition size | about 24,000 cells (estimate) | 29,520 synthesized, 27,676 at sign-off with buffers and ties aside (41,307 instances with hold buffers, taps and tree) | runs s5 (c9cb904), p8 (a914290) |
 | top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,987 placed cells) | run t8-eco (c892e7b) |
