@@ -114,14 +114,15 @@ Synthesis and layout
    39, "The tree hook moved the registers that start a root gate's enable onto the gate's own output. Behind its own gate such a register holds its state while the gate is off, so cfg_en_q and stream_en_q changed function.", serious, "The hook leaves them on their clock (commit 69186a9); the regional tree no longer needs the move.", "sign-off equiv and rtl at the top, run t5 fails and run t6 repeats"
    40, "The bench drove pixels on the clock edge. In the zero-delay gate-level simulation the final partition netlist's input flops, behind clock gates and swapped to scan flops, took them one edge later than the RTL did, and every run failed.", serious, "Pixels are driven 100 ps after the edge (commit 2a4c94c). Gate-level simulation of the final partition netlist then passed every run.", "sign-off gatesim of the partition, run p7"
    41, "Stacked banks abut, and rd_out[0] lies 0.048 um above a bank's lower edge, so its wire breaks M4 spacing to the bank below (six places).", minor, "Banks of a column stand one 2.16 um grid step apart, which the halos fill (commit 12c8bcf). The router ended at 0 violations after 8 passes (run p8).", "sign-off routing of the partition, runs p7 and p8"
-   42, "Leaf buffers of the clock tree that drive 14 to 29 flops spread wide reach 156 ps of clock slew at TT against 60 ps (32 partition and 30 top clock pins, runs p7 and t6).", minor, "Bounded sink clusters were tried (runs p8 and t7 at the tree stage) and taken out again: they left partition port registers up to 50 ps late of the mean and widened the top's register spread by 36 ps (runs/second-pass.rst). Open: 13 partition pins at up to 134.9 ps remain (run p8).", "sign-off clocks, runs p7, t6 and p8"
+   42, "Leaf buffers of the clock tree that drive 14 to 29 flops spread wide reach 156 ps of clock slew at TT against 60 ps (32 partition and 30 top clock pins, runs p7 and t6).", minor, "Bounded sink clusters were tried (runs p8 and t7 at the tree stage) and taken out again: they left partition port registers up to 50 ps late of the mean and widened the top's register spread by 36 ps (runs/second-pass.rst). At the top, each staging SRAM clock pin got a buffer of its own (commit 791b443) and the ECO round buffers clock pins over 60 ps at SS (commit 75ccb40): 2 top pins at 61.1 ps remain (run t8-eco). Open: 13 partition pins at up to 134.9 ps (run p8); the partition's ECO round did not finish routing.", "sign-off clocks, runs p7, t6, p8 and t8-eco"
    43, "Idle standard-cell power of the partition is 1.93 mW of 9.86 mW at full load, 19.6% against 15%; leakage alone is about 1 mW.", serious, "Open.", "sign-off power on the workload and idle runs, run p7"
-   44, "Repaired to 10 ps of hold after global route, the partition still missed hold by 21.9 ps at FF and the top by 20.7 ps in sign-off, on scan inputs, scan hops between clock branches and port receivers (runs p7, t6).", serious, "Hold is repaired to 30 ps (techsetup margins), and chains cross root clock branches through lockup latches. Sign-off hold passes at every corner of the partition (run p8) and of the top (run t7).", "sign-off slack, runs p7 and p8"
+   44, "Repaired to 10 ps of hold after global route, the partition still missed hold by 21.9 ps at FF and the top by 20.7 ps in sign-off, on scan inputs, scan hops between clock branches and port receivers (runs p7, t6).", serious, "Hold is repaired to 30 ps (techsetup margins), and chains cross root clock branches through lockup latches. Sign-off hold passes at every corner of the partition (run p8) and of the top (runs t7 and t8-eco).", "sign-off slack, runs p7, p8 and t8-eco"
    45, "Scan chains cross from one root clock branch to another on plain flop-to-flop hops, whose clocks can arrive tens of ps apart.", serious, "A lockup latch (DLLx1, open while the clock is low) on the launching flop's clock at every such hop, and a strip's flops taken branch by branch: 22 latches in the partition, 17 at the top. Scan shift passes through them.", "check-scan, sign-off structure (latches listed), check_floorplan"
-   46, "The scan outputs were driven by the chains' last flops with no port buffer, because stitching comes after the port buffers (partition scan_out[0..7], top scan_out[34..39]).", minor, "The stitch puts a BUFx2 at each scan output pin it drives. Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"
-   47, "Data pins and the always-on gate's enable net passed the flow's repair but reached up to 0.354 ns of slew after extraction against 0.32 ns (runs p7, t6).", minor, "Repair aims 20% under each slew limit (SLEW_MARGIN). Sign-off electrical passes at the partition (run p8).", "sign-off electrical, run p8"
-   48, "A chain crossed clock branches right after the first stage of u_cmd_fifo's write-pointer synchronizer, so its lockup latch loaded that stage, and sign-off crossings failed (run t7).", serious, "The stitch swaps such a stage with the flop before it on its own branch (commit 57b9618). Open until the top is placed again.", "sign-off crossings, run t7"
-   49, "The top's stream-sequencer paths into job_next_q had 21 to 29 ps of setup slack at global route and lost 40 to 50 ps in detailed routing, so 19 endpoints miss setup by up to 28.0 ps (run t7).", serious, "Open. The ECO repair reaches +13.5 ps, but its router did not converge on the routed database.", "sign-off slack, check-stage-margin, ECO round on t7"
+   46, "The scan outputs were driven by the chains' last flops with no port buffer, because stitching comes after the port buffers (partition scan_out[0..7], top scan_out[34..39]).", minor, "The stitch puts a BUFx2 at each scan output pin it drives. Sign-off electrical passes at the partition (run p8) and the top (run t8-eco).", "sign-off electrical, runs p8 and t8-eco"
+   47, "Data pins and the always-on gate's enable net passed the flow's repair but reached up to 0.354 ns of slew after extraction against 0.32 ns (runs p7, t6).", minor, "Repair aims 20% under each slew limit (SLEW_MARGIN), in the ECO round too. Sign-off electrical passes at the partition (run p8) and at the top (run t8-eco).", "sign-off electrical, runs p8 and t8-eco"
+   48, "A chain crossed clock branches right after the first stage of u_cmd_fifo's write-pointer synchronizer, so its lockup latch loaded that stage, and sign-off crossings failed (run t7).", serious, "The stitch swaps such a stage with the flop before it on its own branch (commit 57b9618). Sign-off crossings passes on the top placed again (run t8-eco).", "sign-off crossings, runs t7 and t8-eco"
+   49, "The top's stream-sequencer paths into job_next_q had 21 to 29 ps of setup slack at global route and lost 40 to 50 ps in detailed routing, so 19 endpoints miss setup by up to 28.0 ps (run t7).", serious, "The ECO round now routes the whole level again along its global routes and repairs to 30 ps (commits 75ccb40, c892e7b). On t8 it took setup from -33.1 ps to +12.4 ps at sign-off, and its router reached 0 violations; the stage-margin check passes (run t8-eco).", "sign-off slack, check-stage-margin, runs t7 and t8-eco"
+   50, "The staging SRAMs' clock pins (25 fF each) hung on the nearest leaf of their clock, up to 102.5 um from its driver, came 75 to 150 ps after that leaf's registers at FF; hold at the SRAMs started at -111.6 ps and the tree step stopped at the resizer's buffer limit (first t8 tree).", serious, "Each SRAM clock pin gets a buffer beside it, fed in front of the leaf's driver, and a hold repair stopped at the buffer limit hands the rest to the later repairs (commit 791b443). The tree step completed, and sign-off hold passes (run t8-eco).", "top tree, run t8; sign-off slack, run t8-eco"
 
 RTL
 ===
