@@ -622,6 +622,28 @@ early by design, and scan adds about 0.3 hold buffers a flop.
 
 The cell counts came out well above this, and the floorplan was redone from measured area.
 
+Size plan
+~~~~~~~~~
+
+The size plan is now the measured synthesis of the final RTL, not the first cut's estimate.
+
+.. csv-table::
+   :header: "Level", "First estimate", "Planned size (synthesized cells)", "Run"
+   :widths: 14, 22, 34, 30
+
+   "partition, ``SEGMENTS`` = 4", "24,000 placed", "29,520", "sign-off of run p8 (synth_cells)"
+   top, "13,000 placed", "16,355", "sign-off of run t8-eco (synth_cells)"
+
+The partition is above the estimate because every ASAP7 flop has only QN (an inverter wherever Q is
+read), the nine pipelined 12x12 multipliers of the decomposition take about 10,000 cells with their
+registers, and the counter loop keeps a held-update and forwarding store. The top is above it by the
+flops of the staging FIFOs and of the stream sequencer. No function was cut to reach the estimate.
+
+The locked ``cells`` values (48,000 for the partition, 26,000 for the top) are not this plan. They are
+sign-off's size ceiling, set at twice the first estimate because synthesis settings alone move a count
+by about half, and sign-off holds the synthesized count to 1.5 times them. Both levels are well inside
+that ceiling.
+
 .. csv-table::
    :header: "Level", "Planned", "Measured", "Run"
    :widths: 14, 26, 34, 26

@@ -83,3 +83,7 @@ macro_mw.fakeregfile_128x64 = 1.2
 [[goal]]
 figure = "bench_gpixel_s"
 min = 4.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 70600

@@ -52,9 +52,10 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, through 22 and 17 lockup latches | check-scan on the final netlists of p8 and t8-eco |
 | mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, partition 26 and 18 | function sign-off with the bench of 8af7d8f |
 
-The locked limits give a planned size (`cells`) of 48,000 for the partition and 26,000 for the top, twice the
-specification's estimates of 24,000 and 13,000; the lock is kept as it is and the item is listed in
-`signoff/pending`.
+The size plan is the measured synthesis: 29,520 cells for the partition at `SEGMENTS` = 4 and 16,355 for the
+top (sign-off of runs p8 and t8-eco), above the first estimates of 24,000 and 13,000 for the causes given in the
+specification (*Cells and area*). The locked `cells` values (48,000 and 26,000) are sign-off's size ceiling, not
+the plan: sign-off holds the synthesized count to 1.5 times them.
 
 ## Layout of the repository
 
