@@ -130,6 +130,51 @@ foreach move $moves {
 }
 estimate_parasitics -placement
 
+# MACRO CLOCK BUFFERS
+# A bank clock pin loads about 25 fF. Hung on a leaf net with a dozen registers, it took up to 132 ps of slew
+# at TT (run p8). Each bank clock pin therefore gets a buffer of its own beside it, fed from the net in front of
+# its leaf's driver buffer, so that the new buffer's delay stands in for the leaf driver's.
+set macro_buffer [lindex $::env(CTS_BUF_LIST) 1]
+set macro_count 0
+foreach entry $::cts_macro_clocks {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set leaf [$iterm getNet]
+  # A leaf driven by a gate rather than a buffer feeds the new buffer itself, so that no gate is bypassed.
+  set feed $leaf
+  foreach candidate [$leaf getITerms] {
+    set driver [$candidate getInst]
+    if {[$candidate isOutputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set feed [$input getNet]
+      }
+    }
+  }
+  set name "macro_clock_[incr macro_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: $inst_name/$pin_name by $name on [$feed getName], in front of [$leaf getName]"
+}
+
+# LONG CLOCK WIRES
+# The builder clusters the sinks of a small gated net by its buffers' load limit alone, so a leaf could reach
+# registers 120 um apart (174 um span and 135 ps of slew at TT in run p8). Every clock wire longer than
+# SCL_CLOCK_WIRE_MAX um is buffered. Trials on p8's placement left the worst clock pin at 38 ps at TT.
+if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
+  repair_clock_nets -max_wire_length $::env(SCL_CLOCK_WIRE_MAX)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 if {[info exists ::env(SCL_PORT_SKEW)]} {
   source $::env(SCL_ROOT)/flow/common/cts_ports.tcl
 }

@@ -36,9 +36,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export POST_SYNTH_TCL = $(SCL_ROOT)/flow/scl_stripe/post_synth.tcl
 
 # FLOORPLAN
-# Core 69.66 x 175.5 um (1,290 sites by 650 rows) inside a margin that keeps rows and M4 tracks in step.
-export DIE_AREA = 0 0 71.388 177.660
-export CORE_AREA = 0.864 1.080 70.524 176.580
+# Core 69.66 x 183.6 um (1,290 sites by 680 rows). Run p8 routed at 60.4% of a 175.5 um core in 106 minutes,
+# with M2 and M3 crowded between the bank columns. The 30 added rows bring the planned utilization to about
+# 56%, and keep the top's 1.6:1 die within its area goal.
+export DIE_AREA = 0 0 71.388 185.760
+export CORE_AREA = 0.864 1.080 70.524 184.680
 export FOOTPRINT_TCL = $(SCL_ROOT)/flow/scl_stripe/pins.tcl
 export POST_FLOORPLAN_TCL = $(SCL_ROOT)/flow/scl_stripe/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SCL_ROOT)/flow/scl_stripe/macros.tcl
@@ -57,6 +59,14 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(SCL_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(SCL_ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Sign-off holds every clock pin to 60 ps of slew at TT. Leaves of at most 10 sinks within 20 um, trunk buffers
+# every 30 um, stronger root gates and no clock wire over 30 um took the worst pin from 114.5 to 38.1 ps at TT in
+# trials of the tree step on p8's placement.
+export SCL_CTS_ARGS = -sink_clustering_size 10 -sink_clustering_max_diameter 20 -distance_between_buffers 30 \
+  -sink_buffer_max_cap_derate 0.3
+export SCL_ROOT_GATES = u_gate_*/u_cell
+export SCL_ROOT_GATE_CELL = ICGx4_ASAP7_75t_R
+export SCL_CLOCK_WIRE_MAX = 30
 # Port registers within 10 ps of the mean clock arrival, inside the partition's 15 ps budget.
 export SCL_PORT_SKEW = 10
 
