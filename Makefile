@@ -10,6 +10,10 @@ JOBS ?= 4
 all: signoff
 
 -include models/model.mk
+
+# The RC correlation runs on the partition by default, with its SRAMs and the top's staging SRAMs.
+TECHSETUP_RC_RUN ?= build/scl_stripe/results/asap7/scl_stripe/base
+TECHSETUP_RC_MACROS ?= fakeram7_128x64 fakeregfile_128x64
 -include flow/techsetup/techsetup.mk
 -include flow/scl_stripe/stripe.mk
 -include flow/scl_top/top.mk

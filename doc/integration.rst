@@ -9,8 +9,53 @@ otherwise and fills it before the first enable, with zeros for a new panel or wi
 Ports and registers are specified in *SCL ports and registers*, and sizes and budgets in *SCL
 specification*.
 
-Clocks and resets
-=================
+The block is not signed off. Its open items and their figures are listed in `Open items`_, and
+each layout figure below names the run that made it.
+
+Outline and pins
+================
+
+The block is a rectangle of 1.6:1 with the four partitions in a row from the west edge, two
+channels of the top along the south and north edges, and the top's own logic and staging SRAMs
+in a strip at the east edge. The floorplan script derives the die from the partition's outline,
+so the figures below hold for the partition of run p8 and change with the next partition run. The
+sign-off limits hold the die to at most 70,600 um2 and the partition to 13,930 um2.
+
+.. csv-table::
+   :header: "Item", "Figure", "Run"
+   :widths: 40, 38, 22
+
+   "die of ``scl_top``", "322.272 x 201.420 um (64,912 um2)", t8-eco
+   "outline of ``scl_stripe``", "71.388 x 177.660 um (12,683 um2)", p8
+   "partition origins", "x = 0.864, 73.872, 146.880 and 219.888 um, y = 11.880 um", t8-eco
+   "channels, south and north", "10.80 um each (40 rows)", t8-eco
+   "top strip at the east edge", "30.1 um wide", t8-eco
+
+Every signal pin is on the edge that faces its neighbour. The pins of the pixel and scan ports
+that wire straight to a partition stand on the die edge under or over the partition pin that they
+feed, on the same M5 track, so their x positions follow the partition's own pins.
+
+.. csv-table::
+   :header: "Edge", "Layer", "Pins", "Ports"
+   :widths: 10, 8, 8, 74
+
+   south, M5, 190, "``vi<s>_*`` and ``scan_in[8s+7:8s]`` under stripe s, stripes 0 to 3 from west to east. ``clk_pix`` and ``scan_en`` in the gap between partitions 1 and 2, at the mean x of the four partition clock pins."
+   north, M5, 236, "``vo<s>_*`` and ``scan_out[8s+7:8s]`` over stripe s."
+   east, M4, 510, "From north to south: ``clk_reg``, ``rst_reg_n`` and the register port, the top's scan chains 32 to 39, the AXI4 write address, data and response channels, ``clk_fab`` and ``rst_fab_n``, the read address and data channels, and ``rst_pix_n``. Evenly spread over the core height."
+
+Pins are 0.024 x 0.240 um (0.240 x 0.024 um on M4), on the kit's tracks. The west edge has no
+pins. The layout of run t8-eco has these 936 signal pins, with the power pins of `Power`_.
+
+Layers
+------
+
+The partitions route signals up to M6, with their supply pins on M6. The top routes signals on
+M2 to M7. M8 and M9 carry only the top's power mesh, and M9 carries the supply pins. The abstract
+obstructs M1 to M9 over the whole outline, so no layer is left free for chip signals over the
+block. Chip wires must go around it.
+
+Clocks
+======
 
 .. csv-table::
    :header: "Port", "Frequency", "Source and relation"
@@ -21,20 +66,24 @@ Clocks and resets
    clk_reg, 50 MHz, "The register bus clock, asynchronous to the others."
 
 - No clock is generated, divided or forwarded inside the block.
-- In shift mode each clock port carries the 100 MHz shift clock.
-- The three resets are asynchronous at the ports, active low, and synchronized inside. The flops
-  use synchronous resets. All clocks must therefore run while any reset is asserted and until
-  the block leaves reset.
-- rst_fab_n is also the AXI interface reset. The fabric port facing the block must be reset with
-  it, because transactions in flight are dropped on both sides.
+- In shift mode each clock port carries the 100 MHz shift clock, and the clocks keep their names.
+- The port budgets count from the mean arrival of the clock at the block's own registers, midway
+  between early and late, at each corner. The timing views are written with the tree propagated,
+  so their arcs count from the clock port and hold the block's insertion delay. In run t8 the top's
+  clk_pix registers sat 471 to 589 ps behind the port at SS (mean 558 ps) after the tree's hold
+  repair. The partitions' clock pins are fed so that their registers arrive at the top registers'
+  mean, and the spread that remains is an open item.
+- Sign-off holds every register on a port path within 45 ps of the mean clk_pix arrival. The
+  worst is 44.5 ps at SS in the top (run t8-eco) and 41.0 ps in the partition (run p8).
 
 Clock-domain crossings
 ----------------------
 
 Every crossing lies inside the block. The register port is synchronous to clk_reg and the AXI4
 port to clk_fab, so the only asynchronous inputs are the three resets. The sign-off crossing check
-holds each crossing of the top to one of the schemes below. The partition has clk_pix alone, and
-its rst_pix_n comes from the top's synchronizer through a flop, so it has no crossing.
+holds each crossing of the top to one of the schemes below, and it passes on run t8-eco. The
+partition has clk_pix alone, and its rst_pix_n comes from the top's synchronizer through a flop,
+so it has no crossing.
 
 .. csv-table::
    :header: "Crossing", "Clocks", "Scheme"
@@ -54,21 +103,58 @@ enable register that the pin term backs up is set by the reset and never cleared
 structure only. Gray coding, the stability of held words and the staging memories are left to the
 testbench's reset and crossing runs.
 
-On the synthesized top netlist the check found 2,348 crossings in each mode, all listed, and it
-passed. On an earlier placed top with its clock tree and scan chains it passed as well. That
-database no longer has the read-pointer synchronizers of the completion and read staging FIFOs,
-whose outputs nothing reads, and the pointer entries name each FIFO's pointers by pattern so that
-both netlists match.
+Port budgets
+============
 
-Reset sequence
---------------
+Each budget is the external delay that the block allows its neighbour, from the mean clock
+arrival. The minimum external delay is 0 everywhere. Inputs are timed as driven by
+``BUFx2_ASAP7_75t_R`` and outputs with a 5 fF load.
+
+.. csv-table::
+   :header: "Ports", "Clock", "func", "shift"
+   :widths: 32, 14, 27, 27
+
+   "``vi<s>_*`` (input)", clk_pix, 360 ps, 360 ps
+   "``vo<s>_*`` (output)", clk_pix, 410 ps, 410 ps
+   "``m_axi_*``, each way", clk_fab, 625 ps, 625 ps
+   "``reg_*``, each way", clk_reg, 8 ns, 8 ns
+   "``scan_in``, ``scan_out``", "the chain's clock", 200 ps, "2,500 ps"
+   "``scan_en``", clk_pix, "held at 0", "held at 1"
+   "clock periods", , "0.909, 1.25 and 20 ns", "10 ns on every clock"
+
+- In shift mode the functional ports keep their budgets, because the logic behind them shifts on
+  the same clocks.
+- The resets have no hold relation to any clock. A reset port reaches its synchronizer's first
+  stage within one clk_pix period (909 ps). rst_fab_n also forces the AXI valid and ready outputs
+  low through one gate each, within 1,250 ps, and rst_reg_n forces reg_ack low within 20 ns, so
+  no transfer is accepted during a reset.
+- The flow times scan_en with a 200 ps budget and a 10 ns bound on its own paths. Sign-off holds
+  it constant in each mode.
+- The pixel ports pass straight to the partitions. The partition's own share of the budget is
+  given in *SCL specification*, Partition port budgets.
+
+Resets
+======
 
 #. Start clk_pix, clk_fab and clk_reg.
-#. Assert rst_pix_n, rst_fab_n and rst_reg_n for at least the minimum length given in *SCL
-   specification*, Resets. They may be asserted and released in any order and may overlap.
+#. Assert rst_pix_n, rst_fab_n and rst_reg_n for at least 16 clk_reg cycles (320 ns). They may be
+   asserted and released in any order and may overlap.
 #. Release them. A register access may start at once. It is acknowledged when the pixel domain
    has left reset.
 #. Read ID to check the block.
+
+- The three resets are asynchronous at the ports, active low, and synchronized inside. The flops
+  use synchronous resets, so all clocks must run while any reset is asserted and until the block
+  leaves reset.
+- The minimum length holds for each reset alone and for all together. It covers the slowest
+  synchronizer (three clk_reg cycles), the clock gates' latency and the acknowledge round trip of
+  each crossing. A domain's internal reset is held past its port reset until each crossing that
+  it owns has been acknowledged, and a pixel reset lasts until every outstanding AXI transfer has
+  drained.
+- No port accepts a transfer while the logic behind it is in reset. The AXI valid and ready
+  outputs are 0, reg_ack is 0, and pixels are dropped.
+- rst_fab_n is also the AXI interface reset. The fabric port facing the block must be reset with
+  it, because transactions in flight are dropped on both sides.
 
 A reset of one domain alone is allowed at any time. Its effect on the others is given in *SCL
 specification*, Resets. A pixel reset disables video and returns the registers to their reset
@@ -120,63 +206,59 @@ The fabric port must provide the following.
   to the system's values for a normal, non-exclusive data access to DRAM.
 - A write response only once a later read of the same address returns the written data. The
   block relies on this when it reads a row back after writing it.
-- Up to eight read bursts and eight write bursts outstanding, in order for each direction, since
-  the block uses one ID in each.
+- In-order completion for each direction, since the block uses one ID each way. Reads
+  outstanding are bounded by the read staging FIFO (128 beats, eight bursts of 16).
 - About 2.1 GB/s each way, averaged over a cell row (7.4 us at 8K), with a latency low enough for
   each stripe's writeback and reload to finish within that row. A fabric that falls behind causes
   underruns, which the block reports and survives.
 - Error responses are reported in STATUS and never retried. After a read error the cell row runs
   its four lines with zero counters, and its updates are lost.
-- The port timing budget is 625 ps each way, from the mean clk_fab arrival.
 
 Scan
 ====
 
-The block has 40 scan chains on scan_in[39:0] and scan_out[39:0] with one scan_en. Eight chains
-run through each partition and eight belong to the top, and no chain mixes clock domains. The
-chain to domain assignment is listed with the ports in *SCL ports and registers*.
+The block has 40 scan chains on scan_in[39:0] and scan_out[39:0] with one scan_en. There is no
+compression and no test-mode pin, and the chip's scan controller drives the chains directly.
 
+.. csv-table::
+   :header: "Chains", "Clock", "Where", "Pins"
+   :widths: 14, 12, 44, 30
+
+   "8s to 8s+7", clk_pix, "through partition ``u_stripe<s>``, 709 to 710 flops each (run p8)", "south under and north over stripe s"
+   32 to 36, clk_pix, the top's own clk_pix flops, east
+   37 and 38, clk_fab, the top's own clk_fab flops, east
+   39, clk_reg, the top's own clk_reg flops, east
+
+- No chain mixes clock domains, and each scan port is timed against its chain's clock.
 - In shift mode scan_en is 1, and each clock port carries the 100 MHz shift clock. Capture uses
   the functional timing.
 - All flops are mux-D scan flops, including the reset synchronizers. scan_en opens every clock
-  gate during shift, the four root gates of each partition as well as the gates that synthesis
-  adds for register groups.
-- There is no compression and no test-mode pin. The chip's scan controller drives the chains
-  directly.
-
-Floorplan and pins
-==================
-
-The outline, the partition arrangement and the pin side of each port are given in *SCL
-specification*, Floorplan. For the chip floorplan this means:
-
-- the four stripes of pixel inputs and their scan inputs on the south edge, each under its
-  stripe, in stripe order from west to east, and clk_pix with scan_en between stripes 1 and 2,
-- the pixel outputs and the stripes' scan outputs on the north edge, each over its stripe,
-- AXI4, the register port, clk_fab, clk_reg, the three resets and the top's own scan chains on
-  the east edge,
-- signal routing inside the block up to M7, with M8 and M9 used for power.
-
-The top floorplan with the current partition gives a die of 322.272 x 201.420 um (*scl_top flow
-notes*, Floorplan). The die follows the partition's size and moves again if the partition does.
-
-The block uses all layers up to M9, and chip signals cannot cross it.
+  gate during shift, the root gates of each partition and of the top as well as the gates that
+  synthesis adds for register groups.
+- Where a chain crosses from one root clock branch to another, the hop has a lockup latch on the
+  launching flop's clock (22 in the partition of run p8, 17 in the top's chains of run t8).
+- Every chain shifts through in the project's scan simulation on the final netlists of runs p8
+  and t8-eco.
 
 Power
 =====
 
 The block has one supply pair, VDD and VSS, at 0.7 V typical (0.63 V at the slow corner and
-0.77 V at the fast corner). Its mesh on M8 and M9 is fed at M9 bump positions, and the chip's
-grid must reach those. The static IR limit of 2% a rail is used up inside the block, and the
-chip's drop to the bumps is budgeted separately.
+0.77 V at the fast corner). Its pins are the M9 straps of the top's mesh, 1.6 um wide, which run
+the whole height of the die and alternate between the nets at a pitch of 10.8 um for each net
+(VSS centred at x = 4.864 + 10.8k um and VDD at 8.064 + 10.8k um in run t8-eco). M8 carries a
+mesh of the same width and pitch, and M7 straps tie the mesh down to each partition's M6 straps
+every 10.8 um.
 
-The power analysis counts 1.5 mW for each of the 32 ``fakeram7_128x64`` banks and 1.2 mW for each
-of the four ``fakeregfile_128x64`` staging memories, 52.8 mW for all SRAMs. These are estimates,
-because the SRAM views are abstract and typical only. The standard-cell power of the full load
-and of idle is measured on the final netlist by the sign-off run.
+On the workload run of sign-off the block draws 194.9 mW at TT (run t8-eco), 188.8 mW of it in the
+partitions' and SRAMs' views. The analysis counts 1.5 mW for each of the 32 ``fakeram7_128x64``
+banks and 1.2 mW for each of the four ``fakeregfile_128x64`` staging memories, 52.8 mW for all
+SRAMs. Figures that include them are estimates, because the SRAM views are abstract and carry no
+usable power. With the clocks running and no valid pixels the standard cells draw 11.64 mW, 24.5%
+of the 47.43 mW that they draw at full load (runs t8-eco and p8).
 
-Bumps and IR drop
------------------
+Supply points
+-------------
 
 The chip's bump map is not known yet, so the sign-off IR check of the top feeds the grid at an
 assumed flip-chip map. Bumps are 16 um pads on a staggered lattice. Each rail's bumps stand
@@ -197,20 +279,31 @@ point a bump overstates the drop, so each bump feeds its strap at eight points 2
 pad, as its via array would. The points are tied to the die and the grid above and must be derived
 again if either changes.
 
-The 2% limit a rail is shared between the levels: 1.6% at the top, from the bumps to the
-partitions' pins and the top's own cells, and 0.4% inside a partition. A partition is fed over its
-M6 pins, its 33 M6 straps of each net, which the top's M7 straps tie down every 10.8 um. The
-sign-off tool feeds a hardened block over its pins on their highest layer, so the partition's
-check has no sources of its own.
+IR drop
+-------
 
-The check has not run, since neither level is routed. Each rail's lattice is somewhat denser than
-the 50 um map for which the tool's notes give 1.3% at 1.6 W/mm2. The SRAMs alone draw 0.81 W/mm2
-over the die, so the top may exceed that density. If the drop is over 1.6%, the next steps are a
-denser map or wider M9 straps. The chip's own map over the block must be at least as dense, with
-each bump on a strap of its own net, or the IR figure must be taken again with it.
+The static IR limit of 2% a rail is used up inside the block, from its M9 pins to the cells, and
+the chip's drop to the bumps is budgeted separately. The drops of the two levels add, so the 2%
+is shared out: 1.6% (11.2 mV) at the top, from the bumps to the partitions' pins and the top's
+own cells, and 0.4% (2.8 mV) inside a partition, from its M6 pins. The sign-off tool feeds a
+hardened block over its pins on their highest layer, so the partition's check has no sources of
+its own.
 
-Hand-off views
-==============
+.. csv-table::
+   :header: "Level", "Share", "VDD", "VSS", "Run"
+   :widths: 30, 12, 16, 16, 26
+
+   top, 1.6%, 1.795%, 1.976%, t8-eco
+   partition, 0.4%, 0.491%, 0.533%, p8
+   both added, 2%, 2.29%, 2.51%, t8-eco and p8
+
+Both levels miss their share. The top's worst drop lies inside partitions 1 and 2, halfway between
+bump rows, and the partition's at a clock leaf buffer between its bank columns. The chip's own
+map over the block must be at least as dense as the assumed one, with each bump on a strap of its
+own net, or the IR figure must be taken again with it.
+
+Timing models and hand-off views
+================================
 
 ``make views`` builds the hand-off views of ``scl_top`` from a clean checkout into
 ``build/views/``.
@@ -220,11 +313,45 @@ Hand-off views
    :widths: 18, 82
 
    GDS, "The full layout with the partitions merged. The SRAM cells are empty, since the kit ships no GDS for them."
-   LEF, "Outline, pins, and routing obstructions up to M9"
+   LEF, "Outline, pins, and routing obstructions on M1 to M9 over the whole outline"
    Liberty, "One timing model a corner: SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C"
    netlist, "The final Verilog netlist with the partitions as instances"
-   SPEF, "Extracted parasitics a corner, of the top and of each partition"
+   SPEF, "Extracted parasitics of the top, with the partitions as instances"
    SDC, "The constraints by mode, func and shift"
 
-The partition views that the top was built with (LEF, Liberty, netlist and SPEF of
-``scl_stripe``) come with them, for a flat timing run of the whole block.
+- Each Liberty view is written in its own session from the final database and its SPEF, in func
+  mode, with the tree propagated and no driving cell on the inputs.
+- The views carry no general derate, so the chip's timing must apply its own. Sign-off used 5% OCV
+  on cells and nets, early and late.
+- Both SRAMs have a typical-only Liberty, which the flow and sign-off load at every corner with
+  their cell arcs derated by 10% each way. The top's SDC keeps that derate on the staging SRAMs
+  when the views are written. Every figure that rests on an SRAM arc, such as the counter loop's
+  bank read (218 ps clock to output) and the staging SRAM paths, is an estimate at every corner.
+- The SDC files source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, which is
+  installed with the ``signoff`` command.
+- ``make views`` copies the top's files only. A flat timing run of the whole block also needs the
+  partition's LEF, Liberty views, netlist and SPEF (run p8), which stay in the partition flow's
+  results folder.
+
+Open items
+==========
+
+The block is not signed off. The items below are open on runs t8-eco and p8, each with its
+figure.
+
+.. csv-table::
+   :header: "Item", "Figure", "Limit"
+   :widths: 26, 52, 22
+
+   "clock slew, top", "61.1 ps at TT on 2 of 3,580 clock pins (``u_rst_pix/rst``)", 60 ps
+   "clock slew, partition", "134.9 ps at TT on 13 of 5,697 clock pins, leaf buffers that drive wide clusters", 60 ps
+   "IR drop, top", "VDD 1.795%, VSS 1.976%", 1.6%
+   "IR drop, partition", "VDD 0.491%, VSS 0.533%", 0.4%
+   "IR drop, both levels added", "VDD 2.29%, VSS 2.51%", 2%
+   "pixel-domain skew through the hierarchy", "230.7 ps at SS, from a top channel register at 455.5 ps to partition 3's bank 0 SRAM clock at 686.2 ps", 100 ps
+   "idle standard-cell power", "11.64 of 47.43 mW at TT, 24.5%", 15% of full load
+   "RC correlation, nets over 20 um", "partition 12.1% median and 36.0% at p90 (p8), top 11.5% and 38.9% (t8 as routed)", "5% and 15%"
+   "levels", "the partition has not passed a whole sign-off run", every level
+
+Setup (+12.4 ps at SS in the top, +7.7 ps in the partition), hold at every corner, the port
+registers' skew, DRC, LVS, equivalence and the crossing check pass on these runs.

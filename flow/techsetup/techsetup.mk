@@ -1,5 +1,6 @@
 # TECHNOLOGY SET-UP
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= /usr/bin/python3
 TECHSETUP_DIR ?= build/techsetup
 
 .PHONY: techsetup
@@ -13,16 +14,19 @@ $(TECHSETUP_DIR)/techsetup.mk: flow/techsetup/techsetup.py flow/techsetup/libert
 	  --margins flow/techsetup/margins.toml --out $(TECHSETUP_DIR) $(if $(TECHSETUP_FIT),--rc-fit $(TECHSETUP_FIT))
 
 # RC CORRELATION
-# Global-route capacitance against OpenRCX on a routed run: TECHSETUP_RC_RUN is its results folder, and
-# TECHSETUP_RC_LIBS adds the Liberty views of its hardened blocks.
-TECHSETUP_RC_RUN ?= build/scl_stripe/results/asap7/scl_stripe/base
+# Global-route capacitance against OpenRCX on a routed run: TECHSETUP_RC_RUN is its results folder (the block's
+# Makefile may give a default), TECHSETUP_RC_MACROS names the kit macros that it holds, and TECHSETUP_RC_LIBS adds
+# the Liberty views of its hardened blocks.
+TECHSETUP_RC_RUN ?=
+TECHSETUP_RC_MACROS ?=
 TECHSETUP_RC_LIBS ?=
 TECHSETUP_RC_OUT = build/techsetup/rc/$(subst /,_,$(TECHSETUP_RC_RUN))
 TECHSETUP_KIT_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*) \
-  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_128x64.lib fakeregfile_128x64.lib)
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(addsuffix .lib,$(TECHSETUP_RC_MACROS)))
 
 .PHONY: techsetup-rc-check techsetup-rc-fit
 techsetup-rc-check: techsetup
+	@test -n "$(TECHSETUP_RC_RUN)" || { echo "techsetup-rc-check: TECHSETUP_RC_RUN names no results folder"; exit 1; }
 	mkdir -p $(TECHSETUP_RC_OUT)
 	RC_ODB=$(TECHSETUP_RC_RUN)/6_final.odb RC_GUIDES=$(TECHSETUP_RC_RUN)/route.guide \
 	  RC_LIBS="$(TECHSETUP_KIT_LIBS) $(TECHSETUP_RC_LIBS)" RC_TCL=$(TECHSETUP_DIR)/setRC.tcl \

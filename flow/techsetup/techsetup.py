@@ -19,14 +19,15 @@ STAGES = ["synthesis", "floorplan", "place", "cts", "grt", "drt", "signoff"]
 # update that adds a cell of the same kind is caught without editing this file.
 DONT_USE_REASONS = {
     "platform": "The platform's own list: cells below x1 drive and the x1p5 sizes, whose pins are hard to reach on "
-                "M1, and scan flops and clock gates, which only the scan script and scl_icg place.",
+                "M1, and scan flops and clock gates, which only the scan swap and the block's clock-gate wrapper "
+                "place.",
     "no_scan_twin": "No scan flop with the same clock edge, output and drive exists. Every flop is swapped to its "
                     "SDFH twin after synthesis, so one of these would stay out of the chains. Yosys maps every flop "
                     "to DFFHQx4 unless it is barred.",
-    "falling_edge": "The design clocks every flop on the rising edge. A falling-edge flop would make half-cycle paths "
-                    "and need a lockup latch in its chain.",
-    "latch": "The RTL holds no latch, so an inferred one is a fault that synthesis must report. Lockup latches are "
-             "placed by the scan script, which this list does not bar.",
+    "falling_edge": "The flow swaps every flop to a rising-edge SDFH scan flop. A falling-edge flop would make "
+                    "half-cycle paths and need a lockup latch in its chain.",
+    "latch": "A block's RTL holds no latch, so an inferred one is a fault that synthesis must report. Lockup latches "
+             "are placed by the scan stitch, which this list does not bar.",
     "multi_output": "Cells with two outputs, the full adder (the half adder is already barred). The stock adder map "
                     "puts them on every carry chain, and 8x8 multipliers then missed 800 ps by 160 ps at the slow "
                     "corner. ABC maps carry logic from single-output cells faster.",
@@ -36,8 +37,9 @@ CLOCK_BUFFERS = ["BUFx4f", "BUFx6f", "BUFx12f", "BUFx16f"]
 CLOCK_ROOT = "BUFx16f"
 CLOCK_REASON = ("The f family has the least delay of each size, with rise and fall within 10% of each other at a "
                 "40 ps input slew and 20 fF. Below x4 the output slew at 20 fF passes 80 ps at the slow corner, "
-                "too slow for leaf nets under the clock slew limit. Both levels build their trees from one "
-                "flavour, RVT, so that the top's and the partitions' insertion delays scale alike from SS to FF.")
+                "too slow for leaf nets under the clock slew limit. Every level of a hierarchy builds its tree from "
+                "one flavour, RVT, so that the insertion delays of a block and of its parent scale alike from SS "
+                "to FF.")
 HOLD_BUFFERS = ["BUFx2", "BUFx4"]
 HOLD_REASON = ("RVT is the slowest flavour of the kit and leaks least, and counts nothing against the SLVT cap. "
                "BUFx2 gives the most delay per area on a light net. BUFx4 serves where the hold point drives a "

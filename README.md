@@ -69,7 +69,7 @@ the plan: sign-off holds the synthesized count to 1.5 times them.
 | `flow/` | technology set-up generator, synthesis hook, ORFS configurations and Tcl hooks of both levels |
 | `scripts/` | floorplan generation, timing triage, and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the list of open items (`pending`) |
-| `doc/` | specification, ports and registers, design review, integration notes |
+| `doc/` | specification, ports and registers, design review, integration notes, flow guide |
 | `runs/` | table of runs, a record of each run that decided something, layout pictures |
 
 ## Tools
