@@ -70,13 +70,84 @@ signoff-idle:
 	$(SIGNOFF) run signoff/scl_top.toml -D workload=test=idle,verilator+rand+reset+2,verilator+seed+2 -D window=idle --only power --out build/signoff/scl_top-idle
 
 # HAND-OFF VIEWS
-# The top's GDS (partitions merged), abstract, timing views per corner, netlist, parasitics and constraints.
-TOP_VIEW_DIR = build/scl_top/results/asap7/scl_top/base
-views: top-views
-	mkdir -p build/views
-	cp $(TOP_VIEW_DIR)/6_final.gds build/views/scl_top.gds
-	cp $(TOP_VIEW_DIR)/scl_top.lef build/views/scl_top.lef
-	cp $(TOP_VIEW_DIR)/scl_top_slow.lib $(TOP_VIEW_DIR)/scl_top_typical.lib $(TOP_VIEW_DIR)/scl_top_fast.lib build/views/
-	cp $(TOP_VIEW_DIR)/6_final.v build/views/scl_top.v
-	cp $(TOP_VIEW_DIR)/6_final.spef build/views/scl_top.spef
-	cp constraints/scl_top_func.sdc constraints/scl_top_shift.sdc build/views/
+# Both levels into VIEWS_DIR/LEVEL: GDS (the top's with the partition merged), LEF, Liberty at slow, typical and
+# fast, netlist, SPEF at each sign-off extraction corner, and SDC by mode. Every view must come from the layout
+# that its level's sign-off read: a file that a sign-off report lists must still have the sha256 recorded there,
+# and the partition's files are held to the top's report as well, because the top was timed and merged with them.
+# 'make views' writes the Liberty and LEF views of both levels first; 'make view-files' only copies, after
+# 'make signoff'. VIEWS_DIR/MANIFEST gives each file's source and sha1.
+VIEWS_DIR ?= build/views
+VIEWS_SIGNOFF_scl_stripe ?= build/signoff/scl_stripe
+VIEWS_SIGNOFF_scl_top ?= build/signoff/scl_top
+VIEWS_RESULTS_scl_stripe = $(patsubst $(CURDIR)/%,%,$(STRIPE_RESULTS))
+VIEWS_RESULTS_scl_top = $(patsubst $(CURDIR)/%,%,$(TOP_RESULTS))
+VIEWS_REPORTS = $(VIEWS_SIGNOFF_scl_stripe)/report.json $(VIEWS_SIGNOFF_scl_top)/report.json
+views_signed = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))'
+views_verdict = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])'
+
+.PHONY: view-files
+
+views: stripe-views top-views
+	$(MAKE) --no-print-directory view-files
+
+# take LEVEL NAME SOURCE copies one view and adds its line to the manifest.
+define views_take
+take() { \
+  test -s "$$3" || { echo "views: $$1: $$3 is missing or empty" >&2; return 1; }; \
+  for report in $(VIEWS_REPORTS); do \
+    signed=$$($(views_signed) $$report "$$3") || return 1; \
+    if [ -n "$$signed" ] && [ "$$signed" != "$$(sha256sum < "$$3" | cut -c1-64)" ]; then \
+      echo "views: $$1: $$3 is not the file that $$report recorded" >&2; return 1; fi; \
+  done; \
+  cp "$$3" $(VIEWS_DIR)/$$1/$$2 || return 1; \
+  printf '%-34s %s  %s\n' $$1/$$2 $$(sha1sum < "$$3" | cut -c1-40) "$$3" >> $(VIEWS_DIR)/MANIFEST.part; }
+endef
+
+# $(1) level, $(2) the target that writes its Liberty and LEF views
+define views_level
+	mkdir -p $(VIEWS_DIR)/$(1)
+	layout=$(VIEWS_RESULTS_$(1))/6_final.odb; test -s $$layout || { echo "views: $(1): $$layout is missing" >&2; exit 1; }; \
+	signed=$$($(views_signed) $(VIEWS_SIGNOFF_$(1))/report.json $$layout) || exit 1; \
+	if [ "$$signed" != "$$(sha256sum < $$layout | cut -c1-64)" ]; then \
+	  echo "views: $(1): $$layout is not the layout that $(VIEWS_SIGNOFF_$(1)) signed off" >&2; exit 1; fi; \
+	printf '\n%s: sign-off %s (%s) of %s\n' $(1) $(VIEWS_SIGNOFF_$(1)) \
+	  $$($(views_verdict) $(VIEWS_SIGNOFF_$(1))/report.json) $$layout >> $(VIEWS_DIR)/MANIFEST.part
+	for view in 6_final.gds 6_final.v $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib; do \
+	  if [ $(VIEWS_RESULTS_$(1))/6_final.odb -nt $(VIEWS_RESULTS_$(1))/$$view ]; then \
+	    echo "views: $(1): $$view is missing or older than the layout; run make $(2)" >&2; exit 1; fi; done
+	cmp -s $(VIEWS_RESULTS_$(1))/6_final.v $(VIEWS_SIGNOFF_$(1))/layout/final.v || \
+	  { echo "views: $(1): 6_final.v differs from the netlist of the signed-off layout" >&2; exit 1; }
+	for corner in SS TT FF; do \
+	  spef=$(VIEWS_SIGNOFF_$(1))/parasitics/$$corner.spef; \
+	  test -s $$spef || { echo "views: $(1): no $$corner extraction in $(VIEWS_SIGNOFF_$(1))/parasitics" >&2; exit 1; }; \
+	  head -5 $$spef | grep -qx '\*DESIGN "$(1)"' || { echo "views: $(1): $$spef is not of $(1)" >&2; exit 1; }; done
+	$(views_take); results=$(VIEWS_RESULTS_$(1)); \
+	take $(1) $(1).gds $$results/6_final.gds && \
+	take $(1) $(1).lef $$results/$(1).lef && \
+	take $(1) $(1)_slow.lib $$results/$(1)_slow.lib && \
+	take $(1) $(1)_typical.lib $$results/$(1)_typical.lib && \
+	take $(1) $(1)_fast.lib $$results/$(1)_fast.lib && \
+	take $(1) $(1).v $$results/6_final.v && \
+	take $(1) $(1)_SS.spef $(VIEWS_SIGNOFF_$(1))/parasitics/SS.spef && \
+	take $(1) $(1)_TT.spef $(VIEWS_SIGNOFF_$(1))/parasitics/TT.spef && \
+	take $(1) $(1)_FF.spef $(VIEWS_SIGNOFF_$(1))/parasitics/FF.spef && \
+	take $(1) $(1)_func.sdc constraints/$(1)_func.sdc && \
+	take $(1) $(1)_shift.sdc constraints/$(1)_shift.sdc
+endef
+
+# A view folder without MANIFEST is incomplete: the manifest is written last.
+view-files:
+	for report in $(VIEWS_REPORTS); do \
+	  test -s $$report || { echo "views: no sign-off report $$report; run make signoff" >&2; exit 1; }; done
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(call views_level,scl_stripe,stripe-views)
+	$(call views_level,scl_top,top-views)
+	{ echo "Hand-off views of scl_stripe and scl_top, written by make views from the signed-off layouts."; \
+	  echo "Generated file: do not edit. Columns: view, sha1, source."; \
+	  echo "Liberty views: slow is SS 0.63 V 100 C, typical TT 0.7 V 25 C, fast FF 0.77 V 0 C."; \
+	  echo "SPEF views: the sign-off extraction at each corner. The kit has one set of extraction rules, so they match."; \
+	  echo "The SRAM Liberty views are typical only, so every arc through an SRAM is an estimate."; \
+	  echo "The SDC files source sdc.tcl of the installed signoff command."; \
+	  cat $(VIEWS_DIR)/MANIFEST.part; } > $(VIEWS_DIR)/MANIFEST
+	rm $(VIEWS_DIR)/MANIFEST.part
