@@ -1,3 +1,14 @@
+# LONG CLOCK WIRES
+# The builder clusters the sinks of a small gated net by its buffers' load limit alone, so a leaf could reach
+# registers 120 um apart (174 um span and 135 ps of slew at TT in run p8). Every clock wire longer than
+# SCL_CLOCK_WIRE_MAX um is buffered. This runs before the macro clock pins are joined again: after those odb
+# edits the resizer stopped with EST-0104.
+if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
+  repair_clock_nets -max_wire_length $::env(SCL_CLOCK_WIRE_MAX)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # MACRO CLOCK PINS
 # Each detached macro clock pin joins the leaf net of its former clock net's tree whose driver lies nearest.
 proc cts_tree_leaves {root} {
@@ -165,14 +176,200 @@ foreach entry $::cts_macro_clocks {
   puts "cts: $inst_name/$pin_name by $name on [$feed getName], in front of [$leaf getName]"
 }
 
-# LONG CLOCK WIRES
-# The builder clusters the sinks of a small gated net by its buffers' load limit alone, so a leaf could reach
-# registers 120 um apart (174 um span and 135 ps of slew at TT in run p8). Every clock wire longer than
-# SCL_CLOCK_WIRE_MAX um is buffered. Trials on p8's placement left the worst clock pin at 38 ps at TT.
-if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
-  repair_clock_nets -max_wire_length $::env(SCL_CLOCK_WIRE_MAX)
-  detailed_placement
+# GATE AND LEAF BALANCE
+# The builder balances each gated net on its own, and the trees below the root gates and the register-group gates
+# end 7 to 13 buffers deep. On run p8 (flat session of t8-eco, SS) the registers of u_gate_pipe/u_cell came at a
+# mean of 537 ps and those of u_gate_reg/u_cell's deepest group at 627 ps, so the partition's registers spread
+# over 141 ps against the specification's 100 ps for the whole block. As in the top's tree step, delay buffers go
+# first in front of early root gates, then in front of the driver of every early leaf, until each leaf's mean is
+# within 10 ps of the arrival that 90% of the registers reach. Delay in front of a gate also moves its enable
+# check later, which its enable path can take.
+proc cts_rise_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set found ""
+  dict for {clock corners} $times {
+    if {[dict exists $corners $corner]} {
+      set found [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  return $found
+}
+
+proc cts_mean_arrival {pins corner} {
+  set values {}
+  foreach pin $pins {
+    set arrival [cts_rise_arrival $pin $corner]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : ""}]
+}
+
+proc cts_is_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc cts_is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc cts_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc cts_output_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set ::cts_delay_count 0
+proc cts_delay_pin {iterm cell} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "clock_delay_[incr ::cts_delay_count]"]
+  set output [odb::dbNet_create $block "clock_delay_[set ::cts_delay_count]_net"]
+  $output setSigType CLOCK
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+# Leaf nets below the clk_pix port, through buffers and gates, each with its parent net, the pin in front of its
+# driver, its register clock pins and its root gate.
+set leaves {}
+set parents {}
+set pending [list [list [[$block findBTerm clk_pix] getNet] ""]]
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net root
+  set pending [lrange $pending 1 end]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[cts_is_buffer $inst] || ([cts_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set output [cts_output $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        dict set parents [[$output getNet] getName] [$net getName]
+        lappend pending [list [$output getNet] [expr {$root eq "" && [cts_is_gate $inst] ? [$inst getName] : $root}]]
+      }
+    } elseif {![cts_is_gate $inst] && ![[$inst getMaster] isBlock]} {
+      lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set driver [cts_output_driver $net]
+  if {[llength $registers] && $driver ne "NULL"} {
+    set input [expr {[cts_is_gate [$driver getInst]] ? "CLK" : "A"}]
+    dict set leaves [$net getName] [list [[$driver getInst] findITerm $input] $registers $root]
+  }
+}
+
+set delay_cell [lindex $::env(CTS_BUF_LIST) 0]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set arrivals [lsort -real [concat {*}[lmap leaf [dict values $leaves] {lmap pin [lindex $leaf 1] {cts_rise_arrival $pin slow}}]]]
+set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+puts [format "cts: leaves %d, registers %.1f to %.1f ps at SS, target %.1f ps" [dict size $leaves] \
+  [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+# Root gates, on the 90% arrival of their own registers, at about 20 ps a buffer.
+set gate_pins {}
+dict for {net leaf} $leaves {
+  dict lappend gate_pins [lindex $leaf 2] {*}[lindex $leaf 1]
+}
+dict for {gate pins} $gate_pins {
+  if {$gate eq ""} {
+    continue
+  }
+  set late [lindex [lsort -real [lmap pin $pins {cts_rise_arrival $pin slow}]] end-[expr {[llength $pins] / 10}]]
+  set buffers [expr {int(($target - $late) / 20.0)}]
+  for {set index 0} {$index < $buffers} {incr index} {
+    cts_delay_pin [[$block findInst $gate] findITerm CLK] $delay_cell
+  }
+  puts [format "cts: root gate %s: 90%% of %d registers by %.1f ps, %d delay buffers" $gate [llength $pins] $late \
+    $buffers]
+}
+
+# Leaves, one buffer a pass; a leaf below one delayed in the same pass waits for the next.
+for {set pass 0} {$pass < 16} {incr pass} {
   estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moved {}
+  dict for {net leaf} $leaves {
+    lassign $leaf input registers
+    set above $net
+    set shifted 0
+    while {[dict exists $parents $above]} {
+      set above [dict get $parents $above]
+      if {$above in $moved} {
+        set shifted 1
+      }
+    }
+    if {!$shifted && $target - [cts_mean_arrival $registers slow] > 10.0} {
+      cts_delay_pin $input $delay_cell
+      lappend moved $net
+    }
+  }
+  puts "cts: leaf pass $pass: delayed [llength $moved] leaves"
+  if {![llength $moved]} {
+    break
+  }
+}
+
+# MACRO CLOCK DELAY
+# On run p8, hung on a leaf, a bank clock pin came 54 ps after the registers of u_gate_bank/u_cell at SS: the leaf
+# was chosen on its registers' arrival before the pin's 25 fF was added, and on their worst arrival path, which
+# is the falling edge (the mean late arrival of 949.9 ps in p8's log is half a period plus the insertion). The
+# bank's own buffer now taps the net in front of the leaf, and gets delay buffers in front of it until the pin's
+# rising arrival is within 10 ps of the registers' mean. A pin that stays late is reported.
+set macro_pins {}
+foreach entry $::cts_macro_clocks {
+  lassign $entry inst_name pin_name net_name
+  lappend macro_pins [list [[$block findInst $inst_name] findITerm $pin_name] [get_pins $inst_name/$pin_name]]
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  set mean [cts_mean_arrival $registers slow]
+  set delayed 0
+  set offsets {}
+  foreach entry $macro_pins {
+    lassign $entry iterm pin
+    set offset [expr {[cts_rise_arrival $pin slow] - $mean}]
+    lappend offsets [format %+.1f $offset]
+    if {$offset < -10.0} {
+      set own_buffer [[cts_output_driver [$iterm getNet]] getInst]
+      cts_delay_pin [$own_buffer findITerm A] $delay_cell
+      incr delayed
+    }
+  }
+  puts "cts: macro pass $pass: [join $offsets { }] ps from the registers' mean [format %.1f $mean] ps at SS,\
+    $delayed delayed"
+  if {!$delayed} {
+    break
+  }
 }
 
 if {[info exists ::env(SCL_PORT_SKEW)]} {

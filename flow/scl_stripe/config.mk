@@ -60,13 +60,15 @@ export PRE_CTS_TCL = $(SCL_ROOT)/flow/common/cts_pre.tcl
 export POST_CTS_TCL = $(SCL_ROOT)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off holds every clock pin to 60 ps of slew at TT. Leaves of at most 10 sinks within 20 um, trunk buffers
-# every 30 um, stronger root gates and no clock wire over 30 um took the worst pin from 114.5 to 38.1 ps at TT in
-# trials of the tree step on p8's placement.
-export SCL_CTS_ARGS = -sink_clustering_size 10 -sink_clustering_max_diameter 20 -distance_between_buffers 30 \
-  -sink_buffer_max_cap_derate 0.3
+# every 20 um with balanced levels, stronger root gates and no clock wire over 50 um took the worst pin from 132 to
+# 49 ps at TT, with the registers' arrivals spread as before (p5 to p95 41 ps), in trials of the tree step on this
+# placement. A 30 um wire limit reached 37 ps but delayed the far registers and the port registers by up to
+# 89 ps, and the hold repair that followed ran out of buffers.
+export SCL_CTS_ARGS = -sink_clustering_size 10 -sink_clustering_max_diameter 20 -distance_between_buffers 20 \
+  -sink_buffer_max_cap_derate 0.3 -balance_levels
 export SCL_ROOT_GATES = u_gate_*/u_cell
 export SCL_ROOT_GATE_CELL = ICGx4_ASAP7_75t_R
-export SCL_CLOCK_WIRE_MAX = 30
+export SCL_CLOCK_WIRE_MAX = 50
 # Port registers within 10 ps of the mean clock arrival, inside the partition's 15 ps budget.
 export SCL_PORT_SKEW = 10
 

@@ -96,6 +96,8 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/scl_top/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/scl_top/post_cts.tcl
+# No clock wire over 50 um after the tree (post_cts.tcl), as in the partition.
+export SCL_CLOCK_WIRE_MAX = 50
 export TECHSETUP_HOLD_CELLS
 export TECHSETUP_CTS_ROOT_BUF
 

@@ -152,6 +152,16 @@ proc top_buffers_for {delay step} {
   return [expr {max(1, int($delay / max($step, 4.0)))}]
 }
 
+# LONG CLOCK WIRES
+# Leaves of small gated nets can reach far registers: u_rst_pix/rst took 61.1 ps of slew at TT against sign-off's
+# 60 ps (run t8-eco). Every clock wire longer than SCL_CLOCK_WIRE_MAX um is buffered here, ahead of the balance
+# that follows, so that the balance sees the new buffers.
+if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
+  repair_clock_nets -max_wire_length $::env(SCL_CLOCK_WIRE_MAX)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # LEAF BALANCE
 # The builder balances the registers behind the root gates coarsely and puts those behind the register-group
 # gates about 80 ps earlier, so the top's clk_pix registers spread over about 190 ps at SS. Every leaf net is
