@@ -26,3 +26,12 @@ write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# MEAN INSERTION
+# The model keeps only the earliest and latest register clock (min_clock_tree_path and max_clock_tree_path). The
+# top feeds each partition pin at the top registers' mean less this mean.
+set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.insertion w]
+foreach clock [all_clocks] {
+  puts $file [format "%s %.2f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $file

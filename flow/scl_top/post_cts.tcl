@@ -364,22 +364,27 @@ foreach entry $::top_macro_clocks {
 
 # PARTITION CLOCK FEEDS
 # Each partition's registers must arrive at the top registers' mean, so its clock pin is fed at that mean less
-# the partition's own insertion, which its Liberty view gives as the early and late clock tree paths (their
-# middle is taken). One strong buffer at the clock port drives a buffer beside each partition pin; delay
+# the partition's own mean insertion, which its views flow writes beside each Liberty view. The Liberty view
+# alone gives only the earliest and latest register (324 and 514 ps at SS on run p8), and the registers do not
+# lie midway between them. One strong buffer at the clock port drives a buffer beside each partition pin; delay
 # buffers are then added in front of a pin until it is within half a buffer of its target. If the partitions
 # come out late, the top's root gates are delayed instead.
-set liberty [read [set file [open $::env(SCL_STRIPE_LIB_SLOW)]]]
-close $file
-set paths {}
-foreach type {min_clock_tree_path max_clock_tree_path} {
-  set pattern [string map [list TYPE $type] {timing_type\s*:\s*TYPE;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\("([-0-9.]+)"}]
-  if {![regexp $pattern $liberty -> value]} {
-    error "no $type of clk_pix in $::env(SCL_STRIPE_LIB_SLOW)"
+proc top_insertion {corner} {
+  set path [string map [list _slow.lib _$corner.insertion] $::env(SCL_STRIPE_LIB_SLOW)]
+  if {![file exists $path]} {
+    error "no mean insertion of the partition at $path; write the partition's views again"
   }
-  lappend paths $value
+  set file [open $path]
+  set found [regexp {^clk_pix ([-0-9.]+)} [read $file] -> value]
+  close $file
+  if {!$found} {
+    error "no clk_pix insertion in $path"
+  }
+  return $value
 }
-set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-top_log "partition insertion at SS: [lindex $paths 0] to [lindex $paths 1] ps, middle [format %.1f $insertion] ps"
+set insertion [top_insertion slow]
+set ::top_insertion_fast [top_insertion fast]
+top_log [format "partition mean insertion: %.1f ps at SS, %.1f ps at FF" $insertion $::top_insertion_fast]
 
 # The feed taps the trunk after its first buffer: the port's own driver is weak, and every load on the port
 # net slowed the whole tree (by 136 ps at SS when the feed hung there).
@@ -450,6 +455,12 @@ for {set pass 0} {$pass < 40} {incr pass} {
 detailed_placement
 
 # CLOCK FIGURES
+proc top_clock_range {corner} {
+  top_update
+  set registers [lmap pin $::top_registers {top_arrival $pin $corner}]
+  return [list [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+}
+
 proc top_clock_figures {label} {
   top_update
   foreach corner {slow fast} {
@@ -458,12 +469,66 @@ proc top_clock_figures {label} {
     set registers [lmap pin $::top_registers {top_arrival $pin $corner}]
     set low [tcl::mathfunc::min {*}$registers]
     set high [tcl::mathfunc::max {*}$registers]
-    top_log [format "%s %s: top registers mean %.1f, %.1f to %.1f ps; partition pins %s ps" $label $corner \
-      $top_mean $low $high [lmap value $arrivals {format %.1f $value}]]
+    set insertion [expr {$corner eq "slow" ? $::top_insertion_slow : $::top_insertion_fast}]
+    top_log [format "%s %s: top registers mean %.1f, %.1f to %.1f ps; partition pins %s ps; partition registers\
+      %s ps from the top's mean" $label $corner $top_mean $low $high [lmap value $arrivals {format %.1f $value}] \
+      [lmap value $arrivals {format %+.1f [expr {$value + $insertion - $top_mean}]}]]
   }
 }
 set ::partition_names $partition_names
+set ::top_insertion_slow $insertion
 top_clock_figures "after the feeds"
+
+# TREE CELLS KEPT FROM THE RESIZER
+# On run t8 the setup repair below swapped twelve buffers of the clk_pix tree to SLVT (the trunk from the port,
+# the north trunk and the eight delay buffers in front of u_gate_always/u_cell) in its phases after the last
+# iteration, which name no cell in the log. The 432 registers of that gate then came 132 ps early at SS. Every
+# buffer and inverter of the built trees is kept from the resizer from here on. The flag is stored in the
+# database, so the repairs after global routing and in the ECO round keep them too, and the masters are written
+# out for those stages to compare.
+proc top_tree_cells {} {
+  set cells {}
+  set pending {}
+  foreach port {clk_pix clk_fab clk_reg} {
+    lappend pending [[$::top_block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[top_is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      if {![top_is_buffer $inst] && ![top_is_gate $inst]} {
+        continue
+      }
+      if {[top_is_buffer $inst]} {
+        lappend cells $inst
+      }
+      set output [top_driver_of $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+set ::top_tree_masters {}
+foreach inst [top_tree_cells] {
+  $inst setDoNotTouch 1
+  dict set ::top_tree_masters [$inst getName] [[$inst getMaster] getName]
+}
+set file [open $::env(RESULTS_DIR)/clock_tree_cells.txt w]
+dict for {name master} $::top_tree_masters {
+  puts $file "$name $master"
+}
+close $file
+top_log "tree cells kept from the resizer: [dict size $::top_tree_masters]"
+set ::top_figures_after_feeds [top_clock_range slow]
 
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now: read the SDC again.
@@ -499,7 +564,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 top_clock_figures "after repair"
+
+# TREE CHECK
+# The repairs and the placer may move a register's clock by a few ps through loads and legalization (27 ps on
+# run t8, reported above), never by a changed tree cell, which stops the step here.
+set changed {}
+dict for {name master} $::top_tree_masters {
+  set inst [$::top_block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    lappend changed $name
+  }
+}
+lassign $::top_figures_after_feeds low high
+lassign [top_clock_range slow] low_now high_now
+top_log [format "top registers at SS after repair: %.1f to %.1f ps (after the feeds %.1f to %.1f ps)" \
+  $low_now $high_now $low $high]
 close $::top_report
+if {[llength $changed]} {
+  error "cts: the repairs changed [llength $changed] clock tree cells: [lrange $changed 0 9]"
+}
 
 # CTS ENDPOINTS
 estimate_parasitics -placement

@@ -1,0 +1,400 @@
+Pixel-clock skew through the hierarchy (runs t8-eco and p8)
+============================================================
+
+The clk_pix tree has two levels. In the top, a trunk of our own runs from the clk_pix port to the six root
+gates of the strip and the two channels, the builder grows a tree below each gate, and the tree step balances
+the leaves with delay buffers. The same trunk feeds each partition's clock pin through a buffer of its own,
+delayed so that the partition's registers arrive at the top registers' mean. Inside each partition the builder
+grows one tree under each of the four root gates (``u_gate_always``, ``u_gate_bank``, ``u_gate_pipe`` and
+``u_gate_reg``), and each bank SRAM's clock pin is hung on a leaf of the bank gate's tree. The specification
+allows 100 ps of clk_pix arrival spread over every register and macro clock pin of the block.
+
+``make check-skew`` on the signed-off layouts of t8-eco (top) and p8 (partition) fails:
+
+.. code-block:: text
+
+   skew: SS earliest u_link1/u_up_edge/out_data[7]$_DFF_P_/CLK 455.497406
+   skew: SS latest u_stripe3/u_cbank/g_bank[0].u_sram/u_ram/clk 686.197266
+   skew: SS clk_pix arrival spread 230.7 ps over 25573 register clock pins
+   skew: FF clk_pix arrival spread 125.5 ps over 25573 register clock pins
+   CHECK skew FAIL 230.7 100.0
+
+What was run
+------------
+
+- ``python3 scripts/skew_breakdown.py --out build/skew_trial/flat2`` and the same with ``--level stripe``
+  (the partition alone). The flat session is the one of the project checks (``scripts/flat_sta.tcl`` on
+  sign-off's final netlists and SPEF of t8-eco and p8, functional SDC, 5% OCV), one corner a session. The
+  script writes the late rising arrival of every clk_pix register and macro clock pin with the root gate above
+  it, and the arrival at the top's driver of each partition clock pin.
+- OpenROAD sessions on t8's tree database (``4_1_cts.odb``, placement parasitics, the functional SDC read again
+  as in the tree step). They compare the tree's cells and arrivals with ``4_1_cts.log``, undo cell changes, and
+  run the tree step's setup repair again.
+- A flat sta session as above with the cell changes undone (``replace_cell``) and one ECO buffer bypassed.
+- The proposed gate, leaf and SRAM balance of the partition, run once on p8's tree database (``4_1_cts.odb``,
+  placement parasitics) after the bank clock buffers that the partition's tree step now adds.
+
+No flow step was run again and no layout was changed: the repair and balance trials edited the databases in
+memory only. All figures are late arrivals with the OCV derate, as the
+check reads them. The bank and staging SRAM pins load the tree through typical-only Liberty views, so their
+arrivals are estimates.
+
+Breakdown
+---------
+
+Flat session on t8-eco with p8 in every partition. The partition rows cover all four partitions, whose register
+means lie within 13.2 ps of each other at SS (571.4 to 584.6 ps).
+
+.. list-table:: clk_pix arrival, ps (min, mean, max)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - SS
+     - FF
+   * - whole block
+     - 25,573
+     - 455.5, 579.5, 686.2
+     - 273.0, 325.7, 398.4
+   * - top registers
+     - 2,839
+     - 455.5, 596.2, 686.2
+     - 281.9, 343.7, 398.4
+   * - top, ``u_gate_always/u_cell`` (north channel)
+     - 432
+     - 455.5, 478.4, 534.3
+     - 281.9, 297.3, 330.2
+   * - top, ``u_gate_stream/u_cell_north``
+     - 245
+     - 548.1, 571.7, 598.6
+     - 314.2, 327.3, 343.6
+   * - top, ``u_gate_always/u_cell_south``
+     - 429
+     - 596.6, 612.4, 623.7
+     - 322.7, 334.5, 346.4
+   * - top, strip gates (always, cfg, stream)
+     - 1,733
+     - 585.6, 624.9, 686.2
+     - 334.8, 359.9, 398.4
+   * - top staging SRAMs (``u_read_fifo`` rclk)
+     - 2
+     - 629.8, 632.9, 636.1
+     - 357.2, 360.2, 363.3
+   * - partition registers
+     - 22,700
+     - 503.9, 577.3, 658.2
+     - 273.0, 323.4, 384.2
+   * - partition, ``u_gate_pipe``
+     - 6,988
+     - 503.9, 533.2, 580.1
+     - 273.0, 299.2, 329.1
+   * - partition, ``u_gate_always``
+     - 4,180
+     - 554.8, 589.6, 623.6
+     - 300.9, 328.6, 357.0
+   * - partition, ``u_gate_reg``
+     - 5,296
+     - 566.6, 596.6, 645.1
+     - 318.2, 338.8, 384.2
+   * - partition, ``u_gate_bank``
+     - 6,236
+     - 578.4, 602.2, 658.2
+     - 316.8, 333.9, 368.7
+   * - partition bank SRAMs
+     - 32
+     - 618.9, 656.3, 686.2
+     - 348.7, 375.3, 395.5
+
+Read by level, at SS:
+
+- Inside one partition the registers spread over 141.1 ps and the bank SRAMs come 54 ps after the bank
+  gate's registers and 79 ps after the partition's register mean. The partition alone gives the same spread
+  (table below).
+- Partition against partition, the means differ by 13.2 ps, which is the spread of the four feed pins.
+- Top against partition, the top's registers outside ``u_gate_always/u_cell`` average 617.3 ps, 40 ps after
+  the partitions' 577.3 ps.
+- In the top, the 432 registers of ``u_gate_always/u_cell`` (the north channel stages ``u_link*`` and
+  ``u_port_rx*``) come about 140 ps before the rest, and 36 registers of ``u_stream_seq`` at 684 to 686 ps are
+  the top's latest.
+
+The partition alone (p8, sign-off netlist and SPEF, its own SDC, ``--level stripe``):
+
+.. list-table:: clk_pix arrival in the partition alone, ps (min, mean, max)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - SS
+     - FF
+   * - ``u_gate_pipe`` registers
+     - 1,747
+     - 404.7, 428.0, 467.6
+     - 208.8, 229.8, 253.5
+   * - ``u_gate_always`` registers
+     - 1,045
+     - 455.6, 484.4, 511.1
+     - 236.7, 259.2, 281.4
+   * - ``u_gate_reg`` registers
+     - 1,324
+     - 467.4, 491.5, 532.6
+     - 254.1, 269.4, 308.6
+   * - ``u_gate_bank`` registers
+     - 1,559
+     - 479.1, 497.0, 545.7
+     - 252.6, 264.5, 293.1
+   * - bank SRAMs
+     - 8
+     - 519.6, 551.1, 573.7
+     - 284.5, 305.9, 319.9
+   * - all registers
+     - 5,675
+     - 404.7, 472.1, 545.7
+     - 208.8, 254.0, 308.6
+   * - spread, SRAMs included
+     -
+     - 169.1
+     - 111.1
+
+Two ``u_write_fifo`` wclk pins are on clk_pix too, but are not among the check's register clock pins
+(``all_registers`` returns only the ``u_read_fifo`` rclk pins). At FF they arrive at 366.8 and 372.9 ps, inside
+the spread. They were not read at SS.
+
+Causes
+------
+
+Top: the tree step's setup repair swapped twelve tree buffers to SLVT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step's own prints show the move between the feeds and the end of the step:
+
+.. code-block:: text
+
+   cts: after the feeds slow: top registers mean 591.7, 576.3 to 627.9 ps; partition pins 178.2 165.3 163.6 176.6 ps
+        104* |       0 |      69 |        1 |      0 |     1 |    +0.0% |   15.291 |   -25248.6 |        0.0 |    168 | u_gate_always/u_cell/ENA
+       final |       0 |     156 |        1 |      0 |     1 |    +0.0% |  -63.888 |   -25312.5 |      -63.9 |     58 | u_gate_always/u_cell/ENA
+   [INFO RSZ-0051] Resized 156 instances: 9 up, 0 up match, 0 down, 147 VT
+   cts: after repair slow: top registers mean 558.2, 471.0 to 589.0 ps; partition pins 159.4 146.4 144.7 157.8 ps
+
+87 cells were resized after the last iteration line, and the worst slack fell from +15.3 to -63.9 ps. In
+``4_1_cts.odb`` twelve cells of the clk_pix tree are SLVT, although ``pre_cts.tcl`` and ``post_cts.tcl``
+create them as ``BUFx16f_ASAP7_75t_R`` and ``BUFx4f_ASAP7_75t_R``:
+
+- ``clk_pix_trunk_1``, the trunk's first buffer, which drives the partition feeds and every region
+- ``wire4264``, ``clk_pix_trunk_8`` and ``clk_pix_trunk_9``, the trunk to the north channel
+- ``clock_delay_12`` to ``clock_delay_16``, ``clock_delay_257``, ``clock_delay_263`` and ``clock_delay_269``,
+  the delay buffers of the leaf and feed balance in front of ``u_gate_always/u_cell``
+
+``6_final.odb`` has the same masters, so nothing after the tree step changed them. The capture clock of
+``u_gate_always/u_cell/ENA`` shows the change (SS, placement parasitics), first as built, then with the twelve
+cells restored to RVT:
+
+.. code-block:: text
+
+     17.4 1076.7 ^ clock_delay_12/Y (BUFx4f_ASAP7_75t_SL)
+     13.0 1089.7 ^ clock_delay_13/Y (BUFx4f_ASAP7_75t_SL)
+          -60.6   slack (VIOLATED)
+
+     27.5 1147.4 ^ clock_delay_12/Y (BUFx4f_ASAP7_75t_R)
+     20.1 1167.5 ^ clock_delay_13/Y (BUFx4f_ASAP7_75t_R)
+           43.5   slack (MET)
+
+Restoring the twelve cells to RVT in the tree database gives back the feed pins of the tree step's print
+exactly (178.2, 165.3, 163.5 and 176.6 ps) and moves the registers of ``u_gate_always/u_cell`` from 483.8 to
+615.8 ps mean. The top's registers then read 577.4 to 654.6 ps against 576.3 to 627.9 ps after the feeds: the
+latest, behind ``u_gate_stream/u_cell_north``, moved by up to 27 ps in the hold repair and the second
+legalization, which was not traced further.
+
+The same setup repair was run again on the restored database. With the flow's 40 ps margin its iterations closed
+at +40.2 ps and no tree cell changed. With 120 ps, which its iterations cannot reach (as t8's stopped at +15.3 ps
+against 40 ps), the phase after them swapped 14 tree cells to SLVT (the four trunk cells above, the eight delay
+buffers in front of ``u_gate_stream/u_cell_north`` and two of that gate's tree buffers) and left the worst slack
+at -13.2 ps:
+
+.. list-table:: tree step's setup repair on t8's restored tree database, 120 ps margin, SS
+   :header-rows: 1
+
+   * - variant
+     - cells resized
+     - worst slack
+     - tree cells changed
+     - ``u_gate_stream/u_cell_north`` registers, mean
+   * - as in the flow
+     - 953 (907 VT)
+     - -13.2 ps
+     - 14
+     - 491.8 ps (630.3 before)
+   * - ``-skip_crit_vt_swap``
+     - 147
+     - +61.7 ps
+     - 0
+     - 630.3 ps
+   * - tree cells dont-touch
+     - 939
+     - +82.0 ps
+     - 0
+     - 630.3 ps
+
+The cause is the repair's critical-cell Vt swap, which follows the iterations and names no cell in the log. It
+takes the clock-tree cells of critical paths as well, and a faster tree buffer moves every register behind it.
+With the tree cells kept from the resizer the repair ends better, not worse.
+
+Top: the ECO round's clock-slew buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO round put five ``BUFx4f_ASAP7_75t_R`` on clk_pix pins over 60 ps of slew. The pins behind them come 35
+to 57 ps after their gate's median at SS. ``u_stream_seq/eco_clkslew10404`` drives the clock pin of the
+register-group gate ``u_stream_seq/_8737_``, so all 36 registers of that gate (``u_stream_seq/cmd_data``) moved
+by 61.7 ps, to the top's latest arrival at SS and the block's latest at FF. Bypassing that buffer in the flat
+session takes them back to 637 to 641 ps.
+
+Partition: gated trees not balanced to each other
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+p8's tree step balances no gate against another. The builder balances each gated net on its own,
+and the paths from the port end 7 to 13 buffers deep. The registers of ``u_gate_pipe`` (``u_decomp``,
+``u_stress``) come at 533 ps mean and those of the three other root gates at 590 to 602 ps. Inside the groups
+of ``u_gate_reg``, the deepest register-group gates come at 627 ps. p8's root gates are ``ICGx1``.
+
+Partition: bank SRAM clock pins after the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cts_post.tcl`` moves each bank clock pin to the leaf, within 40 um, whose registers arrive nearest the
+registers' mean. Its own lines already left them late:
+
+.. code-block:: text
+
+   cts: u_cbank/g_bank\[0\].u_sram/u_ram/clk to clknet_leaf_18_clk_bank_regs, +38.7 ps from the mean
+   cts: u_cbank/g_bank\[7\].u_sram/u_ram/clk to clknet_leaf_8_clk_bank_regs, +56.6 ps from the mean
+
+The leaf is judged on its registers before the pin's 25 fF is added, and on their worst arrival path, which is
+the falling edge (the mean late arrival of 949.9 ps that the same log prints is half a period plus the
+insertion). Bank 3 was not moved. On the signed-off layout the banks come 54 ps after the bank gate's
+registers.
+
+Feeds: balanced against estimated parasitics and the view's middle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``post_cts.tcl`` feeds each partition pin at the top registers' mean less the middle of the partition view's
+earliest and latest register (324.0 and 514.5 ps, middle 419.2 ps at SS), on placement parasitics and at SS
+only. In the tree step this put the partitions' registers within 9 ps of the top's mean (pins at 163.6
+to 178.3 ps, top mean 591.7 ps). At sign-off it no longer holds:
+
+- The registers do not lie midway in the view's range. In the partition alone their mean (472.1 ps) sits at
+  40% of the range (404.7 to 573.7 ps), 17 ps under its middle.
+- The SLVT ``clk_pix_trunk_1`` moved every feed 17.5 ps earlier after the balance.
+- The top's registers gain 34.6 ps from the tree step's placement parasitics to the signed-off SPEF (597.9 to
+  632.5 ps mean with the twelve cells restored), while the partition's insertion comes from its extracted
+  view. In the flat session the feed drivers (``stripe_clock_u_stripe0`` to ``3``) switch at 124.7 to 137.7 ps
+  at SS and the partitions' registers follow 446.8 ps later in each of them.
+
+With the twelve cells restored and the ECO buffer bypassed, the partitions' registers average 594.8 ps against
+the top's 632.5 ps at SS (-37.7 ps), and 328.0 against 355.1 ps at FF (-27.1 ps). These parts were not
+separated further.
+
+Effect of the top's faults alone
+--------------------------------
+
+Flat session with the twelve cells restored and ``u_stream_seq/eco_clkslew10404`` bypassed (the bypassed pin
+keeps no wire of its own):
+
+.. list-table:: clk_pix spread, ps
+   :header-rows: 1
+
+   * - layout
+     - SS
+     - FF
+     - earliest and latest pin at SS
+   * - t8-eco as signed off
+     - 230.7
+     - 125.5
+     - top ``u_link1`` 455.5, partition 3 bank 0 686.2
+   * - tree cells restored to RVT
+     - 182.2
+     - 125.5
+     - partition ``u_gate_pipe`` 521.5, partition 3 bank 0 703.7
+   * - and the ECO buffer bypassed
+     - 182.2
+     - 122.5
+     - as above
+
+With the top repaired, the partition's own spread sets the figure at both corners.
+
+Fixes
+-----
+
+Proposed, not yet run through the flow:
+
+- Top tree step (``flow/scl_top/post_cts.tcl``): every buffer and inverter of the built trees gets the
+  database's dont-touch flag before the repairs, and their masters are written to ``clock_tree_cells.txt``.
+  The step fails when a repair has changed one, or when the top registers' range at SS moved by more than
+  10 ps over the repairs (t8's tree would fail this on its 27 ps as well). ``post_global_route.tcl`` and the
+  ECO round (``eco.tcl``) check the same cells.
+- Partition feeds (``flow/common/views.tcl``, ``flow/scl_top/post_cts.tcl``): the partition's views session
+  writes the registers' mean insertion beside each Liberty view (``scl_stripe_slow.insertion``), and the top
+  feeds each partition pin at the top's mean less that mean. The tree step prints each partition's offset from
+  the top's mean at SS and FF.
+- Partition tree step (``flow/common/cts_post.tcl``): after the bank clock buffers that the step now puts
+  beside each bank pin, root gates and then leaves get delay buffers until every leaf is within 10 ps of the
+  arrival that 90% of the registers reach, as the top's leaf balance does. Each bank's own buffer then gets
+  delay buffers in front of it until the pin's rising arrival is within 10 ps of the registers' mean.
+- ECO round (``flow/common/eco_clock_slew.tcl``): each pin that a clock-slew buffer moves is reported with its
+  shift at SS, and a shift of more than 10 ps stops the round.
+
+The partition's tree step as proposed (bank clock buffers, then the balance) was run once on p8's tree
+database:
+
+.. list-table:: partition balance on p8's tree database (placement parasitics), ps
+   :header-rows: 1
+
+   * - group
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - ``u_gate_pipe`` registers
+     - 401.5 to 458.5
+     - 478.3 to 512.3
+     - 204.1 to 241.6
+     - 245.3 to 266.0
+   * - ``u_gate_always`` registers
+     - 438.1 to 504.6
+     - 473.2 to 511.7
+     - 225.8 to 285.8
+     - 242.8 to 283.1
+   * - ``u_gate_reg`` registers
+     - 445.7 to 497.0
+     - 478.5 to 511.9
+     - 238.6 to 273.9
+     - 256.2 to 283.6
+   * - ``u_gate_bank`` registers
+     - 453.0 to 516.5
+     - 478.5 to 500.5
+     - 236.2 to 273.0
+     - 248.8 to 264.7
+   * - bank SRAMs
+     - 499.8 to 559.5
+     - 499.0 to 506.0
+     - 271.5 to 313.9
+     - 257.7 to 265.3
+   * - spread
+     - 158.0
+     - 39.1
+     - 109.8
+     - 40.8
+
+It took 666 delay buffers (2 in front of ``u_gate_pipe/u_cell``, the rest in front of leaf drivers over three
+passes) besides the 8 bank clock buffers, and raised the registers' mean insertion from 451.8 to 490.0 ps at
+SS. The banks end 9.0 to 16.1 ps after the registers' mean, since the loop only delays early pins. The cost was
+not timed: the trial ran after p8's own repairs, and no setup or hold figure was taken.
+
+What is open
+------------
+
+- None of the fixes has been through a full run at either level, and the skew check still fails.
+- The critical-cell Vt swap was reproduced at a 120 ps margin on t8's restored tree database, not on t8's
+  own state before its repair, which no database keeps.
+- The partition balance costs about 670 delay buffers and 38 ps of insertion at SS, which the idle power and
+  the setup and hold of the partition must absorb. Neither was measured.
+- The feeds are still balanced on the top's placement parasitics. A trim of the feed delay after global
+  routing, or in the ECO round on extracted parasitics, was not written.
+- The check does not count the ``u_write_fifo`` wclk pins.
