@@ -375,6 +375,25 @@ for {set pass 0} {$pass < 8} {incr pass} {
 if {[info exists ::env(SCL_PORT_SKEW)]} {
   source $::env(SCL_ROOT)/flow/common/cts_ports.tcl
 }
+
+# TREE CELLS KEPT FROM THE RESIZER
+# At the top the setup repair after the tree swapped trunk buffers to SLVT in phases that the log does not name
+# (run t8), and those registers came 132 ps early. Every buffer and inverter that drives a clock net is kept
+# from the resizer from here on, here and in the later repairs.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts: $kept tree cells kept from the resizer"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # HOLD REPAIR
