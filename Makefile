@@ -50,7 +50,7 @@ signoff:
 	if $(call eco_needed,$(STRIPE_RESULTS)); then $(MAKE) stripe-eco || echo "signoff: the partition's ECO round was not adopted"; fi
 	$(MAKE) stripe-views top-final
 	if $(call eco_needed,$(TOP_RESULTS)); then $(MAKE) top-eco || echo "signoff: the top's ECO round was not adopted"; fi
-	$(MAKE) top-views
+	$(MAKE) top-views top-sources-check
 	status=0; \
 	$(SIGNOFF) run signoff/scl_stripe.toml -j 8 || status=1; \
 	$(SIGNOFF) run signoff/scl_top.toml -j 8 || status=1; \

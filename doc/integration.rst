@@ -261,23 +261,23 @@ Supply points
 -------------
 
 The chip's bump map is not known yet, so the sign-off IR check of the top feeds the grid at an
-assumed flip-chip map. Bumps are 16 um pads on a staggered lattice. Each rail's bumps stand
-43.2 um apart in x, over every second M9 strap pair, and 50.4 um apart in y. The other rail's
-lattice is shifted by about half a step each way, so neighbouring bumps of opposite rails are 31 to
-35 um apart.
+assumed flip-chip map. We assume 16 um pads on a staggered lattice, with each rail's bumps 43.2 um
+apart in x (every fourth M9 strap of the rail) and 50.4 um apart in y. VDD bumps sit on the M9 straps
+at x = 8.064 + 43.2m um and y = 12.6 + 50.4n um. VSS bumps are shifted by about half a step each way,
+onto the nearest VSS strap (x = 26.464 + 43.2m um, y = 37.8 + 50.4n um). The east edge, where the top
+strip's logic and staging SRAMs draw their current, has one more VSS column on the strap at
+x = 307.264 um, 25.2 um in y from the VDD bumps beside it.
 
 .. csv-table::
    :header: "Rail", "Bumps", "Columns x (um)", "Rows y (um)"
    :widths: 10, 10, 40, 40
 
    VDD, 32, "8.064 + 43.2m, m = 0 to 7", "12.6, 63.0, 113.4, 163.8"
-   VSS, 28, "26.464 + 43.2m, m = 0 to 6", "37.8, 88.2, 138.6, 189.0"
+   VSS, 32, "26.464 + 43.2m, m = 0 to 6, and 307.264", "37.8, 88.2, 138.6, 189.0"
 
-The columns are the centres of the M9 straps of the top's grid, VSS at 4.864 + 21.6k um and VDD
-at 8.064 + 21.6k um, so each pad lands on one strap of its own net. M9 is thin, and a single feed
-point a bump overstates the drop, so each bump feeds its strap at eight points 2 um apart under the
-pad, as its via array would. The points are tied to the die and the grid above and must be derived
-again if either changes.
+Each bump feeds the M9 strap of its own net at eight points 2 um apart under the pad, as its via
+array would, which gives 256 source points a rail. ``scripts/bump_sources.py`` derives the points
+from the die and the M9 straps of the top's grid into ``signoff/scl_top.sources.toml``.
 
 IR drop
 -------

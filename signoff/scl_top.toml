@@ -1,4 +1,4 @@
-include = "signoff/scl_top.limits.toml"
+include = ["signoff/scl_top.limits.toml", "signoff/scl_top.sources.toml"]
 design = "design.json"
 patience = 6
 
@@ -164,87 +164,14 @@ reason = "command and completion FIFO entries, read in the far clock only once t
 # Power is taken over the run's own window: active video in the workload run, and the idle stretch in the idle
 # run (-D workload=test=idle,... -D window=idle, the idle run's whole argument list).
 #
-# The sources are flip-chip bumps of 16 um, VDD and VSS on a staggered lattice. Each rail's bumps stand 43.2 um
-# apart in x (every second M9 pair) and 50.4 um in y, and the other rail's are shifted about half a step each way.
-# Each bump feeds the M9 strap of its own net under the pad, at points 2 um apart along the strap. The points follow
-# the M9 straps of pdn.tcl on the 322.272 x 201.420 um die (VSS at x = 4.864 + 21.6k um, VDD at 8.064 + 21.6k um),
-# so they must be derived again after a change of die or grid.
-# That lattice left the east 36 um of the die, where the top strip's logic and staging SRAMs draw their current,
-# without a VSS bump: run t7 read its worst VSS drop (18.7 mV) at the staging SRAM u_read_fifo/u_ram_lo, 23 um east
-# of the last VSS column. An east column of VSS bumps on the strap at x = 307.264 um stands 25.2 um in y from each
-# VDD bump of the east column at 310.464, so that the 16 um pads do not meet.
+# The sources are flip-chip bumps of 16 um on a staggered lattice, VDD and VSS each at 43.2 um in x and 50.4 um
+# in y, fed on their own M9 strap at eight points 2 um apart. scripts/bump_sources.py derives them from the die and
+# the M9 straps of pdn.tcl into the included signoff/scl_top.sources.toml, with one more VSS column at the east
+# edge, where the top strip's logic and staging SRAMs draw their current.
 [power]
 workload = "$workload"
 from_ns = "${window}_start_ns"
 to_ns = "${window}_end_ns"
-sources.VDD = [
-  ["M9", 8.064, 5.6], ["M9", 8.064, 7.6], ["M9", 8.064, 9.6], ["M9", 8.064, 11.6], ["M9", 8.064, 13.6], ["M9", 8.064, 15.6], ["M9", 8.064, 17.6], ["M9", 8.064, 19.6],
-  ["M9", 51.264, 5.6], ["M9", 51.264, 7.6], ["M9", 51.264, 9.6], ["M9", 51.264, 11.6], ["M9", 51.264, 13.6], ["M9", 51.264, 15.6], ["M9", 51.264, 17.6], ["M9", 51.264, 19.6],
-  ["M9", 94.464, 5.6], ["M9", 94.464, 7.6], ["M9", 94.464, 9.6], ["M9", 94.464, 11.6], ["M9", 94.464, 13.6], ["M9", 94.464, 15.6], ["M9", 94.464, 17.6], ["M9", 94.464, 19.6],
-  ["M9", 137.664, 5.6], ["M9", 137.664, 7.6], ["M9", 137.664, 9.6], ["M9", 137.664, 11.6], ["M9", 137.664, 13.6], ["M9", 137.664, 15.6], ["M9", 137.664, 17.6], ["M9", 137.664, 19.6],
-  ["M9", 180.864, 5.6], ["M9", 180.864, 7.6], ["M9", 180.864, 9.6], ["M9", 180.864, 11.6], ["M9", 180.864, 13.6], ["M9", 180.864, 15.6], ["M9", 180.864, 17.6], ["M9", 180.864, 19.6],
-  ["M9", 224.064, 5.6], ["M9", 224.064, 7.6], ["M9", 224.064, 9.6], ["M9", 224.064, 11.6], ["M9", 224.064, 13.6], ["M9", 224.064, 15.6], ["M9", 224.064, 17.6], ["M9", 224.064, 19.6],
-  ["M9", 267.264, 5.6], ["M9", 267.264, 7.6], ["M9", 267.264, 9.6], ["M9", 267.264, 11.6], ["M9", 267.264, 13.6], ["M9", 267.264, 15.6], ["M9", 267.264, 17.6], ["M9", 267.264, 19.6],
-  ["M9", 310.464, 5.6], ["M9", 310.464, 7.6], ["M9", 310.464, 9.6], ["M9", 310.464, 11.6], ["M9", 310.464, 13.6], ["M9", 310.464, 15.6], ["M9", 310.464, 17.6], ["M9", 310.464, 19.6],
-  ["M9", 8.064, 56.0], ["M9", 8.064, 58.0], ["M9", 8.064, 60.0], ["M9", 8.064, 62.0], ["M9", 8.064, 64.0], ["M9", 8.064, 66.0], ["M9", 8.064, 68.0], ["M9", 8.064, 70.0],
-  ["M9", 51.264, 56.0], ["M9", 51.264, 58.0], ["M9", 51.264, 60.0], ["M9", 51.264, 62.0], ["M9", 51.264, 64.0], ["M9", 51.264, 66.0], ["M9", 51.264, 68.0], ["M9", 51.264, 70.0],
-  ["M9", 94.464, 56.0], ["M9", 94.464, 58.0], ["M9", 94.464, 60.0], ["M9", 94.464, 62.0], ["M9", 94.464, 64.0], ["M9", 94.464, 66.0], ["M9", 94.464, 68.0], ["M9", 94.464, 70.0],
-  ["M9", 137.664, 56.0], ["M9", 137.664, 58.0], ["M9", 137.664, 60.0], ["M9", 137.664, 62.0], ["M9", 137.664, 64.0], ["M9", 137.664, 66.0], ["M9", 137.664, 68.0], ["M9", 137.664, 70.0],
-  ["M9", 180.864, 56.0], ["M9", 180.864, 58.0], ["M9", 180.864, 60.0], ["M9", 180.864, 62.0], ["M9", 180.864, 64.0], ["M9", 180.864, 66.0], ["M9", 180.864, 68.0], ["M9", 180.864, 70.0],
-  ["M9", 224.064, 56.0], ["M9", 224.064, 58.0], ["M9", 224.064, 60.0], ["M9", 224.064, 62.0], ["M9", 224.064, 64.0], ["M9", 224.064, 66.0], ["M9", 224.064, 68.0], ["M9", 224.064, 70.0],
-  ["M9", 267.264, 56.0], ["M9", 267.264, 58.0], ["M9", 267.264, 60.0], ["M9", 267.264, 62.0], ["M9", 267.264, 64.0], ["M9", 267.264, 66.0], ["M9", 267.264, 68.0], ["M9", 267.264, 70.0],
-  ["M9", 310.464, 56.0], ["M9", 310.464, 58.0], ["M9", 310.464, 60.0], ["M9", 310.464, 62.0], ["M9", 310.464, 64.0], ["M9", 310.464, 66.0], ["M9", 310.464, 68.0], ["M9", 310.464, 70.0],
-  ["M9", 8.064, 106.4], ["M9", 8.064, 108.4], ["M9", 8.064, 110.4], ["M9", 8.064, 112.4], ["M9", 8.064, 114.4], ["M9", 8.064, 116.4], ["M9", 8.064, 118.4], ["M9", 8.064, 120.4],
-  ["M9", 51.264, 106.4], ["M9", 51.264, 108.4], ["M9", 51.264, 110.4], ["M9", 51.264, 112.4], ["M9", 51.264, 114.4], ["M9", 51.264, 116.4], ["M9", 51.264, 118.4], ["M9", 51.264, 120.4],
-  ["M9", 94.464, 106.4], ["M9", 94.464, 108.4], ["M9", 94.464, 110.4], ["M9", 94.464, 112.4], ["M9", 94.464, 114.4], ["M9", 94.464, 116.4], ["M9", 94.464, 118.4], ["M9", 94.464, 120.4],
-  ["M9", 137.664, 106.4], ["M9", 137.664, 108.4], ["M9", 137.664, 110.4], ["M9", 137.664, 112.4], ["M9", 137.664, 114.4], ["M9", 137.664, 116.4], ["M9", 137.664, 118.4], ["M9", 137.664, 120.4],
-  ["M9", 180.864, 106.4], ["M9", 180.864, 108.4], ["M9", 180.864, 110.4], ["M9", 180.864, 112.4], ["M9", 180.864, 114.4], ["M9", 180.864, 116.4], ["M9", 180.864, 118.4], ["M9", 180.864, 120.4],
-  ["M9", 224.064, 106.4], ["M9", 224.064, 108.4], ["M9", 224.064, 110.4], ["M9", 224.064, 112.4], ["M9", 224.064, 114.4], ["M9", 224.064, 116.4], ["M9", 224.064, 118.4], ["M9", 224.064, 120.4],
-  ["M9", 267.264, 106.4], ["M9", 267.264, 108.4], ["M9", 267.264, 110.4], ["M9", 267.264, 112.4], ["M9", 267.264, 114.4], ["M9", 267.264, 116.4], ["M9", 267.264, 118.4], ["M9", 267.264, 120.4],
-  ["M9", 310.464, 106.4], ["M9", 310.464, 108.4], ["M9", 310.464, 110.4], ["M9", 310.464, 112.4], ["M9", 310.464, 114.4], ["M9", 310.464, 116.4], ["M9", 310.464, 118.4], ["M9", 310.464, 120.4],
-  ["M9", 8.064, 156.8], ["M9", 8.064, 158.8], ["M9", 8.064, 160.8], ["M9", 8.064, 162.8], ["M9", 8.064, 164.8], ["M9", 8.064, 166.8], ["M9", 8.064, 168.8], ["M9", 8.064, 170.8],
-  ["M9", 51.264, 156.8], ["M9", 51.264, 158.8], ["M9", 51.264, 160.8], ["M9", 51.264, 162.8], ["M9", 51.264, 164.8], ["M9", 51.264, 166.8], ["M9", 51.264, 168.8], ["M9", 51.264, 170.8],
-  ["M9", 94.464, 156.8], ["M9", 94.464, 158.8], ["M9", 94.464, 160.8], ["M9", 94.464, 162.8], ["M9", 94.464, 164.8], ["M9", 94.464, 166.8], ["M9", 94.464, 168.8], ["M9", 94.464, 170.8],
-  ["M9", 137.664, 156.8], ["M9", 137.664, 158.8], ["M9", 137.664, 160.8], ["M9", 137.664, 162.8], ["M9", 137.664, 164.8], ["M9", 137.664, 166.8], ["M9", 137.664, 168.8], ["M9", 137.664, 170.8],
-  ["M9", 180.864, 156.8], ["M9", 180.864, 158.8], ["M9", 180.864, 160.8], ["M9", 180.864, 162.8], ["M9", 180.864, 164.8], ["M9", 180.864, 166.8], ["M9", 180.864, 168.8], ["M9", 180.864, 170.8],
-  ["M9", 224.064, 156.8], ["M9", 224.064, 158.8], ["M9", 224.064, 160.8], ["M9", 224.064, 162.8], ["M9", 224.064, 164.8], ["M9", 224.064, 166.8], ["M9", 224.064, 168.8], ["M9", 224.064, 170.8],
-  ["M9", 267.264, 156.8], ["M9", 267.264, 158.8], ["M9", 267.264, 160.8], ["M9", 267.264, 162.8], ["M9", 267.264, 164.8], ["M9", 267.264, 166.8], ["M9", 267.264, 168.8], ["M9", 267.264, 170.8],
-  ["M9", 310.464, 156.8], ["M9", 310.464, 158.8], ["M9", 310.464, 160.8], ["M9", 310.464, 162.8], ["M9", 310.464, 164.8], ["M9", 310.464, 166.8], ["M9", 310.464, 168.8], ["M9", 310.464, 170.8],
-]
-sources.VSS = [
-  ["M9", 26.464, 30.8], ["M9", 26.464, 32.8], ["M9", 26.464, 34.8], ["M9", 26.464, 36.8], ["M9", 26.464, 38.8], ["M9", 26.464, 40.8], ["M9", 26.464, 42.8], ["M9", 26.464, 44.8],
-  ["M9", 69.664, 30.8], ["M9", 69.664, 32.8], ["M9", 69.664, 34.8], ["M9", 69.664, 36.8], ["M9", 69.664, 38.8], ["M9", 69.664, 40.8], ["M9", 69.664, 42.8], ["M9", 69.664, 44.8],
-  ["M9", 112.864, 30.8], ["M9", 112.864, 32.8], ["M9", 112.864, 34.8], ["M9", 112.864, 36.8], ["M9", 112.864, 38.8], ["M9", 112.864, 40.8], ["M9", 112.864, 42.8], ["M9", 112.864, 44.8],
-  ["M9", 156.064, 30.8], ["M9", 156.064, 32.8], ["M9", 156.064, 34.8], ["M9", 156.064, 36.8], ["M9", 156.064, 38.8], ["M9", 156.064, 40.8], ["M9", 156.064, 42.8], ["M9", 156.064, 44.8],
-  ["M9", 199.264, 30.8], ["M9", 199.264, 32.8], ["M9", 199.264, 34.8], ["M9", 199.264, 36.8], ["M9", 199.264, 38.8], ["M9", 199.264, 40.8], ["M9", 199.264, 42.8], ["M9", 199.264, 44.8],
-  ["M9", 242.464, 30.8], ["M9", 242.464, 32.8], ["M9", 242.464, 34.8], ["M9", 242.464, 36.8], ["M9", 242.464, 38.8], ["M9", 242.464, 40.8], ["M9", 242.464, 42.8], ["M9", 242.464, 44.8],
-  ["M9", 285.664, 30.8], ["M9", 285.664, 32.8], ["M9", 285.664, 34.8], ["M9", 285.664, 36.8], ["M9", 285.664, 38.8], ["M9", 285.664, 40.8], ["M9", 285.664, 42.8], ["M9", 285.664, 44.8],
-  ["M9", 26.464, 81.2], ["M9", 26.464, 83.2], ["M9", 26.464, 85.2], ["M9", 26.464, 87.2], ["M9", 26.464, 89.2], ["M9", 26.464, 91.2], ["M9", 26.464, 93.2], ["M9", 26.464, 95.2],
-  ["M9", 69.664, 81.2], ["M9", 69.664, 83.2], ["M9", 69.664, 85.2], ["M9", 69.664, 87.2], ["M9", 69.664, 89.2], ["M9", 69.664, 91.2], ["M9", 69.664, 93.2], ["M9", 69.664, 95.2],
-  ["M9", 112.864, 81.2], ["M9", 112.864, 83.2], ["M9", 112.864, 85.2], ["M9", 112.864, 87.2], ["M9", 112.864, 89.2], ["M9", 112.864, 91.2], ["M9", 112.864, 93.2], ["M9", 112.864, 95.2],
-  ["M9", 156.064, 81.2], ["M9", 156.064, 83.2], ["M9", 156.064, 85.2], ["M9", 156.064, 87.2], ["M9", 156.064, 89.2], ["M9", 156.064, 91.2], ["M9", 156.064, 93.2], ["M9", 156.064, 95.2],
-  ["M9", 199.264, 81.2], ["M9", 199.264, 83.2], ["M9", 199.264, 85.2], ["M9", 199.264, 87.2], ["M9", 199.264, 89.2], ["M9", 199.264, 91.2], ["M9", 199.264, 93.2], ["M9", 199.264, 95.2],
-  ["M9", 242.464, 81.2], ["M9", 242.464, 83.2], ["M9", 242.464, 85.2], ["M9", 242.464, 87.2], ["M9", 242.464, 89.2], ["M9", 242.464, 91.2], ["M9", 242.464, 93.2], ["M9", 242.464, 95.2],
-  ["M9", 285.664, 81.2], ["M9", 285.664, 83.2], ["M9", 285.664, 85.2], ["M9", 285.664, 87.2], ["M9", 285.664, 89.2], ["M9", 285.664, 91.2], ["M9", 285.664, 93.2], ["M9", 285.664, 95.2],
-  ["M9", 26.464, 131.6], ["M9", 26.464, 133.6], ["M9", 26.464, 135.6], ["M9", 26.464, 137.6], ["M9", 26.464, 139.6], ["M9", 26.464, 141.6], ["M9", 26.464, 143.6], ["M9", 26.464, 145.6],
-  ["M9", 69.664, 131.6], ["M9", 69.664, 133.6], ["M9", 69.664, 135.6], ["M9", 69.664, 137.6], ["M9", 69.664, 139.6], ["M9", 69.664, 141.6], ["M9", 69.664, 143.6], ["M9", 69.664, 145.6],
-  ["M9", 112.864, 131.6], ["M9", 112.864, 133.6], ["M9", 112.864, 135.6], ["M9", 112.864, 137.6], ["M9", 112.864, 139.6], ["M9", 112.864, 141.6], ["M9", 112.864, 143.6], ["M9", 112.864, 145.6],
-  ["M9", 156.064, 131.6], ["M9", 156.064, 133.6], ["M9", 156.064, 135.6], ["M9", 156.064, 137.6], ["M9", 156.064, 139.6], ["M9", 156.064, 141.6], ["M9", 156.064, 143.6], ["M9", 156.064, 145.6],
-  ["M9", 199.264, 131.6], ["M9", 199.264, 133.6], ["M9", 199.264, 135.6], ["M9", 199.264, 137.6], ["M9", 199.264, 139.6], ["M9", 199.264, 141.6], ["M9", 199.264, 143.6], ["M9", 199.264, 145.6],
-  ["M9", 242.464, 131.6], ["M9", 242.464, 133.6], ["M9", 242.464, 135.6], ["M9", 242.464, 137.6], ["M9", 242.464, 139.6], ["M9", 242.464, 141.6], ["M9", 242.464, 143.6], ["M9", 242.464, 145.6],
-  ["M9", 285.664, 131.6], ["M9", 285.664, 133.6], ["M9", 285.664, 135.6], ["M9", 285.664, 137.6], ["M9", 285.664, 139.6], ["M9", 285.664, 141.6], ["M9", 285.664, 143.6], ["M9", 285.664, 145.6],
-  ["M9", 26.464, 182.0], ["M9", 26.464, 184.0], ["M9", 26.464, 186.0], ["M9", 26.464, 188.0], ["M9", 26.464, 190.0], ["M9", 26.464, 192.0], ["M9", 26.464, 194.0], ["M9", 26.464, 196.0],
-  ["M9", 69.664, 182.0], ["M9", 69.664, 184.0], ["M9", 69.664, 186.0], ["M9", 69.664, 188.0], ["M9", 69.664, 190.0], ["M9", 69.664, 192.0], ["M9", 69.664, 194.0], ["M9", 69.664, 196.0],
-  ["M9", 112.864, 182.0], ["M9", 112.864, 184.0], ["M9", 112.864, 186.0], ["M9", 112.864, 188.0], ["M9", 112.864, 190.0], ["M9", 112.864, 192.0], ["M9", 112.864, 194.0], ["M9", 112.864, 196.0],
-  ["M9", 156.064, 182.0], ["M9", 156.064, 184.0], ["M9", 156.064, 186.0], ["M9", 156.064, 188.0], ["M9", 156.064, 190.0], ["M9", 156.064, 192.0], ["M9", 156.064, 194.0], ["M9", 156.064, 196.0],
-  ["M9", 199.264, 182.0], ["M9", 199.264, 184.0], ["M9", 199.264, 186.0], ["M9", 199.264, 188.0], ["M9", 199.264, 190.0], ["M9", 199.264, 192.0], ["M9", 199.264, 194.0], ["M9", 199.264, 196.0],
-  ["M9", 242.464, 182.0], ["M9", 242.464, 184.0], ["M9", 242.464, 186.0], ["M9", 242.464, 188.0], ["M9", 242.464, 190.0], ["M9", 242.464, 192.0], ["M9", 242.464, 194.0], ["M9", 242.464, 196.0],
-  ["M9", 285.664, 182.0], ["M9", 285.664, 184.0], ["M9", 285.664, 186.0], ["M9", 285.664, 188.0], ["M9", 285.664, 190.0], ["M9", 285.664, 192.0], ["M9", 285.664, 194.0], ["M9", 285.664, 196.0],
-  ["M9", 307.264, 30.8], ["M9", 307.264, 32.8], ["M9", 307.264, 34.8], ["M9", 307.264, 36.8], ["M9", 307.264, 38.8], ["M9", 307.264, 40.8], ["M9", 307.264, 42.8], ["M9", 307.264, 44.8],
-  ["M9", 307.264, 81.2], ["M9", 307.264, 83.2], ["M9", 307.264, 85.2], ["M9", 307.264, 87.2], ["M9", 307.264, 89.2], ["M9", 307.264, 91.2], ["M9", 307.264, 93.2], ["M9", 307.264, 95.2],
-  ["M9", 307.264, 131.6], ["M9", 307.264, 133.6], ["M9", 307.264, 135.6], ["M9", 307.264, 137.6], ["M9", 307.264, 139.6], ["M9", 307.264, 141.6], ["M9", 307.264, 143.6], ["M9", 307.264, 145.6],
-  ["M9", 307.264, 182.0], ["M9", 307.264, 184.0], ["M9", 307.264, 186.0], ["M9", 307.264, 188.0], ["M9", 307.264, 190.0], ["M9", 307.264, 192.0], ["M9", 307.264, 194.0], ["M9", 307.264, 196.0],
-]
 
 # LOCKUP LATCHES
 # The scan stitch puts a lockup latch (DLLx1, open while the clock is low) on each hop of a chain that crosses

@@ -48,7 +48,7 @@ TOP_FINAL_INPUTS = $(TOP_REPO)/flow/scl_top/post_final_report.tcl $(wildcard $(T
 
 top_stamp = $(PYTHON) $(TOP_REPO)/scripts/stage_stamp.py $(TOP_RESULTS)/$(1) $(2)
 
-.PHONY: top-geometry top-synth top-floorplan top-place top-early top-ci-early top-cts top-route top-final \
+.PHONY: top-sources top-sources-check top-geometry top-synth top-floorplan top-place top-early top-ci-early top-cts top-route top-final \
   top-views top-picture
 
 top-geometry: techsetup
@@ -122,3 +122,15 @@ top-ci-early: techsetup
 	  TOP_STRIPE_RTL="$(STRIPE_RTL_FILES)") $(TOP_CI_WORK)/results/asap7/scl_top/base/1_2_yosys.v
 	signoff run signoff/scl_top.toml --early $(TOP_CI_WORK)/results/asap7/scl_top/base/1_2_yosys.v \
 	  --out build/signoff/scl_top.early
+
+# BUMP SOURCES
+# The IR check's feed points follow the die and the M9 straps, so they are derived again with the geometry.
+# top-sources-check compares the committed file with the geometry and checks every point against the final DEF.
+top-sources: top-geometry
+	cd $(TOP_REPO) && $(PYTHON) scripts/bump_sources.py --floorplan build/scl_top/floorplan/floorplan.mk \
+	  --pdn flow/scl_top/pdn.tcl --out signoff/scl_top.sources.toml
+
+top-sources-check: top-final
+	cd $(TOP_REPO) && $(PYTHON) scripts/bump_sources.py --floorplan build/scl_top/floorplan/floorplan.mk \
+	  --pdn flow/scl_top/pdn.tcl --layout $(TOP_RESULTS)/6_final.def --out build/scl_top/scl_top.sources.toml
+	cmp $(TOP_REPO)/signoff/scl_top.sources.toml $(TOP_REPO)/build/scl_top/scl_top.sources.toml
