@@ -22,6 +22,8 @@ ECO_CLOCK_SLEW_CELL ?= BUFx4f_ASAP7_75t_R
 ECO_CLOCK_SLEW_RADIUS ?= 25
 # The round's OpenROAD script; another one serves for a trial of its first steps.
 ECO_SCRIPT ?= $(ECO_ROOT)/flow/common/eco.tcl
+# With ECO_ONLY_IF_NEEDED=1 a layout that already meets timing, slew and the clock-pin slew is left as it is.
+ECO_ONLY_IF_NEEDED ?= 1
 
 # SOURCES
 # The routed database of each level, one SPEF a corner (the final report's by default, or the ones that sign-off
@@ -54,7 +56,7 @@ ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(F
   SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_REROUTE=$(ECO_REROUTE) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) \
-  ECO_CLOCK_SLEW_RADIUS=$(ECO_CLOCK_SLEW_RADIUS)
+  ECO_CLOCK_SLEW_RADIUS=$(ECO_CLOCK_SLEW_RADIUS) ECO_ONLY_IF_NEEDED=$(ECO_ONLY_IF_NEEDED)
 STRIPE_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_stripe/config.mk OR_SEED=7 \
   PLATFORM_TCL=$(ECO_ROOT)/flow/scl_stripe/suppressions.tcl
 TOP_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_top/config.mk OR_SEED=11 \
@@ -76,12 +78,15 @@ define eco_round
 	ulimit -v $$(($(ECO_MEMORY) * 1048576)) && $(5) ECO_ODB=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/6_final.odb ECO_SPEF_SLOW=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/slow.spef \
 	  ECO_SPEF_FAST=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/fast.spef ECO_SOURCE_DRC=$(ECO_WORK)/source/$(1)-$(ECO_VARIANT)/route_drc.rpt RUN_SCRIPT=$(ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=eco run
-	test -s $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.odb
-	cp $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc
-	ulimit -v $$(($(ECO_MEMORY) * 1048576)) && $(5) do-6_report do-gds
-	test -s $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.gds
-	cat $(ECO_WORK)/reports/asap7/$(1)/$(ECO_VARIANT)/eco.rpt
-	$(if $(filter 1,$(ECO_ADOPT)),$(call eco_adopt,$(1),$(2)))
+	if [ -f $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/eco_clean ]; then \
+	  cat $(ECO_WORK)/reports/asap7/$(1)/$(ECO_VARIANT)/eco.rpt; touch $(2)/6_final.eco; \
+	else \
+	  test -s $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.odb && \
+	  cp $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_1_fill.sdc $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.sdc && \
+	  (ulimit -v $$(($(ECO_MEMORY) * 1048576)) && $(5) do-6_report do-gds) && \
+	  test -s $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.gds && \
+	  cat $(ECO_WORK)/reports/asap7/$(1)/$(ECO_VARIANT)/eco.rpt $(if $(filter 1,$(ECO_ADOPT)),&& $(call eco_adopt_line,$(1),$(2))); \
+	fi
 endef
 
 # ADOPTION
@@ -89,12 +94,10 @@ endef
 # repaired layout; the routed files before the ECO stay beside them as 6_route.*.
 ECO_ADOPT ?= 1
 ECO_FINAL_FILES = odb gds spef v def sdc
-define eco_adopt
-	if [ ! -f $(2)/6_route.odb ] || [ $(2)/6_1_fill.odb -nt $(2)/6_route.odb ]; then \
-	  for kind in $(ECO_FINAL_FILES); do cp $(2)/6_final.$$kind $(2)/6_route.$$kind; done; fi
-	for kind in $(ECO_FINAL_FILES); do cp $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.$$kind $(2)/6_final.$$kind; done
-	touch $(2)/6_final.eco
-endef
+eco_adopt_line = { if [ ! -f $(2)/6_route.odb ] || [ $(2)/6_1_fill.odb -nt $(2)/6_route.odb ]; then \
+  for kind in $(ECO_FINAL_FILES); do cp $(2)/6_final.$$kind $(2)/6_route.$$kind; done; fi; \
+  for kind in $(ECO_FINAL_FILES); do cp $(ECO_WORK)/results/asap7/$(1)/$(ECO_VARIANT)/6_final.$$kind $(2)/6_final.$$kind; \
+  done; touch $(2)/6_final.eco; }
 
 # A level's ECO round runs once after each new route: when its final files are newer than the last adoption.
 eco_needed = [ ! -f $(1)/6_final.eco ] || [ $(1)/6_1_fill.odb -nt $(1)/6_final.eco ]

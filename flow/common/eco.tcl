@@ -46,6 +46,38 @@ eco_report before
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_hold_before.rpt
 
+# NOTHING TO REPAIR
+# A routed layout that meets setup and hold at every corner, with no slew or capacitance miss and no clock pin over
+# ECO_CLOCK_SLEW_PS at SS, is left as it is, and the round writes eco_clean in place of a database. The round on
+# p8 spent its three hours in the router, so a clean make signoff skips it where nothing needs repair.
+proc eco_clean {} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      return 0
+    }
+  }
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    return 0
+  }
+  foreach pin [get_pins -hierarchical {*/CLK */wclk */rclk */clk}] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW_PS)} {
+      return 0
+    }
+  }
+  return 1
+}
+if {$::env(ECO_ONLY_IF_NEEDED) && [eco_clean]} {
+  set report [open $::env(REPORTS_DIR)/eco.rpt a]
+  puts $report "eco: the routed layout needs no repair; nothing changed"
+  close $report
+  set marker [open $::env(RESULTS_DIR)/eco_clean w]
+  close $marker
+  puts "eco: the routed layout needs no repair"
+  exit
+}
+
 # SNAPSHOT
 set block [ord::get_db_block]
 array set placed {}
