@@ -9,7 +9,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 STRIPE_ORFS = nice -n 10 timeout $(STRIPE_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(STRIPE_ROOT)/flow/scl_stripe/config.mk WORK_HOME=$(STRIPE_WORK) FLOW_VARIANT=$(STRIPE_VARIANT) \
-  NUM_CORES=4 OR_SEED=7 PLATFORM_TCL=$(STRIPE_ROOT)/flow/scl_stripe/suppressions.tcl
+  NUM_CORES=4 OR_SEED=7 PLATFORM_TCL=$(STRIPE_ROOT)/flow/scl_stripe/suppressions.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(STRIPE_ROOT)/flow/scl_stripe/pre_global_route.tcl
 
 # TECHNOLOGY SET-UP
 # The lists, RC and margins are read after 'make techsetup' has written them.
@@ -38,7 +39,7 @@ STRIPE_PDN_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/pdn.tcl
 STRIPE_PLACE_INPUTS = $(STRIPE_ROOT)/flow/common/scan_stitch.tcl
 STRIPE_DETAIL_PLACE_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_detail_place.tcl
 STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl cts_ports.tcl)
-STRIPE_GRT_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_global_route.tcl
+STRIPE_GRT_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/scl_stripe/,pre_global_route.tcl post_global_route.tcl)
 STRIPE_FINAL_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_final_report.tcl
 
 # Remove a stage's database when the content of its inputs has changed since it ran (a stamp beside it).
