@@ -305,8 +305,10 @@ own net, or the IR figure must be taken again with it.
 Timing models and hand-off views
 ================================
 
-``make views`` builds the hand-off views of ``scl_top`` from a clean checkout into
-``build/views/``.
+``make views`` builds the hand-off views of both levels into ``build/views/scl_stripe/`` and
+``build/views/scl_top/``, from the layout that each level signed off. It refuses a layout that
+changed after its sign-off run, and writes ``build/views/MANIFEST`` with each file's source and
+checksum.
 
 .. csv-table::
    :header: "View", "Content"
@@ -315,8 +317,8 @@ Timing models and hand-off views
    GDS, "The full layout with the partitions merged. The SRAM cells are empty, since the kit ships no GDS for them."
    LEF, "Outline, pins, and routing obstructions on M1 to M9 over the whole outline"
    Liberty, "One timing model a corner: SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C"
-   netlist, "The final Verilog netlist with the partitions as instances"
-   SPEF, "Extracted parasitics of the top, with the partitions as instances"
+   netlist, "The final Verilog netlist, the top's with the partitions as instances"
+   SPEF, "Sign-off's extraction of the level at SS, TT and FF, the top's with the partitions as instances"
    SDC, "The constraints by mode, func and shift"
 
 - Each Liberty view is written in its own session from the final database and its SPEF, in func
@@ -329,9 +331,13 @@ Timing models and hand-off views
   bank read (218 ps clock to output) and the staging SRAM paths, is an estimate at every corner.
 - The SDC files source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, which is
   installed with the ``signoff`` command.
-- ``make views`` copies the top's files only. A flat timing run of the whole block also needs the
-  partition's LEF, Liberty views, netlist and SPEF (run p8), which stay in the partition flow's
-  results folder.
+- The partition's Liberty views are optimistic at its boundary against flat timing, by 13.9 ps of
+  setup at SS and 39 ps of hold at FF (runs t8-eco and p8, *Hand-off views read back*). Their checks
+  carry no derate, so the chip's timing must derate the checks as well as the delays, and keep a
+  hold margin at the partition inputs.
+- The views' clock inputs have no driving cell. With the SDC's driver the top's clock-to-output
+  figures come within 5 ps of flat timing.
+- The Liberty views declare VDD and VSS as plain inputs. The LEF has them as supply pins.
 
 Open items
 ==========
