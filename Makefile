@@ -28,18 +28,47 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 # FUNCTION
+BENCH_STRIPE_JOBS ?= 8
+BENCH_TOP_JOBS ?= 8
+
 bench-stripe:
-	$(SIGNOFF) run signoff/scl_stripe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_stripe_function
+	$(SIGNOFF) run signoff/scl_stripe.toml --only lock,design,bench,coverage,mutants -j $(BENCH_STRIPE_JOBS) --out build/signoff/ci_stripe_function
 
 bench-top:
-	$(SIGNOFF) run signoff/scl_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/scl_top.toml --only lock,design,bench,coverage,mutants -j $(BENCH_TOP_JOBS) --out build/signoff/ci_top_function
 
 bench: bench-stripe bench-top
 
 # CI
 # The README's test command: model tests, lock, design and bench at both levels, the partition's flow through
 # global placement with its floorplan and scan check, and the early sign-off of both levels.
-ci: test-model bench check-xcheck check-selftest stripe-early top-ci-early
+# The pieces write to folders of their own, so they run side by side, and each piece's output is printed when it
+# ends. Every piece runs to its end even when another fails. The core counts suit the 15-core CI machine: the
+# partition's flow is the longest piece, so the top's bench gets 6 cores and the partition's 4, which leaves the
+# two flows their own.
+CI_JOBS ?= 8
+CI_BENCH_STRIPE_JOBS ?= 4
+CI_BENCH_TOP_JOBS ?= 6
+
+.PHONY: ci-pieces ci-checks ci-stripe-early ci-top-early
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going \
+	  BENCH_STRIPE_JOBS=$(CI_BENCH_STRIPE_JOBS) BENCH_TOP_JOBS=$(CI_BENCH_TOP_JOBS) ci-pieces
+
+ci-pieces: test-model bench ci-checks ci-stripe-early ci-top-early
+
+# The self-test runs the xcheck script again in the same scratch folder, so it waits for the real check.
+ci-checks:
+	status=0; $(MAKE) --no-print-directory check-xcheck || status=1; \
+	$(MAKE) --no-print-directory check-selftest || status=1; exit $$status
+
+# The flows run with -j1: ORFS makes 2_1_floorplan.sdc as a side effect of the floorplan database, so under a
+# parallel make it finds no rule for that file and stops.
+ci-stripe-early: techsetup
+	$(MAKE) --no-print-directory -j1 stripe-early
+
+ci-top-early: techsetup
+	$(MAKE) --no-print-directory -j1 top-ci-early
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, then the sign-off command and the project's own checks. An ECO

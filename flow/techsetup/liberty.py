@@ -11,18 +11,20 @@ def read_text(path):
         return handle.read()
 
 
+BRACE = re.compile(r"[{}]")
+
+
 def groups(text, keyword):
     """Yield (name, body) of every 'keyword (name) { ... }' group, braces matched."""
     for match in re.finditer(r"\b%s\s*\(\s*\"?([\w\[\], ]*?)\"?\s*\)\s*\{" % keyword, text):
         depth = 1
-        index = match.end()
-        while depth:
-            if text[index] == "{":
-                depth += 1
-            elif text[index] == "}":
-                depth -= 1
-            index += 1
-        yield match.group(1), text[match.end():index - 1]
+        for brace in BRACE.finditer(text, match.end()):
+            depth += 1 if brace.group() == "{" else -1
+            if not depth:
+                break
+        if depth:
+            raise IndexError("unbalanced braces after %s (%s)" % (keyword, match.group(1)))
+        yield match.group(1), text[match.end():brace.start()]
 
 
 def attribute(body, name, default=None):
