@@ -5,7 +5,11 @@ from pathlib import Path
 import odb
 
 ROOT = Path(__file__).resolve().parent.parent
+# The specification's 53% holds for the final layout. From global placement to the final layout the tree, the
+# hold buffers and the repairs added 23.5% to the standard-cell area (run p8: 48.9% to 60.4%), so a placed
+# database is held to the utilization that grows to 53%.
 UTILIZATION = 0.53
+PLACEMENT_GROWTH = 1.235
 UTILIZATION_TOLERANCE = 0.05
 MACRO = "fakeram7_128x64"
 MACRO_COUNT = 8
@@ -72,12 +76,14 @@ def check_utilization(report, block, dbu):
             if not inst.isPlaced():
                 unplaced += 1
     utilization = cell_area / (core_area - macro_area)
+    target = UTILIZATION / PLACEMENT_GROWTH
     report.check("placed", unplaced == 0, f"{unplaced} standard cells unplaced")
     report.check(
         "utilization",
-        abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+        abs(utilization - target) <= UTILIZATION_TOLERANCE,
         f"{100 * utilization:.1f}% of {core_area - macro_area:.0f} um2 outside the macros "
-        f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points)",
+        f"(target {100 * target:.1f} +- {100 * UTILIZATION_TOLERANCE:.0f} points, for {100 * UTILIZATION:.0f}% "
+        f"after the tree and repairs)",
     )
 
 
