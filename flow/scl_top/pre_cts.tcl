@@ -105,6 +105,17 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
+# FABRIC ROOT GATE
+# A root gate on clk_fab clocks the AXI master's side of the strip, several hundred registers. It is upsized as
+# the clk_pix root gates are; its loads all lie in the strip, so it needs no clones.
+foreach iterm [[[$block findBTerm clk_fab] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+    $gate swapMaster $root_gate_cell
+    puts "cts: [$gate getName] on clk_fab now [$root_gate_cell getName]"
+  }
+}
+
 # CLK_PIX TRUNK
 # The port's own net is buffered here and left out of the builder's list: one root buffer at the port, a chain
 # every 45 um along the south channel and up the strip, and a single long wire over the gap between partitions
