@@ -379,7 +379,9 @@ if {[info exists ::env(SCL_PORT_SKEW)]} {
 # TREE CELLS KEPT FROM THE RESIZER
 # At the top the setup repair after the tree swapped trunk buffers to SLVT in phases that the log does not name
 # (run t8), and those registers came 132 ps early. Every buffer and inverter that drives a clock net is kept
-# from the resizer from here on, here and in the later repairs.
+# from the resizer from here on, here and in the later repairs. global_connect passes over such cells, so their
+# supply pins are tied first: on run p9a 1,554 tree cells were left on no supply net.
+global_connect
 set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
