@@ -313,7 +313,17 @@ if {![design_is_routed]} {
 # FILL
 log_cmd filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+
+# global_connect passes over cells kept from the resizer, such as the partition's tree cells, so the flag is
+# lifted while it runs.
+set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 
 # The database is written before extraction, which drops the router's patches.
 write_db $::env(RESULTS_DIR)/eco_routed.odb
