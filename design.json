@@ -103,7 +103,8 @@
       "+test=timing +verilator+rand+reset+2 +verilator+seed+8",
       "+test=axi_error +verilator+rand+reset+2 +verilator+seed+9",
       "+test=ports +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=model +case=basic,sat,wide +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=model +case=basic,sat,wide +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=gating +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/spec.rst",

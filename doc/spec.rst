@@ -415,6 +415,8 @@ of its buffer of ``PORT_BUFFER`` entries.
   thus holds cells of one stripe only.
 - The port receivers, their buffers and the credit counters are behind the always-enabled clock
   gate. No beat or credit is lost while another gate is shut.
+- Between beats, kind and data hold the last beat at every register of the port, in both
+  directions. Only valid beats are read.
 
 The top registers the bus at each partition's edge and adds a stage for about every 120 um of
 channel (``STRIPE_HOPS`` = 3, 2, 2, 1 for stripes 0 to 3). The buffer depth follows from the
@@ -536,8 +538,38 @@ flop with one ICG a group. The registers fold reset into their enables so that t
 qualify. The partition had 45 such gates at run s4 of *Partition synthesis and the choice of
 SEGMENTS*. Their test enables are tied low in synthesis and joined to scan_en at the scan swap.
 
+The wide data registers on the always-on branches load only with a valid word, so that they get
+such gates and the logic behind them sees no toggling input while the block is idle:
+
+- The pixel register of R0 (rgb_q) loads only while vi_valid is 1, and that of R1 only while R0
+  holds a valid pixel. Both hold the last valid pixel between valid pixels. The flags and tags
+  load in every cycle.
+- The stripe port's senders, receivers and channel stages, at both levels, load kind and data only
+  with a valid beat. Valid and credit bits load in every cycle. The partition's up sender also
+  clears its word in reset, because the partition's outputs are 0 in reset.
+
 The top gates its clk_pix logic the same way, behind its own always-on, streaming and register
-gates. Its clk_fab and clk_reg logic is not gated.
+gates. Its clk_reg logic is not gated.
+
+The top's clk_fab has one root gate, ``u_gate_axi``. Its branch carries the AXI master and the
+fabric sides of the staging, command and completion FIFOs, with the fabric ports of the staging
+SRAMs. The reset synchronizer, the fabric side of the crossing reset handshake, the fabric's Gray
+pointer synchronizers and the gate's enable register axi_en_q stay on clk_fab without a gate, so a
+command or a stop request from the pixel side is always seen. Reset (the synchronized port reset
+or the internal reset) sets axi_en_q. Otherwise axi_en_q is 1 in the cycle after any of these:
+
+- a stop requested or acknowledged by the crossing reset handshake
+- an address, a write beat, a read beat or a response owed or outstanding on AXI, or a
+  completion not yet pushed
+- a command in the command FIFO
+- a command pointer at the output of the synchronizer chain that differs from the read pointer,
+  so the gate is open at the first edge at which the master can issue the command
+
+The gate is therefore open in reset and in the first cycle after it, in which RREADY and BREADY
+rise. While it is shut, no flop behind it would change in the next cycle, so the gate changes no
+cycle at the AXI port or at the crossings. This rests on AXI4: with nothing outstanding the fabric sends no
+R beat or B response, and AWREADY, WREADY and ARREADY have no effect while the matching valid is
+0. Write data waiting in the write staging FIFO does not open the gate before its command arrives.
 
 Reset sets always_en_q, and the register then holds its own value rather than loading a
 constant. Synthesis had folded the constant register and tied the always-on gate's enable high.

@@ -23,8 +23,10 @@ module scl_chan_stage (
   end
 
   always_ff @(posedge clk) begin
-    out_kind <= in_kind;
-    out_data <= in_data;
+    if (in_valid) begin
+      out_kind <= in_kind;
+      out_data <= in_data;
+    end
   end
 
 endmodule

@@ -5,6 +5,7 @@ module scl_cmd_fifo #(
 ) (
   // write side
   input  logic             wclk,
+  input  logic             w_sync_clk,     // clock of the read pointer synchronizer
   input  logic             w_clear,
   input  logic             w_sync_clear,
   input  logic             w_push,
@@ -14,11 +15,13 @@ module scl_cmd_fifo #(
 
   // read side
   input  logic             rclk,
+  input  logic             r_sync_clk,     // clock of the write pointer synchronizer
   input  logic             r_clear,
   input  logic             r_sync_clear,
   input  logic             r_pop,
   output logic [ABITS:0]   r_ptr,
   output logic [ABITS:0]   r_wptr,
+  output logic [ABITS:0]   r_wptr_next,    // r_wptr after the next edge
   output logic [WIDTH-1:0] r_data
 );
 
@@ -50,19 +53,21 @@ module scl_cmd_fifo #(
   scl_stage_fifo_sync #(
     .BITS(ABITS + 1)
   ) u_write_ptr_sync (
-    .clk(rclk),
+    .clk(r_sync_clk),
     .clear(r_sync_clear),
     .gray_in(w_gray),
-    .bin(r_wptr)
+    .bin(r_wptr),
+    .bin_next(r_wptr_next)
   );
 
   scl_stage_fifo_sync #(
     .BITS(ABITS + 1)
   ) u_read_ptr_sync (
-    .clk(wclk),
+    .clk(w_sync_clk),
     .clear(w_sync_clear),
     .gray_in(r_gray),
-    .bin(w_rptr)
+    .bin(w_rptr),
+    .bin_next()
   );
 
   // ENTRIES

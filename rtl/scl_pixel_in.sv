@@ -44,7 +44,9 @@ module scl_pixel_in (
       sol_q <= vi_sol;
       sof_q <= vi_sof;
     end
-    rgb_q <= vi_rgb;
+    if (vi_valid) begin
+      rgb_q <= vi_rgb;
+    end
   end
 
   assign input_valid = valid_q;
@@ -135,7 +137,9 @@ module scl_pixel_in (
     end
     tag_row <= row;
     tag_cell <= start ? 9'd0 : col_q[10:2];
-    rgb <= rgb_q;
+    if (valid_q) begin
+      rgb <= rgb_q;
+    end
   end
 
 endmodule

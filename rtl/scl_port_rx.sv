@@ -30,8 +30,10 @@ module scl_port_rx (
     end else begin
       in_valid_q <= in_valid;
     end
-    in_kind_q <= in_kind;
-    in_data_q <= in_data;
+    if (in_valid) begin
+      in_kind_q <= in_kind;
+      in_data_q <= in_data;
+    end
   end
 
   // BUFFER

@@ -28,14 +28,17 @@ module scl_port_tx (
       credit_q <= 1'b0;
       credits_q <= COUNT_BITS'(PORT_CREDITS);
       out_valid <= 1'b0;
-      out_kind <= '0;
-      out_data <= '0;
     end else begin
       credit_q <= credit;
       credits_q <= credits_q - COUNT_BITS'(send) + COUNT_BITS'(credit_q);
       out_valid <= send;
-      out_kind <= send ? beat_kind : 2'd0;
-      out_data <= send ? beat_data : 32'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || send) begin
+      out_kind <= rst ? 2'd0 : beat_kind;
+      out_data <= rst ? 32'd0 : beat_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module scl_stage_fifo (
   // write side
   input  logic         wclk,
+  input  logic         w_sync_clk,     // clock of the read pointer synchronizer
   input  logic         w_clear,        // pointer to zero
   input  logic         w_sync_clear,   // far pointer copy held at zero
   input  logic         w_push,
@@ -11,6 +12,7 @@ module scl_stage_fifo (
 
   // read side
   input  logic         rclk,
+  input  logic         r_sync_clk,     // clock of the write pointer synchronizer
   input  logic         r_clear,
   input  logic         r_sync_clear,
   input  logic         r_read,         // data follows one rclk cycle later
@@ -46,19 +48,21 @@ module scl_stage_fifo (
   scl_stage_fifo_sync #(
     .BITS(8)
   ) u_write_ptr_sync (
-    .clk(rclk),
+    .clk(r_sync_clk),
     .clear(r_sync_clear),
     .gray_in(w_gray),
-    .bin(r_wptr)
+    .bin(r_wptr),
+    .bin_next()
   );
 
   scl_stage_fifo_sync #(
     .BITS(8)
   ) u_read_ptr_sync (
-    .clk(wclk),
+    .clk(w_sync_clk),
     .clear(w_sync_clear),
     .gray_in(r_gray),
-    .bin(w_rptr)
+    .bin(w_rptr),
+    .bin_next()
   );
 
   // MEMORY

@@ -5,11 +5,11 @@ module scl_stage_fifo_sync #(
   input  logic            clk,
   input  logic            clear,
   input  logic [BITS-1:0] gray_in,
-  output logic [BITS-1:0] bin
+  output logic [BITS-1:0] bin,
+  output logic [BITS-1:0] bin_next
 );
 
   logic [BITS-1:0] gray_sync;
-  logic [BITS-1:0] bin_next;
 
   for (genvar i = 0; i < BITS; i++) begin : g_bit
     scl_sync #(

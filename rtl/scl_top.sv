@@ -95,9 +95,11 @@ module scl_top
   logic                clk_always;
   logic                clk_stream;
   logic                clk_cfg;
+  logic                clk_axi;
   logic                always_en_q;
   logic                stream_en_q;
   logic                cfg_en_q;
+  logic                axi_en_q;
   logic                rst_reg;
   logic                rst_pix;
   logic                rst_fab;
@@ -213,6 +215,9 @@ module scl_top
   logic                cmd_pop;
   logic [CMD_ABITS:0]  cmd_fab_ptr;
   logic [CMD_ABITS:0]  cmd_fab_wptr;
+  logic [CMD_ABITS:0]  cmd_fab_wptr_next;
+  logic                cmd_valid;
+  logic                cmd_arriving;
   logic [36:0]         cmd_rdata;
   logic                cpl_push;
   logic [1:0]          cpl_wdata;
@@ -248,6 +253,15 @@ module scl_top
     .gated_clk(clk_cfg)
   );
 
+  // The AXI master and the fabric sides of the FIFOs run on clk_axi. The reset synchronizer, the
+  // crossing handshake, the pointer synchronizers and this gate's enable stay on clk_fab itself.
+  scl_icg u_gate_axi (
+    .clk(clk_fab),
+    .enable(axi_en_q),
+    .scan_en(scan_en),
+    .gated_clk(clk_axi)
+  );
+
   // Reset sets the always-on enable and nothing clears it. It is written as a hold, not a constant, so that
   // synthesis keeps the gate's enable live: the timer passes no clock edge through a gate whose enable is tied.
   always_ff @(posedge clk_always) begin
@@ -261,6 +275,19 @@ module scl_top
     end else begin
       stream_en_q <= pix_down || acc_pending || regfile_busy || !seq_idle || top_su_valid != 4'd0;
       cfg_en_q <= acc_pending || cfg_wake;
+    end
+  end
+
+  // The master is left unclocked only while its state cannot change: nothing owed or outstanding on
+  // AXI, no command in the FIFO or in its last synchronizer stage, and no stop or reset.
+  assign cmd_valid = cmd_fab_wptr != cmd_fab_ptr;
+  assign cmd_arriving = cmd_fab_wptr_next != cmd_fab_ptr;
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_port_rst || rst_fab) begin
+      axi_en_q <= 1'b1;
+    end else begin
+      axi_en_q <= fab_stop || !fab_drained || cmd_valid || cmd_arriving;
     end
   end
 
@@ -429,13 +456,15 @@ module scl_top
   // STAGING AND COMMAND FIFOS
   scl_stage_fifo u_write_fifo (
     .wclk(clk_stream),
+    .w_sync_clk(clk_stream),
     .w_clear(pix_clear),
     .w_sync_clear(pix_down),
     .w_push(wfifo_push),
     .w_data(wfifo_wdata),
     .w_ptr(wfifo_pix_ptr),
     .w_rptr(wfifo_pix_rptr),
-    .rclk(clk_fab),
+    .rclk(clk_axi),
+    .r_sync_clk(clk_fab),
     .r_clear(fab_clear),
     .r_sync_clear(fab_sync_clear),
     .r_read(wfifo_read),
@@ -445,7 +474,8 @@ module scl_top
   );
 
   scl_stage_fifo u_read_fifo (
-    .wclk(clk_fab),
+    .wclk(clk_axi),
+    .w_sync_clk(clk_fab),
     .w_clear(fab_clear),
     .w_sync_clear(fab_sync_clear),
     .w_push(rfifo_push),
@@ -453,6 +483,7 @@ module scl_top
     .w_ptr(rfifo_fab_ptr),
     .w_rptr(rfifo_fab_rptr),
     .rclk(clk_stream),
+    .r_sync_clk(clk_stream),
     .r_clear(pix_clear),
     .r_sync_clear(pix_down),
     .r_read(rfifo_read),
@@ -466,18 +497,21 @@ module scl_top
     .ABITS(CMD_ABITS)
   ) u_cmd_fifo (
     .wclk(clk_stream),
+    .w_sync_clk(clk_stream),
     .w_clear(pix_clear),
     .w_sync_clear(pix_down),
     .w_push(cmd_push),
     .w_data(cmd_wdata),
     .w_ptr(cmd_pix_ptr),
     .w_rptr(cmd_pix_rptr),
-    .rclk(clk_fab),
+    .rclk(clk_axi),
+    .r_sync_clk(clk_fab),
     .r_clear(fab_clear),
     .r_sync_clear(fab_sync_clear),
     .r_pop(cmd_pop),
     .r_ptr(cmd_fab_ptr),
     .r_wptr(cmd_fab_wptr),
+    .r_wptr_next(cmd_fab_wptr_next),
     .r_data(cmd_rdata)
   );
 
@@ -485,7 +519,8 @@ module scl_top
     .WIDTH(2),
     .ABITS(CPL_ABITS)
   ) u_cpl_fifo (
-    .wclk(clk_fab),
+    .wclk(clk_axi),
+    .w_sync_clk(clk_fab),
     .w_clear(fab_clear),
     .w_sync_clear(fab_sync_clear),
     .w_push(cpl_push),
@@ -493,22 +528,24 @@ module scl_top
     .w_ptr(cpl_fab_ptr),
     .w_rptr(cpl_fab_rptr),
     .rclk(clk_stream),
+    .r_sync_clk(clk_stream),
     .r_clear(pix_clear),
     .r_sync_clear(pix_down),
     .r_pop(cpl_pop),
     .r_ptr(cpl_pix_ptr),
     .r_wptr(cpl_pix_wptr),
+    .r_wptr_next(),
     .r_data(cpl_rdata)
   );
 
   // AXI4 MASTER
   scl_axi_master u_axi_master (
-    .clk(clk_fab),
+    .clk(clk_axi),
     .rst(rst_fab),
     .stop(fab_stop),
     .clear(fab_clear),
     .drained(fab_drained),
-    .cmd_valid(cmd_fab_wptr != cmd_fab_ptr),
+    .cmd_valid(cmd_valid),
     .cmd_data(cmd_rdata),
     .cmd_pop(cmd_pop),
     .wfifo_read(wfifo_read),

@@ -25,8 +25,10 @@ module scl_top_port_rx (
   end
 
   always_ff @(posedge clk) begin
-    beat_kind <= su_kind;
-    beat_data <= su_data;
+    if (su_valid) begin
+      beat_kind <= su_kind;
+      beat_data <= su_data;
+    end
   end
 
 endmodule

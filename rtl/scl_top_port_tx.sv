@@ -105,8 +105,10 @@ module scl_top_port_tx
   end
 
   always_ff @(posedge clk) begin
-    sd_kind <= send_kind;
-    sd_data <= send_data;
+    if (send) begin
+      sd_kind <= send_kind;
+      sd_data <= send_data;
+    end
   end
 
 endmodule

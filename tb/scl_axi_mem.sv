@@ -60,6 +60,7 @@ module scl_axi_mem (
   bit b_hold = 1'b0;
   int r_error_bursts = 0;                      // the next N read bursts answer SLVERR
   int b_error_bursts = 0;
+  bit idle_noise = 1'b0;                       // random ready inputs, and random R and B fields while their valid is 0
   bit check_map = 1'b1;
   bit trace = 1'b0;
 
@@ -298,8 +299,8 @@ module scl_axi_mem (
           if (b.error) b_error_count = b_error_count + 1;
         end else begin
           bvalid <= 1'b0;
-          bid <= '0;
-          bresp <= '0;
+          bid <= idle_noise ? 4'($urandom) : '0;
+          bresp <= idle_noise ? 2'($urandom) : '0;
         end
       end
 
@@ -363,16 +364,16 @@ module scl_axi_mem (
           rlast <= (r_index == ar_queue[0].len);
         end else begin
           rvalid <= 1'b0;
-          rid <= '0;
-          rdata <= '0;
-          rresp <= '0;
-          rlast <= 1'b0;
+          rid <= idle_noise ? 4'($urandom) : '0;
+          rdata <= idle_noise ? {$urandom, $urandom, $urandom, $urandom} : '0;
+          rresp <= idle_noise ? 2'($urandom) : '0;
+          rlast <= idle_noise && $urandom % 2 == 1;
         end
       end
 
-      awready <= !aw_hold && chance(aw_ready_pct);
-      wready <= !w_hold && chance(w_ready_pct);
-      arready <= chance(ar_ready_pct);
+      awready <= !aw_hold && chance(aw_ready_pct) && !(idle_noise && chance(50));
+      wready <= !w_hold && chance(w_ready_pct) && !(idle_noise && chance(50));
+      arready <= chance(ar_ready_pct) && !(idle_noise && chance(50));
     end
   end
 

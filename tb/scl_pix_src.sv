@@ -14,6 +14,8 @@ module scl_pix_src (
   logic [3:0] sof_every_line = '0;             // these stripes start a frame at every line start
   longint pixels_sent = 0;
   realtime last_sof_time = 0;
+  bit noisy_gaps = 1'b0;                       // gap cycles also carry random sol and sof
+  int gap_mode = 0;                            // 0 random gaps, 1 gaps after column 0 and before column 3 of a cell, 2 a gap after every pixel
 
   // model-driven pixel streams
   logic [37:0] case_pixels [4][$];
@@ -66,8 +68,8 @@ module scl_pix_src (
     for (int s = 0; s < 4; s++) begin
       stripe_sof = (sof || (sol && sof_every_line[s])) && valid;
       vi_valid[s] <= valid;
-      vi_sol[s] <= sol & valid;
-      vi_sof[s] <= stripe_sof;
+      vi_sol[s] <= valid ? sol : noisy_gaps && $urandom % 2 == 1;
+      vi_sof[s] <= valid ? stripe_sof : noisy_gaps && $urandom % 2 == 1;
       if (stripe_sof && fixed_first) vi_rgb[s] <= {12'd2000, 12'd2000, 12'd2000};
       else vi_rgb[s] <= random_rgb();
     end
@@ -99,6 +101,8 @@ module scl_pix_src (
     bit valid;
     bit sol;
     bit sof;
+    bit gap_taken;
+    bit gap_due;
     logic [37:0] p;
     forever begin
       wait (commands.size() > 0);
@@ -129,16 +133,21 @@ module scl_pix_src (
         cycles = c.blank;
       end
       pixel = 0;
+      gap_taken = 1'b0;
       while (pixel < c.pixels || cycles > 0) begin
         valid = 1'b0;
         sol = 1'b0;
         sof = 1'b0;
         if (pixel < c.pixels) begin
-          if (pixel == 0 || c.gap_pct == 0 || ($urandom % 100) >= c.gap_pct) begin
+          gap_due = pixel > 0 && !gap_taken && (gap_mode == 2 || (gap_mode == 1 && pixel % 4 inside {1, 3}));
+          if (pixel == 0 || (!gap_due && (c.gap_pct == 0 || ($urandom % 100) >= c.gap_pct))) begin
             valid = 1'b1;
             sol = (pixel == 0) && !c.sof_only;
             sof = (pixel == 0) && c.sof;
             pixel++;
+            gap_taken = 1'b0;
+          end else begin
+            gap_taken = 1'b1;
           end
         end else begin
           cycles--;

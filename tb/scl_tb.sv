@@ -244,6 +244,23 @@ module scl_tb;
     end
   end
 
+  // AXI PORT OUTSIDE RESET
+  // RREADY is 1 outside reset. The fabric's internal reset is held until the crossing's acknowledge, which needs
+  // the pixel side out of reset, so the count starts once both port resets are high; 24 clk_fab cycles cover the
+  // synchronizers and the round trip. While axi_idle_check is set nothing is owed, so no request may be raised
+  // and BREADY must stay 1 too.
+  int fabric_run_cycles = 0;
+  bit axi_idle_check = 1'b0;
+
+  always @(posedge clk_fab) begin
+    fabric_run_cycles = (rst_fab_n && rst_pix_n) ? fabric_run_cycles + 1 : 0;
+    if (fabric_run_cycles > 24 && !m_axi_rready) fail("axi: RREADY low outside the fabric reset");
+    if (axi_idle_check && rst_fab_n) begin
+      if (m_axi_arvalid || m_axi_awvalid || m_axi_wvalid) fail("axi: request raised in an idle stretch with nothing owed");
+      if (fabric_run_cycles > 24 && !m_axi_bready) fail("axi: BREADY low in an idle stretch with nothing owed");
+    end
+  end
+
   // REGISTER ACCESS
   function automatic logic [11:0] top_reg(logic [7:0] offset);
     return {2'b00, offset, 2'b00};
@@ -700,8 +717,8 @@ module scl_tb;
   end
 
   // Each run has its own process, which keeps each one's generated code apart.
-  string test_names [11] = '{"workload", "idle", "reset_alone", "reset_reg_sweep", "reset_axi_sweep", "commit",
-                             "raster", "timing", "axi_error", "ports", "model"};
+  string test_names [12] = '{"workload", "idle", "reset_alone", "reset_reg_sweep", "reset_axi_sweep", "commit",
+                             "raster", "timing", "axi_error", "ports", "model", "gating"};
   int test_index = -1;
   bit test_finished = 1'b0;
 
@@ -768,6 +785,12 @@ module scl_tb;
   initial begin : run_model
     wait (test_index == 10);
     test_model();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_gating
+    wait (test_index == 11);
+    test_gating();
     test_finished = 1'b1;
   end
 

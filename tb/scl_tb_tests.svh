@@ -60,14 +60,20 @@
     logic [31:0] frames_before;
     logic [31:0] frames_after;
     real expected;
+    int stream_beats;
+    realtime stream_start;
     watchdog_ns = 300000.0;
     r = make_raster(128, 16, 40'h12_3456_0000);
     bring_up(r, random_coeff(), 1, 1'b1);
     reg_read(top_reg(REG_FRAME_COUNT), frames_before);
     u_sb.measure(1'b1);
+    stream_beats = u_mem.r_beats + u_mem.w_beats;
+    stream_start = $realtime;
     frames(3, 128, 16, 64, 0, 2 * 192);
     u_src.idle(40);
     u_sb.measure(1'b0);
+    stream_beats = u_mem.r_beats + u_mem.w_beats - stream_beats;
+    $display("FIGURE stream_gbyte_s %0.4f", 16.0 * stream_beats / ($realtime - stream_start));
     reg_read(top_reg(REG_FRAME_COUNT), frames_after);
     if (frames_after - frames_before != 32'd3) fail($sformatf("FRAME_COUNT moved by %0d over 3 frames", frames_after - frames_before));
     finish_scenario("workload");
@@ -97,6 +103,21 @@
     if (u_mem.last_handshake > start) fail("idle: AXI traffic with video enabled and no valid pixels");
     $display("FIGURE idle_start_ns %0.1f", start);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    // inputs moving with no valid pixel and nothing owed on AXI, after the power window
+    u_src.noisy_gaps = 1'b1;
+    u_mem.idle_noise = 1'b1;
+    axi_idle_check = 1'b1;
+    start = $realtime;
+    u_src.idle(4000);
+    axi_idle_check = 1'b0;
+    if (u_mem.last_handshake > start) fail("idle: AXI handshake while the AXI inputs moved with nothing owed");
+    check_status("idle with moving inputs");
+
+    // first pixels and row transfers after the stretch
+    frames(1, 128, 16, 64, 0, 200);
+    u_src.noisy_gaps = 1'b0;
+    u_mem.idle_noise = 1'b0;
     finish_scenario("idle");
   endtask
 
@@ -761,6 +782,22 @@
       end
     end
     reg_write(top_reg(REG_RD_STRIPE), 32'd0);
+
+    // Single beats with idle cycles between them. A reply or write equal to the word that the port holds
+    // shows no missing load, so each is followed by one that differs.
+    for (int s = 0; s < 4; s++) begin
+      reg_write(top_reg(REG_RD_STRIPE), 32'(s));
+      reg_write(part_reg(int'(PREG_TOL)), {20'd0, second.tol});
+      reg_write(part_reg(int'(PREG_TOL)), {20'd0, second.tol});
+      reg_read(part_reg(int'(PREG_TOL)), data);
+      reg_read(part_reg(int'(PREG_TOL)), data);
+      reg_read(part_reg(int'(PREG_THRESH)), data);
+      reg_write(part_reg(int'(PREG_TOL)), {20'd0, second.tol ^ 12'(s + 1)});
+      reg_read(part_reg(int'(PREG_TOL)), data);
+      reg_write(part_reg(int'(PREG_TOL)), {20'd0, second.tol});
+      reg_read(part_reg(int'(PREG_TOL)), data);
+    end
+    reg_write(top_reg(REG_RD_STRIPE), 32'd0);
     commit("video stopped");
     coeff = second;
     u_sb.init_map(r, 1);
@@ -953,4 +990,169 @@
         end
       end
     end
+  endtask
+
+  // CLOCK GATING
+  task automatic wait_line_start(int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge clk_pix);
+      if (vi_valid[0] && vi_sol[0]) seen++;
+    end
+  endtask
+
+  task automatic test_gating();
+    raster_t r;
+    logic [31:0] data;
+    realtime line_start;
+    realtime delay;
+    int requests;
+    coeff_t second;
+    int ids [4];
+    int order [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    bit pixel;
+    watchdog_ns = 800000.0;
+    r = make_raster(64, 8, 40'h00_0e00_0000);
+    // a small TOL keeps the sof pixel's result apart under the sets before and after the commit below
+    second = random_coeff();
+    second.tol = 12'd16;
+    bring_up(r, second, 1, 1'b1);
+
+    // gap cycles with random data and flags: after column 0 and before column 3 of each cell, after every
+    // pixel, and at random
+    u_src.noisy_gaps = 1'b1;
+    u_src.gap_mode = 1;
+    frames(1, 64, 8, 100, 20, 300);
+    // A commit waits across gap cycles that carry sof, which must not apply it.
+    u_src.fixed_first = 1'b1;
+    u_src.gap_mode = 2;
+    u_src.queue_frames(3, 64, 8, 100, 0, 300);
+    wait_pixel_cycles(400);
+    second = shifted_white(coeff, 41);
+    for (int i = 0; i < 3; i++) reg_write(part_reg(int'(PREG_CR) + i), {20'd0, second.c[i]});
+    reg_write(top_reg(REG_CTRL), 32'd3);
+    u_src.wait_done();
+    wait_commit_clear("commit across gaps with sof");
+    coeff = second;
+    u_src.fixed_first = 1'b0;
+    u_src.gap_mode = 0;
+    frames(1, 64, 8, 100, 40, 300);
+
+    // a long idle stretch with the AXI inputs moving, then back-to-back pixels and the first commands
+    wait_streaming_idle("gating, before the idle stretch");
+    u_mem.idle_noise = 1'b1;
+    axi_idle_check = 1'b1;
+    u_src.idle(3000);
+    axi_idle_check = 1'b0;
+    frames(1, 64, 8, 100, 0, 300);
+    u_mem.idle_noise = 1'b0;
+    finish_scenario("gaps and an idle stretch with moving inputs");
+    u_src.noisy_gaps = 1'b0;
+
+    // The memory latencies are swept so that the last R beat or B response of a row lands in a different
+    // clk_fab cycle against the next command each time.
+    light_checks = 1'b1;
+    bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
+    for (int i = 0; i < 12; i++) begin
+      u_mem.r_latency = 1 + i;
+      u_mem.b_latency = 12 - i;
+      frames(1, 64, 8, 100 + i, 0, 300);
+    end
+    u_mem.r_latency = 24;
+    u_mem.b_latency = 12;
+    finish_scenario("commands swept against the end of the last transfer");
+
+    // each reset alone with the master idle and its clock gate shut
+    for (int kind = 0; kind < 3; kind++) begin
+      bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
+      u_src.idle(300);
+      axi_idle_check = 1'b1;
+      pulse_reset(kind == 0, kind == 1, kind == 2);
+      reg_read(top_reg(REG_ID), data);
+      axi_idle_check = 1'b0;
+      if (data != ID_VALUE) fail($sformatf("ID reads %h after a %s reset with the master idle", data, reset_name(kind)));
+      bring_up(r, (kind == 0) ? '0 : coeff, 1, kind == 0, 1'b1, 1'b0);
+      frames(1, 64, 8, 48, 0, 100);
+      finish_scenario($sformatf("%s reset with the master idle", reset_name(kind)));
+    end
+
+    // all three resets in mid-traffic, released in each order, with an access raised at each release
+    foreach (order[i]) begin
+      bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
+      start_background(64, 8);
+      wait_pixel_cycles(500 + 61 * i);
+      u_sb.loosen();
+      u_sb.pixel_reset();
+      u_host.pixel_reset_start = $realtime;
+      rst_pix_n = 1'b0;
+      rst_fab_n = 1'b0;
+      rst_reg_n = 1'b0;
+      #40.0;
+      u_host.pixel_in_reset = 1'b1;
+      #(RESET_NS - 40.0);
+      for (int j = 0; j < 3; j++) begin
+        case (order[i][j])
+          0: begin
+            rst_pix_n = 1'b1;
+            u_host.pixel_in_reset = 1'b0;
+          end
+          1: rst_fab_n = 1'b1;
+          default: rst_reg_n = 1'b1;
+        endcase
+        ids[j] = queue_access(1'b0, top_reg(REG_ID), 32'd0);
+        if (j < 2) #(23.0 + 9.0 * j);
+      end
+      ids[3] = queue_access(1'b1, top_reg(REG_RD_STRIPE), 32'd2);
+      reg_read(top_reg(REG_RD_STRIPE), data);
+      if (data != 32'd2) fail($sformatf("RD_STRIPE reads %h after the resets, expected 2", data));
+      for (int j = 0; j < 3; j++) begin
+        wait_access(ids[j], data);
+        if (data != ID_VALUE) begin
+          fail($sformatf("ID read raised at release %0d of order %0d%0d%0d returns %h", j, order[i][0], order[i][1],
+                         order[i][2], data));
+        end
+      end
+      wait_access(ids[3], data);
+      stop_background();
+      bring_up(r, '0, 1, 1'b1, 1'b1, 1'b0);
+      frames(1, 64, 8, 48, 0, 100);
+      finish_scenario($sformatf("all resets released in order %s, %s, %s", reset_name(order[i][0]),
+                                reset_name(order[i][1]), reset_name(order[i][2])));
+      if (error_count > 0) return;
+    end
+
+    // The first request after the row-1 swap is timed once. Resets then start 0 to 5 clk_fab cycles before it,
+    // while its command crosses, each one clk_fab cycle longer than the last.
+    bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
+    u_src.queue_frames(1, 64, 8, 48, 0, 100);
+    wait_line_start(5);
+    line_start = $realtime;
+    requests = u_mem.ar_count + u_mem.aw_count;
+    while (u_mem.ar_count + u_mem.aw_count == requests && $realtime < line_start + 2000.0) @(posedge clk_fab);
+    delay = $realtime - line_start;
+    if (delay >= 2000.0) fail("no AXI request within 2 us of the row-1 swap");
+    $display("FIGURE request_delay_ns %0.3f", delay);
+    u_src.wait_done();
+    finish_scenario("first request after the row-1 swap");
+    for (int k = 0; k < 12; k++) begin
+      pixel = (k >= 6);
+      scenario = $sformatf("%s reset %0d clk_fab cycles before the first request of a row, ", reset_name(pixel ? 0 : 1),
+                           k % 6);
+      bring_up(r, coeff, 1, 1'b0, 1'b0, 1'b0);
+      u_src.queue_frames(1, 64, 8, 48, 0, 100);
+      wait_line_start(5);
+      #(delay - 1.25 * (k % 6 + 1));
+      pulse_reset(pixel, !pixel, 1'b0, RESET_NS + 1.25 * (k % 6));
+      reg_read(top_reg(REG_ID), data);
+      if (data != ID_VALUE) fail($sformatf("%sID reads %h after the reset", scenario, data));
+      u_src.wait_done();
+      bring_up(r, pixel ? '0 : coeff, 1, pixel, 1'b1, 1'b0);
+      frames(1, 64, 8, 48, 0, 100);
+      finish_scenario($sformatf("%s reset %0d clk_fab cycles before the first request of a row", reset_name(pixel ? 0 : 1),
+                                k % 6));
+      if (error_count > 0) return;
+    end
+    scenario = "";
+    light_checks = 1'b0;
   endtask
