@@ -149,7 +149,7 @@ make all three.
 Threshold voltage recovery trial
 --------------------------------
 
-``flow/common/vt_recovery.tcl`` swaps LVT and SLVT cells to their RVT twin in place wherever the setup slack
+A trial script (not kept in the flow, see the end of this section) swaps LVT and SLVT cells to their RVT twin in place wherever the setup slack
 through the cell stays above ``SCL_VT_RECOVERY_MARGIN`` (20 ps by default) and hold and slew stay met. It runs
 in passes from the largest slack down (``SCL_VT_RECOVERY_STEPS``, 200 ps to 0 ps over the margin), times the
 design again after each pass, undoes a swap that broke timing and leaves that cell alone from then on. A pass
@@ -202,7 +202,11 @@ peak of 1.6 GB. Most of the time is the full timing update after each set of swa
 What was not run
 ----------------
 
-- The fixes in the savings table were not made. Their savings are estimates from the tables above.
+- The first three fixes in the savings table were later made in the RTL (input stage, stripe-port and
+  channel-stage data registers, clk_fab root gate) and tested by the bench, but no layout or power run has been
+  made with them, so their savings are still the estimates from the tables above.
+- The recovery script is not part of the flow: at 0.1 mW of leakage in the whole block's idle power it cannot
+  move the idle share, and its trial script was not kept.
 - The trial database went through no router, DRC, LVS or sign-off run. Timing came from the flow's own session
   (SS and FF Liberty files, the SDC without sign-off's mode settings) with sign-off's SS extraction at both
   corners, since sign-off's SS and FF SPEF files of ``p8`` are the same file.
