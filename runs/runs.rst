@@ -262,3 +262,25 @@ run decided something.
      - 3 or 4 from pass 7 to pass 17 (6 threads)
      - 254 cells changed
      - third-pass
+   * - p9
+     - scl_stripe
+     - 134e9b0
+     - global route from the floorplan (taller core, M5 at 2.7 um, new tree); stopped in detailed route
+     - +21.2 (after the repair at global route, SS)
+     - 0
+     - +30.0 (repair margin)
+     - 0
+     - --
+     - --
+     - fourth-pass
+   * - p9a
+     - scl_stripe
+     - af1f268
+     - GDS from p9's tree with new global-route layer adjustments; whole sign-off run
+     - -20.5 (sign-off, SS, one endpoint)
+     - -20.5
+     - +21.3 (sign-off, FF)
+     - 0
+     - 0 after 6 passes (131 min, 8 threads, loaded machine)
+     - 5,543 (40,705 placed cells)
+     - fourth-pass
