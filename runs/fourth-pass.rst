@@ -285,3 +285,19 @@ clock-pin buffers, which judge the slew at SS, are turned off for it. A first at
 buffers on clock nets for 33 pins between 60 and 77 ps at SS. The round was started and had not finished when
 this record was written, so its figures are not here, nor is a sign-off of its result or of the IR drop on the
 denser M5 grid. The top was not run again against ``p9a``.
+
+Stage margins
+-------------
+
+``check_stage_margin.py --level scl_stripe`` on ``p9a`` fails: the one endpoint that misses sign-off met the
+margin of every stage before it. The flow's endpoint reports of ``p9`` (floorplan, placement, tree, which ``p9a``
+shares) and of ``p8``'s synthesis were copied beside ``p9a``'s own, since the netlist is the same::
+
+    stage-margin: scl_stripe cts: u_ctrl/reply_q[2]$_DFFE_PP_/D 41.8 ps at the stage, -20.5 ps at sign-off
+    stage-margin: scl_stripe grt: u_ctrl/reply_q[2]$_DFFE_PP_/D 24.7 ps at the stage, -20.5 ps at sign-off
+    CHECK stage-margin FAIL 5 0
+
+The path lost 45 ps from global route to sign-off. Two of its nets in ``u_regs`` carry 43 and 27 ps of wire
+delay after extraction, the kind of long, coupled net whose capacitance the global-route estimate reads low
+(*RC correlation at global route*). Either the global-route and tree margins rise, or the estimate improves;
+neither was done in this pass.

@@ -9,17 +9,21 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 
 ![placed top level, run t8: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
-**Status: not signed off.** The RTL is frozen (commit 884737c) and passes the bench, coverage and mutant checks
-of `signoff` at both levels. Both levels are routed to GDS and have had whole `signoff` runs. The partition
-(run p8) ends SIGNOFF OPEN: setup (+7.7 ps), hold at every corner, DRC, LVS, equivalence, gate-level simulation,
-power and routing pass, and only IR drop (0.53% against its 0.4% share) and clock slew on 13 pins stay open. The
-top (run t8, placed against the p8 views, with an adopted ECO round, t8-eco) ends SIGNOFF OPEN: setup (+12.4 ps
-at SS), hold at every corner (+0.4 ps at FF), electrical, crossings, macros, DRC, LVS, equivalence, gate-level
-simulation and mutants pass; IR drop (VDD 1.80%, VSS 1.98% against its 1.6% share), clock slew (61.1 ps at TT on
-2 pins against 60) and levels (the partition is not signed off) stay open. The ECO round repairs a routed level
-and routes it again in full (`make top-eco`, `stripe-eco`); on the partition its trial was stopped by its
-time-out with 3 router violations and is not adopted. Of the project's own checks, pixel skew through the
-hierarchy, idle power, summed IR drop and RC correlation fail.
+**Status: not signed off.** The layouts below come from the RTL frozen at commit 884737c, which passes the bench,
+coverage and mutant checks of `signoff` at both levels. Since then the RTL has changed for idle power (the input
+stage and the stripe-port and channel-stage data registers load only with valid data, and clk_fab has a root
+gate, with a bench run `gating` for them); its function sign-off passes at both levels, but it has not been laid
+out yet. The partition (run p9a: taller core, denser M5 grid, a clock tree built for the 60 ps clock-pin slew)
+is routed with no violation and had a whole `signoff` run: clock slew (46.2 ps at TT), port skew, hold, DRC,
+LVS, equivalence, gate-level simulation, power and the die-area goal pass; setup misses by 20.5 ps on one
+endpoint, and the tree cells' supply pins were left on no net, so the grid and IR checks fail (both fixed in the
+flow, and an ECO round repairs the layout). The top (run t8, placed against the earlier p8 views, with an
+adopted ECO round, t8-eco) ends SIGNOFF OPEN: setup (+12.4 ps at SS), hold at every corner, electrical,
+crossings, macros, DRC, LVS, equivalence, gate-level simulation and mutants pass; IR drop (VDD 1.80%, VSS 1.98%
+against its 1.6% share), clock slew (61.1 ps at TT on 2 pins) and levels stay open. Its grid now has M7 and M8
+at 5.4 um, which took the drop to 1.17% and 1.12% on the t8-eco database, and its tree keeps its cells from
+the resizer; neither is in a routed top yet. Of the project's own checks, pixel skew through the hierarchy,
+idle power, summed IR drop and RC correlation fail on the last full pair of layouts (t8-eco with p8).
 
 ## Targets and results
 
@@ -30,21 +34,23 @@ give the reports behind them. RTL freeze is at commit 884737c.
 |---|---|---|---|
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
-| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +7.7 ps at sign-off, positive at every corner | run p8 (a914290) |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | -20.5 ps at sign-off on 1 of 12,023 endpoints (fails; run p8: +7.7 ps) | run p9a (af1f268) |
 | setup at SS, top | 0 ps | +12.4 ps at sign-off after the ECO round (routed t8: -33.1 ps in the flow's report) | run t8-eco (c892e7b) |
 | hold at SS and FF, top | 0 ps | passes at every corner, worst +0.4 ps at FF | run t8-eco (c892e7b) |
-| hold at SS and FF, partition | 0 ps | passes at every corner, worst +20.3 ps (run p7: -21.9 ps at FF) | run p8 (a914290) |
+| hold at SS and FF, partition | 0 ps | passes at every corner, worst +21.3 ps at FF | run p9a (af1f268) |
+| clock-pin slew at TT, partition | 60 ps (sign-off) | 46.2 ps, no pin over (run p8: 134.9 ps on 13 pins) | run p9a (af1f268) |
 | pixel-domain skew through the hierarchy | 100 ps | 230.7 ps at SS (fails), from a top channel register at 455.5 ps to a partition bank SRAM clock at 686.2 ps | check-skew on runs t8-eco and p8 |
 | flat timing of both levels | 0 ps | setup +7.7 ps at SS, hold +0.4 ps at FF, in both modes | check-flat-timing on runs t8-eco and p8 |
-| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 41.0 ps at SS over 176 port registers | run p8 (a914290) |
+| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 41.9 ps at SS over 176 port registers | run p9a (af1f268) |
 | port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 44.5 ps at SS over 10 port registers | run t8-eco (c892e7b) |
 | idle standard-cell power | at most 15% of full load | 11.64 of 47.43 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t8-eco and p8 |
 | SLVT share | at most 25% of cells | 0.8% of all cells | check-slvt on runs p8, t8-eco |
-| utilization, partition (cells and taps over core outside the macros) | at least 53% | 60.4% at sign-off | check-utilization on run p8 |
+| utilization, partition (cells and taps over core outside the macros) | at least 53% | 56.5% (run p8: 60.4%) | check-utilization on run p9a (af1f268) |
+| partition die area | goal at most 13,930 um2 | 13,261 um2 (71.388 x 185.76 um) | run p9a (af1f268) |
 | top channels | at most 12 um | 10.8 um | check-channels on run t8-eco |
 | static IR drop, both levels added | 2% a rail | VDD 1.795% + 0.491% = 2.29%, VSS 1.976% + 0.533% = 2.51% (fails), worst inside partitions 1 and 2 halfway between bump rows | check-ir-drop on runs t8-eco and p8 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | partition: 12.1% median, 36.0% at p90 over 3,098 nets; top: 11.5% and 38.9% over 2,353 nets (fails). The error is per net: the signed medians of -1.5% and +0.5% leave no bias for a layer fit to remove | `make techsetup-rc-check` on runs p8 and t8 (routed, before the ECO round) |
-| stage margins hold at sign-off | no endpoint | none at either level | check-stage-margin on runs p8, t8-eco |
+| stage margins hold at sign-off | no endpoint | 1 in the partition (fails): u_ctrl/reply_q[2] met 20 ps at global route and missed sign-off by 20.5 ps (runs p8 and t8-eco: none) | check-stage-margin on run p9a (af1f268) |
 | partition size | about 24,000 cells (estimate) | 29,520 synthesized, 27,676 at sign-off with buffers and ties aside (41,307 instances with hold buffers, taps and tree) | runs s5 (c9cb904), p8 (a914290) |
 | top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,987 placed cells) | run t8-eco (c892e7b) |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.90%, partition 99.75% / 98.75% | function sign-off with the bench of 8af7d8f |
