@@ -19,9 +19,10 @@ The architecture was reviewed before any RTL was written, by working concrete ca
 recomputing its budgets. The first review found nine serious faults and eight minor ones. A second
 review of the corrected architecture found six more faults, and one more came up while the
 specification was written. The Murphi models of row streaming and of the counter loop then gave
-eight counterexamples, the synthesis and layout runs four more findings, and the RTL itself one
-more. Every fix is part of *SCL specification* and *SCL ports and
-registers*. The rows describe the RTL as frozen at commit 884737c. Where it does not follow a fix,
+eight counterexamples, and the synthesis and layout runs and the RTL itself gave the later
+findings. Every fix is part of *SCL specification* and *SCL ports and
+registers*. The rows describe the RTL as frozen at commit 884737c, with the idle-power changes made after it
+(row 43). Where it does not follow a fix,
 the row says so and the specification lists it under Open points.
 
 Each row gives the failing case, its severity, the fix and what covers it. Bench runs are named
@@ -114,8 +115,8 @@ Synthesis and layout
    39, "The tree hook moved the registers that start a root gate's enable onto the gate's own output. Behind its own gate such a register holds its state while the gate is off, so cfg_en_q and stream_en_q changed function.", serious, "The hook leaves them on their clock (commit 69186a9); the regional tree no longer needs the move.", "sign-off equiv and rtl at the top, run t5 fails and run t6 repeats"
    40, "The bench drove pixels on the clock edge. In the zero-delay gate-level simulation the final partition netlist's input flops, behind clock gates and swapped to scan flops, took them one edge later than the RTL did, and every run failed.", serious, "Pixels are driven 100 ps after the edge (commit 2a4c94c). Gate-level simulation of the final partition netlist then passed every run.", "sign-off gatesim of the partition, run p7"
    41, "Stacked banks abut, and rd_out[0] lies 0.048 um above a bank's lower edge, so its wire breaks M4 spacing to the bank below (six places).", minor, "Banks of a column stand one 2.16 um grid step apart, which the halos fill (commit 12c8bcf). The router ended at 0 violations after 8 passes (run p8).", "sign-off routing of the partition, runs p7 and p8"
-   42, "Leaf buffers of the clock tree that drive 14 to 29 flops spread wide reach 156 ps of clock slew at TT against 60 ps (32 partition and 30 top clock pins, runs p7 and t6).", minor, "Bounded sink clusters were tried (runs p8 and t7 at the tree stage) and taken out again: they left partition port registers up to 50 ps late of the mean and widened the top's register spread by 36 ps (runs/second-pass.rst). At the top, each staging SRAM clock pin got a buffer of its own (commit 791b443) and the ECO round buffers clock pins over 60 ps at SS (commit 75ccb40): 2 top pins at 61.1 ps remain (run t8-eco). Open: 13 partition pins at up to 134.9 ps (run p8); the partition's ECO round did not finish routing.", "sign-off clocks, runs p7, t6, p8 and t8-eco"
-   43, "Idle standard-cell power of the partition is 1.93 mW of 9.86 mW at full load, 19.6% against 15%; leakage alone is about 1 mW.", serious, "Open.", "sign-off power on the workload and idle runs, run p7"
+   42, "Leaf buffers of the clock tree that drive 14 to 29 flops spread wide reach 156 ps of clock slew at TT against 60 ps (32 partition and 30 top clock pins, runs p7 and t6); in p8 the builder still clustered small gated nets by load alone, up to 174 um across (134.9 ps).", minor, "The partition's tree is built for the limit: leaves of 10 within 20 um, trunk buffers every 20 um with balanced levels, ICGx4 root gates, a buffer of its own for each bank clock pin and no clock wire over 50 um (commits 5f7d57b, 134e9b0). Sign-off clock slew passes at 46.2 ps with no ECO buffer (run p9a). The top keeps 2 pins at 61.1 ps (run t8-eco) and now buffers clock wires over 50 um before its balance, not yet in a routed top.", "sign-off clocks, runs p8, p9a and t8-eco"
+   43, "Idle standard-cell power of the partition is 1.93 mW of 9.86 mW at full load, 19.6% against 15%; leakage alone is about 1 mW (run p7). The breakdown of t8-eco with p8 shows the idle power dynamic (standard-cell leakage is 0.1 mW, the 1 mW is the SRAM models): data toggling into the decomposition while no pixel is valid, channel-stage registers loading every cycle, and the ungated clk_fab tree.", serious, "The input stage and the stripe-port and channel-stage data registers load only with valid data, and clk_fab has a root gate (RTL after 884737c), tested by the bench run gating; estimated at about 14%. Not yet laid out.", "sign-off power on the workload and idle runs, runs p7 and t8-eco with p8; *Power by level, domain and kind*; bench run gating"
    44, "Repaired to 10 ps of hold after global route, the partition still missed hold by 21.9 ps at FF and the top by 20.7 ps in sign-off, on scan inputs, scan hops between clock branches and port receivers (runs p7, t6).", serious, "Hold is repaired to 30 ps (techsetup margins), and chains cross root clock branches through lockup latches. Sign-off hold passes at every corner of the partition (run p8) and of the top (runs t7 and t8-eco).", "sign-off slack, runs p7, p8 and t8-eco"
    45, "Scan chains cross from one root clock branch to another on plain flop-to-flop hops, whose clocks can arrive tens of ps apart.", serious, "A lockup latch (DLLx1, open while the clock is low) on the launching flop's clock at every such hop, and a strip's flops taken branch by branch: 22 latches in the partition, 17 at the top. Scan shift passes through them.", "check-scan, sign-off structure (latches listed), check_floorplan"
    46, "The scan outputs were driven by the chains' last flops with no port buffer, because stitching comes after the port buffers (partition scan_out[0..7], top scan_out[34..39]).", minor, "The stitch puts a BUFx2 at each scan output pin it drives. Sign-off electrical passes at the partition (run p8) and the top (run t8-eco).", "sign-off electrical, runs p8 and t8-eco"
@@ -123,6 +124,14 @@ Synthesis and layout
    48, "A chain crossed clock branches right after the first stage of u_cmd_fifo's write-pointer synchronizer, so its lockup latch loaded that stage, and sign-off crossings failed (run t7).", serious, "The stitch swaps such a stage with the flop before it on its own branch (commit 57b9618). Sign-off crossings passes on the top placed again (run t8-eco).", "sign-off crossings, runs t7 and t8-eco"
    49, "The top's stream-sequencer paths into job_next_q had 21 to 29 ps of setup slack at global route and lost 40 to 50 ps in detailed routing, so 19 endpoints miss setup by up to 28.0 ps (run t7).", serious, "The ECO round now routes the whole level again along its global routes and repairs to 30 ps (commits 75ccb40, c892e7b). On t8 it took setup from -33.1 ps to +12.4 ps at sign-off, and its router reached 0 violations; the stage-margin check passes (run t8-eco).", "sign-off slack, check-stage-margin, runs t7 and t8-eco"
    50, "The staging SRAMs' clock pins (25 fF each) hung on the nearest leaf of their clock, up to 102.5 um from its driver, came 75 to 150 ps after that leaf's registers at FF; hold at the SRAMs started at -111.6 ps and the tree step stopped at the resizer's buffer limit (first t8 tree).", serious, "Each SRAM clock pin gets a buffer beside it, fed in front of the leaf's driver, and a hold repair stopped at the buffer limit hands the rest to the later repairs (commit 791b443). The tree step completed, and sign-off hold passes (run t8-eco).", "top tree, run t8; sign-off slack, run t8-eco"
+   51, "The partition's rails reach M5 only through single-cut via stacks at the 5.4 um M5 pitch, and a clock leaf buffer between the bank columns drew 50 uA through one stack, 3.44 mV of drop against the partition's 2.8 mV share (run p8).", serious, "M5 at a 2.7 um pitch (commit 5f7d57b). The drop of the denser grid has not been judged yet: sign-off could not count the tree cells' current in run p9a (row 56).", "sign-off ir, runs p8 and p9a"
+   52, "Sign-off feeds each partition's current into its M6 pins at one point, and at a 10.8 um M7 pitch half of the top's drop (6.2 of 12.7 mV) ran along those pins to the nearest M7 strap (run t8-eco, VDD 1.795%, VSS 1.976% against 1.6%).", serious, "M7 and M8 at 5.4 um (commit 1752b8c): 1.17% and 1.12% on the t8-eco database with sign-off's model. Not yet in a routed top.", "*Top power grid*, trial on the t8-eco database"
+   53, "The setup repair after the top's tree swapped 12 trunk and delay buffers of clk_pix to SLVT, and the 432 north-channel registers came 132 ps early at SS: the largest part of the 230.7 ps skew through the hierarchy (runs t8-eco with p8).", serious, "Every tree buffer is kept from the resizer after the tree, at the top and in the partition, and partitions are fed at the top's mean less their own mean insertion from the views (commits dbc8cf0, 134e9b0). Not yet in a routed top.", "*Skew through the hierarchy*; check-skew on the next top"
+   54, "The builder balances each gated net of the partition on its own, and its registers spread over 141 ps at SS, with the banks 54 ps after their gate's registers (run p8).", serious, "A gate and leaf balance to the 90% arrival in the partition's tree step (commit 134e9b0): 126.5 ps of spread in sign-off (run p9a), with the banks still 14 to 36 ps after the mean, since the balance only delays.", "sign-off clocks, run p9a; check-skew on the next pair"
+   55, "The partition's Liberty views read 13.9 ps of setup at SS and 39 ps of hold at FF better than flat timing at its boundary, since their checks carry no derate and the port budgets count from another mean (runs t8-eco and p8).", minor, "The integration notes tell the chip's timing to derate the views' checks and keep a hold margin at the partition inputs; flat timing stays the project's check.", "*Hand-off views read back*"
+   56, "Tree cells kept from the resizer (dont-touch) are skipped by global_connect, and 1,554 of them were left with their supply pins on no net: sign-off's grid check failed and its IR check could not count their current (run p9a).", serious, "The tree step ties supplies before it sets the flag, and the ECO round lifts the flag while it ties them (commits 95fa8fc, 283b2aa). Not yet in a routed partition.", "sign-off grid and ir, run p9a"
+   57, "An endpoint that met the global-route margin by 4.7 ps lost 45 ps to sign-off on a register-read path with long coupled nets, and the balance had delayed its launch by 49 ps (u_ctrl/reply_q[2], -20.5 ps, run p9a).", serious, "Open: the margin table or the global-route estimate must change, and the round on p9a repairs the endpoint itself.", "check-stage-margin and sign-off slack, run p9a"
+   58, "The partition's ECO round judged clock-pin slew at SS (60 ps), where sign-off judges 60 ps at TT, and put 11 buffers on clock nets for pins that pass at TT (run p9a); its full reroute of p8 stayed at 3 M2 spacing violations until its 3-hour time-out.", minor, "A round on a layout that needs nothing leaves it as it is, and the partition's round runs with the clock-pin buffers off and reroutes only changed nets (commit 3498cc7 and the p9a round).", "ECO rounds p8-eco and on p9a"
 
 RTL
 ===
@@ -151,4 +160,5 @@ Runs
    |axi_error|, "Slow and throttled memory, read and write error responses, starved reads with underruns, an early sof after an underrun."
    |ports|, "First frame after enable, register traffic with video stopped and between row transfers, read replies meeting writeback beats, writes of all ones to every kind of register address with video stopped."
    |model|, "Cases written by the reference model (basic, sat, wide), checked pixel by pixel and against the DRAM map."
+   ``gating``, "Gaps with moving data and flags inside cells and lines, a commit waiting across gaps, long idle with moving AXI inputs then traffic, memory latencies swept, each reset alone while idle, all resets in mid-traffic released in each order, and resets swept across a command crossing into clk_fab."
    |murphi|, "Murphi models of the row-streaming protocol and of the counter loop, five bounded configurations."
