@@ -53,10 +53,10 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | stage margins hold at sign-off | no endpoint | 1 in the partition (fails): u_ctrl/reply_q[2] met 20 ps at global route and missed sign-off by 20.5 ps (runs p8 and t8-eco: none) | check-stage-margin on run p9a (af1f268) |
 | partition size | about 24,000 cells (estimate) | 29,520 synthesized, 27,676 at sign-off with buffers and ties aside (41,307 instances with hold buffers, taps and tree) | runs s5 (c9cb904), p8 (a914290) |
 | top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,987 placed cells) | run t8-eco (c892e7b) |
-| bench coverage, lines and branches | 90% | top 99.64% / 98.90%, partition 99.75% / 98.75% | function sign-off with the bench of 8af7d8f |
-| no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 884737c |
+| bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | function sign-off of the RTL and bench of 96b2fc7 |
+| no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 0ae82a4 |
 | scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, through 22 and 17 lockup latches | check-scan on the final netlists of p8 and t8-eco |
-| mutants caught | 26 of 30, 14 of 20 control | top 28 and 18, partition 26 and 18 | function sign-off with the bench of 8af7d8f |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 26 and 18 | function sign-off of the RTL and bench of 96b2fc7 |
 
 The size plan is the measured synthesis: 29,520 cells for the partition at `SEGMENTS` = 4 and 16,355 for the
 top (sign-off of runs p8 and t8-eco), above the first estimates of 24,000 and 13,000 for the causes given in the
