@@ -27,6 +27,7 @@ sign-off limits hold the die to at most 70,600 um2 and the partition to 13,930 u
 
    "die of ``scl_top``", "322.272 x 201.420 um (64,912 um2)", t8-eco
    "outline of ``scl_stripe``", "71.388 x 177.660 um (12,683 um2)", p8
+   "outline of ``scl_stripe``, taller core", "71.388 x 185.760 um (13,261 um2); no top has been built with it yet", p9a
    "partition origins", "x = 0.864, 73.872, 146.880 and 219.888 um, y = 11.880 um", t8-eco
    "channels, south and north", "10.80 um each (40 rows)", t8-eco
    "top strip at the east edge", "30.1 um wide", t8-eco
@@ -342,22 +343,23 @@ checksum.
 Open items
 ==========
 
-The block is not signed off. The items below are open on runs t8-eco and p8, each with its
-figure.
+The block is not signed off. The items below are open on runs t8-eco and p9a (p8 where p9a
+gave no figure), each with its figure.
 
 .. csv-table::
    :header: "Item", "Figure", "Limit"
    :widths: 26, 52, 22
 
    "clock slew, top", "61.1 ps at TT on 2 of 3,580 clock pins (``u_rst_pix/rst``)", 60 ps
-   "clock slew, partition", "134.9 ps at TT on 13 of 5,697 clock pins, leaf buffers that drive wide clusters", 60 ps
+   "setup, partition", "-20.5 ps at SS on one register-read endpoint (p9a)", 0 ps
+   "supply connection, partition", "1,554 tree cells with their supply pins on no net in the database (p9a); the GDS has the rails", none
    "IR drop, top", "VDD 1.795%, VSS 1.976%", 1.6%
-   "IR drop, partition", "VDD 0.491%, VSS 0.533%", 0.4%
+   "IR drop, partition", "not judged on p9a (its tree cells are off their nets); VDD 0.491%, VSS 0.533% on p8, before the M5 pitch was halved", 0.4%
    "IR drop, both levels added", "VDD 2.29%, VSS 2.51%", 2%
    "pixel-domain skew through the hierarchy", "230.7 ps at SS, from a top channel register at 455.5 ps to partition 3's bank 0 SRAM clock at 686.2 ps", 100 ps
    "idle standard-cell power", "11.64 of 47.43 mW at TT, 24.5%", 15% of full load
    "RC correlation, nets over 20 um", "partition 12.1% median and 36.0% at p90 (p8), top 11.5% and 38.9% (t8 as routed)", "5% and 15%"
    "levels", "the partition has not passed a whole sign-off run", every level
 
-Setup (+12.4 ps at SS in the top, +7.7 ps in the partition), hold at every corner, the port
-registers' skew, DRC, LVS, equivalence and the crossing check pass on these runs.
+Setup in the top (+12.4 ps at SS), hold at every corner, the partition's clock slew (46.2 ps at
+TT), the port registers' skew, DRC, LVS, equivalence and the crossing check pass on these runs.
