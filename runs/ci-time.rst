@@ -203,3 +203,13 @@ What failed and what was not measured
   well before the top's bench, so the wall time of ``ci2`` stands.
 - No run used the CI machine's core counts, so the 16.5 minutes are an estimate.
 - The machine was shared throughout, and ``ci2``'s four CPUs were not reserved for it.
+
+Run ci3
+-------
+
+``make ci`` in a clean clone of commit f12cb1a (the idle-power RTL, its bench run ``gating`` and the floorplan
+check's placement target), with no CPU limit, while an eight-thread ECO round ran on the same machine: 17 min
+43 s wall, 118 min of user time. Every piece passed: the model tests, both benches with coverage and mutants,
+the four-state check and the self-tests, the partition through global placement with its floorplan check
+(``check_floorplan: 15 passed, 0 failed``, 46.2% against 42.9 +- 5 points) and early sign-off, and the top's
+early sign-off.
