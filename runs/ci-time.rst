@@ -211,5 +211,5 @@ Run ci3
 check's placement target), with no CPU limit, while an eight-thread ECO round ran on the same machine: 17 min
 43 s wall, 118 min of user time. Every piece passed: the model tests, both benches with coverage and mutants,
 the four-state check and the self-tests, the partition through global placement with its floorplan check
-(``check_floorplan: 15 passed, 0 failed``, 46.2% against 42.9 +- 5 points) and early sign-off, and the top's
+(``check_floorplan: 15 passed, 0 failed``, 46.1% against 42.9 +- 5 points) and early sign-off, and the top's
 early sign-off.
