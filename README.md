@@ -17,7 +17,7 @@ out yet. The partition (run p9a: taller core, denser M5 grid, a clock tree built
 is routed with no violation and had a whole `signoff` run: clock slew (46.2 ps at TT), port skew, hold, DRC,
 LVS, equivalence, gate-level simulation, power and the die-area goal pass; setup misses by 20.5 ps on one
 endpoint, and the tree cells' supply pins were left on no net, so the grid and IR checks fail (both fixed in the
-flow, and an ECO round repairs the layout). The top (run t8, placed against the earlier p8 views, with an
+flow; an ECO round on the layout was started and has not finished). The top (run t8, placed against the earlier p8 views, with an
 adopted ECO round, t8-eco) ends SIGNOFF OPEN: setup (+12.4 ps at SS), hold at every corner, electrical,
 crossings, macros, DRC, LVS, equivalence, gate-level simulation and mutants pass; IR drop (VDD 1.80%, VSS 1.98%
 against its 1.6% share), clock slew (61.1 ps at TT on 2 pins) and levels stay open. Its grid now has M7 and M8
