@@ -44,7 +44,7 @@ give the reports behind them. RTL freeze is at commit 884737c.
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 41.9 ps at SS over 176 port registers | run p9a (af1f268) |
 | port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 44.5 ps at SS over 10 port registers | run t8-eco (c892e7b) |
 | idle standard-cell power | at most 15% of full load | 11.64 of 47.43 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t8-eco and p8 |
-| SLVT share | at most 25% of cells | 0.8% of all cells | check-slvt on runs p8, t8-eco |
+| SLVT share | at most 25% of cells | 0.6% of all cells | check-slvt on runs p9a (af1f268), t8-eco |
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 56.5% (run p8: 60.4%) | check-utilization on run p9a (af1f268) |
 | partition die area | goal at most 13,930 um2 | 13,261 um2 (71.388 x 185.76 um) | run p9a (af1f268) |
 | top channels | at most 12 um | 10.8 um | check-channels on run t8-eco |
