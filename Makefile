@@ -72,19 +72,34 @@ ci-top-early: techsetup
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, then the sign-off command and the project's own checks. An ECO
-# round that is not adopted leaves the routed layout as the level's final one. Each sign-off step runs even when
-# an earlier one fails, and the target fails if any did.
+# round that is not adopted leaves the routed layout as the level's final one. The partition's sign-off runs
+# beside the top's flow, which needs only the partition's views; the top's sign-off waits for it, since its
+# levels check reads the partition's report. Each sign-off step runs even when an earlier one fails, and the
+# target fails if any did. Thread counts are pinned, so that a run repeats: the partition's detailed route has
+# the machine to itself (SIGNOFF_STRIPE_ROUTE_CORES), the top's flow shares it with the partition's sign-off.
+# SIGNOFF_FLAGS=--release applies the release bars in the same runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STRIPE_ROUTE_CORES ?= 12
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_STRIPE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+
 signoff:
-	$(MAKE) stripe-final
+	$(MAKE) stripe-final STRIPE_ROUTE_CORES=$(SIGNOFF_STRIPE_ROUTE_CORES)
 	if $(call eco_needed,$(STRIPE_RESULTS)); then $(MAKE) stripe-eco || echo "signoff: the partition's ECO round was not adopted"; fi
-	$(MAKE) stripe-views top-final
-	if $(call eco_needed,$(TOP_RESULTS)); then $(MAKE) top-eco || echo "signoff: the top's ECO round was not adopted"; fi
-	$(MAKE) top-views top-sources-check
+	$(MAKE) stripe-views
+	mkdir -p build/signoff
 	status=0; \
-	$(SIGNOFF) run signoff/scl_stripe.toml -j 8 || status=1; \
-	$(SIGNOFF) run signoff/scl_top.toml -j 8 || status=1; \
+	( $(SIGNOFF) run signoff/scl_stripe.toml -j $(SIGNOFF_STRIPE_JOBS) $(SIGNOFF_FLAGS) > build/signoff/scl_stripe.log 2>&1 ) & \
+	stripe=$$!; \
+	{ $(MAKE) top-final TOP_CORES=$(SIGNOFF_TOP_CORES) && \
+	  if $(call eco_needed,$(TOP_RESULTS)); then $(MAKE) top-eco || echo "signoff: the top's ECO round was not adopted"; fi && \
+	  $(MAKE) top-views TOP_CORES=$(SIGNOFF_TOP_CORES) && $(MAKE) top-sources-check; } || status=1; \
+	wait $$stripe || status=1; tail -3 build/signoff/scl_stripe.log; \
+	$(SIGNOFF) run signoff/scl_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-idle || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) --no-print-directory view-files || status=1; \
 	exit $$status
 
 signoff-stripe:
