@@ -49,8 +49,13 @@ proc port_register_pins {} {
   foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
     lappend cells [get_cells -quiet -of_objects $pin]
   }
+  # A clock gate whose enable comes from a port is no port register: its clock pin lies above its registers'
+  # tree, and a buffer there delays them all (the data registers that load on valid, 130 ps late in five passes).
   set pins {}
   foreach cell [lsort -unique [concat {*}$cells]] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
     lappend pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
   }
   return $pins

@@ -396,6 +396,8 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $kept tree cells kept from the resizer"
+# global_connect leaves the parasitics stale (EST-0104 in the repair).
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # HOLD REPAIR

@@ -517,6 +517,9 @@ proc top_tree_cells {} {
   }
   return [lsort -unique $cells]
 }
+# global_connect passes over cells kept from the resizer, so the tree cells' supply pins are tied first (the
+# partition's run p9a left 1,554 tree cells on no supply net).
+global_connect
 set ::top_tree_masters {}
 foreach inst [top_tree_cells] {
   $inst setDoNotTouch 1

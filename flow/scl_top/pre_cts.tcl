@@ -197,5 +197,7 @@ foreach inst [$block getInsts] {
 foreach port {clk_fab clk_reg} {
   lappend clock_nets [[[$block findBTerm $port] getNet] getName]
 }
-lappend ::env(CTS_ARGS) -clk_nets $clock_nets
+# One string of names: a list element would keep its braces (names with brackets, such as the channel stages'
+# gates), and the builder splits the string at spaces only (CTS-0056 on run t9).
+lappend ::env(CTS_ARGS) -clk_nets [join $clock_nets " "]
 puts "cts: the builder takes [llength $clock_nets] clock nets"
