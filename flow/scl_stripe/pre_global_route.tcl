@@ -7,3 +7,19 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
+
+# REPAIR AT GLOBAL ROUTE
+# The flow's repair_timing_helper repairs setup and hold in one call, with no bound on the hold repair, which
+# can stall and end the stage at its buffer limit (RSZ-0060; see hold_mend.tcl). This hook replaces it for the
+# stage: the same setup repair, the hold repair bounded at 3% buffers, and a hold cell in front of each endpoint
+# still under the hold margin whose setup slack allows it.
+source $::env(SCL_ROOT)/flow/common/hold_mend.tcl
+proc ::repair_timing_helper {args} {
+  set setup_args [list -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose]
+  if {[info exists ::env(TNS_END_PERCENT)]} {
+    lappend setup_args -repair_tns $::env(TNS_END_PERCENT)
+  }
+  log_cmd repair_timing {*}$setup_args
+  hold_repair_bounded $::env(HOLD_SLACK_MARGIN) 3
+  hold_mend $::env(HOLD_SLACK_MARGIN) [lindex $::env(TECHSETUP_HOLD_CELLS) 0] 40 -global_routing
+}

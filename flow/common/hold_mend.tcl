@@ -1,0 +1,74 @@
+# HOLD MEND
+# The resizer's hold repair can stall on an endpoint: on the partition's tree step of run p10 it stayed at
+# -17.9 ps on one SRAM write-data pin for 6,000 iterations, adding a buffer each, until it stopped at its buffer
+# limit (RSZ-0060). The repair is therefore bounded and caught (hold_repair_bounded), and each endpoint that it
+# leaves under the hold margin gets a hold cell in front of its own pin, one a pass, while the pin's setup slack
+# allows it (hold_mend). Both need the caller's parasitics (estimate_parasitics -placement or -global_routing).
+set ::hold_mend_count 0
+
+proc hold_repair_bounded {margin percent} {
+  if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "hold: the repair stopped at its bound of $percent% buffers"
+  }
+}
+
+proc hold_delay_pin {iterm cell} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set name "hold_mend_[incr ::hold_mend_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+}
+
+# margin: the hold margin in ps; setup_guard: the setup slack in ps that a pin must keep beyond the cell's delay;
+# parasitics: the estimate_parasitics option of the stage.
+proc hold_mend {margin cell setup_guard parasitics} {
+  set added 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics $parasitics
+    # Path ends die with the next timing update (a setup query crashed in get_property): read them all first.
+    set found {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      lappend found [list [get_property $end slack] [get_property $end endpoint]]
+    }
+    set moves {}
+    set moved 0
+    set skipped 0
+    set worst ""
+    foreach entry $found {
+      lassign $entry slack pin
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set setup [get_property $pin slack_max]
+      if {$iterm eq "NULL" || $setup < $setup_guard} {
+        incr skipped
+        continue
+      }
+      lappend moves $iterm
+      incr moved
+    }
+    foreach iterm $moves {
+      hold_delay_pin $iterm $cell
+    }
+    puts [format "hold: mend pass %d: %d endpoints under %s ps (worst %s), %d delayed, %d left for their setup slack" \
+      $pass [llength $found] $margin [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $moved $skipped]
+    incr added $moved
+    if {!$moved} {
+      break
+    }
+  }
+  puts "hold: $added hold cells in front of endpoints"
+}
