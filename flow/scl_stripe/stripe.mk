@@ -38,8 +38,9 @@ STRIPE_MACRO_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/macros.tcl
 STRIPE_PDN_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/pdn.tcl
 STRIPE_PLACE_INPUTS = $(STRIPE_ROOT)/flow/common/scan_stitch.tcl
 STRIPE_DETAIL_PLACE_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_detail_place.tcl
-STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl cts_ports.tcl)
-STRIPE_GRT_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/scl_stripe/,pre_global_route.tcl post_global_route.tcl)
+STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl cts_ports.tcl hold_mend.tcl)
+STRIPE_GRT_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/scl_stripe/,pre_global_route.tcl post_global_route.tcl) \
+  $(STRIPE_ROOT)/flow/common/hold_mend.tcl
 STRIPE_FINAL_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_final_report.tcl
 
 # Remove a stage's database when the content of its inputs has changed since it ran (a stamp beside it).
