@@ -1,9 +1,10 @@
 # HOLD MEND
-# The resizer's hold repair can stall on an endpoint: on the partition's tree step of run p10 it stayed at
-# -17.9 ps on one SRAM write-data pin for 6,000 iterations, adding a buffer each, until it stopped at its buffer
-# limit (RSZ-0060). The repair is therefore bounded and caught (hold_repair_bounded), and each endpoint that it
-# leaves under the hold margin gets a hold cell in front of its own pin, one a pass, while the pin's setup slack
-# allows it (hold_mend). Both need the caller's parasitics (estimate_parasitics -placement or -global_routing).
+# The resizer's hold repair can stall on an endpoint that it cannot mend: on the partition's tree step of run
+# p10 it stayed at -17.9 ps on one SRAM write-data pin for 6,000 iterations, adding a buffer each, until it
+# stopped at its buffer limit (RSZ-0060), and at global route it stayed at -3.3 ps on u_ctrl/reg_write_offset[0]
+# from its first iteration. The repair is therefore bounded and caught (hold_repair_bounded), and each endpoint
+# under a margin gets a hold cell in front of its own pin, one a pass, while the pin's setup slack allows it
+# (hold_mend). Both need the caller's parasitics (estimate_parasitics -placement or -global_routing).
 set ::hold_mend_count 0
 
 proc hold_repair_bounded {margin percent} {
@@ -18,8 +19,16 @@ proc hold_repair_bounded {margin percent} {
 proc hold_delay_pin {iterm cell} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
+  # The count starts again in each stage's session: skip the names that an earlier stage took.
   set name "hold_mend_[incr ::hold_mend_count]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    set name "hold_mend_[incr ::hold_mend_count]"
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "hold: no cell $cell"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block "${name}_net"]
   lassign [$iterm getAvgXY] found x y
   $buffer setLocation $x $y
