@@ -13,7 +13,50 @@ set_global_routing_layer_adjustment M6 0.10
 # can stall and end the stage at its buffer limit (RSZ-0060; see hold_mend.tcl). This hook replaces it for the
 # stage: the same setup repair, a hold cell in front of each endpoint in violation, the hold repair bounded at
 # 3% buffers, and a hold cell in front of each endpoint still under the hold margin whose setup slack allows it.
+# Cells added by hand leave nets without a global route, and the parasitics then fail (EST-0104, run p10): each
+# pass of hold cells here sits between global_route -start_incremental and -end_incremental, with a detailed
+# placement, as the flow does after its repair.
 source $::env(SCL_ROOT)/flow/common/hold_mend.tcl
+proc ::grt_hold_mend {margin cell setup_guard} {
+  set added 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -global_routing
+    set found {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      lappend found [list [get_property $end slack] [get_property $end endpoint]]
+    }
+    set moves {}
+    set skipped 0
+    set worst ""
+    foreach entry $found {
+      lassign $entry slack pin
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [get_property $pin slack_max] < $setup_guard} {
+        incr skipped
+        continue
+      }
+      lappend moves $iterm
+    }
+    puts [format "hold: global-route mend pass %d: %d endpoints under %s ps (worst %s), %d delayed, %d left for\
+      their setup slack" $pass [llength $found] $margin [expr {$worst eq "" ? "none" : [format %.1f $worst]}] \
+      [llength $moves] $skipped]
+    if {![llength $moves]} {
+      break
+    }
+    global_route -start_incremental
+    foreach iterm $moves {
+      hold_delay_pin $iterm $cell
+    }
+    detailed_placement
+    global_route -end_incremental
+    incr added [llength $moves]
+  }
+  puts "hold: $added hold cells in front of endpoints at global route"
+}
 proc ::repair_timing_helper {args} {
   set setup_args [list -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose]
   if {[info exists ::env(TNS_END_PERCENT)]} {
@@ -22,7 +65,8 @@ proc ::repair_timing_helper {args} {
   log_cmd repair_timing {*}$setup_args
   # The endpoints in violation first, on which the repair stalled (run p10), then the repair for the rest.
   set cell [lindex $::env(TECHSETUP_HOLD_CELLS) 0]
-  hold_mend 0 $cell 40 -global_routing
+  grt_hold_mend 0 $cell 40
+  estimate_parasitics -global_routing
   hold_repair_bounded $::env(HOLD_SLACK_MARGIN) 3
-  hold_mend $::env(HOLD_SLACK_MARGIN) $cell 40 -global_routing
+  grt_hold_mend $::env(HOLD_SLACK_MARGIN) $cell 40
 }
