@@ -11,8 +11,8 @@ set_global_routing_layer_adjustment M6 0.10
 # REPAIR AT GLOBAL ROUTE
 # The flow's repair_timing_helper repairs setup and hold in one call, with no bound on the hold repair, which
 # can stall and end the stage at its buffer limit (RSZ-0060; see hold_mend.tcl). This hook replaces it for the
-# stage: the same setup repair, a hold cell in front of each endpoint in violation, the hold repair bounded at
-# 3% buffers, and a hold cell in front of each endpoint still under the hold margin whose setup slack allows it.
+# stage: the same setup repair, then a hold cell in front of each endpoint under the hold margin whose setup
+# slack allows it, in passes, until none is left.
 # Cells added by hand leave nets without a global route, and the parasitics then fail (EST-0104, run p10): each
 # pass of hold cells here sits between global_route -start_incremental and -end_incremental, with a detailed
 # placement, as the flow does after its repair.
@@ -63,10 +63,7 @@ proc ::repair_timing_helper {args} {
     lappend setup_args -repair_tns $::env(TNS_END_PERCENT)
   }
   log_cmd repair_timing {*}$setup_args
-  # The endpoints in violation first, on which the repair stalled (run p10), then the repair for the rest.
-  set cell [lindex $::env(TECHSETUP_HOLD_CELLS) 0]
-  grt_hold_mend 0 $cell 40
-  estimate_parasitics -global_routing
-  hold_repair_bounded $::env(HOLD_SLACK_MARGIN) 3
-  grt_hold_mend $::env(HOLD_SLACK_MARGIN) $cell 40
+  # Hold by hold cells alone: the resizer's hold repair stalled here from its first iteration, and after hold
+  # cells placed by hand it stopped at once on inconsistent parasitics (EST-0104, run p10).
+  grt_hold_mend $::env(HOLD_SLACK_MARGIN) [lindex $::env(TECHSETUP_HOLD_CELLS) 0] 40
 }
