@@ -132,6 +132,10 @@ Synthesis and layout
    56, "Tree cells kept from the resizer (dont-touch) are skipped by global_connect, and 1,554 of them were left with their supply pins on no net: sign-off's grid check failed and its IR check could not count their current (run p9a).", serious, "The tree step ties supplies before it sets the flag, and the ECO round lifts the flag while it ties them (commits 95fa8fc, 283b2aa). Not yet in a routed partition.", "sign-off grid and ir, run p9a"
    57, "An endpoint that met the global-route margin by 4.7 ps lost 45 ps to sign-off on a register-read path with long coupled nets, and the balance had delayed its launch by 49 ps (u_ctrl/reply_q[2], -20.5 ps, run p9a).", serious, "Open: the margin table or the global-route estimate must change, and the round on p9a repairs the endpoint itself.", "check-stage-margin and sign-off slack, run p9a"
    58, "The partition's ECO round judged clock-pin slew at SS (60 ps), where sign-off judges 60 ps at TT, and put 11 buffers on clock nets for pins that pass at TT (run p9a); its full reroute of p8 stayed at 3 M2 spacing violations until its 3-hour time-out.", minor, "A round on a layout that needs nothing leaves it as it is, and the partition's round runs with the clock-pin buffers off and reroutes only changed nets (commit 3498cc7 and the p9a round).", "ECO rounds p8-eco and on p9a"
+   59, "With the idle-power RTL, synthesis puts the input stage's data registers behind clock gates whose enables come from ports. The partition's port-register alignment took those gates for port registers and delayed their clock pins in each pass, taking their registers from +29.1 to +125.9 ps of the mean (first try of run p10).", serious, "Clock gates are left out of the alignment (commit 787876a): the next tree read -7.3 to +29.1 ps with nothing to delay.", "partition tree step, run p10; sign-off clocks on run p10"
+   60, "The top's clock nets with brackets in their names (the channel stages' new clock gates) reached the tree builder as a Tcl list with braces, and the builder stopped (CTS-0056, first try of run t9).", minor, "The names go as one string (commit 787876a); the trees of t9 and of the top in the p10 run were built.", "top tree step, runs t9 and t10"
+   61, "The global_connect that ties the tree cells' supplies before they are kept from the resizer left the parasitics stale, and the setup repair after the tree stopped (EST-0104, first try of run p10).", minor, "Fresh parasitics after it (commit 787876a); the top ties its tree cells too.", "partition tree step, run p10; sign-off grid on runs p10 and t10"
+   62, "The resizer's hold repair stalled on endpoints that it could not mend (an SRAM write-data pin at -17.9 ps after the tree, u_ctrl/reg_write_offset[0] at -3.3 ps at global route) and added thousands of buffers to its limit, which ended the stage (RSZ-0060, run p10).", serious, "After the tree the repair is bounded at 3% buffers and endpoints left in violation get a hold cell in front of their own pin; at global route hold cells alone take every endpoint to the 30 ps margin where setup allows (commits 450816f to 6b56af3). On p10 that was 372 cells after the tree and 7,457 at global route, against 898 buffers in p9.", "partition tree and global-route steps, run p10; sign-off slack on run p10"
 
 RTL
 ===

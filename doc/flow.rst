@@ -50,8 +50,8 @@ and ``BUFx4`` in RVT.
    synthesis, 150
    floorplan, 120
    place, 70
-   cts, 40
-   grt, 20
+   cts, 65
+   grt, 50
    drt, 10
    signoff, 0
    "hold, every stage", 30
@@ -107,7 +107,8 @@ What a block sets itself
    floorplan, "die and core (fixed, or written by a script from the blocks inside), pin placement, macro placement and halos, the scan swap to ``SDFH*`` flops"
    power grid, "``PDN_TCL``: rails, straps, the layers of the supply pins and the macro grids"
    placement, "density, the scan stitch by location (``SCAN_CHAINS``), region groups"
-   clock tree, "the hooks around the builder (macro clock pins, port-register skew, repairs with the set-up's margins and hold cells), with the flow's own repair skipped"
+   clock tree, "the hooks around the builder (macro clock pins, port-register skew, repairs with the set-up's margins and hold cells), with the flow's own repair skipped. ``flow/common/hold_mend.tcl`` bounds the resizer's hold repair and puts a hold cell in front of each endpoint that it leaves: the resizer stalled on endpoints it could not mend in the partition (fifth-pass record)"
+   global route, "the partition's ``pre_global_route.tcl`` sets the layer adjustments and replaces the stage's repair by the setup repair and hold cells in front of endpoints, each pass between incremental global routes"
    routing, "routing layers, slew margin, the detailed router's pass limit and thread count"
    ECO, "``flow/common/eco.mk``: setup margin (30 ps), slew margin (20%), clock-slew threshold and buffer, reroute of the whole level or of changed nets"
    reports, "each stage's hook calls ``write_stage_endpoints STAGE`` (``scripts/stage_endpoints.tcl``) for the stage-margin check"

@@ -1,0 +1,108 @@
+Fifth pass: the idle-power RTL laid out, the tree steps mended (runs p10, t9, t10)
+===================================================================================
+
+The fourth pass left the partition (p9a) 20.5 ps short of setup on one endpoint with its tree cells on no
+supply net, and the top (t8-eco) against the p8 views. This pass lays out the RTL of the idle-power change at
+both levels with ``make signoff``, in a clean clone of the repository with an empty build folder, and a top
+trial (``t9``) against the p9a views to try the top's new grid and tree steps first.
+
+Changes before the run
+----------------------
+
+- Setup margins (technology set-up, margin table): after the tree 40 to 65 ps, at global route 20 to 50 ps.
+  The p9a endpoint ``u_ctrl/reply_q[2]`` had 41.8 ps after the tree and 24.7 ps at global route and failed
+  sign-off by 20.5 ps: 62 and 45 ps lost from those stages. The RC correlation record gives the cause of the
+  global-route part (neighbour coupling that only the detailed router sets).
+- ``make signoff`` runs the partition's sign-off beside the top's flow, pins the thread counts (partition
+  detailed route 12, top flow 8, sign-off 6 and 12), and takes ``SIGNOFF_FLAGS`` for ``--record``.
+
+First try of the partition (stopped in the tree step)
+-----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at fb4942c stopped in the partition's tree step, and the top trial
+``t9`` in its own, on three faults of the tree steps that no run had reached before:
+
+- ``[ERROR EST-0104] inconsistent parasitics state`` at the setup repair after the tree: the ``global_connect``
+  that ties the tree cells' supplies (added after p9a) leaves the parasitics stale. An ``estimate_parasitics``
+  now follows it (787876a).
+- The partition's port-register alignment delayed the same two clock pins in each of its six passes, and the
+  port registers went from -142.4/+29.1 ps to -8.9/+125.9 ps of the mean::
+
+      cts: pass 0, port registers -142.4 to +29.1 ps of the mean late arrival 951.4 ps, 2 delayed
+      cts: pass 5, port registers -8.9 to +125.9 ps of the mean late arrival 953.0 ps, 0 delayed
+
+  With the new RTL the input stage's data registers load only with valid data, so synthesis puts them behind
+  clock gates whose enables come from ports. The alignment took those gates for port registers, and each
+  buffer in front of a gate's clock pin delayed all of its registers. Clock gates are now left out (787876a):
+  the next tree read -7.3 to +29.1 ps with nothing to delay.
+- At the top, ``[ERROR CTS-0056] Error when finding -clk_nets in DB``: the channel stages now have clock gates
+  whose net names hold brackets, and the list of nets reached the builder as a Tcl list with braces, while the
+  builder splits its argument at spaces. The names now go as one string (787876a). The top trial's tree then
+  completed.
+
+Second try: the hold repair after the tree stalled
+--------------------------------------------------
+
+The second try (787876a, from an empty build folder) stopped in the same step::
+
+    [INFO RSZ-0046] Found 6054 endpoints with hold violations.
+         580 |       0 |     241 |  ... | -17.869 | -1467.354 | u_cbank/g_bank[1].u_sram/u_ram/wd_in[37]
+        5980 |       0 |    5857 |  ... | -15.813 | -1087.129 | u_cbank/g_bank[1].u_sram/u_ram/wd_in[46]
+    [INFO RSZ-0032] Inserted 6520 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The resizer stayed at -17.9 ps on one SRAM write-data pin from iteration 580 to 5,980 and added a buffer in
+each, with the total hold slack unmoved. The path (FF, placement parasitics) launches from
+``u_cbank/bank_slot_data[101]`` behind a clock gate at 210.6 ps and reaches the bank's clock pin at 261.9 ps
+through its own buffer; with the SRAM's 50 ps hold time the data needs about 97 ps and had 79.
+
+Two trials of the tree step on the same placement, four threads each, separated the causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup margin after the tree
+     - hold repair
+     - outcome
+   * - A
+     - 40 ps (the old value)
+     - unbounded
+     - the same stall at -17.869 ps (1,532 buffers by iteration 1,920, stopped): the margin is not the cause
+   * - B
+     - 65 ps
+     - bounded at 3% buffers, caught
+     - 979 buffers, -9,743 to -2,610 ps of total hold slack, worst -17.9 ps left
+
+On B's database a hold cell in front of each endpoint's own pin took the worst from -17.7 ps to above the
+30 ps margin in five passes, but 5,846 endpoints lay under the margin at placement parasitics (run p9: 6,107
+after the tree and 458 at global route, whose wires add hold slack), so the cells are placed only where the
+repair leaves a violation. The partition's tree step now bounds the repair at 3% buffers and puts a hold cell in
+front of each endpoint still under 0 ps whose setup slack is at least 40 ps; global route does the same to the
+30 ps margin, in place of the flow's unbounded repair (450816f, ``flow/common/hold_mend.tcl``). The second try
+was resumed from its placement with this fix (run ``p10``)::
+
+    hold: the repair stopped at its bound of 3% buffers
+    hold: mend pass 0: 288 endpoints under 0 ps (worst -17.9), 288 delayed, 0 left for their setup slack
+    hold: mend pass 1: 84 endpoints under 0 ps (worst -6.2), 84 delayed, 0 left for their setup slack
+    hold: 372 hold cells in front of endpoints
+
+Global route of p10: three more stops
+-------------------------------------
+
+The global-route stage of ORFS repairs setup and hold in one resizer call with no bound. The partition's hook
+now replaces that call for the stage (``flow/scl_stripe/pre_global_route.tcl``). It took three more tries, each
+resumed from the tree's database:
+
+- 060cea6 and earlier: the resizer's hold repair at global route stalled from its first iteration at -3.3 ps
+  on ``u_ctrl/reg_write_offset[0]`` (1,020 buffers to its bound), and the hold cells after it stopped on a
+  name that the tree step had already given (``invalid command name "NULL"`` from a failed dbInst_create): the
+  names now skip those taken.
+- 811d7e6: hold cells for the 89 endpoints in violation (worst -23.6 ps) first, between incremental global
+  routes, then the bounded repair; the repair stopped at once on ``[ERROR EST-0104] inconsistent parasitics
+  state``.
+- 6b56af3: at global route, hold is mended by hold cells alone, to the 30 ps margin, each pass between
+  ``global_route -start_incremental`` and ``-end_incremental`` with a detailed placement.
+
+The run is therefore not the clean release run that the flow hand-over asks for: its synthesis, floorplan and
+placement ran at 787876a, its tree at 060cea6 and its later stages at 6b56af3, in the same build folder.
