@@ -106,3 +106,68 @@ resumed from the tree's database:
 
 The run is therefore not the clean release run that the flow hand-over asks for: its synthesis, floorplan and
 placement ran at 787876a, its tree at 060cea6 and its later stages at 6b56af3, in the same build folder.
+
+Partition p10: global route, detailed route and the flow's report
+-----------------------------------------------------------------
+
+At global route the setup repair left 44.2 ps against its 50 ps margin on three endpoints (the scan enable of
+``u_gate_always``); the hold cells then took every endpoint to the 30 ps margin but 15 whose setup slack was
+under 40 ps (their worst 21.6 ps)::
+
+    hold: global-route mend pass 0: 5817 endpoints under 30 ps (worst -23.6), 5817 delayed, 0 left for their setup slack
+    hold: global-route mend pass 1: 1412 endpoints under 30 ps (worst -13.5), 1403 delayed, 9 left for their setup slack
+    hold: global-route mend pass 2: 227 endpoints under 30 ps (worst -2.1), 212 delayed, 15 left for their setup slack
+    hold: global-route mend pass 5: 15 endpoints under 30 ps (worst 21.6), 0 delayed, 15 left for their setup slack
+    hold: 7457 hold cells in front of endpoints at global route
+
+That is 7,829 hold cells in all against 898 hold buffers in p9: a cell in front of each endpoint does what a
+buffer at a shared driver did for many, and the resizer's own repair, which shares, stalled. The core went
+to 66% (cells and macros; p9a 66.4% at the end), and setup at global route fell to -9.7 ps on
+``u_cbank/use_q[6]`` into bank 6, whose paths end at SRAM pins that had taken hold cells.
+
+The detailed route (12 threads, the machine otherwise running the three-thread top trial) reached 0
+violations after 6 passes in 99.7 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - p9a violations
+     - p9a minutes (8 threads)
+     - p10 violations
+     - p10 minutes (12 threads)
+   * - 0
+     - 11,810
+     - 27.4
+     - 12,050
+     - 20.5
+   * - 1
+     - 1,725
+     - 38.3
+     - 1,707
+     - 27.5
+   * - 2
+     - 1,158
+     - 36.8
+     - 1,113
+     - 26.2
+   * - 3
+     - 29
+     - 19.7
+     - 19
+     - 13.6
+   * - last
+     - 0 after pass 6, 131 in all
+     -
+     - 0 after pass 6, 99.7 in all
+     -
+
+Twelve threads cut the first passes by a quarter to a third against p9a's eight on a loaded machine. The
+flow's final report (one SPEF for both corners) reads setup +1.72 ps at SS, 11.4 ps better than at global
+route, and hold +9.8 ps.
+
+The ECO round of ``make signoff`` started, since 32 clock pins were over 60 ps at the slow corner (its own
+trigger; sign-off judges 60 ps at TT, design review row 58). Its repair reached setup +31.95 ps and hold
++30.56 ps at SS, and it set out to route all 40,293 nets again, which took 100 to 130 minutes on every earlier
+round. It was stopped by hand to keep the session's time for the top, and was not adopted: the partition's
+views and sign-off are of the routed p10.
