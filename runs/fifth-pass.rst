@@ -171,3 +171,53 @@ trigger; sign-off judges 60 ps at TT, design review row 58). Its repair reached 
 +30.56 ps at SS, and it set out to route all 40,293 nets again, which took 100 to 130 minutes on every earlier
 round. It was stopped by hand to keep the session's time for the top, and was not adopted: the partition's
 views and sign-off are of the routed p10.
+
+Sign-off of p10
+---------------
+
+``signoff run signoff/scl_stripe.toml -j 6 --record`` inside ``make signoff``, beside the top's flow
+(build/signoff/scl_stripe of the run's build folder): SIGNOFF FAIL, 23 checks pass. Of the five failures, four
+are only the pending rows of p9a under which nothing fails any more (grid, ir, slack, record); the one real
+miss is the clock-pin slew, 0.4 ps over on one pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p9a
+     - p10
+   * - setup at SS
+     - -20.5 ps
+     - +1.7 ps, u_ctrl/reg_read_offset[0] to u_ctrl/reply_q[0]
+   * - hold, worst corner
+     - +21.3 ps (FF)
+     - +22.2 ps (FF), u_ctrl/cells[1] to u_port_rx/write_ptr_q[0]
+   * - clock-pin slew at TT (limit 60 ps)
+     - 46.2 ps
+     - 60.4 ps on 1 of 5,698 pins (u_cbank/capture_data[31]; fails)
+   * - port registers to the mean, SS (limit 45.45 ps)
+     - 41.9 ps
+     - 17.0 ps over 173 port registers
+   * - grid: supply pins on no net
+     - 3,108
+     - 0
+   * - static IR drop (limit 0.4%)
+     - not judged (p8: 0.491% / 0.533%)
+     - 0.271% VDD, 0.269% VSS, at bank 5
+   * - power at TT, workload
+     - --
+     - 41.04 mW
+   * - synthesized cells
+     - 29,520
+     - 29,451
+   * - die area (goal at most 13,930 um2)
+     - 13,261 um2
+     - 13,261 um2
+   * - DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants, crossings
+     - pass
+     - pass
+
+The setup miss of p9a is gone with the margins raised after the tree and at global route; the same
+register-read path is still the worst, at +1.7 ps. The grid fix of the tree step holds, and with every tree
+cell counted the partition's drop is 0.27% against its 0.4% share (p8 read 0.49% before the M5 pitch was
+halved). The record (runs/signoff.csv) was written by this run.

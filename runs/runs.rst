@@ -284,3 +284,25 @@ run decided something.
      - 0 after 6 passes (131 min, 8 threads, loaded machine)
      - 5,543 (40,705 placed cells)
      - fourth-pass
+   * - t9
+     - scl_top
+     - 787876a
+     - GDS against the p9a views (trial of the top's grid, tree and feeds, three threads); sign-off of grid, ir and drc only
+     - +15.9 (after the repair at global route, SS)
+     - --
+     - +30.0 (repair margin)
+     - 0
+     - 0
+     - --
+     - fifth-pass
+   * - p10
+     - scl_stripe
+     - 6b56af3 (placement at 787876a, tree at 060cea6)
+     - GDS of the idle-power RTL; ECO round stopped by hand, not adopted; whole sign-off run
+     - +1.7 (sign-off, SS)
+     - 0
+     - +22.2 (sign-off, FF)
+     - 0
+     - 0 after 6 passes (99.7 min, 12 threads)
+     - 5,456 (sign-off cell area)
+     - fifth-pass

@@ -6,18 +6,20 @@ scl_stripe,bench_idle_end_ns,26057.9
 scl_stripe,bench_idle_start_ns,15150.3
 scl_stripe,bench_latency_cycles,13
 scl_stripe,bench_raster_gpixel_s,2.7254
-scl_stripe,cell_area_um2,5585.51
-scl_stripe,core_area_um2,12225.3
-scl_stripe,die_area_um2,12682.8
+scl_stripe,bench_request_delay_ns,73.069
+scl_stripe,bench_stream_gbyte_s,2.3812
+scl_stripe,cell_area_um2,5455.56
+scl_stripe,core_area_um2,12789.6
+scl_stripe,die_area_um2,13261
 scl_stripe,excepted_endpoints,0
 scl_stripe,exceptions,2
-scl_stripe,hold_slack_ns,0.02029
+scl_stripe,hold_slack_ns,0.022166
 scl_stripe,period_ns,0.909
-scl_stripe,power_mw,41.9765
-scl_stripe,setup_slack_ns,0.007708
-scl_stripe,synth_cells,29520
-scl_stripe,timed_endpoints,24234
-scl_stripe,wire_length_um,224002
+scl_stripe,power_mw,41.045
+scl_stripe,setup_slack_ns,0.001717
+scl_stripe,synth_cells,29451
+scl_stripe,timed_endpoints,24244
+scl_stripe,wire_length_um,225779
 scl_top,bench_active_end_ns,21221.1
 scl_top,bench_active_start_ns,12204.7
 scl_top,bench_gpixel_s,4.4004
