@@ -129,9 +129,9 @@ Synthesis and layout
    53, "The setup repair after the top's tree swapped 12 trunk and delay buffers of clk_pix to SLVT, and the 432 north-channel registers came 132 ps early at SS: the largest part of the 230.7 ps skew through the hierarchy (runs t8-eco with p8).", serious, "Every tree buffer is kept from the resizer after the tree, at the top and in the partition, and partitions are fed at the top's mean less their own mean insertion from the views (commits dbc8cf0, 134e9b0). Not yet in a routed top.", "*Skew through the hierarchy*; check-skew on the next top"
    54, "The builder balances each gated net of the partition on its own, and its registers spread over 141 ps at SS, with the banks 54 ps after their gate's registers (run p8).", serious, "A gate and leaf balance to the 90% arrival in the partition's tree step (commit 134e9b0): 126.5 ps of spread in sign-off (run p9a), with the banks still 14 to 36 ps after the mean, since the balance only delays.", "sign-off clocks, run p9a; check-skew on the next pair"
    55, "The partition's Liberty views read 13.9 ps of setup at SS and 39 ps of hold at FF better than flat timing at its boundary, since their checks carry no derate and the port budgets count from another mean (runs t8-eco and p8).", minor, "The integration notes tell the chip's timing to derate the views' checks and keep a hold margin at the partition inputs; flat timing stays the project's check.", "*Hand-off views read back*"
-   56, "Tree cells kept from the resizer (dont-touch) are skipped by global_connect, and 1,554 of them were left with their supply pins on no net: sign-off's grid check failed and its IR check could not count their current (run p9a).", serious, "The tree step ties supplies before it sets the flag, and the ECO round lifts the flag while it ties them (commits 95fa8fc, 283b2aa). Not yet in a routed partition.", "sign-off grid and ir, run p9a"
-   57, "An endpoint that met the global-route margin by 4.7 ps lost 45 ps to sign-off on a register-read path with long coupled nets, and the balance had delayed its launch by 49 ps (u_ctrl/reply_q[2], -20.5 ps, run p9a).", serious, "Open: the margin table or the global-route estimate must change, and the round on p9a repairs the endpoint itself.", "check-stage-margin and sign-off slack, run p9a"
-   58, "The partition's ECO round judged clock-pin slew at SS (60 ps), where sign-off judges 60 ps at TT, and put 11 buffers on clock nets for pins that pass at TT (run p9a); its full reroute of p8 stayed at 3 M2 spacing violations until its 3-hour time-out.", minor, "A round on a layout that needs nothing leaves it as it is, and the partition's round runs with the clock-pin buffers off and reroutes only changed nets (commit 3498cc7 and the p9a round).", "ECO rounds p8-eco and on p9a"
+   56, "Tree cells kept from the resizer (dont-touch) are skipped by global_connect, and 1,554 of them were left with their supply pins on no net: sign-off's grid check failed and its IR check could not count their current (run p9a).", serious, "The tree step ties supplies before it sets the flag, at both levels, and the ECO round lifts the flag while it ties them (commits 95fa8fc, 283b2aa, 787876a). Sign-off's grid check passes on p10 and on the top trial t9; the partition's drop with every tree cell counted is 0.27% against its 0.4% share (run p10).", "sign-off grid and ir, runs p10 and t9"
+   57, "An endpoint that met the global-route margin by 4.7 ps lost 45 ps to sign-off on a register-read path with long coupled nets, and the balance had delayed its launch by 49 ps (u_ctrl/reply_q[2], -20.5 ps, run p9a).", serious, "Setup margins after the tree and at global route raised to 65 and 50 ps from the losses measured on that endpoint (commit fb4942c). On p10 the same register-read path is the worst at +1.7 ps at sign-off, and no partition endpoint that met a stage's margin fails (check-stage-margin, partition level).", "sign-off slack and check-stage-margin, run p10"
+   58, "The partition's ECO round judges clock-pin slew at SS (60 ps), where sign-off judges 60 ps at TT. On p10 it found 32 pins over 60 ps at SS (worst 80.9 ps) where sign-off found one at 60.4 ps at TT, and it started a full reroute of 40,293 nets; its full reroute of p8 had stayed at 3 M2 spacing violations until its 3-hour time-out.", minor, "A round on a layout that needs nothing leaves it as it is (commit 3498cc7). Open: the round's trigger still reads the slow corner; the p10 round was stopped by hand and not adopted.", "ECO rounds p8-eco, on p9a and on p10"
    59, "With the idle-power RTL, synthesis puts the input stage's data registers behind clock gates whose enables come from ports. The partition's port-register alignment took those gates for port registers and delayed their clock pins in each pass, taking their registers from +29.1 to +125.9 ps of the mean (first try of run p10).", serious, "Clock gates are left out of the alignment (commit 787876a): the next tree read -7.3 to +29.1 ps with nothing to delay.", "partition tree step, run p10; sign-off clocks on run p10"
    60, "The top's clock nets with brackets in their names (the channel stages' new clock gates) reached the tree builder as a Tcl list with braces, and the builder stopped (CTS-0056, first try of run t9).", minor, "The names go as one string (commit 787876a); the trees of t9 and of the top in the p10 run were built.", "top tree step, runs t9 and t10"
    61, "The global_connect that ties the tree cells' supplies before they are kept from the resizer left the parasitics stale, and the setup repair after the tree stopped (EST-0104, first try of run p10).", minor, "Fresh parasitics after it (commit 787876a); the top ties its tree cells too.", "partition tree step, run p10; sign-off grid on runs p10 and t10"

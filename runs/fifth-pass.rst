@@ -221,3 +221,25 @@ The setup miss of p9a is gone with the margins raised after the tree and at glob
 register-read path is still the worst, at +1.7 ps. The grid fix of the tree step holds, and with every tree
 cell counted the partition's drop is 0.27% against its 0.4% share (p8 read 0.49% before the M5 pitch was
 halved). The record (runs/signoff.csv) was written by this run.
+
+Top trial t9 against the p9a views
+----------------------------------
+
+``make top-final TOP_CORES=3`` in the main build at 787876a, with the top's RTL of the idle-power change and
+the p9a partition views (of the RTL before it): a trial of the top's new grid (M7 and M8 at 5.4 um), of its tree
+steps (tree cells kept from the resizer, feeds from the views' mean insertion, clock wires over 50 um buffered)
+and of the bump source points. The tree step read::
+
+    cts: partition mean insertion: 429.7 ps at SS, 237.9 ps at FF
+    cts: after the feeds slow: top registers mean 585.3, 570.7 to 615.9 ps; partition pins 148.9 163.4 161.7 147.3 ps; partition registers -6.8 +7.8 +6.1 -8.4 ps from the top's mean
+    cts: top registers at SS after repair: 570.8 to 615.9 ps (after the feeds 570.7 to 615.9 ps)
+
+The repair after the tree no longer moves the top's clock arrivals (t8: from 576-628 to 471-589 ps), and the
+partitions' registers sit within 8.4 ps of the top's mean at SS. Global route: setup +15.9 ps after the repair
+(four endpoints under the 50 ps margin), hold to 30 ps with 176 buffers. The detailed route reached 0
+violations in 179 minutes on three threads. The flow's final report reads setup -7.5 ps at SS, from
+``u_port_rx2/beat_data[25]`` into the write-side staging SRAM.
+
+Sign-off of t9, grid, ir and drc only (``--only grid,ir,drc -j 1``, build/signoff/scl_top.t9): the grid passes
+with the tree cells tied, and the static drop is 1.07% on VDD and 1.07% on VSS against the top's 1.6% share
+(t8-eco: 1.795% and 1.976%), with sign-off's bump source points of ``signoff/scl_top.sources.toml``.

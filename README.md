@@ -34,19 +34,19 @@ give the reports behind them. RTL freeze is at commit 884737c.
 |---|---|---|---|
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
-| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | -20.5 ps at sign-off on 1 of 12,023 endpoints (fails; run p8: +7.7 ps) | run p9a (af1f268) |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +1.7 ps at sign-off (run p9a: -20.5 ps) | run p10 (6b56af3) |
 | setup at SS, top | 0 ps | +12.4 ps at sign-off after the ECO round (routed t8: -33.1 ps in the flow's report) | run t8-eco (c892e7b) |
 | hold at SS and FF, top | 0 ps | passes at every corner, worst +0.4 ps at FF | run t8-eco (c892e7b) |
-| hold at SS and FF, partition | 0 ps | passes at every corner, worst +21.3 ps at FF | run p9a (af1f268) |
-| clock-pin slew at TT, partition | 60 ps (sign-off) | 46.2 ps, no pin over (run p8: 134.9 ps on 13 pins) | run p9a (af1f268) |
+| hold at SS and FF, partition | 0 ps | passes at every corner, worst +22.2 ps at FF | run p10 (6b56af3) |
+| clock-pin slew at TT, partition | 60 ps (sign-off) | 60.4 ps on 1 of 5,698 pins (fails; run p9a: 46.2 ps) | run p10 (6b56af3) |
 | pixel-domain skew through the hierarchy | 100 ps | 230.7 ps at SS (fails), from a top channel register at 455.5 ps to a partition bank SRAM clock at 686.2 ps | check-skew on runs t8-eco and p8 |
 | flat timing of both levels | 0 ps | setup +7.7 ps at SS, hold +0.4 ps at FF, in both modes | check-flat-timing on runs t8-eco and p8 |
-| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 41.9 ps at SS over 176 port registers | run p9a (af1f268) |
+| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 17.0 ps at SS over 173 port registers | run p10 (6b56af3) |
 | port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 44.5 ps at SS over 10 port registers | run t8-eco (c892e7b) |
 | idle standard-cell power | at most 15% of full load | 11.64 of 47.43 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t8-eco and p8 |
 | SLVT share | at most 25% of cells | 0.6% of all cells | check-slvt on runs p9a (af1f268), t8-eco |
-| utilization, partition (cells and taps over core outside the macros) | at least 53% | 56.5% (run p8: 60.4%) | check-utilization on run p9a (af1f268) |
-| partition die area | goal at most 13,930 um2 | 13,261 um2 (71.388 x 185.76 um) | run p9a (af1f268) |
+| utilization, partition (cells and taps over core outside the macros) | at least 53% | 55.7% (run p9a: 56.5%) | check-utilization on run p10 (6b56af3) |
+| partition die area | goal at most 13,930 um2 | 13,261 um2 (71.388 x 185.76 um) | run p10 (6b56af3) |
 | top channels | at most 12 um | 10.8 um | check-channels on run t8-eco |
 | static IR drop, both levels added | 2% a rail | VDD 1.795% + 0.491% = 2.29%, VSS 1.976% + 0.533% = 2.51% (fails), worst inside partitions 1 and 2 halfway between bump rows | check-ir-drop on runs t8-eco and p8 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | partition: 12.1% median, 36.0% at p90 over 3,098 nets; top: 11.5% and 38.9% over 2,353 nets (fails). The error is per net: the signed medians of -1.5% and +0.5% leave no bias for a layer fit to remove | `make techsetup-rc-check` on runs p8 and t8 (routed, before the ECO round) |
