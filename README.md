@@ -9,21 +9,19 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 
 ![placed top level, run t8: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
-**Status: not signed off.** The layouts below come from the RTL frozen at commit 884737c, which passes the bench,
-coverage and mutant checks of `signoff` at both levels. Since then the RTL has changed for idle power (the input
-stage and the stripe-port and channel-stage data registers load only with valid data, and clk_fab has a root
-gate, with a bench run `gating` for them); its function sign-off passes at both levels, but it has not been laid
-out yet. The partition (run p9a: taller core, denser M5 grid, a clock tree built for the 60 ps clock-pin slew)
-is routed with no violation and had a whole `signoff` run: clock slew (46.2 ps at TT), port skew, hold, DRC,
-LVS, equivalence, gate-level simulation, power and the die-area goal pass; setup misses by 20.5 ps on one
-endpoint, and the tree cells' supply pins were left on no net, so the grid and IR checks fail (both fixed in the
-flow; an ECO round on the layout was started and has not finished). The top (run t8, placed against the earlier p8 views, with an
-adopted ECO round, t8-eco) ends SIGNOFF OPEN: setup (+12.4 ps at SS), hold at every corner, electrical,
-crossings, macros, DRC, LVS, equivalence, gate-level simulation and mutants pass; IR drop (VDD 1.80%, VSS 1.98%
-against its 1.6% share), clock slew (61.1 ps at TT on 2 pins) and levels stay open. Its grid now has M7 and M8
-at 5.4 um, which took the drop to 1.17% and 1.12% on the t8-eco database, and its tree keeps its cells from
-the resizer; neither is in a routed top yet. Of the project's own checks, pixel skew through the hierarchy,
-idle power, summed IR drop and RC correlation fail on the last full pair of layouts (t8-eco with p8).
+**Status: not signed off.** The partition of run p10 is the RTL of the idle-power change (the input stage and
+the stripe-port and channel-stage data registers load only with valid data, clk_fab has a root gate), laid out
+by `make signoff` in a clean clone: its whole `signoff` run passes everything but the clock-pin slew, which is
+60.4 ps at TT on one of 5,698 pins against 60 ps (setup +1.7 ps, hold +22.2 ps, IR drop 0.27%, grid, DRC, LVS,
+equivalence, gate-level simulation, bench, coverage and mutants pass). The run is not yet the clean release
+run: it stopped four times in the partition's tree and global-route steps on faults that only the new RTL
+reached, and was resumed after each fix (runs/fifth-pass.rst); its ECO round, which would mend the slew pin,
+was stopped for time. The top of that run (t10, against the p10 views) is being routed; the last top with a
+whole sign-off run is t8-eco, against the older p8 views, which ended SIGNOFF OPEN (IR drop 1.80%/1.98%
+against 1.6%, clock slew 61.1 ps on 2 pins, levels). A top trial against the p9a views (t9) has the new grid
+and tree: its drop is 1.07% on both rails and its grid check passes. Of the project's own checks on the last
+full pair of layouts (t8-eco with p8), pixel skew through the hierarchy, idle power, summed IR drop and RC
+correlation fail.
 
 ## Targets and results
 
