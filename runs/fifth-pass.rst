@@ -243,3 +243,9 @@ violations in 179 minutes on three threads. The flow's final report reads setup 
 Sign-off of t9, grid, ir and drc only (``--only grid,ir,drc -j 1``, build/signoff/scl_top.t9): the grid passes
 with the tree cells tied, and the static drop is 1.07% on VDD and 1.07% on VSS against the top's 1.6% share
 (t8-eco: 1.795% and 1.976%), with sign-off's bump source points of ``signoff/scl_top.sources.toml``.
+
+The one slow clock pin of p10, read again in OpenROAD's timer from sign-off's database and TT extraction: leaf
+``clknet_leaf_25_clk_bank_regs`` (BUFx4f) drives eleven pins with 14.1 fF of wire, ten of them within 9 um of
+its driver at (40, 63) um and ``u_cbank/capture_data[31]`` at (41, 86) um, 23 um away, where its slew is
+60.4 ps. No other register clock pin is over 55 ps at TT. The ECO round's clock-pin buffers are the repair for
+such a pin; the tree step's own clustering (diameter 20 um) did not keep this register near its leaf.
