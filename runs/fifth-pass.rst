@@ -242,7 +242,9 @@ violations in 179 minutes on three threads. The flow's final report reads setup 
 
 Sign-off of t9, grid, ir and drc only (``--only grid,ir,drc -j 1``, build/signoff/scl_top.t9): the grid passes
 with the tree cells tied, and the static drop is 1.07% on VDD and 1.07% on VSS against the top's 1.6% share
-(t8-eco: 1.795% and 1.976%), with sign-off's bump source points of ``signoff/scl_top.sources.toml``.
+(t8-eco: 1.795% and 1.976%), with sign-off's bump source points of ``signoff/scl_top.sources.toml``. Its DRC
+check, on one core beside the p10 run, had not finished after 80 minutes and was stopped: the new grid's DRC
+is judged on the top of the p10 run.
 
 The one slow clock pin of p10, read again in OpenROAD's timer from sign-off's database and TT extraction: leaf
 ``clknet_leaf_25_clk_bank_regs`` (BUFx4f) drives eleven pins with 14.1 fF of wire, ten of them within 9 um of
