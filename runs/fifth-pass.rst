@@ -251,3 +251,22 @@ The one slow clock pin of p10, read again in OpenROAD's timer from sign-off's da
 its driver at (40, 63) um and ``u_cbank/capture_data[31]`` at (41, 86) um, 23 um away, where its slew is
 60.4 ps. No other register clock pin is over 55 ps at TT. The ECO round's clock-pin buffers are the repair for
 such a pin; the tree step's own clustering (diameter 20 um) did not keep this register near its leaf.
+
+Top t10 against the p10 views
+-----------------------------
+
+The same ``make signoff`` run built the top against the p10 views (eight threads, the partition's sign-off
+beside it). The partition's mean insertion from the views was 416.1 ps at SS and 231.7 ps at FF::
+
+    cts: after the feeds slow: top registers mean 586.3, 573.6 to 649.4 ps; partition pins 175.9 162.7 160.9 174.3 ps; partition registers +5.7 -7.5 -9.2 +4.1 ps from the top's mean
+    cts: top registers at SS after repair: 573.6 to 649.4 ps (after the feeds 573.6 to 649.4 ps)
+
+Global route: setup +12.7 ps after the repair (three endpoints under the 50 ps margin, the partitions' reset
+outputs ``u_stripe1/rst_pix_n``), hold to 30 ps with 1,314 buffers; the resizer did not stall here. The
+detailed route reached 0 violations after 5 passes in 60.3 minutes (6,903, 825, 532, 12, 0). The flow's final
+report reads setup +60.8 ps at SS and hold +1.5 ps (SS) and +1.1 ps (FF), with no clock pin over 60 ps at SS
+(worst 53.5 ps), so the ECO round left the layout as it was::
+
+    eco: the routed layout needs no repair; nothing changed
+
+The bump source points generated from the top's die and grid equal the committed ones (top-sources-check).
