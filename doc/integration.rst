@@ -18,19 +18,18 @@ Outline and pins
 The block is a rectangle of 1.6:1 with the four partitions in a row from the west edge, two
 channels of the top along the south and north edges, and the top's own logic and staging SRAMs
 in a strip at the east edge. The floorplan script derives the die from the partition's outline,
-so the figures below hold for the partition of run p8 and change with the next partition run. The
+so the figures below hold for the partition of run p10 and change with the next partition run. The
 sign-off limits hold the die to at most 70,600 um2 and the partition to 13,930 um2.
 
 .. csv-table::
    :header: "Item", "Figure", "Run"
    :widths: 40, 38, 22
 
-   "die of ``scl_top``", "322.272 x 201.420 um (64,912 um2)", t8-eco
-   "outline of ``scl_stripe``", "71.388 x 177.660 um (12,683 um2)", p8
-   "outline of ``scl_stripe``, taller core", "71.388 x 185.760 um (13,261 um2); no top has been built with it yet", p9a
-   "partition origins", "x = 0.864, 73.872, 146.880 and 219.888 um, y = 11.880 um", t8-eco
-   "channels, south and north", "10.80 um each (40 rows)", t8-eco
-   "top strip at the east edge", "30.1 um wide", t8-eco
+   "die of ``scl_top``", "335.232 x 209.520 um (70,238 um2)", t10
+   "outline of ``scl_stripe``", "71.388 x 185.760 um (13,261 um2)", p10
+   "partition origins", "x = 0.864, 73.872, 146.880 and 219.888 um, y = 11.880 um", t10
+   "channels, south and north", "10.80 um each (40 rows)", t10
+   "top strip at the east edge", "from x = 291.276 um to the die edge, 43.96 um wide", t10
 
 Every signal pin is on the edge that faces its neighbour. The pins of the pixel and scan ports
 that wire straight to a partition stand on the die edge under or over the partition pin that they
@@ -294,9 +293,9 @@ its own.
    :header: "Level", "Share", "VDD", "VSS", "Run"
    :widths: 30, 12, 16, 16, 26
 
-   top, 1.6%, 1.795%, 1.976%, t8-eco
-   partition, 0.4%, 0.491%, 0.533%, p8
-   both added, 2%, 2.29%, 2.51%, t8-eco and p8
+   top, 1.6%, 1.04%, 1.04%, t10
+   partition, 0.4%, 0.271%, 0.269%, p10
+   both added, 2%, 1.31%, 1.31%, t10 and p10
 
 Both levels miss their share. The top's worst drop lies inside partitions 1 and 2, halfway between
 bump rows, and the partition's at a clock leaf buffer between its bank columns. The chip's own

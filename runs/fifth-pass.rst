@@ -270,3 +270,55 @@ report reads setup +60.8 ps at SS and hold +1.5 ps (SS) and +1.1 ps (FF), with n
     eco: the routed layout needs no repair; nothing changed
 
 The bump source points generated from the top's die and grid equal the committed ones (top-sources-check).
+
+Sign-off of t10
+---------------
+
+``signoff run signoff/scl_top.toml -j 12 --record`` inside ``make signoff``, after the partition's: SIGNOFF FAIL,
+24 checks pass. Clocks and IR fail only on the pending rows of t8-eco under which nothing fails any more;
+levels stays open because the partition's run failed; crossings is the one real miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t8-eco (against p8)
+     - t10 (against p10)
+   * - setup at SS
+     - +12.4 ps (after its ECO round)
+     - +60.8 ps, u_rst_pix/rst to u_stripe1/rst_pix_n (no ECO round)
+   * - hold, worst corner
+     - +0.4 ps (FF)
+     - +1.1 ps (FF), u_port_rx2/beat_data[14] to u_stream_seq/job_last_q[2][15]
+   * - clock-pin slew at TT (limit 60 ps)
+     - 61.1 ps on 2 pins
+     - 40.5 ps, none over
+   * - port registers to the mean (clk_pix, limit 45.45 ps)
+     - 44.5 ps
+     - 20.5 ps at SS over 10 port registers; clk_fab 50.9 ps against 62.5 ps over 367
+   * - static IR drop (limit 1.6%)
+     - 1.795% VDD, 1.976% VSS
+     - 1.044% VDD, 1.042% VSS
+   * - power at TT, workload
+     - 194.9 mW
+     - 184.6 mW
+   * - die area (goal at most 70,600 um2)
+     - 64,912 um2
+     - 70,238 um2 (335.232 x 209.520 um)
+   * - crossings
+     - pass
+     - fails: two synchroniser first stages feed a scan lockup latch
+   * - DRC, LVS, equivalence, gate-level simulation, bench, coverage, mutants, electrical, macros, grid
+     - pass
+     - pass
+
+The crossings check::
+
+    fail synchroniser/u_reg_if.cross_req: u_cross_fab.ack to u_cross_pix.u_ack_sync.stage_q[0]: stage 1 of 2
+      (u_cross_pix.u_ack_sync.stage_q[0]) must feed one flip-flop of its own clock and nothing else, and feeds
+      scan_lockup_4, u_cross_pix.u_ack_sync.stage_q[1]
+    fail synchroniser/u_cmd_fifo.u_*_ptr.gray: ... stage_q[0] ... feeds scan_lockup_8, ...g_bit[3].u_sync.stage_q[1]
+
+The top's scan stitch orders each chain by location and puts a lockup latch where the chain changes clock;
+with the new clock gates of the idle-power RTL two clock segments now end on a synchroniser's first stage. The
+stitch must keep a first stage's scan successor its own second stage; not yet done.

@@ -27,16 +27,18 @@ scl_top,bench_idle_end_ns,26057.9
 scl_top,bench_idle_start_ns,15150.3
 scl_top,bench_latency_cycles,13
 scl_top,bench_raster_gpixel_s,2.7254
-scl_top,cell_area_um2,3186.88
-scl_top,core_area_um2,63871.6
-scl_top,die_area_um2,64912
+scl_top,bench_request_delay_ns,73.069
+scl_top,bench_stream_gbyte_s,2.3812
+scl_top,cell_area_um2,3100.28
+scl_top,core_area_um2,69155.4
+scl_top,die_area_um2,70237.8
 scl_top,excepted_endpoints,1240
 scl_top,exceptions,26
-scl_top,hold_slack_ns,0.000381
+scl_top,hold_slack_ns,0.001085
 scl_top,max_delays_ns,22.159
 scl_top,period_ns,0.909
-scl_top,power_mw,194.949
-scl_top,setup_slack_ns,0.012385
-scl_top,synth_cells,16355
-scl_top,timed_endpoints,16646
-scl_top,wire_length_um,188434
+scl_top,power_mw,184.553
+scl_top,setup_slack_ns,0.060777
+scl_top,synth_cells,16485
+scl_top,timed_endpoints,16686
+scl_top,wire_length_um,177215
