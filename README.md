@@ -7,54 +7,55 @@ partitions (`scl_stripe`, one per 1,920-pixel stripe) take one pixel per cycle a
 The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit AXI4 master in the top
 (`scl_top`). The block is built in ASAP7 with OpenROAD-flow-scripts.
 
-![placed top level, run t8: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
+![placed top level, run t10: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
-**Status: not signed off.** The partition of run p10 is the RTL of the idle-power change (the input stage and
-the stripe-port and channel-stage data registers load only with valid data, clk_fab has a root gate), laid out
-by `make signoff` in a clean clone: its whole `signoff` run passes everything but the clock-pin slew, which is
-60.4 ps at TT on one of 5,698 pins against 60 ps (setup +1.7 ps, hold +22.2 ps, IR drop 0.27%, grid, DRC, LVS,
-equivalence, gate-level simulation, bench, coverage and mutants pass). The run is not yet the clean release
-run: it stopped four times in the partition's tree and global-route steps on faults that only the new RTL
-reached, and was resumed after each fix (runs/fifth-pass.rst); its ECO round, which would mend the slew pin,
-was stopped for time. The top of that run (t10, against the p10 views) is being routed; the last top with a
-whole sign-off run is t8-eco, against the older p8 views, which ended SIGNOFF OPEN (IR drop 1.80%/1.98%
-against 1.6%, clock slew 61.1 ps on 2 pins, levels). A top trial against the p9a views (t9) has the new grid
-and tree: its drop is 1.07% on both rails and its grid check passes. Of the project's own checks on the last
-full pair of layouts (t8-eco with p8), pixel skew through the hierarchy, idle power, summed IR drop and RC
-correlation fail.
+**Status: not signed off.** Both levels of the RTL of the idle-power change (the input stage and the
+stripe-port and channel-stage data registers load only with valid data, clk_fab has a root gate) are laid out
+to GDS by one `make signoff` run in a clean clone (runs p10 and t10), and each had a whole `signoff` run.
+The partition passes everything but the clock-pin slew, 60.4 ps at TT on one of 5,698 pins against 60 ps
+(setup +1.7 ps, hold +22.2 ps, IR drop 0.27%). The top passes everything but crossings, where two
+synchroniser first stages feed a scan lockup latch, and levels, which waits for the partition (setup
++60.8 ps, hold +1.1 ps, clock slew 40.5 ps, IR drop 1.04%). Of the project's own checks, idle power (12.9%),
+summed IR drop (1.315%), SLVT, utilization, channels, latency and the four-state check pass; pixel skew through
+the hierarchy (119.3 ps against 100) and RC correlation fail. The run is not the clean release run: it
+stopped four times in the partition's tree and global-route steps on faults that only the new RTL reached, was
+resumed after each fix, and its partition ECO round was stopped for time (runs/fifth-pass.rst). Release 1.0
+has not been made.
 
 ## Targets and results
 
 Figures come from the run and commit named beside them; the runs table (`runs/runs.rst`) and its records
-give the reports behind them. RTL freeze is at commit 884737c.
+give the reports behind them. The layouts of runs p10 and t10 are of the RTL and bench of commit 96b2fc7 (merged at 0ae82a4); the earlier runs are of 884737c.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
 | setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +1.7 ps at sign-off (run p9a: -20.5 ps) | run p10 (6b56af3) |
-| setup at SS, top | 0 ps | +12.4 ps at sign-off after the ECO round (routed t8: -33.1 ps in the flow's report) | run t8-eco (c892e7b) |
-| hold at SS and FF, top | 0 ps | passes at every corner, worst +0.4 ps at FF | run t8-eco (c892e7b) |
+| setup at SS, top | 0 ps | +60.8 ps at sign-off, no ECO round (t8-eco: +12.4 ps after its ECO round) | run t10 (6b56af3) |
+| hold at SS and FF, top | 0 ps | passes at every corner, worst +1.1 ps at FF | run t10 (6b56af3) |
 | hold at SS and FF, partition | 0 ps | passes at every corner, worst +22.2 ps at FF | run p10 (6b56af3) |
 | clock-pin slew at TT, partition | 60 ps (sign-off) | 60.4 ps on 1 of 5,698 pins (fails; run p9a: 46.2 ps) | run p10 (6b56af3) |
-| pixel-domain skew through the hierarchy | 100 ps | 230.7 ps at SS (fails), from a top channel register at 455.5 ps to a partition bank SRAM clock at 686.2 ps | check-skew on runs t8-eco and p8 |
+| clock-pin slew at TT, top | 60 ps (sign-off) | 40.5 ps, no pin over (t8-eco: 61.1 ps on 2 pins) | run t10 (6b56af3) |
+| static IR drop, top and partition | 1.6% and 0.4% | top 1.044% / 1.042%, partition 0.271% / 0.269% (VDD / VSS) | runs t10 and p10 (6b56af3) |
+| pixel-domain skew through the hierarchy | 100 ps | 119.3 ps at SS (fails; t8-eco with p8: 230.7 ps), from a top channel register at 588.4 ps to a partition-3 register of u_regs at 707.7 ps; 84.2 ps at FF | check-skew on runs t10 and p10 |
 | flat timing of both levels | 0 ps | setup +7.7 ps at SS, hold +0.4 ps at FF, in both modes | check-flat-timing on runs t8-eco and p8 |
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 17.0 ps at SS over 173 port registers | run p10 (6b56af3) |
-| port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 44.5 ps at SS over 10 port registers | run t8-eco (c892e7b) |
-| idle standard-cell power | at most 15% of full load | 11.64 of 47.43 mW at TT for the whole block, 24.5% (fails) | check-idle-power on runs t8-eco and p8 |
-| SLVT share | at most 25% of cells | 0.6% of all cells | check-slvt on runs p9a (af1f268), t8-eco |
+| port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 20.5 ps at SS over 10 port registers (clk_fab: 50.9 of 62.5 ps over 367) | run t10 (6b56af3) |
+| idle standard-cell power | at most 15% of full load | 5.43 of 42.02 mW at TT for the whole block, 12.9% (t8-eco with p8: 24.5%) | check-idle-power on runs t10 and p10 |
+| SLVT share | at most 25% of cells | 0.8% of all cells | check-slvt on runs p10 and t10 |
 | utilization, partition (cells and taps over core outside the macros) | at least 53% | 55.7% (run p9a: 56.5%) | check-utilization on run p10 (6b56af3) |
 | partition die area | goal at most 13,930 um2 | 13,261 um2 (71.388 x 185.76 um) | run p10 (6b56af3) |
-| top channels | at most 12 um | 10.8 um | check-channels on run t8-eco |
-| static IR drop, both levels added | 2% a rail | VDD 1.795% + 0.491% = 2.29%, VSS 1.976% + 0.533% = 2.51% (fails), worst inside partitions 1 and 2 halfway between bump rows | check-ir-drop on runs t8-eco and p8 |
+| top channels | at most 12 um | 10.8 um | check-channels on run t10 |
+| static IR drop, both levels added | 2% a rail | VDD 1.044% + 0.271%, VSS 1.042% + 0.269%: 1.315% at most (t8-eco with p8: 2.51%) | check-ir-drop on runs t10 and p10 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | partition: 12.1% median, 36.0% at p90 over 3,098 nets; top: 11.5% and 38.9% over 2,353 nets (fails). The error is per net: the signed medians of -1.5% and +0.5% leave no bias for a layer fit to remove | `make techsetup-rc-check` on runs p8 and t8 (routed, before the ECO round) |
 | stage margins hold at sign-off | no endpoint | 1 in the partition (fails): u_ctrl/reply_q[2] met 20 ps at global route and missed sign-off by 20.5 ps (runs p8 and t8-eco: none) | check-stage-margin on run p9a (af1f268) |
-| partition size | about 24,000 cells (estimate) | 29,520 synthesized, 27,676 at sign-off with buffers and ties aside (41,307 instances with hold buffers, taps and tree) | runs s5 (c9cb904), p8 (a914290) |
-| top size, own logic | about 13,000 cells (estimate) | 16,355 synthesized, 15,084 at sign-off with buffers and ties aside (24,987 placed cells) | run t8-eco (c892e7b) |
-| bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | function sign-off of the RTL and bench of 96b2fc7 |
+| partition size | about 24,000 cells (estimate) | 29,451 synthesized, 27,591 at sign-off with buffers and ties aside | run p10 (6b56af3) |
+| top size, own logic | about 13,000 cells (estimate) | 16,485 synthesized, 15,159 at sign-off with buffers and ties aside | run t10 (6b56af3) |
+| bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | sign-off of runs t10 and p10 |
 | no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 0ae82a4 |
 | scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, through 22 and 17 lockup latches | check-scan on the final netlists of p8 and t8-eco |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 26 and 18 | function sign-off of the RTL and bench of 96b2fc7 |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 26 and 18 | sign-off of runs t10 and p10 |
 
 The size plan is the measured synthesis: 29,520 cells for the partition at `SEGMENTS` = 4 and 16,355 for the
 top (sign-off of runs p8 and t8-eco), above the first estimates of 24,000 and 13,000 for the causes given in the
