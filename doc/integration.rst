@@ -74,14 +74,15 @@ Clocks
   repair. The partitions' clock pins are fed so that their registers arrive at the top registers'
   mean, and the spread that remains is an open item.
 - Sign-off holds every register on a port path within 45 ps of the mean clk_pix arrival. The
-  worst is 44.5 ps at SS in the top (run t8-eco) and 41.0 ps in the partition (run p8).
+  worst is 20.5 ps at SS in the top (run t10) and 17.0 ps in the partition (run p10).
 
 Clock-domain crossings
 ----------------------
 
 Every crossing lies inside the block. The register port is synchronous to clk_reg and the AXI4
 port to clk_fab, so the only asynchronous inputs are the three resets. The sign-off crossing check
-holds each crossing of the top to one of the schemes below, and it passes on run t8-eco. The
+holds each crossing of the top to one of the schemes below. It passed on run t8-eco; on run t10
+two synchroniser first stages feed a scan lockup latch (see `Open items`_). The
 partition has clk_pix alone, and its rst_pix_n comes from the top's synchronizer through a flop,
 so it has no crossing.
 
@@ -250,12 +251,12 @@ the whole height of the die and alternate between the nets at a pitch of 10.8 um
 mesh of the same width and pitch, and M7 straps tie the mesh down to each partition's M6 straps
 every 10.8 um.
 
-On the workload run of sign-off the block draws 194.9 mW at TT (run t8-eco), 188.8 mW of it in the
+On the workload run of sign-off the block draws 184.6 mW at TT (run t10), most of it in the
 partitions' and SRAMs' views. The analysis counts 1.5 mW for each of the 32 ``fakeram7_128x64``
 banks and 1.2 mW for each of the four ``fakeregfile_128x64`` staging memories, 52.8 mW for all
 SRAMs. Figures that include them are estimates, because the SRAM views are abstract and carry no
-usable power. With the clocks running and no valid pixels the standard cells draw 11.64 mW, 24.5%
-of the 47.43 mW that they draw at full load (runs t8-eco and p8).
+usable power. With the clocks running and no valid pixels the standard cells draw 5.43 mW, 12.9%
+of the 42.02 mW that they draw at full load (runs t10 and p10; t8-eco with p8: 24.5%).
 
 Supply points
 -------------
@@ -342,23 +343,18 @@ checksum.
 Open items
 ==========
 
-The block is not signed off. The items below are open on runs t8-eco and p9a (p8 where p9a
-gave no figure), each with its figure.
+The block is not signed off. The items below are open on runs t10 and p10, each with its figure.
 
 .. csv-table::
    :header: "Item", "Figure", "Limit"
    :widths: 26, 52, 22
 
-   "clock slew, top", "61.1 ps at TT on 2 of 3,580 clock pins (``u_rst_pix/rst``)", 60 ps
-   "setup, partition", "-20.5 ps at SS on one register-read endpoint (p9a)", 0 ps
-   "supply connection, partition", "1,554 tree cells with their supply pins on no net in the database (p9a); the GDS has the rails", none
-   "IR drop, top", "VDD 1.795%, VSS 1.976%", 1.6%
-   "IR drop, partition", "not judged on p9a (its tree cells are off their nets); VDD 0.491%, VSS 0.533% on p8, before the M5 pitch was halved", 0.4%
-   "IR drop, both levels added", "VDD 2.29%, VSS 2.51%", 2%
-   "pixel-domain skew through the hierarchy", "230.7 ps at SS, from a top channel register at 455.5 ps to partition 3's bank 0 SRAM clock at 686.2 ps", 100 ps
-   "idle standard-cell power", "11.64 of 47.43 mW at TT, 24.5%", 15% of full load
-   "RC correlation, nets over 20 um", "partition 12.1% median and 36.0% at p90 (p8), top 11.5% and 38.9% (t8 as routed)", "5% and 15%"
+   "clock slew, partition", "60.4 ps at TT on 1 of 5,698 clock pins (``u_cbank/capture_data[31]``, 23 um from its leaf buffer)", 60 ps
+   "crossings, top", "two synchroniser first stages feed a scan lockup latch besides their second stage (``u_reg_if`` request acknowledge, write-pointer bit 3 of ``u_write_fifo``)", none
+   "pixel-domain skew through the hierarchy", "119.3 ps at SS, from a top channel register at 588.4 ps to a partition-3 register of ``u_regs`` at 707.7 ps; 84.2 ps at FF", 100 ps
+   "RC correlation, nets over 20 um", "partition 12.1% median and 36.0% at p90 (p8), top 11.5% and 38.9% (t8 as routed); not measured again on p10 and t10", "5% and 15%"
    "levels", "the partition has not passed a whole sign-off run", every level
 
-Setup in the top (+12.4 ps at SS), hold at every corner, the partition's clock slew (46.2 ps at
-TT), the port registers' skew, DRC, LVS, equivalence and the crossing check pass on these runs.
+Setup and hold at every corner of both levels, the top's clock slew (40.5 ps at TT), the port registers'
+skew, IR drop at each level and added (1.315%), idle power (12.9% of full load), DRC, LVS, equivalence and the
+partition's crossing check pass on these runs.
