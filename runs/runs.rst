@@ -306,3 +306,14 @@ run decided something.
      - 0 after 6 passes (99.7 min, 12 threads)
      - 5,456 (sign-off cell area)
      - fifth-pass
+   * - t10
+     - scl_top
+     - 6b56af3
+     - GDS of the idle-power RTL against the p10 views; ECO round not needed; whole sign-off run
+     - +60.8 (sign-off, SS)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0 after 5 passes (60.3 min, 8 threads)
+     - 3,100 (sign-off cell area)
+     - fifth-pass

@@ -102,7 +102,7 @@ Other targets:
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make stripe-place`, `stripe-cts`, `stripe-route`, `stripe-final` | partition flow, stage by stage |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | top flow, stage by stage |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/` |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/`; the last were written by the `make signoff` run of p10 and t10 (6b56af3), from layouts that are not signed off |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
