@@ -322,3 +322,54 @@ The crossings check::
 The top's scan stitch orders each chain by location and puts a lockup latch where the chain changes clock;
 with the new clock gates of the idle-power RTL two clock segments now end on a synchroniser's first stage. The
 stitch must keep a first stage's scan successor its own second stage; not yet done.
+
+Wall time of the run
+--------------------
+
+``scripts/stage_times.py`` on the run's logs (start 03:49 UTC, both levels' flows and sign-off runs). The run
+is not clean: its partition tree and global-route steps stopped four times and were resumed (04:06 to 05:47),
+and its partition ECO round was stopped after 3 minutes. Summed stage by stage, without the stops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - minutes
+     - threads
+   * - technology set-up, partition synthesis, floorplan and placement
+     - 17
+     - 4
+   * - partition tree (the run that passed)
+     - 6
+     - 4
+   * - partition global route with the hold cells
+     - 11
+     - 12
+   * - partition detailed route
+     - 100
+     - 12
+   * - partition fill, final report, GDS and views
+     - 8
+     - 4
+   * - top synthesis to the tree
+     - 24
+     - 8
+   * - top global route
+     - 14
+     - 8
+   * - top detailed route
+     - 60
+     - 8
+   * - top final report, GDS, views and source check
+     - 9
+     - 8
+   * - top sign-off (longest check: DRC, 33 minutes); the partition's ran beside the top's flow (28 minutes)
+     - 33
+     - 12
+   * - idle power runs and project checks
+     - about 15
+     - 1 to 4
+
+That is about 5 hours on the critical path, against the 5 hours that the release may take, most of it in the
+two detailed routes. The end of ``make signoff`` (idle power, checks, views) was run by hand beside each other
+after the top's sign-off, because the target runs them one after the other.
