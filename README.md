@@ -16,7 +16,8 @@ The partition passes everything but the clock-pin slew, 60.4 ps at TT on one of 
 (setup +1.7 ps, hold +22.2 ps, IR drop 0.27%). The top passes everything but crossings, where two
 synchroniser first stages feed a scan lockup latch, and levels, which waits for the partition (setup
 +60.8 ps, hold +1.1 ps, clock slew 40.5 ps, IR drop 1.04%). Of the project's own checks, idle power (12.9%),
-summed IR drop (1.315%), SLVT, utilization, channels, latency and the four-state check pass; pixel skew through
+summed IR drop (1.315%), flat timing, stage margins, SLVT, utilization, channels, latency and the four-state
+check pass; pixel skew through
 the hierarchy (119.3 ps against 100) and RC correlation fail. The run is not the clean release run: it
 stopped four times in the partition's tree and global-route steps on faults that only the new RTL reached, was
 resumed after each fix, and its partition ECO round was stopped for time (runs/fifth-pass.rst). Release 1.0
@@ -39,7 +40,7 @@ give the reports behind them. The layouts of runs p10 and t10 are of the RTL and
 | clock-pin slew at TT, top | 60 ps (sign-off) | 40.5 ps, no pin over (t8-eco: 61.1 ps on 2 pins) | run t10 (6b56af3) |
 | static IR drop, top and partition | 1.6% and 0.4% | top 1.044% / 1.042%, partition 0.271% / 0.269% (VDD / VSS) | runs t10 and p10 (6b56af3) |
 | pixel-domain skew through the hierarchy | 100 ps | 119.3 ps at SS (fails; t8-eco with p8: 230.7 ps), from a top channel register at 588.4 ps to a partition-3 register of u_regs at 707.7 ps; 84.2 ps at FF | check-skew on runs t10 and p10 |
-| flat timing of both levels | 0 ps | setup +7.7 ps at SS, hold +0.4 ps at FF, in both modes | check-flat-timing on runs t8-eco and p8 |
+| flat timing of both levels | 0 ps | setup +1.7 ps at SS, hold +1.1 ps at FF, in both modes | check-flat-timing on runs t10 and p10 |
 | port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 17.0 ps at SS over 173 port registers | run p10 (6b56af3) |
 | port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 20.5 ps at SS over 10 port registers (clk_fab: 50.9 of 62.5 ps over 367) | run t10 (6b56af3) |
 | idle standard-cell power | at most 15% of full load | 5.43 of 42.02 mW at TT for the whole block, 12.9% (t8-eco with p8: 24.5%) | check-idle-power on runs t10 and p10 |
@@ -49,7 +50,7 @@ give the reports behind them. The layouts of runs p10 and t10 are of the RTL and
 | top channels | at most 12 um | 10.8 um | check-channels on run t10 |
 | static IR drop, both levels added | 2% a rail | VDD 1.044% + 0.271%, VSS 1.042% + 0.269%: 1.315% at most (t8-eco with p8: 2.51%) | check-ir-drop on runs t10 and p10 |
 | RC correlation, nets over 20 um | 5% median, 15% at p90 | partition: 12.1% median, 36.0% at p90 over 3,098 nets; top: 11.5% and 38.9% over 2,353 nets (fails). The error is per net: the signed medians of -1.5% and +0.5% leave no bias for a layer fit to remove | `make techsetup-rc-check` on runs p8 and t8 (routed, before the ECO round) |
-| stage margins hold at sign-off | no endpoint | 1 in the partition (fails): u_ctrl/reply_q[2] met 20 ps at global route and missed sign-off by 20.5 ps (runs p8 and t8-eco: none) | check-stage-margin on run p9a (af1f268) |
+| stage margins hold at sign-off | no endpoint | none at either level (run p9a: 1 in the partition) | check-stage-margin on runs p10 and t10 |
 | partition size | about 24,000 cells (estimate) | 29,451 synthesized, 27,591 at sign-off with buffers and ties aside | run p10 (6b56af3) |
 | top size, own logic | about 13,000 cells (estimate) | 16,485 synthesized, 15,159 at sign-off with buffers and ties aside | run t10 (6b56af3) |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | sign-off of runs t10 and p10 |
