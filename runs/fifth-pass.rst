@@ -373,3 +373,44 @@ and its partition ECO round was stopped after 3 minutes. Summed stage by stage, 
 That is about 5 hours on the critical path, against the 5 hours that the release may take, most of it in the
 two detailed routes. The end of ``make signoff`` (idle power, checks, views) was run by hand beside each other
 after the top's sign-off, because the target runs them one after the other.
+
+Project checks on p10 and t10
+-----------------------------
+
+``make -k checks`` in the run's clone after both sign-off runs (idle power again after the idle runs had
+finished, since the first pass started before them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t8-eco with p8
+     - t10 with p10
+   * - idle standard-cell power (limit 15%)
+     - 24.5% (11.64 of 47.43 mW)
+     - 12.9% (5.43 of 42.02 mW), passes
+   * - static IR drop, levels added (limit 2%)
+     - 2.51%
+     - 1.315%, passes
+   * - pixel skew through the hierarchy (limit 100 ps)
+     - 230.7 ps at SS
+     - 119.3 ps at SS, 84.2 ps at FF; fails
+   * - flat timing
+     - setup +7.7 ps, hold +0.4 ps
+     - setup +1.7 ps at SS, hold +1.1 ps at FF, both modes; passes
+   * - stage margins
+     - pass (p9a: 1 endpoint)
+     - pass at both levels
+   * - SLVT share (limit 25%)
+     - 0.6%
+     - 0.8%
+   * - utilization, partition (at least 53%)
+     - 60.4% (p8)
+     - 55.7%
+   * - channels, latency, four-state reset
+     - pass
+     - pass
+
+The skew's ends are a top channel register (588.4 ps at SS) and a partition-3 register of ``u_regs``
+(707.7 ps): the top's tree now holds the partitions within 9.2 ps of its own mean, and the spread left is the
+top's own registers (573.6 to 649.4 ps) and the partition's. RC correlation was not measured again.
