@@ -407,6 +407,9 @@ finished, since the first pass started before them):
    * - utilization, partition (at least 53%)
      - 60.4% (p8)
      - 55.7%
+   * - scan shift through every chain
+     - pass
+     - 8 of 8 partition chains and 40 of 40 top chains, 966 cycles; passes
    * - channels, latency, four-state reset
      - pass
      - pass

@@ -54,8 +54,8 @@ give the reports behind them. The layouts of runs p10 and t10 are of the RTL and
 | partition size | about 24,000 cells (estimate) | 29,451 synthesized, 27,591 at sign-off with buffers and ties aside | run p10 (6b56af3) |
 | top size, own logic | about 13,000 cells (estimate) | 16,485 synthesized, 15,159 at sign-off with buffers and ties aside | run t10 (6b56af3) |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | sign-off of runs t10 and p10 |
-| no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck at 0ae82a4 |
-| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, through 22 and 17 lockup latches | check-scan on the final netlists of p8 and t8-eco |
+| no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 of 19 outputs | check-xcheck in the p10/t10 run (6b56af3) |
+| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, 966 cycles | check-scan on the sign-off netlists of runs p10 and t10 |
 | mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 26 and 18 | sign-off of runs t10 and p10 |
 
 The size plan is the measured synthesis: 29,520 cells for the partition at `SEGMENTS` = 4 and 16,355 for the
