@@ -176,6 +176,81 @@ foreach entry $::cts_macro_clocks {
   puts "cts: $inst_name/$pin_name by $name on [$feed getName], in front of [$leaf getName]"
 }
 
+# LEAF DRIVE
+# The builder drives most leaves of ten sinks from its smallest buffer. On run p10 one such leaf
+# (clkbuf_leaf_25_clk_bank_regs, BUFx4f, 11 sinks) put 51.6 ps of slew at TT on its own output and 60.4 ps on a
+# register 23.7 um away after routing, against sign-off's 60 ps, where the placement estimate after the tree
+# had read 54.4 ps at SS; its ECO round found 32 clock pins over 60 ps at SS. Every buffer that drives a leaf
+# whose slowest register clock pin reads over SCL_LEAF_SLEW_PS at SS here takes the next size of the tree's
+# buffer list, up to two sizes. The balance below then sees the new leaf delays.
+proc cts_output_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc cts_leaf_worst_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "cts: leaf drive: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+if {[info exists ::env(SCL_LEAF_SLEW_PS)]} {
+  estimate_parasitics -placement
+  set leaf_sizes $::env(CTS_BUF_LIST)
+  set resized 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set changed {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [cts_output_driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set size [lsearch -exact $leaf_sizes [[$inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $leaf_sizes] - 1} {
+        continue
+      }
+      set worst [cts_leaf_worst_slew $net]
+      if {$worst > $::env(SCL_LEAF_SLEW_PS)} {
+        lappend changed [list $inst [lindex $leaf_sizes [expr {$size + 1}]] [$net getName] $worst]
+      }
+    }
+    foreach entry $changed {
+      lassign $entry inst master_name net_name worst
+      puts "cts: leaf drive pass $pass: [$inst getName] on $net_name ([format %.1f $worst] ps at SS) to $master_name"
+      $inst swapMaster [[ord::get_db] findMaster $master_name]
+      incr resized
+    }
+    estimate_parasitics -placement
+    if {![llength $changed]} {
+      break
+    }
+  }
+  puts "cts: leaf drive: $resized leaf buffers resized for $::env(SCL_LEAF_SLEW_PS) ps at SS"
+}
+
 # GATE AND LEAF BALANCE
 # The builder balances each gated net on its own, and the trees below the root gates and the register-group gates
 # end 7 to 13 buffers deep. On run p8 (flat session of t8-eco, SS) the registers of u_gate_pipe/u_cell came at a

@@ -18,6 +18,10 @@ ECO_DRT_ITERATIONS ?= $(if $(filter all,$(ECO_REROUTE)),64,20)
 # Clock pins over ECO_CLOCK_SLEW_PS at the slow corner get a buffer for each cluster of ECO_CLOCK_SLEW_RADIUS um
 # (see eco_clock_slew.tcl); 0 turns it off. Sign-off's 60 ps at TT read at most 0.95 of the slow slew on run t7.
 ECO_CLOCK_SLEW_PS ?= 60
+# The partition's register clock pins read 0.64 to 0.70 of their slow slew at TT wherever the slow one passed
+# 50 ps (run p10, sign-off's extraction, 48 pins): the pin at 60.4 ps at TT read 86.2 ps at SS, and 27 pins over
+# 60 ps at SS were all under 53 ps at TT. Its round starts at 80 ps at SS (56 ps at TT at the highest ratio).
+STRIPE_ECO_CLOCK_SLEW_PS ?= 80
 ECO_CLOCK_SLEW_CELL ?= BUFx4f_ASAP7_75t_R
 ECO_CLOCK_SLEW_RADIUS ?= 25
 # The round's OpenROAD script; another one serves for a trial of its first steps.
@@ -58,6 +62,7 @@ ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(F
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) \
   ECO_CLOCK_SLEW_RADIUS=$(ECO_CLOCK_SLEW_RADIUS) ECO_ONLY_IF_NEEDED=$(ECO_ONLY_IF_NEEDED)
 STRIPE_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_stripe/config.mk OR_SEED=7 \
+  ECO_CLOCK_SLEW_PS=$(STRIPE_ECO_CLOCK_SLEW_PS) \
   PLATFORM_TCL=$(ECO_ROOT)/flow/scl_stripe/suppressions.tcl
 TOP_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_top/config.mk OR_SEED=11 \
   TOP_STRIPE_VIEWS=$(TOP_ECO_STRIPE_VIEWS)

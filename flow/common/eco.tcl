@@ -60,7 +60,7 @@ proc eco_clean {} {
   if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     return 0
   }
-  foreach pin [get_pins -hierarchical {*/CLK */wclk */rclk */clk}] {
+  foreach pin [eco_clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW_PS)} {
       return 0

@@ -10,13 +10,20 @@
 # the number). The
 # pins behind a buffer gain its delay less the far wire's, a few ps at SS: the setup and hold repairs that follow
 # see it, and sign-off's port-skew rule judges it.
+# The pins that sign-off's clock slew judges: the clock pins of registers, latches and macros. A clock gate's
+# clock input is not among them (run p10: ICG clock inputs up to 101 ps at SS and 71 ps at TT, while sign-off
+# counted 5,698 register and macro pins), so the gates' inputs neither start a round nor get buffers.
+proc eco_clock_pins {} {
+  return [all_registers -clock_pins]
+}
+
 proc eco_clock_slew {limit_ps cell radius_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set radius [expr {$radius_um * $dbu}]
   set over {}
   set pins 0
-  foreach pin [get_pins -hierarchical {*/CLK */wclk */rclk}] {
+  foreach pin [eco_clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $limit_ps} {
       continue
@@ -80,7 +87,7 @@ proc eco_clock_slew_count {limit_ps} {
   set over 0
   set worst 0.0
   set total 0
-  foreach pin [get_pins -hierarchical {*/CLK */wclk */rclk}] {
+  foreach pin [eco_clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew eq ""} {
       continue

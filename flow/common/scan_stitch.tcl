@@ -15,7 +15,7 @@
 set ::scan_block [ord::get_db_block]
 set scan_in_prefix [expr {[info exists ::env(SCAN_IN)] ? $::env(SCAN_IN) : "scan_in"}]
 set scan_out_prefix [expr {[info exists ::env(SCAN_OUT)] ? $::env(SCAN_OUT) : "scan_out"}]
-set sync_first {/stage_q(_reg)?\[0\]}
+set sync_first {/stage_q(_reg)?\\?\[0\\?\]}
 set band [expr {round(5.4 * [$::scan_block getDbUnitsPerMicron])}]
 
 proc scan_driver {net} {
@@ -189,6 +189,35 @@ foreach inst [$::scan_block getInsts] {
   dict lappend flops $root [list $inst $x $y "$branch $gate"]
 }
 
+# SYNCHRONIZER STAGES
+# The stem of a stage's name is all before its stage index. Each second stage whose first stage is a scan flop
+# of the same clock leaves the strips' order and is put back right behind its first stage.
+proc scan_sync_stem {name} {
+  regsub {stage_q(_reg)?\\?\[[0-9]+\\?\].*$} $name {} stem
+  return $stem
+}
+set ::scan_second {}
+set ::scan_second_by_stem {}
+set first_stems {}
+dict for {clock members} $flops {
+  foreach member $members {
+    set name [[lindex $member 0] getName]
+    if {[regexp $sync_first $name]} {
+      dict set first_stems $clock [scan_sync_stem $name] 1
+    }
+  }
+}
+dict for {clock members} $flops {
+  foreach member $members {
+    set inst [lindex $member 0]
+    set name [$inst getName]
+    if {[regexp {/stage_q(_reg)?\\?\[1\\?\]} $name] && [dict exists $first_stems $clock [scan_sync_stem $name]]} {
+      dict set ::scan_second $name 1
+      dict set ::scan_second_by_stem [scan_sync_stem $name] $inst
+    }
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach plan $::env(SCAN_CHAINS) {
   lassign [split $plan :] clock range
@@ -230,18 +259,30 @@ foreach plan $::env(SCAN_CHAINS) {
       }
     }
 
-    if {[regexp $sync_first [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # SYNCHRONIZERS
+    # A synchronizer's first stage is followed in its chain by its own second stage, which it already drives:
+    # it then feeds no other flop, no lockup latch and no scan output (crossings failed on scan_lockup_4 and
+    # scan_lockup_8 after two first stages in run t10, where they had only been kept off a chain's end).
+    set paired {}
+    foreach inst $order {
+      set name [$inst getName]
+      if {[dict exists $::scan_second $name]} {
+        continue
+      }
+      lappend paired $inst
+      if {[regexp $sync_first $name]} {
+        set stem [scan_sync_stem $name]
+        if {![dict exists $::scan_second_by_stem $stem]} {
+          error "scan: the synchronizer first stage $name has no second stage among the scan flops of $clock"
+        }
+        lappend paired [dict get $::scan_second_by_stem $stem]
+      }
     }
-    # Nor does a branch crossing follow one: its lockup latch would load the first stage (crossings failed on
-    # scan_lockup_8 after u_cmd_fifo's write-pointer synchronizer in run t7). Such a stage trades places with
-    # the flop before it, which is on its branch.
-    for {set i 1} {$i < [llength $order] - 1} {incr i} {
-      set here [lindex $order $i]
-      if {[regexp $sync_first [$here getName]]
-          && $::scan_branch($here) ne $::scan_branch([lindex $order [expr {$i + 1}]])
-          && $::scan_branch($here) eq $::scan_branch([lindex $order [expr {$i - 1}]])} {
-        set order [lreplace $order [expr {$i - 1}] $i $here [lindex $order [expr {$i - 1}]]]
+    set order $paired
+    foreach inst $order next [lrange $order 1 end] {
+      if {[regexp $sync_first [$inst getName]]
+          && ($next eq "" || $::scan_branch($inst) ne $::scan_branch($next))} {
+        error "scan: the synchronizer first stage [$inst getName] would end a chain or feed a lockup latch"
       }
     }
 

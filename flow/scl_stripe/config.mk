@@ -69,6 +69,10 @@ export SCL_CTS_ARGS = -sink_clustering_size 10 -sink_clustering_max_diameter 20 
 export SCL_ROOT_GATES = u_gate_*/u_cell
 export SCL_ROOT_GATE_CELL = ICGx4_ASAP7_75t_R
 export SCL_CLOCK_WIRE_MAX = 50
+# A leaf buffer whose slowest register clock pin reads over 45 ps at SS after the tree (placement estimate) takes
+# the next buffer size (cts_post.tcl, LEAF DRIVE): run p10's worst leaf read 54.4 ps there and 60.4 ps at TT after
+# routing, so 45 ps leaves that ratio about 10 ps under sign-off's 60.
+export SCL_LEAF_SLEW_PS = 45
 # Port registers within 10 ps of the mean clock arrival, inside the partition's 15 ps budget.
 export SCL_PORT_SKEW = 10
 
