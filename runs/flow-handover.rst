@@ -108,3 +108,36 @@ The set-up runs unchanged, but a few of its files still carry SCL content:
   ``check_stage_margin.py`` checks the two SCL levels unless it is given ``--level``.
 
 None of these changes a generated list, RC table or margin.
+
+Second trial at 74b70ba
+-----------------------
+
+The trial was repeated on a plain clone at commit 74b70ba, the flow of the release run with the set-up's
+margin reasons reworded so that they name no SCL instance or run. The clone's ``build/`` was an ordinary
+folder inside it. The same steps ran in one script, the ORFS calls under ``nice -n 10`` and ``timeout 40m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - result
+   * - ``make techsetup``
+     - 38 s
+     - ``cells.toml``, ``dont_use_cells.txt``, ``margins.tcl`` and ``setRC.tcl`` equal the release run's byte
+       for byte, and ``techsetup.mk`` differs only in the absolute paths of two files
+   * - ``stripe-early`` recipe without its sign-off line
+     - 10 min 35 s
+     - 29,459 synthesized cells, 6,860.10 um2, effective utilization 0.547 at the floorplan, 23 lockup
+       latches, peak memory 1.25 GB
+   * - floorplan check on ``3_3_place_gp.odb``
+     - 3 s
+     - 15 passed, 0 failed
+
+The synthesized netlist (``1_2_yosys.v``) and the scan chain report are identical to those of the release
+run's build folder, and the floorplan check on the release run's ``3_3_place_gp.odb`` prints the same 15
+lines. Of the SCL content listed above, none is left in ``flow/techsetup/`` (searched for SCL instance
+names, SRAM names and run names): ``techsetup.mk`` sets ``PYTHON`` itself and leaves ``TECHSETUP_RC_RUN`` and
+``TECHSETUP_RC_MACROS`` empty, and the SCL's Makefile sets both.
+
+The top flow, the RC correlation and the stage-margin check were again not run in the clone.
