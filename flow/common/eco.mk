@@ -11,6 +11,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # changed or whose cells were added, resized or moved. On the top of run t7 the second stayed at 721 violations
 # for 17 passes; a full route of that layout from scratch had reached 0.
 ECO_REROUTE ?= all
+# The partition's round decides by the count of changed cells (auto, see eco.tcl).
+STRIPE_ECO_REROUTE ?= auto
+ECO_REROUTE_CELLS ?= 200
 # The router's passes are bounded, so that a route that does not converge fails instead of running on. A full
 # reroute is given the passes of the level's own detailed route.
 ECO_DRT_ITERATIONS ?= $(if $(filter all,$(ECO_REROUTE)),64,20)
@@ -58,11 +61,11 @@ ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(F
   TECHSETUP_HOLD_CELLS="$(call eco_setting,TECHSETUP_HOLD_CELLS)" \
   HOLD_SLACK_MARGIN=$(call eco_setting,TECHSETUP_HOLD_MARGIN_PS) \
   SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_REROUTE=$(ECO_REROUTE) \
+  ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_REROUTE=$(ECO_REROUTE) ECO_REROUTE_CELLS=$(ECO_REROUTE_CELLS) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) \
   ECO_CLOCK_SLEW_RADIUS=$(ECO_CLOCK_SLEW_RADIUS) ECO_ONLY_IF_NEEDED=$(ECO_ONLY_IF_NEEDED)
 STRIPE_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_stripe/config.mk OR_SEED=7 \
-  ECO_CLOCK_SLEW_PS=$(STRIPE_ECO_CLOCK_SLEW_PS) \
+  ECO_CLOCK_SLEW_PS=$(STRIPE_ECO_CLOCK_SLEW_PS) ECO_REROUTE=$(STRIPE_ECO_REROUTE) \
   PLATFORM_TCL=$(ECO_ROOT)/flow/scl_stripe/suppressions.tcl
 TOP_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_top/config.mk OR_SEED=11 \
   TOP_STRIPE_VIEWS=$(TOP_ECO_STRIPE_VIEWS)

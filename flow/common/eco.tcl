@@ -199,7 +199,17 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 # With ECO_REROUTE=all every signal wire is destroyed and the guides are kept, so that the detailed router routes
 # the whole level again along the same global routes. On the top of run t7 the router, given only the changed
 # nets, stayed at 721 violations from its 4th to its 20th pass, where the same layout routed from scratch to 0.
-if {[env_var_equals ECO_REROUTE all]} {
+# With ECO_REROUTE=auto the round routes only the changed nets when at most ECO_REROUTE_CELLS cells are new,
+# resized or moved, and the whole level otherwise: a full reroute of the partition takes 100 to 130 minutes,
+# which a setup repair of a few cells does not need.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
+set route_passes $::env(ECO_DRT_ITERATIONS)
+if {$reroute eq "auto"} {
+  set reroute [expr {[array size changed] <= $::env(ECO_REROUTE_CELLS) ? "changed" : "all"}]
+  set route_passes [expr {$reroute eq "all" ? 64 : 20}]
+  puts "eco: [array size changed] changed cells against $::env(ECO_REROUTE_CELLS), reroute $reroute"
+}
+if {$reroute eq "all"} {
   set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -208,8 +218,8 @@ if {[env_var_equals ECO_REROUTE all]} {
     }
   }
   puts "eco: full reroute, the wires of $destroyed more nets destroyed, guides kept"
-} elseif {![env_var_equals ECO_REROUTE changed]} {
-  error "eco: ECO_REROUTE is '[expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : {}}]', not all or changed"
+} elseif {$reroute ne "changed"} {
+  error "eco: ECO_REROUTE is '$reroute', not all, changed or auto"
 }
 
 set unrouted 0
@@ -231,7 +241,7 @@ if {$unguided} {
 # On a routed block the router can stop with DRT-1231, a pin without an access point, on a net that the ECO did
 # not touch. That net's wires are destroyed too and the route is run again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1]
+  -droute_end_iter $route_passes -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -289,7 +299,7 @@ if {[llength $markers] != $violations} {
   error "eco: the router counts $violations violations, and its report lists [llength $markers]"
 }
 # A full reroute inherits nothing.
-set inherited [expr {[env_var_equals ECO_REROUTE all] ? {} : [drc_markers $::env(ECO_SOURCE_DRC)]}]
+set inherited [expr {$reroute eq "all" ? {} : [drc_markers $::env(ECO_SOURCE_DRC)]}]
 set new {}
 foreach marker $markers {
   if {$marker in $inherited} {
@@ -303,7 +313,7 @@ puts $report "eco: router   $violations violations, [expr {$violations - [llengt
 close $report
 if {[llength $new]} {
   write_db $::env(RESULTS_DIR)/eco-failed.odb
-  error "eco: the router left [llength $new] new violations after $::env(ECO_DRT_ITERATIONS) passes"
+  error "eco: the router left [llength $new] new violations after $route_passes passes"
 }
 if {![design_is_routed]} {
   write_db $::env(RESULTS_DIR)/eco-failed.odb
