@@ -398,3 +398,276 @@ What is open
 - The feeds are still balanced on the top's placement parasitics. A trim of the feed delay after global
   routing, or in the ECO round on extracted parasitics, was not written.
 - The check does not count the ``u_write_fifo`` wclk pins.
+
+Third attempt: long-wire repeaters in the leaves (runs t10 and p10)
+-------------------------------------------------------------------
+
+With the tree cells kept from the resizer and the gate and leaf balance in the partition, the last whole run (top
+t10 with p10 in every partition) still fails the check. The flat session of the check reads, on sign-off's
+netlists and SPEF of both levels:
+
+.. code-block:: text
+
+   FLAT earliest u_link0/g_up_hops.u_up_hops/g_stage[1].u_stage/out_valid$_SDFF_PP0_/CLK 588.441895
+   FLAT latest u_stripe3/u_regs/cb_q[6]$_DFFE_PP_/CLK 707.730286
+   FLAT func SS skew clk_pix pins 25573 spread_ps 119.29
+   FLAT earliest u_stripe2/u_cbank/base_store_q[75]$_DFFE_PP_/CLK 317.780365
+   FLAT latest u_stripe3/u_regs/cg_q[6]$_DFFE_PP_/CLK 401.964233
+   FLAT func FF skew clk_pix pins 25573 spread_ps 84.18
+
+What was run
+~~~~~~~~~~~~
+
+- ``scripts/skew_breakdown.py`` at SS and FF on the run's clone and build folder, with the sign-off netlists
+  (``layout/final.v``) and SPEF of both levels and the clone's functional SDC given on the command line. It
+  gives the check's earliest and latest pins and spreads exactly.
+- A flat sta session with the same set-up that prints every stage of the clock path (arrival and slew) for the
+  earliest and latest pins and their neighbours, and OpenROAD sessions that read cell positions and nets from
+  the partition's sign-off layout (``layout/final.odb``).
+- For the trial below, the edits were made on a copy of that layout, and the breakdown and
+  ``scripts/check_skew.py`` were run again on the edited netlist. Two more flat sessions at FF, before and after
+  the edit, traced the one hold path that moved.
+
+Breakdown
+~~~~~~~~~
+
+The figures are late rising arrivals with the OCV derate, as the check reads them. The partition rows cover all
+four partitions. The top's channel gates are ``u_gate_always/u_cell_north`` and ``u_gate_always/u_cell_south``,
+and the other three are in the strip.
+
+.. list-table:: clk_pix arrival on t10 with p10, ps (min, mean, max)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - SS
+     - FF
+   * - whole block
+     - 25,573
+     - 588.4, 618.2, 707.7
+     - 317.8, 343.7, 402.0
+   * - top registers
+     - 2,839
+     - 588.4, 633.1, 679.3
+     - 327.7, 363.5, 392.0
+   * - top, north channel
+     - 432
+     - 588.4, 606.5, 659.2
+     - 337.7, 355.4, 381.7
+   * - top, south channel
+     - 290
+     - 624.7, 641.5, 679.3
+     - 327.7, 340.4, 361.6
+   * - top, strip ``u_gate_always/u_cell``
+     - 209
+     - 626.5, 634.0, 669.6
+     - 363.8, 369.2, 392.0
+   * - top, strip ``u_gate_cfg/u_cell``
+     - 223
+     - 630.3, 636.8, 645.9
+     - 358.9, 362.5, 368.7
+   * - top, strip ``u_gate_stream/u_cell``
+     - 1,685
+     - 622.0, 637.9, 671.1
+     - 355.7, 369.1, 389.9
+   * - top staging SRAMs (``u_read_fifo`` rclk)
+     - 2
+     - 658.3, 662.2, 666.1
+     - 377.1, 377.6, 378.1
+   * - partition registers
+     - 22,700
+     - 589.2, 616.3, 707.7
+     - 317.8, 341.3, 402.0
+   * - partition, ``u_gate_pipe`` (6,796 on the root tree)
+     - 6,988
+     - 589.5, 612.2, 658.2
+     - 322.9, 340.9, 372.0
+   * - partition, ``u_gate_always`` (3,696 behind group gates)
+     - 4,180
+     - 591.9, 621.1, 675.5
+     - 324.8, 344.1, 380.0
+   * - partition, ``u_gate_reg`` (all behind group gates)
+     - 5,296
+     - 596.6, 619.1, 707.7
+     - 331.0, 346.1, 402.0
+   * - partition, ``u_gate_bank`` (4,848 behind group gates)
+     - 6,236
+     - 589.2, 615.4, 649.1
+     - 317.8, 335.7, 364.3
+   * - partition bank SRAMs
+     - 32
+     - 613.5, 629.2, 644.6
+     - 336.5, 346.1, 358.8
+   * - partition registers behind long-wire repeaters
+     - 128
+     - 631.0, 651.7, 707.7
+     - 358.1, 370.0, 402.0
+   * - top registers behind long-wire repeaters
+     - 57
+     - 616.7, 647.2, 679.3
+     - 340.4, 368.8, 392.0
+
+Read by level, at SS:
+
+- Each partition spreads over 105.1 ps by itself (partition 3 from 602.6 to 707.7 ps), so the partition alone
+  misses the limit. Its latest pins are four registers of ``u_regs`` in every partition, and the next latest,
+  the 38 registers of the group gate ``u_ctrl/_1567_``, end at 675.5 ps.
+- Partition against partition, the register means lie between 610.4 and 623.8 ps. That is the 13.3 ps between
+  the feed drivers (``clock_delay_301`` at 153.0 ps for partition 2, ``clock_delay_302`` at 166.3 ps for
+  partition 3). Partitions 1 and 2 come first at both corners.
+- Partition against top, the partitions' registers average 616.3 ps and the top's 633.1 ps, 16.8 ps apart
+  (22.2 ps at FF). On placement parasitics the tree step's print put every partition within 9.2 ps of the top's
+  mean, and the top's registers from 573.6 to 649.4 ps.
+- In the top the two channels do not track between corners. The north channel's registers average 606.5 ps at
+  SS and 355.4 ps at FF, the south channel's 641.5 and 340.4 ps.
+
+The earliest and latest pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latest pins at both corners are ``u_regs/cb_q[6]``, ``cb_q[11]``, ``cg_q[6]`` and ``cg_q[11]``. The
+group gate ``u_regs/_2918_`` sits at y = 81 um and clocks the twelve ``cb_q`` registers. Ten of them lie 34 to
+42 um south of it and ``cb_q[6]`` and ``cb_q[11]`` 40 um north. The builder placed both leaf buffers of the
+gate's tree on the south side, at y = 60 to 65 um. The long-wire repair of the tree step
+(``repair_clock_nets`` to ``SCL_CLOCK_WIRE_MAX``, 50 um) then carried the 57 um wire from the leaf back north
+through two repeaters, and the leaf balance put ``clock_delay_292`` in front of that leaf's driver for its three
+near registers, which delayed the far pair as well. The path at SS in partition 3 (arrival and slew, ps):
+
+.. code-block:: text
+
+   u_stripe3/clkbuf_0_u_regs/_1748_/Y         BUFx16f_ASAP7_75t_R   573.0  14.3
+   u_stripe3/clock_delay_292/Y                BUFx4f_ASAP7_75t_R    602.5  14.4
+   u_stripe3/clkbuf_1_1__f_u_regs/_1748_/Y    BUFx16f_ASAP7_75t_R   631.4  15.6
+   u_stripe3/u_regs/cb_q[7]$_DFFE_PP_/CLK     SDFHx1_ASAP7_75t_R    635.1  18.7
+   u_stripe3/max_length2865/Y                 BUFx3_ASAP7_75t_SL    663.8  52.5
+   u_stripe3/wire2864/Y                       BUFx3_ASAP7_75t_SL    703.9  32.0
+   u_stripe3/u_regs/cb_q[6]$_DFFE_PP_/CLK     SDFHx1_ASAP7_75t_R    707.7  33.4
+
+``cg_q[6]`` (704.2 ps, behind ``max_length2860`` and ``wire2859``) and ``cg_q[11]`` (687.5 ps, behind
+``max_length2862`` and ``wire2861``) hang the same way on the two leaves of ``u_regs/_2919_``, whose drivers the
+balance delayed with ``clock_delay_295`` and ``clock_delay_294``. In p10 the repair put 18 repeaters on 15
+clock nets (``[INFO RSZ-0048] Inserted 18 buffers in 15 nets.``), all of them SLVT, because the repair does not
+use the tree's buffer list. The top's latest pins have the same form:
+``u_link1/g_down_hops.u_down_hops/g_stage[0].u_stage/credit_out`` at 679.3 ps behind ``max_length3683`` and
+``wire3682`` at SS, and ``u_rst_pix/u_sync/stage_q[0]`` and ``u_port_tx0/credits_q[2]`` at 392.0 ps behind
+``wire3658`` and ``max_length3657`` at FF.
+
+The earliest pins are the low edge of the balanced trees. Both balance steps raise an early leaf to within half a
+buffer (top) or 10 ps (partition) of their target and no further, so every level ends with a floor of pins just
+below its bulk. At SS the top's earliest, ``u_link0/g_up_hops.u_up_hops/g_stage[1].u_stage/out_valid``
+(588.4 ps), hangs on the root tree of ``u_gate_always/u_cell_north`` behind the eight delay buffers
+``clock_delay_91`` to ``clock_delay_98``, and the partitions' earliest, ``u_cbank/capture_data[2]`` in
+partition 2, comes 0.8 ps later. The north trunk reaches its gate through five SLVT long-wire repeaters
+(``wire3652`` to ``wire3645``) at 250.0 ps, and the south gate sits behind eleven RVT delay buffers at 366.4 ps.
+The two paths scale differently between corners, so the channels swap places at FF. There the earliest pin is
+``u_cbank/base_store_q[75]`` of partition 2 (317.8 ps), behind the group gate ``u_cbank/_16440_``, in one of the
+two partitions that are fed first.
+
+Cause
+~~~~~
+
+The block's latest pins at both corners are far registers that the long-wire repair hung on a leaf, through two
+SLVT repeaters that come after the leaf driver. Both balance steps only delay early leaves, so such a branch is
+never pulled in, and the leaf balance even delays it again when the leaf's own registers are early. In p10 the
+four ``u_regs`` registers come 52 to 73 ps after the other registers of their leaves. Without that excess the
+spread at SS is the top's own (588.4 to 679.3 ps), whose latest pin is again a long-wire branch, and at FF the
+latest pin is the top's branch of ``u_rst_pix`` at 392.0 ps.
+
+Trial
+~~~~~
+
+On a copy of the partition's sign-off layout each of the three first repeaters (``max_length2865``,
+``max_length2860`` and ``max_length2862``) was fed from the net in front of the delay buffer of its leaf
+(``clknet_0_u_regs/_1748_`` and ``clknet_0_u_regs/_1749_``). No cell was added, moved or resized. Each repeater
+stands 0.4 to 2.6 um from that delay buffer, so the new net is the routed net of the gate tree's root buffer with
+a short link to the repeater, estimated at the setRC figures for M2 (46.2 ohm and 0.185 fF per um) and two V1
+cuts. Every other net keeps sign-off's extracted parasitics, and the old pin of each repeater stays as a node of
+its leaf's routed wire. The netlist differs from sign-off's in the three ``A`` connections only.
+
+A first variant fed the far repeater (``wire2864`` and the two others) from the input of the leaf driver and
+removed the first repeater, with the removed net's routed wire joined to the delay buffer's output. The leaf's
+delay buffer (``BUFx4f``) then drove 30 um more wire, and the leaf's near registers moved later by 25 to 43 ps
+at SS.
+
+.. list-table:: t10 with p10, flat session of the check
+   :header-rows: 1
+
+   * - partition layout
+     - spread at SS
+     - spread at FF
+     - latest pin at SS
+     - setup, SS
+     - hold, SS
+     - hold, FF
+   * - p10 as signed off
+     - 119.3 ps
+     - 84.2 ps
+     - partition 3 ``u_regs/cb_q[6]``, 707.7 ps
+     - +1.72 ps
+     - +1.47 ps
+     - +1.09 ps
+   * - far repeater fed ahead of the leaf driver, first repeater removed
+     - 93.2 ps
+     - 74.2 ps
+     - partition 3 ``u_regs/cg_q[6]``, 681.6 ps
+     - +1.72 ps
+     - +1.47 ps
+     - +1.09 ps
+   * - first repeater fed ahead of the leaf's delay buffer
+     - 90.9 ps
+     - 74.2 ps
+     - top ``u_link1/.../credit_out``, 679.3 ps
+     - +1.72 ps
+     - +1.47 ps
+     - -0.08 ps
+
+Setup at FF stays at +242.97 ps in all three. With the second variant the four registers come at 635.1 to
+652.9 ps at SS (362.7 to 375.5 ps at FF) in partition 3, against 636.4 to 642.6 ps for the near registers of
+their leaves, which moved later by 1.3 to 4.7 ps. The check itself, on the second variant:
+
+.. code-block:: text
+
+   skew: SS latest u_link1/g_down_hops.u_down_hops/g_stage[0].u_stage/credit_out$_SDFF_PP0_/CLK 679.301758
+   skew: SS clk_pix arrival spread 90.9 ps over 25573 register clock pins
+   skew: FF latest u_rst_pix/u_sync/stage_q[0]$_SDFF_PP0_/CLK 392.023041
+   skew: FF clk_pix arrival spread 74.2 ps over 25573 register clock pins
+   CHECK skew PASS 90.9 100.0
+
+The hold miss at FF is on the scan input path from ``scan_in[34]`` to ``u_port_tx2/sd_data[15]`` in the top,
+which the trial did not touch. The port's input delay counts from the clk_pix register pin nearest the clock's
+mean arrival (``at_mean_arrival`` in the SDC). The earlier ``u_regs`` registers moved that mean, the reference
+changed from ``u_stripe0/u_cbank/forward_data_q[44]`` to ``u_stripe3/u_port_rx/buffer_q[192]``, and the
+path's launch clock moved from 295.61 to 293.25 ps (the flat session at FF, before and after):
+
+.. code-block:: text
+
+   before   295.61  295.61   clock network delay (propagated)
+                      2.29   slack (MET)
+   after    293.25  293.25   clock network delay (propagated)
+                     -0.08   slack (VIOLATED)
+
+A hold cell on that path, which the top's hold repair would place, was not tried.
+
+Proposed fix
+~~~~~~~~~~~~
+
+The partition's tree step (``flow/common/cts_post.tcl``) records the repeaters that its long-wire repair
+inserts. Before the leaf passes, each one whose input net is a leaf driven by a buffer is fed from that
+buffer's input net, beside which the repair placed it, and the leaf passes then balance the far branch as a
+leaf of its own. A leaf driven by a clock gate keeps its repeater, which must stay behind the gate. The top's
+tree step (``flow/scl_top/post_cts.tcl``) would take the same lines for its own branches, such as the one of
+``u_link1``. Its leaf passes would then have to delay that branch, which sits behind five delay buffers of the
+south channel's leaf.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- The edit was not made by a tree step, and neither level was routed again. A routed ECO of the first variant
+  on the partition copy (global routes for the six changed nets, then the detailed router) was stopped, because
+  the router began its first pass over the whole partition again (10% in 3 minutes on three threads). The
+  trial's figures rest on sign-off's extraction with three short links estimated, and no DRC was run.
+- The top's branches were not trialled, and the shift mode, slew, capacitance and idle power were not
+  measured. The trial adds no cell.
+- On p10's placement the tree step would balance the moved branches itself, and its figures may differ from the
+  trial's, which kept p10's delay buffers as they are.
+- The partitions still come 16.8 ps (SS) and 22.2 ps (FF) before the top's mean, and the top alone spreads over
+  90.9 ps at SS. The next attempt at either would start from the feeds' balance on extracted parasitics.
