@@ -135,7 +135,7 @@ Synthesis and layout
    59, "With the idle-power RTL, synthesis puts the input stage's data registers behind clock gates whose enables come from ports. The partition's port-register alignment took those gates for port registers and delayed their clock pins in each pass, taking their registers from +29.1 to +125.9 ps of the mean (first try of run p10).", serious, "Clock gates are left out of the alignment (commit 787876a): the next tree read -7.3 to +29.1 ps with nothing to delay.", "partition tree step, run p10; sign-off clocks on run p10"
    60, "The top's clock nets with brackets in their names (the channel stages' new clock gates) reached the tree builder as a Tcl list with braces, and the builder stopped (CTS-0056, first try of run t9).", minor, "The names go as one string (commit 787876a); the trees of t9 and of the top in the p10 run were built.", "top tree step, runs t9 and t10"
    61, "The global_connect that ties the tree cells' supplies before they are kept from the resizer left the parasitics stale, and the setup repair after the tree stopped (EST-0104, first try of run p10).", minor, "Fresh parasitics after it (commit 787876a); the top ties its tree cells too.", "partition tree step, run p10; sign-off grid on runs p10 and t10"
-   62, "The resizer's hold repair stalled on endpoints that it could not mend (an SRAM write-data pin at -17.9 ps after the tree, u_ctrl/reg_write_offset[0] at -3.3 ps at global route) and added thousands of buffers to its limit, which ended the stage (RSZ-0060, run p10).", serious, "After the tree the repair is bounded at 3% buffers and endpoints left in violation get a hold cell in front of their own pin; at global route hold cells alone take every endpoint to the 30 ps margin where setup allows (commits 450816f to 6b56af3). On p10 that was 372 cells after the tree and 7,457 at global route, against 898 buffers in p9.", "partition tree and global-route steps, run p10; sign-off slack on run p10"
+   62, "The resizer's hold repair stalled on endpoints that it could not mend (an SRAM write-data pin at -17.9 ps after the tree, u_ctrl/reg_write_offset[0] at -3.3 ps at global route) and added thousands of buffers to its limit, which ended the stage (RSZ-0060, run p10).", serious, "After the tree the repair is bounded at 3% buffers and endpoints left in violation get a hold cell in front of their own pin; at global route hold cells alone take every endpoint to the 30 ps margin where setup allows (commits 450816f to 6b56af3). On p10 that was 372 cells after the tree and 7,457 at global route, against about 9,450 buffers in p9 (the 898 first read for p9 were the resizer's last pass only). Of 5,758 endpoints under the 30 ps margin at global route only 116 violate hold, and launch and capture share no driver, so every repair needs about a cell an endpoint; a 10 ps margin where launch and capture share a leaf, and taking out cells that break setup, needed 5,467 cells with setup +39.1 ps on the same base (offline, record Hold repair at global route; not yet in the flow).", "partition tree and global-route steps, run p10; sign-off slack on run p10"
    63, "With the clock gates of the idle-power RTL, two of the top's scan segments end on a synchroniser's first stage, whose scan output then feeds a lockup latch besides its second stage, and sign-off's crossing check fails (u_reg_if request acknowledge and write-pointer bit 3 of u_write_fifo, run t10).", serious, "Open: the top's scan stitch must keep a first stage's scan successor its own second stage.", "sign-off crossings, run t10"
    64, "The partition's ECO round took its trigger from 32 clock pins over 60 ps at SS, where sign-off's one pin over 60 ps at TT was 23 um from its leaf buffer; the tree step's clustering did not keep that register near its leaf (run p10).", minor, "Open: a tree-step check of each leaf's farthest sink, or the round's clock-pin buffers without a full reroute.", "sign-off clocks and the ECO round, run p10"
 

@@ -120,8 +120,9 @@ under 40 ps (their worst 21.6 ps)::
     hold: global-route mend pass 5: 15 endpoints under 30 ps (worst 21.6), 0 delayed, 15 left for their setup slack
     hold: 7457 hold cells in front of endpoints at global route
 
-That is 7,829 hold cells in all against 898 hold buffers in p9: a cell in front of each endpoint does what a
-buffer at a shared driver did for many, and the resizer's own repair, which shares, stalled. The core went
+That is 7,829 hold cells in all. The 898 hold buffers first read for p9 were only the resizer's last pass
+(RSZ-0032); its logs give about 9,450 (9,005 after the tree, 447 at global route), so the count is not new.
+The record *Hold repair at global route* finds the cause: the 30 ps margin, not the repair. The core went
 to 66% (cells and macros; p9a 66.4% at the end), and setup at global route fell to -9.7 ps on
 ``u_cbank/use_q[6]`` into bank 6, whose paths end at SRAM pins that had taken hold cells.
 

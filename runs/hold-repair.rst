@@ -1,0 +1,257 @@
+Hold repair at global route
+===========================
+
+The partition scl_stripe (29,459 synthesized cells, 8 SRAMs fakeram7_128x64, 5,675 scan flops SDFHx1 in 8
+chains) repairs hold in two steps. After the tree, the resizer's repair is bounded at 3% buffers and every
+endpoint still under 0 ps gets a hold cell (``flow/common/hold_mend.tcl``). At global route the partition's hook
+puts a BUFx2 in front of the pin of every endpoint under the 30 ps hold margin whose setup slack is at least
+40 ps, in passes (``flow/scl_stripe/pre_global_route.tcl``). On the release run (e159298) that took 1,316 cells
+after the tree and 7,566 at global route, and setup at global route fell to -15.1 ps::
+
+    hold: global-route mend pass 0: 5757 endpoints under 30 ps (worst -26.5), 5757 delayed, 0 left for their setup slack
+    hold: global-route mend pass 5: 5 endpoints under 30 ps (worst 20.6), 0 delayed, 5 left for their setup slack
+    hold: 7566 hold cells in front of endpoints at global route
+
+What was run
+------------
+
+We worked on copies of the release run's ``4_cts.odb`` and ``5_1_grt.odb`` in OpenROAD sessions started through
+ORFS ``make run``, three threads, with the technology set-up's RC, margins and cell lists, and the functional
+SDC with scan_en free, so that shift paths into SI are timed as in the flow.
+
+- The global-route stage from ``4_cts.odb`` up to the hold cells: pin access, global route, the design repair
+  and the setup repair, as the stage runs them. It reproduced the stage (273,037 um of wire, 28 buffers and
+  7 resized cells in the design repair, 43 resized and 3 cloned in the setup repair). This database is the
+  base of the figures below.
+- Every endpoint under 30 ps at SS or FF on the base, with its worst path in ``full_clock`` format at each
+  corner, split into launch and capture clock arrival, reconvergence credit, data delay and hold time.
+- The resizer's repair on the base, with only the hold cells usable:
+  ``repair_timing -hold -hold_margin 30 -max_buffer_percent 20 -verbose``.
+- p10's ``5_1_grt.odb`` under the same global-route estimate, against the hold slack of each endpoint in p10's
+  sign-off (``timing/func`` and ``timing/shift``, the lower of the two modes).
+- Two changes of the hold-cell passes on the base, each measured after its last incremental global route.
+
+Endpoints under the margin
+--------------------------
+
+On the base, 5,758 endpoints are under 30 ps, 5,757 of them at FF. Only 116 violate hold (7 at SS). The worst
+is ``u_ctrl/reg_write_offset[0]`` at -26.5 ps at FF, where the capture register sits 58.8 ps later on the clock
+than its launch register, net of the reconvergence credit.
+
+.. list-table:: Endpoints under 30 ps on the base (worst corner, ps; medians of slack, skew, data delay and hold time)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - FF only
+     - SS and FF
+     - under 0
+     - worst
+     - slack
+     - skew
+     - data
+     - hold time
+   * - scan SI fed by a neighbour's QN
+     - 3,815
+     - 3,792
+     - 23
+     - 6
+     - -17.1
+     - 24.3
+     - 0.9
+     - 39.3
+     - 4.8
+   * - functional D
+     - 1,320
+     - 1,199
+     - 121
+     - 42
+     - -26.5
+     - 16.8
+     - 19.6
+     - 43.4
+     - 0.8
+   * - SRAM input
+     - 566
+     - 566
+     - 0
+     - 66
+     - -12.4
+     - 7.8
+     - 39.7
+     - 106.0
+     - 50.0
+   * - scan SI through other cells
+     - 42
+     - 39
+     - 3
+     - 1
+     - -6.1
+     - 27.3
+     - 6.3
+     - 48.9
+     - 6.7
+   * - scan enable SE
+     - 15
+     - 11
+     - 3
+     - 1
+     - -11.7
+     - 23.9
+     - 43.1
+     - 71.4
+     - 1.8
+
+One SE pin is under 30 ps at SS alone. Skew is the capture clock arrival less the launch clock arrival and the
+reconvergence credit, with the 0.95 and 1.05 derates. Every violation is caused by skew: with zero skew each of
+the 116 would pass. The other 5,642 endpoints meet hold and are under the margin alone. The count follows the
+margin closely:
+
+.. list-table:: Endpoints under a hold slack on the base
+   :header-rows: 1
+
+   * - slack under
+     - 0 ps
+     - 10 ps
+     - 20 ps
+     - 30 ps
+   * - endpoints
+     - 116
+     - 681
+     - 2,057
+     - 5,758
+
+A hop from one register to the next on the same leaf has a QN to SI path of about 40 ps at FF against 4.8 ps
+of hold time and 8 ps of uncertainty, so it lands at 20 to 30 ps by itself. 2,092 endpoints have their launch
+and capture registers on one leaf net. None of them violates, and their worst slack is 11.0 ps at FF and
+28.1 ps at SS.
+
+Count and setup cost
+--------------------
+
+The endpoints do not share nets. The 5,758 endpoints have 5,069 distinct drivers, and only 660 drivers feed
+more than one of them (1,349 endpoints), mostly a QN that feeds both the next SI and a D pin. A cell at the
+driver side of a shared net would save at most 689 cells, so we did not try it.
+
+The hold cells cost setup because the guard reads the pin's setup slack before the cell and leaves out the
+cell's own delay. ``u_cbank/g_bank[3].u_sram/u_ram/addr_in[0]`` had 10.8 ps of hold at FF and 101.8 ps of
+setup on the base. Its cell sits at the far end of a 27 fF wire and adds 87.6 ps at SS, which leaves the pin at
+-15.1 ps of setup and +75.8 ps of hold at FF.
+
+The resizer's repair
+--------------------
+
+The repair did not stall. Its WNS and TNS columns count only slack under zero. Within 40 iterations it took the
+worst from -26.5 to -5.2 ps, and by iteration 140 it had taken TNS from -569.7 to -19.1 ps. After that both
+columns stayed unchanged while it gave the 5,642 endpoints between 0 and 30 ps one buffer each::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -26.488 | -569.716 | u_ctrl/reg_write_offset[0]$_DFFE_PP_/D
+           40 |       0 |     101 |            0 |    +0.1% |  -5.225 | -161.612 | u_ctrl/reg_write_offset[0]$_DFFE_PP_/D
+         1200 |       0 |    1267 |            0 |    +2.4% |  -5.225 | -19.136 | u_ctrl/reg_write_offset[0]$_DFFE_PP_/D
+
+We stopped it after six minutes at iteration 1,200, with 2,514 buffers added. The Buffers column drops back
+at iteration 480 (1,247 to 10), as it does in p9's logs, so it counts one pass. With about one buffer per endpoint, the 3% bound (979 buffers) after the tree and the buffer limit
+in p10 were bound to stop it (RSZ-0060). The same holds for the tree step of the release run, where WNS stayed
+at -15.5 ps on ``u_cbank/g_bank[1].u_sram/u_ram/wd_in[37]`` while TNS went from -8,606 to -2,110 ps.
+
+The 898 buffers counted for p9 were only the last pass of each repair, because RSZ-0032 reports only that
+pass. In p9's logs the detailed placement after the tree's hold repair counts 40,187 cells against 31,182
+before it (9,005 added, and the setup repair inserted none), and 40,649 against 40,202 at global route (447).
+p9 therefore used about 9,450 hold buffers, more than the release run's 8,882. Its tree repair had taken the
+worst endpoint to 11.4 ps, which is why only 458 endpoints were left under 30 ps at global route. Global-route
+wires did not add that slack, as the tree step's comment assumes.
+
+Estimate against sign-off
+-------------------------
+
+On p10 we compared each endpoint's hold slack under the global-route estimate with its sign-off slack. The
+endpoints are those under 60 ps at FF in the estimate.
+
+.. list-table:: p10 sign-off less global-route estimate (ps)
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - worst at FF
+     - 1st percentile at FF
+     - worst at SS
+   * - launch and capture on one leaf
+     - 3,362
+     - -6.5
+     - -3.6
+     - -13.5
+   * - launch and capture on different leaves
+     - 5,798
+     - -17.7
+     - -7.6
+     - -30.1
+
+At SS the endpoints on one leaf keep at least 28 ps of estimated slack on the base, so an error of 13.5 ps
+leaves them passing. The 30 ps margin stays for every endpoint whose clocks diverge above the leaf.
+
+Alternatives
+------------
+
+Both were run on the base with the global-route estimate, each cell pass between incremental global routes.
+
+- Undo for setup. After each pass, a cell whose endpoint had met hold and whose setup slack is now under
+  the 40 ps guard is taken out again, and that endpoint is left alone from then on.
+- Leaf margin. The undo, plus a 10 ps margin in place of 30 ps for endpoints whose launch and capture
+  registers hang on one leaf net.
+
+.. list-table:: Hold cells at global route on the base (ps)
+   :header-rows: 1
+
+   * - mend
+     - cells
+     - worst hold SS
+     - worst hold FF
+     - worst setup SS
+   * - none (base)
+     - 0
+     - -19.7
+     - -26.5
+     - +50.3
+   * - the flow's mend (release run's ``5_1_grt.odb``)
+     - 7,566
+     - +33.5
+     - +20.6
+     - -15.1
+   * - undo for setup
+     - 7,618
+     - +38.3
+     - +2.2
+     - +35.0
+   * - leaf margin 10 ps and undo
+     - 5,467
+     - +28.0
+     - +3.3
+     - +39.1
+
+Proposed change
+---------------
+
+With the leaf margin and the undo, the base takes 5,467 cells in place of 7,566, 28% fewer, and keeps
+39.1 ps of setup in place of -15.1 ps. No endpoint violates hold at either corner. The flow's mend stopped at
+20.6 ps, and the 3.3 ps left at FF is on ``u_cbank/g_bank[6].u_sram/u_ram/addr_in[5]``, one of 48 endpoints
+kept under 30 ps for their setup slack. p10's sign-off read SRAM pins up to 9.7 ps under the estimate at FF, so
+such a pin can still miss hold at sign-off. A cell there would have taken its setup under the 40 ps guard.
+The undo trial ran without the list of endpoints kept out, so 42 cells went in and out again at each pass.
+The run with the leaf margin has that list.
+
+We propose both for the partition's global-route hook, with the leaf margin at 10 ps, as a change to
+``grt_hold_mend`` in ``flow/scl_stripe/pre_global_route.tcl``. The hook itself was not run. Its logic is the
+trial's, which found the launch register's clock net through the startpoint's cell. The tree step keeps its
+mend to 0 ps. The fifth-pass record and row 62 of the design review now give p9's count as about 9,450.
+
+Not run
+-------
+
+- No make target of the flow was run. The global-route stage was repeated only up to its hold cells, by our
+  own script. No detailed route or sign-off was run on the alternatives, and their figures are global-route
+  estimates on the base.
+- The resizer's repair was stopped after 1,200 iterations, so its final count and slacks are not known.
+- The driver-side cell for shared nets was not tried, because at most 689 cells could be saved.
+- The estimate against sign-off rests on p10 alone. The bank pins use the typical-only SRAM model at both
+  corners, so their hold figures are estimates.
