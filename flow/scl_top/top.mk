@@ -12,7 +12,8 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 TOP_ORFS = nice -n 10 timeout $(TOP_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_REPO)/flow/scl_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
-  TOP_STRIPE_VIEWS=$(TOP_STRIPE_VIEWS) NUM_CORES=$(TOP_CORES) OR_SEED=11
+  TOP_STRIPE_VIEWS=$(TOP_STRIPE_VIEWS) NUM_CORES=$(TOP_CORES) OR_SEED=11 \
+  PRE_GLOBAL_ROUTE_TCL=$(TOP_REPO)/flow/scl_top/pre_global_route.tcl
 
 # The techsetup lists and margins are read here, after 'make techsetup' has written them.
 top_setting = $(shell sed -n 's/^$(1) := //p' $(TOP_REPO)/build/techsetup/techsetup.mk)
@@ -43,7 +44,7 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_REPO)/flow/,scl_top/post_global_place.tcl c
 TOP_DETAIL_PLACE_INPUTS = $(TOP_REPO)/flow/scl_top/post_detail_place.tcl
 TOP_CTS_INPUTS = $(addprefix $(TOP_REPO)/flow/scl_top/,pre_cts.tcl post_cts.tcl) $(TOP_SDC) \
   $(TOP_STRIPE_VIEWS)/scl_stripe_slow.lib $(TOP_STRIPE_VIEWS)/scl_stripe_fast.lib
-TOP_GRT_INPUTS = $(TOP_REPO)/flow/scl_top/post_global_route.tcl
+TOP_GRT_INPUTS = $(addprefix $(TOP_REPO)/flow/scl_top/,pre_global_route.tcl post_global_route.tcl)
 TOP_FINAL_INPUTS = $(TOP_REPO)/flow/scl_top/post_final_report.tcl $(wildcard $(TOP_STRIPE_VIEWS)/6_final.gds)
 
 top_stamp = $(PYTHON) $(TOP_REPO)/scripts/stage_stamp.py $(TOP_RESULTS)/$(1) $(2)
