@@ -131,13 +131,15 @@ Synthesis and layout
    55, "The partition's Liberty views read 13.9 ps of setup at SS and 39 ps of hold at FF better than flat timing at its boundary, since their checks carry no derate and the port budgets count from another mean (runs t8-eco and p8).", minor, "The integration notes tell the chip's timing to derate the views' checks and keep a hold margin at the partition inputs; flat timing stays the project's check.", "*Hand-off views read back*"
    56, "Tree cells kept from the resizer (dont-touch) are skipped by global_connect, and 1,554 of them were left with their supply pins on no net: sign-off's grid check failed and its IR check could not count their current (run p9a).", serious, "The tree step ties supplies before it sets the flag, at both levels, and the ECO round lifts the flag while it ties them (commits 95fa8fc, 283b2aa, 787876a). Sign-off's grid check passes on p10 and on the top trial t9; the partition's drop with every tree cell counted is 0.27% against its 0.4% share (run p10).", "sign-off grid and ir, runs p10 and t9"
    57, "An endpoint that met the global-route margin by 4.7 ps lost 45 ps to sign-off on a register-read path with long coupled nets, and the balance had delayed its launch by 49 ps (u_ctrl/reply_q[2], -20.5 ps, run p9a).", serious, "Setup margins after the tree and at global route raised to 65 and 50 ps from the losses measured on that endpoint (commit fb4942c). On p10 the same register-read path is the worst at +1.7 ps at sign-off, and no partition endpoint that met a stage's margin fails (check-stage-margin, partition level).", "sign-off slack and check-stage-margin, run p10"
-   58, "The partition's ECO round judges clock-pin slew at SS (60 ps), where sign-off judges 60 ps at TT. On p10 it found 32 pins over 60 ps at SS (worst 80.9 ps) where sign-off found one at 60.4 ps at TT, and it started a full reroute of 40,293 nets; its full reroute of p8 had stayed at 3 M2 spacing violations until its 3-hour time-out.", minor, "A round on a layout that needs nothing leaves it as it is (commit 3498cc7). Open: the round's trigger still reads the slow corner; the p10 round was stopped by hand and not adopted.", "ECO rounds p8-eco, on p9a and on p10"
+   58, "The partition's ECO round judges clock-pin slew at SS (60 ps), where sign-off judges 60 ps at TT. On p10 it found 32 pins over 60 ps at SS (worst 80.9 ps) where sign-off found one at 60.4 ps at TT, and it started a full reroute of 40,293 nets; its full reroute of p8 had stayed at 3 M2 spacing violations until its 3-hour time-out.", minor, "A round on a layout that needs nothing leaves it as it is (commit 3498cc7). The trigger now reads only the clock pins that sign-off judges (register, latch and macro pins; the clock gates' inputs had read up to 101 ps at SS on p10), and the partition's at 80 ps at SS, since its register pins read at most 0.70 of their SS slew at TT on p10 (commit e159298). A round that changes at most 200 cells routes only the changed nets. On the release run p11 the partition's round found nothing to repair (worst clock pin 50.0 ps at SS).", "ECO rounds p8-eco, on p9a, on p10 and on p11 (release run)"
    59, "With the idle-power RTL, synthesis puts the input stage's data registers behind clock gates whose enables come from ports. The partition's port-register alignment took those gates for port registers and delayed their clock pins in each pass, taking their registers from +29.1 to +125.9 ps of the mean (first try of run p10).", serious, "Clock gates are left out of the alignment (commit 787876a): the next tree read -7.3 to +29.1 ps with nothing to delay.", "partition tree step, run p10; sign-off clocks on run p10"
    60, "The top's clock nets with brackets in their names (the channel stages' new clock gates) reached the tree builder as a Tcl list with braces, and the builder stopped (CTS-0056, first try of run t9).", minor, "The names go as one string (commit 787876a); the trees of t9 and of the top in the p10 run were built.", "top tree step, runs t9 and t10"
    61, "The global_connect that ties the tree cells' supplies before they are kept from the resizer left the parasitics stale, and the setup repair after the tree stopped (EST-0104, first try of run p10).", minor, "Fresh parasitics after it (commit 787876a); the top ties its tree cells too.", "partition tree step, run p10; sign-off grid on runs p10 and t10"
    62, "The resizer's hold repair stalled on endpoints that it could not mend (an SRAM write-data pin at -17.9 ps after the tree, u_ctrl/reg_write_offset[0] at -3.3 ps at global route) and added thousands of buffers to its limit, which ended the stage (RSZ-0060, run p10).", serious, "After the tree the repair is bounded at 3% buffers and endpoints left in violation get a hold cell in front of their own pin; at global route hold cells alone take every endpoint to the 30 ps margin where setup allows (commits 450816f to 6b56af3). On p10 that was 372 cells after the tree and 7,457 at global route, against about 9,450 buffers in p9 (the 898 first read for p9 were the resizer's last pass only). Of 5,758 endpoints under the 30 ps margin at global route only 116 violate hold, and launch and capture share no driver, so every repair needs about a cell an endpoint; a 10 ps margin where launch and capture share a leaf, and taking out cells that break setup, needed 5,467 cells with setup +39.1 ps on the same base (offline, record Hold repair at global route; not yet in the flow).", "partition tree and global-route steps, run p10; sign-off slack on run p10"
    63, "With the clock gates of the idle-power RTL, two of the top's scan segments end on a synchroniser's first stage, whose scan output then feeds a lockup latch besides its second stage, and sign-off's crossing check fails (u_reg_if request acknowledge and write-pointer bit 3 of u_write_fifo, run t10).", serious, "Open: the top's scan stitch must keep a first stage's scan successor its own second stage.", "sign-off crossings, run t10"
-   64, "The partition's ECO round took its trigger from 32 clock pins over 60 ps at SS, where sign-off's one pin over 60 ps at TT was 23 um from its leaf buffer; the tree step's clustering did not keep that register near its leaf (run p10).", minor, "Open: a tree-step check of each leaf's farthest sink, or the round's clock-pin buffers without a full reroute.", "sign-off clocks and the ECO round, run p10"
+   64, "The partition's ECO round took its trigger from 32 clock pins over 60 ps at SS, where sign-off's one pin over 60 ps at TT was 23 um from its leaf buffer; the tree step's clustering did not keep that register near its leaf (run p10).", minor, "The leaf was driven by the builder's smallest buffer (BUFx4f, 11 sinks, 51.6 ps at its own output). The tree step now gives every leaf buffer whose slowest register pin reads over 45 ps at SS the next size, up to two (17 buffers on run p11; commit e159298). Run p11 reads 43.6 ps at TT at sign-off.", "sign-off clocks, runs p10 and p11"
+   65, "The top's global route stopped after its repair: the hold buffers left the incremental route with congestion (GRT-0116), where the stage's first route had none at 13% usage (first try of run t11).", serious, "The top's global-route hook runs the stage's repair and then a detailed placement and a full global route (commit 9dc4ab0).", "top global route, run t11"
+   66, "The partition's latest clock pins (u_regs/cb_q[6], cb_q[11], cg_q[6], cg_q[11], 52 to 73 ps after their leaves) hang behind the repeaters that the long-wire clock repair adds, and the leaf balance delays their leaf's driver, and so the far branch, for the near registers (flat session of t10 with p10).", serious, "Open: feeding those repeaters from the net in front of their leaf's driver, so that the balance treats them as leaves of their own, read 90.9 ps at SS and 74.2 ps at FF against 119.3 and 84.2 in an offline trial (record Pixel-clock skew through the hierarchy, third attempt); not yet in the tree step.", "check-skew, offline trial on p10"
 
 RTL
 ===

@@ -317,3 +317,14 @@ run decided something.
      - 0 after 5 passes (60.3 min, 8 threads)
      - 3,100 (sign-off cell area)
      - fifth-pass
+   * - p11
+     - scl_stripe
+     - e159298
+     - release run: GDS from an empty build folder in one make signoff; ECO round not needed; sign-off with the release bars
+     - +12.4 (sign-off, SS)
+     - 0
+     - +19.2 (sign-off, FF)
+     - 0
+     - 0 after 5 passes (92.5 min, 12 threads)
+     - 5,460 (sign-off cell area)
+     - release-run

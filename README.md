@@ -9,19 +9,15 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 
 ![placed top level, run t10: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
-**Status: not signed off.** Both levels of the RTL of the idle-power change (the input stage and the
-stripe-port and channel-stage data registers load only with valid data, clk_fab has a root gate) are laid out
-to GDS by one `make signoff` run in a clean clone (runs p10 and t10), and each had a whole `signoff` run.
-The partition passes everything but the clock-pin slew, 60.4 ps at TT on one of 5,698 pins against 60 ps
-(setup +1.7 ps, hold +22.2 ps, IR drop 0.27%). The top passes everything but crossings, where two
-synchroniser first stages feed a scan lockup latch, and levels, which waits for the partition (setup
-+60.8 ps, hold +1.1 ps, clock slew 40.5 ps, IR drop 1.04%). Of the project's own checks, idle power (12.9%),
-summed IR drop (1.315%), flat timing, stage margins, SLVT, utilization, channels, latency and the four-state
-check pass; pixel skew through
-the hierarchy (119.3 ps against 100) and RC correlation fail. The run is not the clean release run: it
-stopped four times in the partition's tree and global-route steps on faults that only the new RTL reached, was
-resumed after each fix, and its partition ECO round was stopped for time (runs/fifth-pass.rst). Release 1.0
-has not been made.
+**Status: not signed off; release run in progress.** The release run (partition p11, top t11) builds both
+levels from an empty build folder with one `make signoff` at commit e159298 and applies the release bars of
+`signoff`. The partition p11 gives **SIGNOFF PASS** with the release bars (setup +12.4 ps at SS, hold +19.2 ps
+at FF, clock-pin slew 43.6 ps, IR drop 0.271%, record within 2% of `runs/signoff.csv`). The top's global route
+stopped once on congestion after its repair (GRT-0116); the fix (commit 9dc4ab0) routes the repaired top in
+full, and `make signoff` was started again, which found the partition's stages current and rebuilt the top
+from its floorplan, since the partition's views had been rewritten. The top's figures and the project's
+checks of the release run follow in `runs/release-run.rst`. The figures in the table below are of the
+p10/t10 run unless a row names p11.
 
 ## Targets and results
 
@@ -32,16 +28,16 @@ give the reports behind them. The layouts of runs p10 and t10 are of the RTL and
 |---|---|---|---|
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
-| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +1.7 ps at sign-off (run p9a: -20.5 ps) | run p10 (6b56af3) |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +12.4 ps at sign-off (p10: +1.7 ps) | run p11 (e159298) |
 | setup at SS, top | 0 ps | +60.8 ps at sign-off, no ECO round (t8-eco: +12.4 ps after its ECO round) | run t10 (6b56af3) |
 | hold at SS and FF, top | 0 ps | passes at every corner, worst +1.1 ps at FF | run t10 (6b56af3) |
-| hold at SS and FF, partition | 0 ps | passes at every corner, worst +22.2 ps at FF | run p10 (6b56af3) |
-| clock-pin slew at TT, partition | 60 ps (sign-off) | 60.4 ps on 1 of 5,698 pins (fails; run p9a: 46.2 ps) | run p10 (6b56af3) |
+| hold at SS and FF, partition | 0 ps | passes at every corner, worst +19.2 ps at FF | run p11 (e159298) |
+| clock-pin slew at TT, partition | 60 ps (sign-off) | 43.6 ps, no pin over (p10: 60.4 ps on 1 of 5,698 pins) | run p11 (e159298) |
 | clock-pin slew at TT, top | 60 ps (sign-off) | 40.5 ps, no pin over (t8-eco: 61.1 ps on 2 pins) | run t10 (6b56af3) |
 | static IR drop, top and partition | 1.6% and 0.4% | top 1.044% / 1.042%, partition 0.271% / 0.269% (VDD / VSS) | runs t10 and p10 (6b56af3) |
 | pixel-domain skew through the hierarchy | 100 ps | 119.3 ps at SS (fails; t8-eco with p8: 230.7 ps), from a top channel register at 588.4 ps to a partition-3 register of u_regs at 707.7 ps; 84.2 ps at FF | check-skew on runs t10 and p10 |
 | flat timing of both levels | 0 ps | setup +1.7 ps at SS, hold +1.1 ps at FF, in both modes | check-flat-timing on runs t10 and p10 |
-| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 17.0 ps at SS over 173 port registers | run p10 (6b56af3) |
+| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 18.7 ps at SS over 173 port registers | run p11 (e159298) |
 | port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 20.5 ps at SS over 10 port registers (clk_fab: 50.9 of 62.5 ps over 367) | run t10 (6b56af3) |
 | idle standard-cell power | at most 15% of full load | 5.43 of 42.02 mW at TT for the whole block, 12.9% (t8-eco with p8: 24.5%) | check-idle-power on runs t10 and p10 |
 | SLVT share | at most 25% of cells | 0.8% of all cells | check-slvt on runs p10 and t10 |
