@@ -98,3 +98,27 @@ The flow's final report read setup +12.41 ps at SS, and the ECO round found noth
    * - record (figures within 2% of runs/signoff.csv)
      - written by the run
      - pass, 23 of 23
+
+Top t11
+-------
+
+The top's flow started at 13:36 UTC, beside the partition's sign-off. Its global route stopped after the
+stage's repair::
+
+    [INFO RSZ-0046] Found 772 endpoints with hold violations.
+    global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first route of the stage had no overflow at 13.05% usage. The top's new global-route hook (commit 9dc4ab0)
+runs the stage's repair, then a detailed placement and a full global route. ``make signoff`` was started
+again in the same clone at 9dc4ab0 (14:30 UTC). It found the partition's stages current and ran the
+partition's views and sign-off again (SIGNOFF PASS, the same 29 checks). The rewritten views are newer than
+the top's synthesis, so ORFS, which compares dates, rebuilt the top from its floorplan. The rebuilt top came
+to the same figures where the first try had them (772 hold endpoints, 13.05% usage). The full route after
+the repair left no overflow::
+
+    Total          2334440        310979           13.32%             0 /  0 /  0
+
+The detailed route reached 0 violations after 7 passes in 64.3 minutes on 8 threads (7,099, 978, 520, 5, 1,
+1, 0). The flow's final report read setup +62.19 ps at SS and hold +8.07 ps at FF, and the ECO round found
+nothing to repair (worst clock pin 56.3 ps at SS).

@@ -7,7 +7,7 @@ partitions (`scl_stripe`, one per 1,920-pixel stripe) take one pixel per cycle a
 The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit AXI4 master in the top
 (`scl_top`). The block is built in ASAP7 with OpenROAD-flow-scripts.
 
-![placed top level, run t10: four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
+![placed top level, run t11 (release run): four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
 **Status: not signed off; release run in progress.** The release run (partition p11, top t11) builds both
 levels from an empty build folder with one `make signoff` at commit e159298 and applies the release bars of
