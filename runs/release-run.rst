@@ -122,3 +122,188 @@ the repair left no overflow::
 The detailed route reached 0 violations after 7 passes in 64.3 minutes on 8 threads (7,099, 978, 520, 5, 1,
 1, 0). The flow's final report read setup +62.19 ps at SS and hold +8.07 ps at FF, and the ECO round found
 nothing to repair (worst clock pin 56.3 ps at SS).
+
+``signoff run signoff/scl_top.toml -j 12 --release``, after the partition's second sign-off::
+
+    PASS  crossings    9 of 9 items passed, 121 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS scl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t10
+     - t11
+   * - setup at SS
+     - +60.8 ps
+     - +62.2 ps (``u_stream_seq/u_drain/u_desc/write_ptr_q[1]`` to ``read_pending_q[7]``)
+   * - hold at FF
+     - +1.1 ps
+     - +8.1 ps
+   * - clock-pin slew at TT
+     - 40.5 ps
+     - 50.5 ps, no pin over
+   * - port skew at SS, clk_pix / clk_fab
+     - 20.5 ps / 50.9 ps
+     - 33.6 ps / 48.1 ps (limits 45.45 and 62.5 ps)
+   * - IR drop, VDD / VSS
+     - 1.044% / 1.042%
+     - 1.044% / 1.042%
+   * - power on the workload at TT
+     - 184.6 mW
+     - 184.4 mW
+   * - die area, cell area
+     - 70,238 um2, 3,100 um2
+     - 70,238 um2, 3,105 um2
+   * - crossings
+     - fail (two first stages feed a lockup latch)
+     - pass, every synchroniser first stage followed by its own second stage in the chains
+   * - levels
+     - fail (the partition failed)
+     - pass
+   * - DRC, LVS, equivalence, gate-level simulation
+     - pass
+     - pass
+   * - coverage, mutants
+     - 99.64% / 98.93%, 29 of 30 and 18 of 20
+     - 99.64% / 98.93%, 29 of 30 and 18 of 20
+
+Project checks
+--------------
+
+``make -k checks`` inside ``make signoff``, after the idle-power runs of both levels, on the sign-off
+netlists and extractions of p11 and t11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t10 with p10
+     - t11 with p11
+   * - xcheck, four-state reset
+     - pass
+     - pass (``CHECK xcheck PASS 0 0``)
+   * - latency
+     - 13 cycles
+     - 13 cycles
+   * - SLVT
+     - 0.8%
+     - 0.8% (1,481 of 182,149 cells)
+   * - utilization, partition
+     - 55.7%
+     - 55.7%
+   * - channels
+     - 10.8 um
+     - 10.8 um
+   * - summed IR drop
+     - 1.315%
+     - 1.314%
+   * - idle power
+     - 12.9% (5.43 of 42.02 mW)
+     - 12.9% (5.38 of 41.88 mW)
+   * - skew, clk_pix through the hierarchy
+     - 119.3 ps at SS, 84.2 ps at FF (fail)
+     - 125.4 ps at SS, 76.5 ps at FF (fail)
+   * - flat timing
+     - +1.7 ps setup, +1.1 ps hold
+     - +12.4 ps setup at SS, +2.2 ps hold at FF, both modes
+   * - stage margins
+     - pass
+     - pass, no endpoint at either level
+   * - scan shift
+     - 8 of 8 and 40 of 40 chains
+     - 8 of 8 partition chains (966 cycles); top: see below
+
+The skew check now reads from partition 0's ``u_stress/g_emitter[1].s3_sum_q[16]`` at 568.2 ps to partition
+2's ``u_regs/cb_q[6]`` at 693.6 ps at SS. The latest pins are the long-wire branches of the third attempt in
+the skew record, whose fix is not yet in the tree step. The earliest is now a partition register, 20 ps before
+t10's earliest (the top's ``u_link0`` channel register at 588.4 ps); why it moved was not traced.
+
+RC correlation (``make techsetup-rc-check``, run separately on the release layouts):
+
+.. code-block:: text
+
+   p11: nets over 20 um: 3105
+        median 12.4% (limit 5%), 90th percentile 36.3% (limit 15%), median signed +1.8%
+   t11: nets over 20 um: 2331
+        median 13.0% (limit 5%), 90th percentile 49.1% (limit 15%), median signed +6.5%
+
+The top's estimate now comes from the full global route after the repair, and its spread grew against t8
+(11.5%, 38.9%). The cause was not separated.
+
+Wall time
+---------
+
+``scripts/stage_times.py`` on the run's logs and sign-off reports, start 11:12 UTC. The first ``make signoff``
+ran from 11:12 to 14:17 UTC, when the top's global route stopped; the second from 14:30 UTC to its end. Of the
+stages, the ones on the critical path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - minutes
+     - threads
+   * - technology set-up, partition synthesis, floorplan and placement
+     - 15
+     - 4
+   * - partition tree
+     - 10
+     - 4
+   * - partition global route with the hold cells
+     - 12
+     - 12
+   * - partition detailed route
+     - 97
+     - 12
+   * - partition fill, final report, ECO check, GDS and views
+     - 9
+     - 4
+   * - top synthesis to the tree (second run)
+     - 22
+     - 8
+   * - top global route (second run)
+     - 15
+     - 8
+   * - top detailed route
+     - 68
+     - 8
+   * - top final report, ECO check, GDS, views and source check
+     - 9
+     - 8
+   * - top sign-off (longest check DRC, 31 minutes); the partition's ran beside the top's flow (mutants 26 minutes)
+     - 31
+     - 12
+   * - idle power runs and project checks
+     - about 30
+     - 1 to 4
+
+That is about 5 hours 20 minutes on the critical path without the stop. The stop cost the first top
+global route (15 minutes), the 13 minutes until the restart, the partition's views and sign-off again and the
+top's floorplan to tree again (about 25 minutes, beside each other), so the two runs took about 6 hours 15
+minutes from the empty folder to the end. The two detailed routes are 2 hours 45 minutes of it.
+
+Against the closure runs
+------------------------
+
+- The partition's clock-pin slew is mended at its cause: 43.6 ps at TT against 60.4 ps on p10, with 17 leaf
+  buffers one or two sizes up. Setup at SS rose from +1.7 to +12.4 ps, hold at FF fell from +22.2 to
+  +19.2 ps, port skew rose from 17.0 to 18.7 ps. IR drop, power and area are unchanged.
+- The top's crossings pass, since no chain lets a synchroniser's first stage feed anything but its own second
+  stage. Its levels check passes with the partition.
+- The top's hold rose from +1.1 to +8.1 ps at FF, its clock-pin slew from 40.5 to 50.5 ps and its clk_pix port
+  skew from 20.5 to 33.6 ps, against 45.45 ps.
+- The skew through the hierarchy rose from 119.3 to 125.4 ps at SS and fell from 84.2 to 76.5 ps at FF.
+- Every figure of the record (``runs/signoff.csv``, written by the p10/t10 run) lies within 2%, so the record
+  was not written again.
+
+Not run or open
+---------------
+
+- The release run is not one uninterrupted ``make signoff``. The fix of the top's global route came in the
+  middle of it, and nothing before that stage was changed by it.
+- The skew fix of the third attempt and the hold-repair change of the record *Hold repair at global route*
+  are proposals and were not in this run.
+- The views were read back on the p8/t8-eco views (record *Hand-off views read back*), not again on these.

@@ -328,3 +328,14 @@ run decided something.
      - 0 after 5 passes (92.5 min, 12 threads)
      - 5,460 (sign-off cell area)
      - release-run
+   * - t11
+     - scl_top
+     - e159298, global route at 9dc4ab0
+     - release run: GDS against the p11 views; global route stopped once (GRT-0116) and make signoff started again; ECO round not needed; sign-off with the release bars
+     - +62.2 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 after 7 passes (64.3 min, 8 threads)
+     - 3,105 (sign-off cell area)
+     - release-run
