@@ -214,7 +214,7 @@ netlists and extractions of p11 and t11:
      - pass, no endpoint at either level
    * - scan shift
      - 8 of 8 and 40 of 40 chains
-     - 8 of 8 partition chains (966 cycles); top: see below
+     - 8 of 8 partition chains and 40 of 40 top chains, 966 cycles
 
 The skew check now reads from partition 0's ``u_stress/g_emitter[1].s3_sum_q[16]`` at 568.2 ps to partition
 2's ``u_regs/cb_q[6]`` at 693.6 ps at SS. The latest pins are the long-wire branches of the third attempt in
@@ -306,4 +306,7 @@ Not run or open
   middle of it, and nothing before that stage was changed by it.
 - The skew fix of the third attempt and the hold-repair change of the record *Hold repair at global route*
   are proposals and were not in this run.
-- The views were read back on the p8/t8-eco views (record *Hand-off views read back*), not again on these.
+- The release views were read back (record *Hand-off views read back*, section Release views): timing,
+  Liberty and GDS pass, and the hierarchical timing equals the top's sign-off.
+- ``make signoff`` ended with status 2, because the skew check failed. The views and their manifest were
+  written after it, as the target does.

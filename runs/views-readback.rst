@@ -209,3 +209,30 @@ What was not checked
 - The GDS was checked for structure, outline and layers. DRC and LVS of the merged layout are sign-off's.
 - Every figure that rests on an SRAM arc is an estimate, because the SRAM Liberty views are typical only:
   the flat worst paths inside the partitions and the AXI setup above.
+
+Release views (p11, t11)
+------------------------
+
+The views that the release run's ``make signoff`` wrote (``build/views`` of that run, commit 9dc4ab0) were
+read back in the same way, with ``views_readback.py`` of the same commit: ``timing SS``, ``timing FF``,
+``liberty`` on their outputs, and ``gds``. All four passed.
+
+.. csv-table:: Worst slack in ps, func mode, release views
+   :header: "Check", "Paths", "Partition views", "Flat", "Worst endpoint"
+   :widths: 10, 20, 12, 12, 46
+
+   SS setup, all endpoints, +62.19, +12.41, "hier ``u_stream_seq/read_pending_q[7]``; flat bank 3 ``addr_in[0]`` of ``u_stripe0`` (estimate)"
+   SS setup, into the partitions, +98.73, +87.24, "hier through ``u_stripe0/rst_pix_n``; flat to ``u_stripe3/u_gate_always/u_cell/ENA``"
+   FF hold, all endpoints, +8.07, +2.25, "hier ``u_stream_seq/job_last_q[3][16]``; flat ``u_port_tx1/sd_data[27]/SI``"
+   FF hold, into the partitions, +47.51, +23.67, "hier through ``u_stripe3/scan_in[4]``; flat ``u_stripe3/always_en_q/SI``"
+
+The hierarchical session again equals the top's sign-off (+62.19 ps, +8.07 ps). Over the 8,007 top setup
+and 7,956 top hold endpoints that both sessions report, the median difference is 0.00 ps, and the range is
+-13.95 to +13.94 ps for setup at FF and -8.03 to +21.78 ps for hold at FF. The worst flat hold, +2.25 ps at
+a top scan input, is 5.8 ps under the hierarchical one, from the port reference that the flat mean moves,
+as on t8-eco. The top's own Liberty view gives the pixel outputs' clock to output 38 ps early at SS
+(``vo2_wrgb[44]``, 811.2 ps against 849.5 flat) and the AXI outputs 69 ps early (``m_axi_wdata[3]``, 526.4
+against 595.4), and its AXI and register input holds are 44 to 55 ps smaller than flat. These are the
+differences explained above (the derate that the views leave out and the inputs' driving cell). The merged
+GDS has 255 cells with ``scl_top`` as the only top cell, four ``scl_stripe`` instances of 71.388 x 185.760 um,
+and the two SRAM types as the only cells without layout, as expected of the abstract SRAMs.

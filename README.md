@@ -59,7 +59,7 @@ give the reports behind them. The layouts of runs p10, t10, p11 and t11 are of t
 | top size, own logic | about 13,000 cells (estimate) | 16,485 synthesized, 15,159 at sign-off with buffers and ties aside | run t11 (e159298, 9dc4ab0) |
 | bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | sign-off of runs t11 and p11 |
 | no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 (`CHECK xcheck PASS 0 0`) | check-xcheck in the release run (9dc4ab0) |
-| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, 966 cycles | check-scan on the sign-off netlists of runs p10 and t10 |
+| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, 966 cycles | check-scan on the sign-off netlists of runs p11 and t11 |
 | mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 26 and 18 | sign-off of runs t11 and p11 |
 
 The size plan is the measured synthesis: 29,520 cells for the partition at `SEGMENTS` = 4 and 16,355 for the
