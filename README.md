@@ -111,7 +111,7 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
-| `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: clock pins over 60 ps of slew at SS get a buffer a cluster, then slew (20% under each limit), hold (30 ps) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
+| `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: register and macro clock pins over 60 ps of slew at SS (80 ps in the partition) get a buffer a cluster, then slew (20% under each limit), hold (30 ps) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets, and the partition's `auto` does so when at most 200 cells changed), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
 
 The ECO targets are defined in `flow/common/eco.mk`, which the Makefile includes. The level must be routed
 first, because neither target runs the flow before it. The rounds run so far are recorded in
