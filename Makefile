@@ -5,7 +5,8 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all model cases test-model bench bench-stripe bench-top early ci signoff views clean-signoff
+.PHONY: all model cases test-model bench bench-stripe bench-top early ci signoff views clean-signoff \
+  signoff-checks signoff-idle signoff-idle-stripe signoff-idle-top
 
 all: signoff
 
@@ -72,17 +73,21 @@ ci-top-early: techsetup
 
 # SIGN-OFF
 # Every level from its sources to GDS and views, then the sign-off command and the project's own checks. An ECO
-# round that is not adopted leaves the routed layout as the level's final one. The partition's sign-off runs
-# beside the top's flow, which needs only the partition's views; the top's sign-off waits for it, since its
-# levels check reads the partition's report. Each sign-off step runs even when an earlier one fails, and the
-# target fails if any did. Thread counts are pinned, so that a run repeats: the partition's detailed route has
-# the machine to itself (SIGNOFF_STRIPE_ROUTE_CORES), the top's flow shares it with the partition's sign-off.
+# round that is not adopted leaves the routed layout as the level's final one. The partition's sign-off and its
+# idle-power run go beside the top's flow, which needs only the partition's views, and so does the reset check,
+# which reads only the RTL; the top's sign-off waits for the partition's, since its levels check reads the
+# partition's report. The checks that read sign-off's reports and final netlists run side by side after the top's
+# sign-off (signoff-checks). Each step runs even when an earlier one fails, and the target fails if any did.
+# Thread counts are pinned, so that a run repeats: the partition's detailed route has the machine to itself
+# (SIGNOFF_STRIPE_ROUTE_CORES), the top's flow shares it with the partition's sign-off.
 # SIGNOFF_FLAGS=--release applies the release bars in the same runs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STRIPE_ROUTE_CORES ?= 12
 SIGNOFF_TOP_CORES ?= 8
 SIGNOFF_STRIPE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_EARLY_CHECKS = xcheck
+SIGNOFF_LATE_CHECKS = $(filter-out $(SIGNOFF_EARLY_CHECKS) idle-power,$(CHECK_NAMES))
 
 signoff:
 	$(MAKE) stripe-final STRIPE_ROUTE_CORES=$(SIGNOFF_STRIPE_ROUTE_CORES)
@@ -90,17 +95,33 @@ signoff:
 	$(MAKE) stripe-views
 	mkdir -p build/signoff
 	status=0; \
-	( $(SIGNOFF) run signoff/scl_stripe.toml -j $(SIGNOFF_STRIPE_JOBS) $(SIGNOFF_FLAGS) > build/signoff/scl_stripe.log 2>&1 ) & \
+	( rc=0; $(SIGNOFF) run signoff/scl_stripe.toml -j $(SIGNOFF_STRIPE_JOBS) $(SIGNOFF_FLAGS) > build/signoff/scl_stripe.log 2>&1 || rc=1; \
+	  $(MAKE) --no-print-directory signoff-idle-stripe > build/signoff/scl_stripe-idle.log 2>&1 || rc=1; exit $$rc ) & \
 	stripe=$$!; \
+	( $(MAKE) --no-print-directory $(addprefix check-,$(SIGNOFF_EARLY_CHECKS)) > build/signoff/check-early.log 2>&1 ) & \
+	early=$$!; \
 	{ $(MAKE) top-final TOP_CORES=$(SIGNOFF_TOP_CORES) && \
 	  if $(call eco_needed,$(TOP_RESULTS)); then $(MAKE) top-eco || echo "signoff: the top's ECO round was not adopted"; fi && \
 	  $(MAKE) top-views TOP_CORES=$(SIGNOFF_TOP_CORES) && $(MAKE) top-sources-check; } || status=1; \
-	wait $$stripe || status=1; tail -3 build/signoff/scl_stripe.log; \
+	wait $$stripe || status=1; tail -3 build/signoff/scl_stripe.log; tail -1 build/signoff/scl_stripe-idle.log; \
 	$(SIGNOFF) run signoff/scl_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) signoff-idle || status=1; \
-	$(MAKE) -k checks || status=1; \
+	wait $$early || { status=1; echo "checks failed: $(SIGNOFF_EARLY_CHECKS)"; }; grep "^CHECK " build/signoff/check-early.log; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory view-files || status=1; \
 	exit $$status
+
+# The checks after both sign-offs, side by side, each into build/signoff/check-NAME.log; idle power waits for the
+# top's idle run. A check that ends without its CHECK line counts as failed, as its status says.
+signoff-checks:
+	@pids=""; for name in $(SIGNOFF_LATE_CHECKS); do \
+	  ( $(MAKE) --no-print-directory check-$$name > build/signoff/check-$$name.log 2>&1 ) & pids="$$pids $$!:$$name"; \
+	done; \
+	( $(MAKE) --no-print-directory signoff-idle-top > build/signoff/scl_top-idle.log 2>&1 && \
+	  $(MAKE) --no-print-directory check-idle-power > build/signoff/check-idle-power.log 2>&1 ) & pids="$$pids $$!:idle-power"; \
+	failed=""; for entry in $$pids; do name=$${entry#*:}; wait $${entry%%:*} || failed="$$failed $$name"; \
+	  grep -h "^CHECK " build/signoff/check-$$name.log 2>/dev/null || echo "CHECK $$name: no result, see build/signoff/check-$$name.log"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
 signoff-stripe:
 	$(SIGNOFF) run signoff/scl_stripe.toml -j 8
@@ -109,8 +130,12 @@ signoff-top:
 	$(SIGNOFF) run signoff/scl_top.toml -j 8
 
 # Idle power: the power check again, on the bench's idle run.
-signoff-idle:
+signoff-idle: signoff-idle-stripe signoff-idle-top
+
+signoff-idle-stripe:
 	$(SIGNOFF) run signoff/scl_stripe.toml -D workload=test=idle,verilator+rand+reset+2,verilator+seed+2 -D window=idle --only power --out build/signoff/scl_stripe-idle
+
+signoff-idle-top:
 	$(SIGNOFF) run signoff/scl_top.toml -D workload=test=idle,verilator+rand+reset+2,verilator+seed+2 -D window=idle --only power --out build/signoff/scl_top-idle
 
 # HAND-OFF VIEWS

@@ -150,7 +150,7 @@ columns stayed unchanged while it gave the 5,642 endpoints between 0 and 30 ps o
            40 |       0 |     101 |            0 |    +0.1% |  -5.225 | -161.612 | u_ctrl/reg_write_offset[0]$_DFFE_PP_/D
          1200 |       0 |    1267 |            0 |    +2.4% |  -5.225 | -19.136 | u_ctrl/reg_write_offset[0]$_DFFE_PP_/D
 
-We stopped it after six minutes at iteration 1,200, with 2,514 buffers added. The Buffers column drops back
+The run was stopped after six minutes at iteration 1,200, with 2,514 buffers added. The Buffers column drops back
 at iteration 480 (1,247 to 10), as it does in p9's logs, so it counts one pass. With about one buffer per endpoint, the 3% bound (979 buffers) after the tree and the buffer limit
 in p10 were bound to stop it (RSZ-0060). The same holds for the tree step of the release run, where WNS stayed
 at -15.5 ps on ``u_cbank/g_bank[1].u_sram/u_ram/wd_in[37]`` while TNS went from -8,606 to -2,110 ps.

@@ -485,8 +485,9 @@ foreach cell [get_lib_cells */BUF*] {
 }
 set_dont_use $barred
 # The repair is bounded at 3% buffers, and endpoints that it leaves in violation get a hold cell each (see
-# hold_mend.tcl). The rest of the margin is left to global route, whose wires add hold slack: on run p9 6,107
-# endpoints were under the 30 ps margin after the tree and 458 at global route.
+# hold_mend.tcl). The rest of the margin is left to global route's repair and mend. Global-route wires add
+# little hold slack: run p9's tree repair, unbounded then, took about 9,000 buffers, and that, not the wires,
+# left only 458 endpoints under the 30 ps margin at global route (record Hold repair at global route).
 source $::env(SCL_ROOT)/flow/common/hold_mend.tcl
 hold_repair_bounded $::env(HOLD_SLACK_MARGIN) 3
 hold_mend 0 [lindex $::env(TECHSETUP_HOLD_CELLS) 0] 40 -placement
