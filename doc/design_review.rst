@@ -139,7 +139,7 @@ Synthesis and layout
    63, "With the clock gates of the idle-power RTL, two of the top's scan segments end on a synchroniser's first stage, whose scan output then feeds a lockup latch besides its second stage, and sign-off's crossing check fails (u_reg_if request acknowledge and write-pointer bit 3 of u_write_fifo, run t10).", serious, "The stitch's first-stage pattern never matched the netlist's escaped names (stage_q\\[0\\]), so its old rule never fired. The stitch now puts each synchroniser's second stage right behind its first stage at both levels (commit e159298); on run t11 every first stage is followed by its own second stage, and sign-off's crossings passes.", "sign-off crossings, runs t10 and t11"
    64, "The partition's ECO round took its trigger from 32 clock pins over 60 ps at SS, where sign-off's one pin over 60 ps at TT was 23 um from its leaf buffer; the tree step's clustering did not keep that register near its leaf (run p10).", minor, "The leaf was driven by the builder's smallest buffer (BUFx4f, 11 sinks, 51.6 ps at its own output). The tree step now gives every leaf buffer whose slowest register pin reads over 45 ps at SS the next size, up to two (17 buffers on run p11; commit e159298). Run p11 reads 43.6 ps at TT at sign-off.", "sign-off clocks, runs p10 and p11"
    65, "The top's global route stopped after its repair: the hold buffers left the incremental route with congestion (GRT-0116), where the stage's first route had none at 13% usage (first try of run t11).", serious, "The top's global-route hook runs the stage's repair and then a detailed placement and a full global route (commit 9dc4ab0).", "top global route, run t11"
-   66, "The partition's latest clock pins (u_regs/cb_q[6], cb_q[11], cg_q[6], cg_q[11], 52 to 73 ps after their leaves) hang behind the repeaters that the long-wire clock repair adds, and the leaf balance delays their leaf's driver, and so the far branch, for the near registers (flat session of t10 with p10).", serious, "Open: feeding those repeaters from the net in front of their leaf's driver, so that the balance treats them as leaves of their own, read 90.9 ps at SS and 74.2 ps at FF against 119.3 and 84.2 in an offline trial (record Pixel-clock skew through the hierarchy, third attempt); not yet in the tree step.", "check-skew, offline trial on p10"
+   66, "The partition's latest clock pins (u_regs/cb_q[6], cb_q[11], cg_q[6], cg_q[11], 52 to 73 ps after their leaves) hang behind the repeaters that the long-wire clock repair adds, and the leaf balance delays their leaf's driver, and so the far branch, for the near registers (flat session of t10 with p10).", serious, "Open: feeding those repeaters from the net in front of their leaf's driver, so that the balance treats them as leaves of their own, read 90.9 ps at SS and 74.2 ps at FF against 119.3 and 84.2 in an offline trial (record Pixel-clock skew through the hierarchy, third attempt). The same feed inside the tree step, run on p11's placement (run p11-feed, fourth attempt), cut the partition's own spread from 71.4 to 40.9 ps at SS on placement parasitics; not routed, not yet in the flow.", "check-skew, offline trial on p10, tree step run p11-feed"
 
 RTL
 ===

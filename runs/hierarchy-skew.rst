@@ -671,3 +671,224 @@ What was not run
   trial's, which kept p10's delay buffers as they are.
 - The partitions still come 16.8 ps (SS) and 22.2 ps (FF) before the top's mean, and the top alone spreads over
   90.9 ps at SS. The next attempt at either would start from the feeds' balance on extracted parasitics.
+
+Fourth attempt: repeaters fed ahead of the leaf driver in the tree step
+-----------------------------------------------------------------------
+
+The release layouts (top t11 with p11 in every partition) still fail the check at 125.4 ps at SS. The earliest
+pin is ``u_stress/g_emitter[1].s3_sum_q[16]`` of partition 0 at 568.2 ps and the latest is
+``u_regs/cb_q[6]`` of partition 2 at 693.6 ps, the same register that the long-wire repair hung behind two
+repeaters in p10. We put the proposed fix into the partition's tree step and ran that step again on p11's
+placement, with and without the fix.
+
+The fix
+~~~~~~~
+
+The tree step now records the cells that ``repair_clock_nets`` adds. Right after the repair's detailed
+placement, each repeater whose input net carries register clock pins and is driven by a buffer is connected to
+that buffer's input net instead. A repeater on a net driven by a clock gate, an inverter, a port or another
+repeater stays where it is, and so does one on a net without register pins. The macro pins, the leaf drive and
+the balance then run on the new nets, so the far branch becomes a leaf of its own. The step prints each move,
+as in these lines of p11-feed:
+
+.. code-block:: text
+
+   [INFO RSZ-0048] Inserted 18 buffers in 15 nets.
+   cts: max_length2865 from clknet_1_1__leaf_u_regs\/_1748_ to clknet_0_u_regs\/_1748_, ahead of clkbuf_1_1__f_u_regs\/_1748_, 2.2 um from it
+   cts: wire2868 from clknet_4_12__leaf_clk_always_regs to clknet_3_6_0_clk_always_regs, ahead of clkbuf_4_12__f_clk_always_regs, 29.9 um from it
+   cts: 9 of 18 long-wire repeaters fed ahead of their leaf driver
+
+Three of the nine are the first repeaters of the ``u_regs`` chains (``max_length2860``, ``max_length2862`` and
+``max_length2865``), 0.4 to 2.2 um from their leaf driver. The other six are lone repeaters (``wire2856``,
+``wire2857``, ``wire2863``, ``wire2868``, ``wire2870`` and ``wire2871``), which the repair placed 9.8 to 29.9 um
+from the leaf driver, so the net in front of that driver gets up to about 30 um of new wire. Of the nine
+repeaters that stay, three are the second repeater of a chain, ``wire2854`` sits on the clk_pix port net, and
+five are on nets without register pins (``wire2855``, ``u_regs/wire2858``, ``wire2866``, ``wire2867`` and
+``wire2869``).
+
+What was run
+~~~~~~~~~~~~
+
+- The ORFS tree stage (``do-4_1_cts``) on copies of p11's ``3_place.odb`` and ``3_place.sdc``, in a work
+  folder of its own, with the release run's settings and technology set-up (``OR_SEED=7``, setup margin 65 ps)
+  on three threads (the release run used four). Run p11-cts used the tree step as committed and run p11-feed
+  the fixed one, given as ``POST_CTS_TCL`` on the command line. p11-cts wrote a database byte for byte equal
+  to p11's ``4_1_cts.odb`` (SHA-1 ``c3ad71b8...``) and printed the same tree lines. Each stage took about
+  9 minutes.
+- OpenROAD sessions on each ``4_1_cts.odb`` with the stage's written SDC (``4_cts.sdc``), propagated clocks and
+  placement parasitics, one corner a session. The arrivals are late rising arrivals with the SDC's 5% derate,
+  over all 5,683 clk_pix clock pins of the partition (5,675 registers and 8 bank SRAMs). They compare the two
+  runs and do not match the step's own prints. In p11-cts the session gives a register mean of 469.1 ps at SS
+  (446.8 ps without the derate), and the step's macro pass gives 433.9 ps. The remaining difference was not
+  traced.
+
+Results
+~~~~~~~
+
+.. list-table:: Tree step on p11's placement, partition alone, placement parasitics
+   :header-rows: 1
+
+   * - figure
+     - p11-cts (as released)
+     - p11-feed
+   * - clk_pix spread at SS
+     - 71.4 ps
+     - 40.9 ps
+   * - earliest pin at SS
+     - ``u_ctrl/underrun_row_q[11]``, 456.4 ps
+     - ``u_pixel_in/tag_cell[1]``, 454.6 ps
+   * - latest pin at SS
+     - ``u_regs/cb_q[6]``, 527.8 ps
+     - ``bank_en_q``, 495.4 ps
+   * - 1% to 99% of the pins at SS
+     - 457.7 to 484.6 ps
+     - 457.6 to 484.0 ps
+   * - clk_pix spread at FF
+     - 47.4 ps
+     - 34.0 ps
+   * - ``u_regs`` ``cb_q[6]``, ``cb_q[11]``, ``cg_q[6]``, ``cg_q[11]`` at SS
+     - 527.8, 527.8, 519.9, 519.9 ps
+     - 471.8, 471.7, 466.0, 466.7 ps
+   * - the same at FF
+     - 287.9, 287.8, 284.3, 284.4 ps
+     - 258.8, 258.8, 257.0, 257.2 ps
+   * - setup WNS, SS / FF
+     - +19.64 / +271.43 ps
+     - +19.53 / +278.60 ps
+   * - hold WNS, SS / FF
+     - +13.81 / -0.64 ps
+     - +12.30 / -0.64 ps
+   * - worst clock pin slew at SS
+     - 44.2 ps
+     - 44.2 ps
+   * - repeaters fed ahead of the leaf driver
+     - 0
+     - 9 of 18
+   * - delay buffers of the balance
+     - 359
+     - 362
+   * - hold cells of the mend (after 979 repair buffers)
+     - 337
+     - 339
+
+The four ``u_regs`` registers now come 4.3 to 11.0 ps before the near registers of their former leaves
+(474.9 to 477.0 ps), where they came 45.7 to 52.4 ps after them. The leaf balance puts its delay buffer in
+front of the near leaf alone, and the far branch hangs on the net of the gate tree's root buffer (SS, arrival
+and slew in ps):
+
+.. code-block:: text
+
+   p11-cts   clkbuf_0_u_regs/_1748_         BUFx16f_ASAP7_75t_R   414.3  14.9
+             clock_delay_283                BUFx4f_ASAP7_75t_R    443.6  14.4
+             clkbuf_1_1__f_u_regs/_1748_    BUFx16f_ASAP7_75t_R   472.7  15.3
+             max_length2865                 BUFx3_ASAP7_75t_SL    497.1  24.5
+             wire2864                       BUFx3_ASAP7_75t_SL    524.6  25.3
+             u_regs/cb_q[6]$_DFFE_PP_/CLK                         527.8  26.6
+   p11-feed  clkbuf_0_u_regs/_1748_         BUFx16f_ASAP7_75t_R   414.6  15.7
+             max_length2865                 BUFx3_ASAP7_75t_SL    441.1  24.5
+             wire2864                       BUFx3_ASAP7_75t_SL    468.6  25.3
+             u_regs/cb_q[6]$_DFFE_PP_/CLK                         471.8  26.6
+
+The bulk of the tree does not move, and neither does the earliest pin at FF (``u_cbank/base_store_q[135]``,
+240.5 ps in both runs). Setup at SS is set by ``u_gate_always/u_cell/SE`` in both runs, and hold at FF by the
+bank write-data pin ``u_cbank/g_bank[1].u_sram/u_ram/wd_in[51]``, which the bounded hold repair of the tree
+step leaves in both. Hold at SS moved to ``u_port_rx/write_ptr_q[3]``. The clock pin with the worst slew
+(``u_decomp/r9_residue_q[22]``) and the worst pin of the tree (63.0 ps at the clock input of the group gate
+``u_cbank/_16438_``) are the same in both runs.
+
+The new latest pins
+~~~~~~~~~~~~~~~~~~~
+
+The latest pins of p11-feed are the seven registers behind ``wire2869`` (``bank_en_q``,
+``u_pixel_in/tag_row[0]``, ``tag_row[3]`` to ``tag_row[5]``, ``u_ctrl/pending_q`` and ``u_ctrl/launched_q``), at
+495.3 to 495.4 ps, up from 488.5 to 488.7 ps in p11-cts. The repair put every sink of the leaf
+``clknet_4_13__leaf_clk_always_regs`` behind that repeater, so the net carries no register pin and the repeater
+stays. Its sibling ``wire2868`` was fed from
+``clknet_3_6_0_clk_always_regs``, the net in front of both leaf drivers, 29.9 um away. The added wire raised the
+slew at the input of ``clkbuf_4_13__f_clk_always_regs`` from 14.5 to 22.2 ps and delayed its output from 459.9
+to 466.6 ps. The next latest pins are the 53 registers behind ``wire2866`` (up to 492.8 ps at
+``u_cbank/half_q[7]``), on a net that drives leaf buffers alone, and they are the same in both runs.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Neither run was routed or extracted, and neither went through sign-off or the check. The flat spread with
+  the top was not measured, and the figures above are the partition's alone on placement parasitics.
+- The top's tree step was not changed, and the top's own long-wire branches were not looked at on t11.
+- A variant that feeds only the repeaters beside their leaf driver, or that moves a lone repeater next to it,
+  was not tried. Feeding only those beside the driver would leave the branches behind ``wire2856``,
+  ``wire2857`` and ``wire2863``, which reach 504.7, 503.4 and 506.0 ps in p11-cts.
+- Slew at TT, the shift mode and the idle power were not measured. The fix adds three delay buffers and two
+  hold cells to the partition.
+
+Proposed change
+~~~~~~~~~~~~~~~
+
+The change of run p11-feed against the tree step of the release, as a patch of ``flow/common/cts_post.tcl``. It
+is not in the flow, because no layout with it has been routed and signed off:
+
+.. code-block:: diff
+
+   --- a/flow/common/cts_post.tcl
+   +++ b/flow/common/cts_post.tcl
+   @@ -4,8 +4,60 @@
+    # SCL_CLOCK_WIRE_MAX um is buffered. This runs before the macro clock pins are joined again: after those odb
+    # edits the resizer stopped with EST-0104.
+    if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
+   +  set block [ord::get_db_block]
+   +  set placed {}
+   +  foreach inst [$block getInsts] {
+   +    dict set placed [$inst getName] 1
+   +  }
+      repair_clock_nets -max_wire_length $::env(SCL_CLOCK_WIRE_MAX)
+      detailed_placement
+   +
+   +  # REPEATERS AHEAD OF THE LEAF DRIVER
+   +  # The repair carries a leaf's far registers through repeaters behind the leaf driver, and the leaf balance
+   +  # below only delays early leaves, so such a branch came 52 to 73 ps after its leaf's near registers (run p10,
+   +  # u_regs). Each repeater on a leaf driven by a buffer is fed from that buffer's input net instead, and the
+   +  # balance then sees the far branch as a leaf of its own. A leaf driven by a clock gate keeps its repeater, which
+   +  # must stay behind the gate. The first repeater of a chain stands beside the leaf driver, but a lone one can
+   +  # stand 30 um away, and on p11's placement the wire that it added to the net in front delayed that net's other
+   +  # branches by up to 7 ps.
+   +  set repeaters {}
+   +  foreach inst [$block getInsts] {
+   +    if {![dict exists $placed [$inst getName]]} {
+   +      dict set repeaters [$inst getName] $inst
+   +    }
+   +  }
+   +  set fed 0
+   +  dict for {name repeater} $repeaters {
+   +    set input [$repeater findITerm A]
+   +    set leaf [$input getNet]
+   +    set driver ""
+   +    set registers 0
+   +    foreach iterm [$leaf getITerms] {
+   +      set inst [$iterm getInst]
+   +      if {[$iterm isOutputSignal]} {
+   +        set driver $inst
+   +      } elseif {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+   +        incr registers
+   +      }
+   +    }
+   +    if {$driver eq "" || !$registers || [dict exists $repeaters [$driver getName]] ||
+   +        ![regexp {^BUF} [[$driver getMaster] getName]]} {
+   +      continue
+   +    }
+   +    set feed [[$driver findITerm A] getNet]
+   +    if {$feed eq "NULL"} {
+   +      continue
+   +    }
+   +    $input disconnect
+   +    $input connect $feed
+   +    incr fed
+   +    lassign [$repeater getLocation] repeater_x repeater_y
+   +    lassign [$driver getLocation] driver_x driver_y
+   +    set distance [expr {abs($repeater_x - $driver_x) + abs($repeater_y - $driver_y)}]
+   +    puts [format "cts: %s from %s to %s, ahead of %s, %.1f um from it" $name [$leaf getName] [$feed getName] \
+   +      [$driver getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+   +  }
+   +  puts "cts: $fed of [dict size $repeaters] long-wire repeaters fed ahead of their leaf driver"
+      estimate_parasitics -placement
+    }
+    

@@ -339,3 +339,25 @@ run decided something.
      - 0 after 7 passes (64.3 min, 8 threads)
      - 3,105 (sign-off cell area)
      - release-run
+   * - p11-cts
+     - scl_stripe
+     - 302dd1f
+     - tree stage again on p11's placement, tree step as released (database equal to p11's)
+     - +19.6 (placement parasitics)
+     - --
+     - +13.8 / -0.6 (placement parasitics)
+     - --
+     - --
+     - --
+     - hierarchy-skew
+   * - p11-feed
+     - scl_stripe
+     - 302dd1f with the proposed tree-step change
+     - tree stage on p11's placement, long-wire repeaters fed ahead of their leaf driver; partition spread 40.9 ps at SS (p11-cts: 71.4)
+     - +19.5 (placement parasitics)
+     - --
+     - +12.3 / -0.6 (placement parasitics)
+     - --
+     - --
+     - --
+     - hierarchy-skew
