@@ -138,7 +138,7 @@ Synthesis and layout
    62, "The resizer's hold repair stalled on endpoints that it could not mend (an SRAM write-data pin at -17.9 ps after the tree, u_ctrl/reg_write_offset[0] at -3.3 ps at global route) and added thousands of buffers to its limit, which ended the stage (RSZ-0060, run p10).", serious, "After the tree the repair is bounded at 3% buffers and endpoints left in violation get a hold cell in front of their own pin; at global route hold cells alone take every endpoint to the 30 ps margin where setup allows (commits 450816f to 6b56af3). On p10 that was 372 cells after the tree and 7,457 at global route, against about 9,450 buffers in p9 (the 898 first read for p9 were the resizer's last pass only). Of 5,758 endpoints under the 30 ps margin at global route only 116 violate hold, and launch and capture share no driver, so every repair needs about a cell an endpoint; a 10 ps margin where launch and capture share a leaf, and taking out cells that break setup, needed 5,467 cells with setup +39.1 ps on the same base (offline, record Hold repair at global route; not yet in the flow).", "partition tree and global-route steps, run p10; sign-off slack on run p10"
    63, "With the clock gates of the idle-power RTL, two of the top's scan segments end on a synchroniser's first stage, whose scan output then feeds a lockup latch besides its second stage, and sign-off's crossing check fails (u_reg_if request acknowledge and write-pointer bit 3 of u_write_fifo, run t10).", serious, "The stitch's first-stage pattern never matched the netlist's escaped names (stage_q\\[0\\]), so its old rule never fired. The stitch now puts each synchroniser's second stage right behind its first stage at both levels (commit e159298); on run t11 every first stage is followed by its own second stage, and sign-off's crossings passes.", "sign-off crossings, runs t10 and t11"
    64, "The partition's ECO round took its trigger from 32 clock pins over 60 ps at SS, where sign-off's one pin over 60 ps at TT was 23 um from its leaf buffer; the tree step's clustering did not keep that register near its leaf (run p10).", minor, "The leaf was driven by the builder's smallest buffer (BUFx4f, 11 sinks, 51.6 ps at its own output). The tree step now gives every leaf buffer whose slowest register pin reads over 45 ps at SS the next size, up to two (17 buffers on run p11; commit e159298). Run p11 reads 43.6 ps at TT at sign-off.", "sign-off clocks, runs p10 and p11"
-   65, "The top's global route stopped after its repair: the hold buffers left the incremental route with congestion (GRT-0116), where the stage's first route had none at 13% usage (first try of run t11).", serious, "The top's global-route hook runs the stage's repair and then a detailed placement and a full global route (commit 9dc4ab0).", "top global route, run t11"
+   65, "The top's global route stopped after its repair: the hold buffers left the incremental route with congestion (GRT-0116), where the stage's first route had none at 13% usage (first try of run t11).", serious, "The top's global-route hook runs the stage's repair and then a detailed placement and a full global route (commit 9dc4ab0). The second try of t11 and the release run t12 routed with no overflow (13.32% usage).", "top global route, runs t11 and t12"
    66, "The partition's latest clock pins (u_regs/cb_q[6], cb_q[11], cg_q[6], cg_q[11], 52 to 73 ps after their leaves) hang behind the repeaters that the long-wire clock repair adds, and the leaf balance delays their leaf's driver, and so the far branch, for the near registers (flat session of t10 with p10).", serious, "Open: feeding those repeaters from the net in front of their leaf's driver, so that the balance treats them as leaves of their own, read 90.9 ps at SS and 74.2 ps at FF against 119.3 and 84.2 in an offline trial (record Pixel-clock skew through the hierarchy, third attempt). The same feed inside the tree step, run on p11's placement (run p11-feed, fourth attempt), cut the partition's own spread from 71.4 to 40.9 ps at SS on placement parasitics; not routed, not yet in the flow.", "check-skew, offline trial on p10, tree step run p11-feed"
 
 RTL

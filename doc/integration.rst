@@ -18,18 +18,18 @@ Outline and pins
 The block is a rectangle of 1.6:1 with the four partitions in a row from the west edge, two
 channels of the top along the south and north edges, and the top's own logic and staging SRAMs
 in a strip at the east edge. The floorplan script derives the die from the partition's outline,
-so the figures below hold for the partition of run p11 (release 1.0) and change with the next partition run. The
+so the figures below hold for the partition of run p12 (release 1.0) and change with the next partition run. The
 sign-off limits hold the die to at most 70,600 um2 and the partition to 13,930 um2.
 
 .. csv-table::
    :header: "Item", "Figure", "Run"
    :widths: 40, 38, 22
 
-   "die of ``scl_top``", "335.232 x 209.520 um (70,238 um2)", t11
-   "outline of ``scl_stripe``", "71.388 x 185.760 um (13,261 um2)", p11
-   "partition origins", "x = 0.864, 73.872, 146.880 and 219.888 um, y = 11.880 um", t11
-   "channels, south and north", "10.80 um each (40 rows)", t11
-   "top strip at the east edge", "from x = 291.276 um to the die edge, 43.96 um wide", t11
+   "die of ``scl_top``", "335.232 x 209.520 um (70,238 um2)", t12
+   "outline of ``scl_stripe``", "71.388 x 185.760 um (13,261 um2)", p12
+   "partition origins", "x = 0.864, 73.872, 146.880 and 219.888 um, y = 11.880 um", t12
+   "channels, south and north", "10.80 um each (40 rows)", t12
+   "top strip at the east edge", "from x = 291.276 um to the die edge, 43.96 um wide", t12
 
 Every signal pin is on the edge that faces its neighbour. The pins of the pixel and scan ports
 that wire straight to a partition stand on the die edge under or over the partition pin that they
@@ -74,14 +74,14 @@ Clocks
   repair. The partitions' clock pins are fed so that their registers arrive at the top registers'
   mean, and the spread that remains is an open item.
 - Sign-off holds every register on a port path within 45 ps of the mean clk_pix arrival. The
-  worst is 33.6 ps at SS in the top (run t11) and 18.7 ps in the partition (run p11).
+  worst is 33.6 ps at SS in the top (run t12) and 18.7 ps in the partition (run p12).
 
 Clock-domain crossings
 ----------------------
 
 Every crossing lies inside the block. The register port is synchronous to clk_reg and the AXI4
 port to clk_fab, so the only asynchronous inputs are the three resets. The sign-off crossing check
-holds each crossing of the top to one of the schemes below. It passes on run t11, where every
+holds each crossing of the top to one of the schemes below. It passes on run t12, where every
 synchroniser's first stage is followed in its scan chain by its own second stage. The
 partition has clk_pix alone, and its rst_pix_n comes from the top's synchronizer through a flop,
 so it has no crossing.
@@ -251,12 +251,12 @@ the whole height of the die and alternate between the nets at a pitch of 10.8 um
 mesh of the same width and pitch, and M7 straps tie the mesh down to each partition's M6 straps
 every 10.8 um.
 
-On the workload run of sign-off the block draws 184.4 mW at TT (run t11), most of it in the
+On the workload run of sign-off the block draws 184.4 mW at TT (run t12), most of it in the
 partitions' and SRAMs' views. The analysis counts 1.5 mW for each of the 32 ``fakeram7_128x64``
 banks and 1.2 mW for each of the four ``fakeregfile_128x64`` staging memories, 52.8 mW for all
 SRAMs. Figures that include them are estimates, because the SRAM views are abstract and carry no
 usable power. With the clocks running and no valid pixels the standard cells draw 5.38 mW, 12.9%
-of the 41.88 mW that they draw at full load (runs t11 and p11; t8-eco with p8: 24.5%).
+of the 41.88 mW that they draw at full load (runs t12 and p12; t8-eco with p8: 24.5%).
 
 Supply points
 -------------
@@ -294,9 +294,9 @@ its own.
    :header: "Level", "Share", "VDD", "VSS", "Run"
    :widths: 30, 12, 16, 16, 26
 
-   top, 1.6%, 1.04%, 1.04%, t11
-   partition, 0.4%, 0.271%, 0.269%, p11
-   both added, 2%, 1.31%, 1.31%, t11 and p11
+   top, 1.6%, 1.04%, 1.04%, t12
+   partition, 0.4%, 0.271%, 0.269%, p12
+   both added, 2%, 1.31%, 1.31%, t12 and p12
 
 Both levels miss their share. The top's worst drop lies inside partitions 1 and 2, halfway between
 bump rows, and the partition's at a clock leaf buffer between its bank columns. The chip's own
@@ -343,7 +343,7 @@ checksum.
 Open items
 ==========
 
-Release 1.0 (commit 9dc4ab0, runs p11 and t11) passes ``signoff run --release`` at both levels, but the
+Release 1.0 (commit 302dd1f, runs p12 and t12) passes ``signoff run --release`` at both levels, but the
 block is not signed off. The items below are open, each with its figure.
 
 .. csv-table::
@@ -351,7 +351,7 @@ block is not signed off. The items below are open, each with its figure.
    :widths: 26, 52, 22
 
    "pixel-domain skew through the hierarchy", "125.4 ps at SS, from partition 0's ``u_stress/g_emitter[1].s3_sum_q[16]`` at 568.2 ps to partition 2's ``u_regs/cb_q[6]`` at 693.6 ps; 76.5 ps at FF", 100 ps
-   "RC correlation, nets over 20 um", "partition 12.4% median and 36.3% at p90 (p11), top 13.0% and 49.1% (t11)", "5% and 15%"
+   "RC correlation, nets over 20 um", "partition 12.4% median and 36.3% at p90 (p12), top 13.0% and 49.1% (t12)", "5% and 15%"
 
 Setup and hold at every corner of both levels (partition +12.4 ps at SS and +19.2 ps at FF, top +62.2 ps and
 +8.1 ps), clock-pin slew (43.6 and 50.5 ps at TT), the port registers' skew, IR drop at each level and added

@@ -841,9 +841,9 @@ The credit round trip is longest for partition 0, whose buses cross three channe
 Release
 -------
 
-Release 1.0 of the SCL is commit 9dc4ab0, laid out as runs p11 (``scl_stripe``) and t11 (``scl_top``) by
+Release 1.0 of the SCL is commit 302dd1f, laid out as runs p12 (``scl_stripe``) and t12 (``scl_top``) by one
 ``make signoff`` from an empty build folder. ``signoff run --release`` passes at both levels. The block is
-not signed off, because two targets stay missed after three recorded attempts each: the pixel-clock skew
-through the hierarchy (125.4 ps at SS against the 100 ps of `Clock skew`_) and the RC correlation of the
+not signed off, because two targets stay missed after at least three recorded attempts each: the pixel-clock
+skew through the hierarchy (125.4 ps at SS against the 100 ps of `Clock skew`_) and the RC correlation of the
 global-route estimate (*Production flow*, RC correlation). The run and its figures are given in the
 *Release run* record.

@@ -1,33 +1,43 @@
-Release run (p11, t11)
+Release run (p12, t12)
 ======================
 
 The release run builds both levels from an empty build folder with one ``make signoff`` and signs them off with
-the release bars (``SIGNOFF_FLAGS=--release``). It ran in a plain clone of the repository at commit e159298,
-beside the main checkout, with ``build/`` linked to an empty folder under ``/var/cache``. The commit holds three
-changes against the p10/t10 run:
+the release bars (``SIGNOFF_FLAGS=--release``). It ran in a plain clone of the repository at commit 302dd1f,
+beside the main checkout, with ``build/`` linked to an empty folder under ``/var/cache``, from 18:26 UTC to
+22:47 UTC without a stop: 4 hours 21 minutes in all. Its layouts are p12 (``scl_stripe``) and t12 (``scl_top``).
 
-- The scan stitch keeps every synchroniser's second stage right behind its first stage. The old rule never
-  fired, because its name pattern did not match the netlist's escaped names (``stage_q\[0\]``), and two
-  segments of t10 ended on first stages.
-- The partition's tree step gives every leaf buffer whose slowest register clock pin reads over 45 ps at SS the
-  next buffer size, up to two sizes. It resized 17 buffers, 9 leaf drivers to BUFx6f and the 8 bank clock
-  buffers to BUFx12f.
-- The ECO round's clock-slew trigger reads only register, latch and macro clock pins, at 80 ps at SS in the
-  partition (see the flow guide).
+Runs p11 and t11 had come from the same flow, but in two ``make signoff`` runs, because the top's global route
+stopped once on congestion after its repair (GRT-0116) and was fixed in between (commit 9dc4ab0, the top's
+global-route hook routes the repaired top again in full). Commit 302dd1f differs from 9dc4ab0 in the order of
+the work inside ``make signoff`` alone, and in a comment of the tree step:
 
-Partition p11
+- The partition's idle-power run follows the partition's sign-off beside the top's flow, and the reset check
+  (xcheck, RTL only) runs there as well.
+- The project checks that read both sign-offs run side by side (``make signoff-checks``), and the top's
+  idle-power run goes with them. On the p11/t11 build folder this took 11.2 minutes, against 32 minutes for
+  the checks one after the other in the first release run.
+
+The flow's stages are unchanged, so the run had to give the layouts of p11 and t11 again. It did: the
+partition's databases carry the same SHA-1 as p11's at every stage that the flow prints one for (floorplan
+to global route), its router took the same passes with the same counts (11,964, 1,746, 1,188, 44, 0), and
+every sign-off figure is equal. The top's global-route database differs from t11's in its SHA-1 only, since
+it stores the path of its congestion reports; the log is the same line for line apart from those paths, and
+the router's passes (7,099, 978, 520, 5, 1, 1, 0) and every sign-off figure are equal to t11's.
+
+Partition p12
 -------------
 
-The partition ran from synthesis to its views without a stop. Synthesis, the floorplan and placement took
-23 minutes on a machine shared with two offline studies, the tree and global route 24 minutes. The netlist
-(29,459 cells) and the scan chains equal those of the hand-over trial at 74b70ba. Global route gave no
+The partition ran from synthesis to its views in 1 hour 55 minutes. Synthesis, the floorplan and placement
+took 11 minutes, the tree 7 and global route 11 minutes. The netlist (29,459 cells) and the scan chains equal
+those of p11 and of the hand-over trial at 74b70ba. Global route gave no
 overflow, but setup fell to -15.1 ps at ``u_cbank/g_bank[3].u_sram/u_ram/addr_in[0]``, where a hold cell at
 the far end of a 27 fF wire adds 87.6 ps at SS (record *Hold repair at global route*)::
 
     hold: global-route mend pass 5: 5 endpoints under 30 ps (worst 20.6), 0 delayed, 5 left for their setup slack
     hold: 7566 hold cells in front of endpoints at global route
 
-The detailed route reached 0 violations after 5 passes in 92.5 minutes on 12 threads.
+The detailed route reached 0 violations after 5 passes in 79.8 minutes on 12 threads (p11: 92.5 minutes, on a
+machine shared with two offline studies).
 
 .. list-table::
    :header-rows: 1
@@ -37,19 +47,19 @@ The detailed route reached 0 violations after 5 passes in 92.5 minutes on 12 thr
      - minutes
    * - 0
      - 11,964
-     - 19.2
+     - 14.5
    * - 1
      - 1,746
-     - 25.7
+     - 23.6
    * - 2
      - 1,188
-     - 22.3
+     - 20.1
    * - 3
      - 44
-     - 16.8
+     - 11.5
    * - 4
      - 0
-     - 8.5
+     - 5.3
 
 The flow's final report read setup +12.41 ps at SS, and the ECO round found nothing to repair::
 
@@ -67,7 +77,7 @@ The flow's final report read setup +12.41 ps at SS, and the ECO round found noth
 
    * - figure
      - p10
-     - p11
+     - p12 (p11 the same)
    * - setup at SS
      - +1.7 ps
      - +12.4 ps (``u_cbank/use_q[6]`` to bank 3 ``addr_in[0]``)
@@ -99,31 +109,26 @@ The flow's final report read setup +12.41 ps at SS, and the ECO round found noth
      - written by the run
      - pass, 23 of 23
 
-Top t11
+Top t12
 -------
 
-The top's flow started at 13:36 UTC, beside the partition's sign-off. Its global route stopped after the
-stage's repair::
-
-    [INFO RSZ-0046] Found 772 endpoints with hold violations.
-    global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
-    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
-
-The first route of the stage had no overflow at 13.05% usage. The top's new global-route hook (commit 9dc4ab0)
-runs the stage's repair, then a detailed placement and a full global route. ``make signoff`` was started
-again in the same clone at 9dc4ab0 (14:30 UTC). It found the partition's stages current and ran the
-partition's views and sign-off again (SIGNOFF PASS, the same 29 checks). The rewritten views are newer than
-the top's synthesis, so ORFS, which compares dates, rebuilt the top from its floorplan. The rebuilt top came
-to the same figures where the first try had them (772 hold endpoints, 13.05% usage). The full route after
-the repair left no overflow::
+The top's flow started at 20:22 UTC, as soon as the partition's views were written, beside the partition's
+sign-off. Its global route ran the stage's repair, then a detailed placement and a full global route (the
+hook of commit 9dc4ab0), with the figures of t11's second try (772 hold endpoints after the first route at
+13.05% usage) and no overflow after the full route::
 
     Total          2334440        310979           13.32%             0 /  0 /  0
 
-The detailed route reached 0 violations after 7 passes in 64.3 minutes on 8 threads (7,099, 978, 520, 5, 1,
+The detailed route reached 0 violations after 7 passes in 64.5 minutes on 8 threads (7,099, 978, 520, 5, 1,
 1, 0). The flow's final report read setup +62.19 ps at SS and hold +8.07 ps at FF, and the ECO round found
-nothing to repair (worst clock pin 56.3 ps at SS).
+nothing to repair::
 
-``signoff run signoff/scl_top.toml -j 12 --release``, after the partition's second sign-off::
+    eco: before   slow  setup WNS    62.19 TNS       0.00  hold WNS    26.22 TNS       0.00 ps
+    eco: before   fast  setup WNS   283.66 TNS       0.00  hold WNS     8.07 TNS       0.00 ps
+    eco: before   clock pins over 60 ps at SS: 0 of 3583, worst 56.3 ps
+    eco: the routed layout needs no repair; nothing changed
+
+``signoff run signoff/scl_top.toml -j 12 --release``, after the partition's sign-off::
 
     PASS  crossings    9 of 9 items passed, 121 s
     PASS  levels       1 of 1 items passed, 0 s
@@ -135,7 +140,7 @@ nothing to repair (worst clock pin 56.3 ps at SS).
 
    * - figure
      - t10
-     - t11
+     - t12 (t11 the same)
    * - setup at SS
      - +60.8 ps
      - +62.2 ps (``u_stream_seq/u_drain/u_desc/write_ptr_q[1]`` to ``read_pending_q[7]``)
@@ -173,15 +178,15 @@ nothing to repair (worst clock pin 56.3 ps at SS).
 Project checks
 --------------
 
-``make -k checks`` inside ``make signoff``, after the idle-power runs of both levels, on the sign-off
-netlists and extractions of p11 and t11:
+The reset check beside the top's flow, the others side by side after the top's sign-off (``make
+signoff-checks`` inside ``make signoff``), on the sign-off netlists and extractions of p12 and t12:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - t10 with p10
-     - t11 with p11
+     - t12 with p12 (t11 with p11 the same)
    * - xcheck, four-state reset
      - pass
      - pass (``CHECK xcheck PASS 0 0``)
@@ -216,29 +221,27 @@ netlists and extractions of p11 and t11:
      - 8 of 8 and 40 of 40 chains
      - 8 of 8 partition chains and 40 of 40 top chains, 966 cycles
 
-The skew check now reads from partition 0's ``u_stress/g_emitter[1].s3_sum_q[16]`` at 568.2 ps to partition
-2's ``u_regs/cb_q[6]`` at 693.6 ps at SS. The latest pins are the long-wire branches of the third attempt in
-the skew record, whose fix is not yet in the tree step. The earliest is now a partition register, 20 ps before
-t10's earliest (the top's ``u_link0`` channel register at 588.4 ps); why it moved was not traced.
+The skew check reads from partition 0's ``u_stress/g_emitter[1].s3_sum_q[16]`` at 568.2 ps to partition
+2's ``u_regs/cb_q[6]`` at 693.6 ps at SS, as on t11 with p11. The latest pins are the long-wire branches of the
+third and fourth attempts in the skew record, whose fix is not yet in the tree step.
 
-RC correlation (``make techsetup-rc-check``, run separately on the release layouts):
+RC correlation (``make techsetup-rc-check``, run on the release layouts after ``make signoff``):
 
 .. code-block:: text
 
-   p11: nets over 20 um: 3105
+   p12: nets over 20 um: 3105
         median 12.4% (limit 5%), 90th percentile 36.3% (limit 15%), median signed +1.8%
-   t11: nets over 20 um: 2331
+   t12: nets over 20 um: 2331
         median 13.0% (limit 5%), 90th percentile 49.1% (limit 15%), median signed +6.5%
 
-The top's estimate now comes from the full global route after the repair, and its spread grew against t8
+The top's estimate comes from the full global route after the repair, and its spread grew against t8
 (11.5%, 38.9%). The cause was not separated.
 
 Wall time
 ---------
 
-``scripts/stage_times.py`` on the run's logs and sign-off reports, start 11:12 UTC. The first ``make signoff``
-ran from 11:12 to 14:17 UTC, when the top's global route stopped; the second from 14:30 UTC to its end. Of the
-stages, the ones on the critical path:
+``scripts/stage_times.py`` on the run's logs and sign-off reports, start 18:26 UTC, end 22:47 UTC: 4 hours
+21 minutes from the empty folder to the views' manifest.
 
 .. list-table::
    :header-rows: 1
@@ -246,47 +249,61 @@ stages, the ones on the critical path:
    * - part
      - minutes
      - threads
+     - ended (h:mm from start)
    * - technology set-up, partition synthesis, floorplan and placement
-     - 15
+     - 11
      - 4
+     - 0:11
    * - partition tree
-     - 10
+     - 7
      - 4
+     - 0:18
    * - partition global route with the hold cells
+     - 11
      - 12
-     - 12
+     - 0:28
    * - partition detailed route
-     - 97
+     - 80
      - 12
+     - 1:48
    * - partition fill, final report, ECO check, GDS and views
-     - 9
+     - 7
      - 4
-   * - top synthesis to the tree (second run)
-     - 22
+     - 1:55
+   * - top synthesis to the tree, beside the partition's sign-off (mutants 24.8 minutes) and idle power
+     - 21
      - 8
-   * - top global route (second run)
-     - 15
+     - 2:16
+   * - top global route
+     - 14
      - 8
+     - 2:30
    * - top detailed route
-     - 68
+     - 65
      - 8
+     - 3:35
    * - top final report, ECO check, GDS, views and source check
-     - 9
      - 8
-   * - top sign-off (longest check DRC, 31 minutes); the partition's ran beside the top's flow (mutants 26 minutes)
-     - 31
+     - 8
+     - 3:43
+   * - top sign-off (longest check DRC, 25.7 minutes)
+     - 26
      - 12
-   * - idle power runs and project checks
-     - about 30
-     - 1 to 4
+     - 4:08
+   * - top idle power and the project checks side by side (longest flat timing, 11.6 minutes), view files
+     - 12
+     - 1 to 4 each
+     - 4:21
 
-That is about 5 hours 20 minutes on the critical path without the stop. The stop cost the first top
-global route (15 minutes), the 13 minutes until the restart, the partition's views and sign-off again and the
-top's floorplan to tree again (about 25 minutes, beside each other), so the two runs took about 6 hours 15
-minutes from the empty folder to the end. The two detailed routes are 2 hours 45 minutes of it.
+The two detailed routes are 2 hours 25 minutes of it. The stages of the first release run (p11, t11) added
+up to about 5 hours 20 minutes on its critical path. Its partition stages took 27 minutes longer, on a machine
+shared with two offline studies, and its top stages 29 minutes longer, 20 of them in the checks and
+idle-power runs one after the other.
 
 Against the closure runs
 ------------------------
+
+p12 and t12 are p11 and t11 again, figure for figure. Against p10 and t10, the last closure runs:
 
 - The partition's clock-pin slew is mended at its cause: 43.6 ps at TT against 60.4 ps on p10, with 17 leaf
   buffers one or two sizes up. Setup at SS rose from +1.7 to +12.4 ps, hold at FF fell from +22.2 to
@@ -302,11 +319,10 @@ Against the closure runs
 Not run or open
 ---------------
 
-- The release run is not one uninterrupted ``make signoff``. The fix of the top's global route came in the
-  middle of it, and nothing before that stage was changed by it.
-- The skew fix of the third attempt and the hold-repair change of the record *Hold repair at global route*
-  are proposals and were not in this run.
-- The release views were read back (record *Hand-off views read back*, section Release views): timing,
-  Liberty and GDS pass, and the hierarchical timing equals the top's sign-off.
+- The skew fix of the third and fourth attempts and the hold-repair change of the record *Hold repair at
+  global route* are proposals and were not in this run.
+- The release views were read back (record *Hand-off views read back*, section Release views). Their
+  Liberty, LEF, netlist and SDC files have the same SHA-1 as those of p11 and t11, and the GDS and SPEF
+  files differ only in their date records.
 - ``make signoff`` ended with status 2, because the skew check failed. The views and their manifest were
   written after it, as the target does.

@@ -361,3 +361,25 @@ run decided something.
      - --
      - --
      - hierarchy-skew
+   * - p12
+     - scl_stripe
+     - 302dd1f
+     - release run: GDS from an empty build folder in one uninterrupted make signoff; every stage database equal to p11's; ECO round not needed; sign-off with the release bars
+     - +12.4 (sign-off, SS)
+     - 0
+     - +19.2 (sign-off, FF)
+     - 0
+     - 0 after 5 passes (79.8 min, 12 threads)
+     - 5,460 (sign-off cell area)
+     - release-run
+   * - t12
+     - scl_top
+     - 302dd1f
+     - release run: GDS against the p12 views in the same make signoff; final DEF and SPEF equal to t11's; ECO round not needed; sign-off with the release bars
+     - +62.2 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 after 7 passes (64.5 min, 8 threads)
+     - 3,105 (sign-off cell area)
+     - release-run

@@ -236,3 +236,15 @@ against 595.4), and its AXI and register input holds are 44 to 55 ps smaller tha
 differences explained above (the derate that the views leave out and the inputs' driving cell). The merged
 GDS has 255 cells with ``scl_top`` as the only top cell, four ``scl_stripe`` instances of 71.388 x 185.760 um,
 and the two SRAM types as the only cells without layout, as expected of the abstract SRAMs.
+
+Release views (p12, t12)
+------------------------
+
+The views that the uninterrupted release run wrote (``build/views`` of the clone at commit 302dd1f) were read
+back with ``views_readback.py`` of that commit: ``timing SS`` and ``timing FF`` side by side, then ``liberty``
+on their outputs (a first ``liberty`` started beside them failed on the missing flat report, as it must), and
+``gds``. All four passed, with every figure of the table above: +62.19 ps and +8.07 ps hierarchical, +12.41 ps
+and +2.25 ps flat, 8,007 and 7,956 top endpoints with a median difference of 0.00 ps, and the same GDS
+structure. The Liberty, LEF, netlist and SDC views have the same SHA-1 as those of p11 and t11 in both
+manifests. The GDS files differ from them only in the date fields of their library and structure headers
+(the records compared with those left out), and the SPEF files only in their ``*DATE`` line.

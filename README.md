@@ -7,60 +7,62 @@ partitions (`scl_stripe`, one per 1,920-pixel stripe) take one pixel per cycle a
 The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit AXI4 master in the top
 (`scl_top`). The block is built in ASAP7 with OpenROAD-flow-scripts.
 
-![placed top level, run t11 (release run): four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
+![placed top level, run t12 (release run; t11 the same): four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
-**Release 1.0 (commit 9dc4ab0, runs p11 and t11): SIGNOFF PASS at both levels with the release bars, but the
-block is not signed off**, because two of the project's own checks fail after three recorded attempts each:
+**Release 1.0 (commit 302dd1f, runs p12 and t12): SIGNOFF PASS at both levels with the release bars, but the
+block is not signed off**, because two of the project's own checks fail after at least three recorded attempts
+each:
 
-- pixel-clock skew through the hierarchy, 125.4 ps at SS against 100 ps (76.5 ps at FF; runs t11 with p11),
-  set by partition registers that hang behind long-wire clock repeaters (runs/hierarchy-skew.rst, third
-  attempt, offline at 90.9 ps and not yet in the flow);
+- pixel-clock skew through the hierarchy, 125.4 ps at SS against 100 ps (76.5 ps at FF; runs t12 with p12),
+  set by partition registers that hang behind long-wire clock repeaters (runs/hierarchy-skew.rst; the fix of
+  the third and fourth attempts cut the partition's own spread from 71.4 to 40.9 ps in a tree-stage run on
+  p11's placement, and is not yet in the flow);
 - RC correlation of the global-route estimate, partition 12.4% median and 36.3% at p90, top 13.0% and 49.1%,
   against 5% and 15% (runs/rc-correlation.rst).
 
-`make signoff` built both levels from an empty build folder in a plain clone at e159298 and ran `signoff run
---release` at both levels. It was not one uninterrupted run: the top's global route stopped once on
-congestion after its repair (GRT-0116), the fix (commit 9dc4ab0) routes the repaired top in full, and
-`make signoff` was started again in the same build folder. It found the partition current, ran the
-partition's views and sign-off again and rebuilt the top from its floorplan. The partition p11 passes with
-setup +12.4 ps, hold +19.2 ps and clock-pin slew 43.6 ps, the top t11 with setup +62.2 ps, hold +8.1 ps and
-crossings. Idle power (12.9%), summed IR drop (1.314%), flat timing, stage margins, scan shift, SLVT,
-utilization, channels, latency and the four-state check pass. The release record is runs/release-run.rst.
+One `make signoff SIGNOFF_FLAGS=--release` built both levels from an empty build folder in a plain clone at
+302dd1f, without a stop, in 4 h 21 min (18:26 to 22:47 UTC): the partition from RTL to views in 1 h 55 min,
+the top from RTL to views beside the partition's sign-off in 1 h 48 min, then the top's sign-off and the
+project checks. The layouts are the same as those of the closure runs p11 and t11, which the same flow had
+given in a run resumed once. The partition p12 passes with setup +12.4 ps, hold +19.2 ps and clock-pin slew
+43.6 ps, the top t12 with setup +62.2 ps, hold +8.1 ps and crossings. Idle power (12.9%), summed IR drop
+(1.314%), flat timing, stage margins, scan shift, SLVT, utilization, channels, latency and the four-state
+check pass. The release record is runs/release-run.rst.
 
 ## Targets and results
 
 Figures come from the run and commit named beside them; the runs table (`runs/runs.rst`) and its records
-give the reports behind them. The layouts of runs p10, t10, p11 and t11 are of the RTL and bench of commit 96b2fc7 (merged at 0ae82a4); the earlier runs are of 884737c.
+give the reports behind them. The layouts of runs p10 to p12 and t10 to t12 are of the RTL and bench of commit 96b2fc7 (merged at 0ae82a4); the earlier runs are of 884737c.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | throughput, four stripes | 4.4 Gpixel/s | 4.4004 Gpixel/s (`FIGURE gpixel_s`) | bench workload, function sign-off with the bench of 8af7d8f |
 | pixel latency, port to port | at most 18 cycles | 13 cycles | bench workload, bench of 8af7d8f |
-| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +12.4 ps at sign-off (p10: +1.7 ps) | run p11 (e159298) |
-| setup at SS, top | 0 ps | +62.2 ps at sign-off, no ECO round (t10: +60.8 ps) | run t11 (e159298, global route 9dc4ab0) |
-| hold at SS and FF, top | 0 ps | passes at every corner, worst +8.1 ps at FF | run t11 (e159298, 9dc4ab0) |
-| hold at SS and FF, partition | 0 ps | passes at every corner, worst +19.2 ps at FF | run p11 (e159298) |
-| clock-pin slew at TT, partition | 60 ps (sign-off) | 43.6 ps, no pin over (p10: 60.4 ps on 1 of 5,698 pins) | run p11 (e159298) |
-| clock-pin slew at TT, top | 60 ps (sign-off) | 50.5 ps, no pin over (t10: 40.5 ps) | run t11 (e159298, 9dc4ab0) |
-| static IR drop, top and partition | 1.6% and 0.4% | top 1.044% / 1.042%, partition 0.271% / 0.269% (VDD / VSS) | runs t11 and p11 (e159298) |
-| pixel-domain skew through the hierarchy | 100 ps | 125.4 ps at SS (fails; t10 with p10: 119.3 ps), from partition 0's u_stress register at 568.2 ps to partition 2's u_regs/cb_q[6] at 693.6 ps; 76.5 ps at FF | check-skew on runs t11 and p11 |
-| flat timing of both levels | 0 ps | setup +12.4 ps at SS, hold +2.2 ps at FF, in both modes | check-flat-timing on runs t11 and p11 |
-| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 18.7 ps at SS over 173 port registers | run p11 (e159298) |
-| port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 33.6 ps at SS over 10 port registers (clk_fab: 48.1 of 62.5 ps over 368) | run t11 (e159298, 9dc4ab0) |
-| idle standard-cell power | at most 15% of full load | 5.38 of 41.88 mW at TT for the whole block, 12.9% (t8-eco with p8: 24.5%) | check-idle-power on runs t11 and p11 |
-| SLVT share | at most 25% of cells | 0.8% of all cells (1,481 of 182,149) | check-slvt on runs p11 and t11 |
-| utilization, partition (cells and taps over core outside the macros) | at least 53% | 55.7% | check-utilization on run p11 (e159298) |
-| partition die area | goal at most 13,930 um2 | 13,261 um2 (71.388 x 185.76 um) | run p11 (e159298) |
-| top channels | at most 12 um | 10.8 um | check-channels on run t11 |
-| static IR drop, both levels added | 2% a rail | VDD 1.044% + 0.271%, VSS 1.042% + 0.269%: 1.314% at most (t8-eco with p8: 2.51%) | check-ir-drop on runs t11 and p11 |
-| RC correlation, nets over 20 um | 5% median, 15% at p90 | partition: 12.4% median, 36.3% at p90 over 3,105 nets; top: 13.0% and 49.1% over 2,331 nets (fails; p8 and t8: 12.1%/36.0% and 11.5%/38.9%). Three attempts are recorded in runs/rc-correlation.rst | `make techsetup-rc-check` on runs p11 and t11 |
-| stage margins hold at sign-off | no endpoint | none at either level (run p9a: 1 in the partition) | check-stage-margin on runs p11 and t11 |
-| partition size | about 24,000 cells (estimate) | 29,451 synthesized, 27,591 at sign-off with buffers and ties aside | run p11 (e159298) |
-| top size, own logic | about 13,000 cells (estimate) | 16,485 synthesized, 15,159 at sign-off with buffers and ties aside | run t11 (e159298, 9dc4ab0) |
-| bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | sign-off of runs t11 and p11 |
-| no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 (`CHECK xcheck PASS 0 0`) | check-xcheck in the release run (9dc4ab0) |
-| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, 966 cycles | check-scan on the sign-off netlists of runs p11 and t11 |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 26 and 18 | sign-off of runs t11 and p11 |
+| setup at SS 0.63 V 100 C, 5% OCV, partition | 0 ps | +12.4 ps at sign-off (p10: +1.7 ps) | run p12 (302dd1f) |
+| setup at SS, top | 0 ps | +62.2 ps at sign-off, no ECO round (t10: +60.8 ps) | run t12 (302dd1f) |
+| hold at SS and FF, top | 0 ps | passes at every corner, worst +8.1 ps at FF | run t12 (302dd1f) |
+| hold at SS and FF, partition | 0 ps | passes at every corner, worst +19.2 ps at FF | run p12 (302dd1f) |
+| clock-pin slew at TT, partition | 60 ps (sign-off) | 43.6 ps, no pin over (p10: 60.4 ps on 1 of 5,698 pins) | run p12 (302dd1f) |
+| clock-pin slew at TT, top | 60 ps (sign-off) | 50.5 ps, no pin over (t10: 40.5 ps) | run t12 (302dd1f) |
+| static IR drop, top and partition | 1.6% and 0.4% | top 1.044% / 1.042%, partition 0.271% / 0.269% (VDD / VSS) | runs t12 and p12 (302dd1f) |
+| pixel-domain skew through the hierarchy | 100 ps | 125.4 ps at SS (fails; t10 with p10: 119.3 ps), from partition 0's u_stress register at 568.2 ps to partition 2's u_regs/cb_q[6] at 693.6 ps; 76.5 ps at FF | check-skew on runs t12 and p12 |
+| flat timing of both levels | 0 ps | setup +12.4 ps at SS, hold +2.2 ps at FF, in both modes | check-flat-timing on runs t12 and p12 |
+| port registers to the mean clk_pix arrival, partition | 45.45 ps (sign-off) | 18.7 ps at SS over 173 port registers | run p12 (302dd1f) |
+| port registers to the mean clk_pix arrival, top | 45.45 ps (sign-off) | 33.6 ps at SS over 10 port registers (clk_fab: 48.1 of 62.5 ps over 368) | run t12 (302dd1f) |
+| idle standard-cell power | at most 15% of full load | 5.38 of 41.88 mW at TT for the whole block, 12.9% (t8-eco with p8: 24.5%) | check-idle-power on runs t12 and p12 |
+| SLVT share | at most 25% of cells | 0.8% of all cells (1,481 of 182,149) | check-slvt on runs p12 and t12 |
+| utilization, partition (cells and taps over core outside the macros) | at least 53% | 55.7% | check-utilization on run p12 (302dd1f) |
+| partition die area | goal at most 13,930 um2 | 13,261 um2 (71.388 x 185.76 um) | run p12 (302dd1f) |
+| top channels | at most 12 um | 10.8 um | check-channels on run t12 |
+| static IR drop, both levels added | 2% a rail | VDD 1.044% + 0.271%, VSS 1.042% + 0.269%: 1.314% at most (t8-eco with p8: 2.51%) | check-ir-drop on runs t12 and p12 |
+| RC correlation, nets over 20 um | 5% median, 15% at p90 | partition: 12.4% median, 36.3% at p90 over 3,105 nets; top: 13.0% and 49.1% over 2,331 nets (fails; p8 and t8: 12.1%/36.0% and 11.5%/38.9%). Three attempts are recorded in runs/rc-correlation.rst | `make techsetup-rc-check` on runs p12 and t12 |
+| stage margins hold at sign-off | no endpoint | none at either level (run p9a: 1 in the partition) | check-stage-margin on runs p12 and t12 |
+| partition size | about 24,000 cells (estimate) | 29,451 synthesized, 27,591 at sign-off with buffers and ties aside | run p12 (302dd1f) |
+| top size, own logic | about 13,000 cells (estimate) | 16,485 synthesized, 15,159 at sign-off with buffers and ties aside | run t12 (302dd1f) |
+| bench coverage, lines and branches | 90% | top 99.64% / 98.93%, partition 99.75% / 98.78% | sign-off of runs t12 and p12 |
+| no control output unknown after reset (Icarus, four-state) | 0 unknown | 0 (`CHECK xcheck PASS 0 0`) | check-xcheck in the release run (302dd1f) |
+| scan shift through every chain | every chain | 8 of 8 partition chains, 40 of 40 top chains, 966 cycles | check-scan on the sign-off netlists of runs p12 and t12 |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 18, partition 26 and 18 | sign-off of runs t12 and p12 |
 
 The size plan is the measured synthesis: 29,520 cells for the partition at `SEGMENTS` = 4 and 16,355 for the
 top (sign-off of runs p8 and t8-eco), above the first estimates of 24,000 and 13,000 for the causes given in the
@@ -107,8 +109,8 @@ Other targets:
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make stripe-place`, `stripe-cts`, `stripe-route`, `stripe-final` | partition flow, stage by stage |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | top flow, stage by stage |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/`; the last were written by the release run's `make signoff` (p11 and t11, 9dc4ab0), from the layouts that `signoff run --release` passed at both levels |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/`; the last were written by the release run's `make signoff` (p12 and t12, 302dd1f), from the layouts that `signoff run --release` passed at both levels |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks; the partition's sign-off, its idle-power run and the reset check go beside the top's flow, and the checks after both sign-offs side by side (`make signoff-checks`). The release run took 4 h 21 min |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
 | `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: register and macro clock pins over 60 ps of slew at SS (80 ps in the partition) get a buffer a cluster, then slew (20% under each limit), hold (30 ps) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets, and the partition's `auto` does so when at most 200 cells changed), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
