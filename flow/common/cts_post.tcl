@@ -4,7 +4,61 @@
 # SCL_CLOCK_WIRE_MAX um is buffered. This runs before the macro clock pins are joined again: after those odb
 # edits the resizer stopped with EST-0104.
 if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] 1
+  }
   repair_clock_nets -max_wire_length $::env(SCL_CLOCK_WIRE_MAX)
+  detailed_placement
+
+  # REPEATERS AHEAD OF THE LEAF DRIVER
+  # The repair hangs a leaf's far registers on repeaters behind the leaf driver, and the balance below only delays
+  # early leaves, so such a branch came 46 to 73 ps after its leaf's near registers (runs p10 and p11, u_regs).
+  # Each repeater on a leaf driven by a buffer is fed from that buffer's input net instead and moved beside the
+  # buffer, so that the balance sees the far branch as a leaf of its own. Fed where it stood, a repeater 30 um away
+  # loaded the net in front with the whole distance and delayed a sibling leaf by 6.7 ps (run p11-feed). A leaf
+  # driven by a clock gate keeps its repeater, which must stay behind the gate.
+  set repeaters {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      dict set repeaters [$inst getName] $inst
+    }
+  }
+  set fed 0
+  dict for {name repeater} $repeaters {
+    set input [$repeater findITerm A]
+    set leaf [$input getNet]
+    set driver ""
+    set registers 0
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$driver eq "" || !$registers || [dict exists $repeaters [$driver getName]] ||
+        ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    lassign [$repeater getLocation] repeater_x repeater_y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($repeater_x - $driver_x) + abs($repeater_y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+    $input disconnect
+    $input connect $feed
+    $repeater setLocation $driver_x $driver_y
+    $repeater setPlacementStatus PLACED
+    incr fed
+    puts [format "cts: %s from %s to %s, moved %.1f um to %s" $name [$leaf getName] [$feed getName] $distance \
+      [$driver getName]]
+  }
+  puts "cts: $fed of [dict size $repeaters] long-wire repeaters fed ahead of their leaf driver"
   detailed_placement
   estimate_parasitics -placement
 }
