@@ -28,7 +28,7 @@ TECHSETUP_KIT_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5
 techsetup-rc-check: techsetup
 	@test -n "$(TECHSETUP_RC_RUN)" || { echo "techsetup-rc-check: TECHSETUP_RC_RUN names no results folder"; exit 1; }
 	mkdir -p $(TECHSETUP_RC_OUT)
-	RC_ODB=$(TECHSETUP_RC_RUN)/6_final.odb RC_GUIDES=$(TECHSETUP_RC_RUN)/route.guide \
+	RC_ODB=$(TECHSETUP_RC_RUN)/6_final.odb \
 	  RC_LIBS="$(TECHSETUP_KIT_LIBS) $(TECHSETUP_RC_LIBS)" RC_TCL=$(TECHSETUP_DIR)/setRC.tcl \
 	  RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules RC_OUT=$(TECHSETUP_RC_OUT) \
 	  nice -n 10 timeout 30m openroad -no_init -exit scripts/techsetup_rc_dump.tcl > $(TECHSETUP_RC_OUT).log 2>&1
