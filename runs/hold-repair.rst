@@ -255,3 +255,101 @@ Not run
 - The driver-side cell for shared nets was not tried, because at most 689 cells could be saved.
 - The estimate against sign-off rests on p10 alone. The bank pins use the typical-only SRAM model at both
   corners, so their hold figures are estimates.
+
+Margins by class (run p12)
+--------------------------
+
+On release 1.0's partition (p12) we compared every endpoint's hold slack under the global-route estimate with
+its sign-off slack, split by pin kind and by whether launch and capture hang on one leaf net, at SS and FF and
+in both modes. The endpoints are the 9,306 under 60 ps at SS or FF in the estimate. A negative change is slack
+lost at sign-off.
+
+The estimate is the stage as it ran: ``5_1_grt.odb`` with its stored global route, the technology set-up's RC,
+the stage's ``5_1_grt.sdc`` with scan_en free, and the stock Liberty. It gives the stage's last mend line
+(+20.57 ps at FF). Sign-off is read from its ``layout/final.odb`` and each corner's SPEF with the mode's SDC,
+one corner and mode a session, and matches sign-off's own tables at all 12,027 hold endpoints to 0.001 ps.
+Hold is the same in both modes to 0.01 ps, apart from 23 SI pins behind lockup latches outside the window, so
+the table gives the lower of the two. SE pins are not timed at sign-off, where scan_en is held in both modes.
+
+.. list-table:: p12 sign-off less the global-route estimate, ps (worst, 1st percentile, median)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - SS
+     - FF
+   * - scan SI hop, one leaf
+     - 3,228
+     - -17.1, -7.8, -2.5
+     - -9.1, -3.7, -1.1
+   * - scan SI hop, different leaves
+     - 2,389
+     - -32.2, -11.8, -2.3
+     - -15.0, -5.9, -0.9
+   * - other scan SI (from ``scan_in``)
+     - 8
+     - -33.0, -33.0, -5.2
+     - -14.2, -14.2, +0.7
+   * - functional D, one leaf
+     - 242
+     - -20.3, -11.1, -3.5
+     - -9.4, -3.5, -1.2
+   * - functional D, different leaves
+     - 2,568
+     - -46.5, -21.4, -3.3
+     - -22.1, -11.0, -1.4
+   * - functional D, from a port
+     - 76
+     - -28.5, -28.5, -0.4
+     - -11.0, -11.0, +3.0
+   * - SRAM input
+     - 576
+     - -28.8, -20.7, -0.1
+     - -15.1, -9.9, +2.4
+
+p10 had read -6.5 and -17.7 ps at FF on one leaf and on different leaves, and -13.5 and -30.1 ps at SS. The
+largest changes are on a few endpoints that lead at both corners (``u_decomp/r2_color_q[29]`` and ``[17]``,
+``u_ctrl/reg_write_data[8]``, ``u_pixel_in/sof_q``, ``always_en_q``). On the worst path the estimate puts
+8.4 fF on a QN net that extraction gives 4.9 fF, so the launch clock and the data arrive 36.9 and 36.3 ps
+earlier at sign-off while the capture clock gains 29.3 ps. The large changes at SS fall on endpoints with about
+100 ps of estimated slack, and no p12 endpoint is under 33.5 ps at SS in the estimate.
+
+In the flat session (t12 with p12 in every partition) every endpoint fed from inside the partition reads the
+same hold slack as the partition alone, to 0.001 ps. Only the pins fed from the partition's ports lose, by up to
+8.1 ps at SS and 1.9 ps at FF. Release 1.0's flat +2.25 ps is on the top's own ``u_port_tx1/sd_data[27]``.
+
+Each margin is the worst change of its class at that corner plus its flat loss, rounded up, with the classes
+folded to the four that the mend tells apart:
+
+.. list-table:: Hold margins at global route, ps
+   :header-rows: 1
+
+   * - class in the flow
+     - covers
+     - SS
+     - FF
+   * - ``same_leaf``
+     - launch and capture on one leaf
+     - 21
+     - 10
+   * - ``si_apart``
+     - scan inputs from another leaf or a port
+     - 42
+     - 17
+   * - ``apart``
+     - other pins from another leaf or a port
+     - 47
+     - 23
+   * - ``sram``
+     - bank inputs
+     - 29
+     - 16
+
+The figures come from ``scripts/hold_classes.py`` and ``scripts/hold_classes.tcl`` (``run --only estimate
+signoff``, ``run --only flat``, ``report``), sessions of one thread on the release build. The bank pins use the
+typical-only SRAM model at both corners, so their figures are estimates. SE pins, which sign-off does not time,
+fall in ``apart``.
+
+The stored route matters. ``read_guides`` on ``5_1_grt.odb`` replaces it (GRT-0008), and the estimate then
+read -20.9 ps at FF in place of +20.6 ps, so none of these sessions reads the guides. The RC correlation dump
+did read them, which is mended (record *RC correlation at global route*).

@@ -271,3 +271,35 @@ detailed routing. Adopting attempt 3 needs:
 Not run: a flow run with the hook in place, so the resizer's repair inside global routing (which keeps the
 per-layer table) and the stage-margin check on a full run are untested. Each level was measured on one run only,
 and the fit of attempt 3 was judged on the nets it was fitted to, apart from the cross-level rows.
+
+The stored global route
+-----------------------
+
+The dump read the stage's ``route.guide`` with ``read_guides`` before its estimate. That command replaces the
+global route that the routed database keeps (``[WARNING GRT-0008] The read_guides command does not allow
+parasitics estimation from the guides file``, in both release dumps), while the stage's repair and hold mend
+timed the stored route. We ran the dump on release 1.0's layouts (p12, t12) both ways, by hand with the make
+target's environment, one thread a session:
+
+.. list-table:: Nets over 20 um, global route against OpenRCX (limits 5% median, 15% p90)
+   :header-rows: 1
+
+   * - estimate
+     - p12 median, p90, signed median
+     - t12 median, p90, signed median
+   * - guides read (as released)
+     - 12.44%, 36.27%, +1.78%
+     - 13.01%, 49.14%, +6.51%
+   * - stored route
+     - 12.44%, 36.27%, +1.78%
+     - 13.01%, 49.14%, +6.57%
+
+The figures stand. Each net keeps its total capacitance, since the estimate leaves out via capacitance, and only
+3 nets over 20 um change on p12 (at most 0.83%) and 5 on t12 (at most 1.15%). The RC trees do not: the route
+rebuilt from guides lacks vias, and 24,768 nets of p12 (14,888 of t12) fall into pieces. Timed on
+``5_1_grt.odb`` at SS, p12's hold reads -40.6 ps with the guides and +33.5 ps on the stored route, whose
+setup equals the stage's own report. The dump now estimates on the stored route. On ``6_final.odb`` that gives a
+SPEF equal byte for byte to the one from ``5_1_grt.odb``, and on a database without a stored route the dump
+stops (EST-0005). ``scripts/techsetup_rc_fit.py`` fits the same layer capacitances within 0.01% either way.
+An ECO round that routes again was not tried, so whether its database still keeps the global-route stage's route
+is not known.
