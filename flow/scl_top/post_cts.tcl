@@ -157,7 +157,81 @@ proc top_buffers_for {delay step} {
 # 60 ps (run t8-eco). Every clock wire longer than SCL_CLOCK_WIRE_MAX um is buffered here, ahead of the balance
 # that follows, so that the balance sees the new buffers.
 if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
+  set placed {}
+  foreach inst [$::top_block getInsts] {
+    dict set placed [$inst getName] 1
+  }
   repair_clock_nets -max_wire_length $::env(SCL_CLOCK_WIRE_MAX)
+  detailed_placement
+
+  # REPEATERS AHEAD OF THE LEAF DRIVER
+  # The repair hangs a leaf's far registers on repeaters behind the leaf driver, and the leaf balance below only
+  # delays early leaves, so such a branch stays late. On run t12 the far branches of four leaves came 24 to 67 ps
+  # after their leaf's near registers at SS, and the latest of them held the top's latest pins (642 ps). Each
+  # repeater on a clk_pix leaf driven by a buffer is fed from that buffer's input net instead and moved beside the
+  # buffer, so that the balance sees the far branch as a leaf of its own. A leaf driven by a clock gate keeps its
+  # repeater, which must stay behind the gate, and so do the trunk and the other clocks. A repeater more than 10 um
+  # from the leaf driver is fed where it stands, and the net in front carries that distance: moved beside the
+  # driver, wire3705 of run t12 drove 25 um more itself and left ten register clock pins over 60 ps of slew at SS.
+  set repeaters {}
+  foreach inst [$::top_block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      dict set repeaters [$inst getName] $inst
+    }
+  }
+  set pixel_nets {}
+  set pending [list [[$::top_block findBTerm clk_pix] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set pixel_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ([top_is_buffer $inst] || ([top_is_gate $inst] &&
+          [[$iterm getMTerm] getName] eq "CLK"))} {
+        set output [top_driver_of $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  set fed 0
+  dict for {name repeater} $repeaters {
+    set input [$repeater findITerm A]
+    set leaf [$input getNet]
+    set driver [top_driver $leaf]
+    set registers 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [top_is_register [$iterm getInst]]} {
+        incr registers
+      }
+    }
+    if {![dict exists $pixel_nets [$leaf getName]] || $driver eq "NULL" || !$registers} {
+      continue
+    }
+    set driver [$driver getInst]
+    if {[dict exists $repeaters [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set feed [[$driver findITerm A] getNet]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    lassign [$repeater getLocation] repeater_x repeater_y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($repeater_x - $driver_x) + abs($repeater_y - $driver_y)) / double($::top_dbu)}]
+    $input disconnect
+    $input connect $feed
+    if {$distance <= 10.0} {
+      $repeater setLocation $driver_x $driver_y
+      $repeater setPlacementStatus PLACED
+    }
+    incr fed
+    puts [format "cts: %s from %s to %s, %.1f um from %s" $name [$leaf getName] [$feed getName] $distance \
+      [$driver getName]]
+  }
+  top_log "$fed of [dict size $repeaters] long-wire repeaters fed ahead of their leaf driver"
   detailed_placement
   estimate_parasitics -placement
 }
