@@ -17,8 +17,10 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
   # early leaves, so such a branch came 46 to 73 ps after its leaf's near registers (runs p10 and p11, u_regs).
   # Each repeater on a leaf driven by a buffer is fed from that buffer's input net instead and moved beside the
   # buffer, so that the balance sees the far branch as a leaf of its own. Fed where it stood, a repeater 30 um away
-  # loaded the net in front with the whole distance and delayed a sibling leaf by 6.7 ps (run p11-feed). A leaf
-  # driven by a clock gate keeps its repeater, which must stay behind the gate.
+  # loaded the net in front with the whole distance and delayed a sibling leaf by 6.7 ps (run p11-feed). Moved, the
+  # repair's BUFx3 then drives that distance itself and its pins read up to 53 ps at SS, so it becomes the tree's
+  # smallest buffer and the leaf drive below sizes it. A leaf driven by a clock gate keeps its repeater, which must
+  # stay behind the gate.
   set repeaters {}
   foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]]} {
@@ -54,6 +56,7 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
     $input connect $feed
     $repeater setLocation $driver_x $driver_y
     $repeater setPlacementStatus PLACED
+    $repeater swapMaster [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
     incr fed
     puts [format "cts: %s from %s to %s, moved %.1f um to %s" $name [$leaf getName] [$feed getName] $distance \
       [$driver getName]]
@@ -543,7 +546,7 @@ set_dont_use $barred
 # little hold slack: run p9's tree repair, unbounded then, took about 9,000 buffers, and that, not the wires,
 # left only 458 endpoints under the 30 ps margin at global route (record Hold repair at global route).
 source $::env(SCL_ROOT)/flow/common/hold_mend.tcl
-hold_repair_bounded $::env(HOLD_SLACK_MARGIN) 3
+hold_repair_bounded [expr {[info exists ::env(SCL_CTS_HOLD_MARGIN)] ? $::env(SCL_CTS_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}] 3
 hold_mend 0 [lindex $::env(TECHSETUP_HOLD_CELLS) 0] 40 -placement
 unset_dont_use $barred
 set_dont_use $::env(DONT_USE_CELLS)

@@ -46,13 +46,18 @@ TOP_ECO_SOURCE_DRC ?= $(ECO_ROOT)/build/scl_top/reports/asap7/scl_top/base/5_rou
 TOP_ECO_STRIPE_VIEWS ?= $(ECO_ROOT)/build/scl_stripe/results/asap7/scl_stripe/base
 
 # SETTINGS
-# The ECO repairs setup to ECO_SETUP_MARGIN, with the techsetup's hold margin and hold cells, and slew to
+# The ECO repairs setup to ECO_SETUP_MARGIN, hold to its own margins with the techsetup's hold cells, and slew to
 # ECO_SLEW_MARGIN percent under each limit, as the flow does (SLEW_MARGIN). The full reroute of the t7 round
 # took setup at SS from +13.5 ps after the repair to -1.3 ps after extraction, and two slews that the repair had
 # mended came back over their limit: the detailed-route margin (10 ps) is too small for a round that routes the
 # level again.
 ECO_SETUP_MARGIN ?= 30
 ECO_SLEW_MARGIN ?= 20
+# The round's hold margins cover what the flat session loses against each level alone on release 1.0: up to
+# 8.1 ps at SS and 1.9 ps at FF on partition endpoints fed from a port, 5.8 ps at FF on the top (+2.25 ps flat
+# against +8.07 ps). The round's own reading on the flow's extraction lay within 1.6 ps of sign-off, and below it.
+ECO_HOLD_MARGIN_SLOW ?= 10
+ECO_HOLD_MARGIN_FAST ?= 8
 eco_setting = $(shell sed -n 's/^$(1) := //p' $(ECO_ROOT)/build/techsetup/techsetup.mk)
 ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES) \
@@ -60,6 +65,7 @@ ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(F
   DONT_USE_CELLS="$(call eco_setting,TECHSETUP_DONT_USE_CELLS)" \
   TECHSETUP_HOLD_CELLS="$(call eco_setting,TECHSETUP_HOLD_CELLS)" \
   HOLD_SLACK_MARGIN=$(call eco_setting,TECHSETUP_HOLD_MARGIN_PS) \
+  ECO_HOLD_MARGIN_SLOW=$(ECO_HOLD_MARGIN_SLOW) ECO_HOLD_MARGIN_FAST=$(ECO_HOLD_MARGIN_FAST) \
   SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_REROUTE=$(ECO_REROUTE) ECO_REROUTE_CELLS=$(ECO_REROUTE_CELLS) \
   ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) \

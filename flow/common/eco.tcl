@@ -120,18 +120,26 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
 }
 
 # HOLD REPAIR
-# The resizer takes no list of hold cells, so every other buffer is barred while it repairs hold.
+# A hold cell in front of each endpoint under the round's margin at its corner, while its setup slack allows it.
+# The round times on the routed layout's own extraction, so its margins cover only that extraction's distance from
+# sign-off's and the flat session's, not the global-route estimate's. The technology set-up's flat 30 ps would
+# give a cell to thousands of endpoints that pass, and route the whole level again.
+source [file join [file dirname [file normalize [info script]]] hold_mend.tcl]
 proc eco_repair_hold {} {
-  set barred {}
-  foreach cell [get_lib_cells */BUF*] {
-    if {[get_name $cell] ni $::env(TECHSETUP_HOLD_CELLS)} {
-      lappend barred $cell
+  set corners [dict create slow $::env(ECO_HOLD_MARGIN_SLOW) fast $::env(ECO_HOLD_MARGIN_FAST)]
+  set margins [dict create sram $corners same_leaf $corners si_apart $corners apart $corners]
+  set found [hold_endpoints_under $margins]
+  hold_class_summary $found
+  set moves {}
+  dict for {pin entry} $found {
+    if {[get_property [get_pins $pin] slack_max] >= $::env(SETUP_SLACK_MARGIN)} {
+      lappend moves $pin
     }
   }
-  set_dont_use $barred
-  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-  unset_dont_use $barred
-  set_dont_use $::env(DONT_USE_CELLS)
+  foreach pin $moves {
+    hold_delay_pin [sta::sta_to_db_pin [get_pins $pin]] [lindex $::env(TECHSETUP_HOLD_CELLS) 0]
+  }
+  puts "eco: [llength $moves] hold cells for [dict size $found] endpoints under the round's hold margins"
 }
 eco_repair_hold
 
@@ -140,9 +148,7 @@ eco_repair_hold
 # which on a routed database stopped at a resized cell's pin (RSZ-0074), and buffer removal would take out the
 # hold buffers just added.
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
-if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $::env(HOLD_SLACK_MARGIN)]} {
-  eco_repair_hold
-}
+eco_repair_hold
 eco_report repaired
 
 # PLACEMENT OF NEW AND RESIZED CELLS

@@ -37,6 +37,106 @@ proc hold_delay_pin {iterm cell} {
   $iterm connect $output
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
+  return $buffer
+}
+
+proc hold_remove_cell {buffer} {
+  set block [ord::get_db_block]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# ENDPOINT CLASSES
+# sram: a macro input. same_leaf: launch and capture registers on one leaf clock net, so that the estimate of the
+# clock wires that they share cancels. si_apart: a scan input fed from another leaf or a port. apart: every other
+# endpoint.
+proc hold_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+  }
+  set clock [$inst findITerm CLK]
+  return [expr {$clock eq "NULL" ? "NULL" : [$clock getNet]}]
+}
+
+proc hold_endpoint_class {path} {
+  set end [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+  if {[[$end getMaster] isBlock]} {
+    return sram
+  }
+  set apart [expr {[get_property [get_property $path endpoint] lib_pin_name] eq "SI" ? "si_apart" : "apart"}]
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    return $apart
+  }
+  set launch [hold_clock_net [sta::sta_to_db_inst [$start instance]]]
+  set capture [hold_clock_net $end]
+  return [expr {$launch ne "NULL" && $launch eq $capture ? "same_leaf" : $apart}]
+}
+
+# Endpoints under the margin of their class at any corner: pin name to {slack class corner}. margins is a dict of
+# class to a dict of corner (scene) to margin in ps.
+proc hold_endpoints_under {margins} {
+  set found {}
+  foreach corner [sta::scenes] {
+    set widest ""
+    dict for {class corners} $margins {
+      if {![dict exists $corners $corner]} {
+        error "hold: no $corner margin for the class $class"
+      }
+      set margin [dict get $corners $corner]
+      if {$widest eq "" || $margin > $widest} {
+        set widest $margin
+      }
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $widest] {
+      lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+        [hold_endpoint_class $path]]
+    }
+    foreach end $ends {
+      lassign $end pin slack class
+      if {![dict exists $margins $class]} {
+        error "hold: no margin for the class $class"
+      }
+      if {$slack < [dict get $margins $class $corner] &&
+          (![dict exists $found $pin] || $slack < [lindex [dict get $found $pin] 0])} {
+        dict set found $pin [list $slack $class $corner]
+      }
+    }
+  }
+  return $found
+}
+
+proc hold_class_summary {found} {
+  set counts {}
+  dict for {pin entry} $found {
+    lassign $entry slack class corner
+    dict incr counts "$class $corner"
+    if {![dict exists $counts "worst $class $corner"] || $slack < [dict get $counts "worst $class $corner"]} {
+      dict set counts "worst $class $corner" $slack
+    }
+  }
+  foreach key [lsort [dict keys $counts]] {
+    if {![string match worst* $key]} {
+      puts [format "hold:   %-16s %5d endpoints, worst %.1f ps" $key [dict get $counts $key] \
+        [dict get $counts "worst $key"]]
+    }
+  }
 }
 
 # margin: the hold margin in ps; setup_guard: the setup slack in ps that a pin must keep beyond the cell's delay;

@@ -17,45 +17,63 @@ set_global_routing_layer_adjustment M6 0.10
 # pass of hold cells here sits between global_route -start_incremental and -end_incremental, with a detailed
 # placement, as the flow does after its repair.
 source $::env(SCL_ROOT)/flow/common/hold_mend.tcl
-proc ::grt_hold_mend {margin cell setup_guard} {
+
+# HOLD MARGINS BY CLASS
+# SCL_GRT_HOLD_MARGINS gives a margin for each class of endpoint and corner (hold_endpoint_class). A flat margin put
+# a cell in front of 5,757 endpoints on the release run, of which 116 violated at global route.
+proc ::grt_hold_mend {margins cell setup_guard} {
   set added 0
+  set kept {}
   for {set pass 0} {$pass < 8} {incr pass} {
     estimate_parasitics -global_routing
-    set found {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $margin] {
-      lappend found [list [get_property $end slack] [get_property $end endpoint]]
-    }
+    set found [hold_endpoints_under $margins]
     set moves {}
     set skipped 0
-    set worst ""
-    foreach entry $found {
-      lassign $entry slack pin
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [get_property $pin slack_max] < $setup_guard} {
+    dict for {pin entry} $found {
+      lassign $entry slack class corner
+      if {$pin in $kept || [get_property [get_pins $pin] slack_max] < $setup_guard} {
         incr skipped
         continue
       }
-      lappend moves $iterm
+      lappend moves $pin
     }
-    puts [format "hold: global-route mend pass %d: %d endpoints under %s ps (worst %s), %d delayed, %d left for\
-      their setup slack" $pass [llength $found] $margin [expr {$worst eq "" ? "none" : [format %.1f $worst]}] \
-      [llength $moves] $skipped]
+    puts [format "hold: global-route mend pass %d: %d endpoints under their margin, %d delayed, %d left for their\
+      setup slack" $pass [dict size $found] [llength $moves] $skipped]
+    hold_class_summary $found
     if {![llength $moves]} {
       break
     }
     global_route -start_incremental
-    foreach iterm $moves {
-      hold_delay_pin $iterm $cell
+    set cells {}
+    foreach pin $moves {
+      lappend cells [list $pin [hold_delay_pin [sta::sta_to_db_pin [get_pins $pin]] $cell]]
     }
     detailed_placement
     global_route -end_incremental
     incr added [llength $moves]
+
+    # Undo for setup: a cell whose own delay takes its pin under the setup guard comes out again, and its
+    # endpoint is left alone from then on.
+    estimate_parasitics -global_routing
+    set undo {}
+    foreach entry $cells {
+      lassign $entry pin buffer
+      if {[get_property [get_pins $pin] slack_max] < $setup_guard} {
+        lappend undo $buffer
+        lappend kept $pin
+      }
+    }
+    if {[llength $undo]} {
+      global_route -start_incremental
+      foreach buffer $undo {
+        hold_remove_cell $buffer
+      }
+      global_route -end_incremental
+      incr added -[llength $undo]
+    }
+    puts "hold: global-route mend pass $pass: [llength $undo] cells taken out again for setup"
   }
-  puts "hold: $added hold cells in front of endpoints at global route"
+  puts "hold: $added hold cells in front of endpoints at global route, [llength $kept] endpoints kept for setup"
 }
 proc ::repair_timing_helper {args} {
   set setup_args [list -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose]
@@ -65,5 +83,5 @@ proc ::repair_timing_helper {args} {
   log_cmd repair_timing {*}$setup_args
   # Hold by hold cells alone: the resizer's hold repair stalled here from its first iteration, and after hold
   # cells placed by hand it stopped at once on inconsistent parasitics (EST-0104, run p10).
-  grt_hold_mend $::env(HOLD_SLACK_MARGIN) [lindex $::env(TECHSETUP_HOLD_CELLS) 0] 40
+  grt_hold_mend $::env(SCL_GRT_HOLD_MARGINS) [lindex $::env(TECHSETUP_HOLD_CELLS) 0] 40
 }
