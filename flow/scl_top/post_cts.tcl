@@ -440,8 +440,8 @@ foreach entry $::top_macro_clocks {
 # Each partition's registers must arrive at the top registers' mean, so its clock pin is fed at that mean less
 # the partition's own mean insertion, which its views flow writes beside each Liberty view. The Liberty view
 # alone gives only the earliest and latest register (324 and 514 ps at SS on run p8), and the registers do not
-# lie midway between them. One strong buffer at the clock port drives a buffer beside each partition pin; delay
-# buffers are then added in front of a pin until it is within half a buffer of its target. If the partitions
+# lie midway between them. A small balanced tree drives a buffer beside each partition pin, and delay buffers
+# are then added in front of a pin until it is within half a buffer of its target. If the partitions
 # come out late, the top's root gates are delayed instead.
 proc top_insertion {corner} {
   set path [string map [list _slow.lib _$corner.insertion] $::env(SCL_STRIPE_LIB_SLOW)]
@@ -475,17 +475,30 @@ set partition_names {}
 foreach iterm $partition_pins {
   lappend partition_names "[[$iterm getInst] getName]/clk_pix"
 }
-set port_box [lindex [[lindex [[$::top_block findBTerm clk_pix] getBPins] 0] getBoxes] 0]
-set root_location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $::top_dbu}] 3.0]
-if {[top_driver $tap_net] ne "NULL"} {
-  set root_location [top_location [top_driver $tap_net]]
-}
-top_insert_buffer $partition_pins $::env(TECHSETUP_CTS_ROOT_BUF) stripe_clock_root $root_location
+
+# The feeds form a balanced tree: a buffer beside each partition pin, one between each pair of neighbours and the
+# root between the pairs. Fed in a chain from one buffer over 223 um of wire (run t12), the four pins saw 75 to
+# 98 ps of slew, and the routed wire moved them 22 ps apart where the step had them within 3 ps.
+set feeds {}
 foreach iterm $partition_pins {
   lassign [top_location $iterm] x y
-  top_insert_buffer [list $iterm] $::top_feed_buffer "stripe_clock_[[$iterm getInst] getName]" \
-    [list $x [expr {$y - 2.0}]]
+  lappend feeds [list $x [expr {$y - 2.0}] [top_insert_buffer [list $iterm] $::top_feed_buffer \
+    "stripe_clock_[[$iterm getInst] getName]" [list $x [expr {$y - 2.0}]]]]
 }
+if {[llength $feeds] % 2} {
+  error "the partition feeds pair up neighbours, and there are [llength $feeds] partitions"
+}
+set pairs {}
+foreach {left right} [lsort -real -index 0 $feeds] {
+  lassign $left left_x y left_buffer
+  lassign $right right_x y right_buffer
+  set x [expr {($left_x + $right_x) / 2.0}]
+  lappend pairs [list $x $y [top_insert_buffer [list [$left_buffer findITerm A] [$right_buffer findITerm A]] \
+    $::env(TECHSETUP_CTS_ROOT_BUF) "stripe_clock_pair_[llength $pairs]" [list $x $y]]]
+}
+set x [expr {([lindex $pairs 0 0] + [lindex $pairs end 0]) / 2.0}]
+top_insert_buffer [lmap pair $pairs {[lindex $pair 2] findITerm A}] $::env(TECHSETUP_CTS_ROOT_BUF) stripe_clock_root \
+  [list $x [lindex $pairs 0 1]]
 
 set ::top_registers [top_tree_registers $port_net]
 set steps {}
