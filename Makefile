@@ -72,8 +72,10 @@ ci-top-early: techsetup
 	$(MAKE) --no-print-directory -j1 top-ci-early
 
 # SIGN-OFF
-# Every level from its sources to GDS and views, then the sign-off command and the project's own checks. An ECO
-# round that is not adopted leaves the routed layout as the level's final one. The partition's sign-off and its
+# Every level from its sources to GDS and views, then the sign-off command and the project's own checks. The top
+# is floorplanned and placed against the placed partition's early views while the partition's tree and routes are
+# built, and its own tree waits for the final views. An ECO round that is not adopted leaves the routed layout as
+# the level's final one. The partition's sign-off and its
 # idle-power run go beside the top's flow, which needs only the partition's views, and so does the reset check,
 # which reads only the RTL; the top's sign-off waits for the partition's, since its levels check reads the
 # partition's report. The checks that read sign-off's reports and final netlists run side by side after the top's
@@ -84,13 +86,18 @@ ci-top-early: techsetup
 SIGNOFF_FLAGS ?=
 SIGNOFF_STRIPE_ROUTE_CORES ?= 12
 SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_TOP_EARLY_CORES ?= 4
 SIGNOFF_STRIPE_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_EARLY_CHECKS = xcheck
 SIGNOFF_LATE_CHECKS = $(filter-out $(SIGNOFF_EARLY_CHECKS) idle-power,$(CHECK_NAMES))
 
 signoff:
-	$(MAKE) stripe-final STRIPE_ROUTE_CORES=$(SIGNOFF_STRIPE_ROUTE_CORES)
+	$(MAKE) stripe-views-early
+	mkdir -p build/signoff
+	( $(MAKE) --no-print-directory top-place TOP_CORES=$(SIGNOFF_TOP_EARLY_CORES) > build/signoff/top-place.log 2>&1 ) & \
+	top=$$!; status=0; $(MAKE) stripe-final STRIPE_ROUTE_CORES=$(SIGNOFF_STRIPE_ROUTE_CORES) || status=1; \
+	wait $$top || { status=1; tail -5 build/signoff/top-place.log; }; exit $$status
 	if $(call eco_needed,$(STRIPE_RESULTS)); then $(MAKE) stripe-eco || echo "signoff: the partition's ECO round was not adopted"; fi
 	$(MAKE) stripe-views
 	mkdir -p build/signoff

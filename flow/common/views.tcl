@@ -1,7 +1,7 @@
 # TIMING VIEW OF ONE CORNER
 # Run through ORFS "make run" with CORNERS naming one corner and SCL_VIEWS set, so that the SDC sets no driving
 # cell: write_timing_model would count it into every arc. With several corners loaded, every view would get
-# the slow clock-to-output. SCL_VIEWS_SOURCE names an earlier stage (4_cts) for an early abstract.
+# the slow clock-to-output. SCL_VIEWS_SOURCE names an earlier stage (3_place) for early views.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {[llength $::env(CORNERS)] != 1} {
   error "views are written one corner a session, not for $::env(CORNERS)"
@@ -16,15 +16,19 @@ if {$source eq "6_final"} {
 } else {
   estimate_parasitics -placement
 }
-set ::clock_tree_built 1
+# Before the tree the clocks stay ideal, as the top's own are while it is placed.
+set ::clock_tree_built [expr {![string match {[123]_*} $source]}]
 read_sdc $::env(SCL_SDC)
-set_propagated_clock [all_clocks]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # write_timing_model counts source latency into the model.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  source [file join [file dirname [file normalize [info script]]] abstract_lef.tcl]
+  write_die_lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }
 
 # MEAN INSERTION

@@ -38,7 +38,8 @@ STRIPE_MACRO_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/macros.tcl
 STRIPE_PDN_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/pdn.tcl
 STRIPE_PLACE_INPUTS = $(STRIPE_ROOT)/flow/common/scan_stitch.tcl
 STRIPE_DETAIL_PLACE_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_detail_place.tcl
-STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl cts_ports.tcl hold_mend.tcl)
+STRIPE_CTS_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/common/,cts_pre.tcl cts_post.tcl cts_ports.tcl hold_mend.tcl \
+  tree_spread.tcl)
 STRIPE_GRT_INPUTS = $(addprefix $(STRIPE_ROOT)/flow/scl_stripe/,pre_global_route.tcl post_global_route.tcl) \
   $(STRIPE_ROOT)/flow/common/hold_mend.tcl
 STRIPE_FINAL_INPUTS = $(STRIPE_ROOT)/flow/scl_stripe/post_final_report.tcl
@@ -54,7 +55,7 @@ stripe_new_sdc = if [ -f $(STRIPE_RESULTS)/1_2_yosys.sdc ] && ! cmp -s $(STRIPE_
   1_2_yosys.sdc 1_synth.odb 1_synth.sdc); fi
 
 .PHONY: stripe-synth stripe-floorplan stripe-place stripe-cts stripe-grt stripe-route stripe-final stripe-early stripe-views \
-  stripe-picture
+  stripe-views-early stripe-picture
 
 stripe-synth: techsetup
 	$(call stripe_refresh,1_2_yosys.v,$(STRIPE_RTL_FILES))
@@ -101,6 +102,14 @@ stripe-final: stripe-route
 stripe-views: stripe-final
 	$(foreach corner,slow typical fast,$(STRIPE_AFTER_SYNTH) CORNERS=$(corner) SCL_VIEWS=1 \
 	  RUN_SCRIPT=$(STRIPE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) run &&) true
+
+# EARLY VIEWS FOR THE TOP
+# The top floorplans and places against views of the placed partition while the partition is routed: the abstract
+# view, whose obstructions span the die and so equal the routed partition's, and slow and fast timing views with
+# ideal clocks. The top's tree and later stages wait for the final views, which replace these.
+stripe-views-early: stripe-place
+	$(foreach corner,slow fast,$(STRIPE_AFTER_SYNTH) CORNERS=$(corner) SCL_VIEWS=1 SCL_VIEWS_SOURCE=3_place \
+	  RUN_SCRIPT=$(STRIPE_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_early_$(corner) run &&) true
 
 # PICTURE OF THE PLACED PARTITION
 stripe-picture: stripe-place

@@ -10,10 +10,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= /usr/bin/python3
 PYTHON_EXE ?= /opt/eda/bin/python3
 
+# The partition's views are old files to ORFS, whose stages would otherwise start again from synthesis whenever
+# they are written: the top places against the early views, and the content stamps below decide which stages
+# the final views redo (the floorplan for the abstract view, the tree for the timing views).
+TOP_STRIPE_VIEW_FILES = $(addprefix $(TOP_STRIPE_VIEWS)/scl_stripe,.lef _slow.lib _typical.lib _fast.lib)
 TOP_ORFS = nice -n 10 timeout $(TOP_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_REPO)/flow/scl_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
   TOP_STRIPE_VIEWS=$(TOP_STRIPE_VIEWS) NUM_CORES=$(TOP_CORES) OR_SEED=11 \
-  PRE_GLOBAL_ROUTE_TCL=$(TOP_REPO)/flow/scl_top/pre_global_route.tcl
+  PRE_GLOBAL_ROUTE_TCL=$(TOP_REPO)/flow/scl_top/pre_global_route.tcl $(addprefix -o ,$(TOP_STRIPE_VIEW_FILES))
 
 # The techsetup lists and margins are read here, after 'make techsetup' has written them.
 top_setting = $(shell sed -n 's/^$(1) := //p' $(TOP_REPO)/build/techsetup/techsetup.mk)
