@@ -15,12 +15,11 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
   # REPEATERS AHEAD OF THE LEAF DRIVER
   # The repair hangs a leaf's far registers on repeaters behind the leaf driver, and the balance below only delays
   # early leaves, so such a branch came 46 to 73 ps after its leaf's near registers (runs p10 and p11, u_regs).
-  # Each repeater on a leaf driven by a buffer is fed from that buffer's input net instead and moved beside the
-  # buffer, so that the balance sees the far branch as a leaf of its own. Fed where it stood, a repeater 30 um away
-  # loaded the net in front with the whole distance and delayed a sibling leaf by 6.7 ps (run p11-feed). Moved, the
-  # repair's BUFx3 then drives that distance itself and its pins read up to 53 ps at SS, so it becomes the tree's
-  # smallest buffer and the leaf drive below sizes it. A leaf driven by a clock gate keeps its repeater, which must
-  # stay behind the gate.
+  # Each repeater on a leaf driven by a buffer is fed from that buffer's input net instead, so that the balance
+  # sees the far branch as a leaf of its own, and one within 10 um of the buffer moves beside it. A repeater further
+  # away stays where the repair put it: moved 29 um beside its driver, wire2923 drove 54 um to one register and
+  # read 593 ps at global route, 117 ps over its tree-stage arrival (trial of the 664-row outline). A leaf driven by
+  # a clock gate keeps its repeater, which must stay behind the gate.
   set repeaters {}
   foreach inst [$block getInsts] {
     if {![dict exists $placed [$inst getName]]} {
@@ -54,11 +53,12 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
     set distance [expr {(abs($repeater_x - $driver_x) + abs($repeater_y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
     $input disconnect
     $input connect $feed
-    $repeater setLocation $driver_x $driver_y
-    $repeater setPlacementStatus PLACED
-    $repeater swapMaster [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    if {$distance <= 10.0} {
+      $repeater setLocation $driver_x $driver_y
+      $repeater setPlacementStatus PLACED
+    }
     incr fed
-    puts [format "cts: %s from %s to %s, moved %.1f um to %s" $name [$leaf getName] [$feed getName] $distance \
+    puts [format "cts: %s from %s to %s, %.1f um from %s" $name [$leaf getName] [$feed getName] $distance \
       [$driver getName]]
   }
   puts "cts: $fed of [dict size $repeaters] long-wire repeaters fed ahead of their leaf driver"
@@ -554,6 +554,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# TREE SPREAD
+if {[info exists ::env(SCL_TREE_SPREAD_PS)]} {
+  source $::env(SCL_ROOT)/flow/common/tree_spread.tcl
+  tree_spread_check clk_pix $::env(SCL_TREE_SPREAD_PS)
+}
 
 # CTS ENDPOINTS
 source $::env(SCL_ROOT)/scripts/stage_endpoints.tcl

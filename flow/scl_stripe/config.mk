@@ -36,11 +36,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 export POST_SYNTH_TCL = $(SCL_ROOT)/flow/scl_stripe/post_synth.tcl
 
 # FLOORPLAN
-# Core 69.66 x 183.6 um (1,290 sites by 680 rows). Run p8 routed at 60.4% of a 175.5 um core in 106 minutes,
-# with M2 and M3 crowded between the bank columns. The 30 added rows bring the planned utilization to about
-# 56%, and keep the top's 1.6:1 die within its area goal.
-export DIE_AREA = 0 0 71.388 185.760
-export CORE_AREA = 0.864 1.080 70.524 184.680
+# Core 68.04 x 179.28 um (1,260 sites by 664 rows). Run p8 routed at 60.4% of a 175.5 um core in 106 minutes,
+# with M2 and M3 crowded between the bank columns, and 30 rows were added. With hold cells only where the
+# estimate's error needs them the cells shrink by about 400 um2, so 16 rows and 30 sites go back: about 55%
+# planned. Each row less narrows the top's strip by 0.43 um and each site less widens it by 0.22 um, so the strip
+# stays at 43 um, where run t7 lost 40 to 50 ps at 30 um.
+export DIE_AREA = 0 0 69.768 181.440
+export CORE_AREA = 0.864 1.080 68.904 180.360
 export FOOTPRINT_TCL = $(SCL_ROOT)/flow/scl_stripe/pins.tcl
 export POST_FLOORPLAN_TCL = $(SCL_ROOT)/flow/scl_stripe/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SCL_ROOT)/flow/scl_stripe/macros.tcl
@@ -73,6 +75,9 @@ export SCL_CLOCK_WIRE_MAX = 50
 # the next buffer size (cts_post.tcl, LEAF DRIVE): run p10's worst leaf read 54.4 ps there and 60.4 ps at TT after
 # routing, so 45 ps leaves that ratio about 10 ps under sign-off's 60.
 export SCL_LEAF_SLEW_PS = 45
+# The step stops when its tree spreads over 45 ps at SS on placement parasitics: 100 ps through the hierarchy
+# less the growth to sign-off (31.6 ps) and the partition feeds (22.3 ps) measured on release 1.0.
+export SCL_TREE_SPREAD_PS = 45
 # Port registers within 10 ps of the mean clock arrival, inside the partition's 15 ps budget.
 export SCL_PORT_SKEW = 10
 
