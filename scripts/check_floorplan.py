@@ -5,11 +5,12 @@ from pathlib import Path
 import odb
 
 ROOT = Path(__file__).resolve().parent.parent
-# The specification's 53% holds for the final layout. From global placement to the final layout the tree, the
-# hold buffers and the repairs added 23.5% to the standard-cell area (run p8: 48.9% to 60.4%), so a placed
-# database is held to the utilization that grows to 53%.
+# The specification's 53% holds for the final layout. From global placement to global route, after which the
+# cell area stays, the tree, the hold cells and the repairs added 13% to the standard-cell area with hold cells
+# where the estimate's error needs them (run p14: 49.0% to 55.4%; 23.5% with a flat 30 ps margin on run p8), so a
+# placed database is held to the utilization that grows to 53%.
 UTILIZATION = 0.53
-PLACEMENT_GROWTH = 1.235
+PLACEMENT_GROWTH = 1.13
 UTILIZATION_TOLERANCE = 0.05
 MACRO = "fakeram7_128x64"
 MACRO_COUNT = 8
