@@ -353,3 +353,75 @@ fall in ``apart``.
 The stored route matters. ``read_guides`` on ``5_1_grt.odb`` replaces it (GRT-0008), and the estimate then
 read -20.9 ps at FF in place of +20.6 ps, so none of these sessions reads the guides. The RC correlation dump
 did read them, which is mended (record *RC correlation at global route*).
+
+Margins by class in the flow
+----------------------------
+
+The global-route mend now takes one margin for each class and corner (``SCL_GRT_HOLD_MARGINS`` in the
+partition's flow configuration) and takes a cell out again when, with the cell's own delay, its pin's setup slack
+falls under the 40 ps guard, leaving that endpoint alone from then on. The tree step repairs only what violates on
+placement parasitics (``SCL_CTS_HOLD_MARGIN`` 0), and the ECO round repairs to 10 ps at SS and 8 ps at FF, the
+flat session's loss plus the round's own distance from sign-off. Hold cells go in front of the pin that they
+protect and are legalized beside it.
+
+We ran the ORFS global-route stage with the new mend (4 threads) on tree databases of the same placement, and on
+the 664-row outline from placement on:
+
+.. list-table:: Hold cells and slack at global route, partition (ps; SS setup, FF hold)
+   :header-rows: 1
+
+   * - run
+     - tree step
+     - hold margins
+     - cells after the tree
+     - cells at global route
+     - setup
+     - hold FF
+   * - p13 (calibration, release 1.0's placement)
+     - fed and moved, 30 ps
+     - flat 30 ps
+     - 1,316
+     - 7,370
+     - -22.4
+     - +21.0
+   * - g1
+     - as p13
+     - by class, first figures
+     - 1,316
+     - 3,420
+     - --
+     - --
+   * - g2
+     - fed and moved, 0 ps
+     - by class
+     - 1,062
+     - 2,231
+     - +40.9
+     - +1.1
+   * - g3
+     - fed, moved and sized, 0 ps
+     - by class
+     - 1,062
+     - 2,340
+     - +42.5
+     - +3.2
+   * - p14 (664-row outline)
+     - fed, moved within 10 um, 0 ps
+     - by class
+     - 1,190
+     - 2,655
+     - +0.3
+     - +6.2
+
+Against release 1.0's 8,882 cells (1,316 and 7,566), the partition keeps about 3,400 to 3,800. The design area at
+global route fell from 8,392 um2 (p13) to 8,006 um2 (g3), and a setup path no longer loses its slack to a hold
+cell: p13's mend left -22.4 ps at SS, g3's +42.5 ps. The endpoints kept for setup (9 to 28) are mostly bank
+inputs whose setup slack is under the guard, and they are left at +1.1 to +6.2 ps of estimated hold at FF. The
+SRAM class's 16 ps at FF does not cover them, so they are the first place to look if hold misses at sign-off.
+g1's first figures (one leaf 20/12 ps, others 36/24 ps, no class of its own for scan inputs) ran with the same
+code; its setup was not read.
+
+Scan inputs on one leaf now take the 10 ps margin at FF, and most of the 3,815 scan SI endpoints under 30 ps at
+global route on release 1.0 fall under it. Ordering each chain after the tree so that more hops share a leaf was
+considered and not done: the chains are stitched by location before the tree, and a second stitch after it would
+have to keep the scan check's chain order and the synchroniser rule.
