@@ -342,10 +342,11 @@ folded to the four that the mend tells apart:
      - 23
    * - ``sram``
      - bank inputs
-     - 29
-     - 16
+     - 30
+     - 20
 
-The figures come from ``scripts/hold_classes.py`` and ``scripts/hold_classes.tcl`` (``run --only estimate
+The bank inputs' margins are the calibration run's (p13, below); p12 alone gave 29 and 16 ps. The figures come
+from ``scripts/hold_classes.py`` and ``scripts/hold_classes.tcl`` (``run --only estimate
 signoff``, ``run --only flat``, ``report``), sessions of one thread on the release build. The bank pins use the
 typical-only SRAM model at both corners, so their figures are estimates. SE pins, which sign-off does not time,
 fall in ``apart``.
@@ -425,3 +426,54 @@ Scan inputs on one leaf now take the 10 ps margin at FF, and most of the 3,815 s
 global route on release 1.0 fall under it. Ordering each chain after the tree so that more hops share a leaf was
 considered and not done: the chains are stitched by location before the tree, and a second stitch after it would
 have to keep the scan check's chain order and the synchroniser rule.
+
+The calibration run
+~~~~~~~~~~~~~~~~~~~
+
+The calibration run p13 has the new tree and release 1.0's flat 30 ps margins. The same sessions on its layout
+(``hold_classes.py run --only estimate signoff``, then ``report``) matched sign-off's tables at all 12,027 hold
+endpoints to 0.001 ps:
+
+.. list-table:: p13 sign-off less the global-route estimate, worst by class (ps)
+   :header-rows: 1
+
+   * - class
+     - SS, p13
+     - SS, p12
+     - FF, p13
+     - FF, p12
+   * - one leaf
+     - -20.4
+     - -20.3
+     - -9.3
+     - -9.4
+   * - scan SI hop, different leaves
+     - -29.8
+     - -32.2
+     - -13.0
+     - -15.0
+   * - other scan SI (from ``scan_in``)
+     - -31.6
+     - -33.0
+     - -13.9
+     - -14.2
+   * - functional D, different leaves
+     - -41.3
+     - -46.5
+     - -18.0
+     - -22.1
+   * - functional D, from a port
+     - -29.3
+     - -28.5
+     - -12.1
+     - -11.0
+   * - SRAM input
+     - -29.0
+     - -28.8
+     - -19.8
+     - -15.1
+
+Every class stays inside its margin except the bank inputs at FF, which lost 19.8 ps against the 16 ps margin,
+so that margin is now 20 ps (30 ps at SS). As on p12, the large losses at SS fall on endpoints with plenty of
+estimated slack: only 7 endpoints are under 60 ps at SS in p13's estimate, and they lose at most 3.6 ps. The bank
+figures rest on the typical-only SRAM model and are estimates.

@@ -83,15 +83,15 @@ export SCL_PORT_SKEW = 10
 
 # HOLD MARGINS
 # The tree step repairs only what violates on placement parasitics. Global route mends each endpoint to the margin
-# of its class and corner (hold_mend.tcl), which is the worst loss of hold slack from the global-route estimate to
-# sign-off over that class on run p12, in either mode, plus what the flat session across the hierarchy loses on
-# it, rounded up (record Hold repair at global route, Margins by class). Worst losses at SS and FF: one leaf
-# 20.3 and 9.4 ps, scan inputs from another leaf or a port 33.0 and 15.0 ps (8.1 and 1.9 ps more in the flat
-# session for those from a port), other endpoints from another leaf or a port 46.5 and 22.1 ps, SRAM inputs
-# 28.8 and 15.1 ps.
+# of its class and corner (hold_mend.tcl): the worst loss of hold slack from the global-route estimate to sign-off
+# over that class, in either mode, on runs p12 and p13, plus what the flat session across the hierarchy loses on
+# it, rounded up (record Hold repair at global route, Margins by class). Worst losses at SS and FF: one leaf 20.4
+# and 9.4 ps, scan inputs from another leaf or a port 33.0 and 15.0 ps (8.1 and 1.9 ps more in the flat session
+# for those from a port), other endpoints from another leaf or a port 46.5 and 22.1 ps, SRAM inputs 29.0 and
+# 19.8 ps (p13, the calibration run; p12 read 28.8 and 15.1 ps).
 export SCL_CTS_HOLD_MARGIN = 0
 export SCL_GRT_HOLD_MARGINS = same_leaf {slow 21 fast 10} si_apart {slow 42 fast 17} apart {slow 47 fast 23} \
-  sram {slow 29 fast 16}
+  sram {slow 30 fast 20}
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
