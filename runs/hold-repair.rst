@@ -385,21 +385,21 @@ the 664-row outline from placement on:
      - 7,370
      - -22.4
      - +21.0
-   * - g1
+   * - p12-grt1
      - as p13
      - by class, first figures
      - 1,316
      - 3,420
      - --
      - --
-   * - g2
+   * - p12-grt2
      - fed and moved, 0 ps
      - by class
      - 1,062
      - 2,231
      - +40.9
      - +1.1
-   * - g3
+   * - p12-grt3
      - fed, moved and sized, 0 ps
      - by class
      - 1,062
@@ -415,11 +415,11 @@ the 664-row outline from placement on:
      - +6.2
 
 Against release 1.0's 8,882 cells (1,316 and 7,566), the partition keeps about 3,400 to 3,800. The design area at
-global route fell from 8,392 um2 (p13) to 8,006 um2 (g3), and a setup path no longer loses its slack to a hold
-cell: p13's mend left -22.4 ps at SS, g3's +42.5 ps. The endpoints kept for setup (9 to 28) are mostly bank
+global route fell from 8,392 um2 (p13) to 8,006 um2 (p12-grt3), and a setup path no longer loses its slack to a hold
+cell: p13's mend left -22.4 ps at SS, p12-grt3's +42.5 ps. The endpoints kept for setup (9 to 28) are mostly bank
 inputs whose setup slack is under the guard, and they are left at +1.1 to +6.2 ps of estimated hold at FF. The
 SRAM class's 16 ps at FF does not cover them, so they are the first place to look if hold misses at sign-off.
-g1's first figures (one leaf 20/12 ps, others 36/24 ps, no class of its own for scan inputs) ran with the same
+p12-grt1's first figures (one leaf 20/12 ps, others 36/24 ps, no class of its own for scan inputs) ran with the same
 code; its setup was not read.
 
 Scan inputs on one leaf now take the 10 ps margin at FF, and most of the 3,815 scan SI endpoints under 30 ps at

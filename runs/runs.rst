@@ -383,3 +383,80 @@ run decided something.
      - 0 after 7 passes (64.5 min, 8 threads)
      - 3,105 (sign-off cell area)
      - release-run
+   * - p11-move
+     - scl_stripe
+     - e85a65d
+     - tree stage on p12's placement: repeaters fed and moved beside the leaf driver (partition spread 36.4 ps at SS, worst clock pin 53.4 ps)
+     - +29.1 (placement estimate)
+     - 0
+     - +10.8 / -1.0
+     - --
+     - --
+     - --
+     - hierarchy-skew
+   * - p12-grt1
+     - scl_stripe
+     - e85a65d with the first margins, not committed
+     - global route on p13's tree with the first hold margins by class
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - hold-repair
+   * - p12-grt2
+     - scl_stripe
+     - e85a65d with margin 0 and the margins of 6e73bec, not committed
+     - tree stage (hold margin 0) and global route with the hold margins by class on p12's placement
+     - +40.9 (global-route estimate)
+     - 0
+     - +28.1 / +1.1
+     - 0
+     - --
+     - 5,108 (design area less macros)
+     - hold-repair
+   * - p12-grt3
+     - scl_stripe
+     - 6e73bec
+     - as p12-grt2, with the moved repeaters sized as tree buffers (tree 36.4 ps, worst clock pin 44.2 ps; 74.6 ps at global route)
+     - +42.5 (global-route estimate)
+     - 0
+     - +28.1 / +3.2
+     - 0
+     - --
+     - 5,117 (design area less macros)
+     - hold-repair
+   * - p13
+     - scl_stripe
+     - bfeb820 (calibration, e85a65d with the top tree changes 1b81491 and f74fbb4)
+     - calibration run: GDS and sign-off with the release bars, the fed and moved tree, release 1.0's hold margins; SIGNOFF PASS; ECO round not needed; partition alone 58.6 ps of clk_pix spread at SS
+     - +15.1 (sign-off, SS)
+     - 0
+     - +53.8 / +15.4 (sign-off)
+     - 0
+     - 0 after 6 passes (88.7 min, 12 threads, shared)
+     - 5,448 (sign-off cell area)
+     - calibration-run
+   * - t12-feeds
+     - scl_top
+     - f74fbb4
+     - tree stage and global route on t12's placement with the balanced partition feeds: feed pins within 1.0 ps at the tree stage and 0.2 ps at global route at SS
+     - -8.4 (global route, before repair)
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - hierarchy-skew
+   * - p14
+     - scl_stripe
+     - d75918b
+     - 664-row outline (69.768 x 181.44 um) with the release 1.1 partition flow, through global route (tree 40.9 ps, 73.7 ps at global route), 3,845 hold cells; detailed route started
+     - +0.3 (global-route estimate)
+     - 0
+     - +27.5 / +6.2
+     - 0 (M3 57.6%)
+     - --
+     - 5,160 (design area less macros)
+     - hold-repair
