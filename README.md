@@ -110,10 +110,10 @@ Other targets:
 | `make stripe-place`, `stripe-cts`, `stripe-route`, `stripe-final` | partition flow, stage by stage |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | top flow, stage by stage |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into `build/views/`; the last were written by the release run's `make signoff` (p12 and t12, 302dd1f), from the layouts that `signoff run --release` passed at both levels |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks; the partition's sign-off, its idle-power run and the reset check go beside the top's flow, and the checks after both sign-offs side by side (`make signoff-checks`). The release run took 4 h 21 min |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks; the top is floorplanned and placed against the placed partition's early views while the partition is routed, the partition's sign-off, its idle-power run and the reset check go beside the top's flow, and the checks after both sign-offs side by side (`make signoff-checks`). Release 1.0's run took 4 h 21 min |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
-| `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: register and macro clock pins over 60 ps of slew at SS (80 ps in the partition) get a buffer a cluster, then slew (20% under each limit), hold (30 ps) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets, and the partition's `auto` does so when at most 200 cells changed), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
+| `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: register and macro clock pins over 60 ps of slew at SS (80 ps in the partition) get a buffer a cluster, then slew (20% under each limit), hold (a hold cell at each endpoint under 10 ps at SS or 8 ps at FF) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets, and the partition's `auto` does so when at most 200 cells changed), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
 
 The ECO targets are defined in `flow/common/eco.mk`, which the Makefile includes. The level must be routed
 first, because neither target runs the flow before it. The rounds run so far are recorded in
