@@ -31,6 +31,23 @@ sign-off limits hold the die to at most 70,600 um2 and the partition to 13,930 u
    "channels, south and north", "10.80 um each (40 rows)", t12
    "top strip at the east edge", "from x = 291.276 um to the die edge, 43.96 um wide", t12
 
+The flow after release 1.0 builds a smaller partition for release 1.1, which is not yet released. The floorplan
+script gives the top's geometry from it (the placed partition of run p14):
+
+.. csv-table::
+   :header: "Item", "Figure", "Run"
+   :widths: 40, 38, 22
+
+   "die of ``scl_top``", "328.320 x 205.200 um (67,371 um2)", p14 (geometry only)
+   "outline of ``scl_stripe``", "69.768 x 181.440 um (12,659 um2)", p14
+   "partition origins", "x = 0.864, 72.144, 143.424 and 214.704 um", p14 (geometry only)
+   "channels, south and north", "10.80 um each (40 rows)", p14 (geometry only)
+   "top strip at the east edge", "43.0 um wide", p14 (geometry only)
+
+The partition's pins keep their order and edges; their x positions scale with the outline, since the pin script
+spreads each group over the edge. The partition's abstract now obstructs every layer over the whole die
+outline.
+
 Every signal pin is on the edge that faces its neighbour. The pins of the pixel and scan ports
 that wire straight to a partition stand on the die edge under or over the partition pin that they
 feed, on the same M5 track, so their x positions follow the partition's own pins.
