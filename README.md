@@ -29,6 +29,12 @@ given in a run resumed once. The partition p12 passes with setup +12.4 ps, hold 
 (1.314%), flat timing, stage margins, scan shift, SLVT, utilization, channels, latency and the four-state
 check pass. The release record is runs/release-run.rst.
 
+Release 1.1 is not yet run. The flow after release 1.0 feeds the long-wire clock repeaters ahead of their leaf
+driver at both levels, feeds the four partitions from a balanced tree, plans hold with one margin a class of
+endpoint and corner, and gives the partition a 69.768 x 181.440 um outline. The calibration run (p13 with t13,
+tag `calibration-1.1`, runs/calibration-run.rst) signed the partition off with its clk_pix spread at 58.6 ps
+(103.0 ps in p12), and its top took release 1.0's ECO round.
+
 ## Targets and results
 
 Figures come from the run and commit named beside them; the runs table (`runs/runs.rst`) and its records
