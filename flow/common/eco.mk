@@ -11,8 +11,11 @@ FLOW_HOME ?= /opt/orfs/flow
 # changed or whose cells were added, resized or moved. On the top of run t7 the second stayed at 721 violations
 # for 17 passes; a full route of that layout from scratch had reached 0.
 ECO_REROUTE ?= all
-# The partition's round decides by the count of changed cells (auto, see eco.tcl).
+# Each level's round decides by the count of changed cells (auto, see eco.tcl). The top's round of the
+# calibration run (t13, flat 30 ps hold margin, ECO_REROUTE=all) changed 600 cells and routed the whole top again
+# for 80 minutes; with its own hold margins (below) it changes only the endpoints that sign-off would fail.
 STRIPE_ECO_REROUTE ?= auto
+TOP_ECO_REROUTE ?= auto
 ECO_REROUTE_CELLS ?= 200
 # The router's passes are bounded, so that a route that does not converge fails instead of running on. A full
 # reroute is given the passes of the level's own detailed route.
@@ -74,7 +77,7 @@ STRIPE_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_stripe/config.m
   ECO_CLOCK_SLEW_PS=$(STRIPE_ECO_CLOCK_SLEW_PS) ECO_REROUTE=$(STRIPE_ECO_REROUTE) \
   PLATFORM_TCL=$(ECO_ROOT)/flow/scl_stripe/suppressions.tcl
 TOP_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_top/config.mk OR_SEED=11 \
-  TOP_STRIPE_VIEWS=$(TOP_ECO_STRIPE_VIEWS)
+  ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_STRIPE_VIEWS=$(TOP_ECO_STRIPE_VIEWS)
 
 # ECO ROUND
 # $(1) design name, $(2) routed results folder, $(3) slow SPEF, $(4) fast SPEF, $(5) ORFS command, $(6) the

@@ -168,11 +168,14 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
   # The repair hangs a leaf's far registers on repeaters behind the leaf driver, and the leaf balance below only
   # delays early leaves, so such a branch stays late. On run t12 the far branches of four leaves came 24 to 67 ps
   # after their leaf's near registers at SS, and the latest of them held the top's latest pins (642 ps). Each
-  # repeater on a clk_pix leaf driven by a buffer is fed from that buffer's input net instead and moved beside the
-  # buffer, so that the balance sees the far branch as a leaf of its own. A leaf driven by a clock gate keeps its
-  # repeater, which must stay behind the gate, and so do the trunk and the other clocks. A repeater more than 10 um
-  # from the leaf driver is fed where it stands, and the net in front carries that distance: moved beside the
-  # driver, wire3705 of run t12 drove 25 um more itself and left ten register clock pins over 60 ps of slew at SS.
+  # repeater on a clk_pix leaf driven by a buffer, a leaf of registers or of register-group gates, is fed from
+  # that buffer's input net instead and moved beside the buffer, so that the balance sees the far branch as a
+  # leaf of its own. On run t13 the top's latest pins (665.9 ps at sign-off) sat behind a group gate on such a
+  # repeater, which a rule for register leaves alone had left behind its leaf driver. A leaf driven by a clock
+  # gate keeps its repeater, which must stay behind the gate, and so do the trunk and the other clocks. A repeater
+  # more than 10 um from the leaf driver is fed where it stands, and the net in front carries that distance: moved
+  # beside the driver, wire3705 of run t12 drove 25 um more itself and left ten register clock pins over 60 ps of
+  # slew at SS.
   set repeaters {}
   foreach inst [$::top_block getInsts] {
     if {![dict exists $placed [$inst getName]]} {
@@ -202,16 +205,29 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
     set leaf [$input getNet]
     set driver [top_driver $leaf]
     set registers 0
+    set others 0
     foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal] && [top_is_register [$iterm getInst]]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[top_is_register [$iterm getInst]] || [top_is_gate [$iterm getInst]]} {
         incr registers
+      } elseif {![dict exists $repeaters [[$iterm getInst] getName]]} {
+        incr others
       }
     }
-    if {![dict exists $pixel_nets [$leaf getName]] || $driver eq "NULL" || !$registers} {
+    if {![dict exists $pixel_nets [$leaf getName]] || $driver eq "NULL"} {
       continue
     }
     set driver [$driver getInst]
     if {[dict exists $repeaters [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    # A builder's leaf buffer left with repeaters alone (run t13: clkbuf_leaf_6_clk_stream drove the two
+    # repeaters in front of the u_stream_seq group gates, 74 um away, and nothing else) only adds its delay: its
+    # repeaters are fed from its input net too, and the buffer is removed once it drives nothing.
+    set bare [expr {!$registers && !$others && [string match clkbuf_* [$driver getName]]}]
+    if {!$registers && !$bare} {
       continue
     }
     set feed [[$driver findITerm A] getNet]
@@ -223,13 +239,52 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
     set distance [expr {(abs($repeater_x - $driver_x) + abs($repeater_y - $driver_y)) / double($::top_dbu)}]
     $input disconnect
     $input connect $feed
+    # Beside the feed's own driver when the repeater's loads lie nearer to it than to the leaf driver and within
+    # the clock wire limit: the leaf driver's place is then a detour (clkbuf_leaf_6_clk_stream of run t13 stood
+    # 26 um beyond its feed's driver, away from the u_stream_seq group gate behind its repeater).
+    set feed_driver [[top_driver $feed] getInst]
+    lassign [$feed_driver getLocation] feed_x feed_y
+    set xs {}
+    set ys {}
+    foreach iterm [[[$repeater findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [top_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set reach [expr {abs($load_x - $feed_x / double($::top_dbu)) + abs($load_y - $feed_y / double($::top_dbu))}]
+    set stay [expr {abs($load_x - $driver_x / double($::top_dbu)) + abs($load_y - $driver_y / double($::top_dbu))}]
+    set place "beside [$driver getName]"
+    if {$reach <= $::env(SCL_CLOCK_WIRE_MAX) && $reach < $stay} {
+      set driver_x $feed_x
+      set driver_y $feed_y
+      set distance 0.0
+      set place "beside [$feed_driver getName]"
+    } elseif {$distance > 10.0} {
+      set place "where it stands"
+    }
     if {$distance <= 10.0} {
       $repeater setLocation $driver_x $driver_y
       $repeater setPlacementStatus PLACED
     }
     incr fed
-    puts [format "cts: %s from %s to %s, %.1f um from %s" $name [$leaf getName] [$feed getName] $distance \
-      [$driver getName]]
+    puts [format "cts: %s from %s to %s, %s" $name [$leaf getName] [$feed getName] $place]
+    if {$bare} {
+      set loads 0
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        puts "cts: [$driver getName] drives nothing now and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+      }
+    }
   }
   top_log "$fed of [dict size $repeaters] long-wire repeaters fed ahead of their leaf driver"
   detailed_placement
