@@ -102,9 +102,11 @@ export TECHSETUP_HOLD_CELLS
 export TECHSETUP_CTS_ROOT_BUF
 
 # SLEW MARGIN
-# Repair aims 20% under each pin's slew limit: the global-route estimate passed 5 pins and the always-on gate's
-# enable net that extraction put up to 0.338 ns against the 0.32 ns limit (run t6).
-export SLEW_MARGIN = 20
+# Repair aims 30% under each pin's slew limit. At 20% the global-route estimate passed 5 pins and the always-on
+# gate's enable net that extraction put up to 0.338 ns against the 0.32 ns limit (run t6). On run t13 the
+# north clone's scan-enable and enable pins read 311.6 and 310.4 ps at global route and 411.4 and 382.2 ps at
+# sign-off, a ratio of up to 1.32, which needs 24% under the limit; 30% covers a ratio up to 1.43.
+export SLEW_MARGIN = 30
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
