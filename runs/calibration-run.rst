@@ -93,3 +93,92 @@ on ``u_stream_seq/job_last_q[3][21]`` (five endpoints under zero, TNS -43.4 ps, 
 slew violations. That round is release 1.0's, with the flat 30 ps hold margin: it changed 600 cells, destroyed the
 wires of 23,708 more nets and routed the whole top again, which is the cost that the review's second finding
 foresaw and that the round's new 10/8 ps margins avoid.
+
+The round ran from 08:28 to 09:49 UTC (81 minutes with its finish steps). Its repair took hold at FF to +30 ps
+and setup at SS to +45.9 ps, and the full reroute ended with no violation but left setup at +14.2 ps (from
++49.8 ps before the round) and the same two slew violations, since its buffers stand at the drivers. The round's
+layout was adopted, and sign-off read it.
+
+.. list-table:: The top against release 1.0 (sign-off of t13, build/signoff/scl_top/report.json of the run)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (t12)
+     - calibration (t13)
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF FAIL: electrical, record
+   * - setup at SS (func)
+     - +62.2 ps
+     - +14.2 ps, ``always_en_q`` to ``u_gate_always/u_cell_north/ENA``
+   * - hold at FF (func)
+     - +8.1 ps
+     - +16.1 ps, into ``u_stream_seq/job_last_q[1][15]``
+   * - slew (electrical)
+     - passes
+     - ``u_gate_always/u_cell_north/SE`` 0.411 ns and ``ENA`` 0.382 ns at SS against 0.32 ns (0.402 and 0.374 at FF)
+   * - clock-pin slew at TT
+     - 50.5 ps
+     - 46.8 ps
+   * - port skew, clk_pix / clk_fab at SS
+     - 33.6 / 48.1 ps
+     - 37.5 / 55.9 ps (limits 45.45 and 62.5)
+   * - IR drop VDD, power at TT
+     - 1.044%, 184.4 mW
+     - 1.044%, 184.6 mW
+   * - detailed route
+     - 0 after 7 passes, 64.5 min
+     - 0 after 62.4 min; ECO round with full reroute, 81 min
+   * - record
+     - passes
+     - fails on setup (0.0142 against the recorded 0.0608 ns); no ``--record`` in this run
+
+The record check compares with runs/signoff.csv, which release 1.0 wrote; a release whose figures move on
+purpose is run with ``--record`` as well.
+
+The two slews are the north clone of the always-on root gate, whose enable and scan-enable come from the south
+channel. Both wires crossed between partitions 1 and 2 in the 1.6 um gap on M3 for 187 um (36 ohm/um against
+19 on M5), where no row holds a repeater, and sign-off read them at up to 1.32 times their global-route slew
+(311.6 and 310.4 ps). With M2 and M3 closed in the gaps at global route, t13's tree routed both on M5 and read
+194.1 and 244.3 ps there, on a trial of the top's global-route stage on t13's tree database. The repair now aims
+30% under each slew limit, so that a ratio of up to 1.43 still passes.
+
+Project checks
+--------------
+
+.. list-table:: Project checks on t13 with p13 (make signoff of the calibration run)
+   :header-rows: 1
+
+   * - check
+     - release 1.0
+     - calibration
+   * - skew, SS / FF
+     - 125.4 / 76.5 ps, fails
+     - 101.9 / 66.9 ps, fails
+   * - flat timing
+     - +12.4 / +2.2 ps
+     - +14.2 / +14.4 ps (setup SS, hold FF), passes
+   * - idle power
+     - 12.9%
+     - 13.0%
+   * - summed IR drop
+     - 1.314%
+     - 1.314%
+   * - utilization
+     - 55.7%
+     - 55.6%
+   * - channels, latency, scan, SLVT, stage margins, xcheck
+     - pass
+     - pass (channels 10.8 um, latency 13, SLVT 0.9%)
+
+Skew through the hierarchy is now set by the top's own registers. At SS the earliest pin is
+``u_link0/u_up_edge/credit_out`` (564.0 ps) and the latest ``u_stream_seq/ctrl_data[34]`` (665.9 ps); the
+partitions' registers lie from 593.5 to 659.0 ps (``scripts/skew_breakdown.py`` on the run's sign-off netlists and
+SPEF). The 432 registers of the always-on gate's north clone average 583.8 ps against 619.6 ps for all, though
+the tree step had them at its target; the strip's registers grew by about 48 ps from the tree stage to sign-off
+and the north channel's by less. The latest pins hang behind a register-group gate of ``u_stream_seq`` that the
+builder's ``clkbuf_leaf_6_clk_stream`` reached through two long-wire repeaters, 26 um beyond its own feed and
+74 um from the gate; the tree step fed repeaters on register leaves only, so this one stayed behind the leaf
+driver. The tree step now feeds repeaters on leaves of register-group gates too and places a fed repeater beside
+the feed's driver when its loads lie nearer to it (record *Pixel-clock skew through the hierarchy*, sixth
+attempt).

@@ -438,6 +438,39 @@ run decided something.
      - 0 after 6 passes (88.7 min, 12 threads, shared)
      - 5,448 (sign-off cell area)
      - calibration-run
+   * - t13
+     - scl_top
+     - bfeb820 (calibration)
+     - calibration run against p13's views: GDS and sign-off with the release bars after an ECO round with the flat 30 ps hold margin and a full reroute (600 cells, 81 min); SIGNOFF FAIL on slew (north clone of the always-on gate, SE 0.411 ns and ENA 0.382 ns against 0.32) and record; skew through the hierarchy 101.9 ps at SS, 66.9 at FF
+     - +14.2 (sign-off, SS)
+     - 0
+     - +48.6 / +16.1 (sign-off)
+     - 0
+     - 0 after 62.4 min (8 threads); ECO reroute 0
+     - 3,140 (sign-off cell area)
+     - calibration-run
+   * - t13-gap
+     - scl_top
+     - a54ce6e
+     - global-route stage on t13's tree database with M2 and M3 closed in the partition gaps: the north clone's SE and ENA routed on M5, 194.1 and 244.3 ps of slew at the estimate (t13: 311.6 and 310.4 ps on M3); no overflow
+     - +47.6 (global-route estimate, after repair)
+     - --
+     - +41.4 (SS, estimate)
+     - 0
+     - --
+     - --
+     - calibration-run
+   * - t13-cts3
+     - scl_top
+     - a54ce6e
+     - tree and global-route stages on t13's placement with repeaters on group-gate leaves fed and placed beside the feed's driver: top's own clk_pix registers 626.8 to 680.9 ps at SS and 331.5 to 398.4 ps at FF at global route (t13: 626.2 to 692.3 and 332.1 to 413.6)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - hierarchy-skew
    * - t12-feeds
      - scl_top
      - f74fbb4
