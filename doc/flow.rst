@@ -110,7 +110,7 @@ What a block sets itself
    clock tree, "the hooks around the builder (macro clock pins, port-register skew, repairs with the set-up's margins and hold cells), with the flow's own repair skipped. In the partition, a leaf buffer whose slowest register clock pin reads over ``SCL_LEAF_SLEW_PS`` (45 ps) at SS after the tree takes the next size of the tree's buffer list, up to two sizes, before the balance (run p10's worst leaf read 54.4 ps at SS after the tree and 60.4 ps at TT after routing). ``flow/common/hold_mend.tcl`` bounds the resizer's hold repair and puts a hold cell in front of each endpoint that it leaves: the resizer stalled on endpoints it could not mend in the partition (fifth-pass record)"
    global route, "the partition's ``pre_global_route.tcl`` sets the layer adjustments and replaces the stage's repair by the setup repair and hold cells in front of endpoints, each pass between incremental global routes. The top's runs the stage's own repair and then a detailed placement and a full global route, since after the repair's hold buffers the incremental route of the release run ended with congestion (GRT-0116)"
    routing, "routing layers, slew margin, the detailed router's pass limit and thread count"
-   ECO, "``flow/common/eco.mk``: setup margin (30 ps), slew margin (20%), clock-slew threshold and buffer, reroute of the whole level or of changed nets. The clock-slew trigger reads the pins that sign-off judges (register, latch and macro clock pins, not a clock gate's input) at SS: 60 ps at the top, 80 ps in the partition, whose register clock pins read 0.64 to 0.70 of their SS slew at TT (run p10)"
+   ECO, "``flow/common/eco.mk``: setup margin (30 ps), slew margin (20% on the routed parasitics), clock-slew threshold and buffer, reroute of the whole level or of changed nets. The clock-slew trigger reads the pins that sign-off judges (register, latch and macro clock pins, not a clock gate's input) at SS: 60 ps at the top, 80 ps in the partition, whose register clock pins read 0.64 to 0.70 of their SS slew at TT (run p10)"
    reports, "each stage's hook calls ``write_stage_endpoints STAGE`` (``scripts/stage_endpoints.tcl``) for the stage-margin check"
 
 Checking the set-up on a new block

@@ -11,11 +11,12 @@ FLOW_HOME ?= /opt/orfs/flow
 # changed or whose cells were added, resized or moved. On the top of run t7 the second stayed at 721 violations
 # for 17 passes; a full route of that layout from scratch had reached 0.
 ECO_REROUTE ?= all
-# Each level's round decides by the count of changed cells (auto, see eco.tcl). The top's round of the
-# calibration run (t13, flat 30 ps hold margin, ECO_REROUTE=all) changed 600 cells and routed the whole top again
-# for 80 minutes; with its own hold margins (below) it changes only the endpoints that sign-off would fail.
-STRIPE_ECO_REROUTE ?= auto
-TOP_ECO_REROUTE ?= auto
+# Both levels route the whole level again. With auto (see eco.tcl) the partition's round of run p15 changed 29
+# cells and routed the 68 changed nets alone: the router's first pass over the partition took 23 minutes and
+# left 1,557 violations, and the next two 622 and 597, as on t7. The top's round of the calibration run (t13)
+# routed the whole top again in 81 minutes with no violation.
+STRIPE_ECO_REROUTE ?= all
+TOP_ECO_REROUTE ?= all
 ECO_REROUTE_CELLS ?= 200
 # The router's passes are bounded, so that a route that does not converge fails instead of running on. A full
 # reroute is given the passes of the level's own detailed route.

@@ -107,6 +107,8 @@ export SYNTH_SCRIPT = $(SCL_ROOT)/flow/synth/synth_clockgate.tcl
 export SCL_CLOCKGATE_MIN = 8
 
 # SLEW MARGIN
-# Repair aims 20% under each pin's slew limit: the global-route estimate passed pins that extraction put up to
-# 0.354 ns against the 0.32 ns limit (4 pins in run p7).
-export SLEW_MARGIN = 20
+# Repair aims 30% under each pin's slew limit. At 20% the global-route estimate passed pins that extraction put up
+# to 0.354 ns against the 0.32 ns limit (4 pins in run p7), and on the 664-row outline the 84 loads of
+# u_port_rx/net2514 read 254.3 ps at global route and 341.1 ps after the flow's extraction, a ratio of 1.34 that
+# needs 25% (run p15, 40 pins over the limit before its ECO round).
+export SLEW_MARGIN = 30

@@ -9,7 +9,7 @@ The stress map lives in DRAM and is streamed a cell row at a time over a 128-bit
 
 ![placed top level, run t12 (release run; t11 the same): four partitions, the top strip at the east with the staging SRAMs, channel stages north and south](runs/pictures/scl_top_placed.png)
 
-**Release 1.0 (commit 302dd1f, runs p12 and t12): SIGNOFF PASS at both levels with the release bars, but the
+**Release 1.0 (commit 302dd1f, tag `release-1.0`, runs p12 and t12): SIGNOFF PASS at both levels with the release bars, but the
 block is not signed off**, because two of the project's own checks fail after at least three recorded attempts
 each:
 
@@ -29,11 +29,15 @@ given in a run resumed once. The partition p12 passes with setup +12.4 ps, hold 
 (1.314%), flat timing, stage margins, scan shift, SLVT, utilization, channels, latency and the four-state
 check pass. The release record is runs/release-run.rst.
 
-Release 1.1 is not yet run. The flow after release 1.0 feeds the long-wire clock repeaters ahead of their leaf
+Release 1.1 is not yet made. The flow after release 1.0 feeds the long-wire clock repeaters ahead of their leaf
 driver at both levels, feeds the four partitions from a balanced tree, plans hold with one margin a class of
 endpoint and corner, and gives the partition a 69.768 x 181.440 um outline. The calibration run (p13 with t13,
 tag `calibration-1.1`, runs/calibration-run.rst) signed the partition off with its clk_pix spread at 58.6 ps
-(103.0 ps in p12), and its top took release 1.0's ECO round.
+(103.0 ps in p12); its top failed sign-off on two slews of the always-on gate's north clone, and the skew
+through the hierarchy read 101.9 ps at SS. The first release 1.1 run (p15, runs/release-1.1-run.rst) put
+4,010 hold cells in the partition against 8,882 in release 1.0, but its partition needed an ECO round for 41
+slews and one clock pin, whose changed-net route did not converge, and the session ended before the top's
+route; the flow changes it led to are in that record.
 
 ## Targets and results
 
@@ -119,7 +123,7 @@ Other targets:
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks; the top is floorplanned and placed against the placed partition's early views while the partition is routed, the partition's sign-off, its idle-power run and the reset check go beside the top's flow, and the checks after both sign-offs side by side (`make signoff-checks`). Release 1.0's run took 4 h 21 min |
 | `make checks` | the project's own checks of the targets that `signoff` does not measure |
 | `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
-| `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: register and macro clock pins over 60 ps of slew at SS (80 ps in the partition) get a buffer a cluster, then slew (20% under each limit), hold (a hold cell at each endpoint under 10 ps at SS or 8 ps at FF) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets, and the partition's `auto` does so when at most 200 cells changed), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
+| `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: register and macro clock pins over 60 ps of slew at SS (80 ps in the partition) get a buffer a cluster, then slew (20% under each limit), hold (a hold cell at each endpoint under 10 ps at SS or 8 ps at FF) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets and `auto` does so when at most 200 cells changed; neither is the default, since on runs t7 and p15 such a route stayed at hundreds of violations), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
 
 The ECO targets are defined in `flow/common/eco.mk`, which the Makefile includes. The level must be routed
 first, because neither target runs the flow before it. The rounds run so far are recorded in
