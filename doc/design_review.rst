@@ -140,11 +140,14 @@ Synthesis and layout
    64, "The partition's ECO round took its trigger from 32 clock pins over 60 ps at SS, where sign-off's one pin over 60 ps at TT was 23 um from its leaf buffer; the tree step's clustering did not keep that register near its leaf (run p10).", minor, "The leaf was driven by the builder's smallest buffer (BUFx4f, 11 sinks, 51.6 ps at its own output). The tree step now gives every leaf buffer whose slowest register pin reads over 45 ps at SS the next size, up to two (17 buffers on run p11; commit e159298). Run p11 reads 43.6 ps at TT at sign-off.", "sign-off clocks, runs p10 and p11"
    65, "The top's global route stopped after its repair: the hold buffers left the incremental route with congestion (GRT-0116), where the stage's first route had none at 13% usage (first try of run t11).", serious, "The top's global-route hook runs the stage's repair and then a detailed placement and a full global route (commit 9dc4ab0). The second try of t11 and the release run t12 routed with no overflow (13.32% usage).", "top global route, runs t11 and t12"
    66, "The partition's latest clock pins (u_regs/cb_q[6], cb_q[11], cg_q[6], cg_q[11], 52 to 73 ps after their leaves) hang behind the repeaters that the long-wire clock repair adds, and the leaf balance delays their leaf's driver, and so the far branch, for the near registers (flat session of t10 with p10).", serious, "Open: feeding those repeaters from the net in front of their leaf's driver, so that the balance treats them as leaves of their own, read 90.9 ps at SS and 74.2 ps at FF against 119.3 and 84.2 in an offline trial (record Pixel-clock skew through the hierarchy, third attempt). The same feed inside the tree step, run on p11's placement (run p11-feed, fourth attempt), cut the partition's own spread from 71.4 to 40.9 ps at SS on placement parasitics; not routed, not yet in the flow.", "check-skew, offline trial on p10, tree step run p11-feed"
-   67, "Hold margins taken from the FF errors alone: a one-leaf scan hop left at 10 ps at FF signs off at about +3.5 ps, and a D pin on different leaves left at 20 ps at SS with the FF margin (-17.7 ps) signs off near -10 ps, since p10's SS errors were -13.5 and -30.1 ps (review of the release 1.1 plan).", serious, "Errors measured on p12 endpoint by endpoint, by class, corner and mode, against sign-off's own tables (to 0.001 ps), with the flat session's loss added: one leaf 21/10 ps, scan inputs apart 42/17, other pins apart 47/23, SRAM inputs 30/20 at SS/FF (the SRAM figure from the calibration run p13, which lost 19.8 ps at FF), in the flow configuration (record Hold repair at global route, Margins by class). At global route the trials kept +1.1 to +6.2 ps at FF and +27 ps at SS; no route with them has been signed off yet.", "hold at SS and FF in both modes at sign-off and check-flat-timing on the release 1.1 run (not yet run); global-route trials p12-grt2, p12-grt3 and p14"
-   68, "The ECO round puts the cells back: one endpoint under zero starts it, it repairs hold to the flat 30 ps margin, and thousands of endpoints between the new margins and 30 ps each get a cell, so the whole partition is routed again (review of the release 1.1 plan).", serious, "The round repairs to its own margins, 10 ps at SS and 8 ps at FF (the flat session's loss and the round's own 1.6 ps distance from sign-off), with hold cells at the pins. On p12's routed layout 511 endpoints lie under 30 ps and none under 10/8 ps.", "the release 1.1 run's ECO log and wall time (not yet run); the round's selection read on p12"
-   69, "A tree-stage skew figure that would pass release 1.0: the released tree read 71.4 ps at the tree stage and 125.4 ps routed, and the tree step's own arrivals read 35 ps below a timing session (review of the release 1.1 plan).", serious, "Growth measured pin by pin on p12 (31.6 ps in the partition, feeds 22.3 ps apart), limit set at 45 ps at SS and checked by the tree step, which stops above it; the 35 ps is the midway arrival of the port budgets, which the balance compares like with like (record Pixel-clock skew through the hierarchy, fifth attempt). The calibration run p13 read 36.4 ps at the tree stage and 58.6 ps routed in the partition alone.", "tree step on every run; check-skew on the calibration run p13/t13 and the release 1.1 run"
-   70, "A shorter partition narrows the top strip: the 1.6:1 outline ties the strip to the partition's height (0.43 um a row), dropping 30 rows returns the 30 um strip where t7 lost 40 to 50 ps, and an outline at exactly 53% fails a later run with fewer cells (review of the release 1.1 plan).", serious, "16 rows and 30 sites less (69.768 x 181.440 um): each site less widens the strip by 0.22 um, so the strip stays at 43.0 um while the top's die shrinks from 70,238 to 67,371 um2. Run p14 reached 55.4% at global route with no overflow and M3 at 57.6%.", "floorplan geometry of p14; utilization, channel and top sign-off on the release 1.1 run (not yet run)"
+   67, "Hold margins taken from the FF errors alone: a one-leaf scan hop left at 10 ps at FF signs off at about +3.5 ps, and a D pin on different leaves left at 20 ps at SS with the FF margin (-17.7 ps) signs off near -10 ps, since p10's SS errors were -13.5 and -30.1 ps (review of the release 1.1 plan).", serious, "Errors measured on p12 endpoint by endpoint, by class, corner and mode, against sign-off's own tables (to 0.001 ps), with the flat session's loss added: one leaf 21/10 ps, scan inputs apart 42/17, other pins apart 47/23, SRAM inputs 30/20 at SS/FF (the SRAM figure from the calibration run p13, which lost 19.8 ps at FF), in the flow configuration (record Hold repair at global route, Margins by class). At global route the trials kept +1.1 to +6.2 ps at FF and +27 ps at SS; no route with them has been signed off yet.", "global-route trials p12-grt2, p12-grt3 and p14; run p15 (release 1.1 flow): 1,190 hold cells after the tree and 2,820 at global route against 1,316 and 7,566 in release 1.0, hold +6.98 ps at FF on the flow's own extraction; sign-off of the release 1.1 run not yet run"
+   68, "The ECO round puts the cells back: one endpoint under zero starts it, it repairs hold to the flat 30 ps margin, and thousands of endpoints between the new margins and 30 ps each get a cell, so the whole partition is routed again (review of the release 1.1 plan).", serious, "The round repairs to its own margins, 10 ps at SS and 8 ps at FF (the flat session's loss and the round's own 1.6 ps distance from sign-off), with hold cells at the pins. On p12's routed layout 511 endpoints lie under 30 ps and none under 10/8 ps.", "the round's selection read on p12; run p15: the round changed 29 cells, and its route of the 68 changed nets stayed at 1,557, 622 and 597 violations and was stopped, so the round now routes the whole level at both levels (the top's round of t13 did so in 81 minutes)"
+   69, "A tree-stage skew figure that would pass release 1.0: the released tree read 71.4 ps at the tree stage and 125.4 ps routed, and the tree step's own arrivals read 35 ps below a timing session (review of the release 1.1 plan).", serious, "Growth measured pin by pin on p12 (31.6 ps in the partition, feeds 22.3 ps apart), limit set at 45 ps at SS and checked by the tree step, which stops above it; the 35 ps is the midway arrival of the port budgets, which the balance compares like with like (record Pixel-clock skew through the hierarchy, fifth attempt). The calibration run p13 read 36.4 ps at the tree stage and 58.6 ps routed in the partition alone.", "tree step on every run; check-skew on the calibration run p13/t13: 101.9 ps at SS, now set by the top's own registers (record Pixel-clock skew through the hierarchy, sixth attempt); the release 1.1 run not yet run"
+   70, "A shorter partition narrows the top strip: the 1.6:1 outline ties the strip to the partition's height (0.43 um a row), dropping 30 rows returns the 30 um strip where t7 lost 40 to 50 ps, and an outline at exactly 53% fails a later run with fewer cells (review of the release 1.1 plan).", serious, "16 rows and 30 sites less (69.768 x 181.440 um): each site less widens the strip by 0.22 um, so the strip stays at 43.0 um while the top's die shrinks from 70,238 to 67,371 um2. Run p14 reached 55.4% at global route with no overflow and M3 at 57.6%.", "floorplan geometry of p14; run p15 on the outline: no overflow at global route (30.95%), detailed route 0 after 7 passes in 93.3 minutes; utilization, channel and top sign-off on the release 1.1 run not yet run"
    71, "One layout cannot both measure and apply: the margins need the new tree's errors and the outline needs the new route's congestion, yet both are inputs to that layout (review of the release 1.1 plan).", minor, "A calibration pass (p13 with t13) routed and signed off with the new tree and release 1.0's hold margins; the margins came from p12 and are checked against p13's errors, the outline from p12's cell area less the measured hold cells and a global-route trial (p14).", "calibration record (runs p13 and t13)"
+   72, "The top's enable and scan-enable of the always-on gate's north clone cross between two partitions in a 1.6 um gap without rows, where no repeater can stand: the router put them on M3 for 187 um, and sign-off read 0.411 and 0.382 ns against 0.32 ns at 1.32 times their global-route slew (run t13).", serious, "M2 and M3 closed in the partition gaps at the top's global route, so such wires take M5 and M7, and the top's repair aims 30% under each slew limit (commits a54ce6e, 0b567f5). On t13's tree the two read 194.1 and 244.3 ps at global route, and 194.2 and 186.1 ps on run t15.", "trial t13-gap; global route of run t15; top sign-off of the release 1.1 run (not yet run)"
+   73, "With the 664-row outline 40 partition pins of one 84-load net read up to 341.1 ps after extraction where global route had 254.3 ps, inside the 20% slew margin, and a hold cell in front of an SRAM input took that pin's long wire onto a cell input with a slew limit (431.7 ps at global route, run p15).", serious, "The partition's repair aims 30% under each slew limit (commit 1051e87; on p15's tree its global-route repair mended 58 slews with 78 buffers). A design repair after the hold mend stopped on inconsistent parasitics (EST-0104) in two trials and is not in the flow: the hold cell at an SRAM input stays open.", "global-route trials g2 and g3 on p15's tree; the release 1.1 run (not yet run)"
+   74, "signoff run --release --record stops with SIGNOFF ERROR: a release compares its figures with the record, which must be written in a run of its own, so make signoff SIGNOFF_FLAGS set to both flags signs nothing off (run p15/t15).", serious, "Open: the record is to be written by a make signoff with --record on the release flow and committed before the clean release run, which the flow's repeatable layouts allow.", "run p15/t15"
 
 RTL
 ===

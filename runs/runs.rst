@@ -493,3 +493,36 @@ run decided something.
      - --
      - 5,160 (design area less macros)
      - hold-repair
+   * - p15
+     - scl_stripe
+     - 0b567f5
+     - first release 1.1 run: tree 40.9 ps at SS, 1,190 + 2,820 hold cells, detailed route 0 after 7 passes (93.3 min, 12 threads); ECO round for 41 slews and a clock pin at 106.9 ps (SS) stopped after 3 router passes (1,557, 622, 597 violations); sign-off by hand without the release bars
+     - +6.5 (flow's extraction, SS)
+     - 0
+     - +23.3 / +7.0 (flow's extraction)
+     - 0
+     - 0 after 7 passes
+     - --
+     - release-1.1-run
+   * - p15-g3
+     - scl_stripe
+     - 1051e87 (partition slew margin 30%)
+     - global-route stage on p15's tree: 58 slews mended with 78 buffers, 2,677 hold cells; a design repair after the mend stopped on EST-0104 (trials g2, g3), not adopted
+     - +50.4 (estimate, after repair)
+     - 0
+     - --
+     - 0
+     - --
+     - --
+     - release-1.1-run
+   * - t15
+     - scl_top
+     - 0b567f5
+     - first release 1.1 run against p15's views, through global route before the session ended: top registers 628.6 to 687.4 ps at SS at global route, north clone SE and ENA 194.2 and 186.1 ps
+     - +24.5 (global-route estimate)
+     - --
+     - +28.6 (SS, estimate)
+     - 0
+     - --
+     - --
+     - release-1.1-run

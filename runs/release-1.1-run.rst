@@ -1,0 +1,123 @@
+First release 1.1 run (p15, t15)
+================================
+
+What was run
+------------
+
+``make signoff SIGNOFF_FLAGS="--release --record"`` in a plain clone of the repository at commit 0b567f5, beside the
+main checkout, with ``build/`` linked to an empty folder under ``/var/cache``. It started at 15:26 UTC. The flow is
+release 1.1's: the partition's tree feeds its long-wire repeaters ahead of their leaf driver and stops above 45 ps
+of clk_pix spread at SS, hold is planned with one margin a class of endpoint and corner, the partition has the
+664-row outline (69.768 x 181.440 um), the top is floorplanned and placed against early partition views, its tree
+feeds the partitions from a balanced tree and its group-gate repeaters ahead of their leaf driver, M2 and M3 are
+closed in the partition gaps at the top's global route, the top's repair aims 30% under each slew limit, and the
+ECO round repairs hold to 10 ps at SS and 8 ps at FF and routes only the changed nets when at most 200 cells
+change.
+
+The run is not release 1.1. The partition's ECO round was stopped by hand after three passes of its router
+(below), so the run is not uninterrupted, and the session ended before the top's route and sign-off. Its
+figures are recorded here because they decided the flow changes that follow it.
+
+Partition p15
+-------------
+
+.. list-table:: Partition stages (``scripts/stage_times.py`` on the run's logs)
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - ended (h:mm from start)
+   * - technology set-up, synthesis, floorplan, placement
+     - 16
+     - 0:16
+   * - tree (4 threads)
+     - 8.8
+     - 0:26
+   * - global route with the hold mend (12 threads)
+     - 13.1
+     - 0:39
+   * - detailed route (12 threads)
+     - 93.3
+     - 2:12
+   * - fill, final report, GDS
+     - 5.4
+     - 2:18
+
+The tree step fed 7 of 12 long-wire repeaters and read a clk_pix spread of 40.9 ps at SS on placement parasitics
+(limit 45 ps), as in the trial p14 on the same outline::
+
+    cts: clk_pix spread 40.9 ps at SS, u_ctrl/offset_q[5]$_SDFFE_PP0P_/CLK at 435.3 to u_pixel_in/rgb_q[34]$_DFFE_PP_/CLK at 476.2 ps (limit 45 ps)
+
+.. list-table:: Hold cells by stage, partition
+   :header-rows: 1
+
+   * - stage
+     - release 1.0 (p12)
+     - p15
+   * - tree step: the resizer's bounded repair, then hold cells at pins
+     - 979 + 337 = 1,316 (margin 30 ps)
+     - 981 + 209 = 1,190 (margin 0)
+   * - global route: hold cells at pins
+     - 7,566 (flat 30 ps)
+     - 2,820 (margins by class), 28 endpoints kept for setup
+   * - in all
+     - 8,882
+     - 4,010
+
+Global route had no overflow (30.95% usage). The detailed route reached 0 violations after 7 passes (12,748,
+1,779, 1,125, 20, 1, 1, 0) in 93.3 minutes on 12 threads, against 5 passes in 79.8 minutes for release 1.0 on
+the 30-row-taller outline. Fewer hold cells did not shorten it.
+
+The flow's final report then started the ECO round::
+
+    eco: before   slow  setup WNS     6.47 TNS       0.00  hold WNS    23.33 TNS       0.00 ps
+    eco: before   fast  setup WNS   270.29 TNS       0.00  hold WNS     6.98 TNS       0.00 ps
+    eco: before   max slew 47, max capacitance 0 violations
+    eco: before   clock pins over 80 ps at SS: 1 of 5705, worst 106.9 ps
+
+- Slew: 40 of the 41 pins over 0.32 ns at SS are the 84 loads of ``u_port_rx/net2514``, driven by one BUFx10 over
+  a 12.5 x 18.1 um box (up to 341.1 ps after the flow's extraction, 254.3 ps at global route: a ratio of 1.34,
+  where the 20% slew margin allows 1.25). The 41st is ``hold_mend_1202``, a hold cell in front of bank 3's
+  ``addr_in[4]`` at the end of 67.5 um of wire from a BUFx3: 431.7 ps at global route, because the SRAM pin
+  has no slew limit for the design repair before the mend and the hold cell's input has one.
+- Clock: ``u_regs/cr_q[11]`` hangs 48 um from ``clkbuf_1_1_0_u_regs/_1750_``, which drives six more registers of
+  that group gate 20 um the other way: 106.9 ps at SS, under the 50 um wire limit of the tree step.
+- Hold: +6.98 ps at FF, under the round's 8 ps margin.
+
+The round changed 29 cells (21 buffers, 5 resized, the clock-pin buffer, one hold cell), so it routed only the
+68 changed nets. The router's first pass over the partition took 23 minutes and left 1,557 violations, and the
+next two left 622 and 597. That is the behaviour that made the round route the whole level on run t7 (721
+violations from its 4th to its 20th pass). The round was stopped after the third pass, at 18:57 UTC; ``make
+signoff`` then took the routed layout as the partition's final one and went on.
+
+Top t15
+-------
+
+The top was floorplanned and placed against the early partition views while the partition routed (ended 0:32
+from the start), and its tree and global route ran after the partition's final views:
+
+- Tree: 16 of 37 long-wire repeaters fed ahead of their leaf driver; six builder buffers left with repeaters alone
+  were removed, among them ``clkbuf_leaf_6_clk_stream``, which the calibration's latest pins sat behind. The
+  top's registers read 559.0 to 607.8 ps at SS after the tree step (t13: 559.9 to 613.9 ps), with 262 delay
+  buffers. The partition feeds came out 8.6 to 9.6 ps early against the top's mean at SS (t13: 2.4 to 3.3 ps late):
+  the first feed pass found the partitions late and delayed the root gates, and the second left the feeds 7 ps
+  under their target, inside half a delay buffer.
+- Global route: M2 and M3 closed in the three partition gaps (1.5 um wide on this outline), no overflow at 13.9%
+  usage after the repair, 41 buffers on 24 nets for slew at the 30% margin and 105 hold buffers. The north
+  clone's scan-enable and enable read 194.2 and 186.1 ps at the global-route estimate (t13: 311.6 and
+  310.4 ps). The top's own clk_pix registers read 628.6 to 687.4 ps at SS (58.8 ps) and 333.4 to 397.8 ps at
+  FF (64.4 ps) there; t13 read 66.1 and 81.5 ps.
+
+Sign-off refused the run's flags
+--------------------------------
+
+``signoff run --release --record`` stops at once with ``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``, so the partition's sign-off in ``make signoff`` did not run, and the
+top's would not have either. A release whose figures move against runs/signoff.csv therefore needs the record
+written first, by a sign-off run with ``--record`` on layouts of the same flow, committed, and then the release
+run with ``--release``; the flow repeats its layouts exactly when its inputs are the same (record *Release run
+(p12, t12)*).
+
+The partition's sign-off was run by hand on p15's layout without the release bars, as the routed layout stood
+after the ECO round was stopped (``signoff run signoff/scl_stripe.toml -j 7 --out
+build/signoff/scl_stripe.p15``).
