@@ -121,3 +121,58 @@ run with ``--release``; the flow repeats its layouts exactly when its inputs are
 The partition's sign-off was run by hand on p15's layout without the release bars, as the routed layout stood
 after the ECO round was stopped (``signoff run signoff/scl_stripe.toml -j 7 --out
 build/signoff/scl_stripe.p15``).
+
+.. list-table:: Partition sign-off, p15 (by hand, no release bars) against release 1.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (p12)
+     - p15
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF FAIL, 26 checks pass; electrical, clocks and record (against release 1.0's figures) fail
+   * - setup at SS
+     - +12.4 ps
+     - +6.5 ps (``u_cbank/wb_active_q`` to bank 2 ``addr_in[4]``)
+   * - hold at FF / SS
+     - +19.2 / +45.6 ps
+     - +7.0 / +23.3 ps (``u_pixel_in/rgb[31]`` to ``u_ctrl/reg_write_data[9]`` SI)
+   * - slew (electrical)
+     - passes
+     - 41 pins over 0.32 ns at SS (46 at FF), worst ``u_port_rx/_1889_/B`` 0.341 ns
+   * - clock-pin slew at TT
+     - 43.6 ps
+     - 100.6 ps on ``u_regs/cr_q[11]``, 1 of 5,697 pins over 60 ps
+   * - port skew at SS
+     - 18.7 ps
+     - 22.7 ps over 172 port registers
+   * - IR drop VDD / VSS
+     - 0.271% / 0.269%
+     - 0.228% / 0.225%
+   * - power on the workload at TT
+     - 41.04 mW
+     - 40.99 mW
+   * - die area, cell area
+     - 13,261 um2, 5,460 um2
+     - 12,659 um2, 5,118 um2
+   * - DRC, LVS, equivalence, RTL, gate-level simulation, bench, coverage, mutants, IR, power
+     - pass
+     - pass
+
+The two failures are the ECO round's work that was stopped. The repair at 30% under the slew limit takes the
+first (trial p15-g3). The second is a register of the ``u_regs`` group gate ``_2920_`` that placement put 70 um
+from the other eleven; the builder's buffer drives it over 48 um, under the tree step's 50 um wire limit, and
+only the ECO round's clock-pin buffer mends it. The tree step needs a rule for such a pin before the next run.
+The report is ``build/signoff/scl_stripe.p15/report.json`` of the run's build folder::
+
+    SIGNOFF FAIL scl_stripe (not signed off): 26 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+What the next run needs
+-----------------------
+
+- The record first: ``make signoff SIGNOFF_FLAGS=--record`` on the release flow from an empty build folder,
+  ``runs/signoff.csv`` committed, then the clean ``make signoff SIGNOFF_FLAGS=--release``. Each takes about
+  4.5 hours on this machine (p15: 2 h 18 min to the partition's routed layout).
+- A tree-step rule for a register far from its leaf driver under the wire limit (``u_regs/cr_q[11]``), so that
+  the ECO round, which now routes the whole partition again (about 100 minutes), is not needed.
+- The hold cell at an SRAM input that inherits a slow wire (``hold_mend_1202``): open.

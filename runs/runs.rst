@@ -496,13 +496,13 @@ run decided something.
    * - p15
      - scl_stripe
      - 0b567f5
-     - first release 1.1 run: tree 40.9 ps at SS, 1,190 + 2,820 hold cells, detailed route 0 after 7 passes (93.3 min, 12 threads); ECO round for 41 slews and a clock pin at 106.9 ps (SS) stopped after 3 router passes (1,557, 622, 597 violations); sign-off by hand without the release bars
-     - +6.5 (flow's extraction, SS)
+     - first release 1.1 run: tree 40.9 ps at SS, 1,190 + 2,820 hold cells, detailed route 0 after 7 passes (93.3 min, 12 threads); ECO round for 41 slews and a clock pin at 106.9 ps (SS) stopped after 3 router passes (1,557, 622, 597 violations); sign-off by hand without the release bars: SIGNOFF FAIL on 41 slews and one clock pin at 100.6 ps at TT, 26 checks pass, IR 0.228%, 40.99 mW, die 12,659 um2
+     - +6.5 (sign-off, SS)
      - 0
-     - +23.3 / +7.0 (flow's extraction)
+     - +23.3 / +7.0 (sign-off)
      - 0
      - 0 after 7 passes
-     - --
+     - 5,118 (sign-off cell area)
      - release-1.1-run
    * - p15-g3
      - scl_stripe
