@@ -62,6 +62,70 @@ if {[info exists ::env(SCL_CLOCK_WIRE_MAX)]} {
       [$driver getName]]
   }
   puts "cts: $fed of [dict size $repeaters] long-wire repeaters fed ahead of their leaf driver"
+
+  # FAR REGISTERS
+  # A register that placement put far from the rest of its leaf stays on the leaf's driver while its wire is under
+  # the limit. On run p15 u_regs/cr_q[11] hung 49 um from clkbuf_1_1_0_u_regs/_1750_, which drove six more
+  # registers 17 to 22 um the other way; the placement estimate read 32.6 ps at SS, but the router took the net
+  # over 141 um of M2 to M6, and sign-off read 100.6 ps at TT against 60 ps. Every register further than
+  # SCL_CLOCK_SINK_MAX um from a leaf driver that is a buffer gets a buffer of its own beside it, fed from the net
+  # in front of that driver, so that the new buffer's delay stands in for the driver's and the balance below sees
+  # a leaf of its own. A register behind a clock gate keeps its wire (the gate must not be bypassed).
+  if {[info exists ::env(SCL_CLOCK_SINK_MAX)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set far_cell [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    set far {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set feed [[$driver findITerm A] getNet]
+      if {$feed eq "NULL"} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] ||
+            [regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance > $::env(SCL_CLOCK_SINK_MAX)} {
+          lappend far [list $iterm $feed $distance [$driver getName]]
+        }
+      }
+    }
+    set far_count 0
+    foreach entry $far {
+      lassign $entry iterm feed distance driver_name
+      set inst [$iterm getInst]
+      set name "clock_far_[incr far_count]"
+      set buffer [odb::dbInst_create $block $far_cell $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "cts: %s/%s %.1f um from %s, by %s on %s" [$inst getName] [[$iterm getMTerm] getName] $distance \
+        $driver_name $name [$feed getName]]
+    }
+    puts "cts: $far_count registers over $::env(SCL_CLOCK_SINK_MAX) um from their leaf driver given a buffer of their own"
+  }
   detailed_placement
   estimate_parasitics -placement
 }

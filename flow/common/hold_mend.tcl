@@ -58,6 +58,83 @@ proc hold_remove_cell {buffer} {
   odb::dbNet_destroy $output
 }
 
+# SLOW INPUTS
+# A hold cell goes beside the pin that it protects, so the wire that reached the pin now ends on the cell's input,
+# which has the cells' slew limit where an SRAM input has none. On run p15 hold_mend_1202, in front of bank 3's
+# addr_in[4], sat at the end of 67.5 um of wire from a BUFx3 and read 431.7 ps at global route and 329.5 ps at
+# sign-off against 320 ps, which started the ECO round. The design repair cannot follow the mend here (it stopped on
+# EST-0104 after cells placed by hand, trials p15-g2 and p15-g3), so each load pin given here that reads over
+# limit_ps gets a repeater halfway between its net's driver and itself, as the repair would have placed, and
+# alone on the repeater's output. The caller holds the parasitics of the stage and an incremental global route open.
+set ::hold_repeater_count 0
+proc hold_split_slow_loads {iterms limit_ps cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "hold: no cell $cell"
+  }
+  set split {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "hold: no timing pin for $pin_name"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      puts [format "hold: %s reads %.1f ps from a port, left as it is" $pin_name $slew]
+      continue
+    }
+    set name "hold_repeater_[incr ::hold_repeater_count]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+      set name "hold_repeater_[incr ::hold_repeater_count]"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$inst getLocation] load_x load_y
+    set repeater [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $output
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    lappend split $repeater
+    puts [format "hold: %s read %.1f ps, %.1f um from %s: %s halfway" $pin_name $slew \
+      [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double([$block getDbUnitsPerMicron])}] \
+      [$driver getName] $name]
+  }
+  return $split
+}
+
+# The load pins of every signal net with one load, a standard cell's input: the wires that the mend's incremental
+# routes may have lengthened after the design repair.
+proc hold_single_loads {} {
+  set loads {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
 # ENDPOINT CLASSES
 # sram: a macro input. same_leaf: launch and capture registers on one leaf clock net, so that the estimate of the
 # clock wires that they share cancels. si_apart: a scan input fed from another leaf or a port. apart: every other

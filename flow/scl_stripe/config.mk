@@ -71,6 +71,9 @@ export SCL_CTS_ARGS = -sink_clustering_size 10 -sink_clustering_max_diameter 20 
 export SCL_ROOT_GATES = u_gate_*/u_cell
 export SCL_ROOT_GATE_CELL = ICGx4_ASAP7_75t_R
 export SCL_CLOCK_WIRE_MAX = 50
+# A register more than 40 um from a leaf buffer gets a buffer of its own (cts_post.tcl, FAR REGISTERS): on run p15
+# four registers lay 40.2 to 49.0 um from their leaf driver, and one of them read 100.6 ps at TT at sign-off.
+export SCL_CLOCK_SINK_MAX = 40
 # A leaf buffer whose slowest register clock pin reads over 45 ps at SS after the tree (placement estimate) takes
 # the next buffer size (cts_post.tcl, LEAF DRIVE): run p10's worst leaf read 54.4 ps there and 60.4 ps at TT after
 # routing, so 45 ps leaves that ratio about 10 ps under sign-off's 60.
@@ -112,3 +115,8 @@ export SCL_CLOCKGATE_MIN = 8
 # u_port_rx/net2514 read 254.3 ps at global route and 341.1 ps after the flow's extraction, a ratio of 1.34 that
 # needs 25% (run p15, 40 pins over the limit before its ECO round).
 export SLEW_MARGIN = 30
+
+# HOLD-CELL INPUTS
+# A hold cell placed at global route whose input reads over 224 ps (the cells' 320 ps limit less the 30% slew
+# margin) gets a repeater halfway along its input wire: see hold_mend.tcl, SLOW INPUTS (run p15, hold_mend_1202).
+export SCL_HOLD_INPUT_SLEW_PS = 224

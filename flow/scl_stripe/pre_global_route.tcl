@@ -72,8 +72,41 @@ proc ::grt_hold_mend {margins cell setup_guard} {
       incr added -[llength $undo]
     }
     puts "hold: global-route mend pass $pass: [llength $undo] cells taken out again for setup"
+
+    # A cell whose input reads over SCL_HOLD_INPUT_SLEW_PS gets a repeater halfway along its input wire
+    # (hold_split_slow_inputs).
+    if {[info exists ::env(SCL_HOLD_INPUT_SLEW_PS)]} {
+      if {[llength $undo]} {
+        estimate_parasitics -global_routing
+      }
+      set inputs {}
+      foreach entry $cells {
+        lassign $entry pin buffer
+        if {$buffer ni $undo} {
+          lappend inputs [$buffer findITerm A]
+        }
+      }
+      global_route -start_incremental
+      set split [hold_split_slow_loads $inputs $::env(SCL_HOLD_INPUT_SLEW_PS) [lindex $::env(TECHSETUP_HOLD_CELLS) end]]
+      detailed_placement
+      global_route -end_incremental
+      puts "hold: global-route mend pass $pass: [llength $split] repeaters for slow hold-cell inputs"
+    }
   }
   puts "hold: $added hold cells in front of endpoints at global route, [llength $kept] endpoints kept for setup"
+
+  # The mend's incremental routes can lengthen a wire that the design repair had passed: on trial p15-s2 the one
+  # load of place2247 (98.6 um of wire) read 377.9 ps at the end of the stage, under 224 ps at its repair. Each
+  # single-load wire over the target at the end gets a repeater halfway too.
+  if {[info exists ::env(SCL_HOLD_INPUT_SLEW_PS)]} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set split [hold_split_slow_loads [hold_single_loads] $::env(SCL_HOLD_INPUT_SLEW_PS) \
+      [lindex $::env(TECHSETUP_HOLD_CELLS) end]]
+    detailed_placement
+    global_route -end_incremental
+    puts "hold: [llength $split] repeaters for slow single-load wires after the mend"
+  }
 }
 proc ::repair_timing_helper {args} {
   set setup_args [list -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose]
