@@ -176,3 +176,26 @@ What the next run needs
 - A tree-step rule for a register far from its leaf driver under the wire limit (``u_regs/cr_q[11]``), so that
   the ECO round, which now routes the whole partition again (about 100 minutes), is not needed.
 - The hold cell at an SRAM input that inherits a slow wire (``hold_mend_1202``): open.
+
+Fixes after p15 (commit df1dbea)
+--------------------------------
+
+Both were read on p15's databases and tried at the tree stage and at global route on p15's placement and tree,
+four threads each, before the record run was started.
+
+- Clock pin ``u_regs/cr_q[11]``: the placement estimate after the tree read 32.6 ps at SS on it, 49.0 um from
+  ``clkbuf_1_1_0_u_regs/_1750_`` (BUFx16f, the largest of the tree's list, so the leaf-drive step could not
+  size it up); the detailed router took that leaf over 141 um of wire (35 um of M3, 44 um of M4, 35 um of M5,
+  17 um of M6, 11 um of M2), and sign-off read 100.6 ps at TT. On the routed p15 it is the only register clock
+  pin over 43 ps at TT, while ``cr_q[6]`` at 48.5 um read under 40 ps: the detour, not the distance alone, made
+  the slew, and the placement estimate cannot see it. The tree step now gives every register more than 40 um
+  from its leaf buffer a buffer of its own beside it, fed from the net in front of that buffer
+  (``SCL_CLOCK_SINK_MAX``; a register behind a clock gate keeps its wire). On p15's placement (trial p15-c1)
+  that is four registers, 40.2 to 49.0 um from their leaf buffer, and the tree's spread stays at 40.9 ps at SS.
+- Hold cell ``hold_mend_1202``: the design repair at global route cannot see a slow wire into an SRAM input,
+  which has no slew limit, and cannot run after the mend (EST-0104, trials p15-g2 and p15-g3). The mend now
+  puts a repeater halfway between a hold cell's input net's driver and the cell, in each pass, where the cell's
+  input reads over 224 ps (the cells' 320 ps less the 30% margin), and once more at the end for every
+  single-load wire over 224 ps, since the mend's incremental routes lengthen wires that the repair had passed
+  (trial p15-s2 ended with one at 377.9 ps). Trial p15-s3: one repeater during the mend and five after it, no
+  slew violation at the stage's end, setup +16.0 ps and 2,678 hold cells as without them.

@@ -526,3 +526,36 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p15-c1
+     - scl_stripe
+     - df1dbea (far registers; first form of the slow-input repeater)
+     - tree and global-route stages on p15's placement: 4 registers 40.2 to 49.0 um from their leaf buffer given a buffer of their own, tree spread 40.9 ps at SS as on p15; 981 + 209 hold cells after the tree, 2,834 at global route, one repeater in front of a slow hold-cell input, no slew violation at the stage's end
+     - +26.9 (global-route estimate)
+     - 0
+     - --
+     - 0
+     - --
+     - --
+     - release-1.1-run
+   * - p15-s2
+     - scl_stripe
+     - df1dbea (repeater for slow hold-cell inputs only)
+     - global-route stage on p15's tree: 2,678 hold cells, one repeater (hold_mend_1182, 252.2 ps, 80.2 um from its driver); one single-load wire left at 377.9 ps at the stage's end (98.6 um from place2247, under 224 ps at the design repair)
+     - +16.0 (global-route estimate)
+     - 0
+     - --
+     - 0
+     - --
+     - --
+     - release-1.1-run
+   * - p15-s3
+     - scl_stripe
+     - df1dbea
+     - global-route stage on p15's tree: 2,678 hold cells, 1 repeater during the mend and 5 after it (two hold-cell inputs at 282.4 and 258.3 ps, three single-load wires of 98.6 to 105.8 um at up to 377.8 ps), no slew violation at the stage's end; 18.9 min on 4 threads
+     - +16.0 (global-route estimate)
+     - 0
+     - --
+     - 0
+     - --
+     - --
+     - release-1.1-run
