@@ -146,8 +146,9 @@ Synthesis and layout
    70, "A shorter partition narrows the top strip: the 1.6:1 outline ties the strip to the partition's height (0.43 um a row), dropping 30 rows returns the 30 um strip where t7 lost 40 to 50 ps, and an outline at exactly 53% fails a later run with fewer cells (review of the release 1.1 plan).", serious, "16 rows and 30 sites less (69.768 x 181.440 um): each site less widens the strip by 0.22 um, so the strip stays at 43.0 um while the top's die shrinks from 70,238 to 67,371 um2. Run p14 reached 55.4% at global route with no overflow and M3 at 57.6%.", "floorplan geometry of p14; run p15 on the outline: no overflow at global route (30.95%), detailed route 0 after 7 passes in 93.3 minutes; utilization, channel and top sign-off on the release 1.1 run not yet run"
    71, "One layout cannot both measure and apply: the margins need the new tree's errors and the outline needs the new route's congestion, yet both are inputs to that layout (review of the release 1.1 plan).", minor, "A calibration pass (p13 with t13) routed and signed off with the new tree and release 1.0's hold margins; the margins came from p12 and are checked against p13's errors, the outline from p12's cell area less the measured hold cells and a global-route trial (p14).", "calibration record (runs p13 and t13)"
    72, "The top's enable and scan-enable of the always-on gate's north clone cross between two partitions in a 1.6 um gap without rows, where no repeater can stand: the router put them on M3 for 187 um, and sign-off read 0.411 and 0.382 ns against 0.32 ns at 1.32 times their global-route slew (run t13).", serious, "M2 and M3 closed in the partition gaps at the top's global route, so such wires take M5 and M7, and the top's repair aims 30% under each slew limit (commits a54ce6e, 0b567f5). On t13's tree the two read 194.1 and 244.3 ps at global route, and 194.2 and 186.1 ps on run t15.", "trial t13-gap; global route of run t15; top sign-off of the release 1.1 run (not yet run)"
-   73, "With the 664-row outline 40 partition pins of one 84-load net read up to 341.1 ps after extraction where global route had 254.3 ps, inside the 20% slew margin, and a hold cell in front of an SRAM input took that pin's long wire onto a cell input with a slew limit (431.7 ps at global route, run p15).", serious, "The partition's repair aims 30% under each slew limit (commit 1051e87; on p15's tree its global-route repair mended 58 slews with 78 buffers). A design repair after the hold mend stopped on inconsistent parasitics (EST-0104) in two trials and is not in the flow: the hold cell at an SRAM input stays open.", "global-route trials g2 and g3 on p15's tree; the release 1.1 run (not yet run)"
-   74, "signoff run --release --record stops with SIGNOFF ERROR: a release compares its figures with the record, which must be written in a run of its own, so make signoff SIGNOFF_FLAGS set to both flags signs nothing off (run p15/t15).", serious, "Open: the record is to be written by a make signoff with --record on the release flow and committed before the clean release run, which the flow's repeatable layouts allow.", "run p15/t15"
+   73, "With the 664-row outline 40 partition pins of one 84-load net read up to 341.1 ps after extraction where global route had 254.3 ps, inside the 20% slew margin, and a hold cell in front of an SRAM input took that pin's long wire onto a cell input with a slew limit (431.7 ps at global route, run p15).", serious, "The partition's repair aims 30% under each slew limit (commit 1051e87; on p15's tree its global-route repair mended 58 slews with 78 buffers). A design repair after the hold mend stopped on inconsistent parasitics (EST-0104) in two trials, so the mend itself puts a repeater halfway along a hold cell's input wire over 224 ps, in each pass, and along every single-load wire over 224 ps at its end (commit df1dbea; trial p15-s3: six repeaters, no slew violation at the stage's end).", "global-route trials g2, g3, s2 and s3 on p15's tree; sign-off electrical of the record run p16"
+   74, "signoff run --release --record stops with SIGNOFF ERROR: a release compares its figures with the record, which must be written in a run of its own, so make signoff SIGNOFF_FLAGS set to both flags signs nothing off (run p15/t15).", serious, "The record is written by a make signoff with --record on the release flow (run p16/t16, commit df1dbea) and committed; the clean make signoff with --release then compares the same layouts, which the flow repeats with pinned threads (README, Release procedure).", "run p15/t15; record run p16/t16"
+   75, "A register that placement put 49 um from its leaf buffer, under the tree step's 50 um wire limit and on the largest buffer, read 32.6 ps at the placement estimate, but the router took the leaf over 141 um and sign-off read 100.6 ps at TT against 60 ps (u_regs/cr_q[11], run p15).", serious, "The tree step gives every register more than 40 um from its leaf buffer a buffer of its own, fed in front of that buffer (commit df1dbea): four registers on p15's placement, spread 40.9 ps as before (trial p15-c1).", "tree-step trial p15-c1; sign-off clocks of the record run p16"
 
 RTL
 ===

@@ -125,6 +125,19 @@ Other targets:
 | `make techsetup-rc-check` | global-route capacitance against OpenRCX on a routed run (`TECHSETUP_RC_RUN`, the partition's by default) |
 | `make stripe-eco`, `top-eco` | ECO round on a routed level, on its extracted parasitics: register and macro clock pins over 60 ps of slew at SS (80 ps in the partition) get a buffer a cluster, then slew (20% under each limit), hold (a hold cell at each endpoint under 10 ps at SS or 8 ps at FF) and setup (30 ps) repair, and a detailed route of the whole level again along its global routes (`ECO_REROUTE=changed` reroutes only the touched nets and `auto` does so when at most 200 cells changed; neither is the default, since on runs t7 and p15 such a route stayed at hundreds of violations), in the `eco` variant under `build/eco_work/`. A round whose router leaves no violation replaces the level's final files (the routed ones stay as `6_route.*`). `make signoff` runs each once after a new route |
 
+### Release procedure
+
+A release compares its figures with the record in `runs/signoff.csv`, and `signoff` will not write the record in
+a release run. A release whose figures move against the record therefore takes two runs of the same flow:
+
+1. `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, then commit the `runs/signoff.csv` that it
+   wrote;
+2. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit with an empty build folder.
+
+The flow repeats its layouts exactly when its inputs are the same, since every stage's thread count is pinned
+(release 1.0's run gave the same layouts as the closure runs p11 and t11). Any change to a flow input between
+the two runs needs a new record.
+
 The ECO targets are defined in `flow/common/eco.mk`, which the Makefile includes. The level must be routed
 first, because neither target runs the flow before it. The rounds run so far are recorded in
 runs/second-pass.rst and runs/third-pass.rst.
