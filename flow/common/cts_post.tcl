@@ -445,6 +445,58 @@ proc cts_delay_pin {iterm cell} {
   return $buffer
 }
 
+# MIXED LEAVES
+# The builder can leave a register on a net that also drives leaf buffers. On the record run's placement
+# clknet_2_0__leaf_clk_bank_regs drove u_cbank/forward_data_q[0] and nine leaf buffers; the balance below delayed
+# that net's driver twice for its one early register, which took the nine leaves under it about 43 ps late, and
+# the tree spread over 66.1 ps at SS against the 45 ps limit. The registers of such a net get a buffer of their
+# own, fed from it and placed at their centre, so that the balance delays them alone.
+set split_count 0
+set pending [list [[$block findBTerm clk_pix] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers {}
+  set children 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[cts_is_buffer $inst] || ([cts_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+      set output [cts_output $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+        incr children
+      }
+    } elseif {![cts_is_gate $inst] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers] || !$children} {
+    continue
+  }
+  set name "clock_split_[incr split_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [llength $registers] registers of [$net getName], which drives $children tree cells, behind $name"
+}
+puts "cts: $split_count nets with registers and tree cells split"
+
 # Leaf nets below the clk_pix port, through buffers and gates, each with its parent net, the pin in front of its
 # driver, its register clock pins and its root gate.
 set leaves {}
