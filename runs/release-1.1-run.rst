@@ -199,3 +199,22 @@ four threads each, before the record run was started.
   single-load wire over 224 ps, since the mend's incremental routes lengthen wires that the repair had passed
   (trial p15-s2 ended with one at 377.9 ps). Trial p15-s3: one repeater during the mend and five after it, no
   slew violation at the stage's end, setup +16.0 ps and 2,678 hold cells as without them.
+
+First record run (p16a) and the mixed leaf (commit f9261f3)
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at df1dbea, in a plain clone with an empty build folder, started at 21:39
+UTC and stopped at the partition's tree step 33 minutes in: the tree step's own check read a clk_pix spread of
+66.1 ps at SS against its 45 ps limit, from ``u_ctrl/offset_q[5]`` at 435.5 ps to
+``u_cbank/forward_data_q[1]`` at 501.6 ps. The placement was not p15's: the 30% slew margin (commit 1051e87)
+reaches the placement's repair too, and the tree step found nine registers 40.4 to 49.8 um from their leaf
+buffer where p15 had four.
+
+The same tree step on that placement without the far-register buffers (trial p16a-rb) read 66.1 ps too. The
+latest register's clock path (placement estimate, SS) runs through ``clkbuf_2_0__f_clk_bank_regs`` with two of
+the balance's delay buffers in front of it. That buffer's net drives one register, ``u_cbank/forward_data_q[0]``,
+6 um away, and nine leaf buffers: the builder left the register on an upper level of the tree. The balance
+delayed the net's driver in two passes for that one early register, and so delayed the nine leaves under it,
+which had been on target. The tree step now puts the registers of any net that also drives tree cells behind a
+buffer of their own before the balance, so that the balance delays them alone: on the same placement (trial
+p16a-rc) one net was split and the spread read 41.7 ps at SS.

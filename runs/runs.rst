@@ -559,3 +559,36 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p16a
+     - scl_stripe
+     - df1dbea
+     - first record run (make signoff with --record): stopped at the tree step, clk_pix spread 66.1 ps at SS against 45 (u_cbank/forward_data_q[1] at 501.6 ps); 9 registers 40.4 to 49.8 um from their leaf buffer given a buffer of their own
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release-1.1-run
+   * - p16a-rb
+     - scl_stripe
+     - df1dbea without the far-register buffers
+     - tree stage on p16a's placement: spread 66.1 ps at SS as with them, so the far-register buffers did not cause it
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release-1.1-run
+   * - p16a-rc
+     - scl_stripe
+     - f9261f3
+     - tree stage on p16a's placement: the one register on clknet_2_0__leaf_clk_bank_regs, which drives nine leaf buffers, behind a buffer of its own; spread 41.7 ps at SS (u_ctrl/offset_q[5] at 435.5 to u_pixel_in/tag_swap at 477.2 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - release-1.1-run
