@@ -218,3 +218,12 @@ delayed the net's driver in two passes for that one early register, and so delay
 which had been on target. The tree step now puts the registers of any net that also drives tree cells behind a
 buffer of their own before the balance, so that the balance delays them alone: on the same placement (trial
 p16a-rc) one net was split and the spread read 41.7 ps at SS.
+
+The second record run (p16) was started at f9261f3 at 22:42 UTC from an empty build folder. Its partition tree
+read 41.7 ps at SS, as in trial p16a-rc, but its global route on twelve threads stopped 9 minutes in, in the
+setup repair's incremental route, with ``GRT-0183`` (heap underflow during 3D maze routing on
+``clknet_0_clk_pix``). The same stage on the same tree on four threads (trial p16a-rcg) had routed: setup
+-12.7 ps at the estimate (p15: -13.9 ps at global route, +6.5 ps at sign-off), 3,064 hold cells, four repeaters
+from the mend, and three slew violations left at the stage's end on multi-load nets. The partition's global route
+now runs on four threads (commit 6d95ba2), and the record run was resumed from its tree stage in the same build
+folder at 23:41 UTC, since every stage before global route was unchanged.

@@ -592,3 +592,14 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p16a-rcg
+     - scl_stripe
+     - f9261f3
+     - global-route stage on p16a-rc's tree, 4 threads: 3,064 hold cells (8 mend passes, 25 endpoints left for their setup slack), 2 repeaters for slow hold-cell inputs and 2 for single-load wires; 3 slew violations left at the stage's end (scan_lockup_12/D 423.0 ps, u_cbank/_09638_/B and base_store_q[160]/QN 396.4 ps), worst setup into bank 2's addr_in[2] through two hold cells
+     - -12.7 (global-route estimate)
+     - -12.7
+     - +3.2 (FF, estimate)
+     - 0
+     - --
+     - --
+     - release-1.1-run
