@@ -118,21 +118,82 @@ proc hold_split_slow_loads {iterms limit_ps cell} {
   return $split
 }
 
-# The load pins of every signal net with one load, a standard cell's input: the wires that the mend's incremental
-# routes may have lengthened after the design repair.
-proc hold_single_loads {} {
-  set loads {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+# Every signal net whose standard-cell loads read over limit_ps: the slow loads of a net move together onto one
+# repeater halfway between the net's driver and their centre. The mend's incremental routes can lengthen wires that
+# the design repair had passed, on nets of one load and of several (trial p16a-rcg: scan_lockup_12/D at 423.0 ps
+# and two pins at 396.4 ps at the end of the stage). The caller holds the parasitics and an incremental route open.
+proc hold_split_slow_nets {limit_ps cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "hold: no cell $cell"
+  }
+  set split {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set driver ""
+    set slow {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-        lappend loads $iterm
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        error "hold: no timing pin for $pin_name"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $limit_ps} {
+        lappend slow [list $iterm $pin_name $slew]
       }
     }
+    if {![llength $slow]} {
+      continue
+    }
+    if {$driver eq ""} {
+      puts "hold: [llength $slow] loads of [$net getName] over $limit_ps ps, driven from a port, left as they are"
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $slow {
+      lassign [[[lindex $entry 0] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set load_x [expr {$sum_x / [llength $slow]}]
+    set load_y [expr {$sum_y / [llength $slow]}]
+    lassign [$driver getLocation] driver_x driver_y
+    set name "hold_repeater_[incr ::hold_repeater_count]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+      set name "hold_repeater_[incr ::hold_repeater_count]"
+    }
+    set repeater [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $repeater setLocation [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+    $repeater setPlacementStatus PLACED
+    foreach entry $slow {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    lappend split $repeater
+    lassign [lindex [lsort -real -decreasing -index 2 $slow] 0] worst_iterm worst_pin worst_slew
+    puts [format "hold: %d loads of %s over %s ps (worst %s, %.1f ps), %.1f um from %s: %s halfway" [llength $slow] \
+      [$net getName] $limit_ps $worst_pin $worst_slew \
+      [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double([$block getDbUnitsPerMicron])}] \
+      [$driver getName] $name]
   }
-  return $loads
+  return $split
 }
 
 # ENDPOINT CLASSES

@@ -96,16 +96,16 @@ proc ::grt_hold_mend {margins cell setup_guard} {
   puts "hold: $added hold cells in front of endpoints at global route, [llength $kept] endpoints kept for setup"
 
   # The mend's incremental routes can lengthen a wire that the design repair had passed: on trial p15-s2 the one
-  # load of place2247 (98.6 um of wire) read 377.9 ps at the end of the stage, under 224 ps at its repair. Each
-  # single-load wire over the target at the end gets a repeater halfway too.
+  # load of place2247 (98.6 um of wire) read 377.9 ps at the end of the stage, under 224 ps at its repair, and on
+  # p16a-rcg three pins of nets with several loads read up to 423.0 ps. Every net with loads over the target at the
+  # end gets a repeater halfway to them too (hold_split_slow_nets).
   if {[info exists ::env(SCL_HOLD_INPUT_SLEW_PS)]} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    set split [hold_split_slow_loads [hold_single_loads] $::env(SCL_HOLD_INPUT_SLEW_PS) \
-      [lindex $::env(TECHSETUP_HOLD_CELLS) end]]
+    set split [hold_split_slow_nets $::env(SCL_HOLD_INPUT_SLEW_PS) [lindex $::env(TECHSETUP_HOLD_CELLS) end]]
     detailed_placement
     global_route -end_incremental
-    puts "hold: [llength $split] repeaters for slow single-load wires after the mend"
+    puts "hold: [llength $split] repeaters for slow wires after the mend"
   }
 }
 proc ::repair_timing_helper {args} {
