@@ -227,3 +227,10 @@ setup repair's incremental route, with ``GRT-0183`` (heap underflow during 3D ma
 from the mend, and three slew violations left at the stage's end on multi-load nets. The partition's global route
 now runs on four threads (commit 6d95ba2), and the record run was resumed from its tree stage in the same build
 folder at 23:41 UTC, since every stage before global route was unchanged.
+
+Trial p16a-rcg also left three pins over the slew limit at the end of the stage, on nets of several loads that
+the mend's incremental routes had lengthened after the design repair; on p15 such pins started the ECO round, which
+now routes the whole partition again. The mend's last step now takes every net whose standard-cell loads read over
+224 ps and moves its slow loads onto one repeater halfway between the driver and their centre (commit b145f74).
+Run once on p15's routed layout with its extracted parasitics as a test of the step (not a flow stage), it found
+75 such nets in 7 seconds. The record run was stopped in its global route and resumed at that commit at 23:47 UTC.
