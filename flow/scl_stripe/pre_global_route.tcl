@@ -8,6 +8,20 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 
+# CLOCK NETS WITHOUT THE TREE'S NON-DEFAULT RULE
+# The record run's global route stopped twice, on twelve threads and on four, in the setup repair's incremental route
+# with GRT-0183 (heap underflow during 3D maze routing) on clknet_0_clk_pix, a root net that the tree builder gives
+# double spacing. The flow's notes on this tool give the same error on a clock net during repair, cured by taking
+# the tree's non-default rules off; the clock nets are routed at default width and spacing from here on.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "grt: non-default rule taken off $ndr_nets nets"
+
 # REPAIR AT GLOBAL ROUTE
 # The flow's repair_timing_helper repairs setup and hold in one call, with no bound on the hold repair, which
 # can stall and end the stage at its buffer limit (RSZ-0060; see hold_mend.tcl). This hook replaces it for the

@@ -85,9 +85,8 @@ stripe-cts: stripe-place
 # Routing runs on eight threads (pinned, so that it repeats), the other stages on four.
 STRIPE_DRT_ITERATIONS ?= 12
 STRIPE_ROUTE_CORES ?= 8
-# Global route runs on four threads, whatever the detailed router takes: on twelve, the record run's global route
-# stopped in the setup repair's incremental route with GRT-0183 (heap underflow during 3D maze routing on
-# clknet_0_clk_pix), where the same stage on the same tree routed on four (trial p16a-rcg).
+# Global route runs on four threads, whatever the detailed router takes (the record run's first global route on
+# twelve threads stopped with GRT-0183; see pre_global_route.tcl, which takes the cause away).
 STRIPE_GRT_CORES ?= 4
 stripe-grt: stripe-cts
 	$(call stripe_refresh,5_1_grt.odb,$(STRIPE_GRT_INPUTS))
