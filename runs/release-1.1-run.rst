@@ -234,3 +234,40 @@ now routes the whole partition again. The mend's last step now takes every net w
 224 ps and moves its slow loads onto one repeater halfway between the driver and their centre (commit b145f74).
 Run once on p15's routed layout with its extracted parasitics as a test of the step (not a flow stage), it found
 75 such nets in 7 seconds. The record run was stopped in its global route and resumed at that commit at 23:47 UTC.
+
+Record run p16 through global route, stopped
+--------------------------------------------
+
+Resumed at a7eb78b (the tree's non-default rules off the clock nets before global route) at 00:33 UTC in the same
+build folder, the partition's global route passed on four threads in 22.2 minutes: 192 nets lost their
+non-default rule, no overflow (277,111 um of wire), 3,084 hold cells with 50 endpoints kept for their setup
+slack, one repeater for a slow hold-cell input during the mend and four for slow nets after it (13 loads of
+``u_cbank/net2474`` at up to 269.9 ps among them), no slew violation at the stage's end (worst pin at 70% of its
+limit) and setup +0.5 ps at the estimate. Hold at FF read -10.2 ps at the estimate: 24 SRAM inputs are under
+their margin and were left for their setup slack, the worst ``u_cbank/g_bank[1].u_sram/u_ram/addr_in[4]`` from
+``u_cbank/bank_slot_word[11]``, which drives the pin straight. From the stage's own report at FF the launching
+register's clock comes at 216.9 ps, behind the local gate ``u_cbank/_16449_`` on the ``clk_bank`` branch, and
+the bank's clock at 288.4 ps through ``macro_clock_2``: 71.5 ps apart, against the SRAM's 50 ps hold time. The
+tree step had left every bank clock pin but two at +21.2 to +26.2 ps after the registers' mean at SS (p15: +8.8
+to +19.9 ps), since its macro step delays early pins and has nothing for a late one.
+
+A layout with 24 SRAM inputs at -10 ps of hold would have started the ECO round, which routes the whole
+partition again (about 100 minutes), and the run could not have ended inside this session in any case (detailed
+route about 95 minutes, the top's tree, route and sign-off after it). The run was stopped at the start of the
+partition's detailed route at 01:05 UTC; its build folder keeps every stage up to global route.
+
+Observation on repeatability: the tree-stage trial p16a-rc and the run's tree stage wrote the same log line for
+line, yet their databases differ in content, and global route on them differed from its first iterations (29
+extra iterations in the run, fewer in the trial p16a-rcg); the trial's global route passed where the run's
+stopped with GRT-0183. The trial ran the stage through the flow's own Makefile with the variables that the
+partition's make file sets, but not through that make file; the cause of the difference was not found. The
+release procedure relies on two runs through the same make file giving the same layouts, as release 1.0's did.
+
+What the next run needs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bank clock pins at the registers' mean rather than 21 to 26 ps after it: the macro step should feed a
+  late pin's own buffer from an earlier net, as it delays an early one. Then the hold at the SRAM inputs is to be
+  read again at global route on the run's tree.
+- Then the record run from the global-route stage on (its tree and placement kept in the build folder, since
+  they are unchanged by a change after the tree), and the clean release run.

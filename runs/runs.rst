@@ -603,3 +603,14 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p16
+     - scl_stripe
+     - a7eb78b (record run, make signoff with --record)
+     - through global route, then stopped: tree 41.7 ps at SS, 980 + 214 hold cells after the tree, 3,084 at global route with 50 endpoints kept for setup, 5 repeaters for slow wires, no slew violation; 24 SRAM inputs at up to -10.2 ps of hold at FF (bank clocks 21 to 26 ps after the registers' mean); GRT-0183 on clknet_0_clk_pix before the non-default rules were taken off
+     - +0.5 (global-route estimate)
+     - 0
+     - -10.2 (FF, estimate)
+     - 0
+     - --
+     - --
+     - release-1.1-run
