@@ -146,9 +146,12 @@ Synthesis and layout
    70, "A shorter partition narrows the top strip: the 1.6:1 outline ties the strip to the partition's height (0.43 um a row), dropping 30 rows returns the 30 um strip where t7 lost 40 to 50 ps, and an outline at exactly 53% fails a later run with fewer cells (review of the release 1.1 plan).", serious, "16 rows and 30 sites less (69.768 x 181.440 um): each site less widens the strip by 0.22 um, so the strip stays at 43.0 um while the top's die shrinks from 70,238 to 67,371 um2. Run p14 reached 55.4% at global route with no overflow and M3 at 57.6%.", "floorplan geometry of p14; run p15 on the outline: no overflow at global route (30.95%), detailed route 0 after 7 passes in 93.3 minutes; utilization, channel and top sign-off on the release 1.1 run not yet run"
    71, "One layout cannot both measure and apply: the margins need the new tree's errors and the outline needs the new route's congestion, yet both are inputs to that layout (review of the release 1.1 plan).", minor, "A calibration pass (p13 with t13) routed and signed off with the new tree and release 1.0's hold margins; the margins came from p12 and are checked against p13's errors, the outline from p12's cell area less the measured hold cells and a global-route trial (p14).", "calibration record (runs p13 and t13)"
    72, "The top's enable and scan-enable of the always-on gate's north clone cross between two partitions in a 1.6 um gap without rows, where no repeater can stand: the router put them on M3 for 187 um, and sign-off read 0.411 and 0.382 ns against 0.32 ns at 1.32 times their global-route slew (run t13).", serious, "M2 and M3 closed in the partition gaps at the top's global route, so such wires take M5 and M7, and the top's repair aims 30% under each slew limit (commits a54ce6e, 0b567f5). On t13's tree the two read 194.1 and 244.3 ps at global route, and 194.2 and 186.1 ps on run t15.", "trial t13-gap; global route of run t15; top sign-off of the release 1.1 run (not yet run)"
-   73, "With the 664-row outline 40 partition pins of one 84-load net read up to 341.1 ps after extraction where global route had 254.3 ps, inside the 20% slew margin, and a hold cell in front of an SRAM input took that pin's long wire onto a cell input with a slew limit (431.7 ps at global route, run p15).", serious, "The partition's repair aims 30% under each slew limit (commit 1051e87; on p15's tree its global-route repair mended 58 slews with 78 buffers). A design repair after the hold mend stopped on inconsistent parasitics (EST-0104) in two trials, so the mend itself puts a repeater halfway along a hold cell's input wire over 224 ps, in each pass, and along every single-load wire over 224 ps at its end (commit df1dbea; trial p15-s3: six repeaters, no slew violation at the stage's end).", "global-route trials g2, g3, s2 and s3 on p15's tree; sign-off electrical of the record run p16"
-   74, "signoff run --release --record stops with SIGNOFF ERROR: a release compares its figures with the record, which must be written in a run of its own, so make signoff SIGNOFF_FLAGS set to both flags signs nothing off (run p15/t15).", serious, "The record is written by a make signoff with --record on the release flow (run p16/t16, commit df1dbea) and committed; the clean make signoff with --release then compares the same layouts, which the flow repeats with pinned threads (README, Release procedure).", "run p15/t15; record run p16/t16"
-   75, "A register that placement put 49 um from its leaf buffer, under the tree step's 50 um wire limit and on the largest buffer, read 32.6 ps at the placement estimate, but the router took the leaf over 141 um and sign-off read 100.6 ps at TT against 60 ps (u_regs/cr_q[11], run p15).", serious, "The tree step gives every register more than 40 um from its leaf buffer a buffer of its own, fed in front of that buffer (commit df1dbea): four registers on p15's placement, spread 40.9 ps as before (trial p15-c1).", "tree-step trial p15-c1; sign-off clocks of the record run p16"
+   73, "With the 664-row outline 40 partition pins of one 84-load net read up to 341.1 ps after extraction where global route had 254.3 ps, inside the 20% slew margin, and a hold cell in front of an SRAM input took that pin's long wire onto a cell input with a slew limit (431.7 ps at global route, run p15).", serious, "The partition's repair aims 30% under each slew limit (commit 1051e87; on p15's tree its global-route repair mended 58 slews with 78 buffers). A design repair after the hold mend stopped on inconsistent parasitics (EST-0104) in two trials, so the mend itself puts a repeater halfway along a hold cell's input wire over 224 ps in each pass, and at its end moves the slow loads of every net over 224 ps onto a repeater halfway to them (commits df1dbea, b145f74). Run p16's global route ended with no slew violation (worst pin at 70% of its limit) after one repeater in the mend and four after it.", "global-route trials g2, g3, s2, s3 and p16a-rcg; global route of run p16; sign-off electrical not yet run on a layout with the fix"
+   74, "signoff run --release --record stops with SIGNOFF ERROR: a release compares its figures with the record, which must be written in a run of its own, so make signoff SIGNOFF_FLAGS set to both flags signs nothing off (run p15/t15).", serious, "The record is to be written by a make signoff with --record on the release flow and committed, and the clean make signoff with --release then compares the same layouts (README, Release procedure). The record run p16 was stopped after the partition's global route (row 78); no record has been written yet.", "run p15/t15; record run p16 (stopped)"
+   75, "A register that placement put 49 um from its leaf buffer, under the tree step's 50 um wire limit and on the largest buffer, read 32.6 ps at the placement estimate, but the router took the leaf over 141 um and sign-off read 100.6 ps at TT against 60 ps (u_regs/cr_q[11], run p15).", serious, "The tree step gives every register more than 40 um from its leaf buffer a buffer of its own, fed in front of that buffer (commit df1dbea): four registers on p15's placement and nine on p16's, the tree's spread unchanged by it (trials p15-c1 and p16a-rb).", "tree-step trials p15-c1, p16a-rb; tree of run p16; sign-off clocks not yet run on a layout with the fix"
+   76, "The builder left a register on a tree net that also drove nine leaf buffers; the leaf balance delayed that net's driver for the one early register and took the nine leaves under it about 43 ps late, and the tree step stopped at 66.1 ps of spread against 45 (first record run p16a).", serious, "The registers of a net that also drives tree cells go behind a buffer of their own before the balance (commit f9261f3): 41.7 ps on the same placement (trial p16a-rc and run p16).", "tree step of runs p16a and p16, trial p16a-rc"
+   77, "The partition's global route stopped in the setup repair's incremental route with GRT-0183 (heap underflow during 3D maze routing) on the clock root net clknet_0_clk_pix, on twelve threads and again on four (run p16).", serious, "The tree's non-default rules are taken off the clock nets before global route (commit a7eb78b, 192 nets); the route then passed. The root nets are routed at default spacing from then on; their effect on the routed clock is not yet measured.", "global route of run p16"
+   78, "The bank clock pins come 21 to 26 ps after the registers' mean at SS, the tree step's macro step delays only early pins, and 24 SRAM inputs fed straight from early registers keep up to -10.2 ps of hold at FF at global route, where setup leaves no room for a hold cell (u_cbank/bank_slot_word[11] at 216.9 ps to bank 1 clocked at 288.4 ps at FF, against a 50 ps hold time; run p16).", serious, "Open: the macro step is to feed a late bank pin's buffer from an earlier net, as it delays an early one, and hold at the SRAM inputs is to be read again at global route.", "global route of run p16"
 
 RTL
 ===
