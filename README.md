@@ -37,7 +37,10 @@ tag `calibration-1.1`, runs/calibration-run.rst) signed the partition off with i
 through the hierarchy read 101.9 ps at SS. The first release 1.1 run (p15, runs/release-1.1-run.rst) put
 4,010 hold cells in the partition against 8,882 in release 1.0, but its partition needed an ECO round for 41
 slews and one clock pin, whose changed-net route did not converge, and the session ended before the top's
-route; the flow changes it led to are in that record.
+route; the flow changes it led to are in that record. The record run (p16, `make signoff SIGNOFF_FLAGS=--record`)
+was stopped after the partition's global route: the tree read 41.7 ps at SS and the route had no slew violation,
+but 24 SRAM inputs kept up to -10.2 ps of hold at FF, since the bank clocks come 21 to 26 ps after the
+registers' mean (same record). No record of the release 1.1 flow has been written yet.
 
 ## Targets and results
 
