@@ -271,3 +271,19 @@ What the next run needs
   read again at global route on the run's tree.
 - Then the record run from the global-route stage on (its tree and placement kept in the build folder, since
   they are unchanged by a change after the tree), and the clean release run.
+
+Trial p16-lf: late bank clocks fed one stage earlier (not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step's macro pass was given an option (``SCL_MACRO_CLOCK_LIFT``) that feeds a bank pin's own buffer
+from the net in front of its feed's driver buffer when the pin is more than 10 ps after the registers' mean, as
+it delays an early one. On p16's placement (tree and global route, eight threads) the bank pins came from +0.6 to
++26.2 ps to -7.1 to +8.6 ps of the mean in four passes, and the tree read 43.6 ps at SS. At global route the
+SRAM inputs' hold read +2.6 ps at FF (p16: -10.2 ps), but the mend placed 3,761 hold cells (p16: 3,084), and setup
+fell to -27.6 ps (p16: +0.5 ps), into bank 3's ``addr_in[2]`` through two hold cells from two passes of the mend,
+with the lifted buffer ``macro_clock_4``'s input at 142 ps of slew on the longer feed net. The SRAM inputs sit in a
+narrow window: the fakeram's 50 ps hold time at FF against long address paths at SS, with short paths from
+registers whose clocks come early (``u_cbank/bank_slot_word[11]`` behind the local gate ``u_cbank/_16449_``). Moving
+the whole bank clock trades one side for the other; the next step is to read both sides pin by pin at global route
+and delay only the short paths (a hold cell on the launching register's branch to the SRAM rather than at the
+pin), or to bring the early launching registers to the mean. The option stays off.

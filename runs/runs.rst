@@ -614,3 +614,14 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p16-lf
+     - scl_stripe
+     - a7eb78b with SCL_MACRO_CLOCK_LIFT (not in the flow)
+     - tree and global route on p16's placement with late bank clock pins fed one stage earlier: bank pins -7.1 to +8.6 ps of the registers' mean after four passes (p16: +0.6 to +26.2), tree 43.6 ps at SS; at global route 3,761 hold cells, 12 repeaters for slow wires, SRAM-input hold +2.6 ps at FF, but setup -27.6 ps into bank 3's addr_in[2] through two hold cells; not adopted
+     - -27.6 (global-route estimate)
+     - --
+     - +2.6 (FF, estimate)
+     - 0
+     - --
+     - --
+     - release-1.1-run

@@ -585,7 +585,13 @@ for {set pass 0} {$pass < 16} {incr pass} {
 # was chosen on its registers' arrival before the pin's 25 fF was added, and on their worst arrival path, which
 # is the falling edge (the mean late arrival of 949.9 ps in p8's log is half a period plus the insertion). The
 # bank's own buffer now taps the net in front of the leaf, and gets delay buffers in front of it until the pin's
-# rising arrival is within 10 ps of the registers' mean. A pin that stays late is reported.
+# rising arrival is within 10 ps of the registers' mean. With SCL_MACRO_CLOCK_LIFT a pin more than 10 ps late has its
+# buffer fed one stage earlier instead: on run p16 six bank pins stayed 21 to 26 ps after the mean, and 24 SRAM
+# inputs fed from early registers kept up to -10.2 ps of hold at FF at global route with no setup room for a hold
+# cell. Not set in the flow: on p16's placement (trial p16-lf) the bank pins came within 9 ps of the mean after four
+# passes and SRAM-input hold read +2.6 ps at FF at global route, but setup fell from +0.5 to -27.6 ps (into bank 3's
+# addr_in[2] through two hold cells, the lifted buffer's input at 142 ps of slew), and 3,761 hold cells were placed
+# against 3,084.
 set macro_pins {}
 foreach entry $::cts_macro_clocks {
   lassign $entry inst_name pin_name net_name
@@ -602,20 +608,33 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
   set mean [cts_mean_arrival $registers slow]
   set delayed 0
+  set lifted 0
   set offsets {}
   foreach entry $macro_pins {
     lassign $entry iterm pin
     set offset [expr {[cts_rise_arrival $pin slow] - $mean}]
     lappend offsets [format %+.1f $offset]
+    set own_buffer [[cts_output_driver [$iterm getNet]] getInst]
     if {$offset < -10.0} {
-      set own_buffer [[cts_output_driver [$iterm getNet]] getInst]
       cts_delay_pin [$own_buffer findITerm A] $delay_cell
       incr delayed
+    } elseif {$offset > 10.0 && [info exists ::env(SCL_MACRO_CLOCK_LIFT)]} {
+      # A late pin's own buffer moves up to the net in front of its feed's driver buffer, one stage earlier.
+      set input [$own_buffer findITerm A]
+      set feed_driver [cts_output_driver [$input getNet]]
+      if {$feed_driver ne "NULL" && [regexp {^BUF} [[[$feed_driver getInst] getMaster] getName]]} {
+        set upper [[[$feed_driver getInst] findITerm A] getNet]
+        if {$upper ne "NULL"} {
+          $input disconnect
+          $input connect $upper
+          incr lifted
+        }
+      }
     }
   }
   puts "cts: macro pass $pass: [join $offsets { }] ps from the registers' mean [format %.1f $mean] ps at SS,\
-    $delayed delayed"
-  if {!$delayed} {
+    $delayed delayed, $lifted fed one stage earlier"
+  if {!$delayed && !$lifted} {
     break
   }
 }
