@@ -287,3 +287,22 @@ registers whose clocks come early (``u_cbank/bank_slot_word[11]`` behind the loc
 the whole bank clock trades one side for the other; the next step is to read both sides pin by pin at global route
 and delay only the short paths (a hold cell on the launching register's branch to the SRAM rather than at the
 pin), or to bring the early launching registers to the mean. The option stays off.
+
+SRAM inputs pin by pin (trial p16-dg)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage was run again on p16's tree database (eight threads) with a hook after it that lists
+every SRAM input under 25 ps of hold at FF with its setup slack at SS. The stage gave p16's figures again (setup
++0.472 ps). The eight SRAM inputs that miss hold at FF (-10.2 to -0.1 ps) are all address pins fed straight from
+``u_cbank/bank_slot_word[*]``, and their setup slack at SS is 43.7 to 91.5 ps, above the mend's 40 ps guard::
+
+    u_cbank/g_bank[1].u_sram/u_ram/addr_in[4]   hold -10.2  setup 90.3  from u_cbank/bank_slot_word[11]/QN
+    u_cbank/g_bank[1].u_sram/u_ram/addr_in[1]   hold  -7.3  setup 86.3  from u_cbank/bank_slot_word[8]/QN
+    u_cbank/g_bank[5].u_sram/u_ram/addr_in[1]   hold  -2.6  setup 63.2  from u_cbank/bank_slot_word[36]/QN
+    u_cbank/g_bank[6].u_sram/u_ram/addr_in[1]   hold  -0.5  setup 43.7  from u_cbank/bank_slot_word[43]/QN
+
+So setup did not bar them as the mend's summary says. The mend's undo takes a hold cell out when the pin's setup
+slack after the cell falls under 40 ps, and then leaves the pin alone for good: a BUFx2 hold cell costs these pins
+more at SS than the 50 ps that they have over the guard, while they need only 10 to 30 ps at FF. The next step is
+in the mend, not the tree: a pin whose cell was taken out is to get a cell of less delay, or a guard set from the
+measured estimate-to-sign-off setup error of SRAM inputs, rather than none.

@@ -625,3 +625,14 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p16-dg
+     - scl_stripe
+     - 9a9c458 (flow unchanged; a reporting hook after the stage)
+     - global route again on p16's tree, 8 threads: p16's figures again (setup +0.472 ps); the eight SRAM address pins under 0 ps of hold at FF (-10.2 to -0.1 ps, all from u_cbank/bank_slot_word) have 43.7 to 91.5 ps of setup at SS: the mend's undo, not setup, left them
+     - +0.5 (global-route estimate)
+     - 0
+     - -10.2 (FF, estimate)
+     - 0
+     - --
+     - --
+     - release-1.1-run
