@@ -301,8 +301,9 @@ every SRAM input under 25 ps of hold at FF with its setup slack at SS. The stage
     u_cbank/g_bank[5].u_sram/u_ram/addr_in[1]   hold  -2.6  setup 63.2  from u_cbank/bank_slot_word[36]/QN
     u_cbank/g_bank[6].u_sram/u_ram/addr_in[1]   hold  -0.5  setup 43.7  from u_cbank/bank_slot_word[43]/QN
 
-So setup did not bar them as the mend's summary says. The mend's undo takes a hold cell out when the pin's setup
-slack after the cell falls under 40 ps, and then leaves the pin alone for good: a BUFx2 hold cell costs these pins
-more at SS than the 50 ps that they have over the guard, while they need only 10 to 30 ps at FF. The next step is
+So their setup slack does not bar them now. The mend's undo takes a hold cell out when the pin's setup slack after
+the cell falls under 40 ps in that pass, and then leaves the pin alone for good (the summary's "left for their
+setup slack" counts those pins); by that rule their cells cost them more than their slack over 40 ps at the time,
+while they need only 10 to 30 ps at FF. Which pass took each cell out was not read. The next step is
 in the mend, not the tree: a pin whose cell was taken out is to get a cell of less delay, or a guard set from the
 measured estimate-to-sign-off setup error of SRAM inputs, rather than none.
