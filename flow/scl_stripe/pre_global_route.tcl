@@ -32,6 +32,54 @@ puts "grt: non-default rule taken off $ndr_nets nets"
 # placement, as the flow does after its repair.
 source $::env(SCL_ROOT)/flow/common/hold_mend.tcl
 
+# HOLD CELLS ON THE SHORT BRANCH
+# An endpoint whose setup slack cannot pay for a cell in front of it gets its cell further back on its worst hold
+# path, at the first cell input, going back from the endpoint, whose own setup slack (the worst of every path
+# through it) is over the guard: there the cell delays the short path and not the long one. On p16-dg's global
+# route (trial p16-hc) eight SRAM address pins missed hold at FF by up to 13.3 ps with 65 to 103 ps of setup at
+# SS; a BUFx2 in front of bank 1's addr_in[4] gave 32.2 ps of hold at FF and took 72.3 ps of setup at SS, so the
+# undo took it out. Its hold path comes from u_cbank/bank_slot_word[11] through three gates that the setup path,
+# from u_cbank/wb_grant_q[1], does not share. Inputs in 'tried' (cells taken out again for setup) and the
+# launching clock pin are passed over. The walk first looks for an input with the guard plus
+# SCL_HOLD_BACK_ALLOWANCE_PS of setup slack, which a cell there cannot use up, and then for one with the guard
+# alone: on trial p16-hb with the guard alone, each pass moved one gate back along the shared part of the path,
+# whose inputs have the endpoint's own setup slack, and the last SRAM pin was met in the seventh pass of eight.
+# The allowance is the most that one cell took there: 72.3 ps, the BUFx2 in front of addr_in[4] above.
+set ::env(SCL_HOLD_BACK_ALLOWANCE_PS) 80
+proc ::grt_hold_target {endpoint corner tried setup_guard} {
+  set points [grt_hold_path_inputs $endpoint $corner $tried]
+  foreach need [list [expr {$setup_guard + $::env(SCL_HOLD_BACK_ALLOWANCE_PS)}] $setup_guard] {
+    foreach entry $points {
+      lassign $entry name slack
+      if {$slack >= $need} {
+        return $name
+      }
+    }
+  }
+  return ""
+}
+# The worst hold path's cell inputs from the endpoint back, with their setup slack: {name slack} pairs.
+proc ::grt_hold_path_inputs {endpoint corner tried} {
+  set path [find_timing_paths -path_delay min -scenes $corner -to [get_pins $endpoint] -group_path_count 1 \
+    -endpoint_path_count 1]
+  if {![llength $path]} {
+    return ""
+  }
+  set points [get_property [lindex $path 0] points]
+  set inputs {}
+  for {set i [expr {[llength $points] - 1}]} {$i > 0} {incr i -1} {
+    set pin [get_property [lindex $points $i] pin]
+    if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {$name ni $tried} {
+      lappend inputs [list $name [get_property $pin slack_max]]
+    }
+  }
+  return $inputs
+}
+
 # HOLD MARGINS BY CLASS
 # SCL_GRT_HOLD_MARGINS gives a margin for each class of endpoint and corner (hold_endpoint_class). A flat margin put
 # a cell in front of 5,757 endpoints on the release run, of which 116 violated at global route.
@@ -43,19 +91,37 @@ proc ::grt_hold_mend {margins cell setup_guard} {
     set found [hold_endpoints_under $margins]
     set moves {}
     set skipped 0
+    set back 0
     dict for {pin entry} $found {
       lassign $entry slack class corner
-      if {$pin in $kept || [get_property [get_pins $pin] slack_max] < $setup_guard} {
-        incr skipped
-        continue
+      if {$pin ni $kept && [get_property [get_pins $pin] slack_max] >= $setup_guard} {
+        set target $pin
+      } else {
+        set target [grt_hold_target $pin $corner $kept $setup_guard]
+        if {$target eq ""} {
+          incr skipped
+          continue
+        }
+        incr back
       }
-      lappend moves $pin
+      if {$target ni $moves} {
+        lappend moves $target
+      }
     }
-    puts [format "hold: global-route mend pass %d: %d endpoints under their margin, %d delayed, %d left for their\
-      setup slack" $pass [dict size $found] [llength $moves] $skipped]
+    puts [format "hold: global-route mend pass %d: %d endpoints under their margin, %d cells (%d of them further back\
+      on the hold path), %d left for their setup slack" $pass [dict size $found] [llength $moves] $back $skipped]
     hold_class_summary $found
     if {![llength $moves]} {
       break
+    }
+    # The setup slack of each target's driver before the cell: the cell's input wire loads the driver's other
+    # branches too (see the undo).
+    set drivers {}
+    foreach pin $moves {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        dict set drivers $pin [list $driver [get_property $driver slack_max]]
+      }
     }
     global_route -start_incremental
     set cells {}
@@ -66,13 +132,21 @@ proc ::grt_hold_mend {margins cell setup_guard} {
     global_route -end_incremental
     incr added [llength $moves]
 
-    # Undo for setup: a cell whose own delay takes its pin under the setup guard comes out again, and its
-    # endpoint is left alone from then on.
+    # Undo for setup: a cell whose own delay takes its pin under the setup guard comes out again, and that pin is
+    # left alone from then on (an endpoint's cell may then go further back, grt_hold_target). So does a cell whose
+    # driver's worst setup slack fell under the guard with it: a cell further back sits on a net whose other loads
+    # can be setup-critical.
     estimate_parasitics -global_routing
     set undo {}
     foreach entry $cells {
       lassign $entry pin buffer
-      if {[get_property [get_pins $pin] slack_max] < $setup_guard} {
+      set late [expr {[get_property [get_pins $pin] slack_max] < $setup_guard}]
+      if {!$late && [dict exists $drivers $pin]} {
+        lassign [dict get $drivers $pin] driver before
+        set after [get_property $driver slack_max]
+        set late [expr {$after < $setup_guard && $after < $before - 1.0}]
+      }
+      if {$late} {
         lappend undo $buffer
         lappend kept $pin
       }
@@ -107,7 +181,7 @@ proc ::grt_hold_mend {margins cell setup_guard} {
       puts "hold: global-route mend pass $pass: [llength $split] repeaters for slow hold-cell inputs"
     }
   }
-  puts "hold: $added hold cells in front of endpoints at global route, [llength $kept] endpoints kept for setup"
+  puts "hold: $added hold cells at global route, [llength $kept] pins kept free for setup"
 
   # The mend's incremental routes can lengthen a wire that the design repair had passed: on trial p15-s2 the one
   # load of place2247 (98.6 um of wire) read 377.9 ps at the end of the stage, under 224 ps at its repair, and on
