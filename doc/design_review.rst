@@ -151,7 +151,7 @@ Synthesis and layout
    75, "A register that placement put 49 um from its leaf buffer, under the tree step's 50 um wire limit and on the largest buffer, read 32.6 ps at the placement estimate, but the router took the leaf over 141 um and sign-off read 100.6 ps at TT against 60 ps (u_regs/cr_q[11], run p15).", serious, "The tree step gives every register more than 40 um from its leaf buffer a buffer of its own, fed in front of that buffer (commit df1dbea): four registers on p15's placement and nine on p16's, the tree's spread unchanged by it (trials p15-c1 and p16a-rb).", "tree-step trials p15-c1, p16a-rb; tree of run p16; sign-off clocks not yet run on a layout with the fix"
    76, "The builder left a register on a tree net that also drove nine leaf buffers; the leaf balance delayed that net's driver for the one early register and took the nine leaves under it about 43 ps late, and the tree step stopped at 66.1 ps of spread against 45 (first record run p16a).", serious, "The registers of a net that also drives tree cells go behind a buffer of their own before the balance (commit f9261f3): 41.7 ps on the same placement (trial p16a-rc and run p16).", "tree step of runs p16a and p16, trial p16a-rc"
    77, "The partition's global route stopped in the setup repair's incremental route with GRT-0183 (heap underflow during 3D maze routing) on the clock root net clknet_0_clk_pix, on twelve threads and again on four (run p16).", serious, "The tree's non-default rules are taken off the clock nets before global route (commit a7eb78b, 192 nets); the route then passed. The root nets are routed at default spacing from then on; their effect on the routed clock is not yet measured.", "global route of run p16"
-   78, "The bank clock pins come 21 to 26 ps after the registers' mean at SS, the tree step's macro step delays only early pins, and 24 SRAM inputs fed straight from early registers keep up to -10.2 ps of hold at FF at global route, where setup leaves no room for a hold cell (u_cbank/bank_slot_word[11] at 216.9 ps to bank 1 clocked at 288.4 ps at FF, against a 50 ps hold time; run p16).", serious, "Open. Feeding late bank pins one stage earlier brought them within 9 ps of the mean and SRAM hold to +2.6 ps, but setup to -27.6 ps (trial p16-lf, not adopted). Read pin by pin (trial p16-dg), the eight address pins that miss hold have 43.7 to 91.5 ps of setup at SS: the mend took their BUFx2 hold cells out again under its 40 ps setup guard and never retried them, so the fix belongs in the mend (a cell of less delay, or a guard from the measured setup error of SRAM inputs).", "global route of run p16; trials p16-lf and p16-dg"
+   78, "The bank clock pins come 21 to 26 ps after the registers' mean at SS, the tree step's macro step delays only early pins, and 24 SRAM inputs fed straight from early registers keep up to -10.2 ps of hold at FF at global route, where setup leaves no room for a hold cell (u_cbank/bank_slot_word[11] at 216.9 ps to bank 1 clocked at 288.4 ps at FF, against a 50 ps hold time; run p16).", serious, "Open. Feeding late bank pins one stage earlier brought them within 9 ps of the mean and SRAM hold to +2.6 ps, but setup to -27.6 ps (trial p16-lf, not adopted). Read pin by pin (trial p16-dg), the eight address pins that miss hold have 43.7 to 91.5 ps of setup at SS: the mend took their BUFx2 hold cells out again under its 40 ps setup guard and never retried them, so the fix belongs in the mend. A cell at the pin costs up to 111.8 ps of setup at SS for 32 ps of hold at FF (trial p16-hc), so the mend now puts a cell that the pin cannot take further back on the hold path, where the short path does not share the long one, and takes a cell out again when it costs its driver's other loads setup (e300970). On p16-dg's global route the eight pins then read +20.8 to +31.5 ps of hold at FF and 36.9 ps or more of setup at SS, worst setup +2.9 ps (trial p16-hb2). Open until a routed run signs off with it (record run p17).", "global route of run p16; trials p16-lf, p16-dg, p16-hc, p16-hb and p16-hb2"
 
 RTL
 ===

@@ -307,3 +307,41 @@ setup slack" counts those pins); by that rule their cells cost them more than th
 while they need only 10 to 30 ps at FF. Which pass took each cell out was not read. The next step is
 in the mend, not the tree: a pin whose cell was taken out is to get a cell of less delay, or a guard set from the
 measured estimate-to-sign-off setup error of SRAM inputs, rather than none.
+
+Hold cells on the short branch (trials p16-hc, p16-hb, p16-hb2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial is one OpenROAD session on p16-dg's global-route database (four or eight threads): a fresh global
+route, then the step under trial, with the eight address pins of the list above read before and after. The fresh
+route reads those pins a little worse than the stage's own end did (bank 1's ``addr_in[1]`` -13.3 ps of hold at FF,
+``addr_in[4]`` -11.9 ps), and the design's worst setup slack +21.3 ps at SS.
+
+Trial p16-hc stacked one BUFx2 hold cell in front of each of the eight pins per pass, four times. The first cell
+gave bank 1's ``addr_in[4]`` 32.2 ps of hold at FF (-11.9 to +20.3 ps) and took 72.3 ps of setup at SS (102.1 to
+29.8 ps): the cell, beside the pin, is reached after 19.2 ps of wire delay at a 90 ps slew from ``place1663`` (a BUFx2 at
+the end of 14.4 fF) and takes 68.6 ps at SS itself. The eight pins lost 26.8 to 111.8 ps of setup at SS for their
+first cell (the least where a hold cell already drove the pin), so under the mend's 40 ps guard the undo takes the
+cell out again, and the window (hold margin 20 ps at FF, guard 40 ps at SS) is not met by a cell at the pin. The
+hold path of ``addr_in[4]`` comes from ``u_cbank/bank_slot_word[11]`` through ``_08800_`` (NOR2), ``_08804_/B`` and
+``_08805_/B``; its setup path comes from ``u_cbank/wb_grant_q[1]`` and joins at ``_08804_/C``. A cell on ``_08800_``
+or ``_08804_/B`` delays the short path only.
+
+The mend was changed (pre_global_route.tcl, HOLD CELLS ON THE SHORT BRANCH): an endpoint that cannot take a cell
+for its setup slack, or whose cell was taken out, gets its cell at the first cell input back along its worst hold
+path whose own setup slack (the worst of all paths through it) is over the guard, first with 80 ps to spare over
+the guard, then with none; an input whose cell was taken out is not tried again.
+
+- Trial p16-hb (without the 80 ps allowance and without the driver check below): the mend ended in its eighth pass
+  with no endpoint under its margin, 407 hold cells and 16 slow-wire repeaters; each pass had moved the cell one
+  gate back along the part that the hold and setup paths share. The eight address pins read +20.6 to +31.4 ps of
+  hold at FF and 37.2 to 65.4 ps of setup at SS, but the design's worst setup slack fell from +21.3 to -23.0 ps.
+  Which endpoint that was was not read; a cell further back sits on a net with other loads, which the undo, reading
+  only the pin that the cell feeds, does not see.
+- Trial p16-hb2 (the committed mend: the 80 ps allowance, and the undo also takes a cell out when its driver's worst
+  setup slack fell under the guard with it): no endpoint under its margin after four passes (377, 55, 16 and 6
+  endpoints; 1, 31, 15 and 2 cells further back; 32 and 5 cells taken out), 417 hold cells and 15 slow-wire
+  repeaters. The eight pins read +20.8 to +31.5 ps of hold at FF and 36.9 to 95.3 ps of setup at SS; the worst
+  hold slack over both corners is +11.6 ps and the worst setup slack +2.9 ps (bank 2's ``ce_in``; then
+  14.6 ps and over).
+
+The record run p17 carries this mend.

@@ -636,3 +636,36 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p16-hc
+     - scl_stripe
+     - 9a9c458 (one session on p16-dg's global route)
+     - one BUFx2 stacked in front of each of the eight SRAM address pins that miss hold, four times: bank 1's addr_in[4] +32.2 ps of hold at FF and -72.3 ps of setup at SS for the first cell (-11.9 to +20.3, 102.1 to 29.8 ps); the eight pins lost 26.8 to 111.8 ps of setup for their first cell
+     - --
+     - --
+     - +20.3 (FF, estimate, addr_in[4] after one cell)
+     - 0
+     - --
+     - --
+     - release-1.1-run
+   * - p16-hb
+     - scl_stripe
+     - mend with cells further back on the hold path, without the allowance and the driver check (not committed)
+     - mend on p16-dg's global route: no endpoint under its margin after eight passes, 407 hold cells, 16 slow-wire repeaters; the eight address pins +20.6 to +31.4 ps of hold at FF, but worst setup -23.0 ps at SS (not traced)
+     - -23.0 (global-route estimate)
+     - --
+     - +11.6 (worst over both corners, estimate)
+     - 0
+     - --
+     - --
+     - release-1.1-run
+   * - p16-hb2
+     - scl_stripe
+     - e300970 (one session on p16-dg's global route)
+     - the committed mend: no endpoint under its margin after four passes, 417 hold cells, 15 slow-wire repeaters; the eight address pins +20.8 to +31.5 ps of hold at FF and 36.9 to 95.3 ps of setup at SS
+     - +2.9 (global-route estimate)
+     - --
+     - +11.6 (worst over both corners, estimate)
+     - 0
+     - --
+     - --
+     - release-1.1-run
