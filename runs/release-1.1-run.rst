@@ -345,3 +345,47 @@ the guard, then with none; an input whose cell was taken out is not tried again.
   14.6 ps and over).
 
 The record run p17 carries this mend.
+
+Record run p17, t17
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a plain clone of e300970 (the mend with cells further back on the hold
+path), started at 02:58 UTC on p16's build folder. The floorplan and placement ran again, since a first start of
+this run had been stopped while a configuration change was taken back; they gave p16's placement again (3_5
+database sha1 cecacff2...), and the tree p16's spread (41.7 ps at SS, 9 far registers, 4 of 9 long-wire repeaters
+fed).
+
+Partition p17
+~~~~~~~~~~~~~
+
+- Tree step: 980 hold buffers from the bounded repair, then 214 hold cells from the mend (182 and 32 endpoints in
+  two passes), 8.5 min.
+- Global route (17.2 min on four threads): no overflow, 277,111 um of wire; the mend ended after six passes with
+  no endpoint under its margin but one scan input at 14.2 ps at FF (margin 17 ps) that its setup slack bars,
+  3,165 hold cells, 51 pins kept free for setup (cells further back on the hold path: 14, 36, 23 and 6 in passes
+  1 to 4), 3 slow-wire repeaters. Setup -6.72 ps at the estimate, into bank 3's ``addr_in[1]`` through the
+  slow-wire repeater ``hold_repeater_4`` (68.6 ps at SS, added after the mend without a setup check) and the hold
+  cell ``hold_mend_1764``, 101 um from its driver ``place1648``.
+- Detailed route: 0 violations after four passes, 27.1 min on twelve threads, 225,412 um of wire.
+- Extraction (the flow's final report, read by the ECO round): setup +0.69 ps at SS (the same SRAM pin: the
+  estimate read it 7.4 ps worse), hold +13.8 ps at SS and -3.33 ps at FF on one scan input (the one above: 17.5 ps
+  lost from the estimate at FF, over the si_apart margin of 17 ps), no slew or capacitance violation, worst clock
+  pin 43.3 ps at SS. The ECO round repaired hold to its margins (5 hold cells) and setup to its 30 ps margin (two
+  Vt swaps), then routed the level again from its guides (about 26 min on eight threads): setup +39.9 ps at SS,
+  hold +10.3 ps at SS and +8.4 ps at FF.
+- Sign-off (``signoff run signoff/scl_stripe.toml -j 6 --record``): SIGNOFF PASS, 28 checks passing. Figures of
+  the record: setup +39.9 ps, hold +8.3 ps, cell area 5,150.5 um2 (release 1.0: 5,455.6), die 12,658.7 um2,
+  power 40.99 mW (41.05), wire 225,420 um.
+- Hold cells: 980 + 214 at the tree, 3,165 at global route, 5 in the ECO round: 4,364 (release 1.0: 8,882).
+
+Top t17
+~~~~~~~
+
+- Placement was kept from the earlier run (its inputs, the partition's early views among them, had not changed).
+- Tree: the partition feeds tap the trunk; the partition registers sit 9.3 to 10.3 ps before the top's mean at SS
+  (5.4 to 6.4 ps at FF); the top's registers read 584.3 to 628.6 ps at SS after the tree step. 3,782 hold buffers
+  at the tree and 1,467 at global route (the top's repair keeps the technology set-up's flat 30 ps margin).
+- Global route: worst setup +34.9 ps at the estimate. Detailed route: 0 violations, 69.0 min on eight threads.
+- Extraction: setup +54.2 ps at SS, hold +18.9 ps at SS and +7.9 ps at FF, one slew violation, worst clock pin
+  59.0 ps at SS. The ECO round added one hold cell and one slew repair and routed the level again from its
+  guides.
