@@ -387,5 +387,9 @@ Top t17
   at the tree and 1,467 at global route (the top's repair keeps the technology set-up's flat 30 ps margin).
 - Global route: worst setup +34.9 ps at the estimate. Detailed route: 0 violations, 69.0 min on eight threads.
 - Extraction: setup +54.2 ps at SS, hold +18.9 ps at SS and +7.9 ps at FF, one slew violation, worst clock pin
-  59.0 ps at SS. The ECO round added one hold cell and one slew repair and routed the level again from its
-  guides.
+  59.0 ps at SS. The ECO round (hold at FF under its 8 ps margin, and the slew) changed 4 cells, among them one
+  hold cell, and routed the level again from its guides: setup +45.1 ps at SS, hold +14.3 ps at SS and +3.7 ps at
+  FF (lower than before the round; not traced), no slew violation, worst clock pin 56.6 ps at SS.
+
+The picture ``runs/pictures/scl_stripe_p17_final.png`` is p17's signed-off partition (its ``6_final.def`` after the
+ECO round), drawn by ``scripts/layout_picture.py`` (generated file).
