@@ -158,9 +158,30 @@ module scl_cbank (
   logic             ld_open_q;
   logic             ld_half_q;
   logic [10:0]      ld_beats_q;
+  logic             load_abandon;
+  logic [1:0]       half_owes;                  // released half with writeback beats not yet sent
+  logic             wb_active_q;
+  logic             wb_half_q;
+  logic             wb_queued_q;                // a second release waits for the running writeback
+  logic             wb_queued_half_q;
+  logic             wb_read_q;
+  logic             wb_read_half_q;
+  logic [1:0]       wb_count_q;
+  logic             wb_head_q;
+  logic [1:0]       wb_fifo_half_q;             // half of each buffered word
 
   assign match_active = half_valid_q[active_q] && half_tag_q[active_q] == tag_row;
-  assign match_other = half_valid_q[!active_q] && half_tag_q[!active_q] == tag_row;
+  // A half that still owes writeback beats cannot go active again, so a stripe never owes more than two.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_owes[h] = (wb_active_q && wb_half_q == 1'(h))
+                  || (wb_queued_q && wb_queued_half_q == 1'(h))
+                  || (wb_read_q && wb_read_half_q == 1'(h))
+                  || (wb_count_q != 2'd0 && wb_fifo_half_q[wb_head_q] == 1'(h))
+                  || (wb_count_q == 2'd2 && wb_fifo_half_q[!wb_head_q] == 1'(h));
+    end
+  end
+  assign match_other = half_valid_q[!active_q] && !half_owes[!active_q] && half_tag_q[!active_q] == tag_row;
   assign new_half = match_active ? active_q : !active_q;
   assign underrun = tag_swap && !match_active && !match_other;
   assign released = tag_swap && swapped_q && !match_active;
@@ -171,6 +192,7 @@ module scl_cbank (
   assign load_start_half = head_data[27];
   assign load_start_ok = take_load_start && !(swapped_q && load_start_half == active_q) && !(tag_swap && new_half == load_start_half);
   assign load_complete = ld_open_q && !head_data[0] && ld_beats_q == {1'b0, cells, 1'b0};
+  assign load_abandon = underrun && new_half == ld_half_q;
 
   assign swap_event = tag_swap;
   assign swap_beat = {EV_SWAP, tag_sof, released, active_q, release_valid, half_tag_q[active_q], tag_row};
@@ -202,7 +224,7 @@ module scl_cbank (
         half_valid_q[load_start_half] <= 1'b0;
         half_tag_q[load_start_half] <= head_data[11:0];
       end
-      if (take_load_end && ld_open_q) begin
+      if (take_load_end && ld_open_q && !load_abandon) begin
         half_valid_q[ld_half_q] <= load_complete;
       end
     end
@@ -224,16 +246,12 @@ module scl_cbank (
   logic [63:0] ld_word_q;
   logic [8:0]  ld_cell_q;
   logic        ld_write;
-  logic        wb_active_q;
-  logic        wb_half_q;
-  logic        wb_queued_q;                     // a second release waits for the running writeback
-  logic        wb_queued_half_q;
 
   assign ld_room = ld_beats_q < {1'b0, cells, 1'b0};
   assign cell_ready = !ld_open_q || !ld_room || !ld_beats_q[0] || !ld_word_valid_q;
   assign load_end_ready = !ld_word_valid_q;
-  assign load_start_ready[0] = !ld_word_valid_q && !(wb_active_q && !wb_half_q) && !(wb_queued_q && !wb_queued_half_q);
-  assign load_start_ready[1] = !ld_word_valid_q && !(wb_active_q && wb_half_q) && !(wb_queued_q && wb_queued_half_q);
+  assign load_start_ready[0] = !ld_word_valid_q && !half_owes[0];
+  assign load_start_ready[1] = !ld_word_valid_q && !half_owes[1];
 
   always_ff @(posedge clk_bank) begin
     if (rst || take_enable) begin
@@ -246,12 +264,12 @@ module scl_cbank (
         ld_open_q <= load_start_ok;
         ld_half_q <= load_start_half;
         ld_beats_q <= '0;
-      end else if (take_load_end || (underrun && new_half == ld_half_q)) begin
+      end else if (take_load_end || load_abandon) begin
         ld_open_q <= 1'b0;
       end else if (take_cell && ld_open_q && ld_beats_q != 11'h7FF) begin
         ld_beats_q <= ld_beats_q + 11'd1;
       end
-      if (take_cell && ld_open_q && ld_room && ld_beats_q[0]) begin
+      if (take_cell && ld_open_q && !load_abandon && ld_room && ld_beats_q[0]) begin
         ld_word_valid_q <= 1'b1;
       end else if (ld_write) begin
         ld_word_valid_q <= 1'b0;
@@ -273,10 +291,7 @@ module scl_cbank (
   logic [8:0]       wb_cell_q;
   logic [10:0]      wb_grant_q;
   logic [1:0][63:0] wb_fifo_q;
-  logic [1:0]       wb_count_q;
-  logic             wb_head_q;
   logic             wb_upper_q;
-  logic             wb_read_q;
   logic             wb_want;
   logic             wb_issue;
   logic [63:0]      read_word;
@@ -310,6 +325,7 @@ module scl_cbank (
       wb_head_q <= 1'b0;
       wb_upper_q <= 1'b0;
       wb_read_q <= 1'b0;
+      wb_read_half_q <= 1'b0;
     end else begin
       if (release_valid && (wb_active_q || wb_queued_q)) begin
         wb_queued_q <= 1'b1;
@@ -334,6 +350,7 @@ module scl_cbank (
       grant_in_q <= take_grant ? head_data[6:0] : 7'd0;
       wb_grant_q <= wb_issue ? grant_sum - 11'd2 : grant_sum;
       wb_read_q <= wb_issue;
+      wb_read_half_q <= wb_half_q;
       wb_count_q <= wb_count_q + {1'b0, wb_read_q} - {1'b0, wb_taken && wb_upper_q};
       if (wb_taken) begin
         wb_upper_q <= !wb_upper_q;
@@ -347,6 +364,7 @@ module scl_cbank (
   always_ff @(posedge clk_bank) begin
     if (wb_read_q) begin
       wb_fifo_q[wb_push_index] <= read_word;
+      wb_fifo_half_q[wb_push_index] <= wb_read_half_q;
     end
   end
 

@@ -93,7 +93,7 @@ module scl_regfile
   logic        commit_sent_q;
   logic        commit_due_q;
   logic [3:0]  commit_done_q;
-  logic [3:0][3:0] frame_starts_q;
+  logic [3:0]  commit_seen_q;        // stripes with a frame start since the request
   logic [31:0] frame_count_q;
 
   logic        decode;
@@ -117,8 +117,6 @@ module scl_regfile
   logic [3:0]  commit_done_event;
   logic [3:0]  underrun_event;
   logic [3:0]  reply_event;
-  logic [3:0][3:0] frame_starts_next;
-  logic        starts_equal;
   logic [31:0] event_beat;
 
   // ACCESS DECODE
@@ -141,13 +139,8 @@ module scl_regfile
       commit_done_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && event_beat[31:28] == EV_COMMIT_DONE;
       underrun_event[s] = up_valid[s] && up_kind[s] == KIND_EVENT && event_beat[31:28] == EV_UNDERRUN;
       reply_event[s] = up_valid[s] && up_kind[s] == KIND_REG;
-      frame_starts_next[s] = frame_starts_q[s] + {3'd0, frame_start_event[s]};
     end
   end
-
-  assign starts_equal = frame_starts_next[0] == frame_starts_next[1]
-                     && frame_starts_next[1] == frame_starts_next[2]
-                     && frame_starts_next[2] == frame_starts_next[3];
 
   // ACCESS SEQUENCE
   always_ff @(posedge clk) begin
@@ -336,8 +329,8 @@ module scl_regfile
   assign seq_enabled = running;
 
   // COMMIT
-  // While video runs, COMMIT goes out right after the frame-start event that leaves the four
-  // frame counts equal, so all four partitions apply it at the same next sof.
+  // While video runs, COMMIT goes out once every stripe has reported a frame start since the request.
+  // Each partition applies it at its next sof, so stripes in step switch on the same frame.
   assign send_commit = commit_due_q && !commit_sent_q && !pctrl_busy && !send_on && !send_off;
 
   always_ff @(posedge clk) begin
@@ -346,6 +339,7 @@ module scl_regfile
       commit_sent_q <= 1'b0;
       commit_due_q <= 1'b0;
       commit_done_q <= 4'd0;
+      commit_seen_q <= 4'd0;
     end else begin
       if (commit_request && !commit_pending_q) begin
         commit_pending_q <= 1'b1;
@@ -362,9 +356,14 @@ module scl_regfile
           commit_done_q <= commit_done_q | commit_done_event;
         end
       end
+      if (!commit_pending_q) begin
+        commit_seen_q <= 4'd0;
+      end else begin
+        commit_seen_q <= commit_seen_q | frame_start_event;
+      end
       if (!commit_pending_q || commit_sent_q || send_commit) begin
         commit_due_q <= 1'b0;
-      end else if (!running || (frame_start_event != 4'd0 && starts_equal)) begin
+      end else if (!running || (commit_seen_q | frame_start_event) == 4'hF) begin
         commit_due_q <= 1'b1;
       end
     end
@@ -394,10 +393,8 @@ module scl_regfile
   // FRAME COUNTS
   always_ff @(posedge clk) begin
     if (rst || seq_start) begin
-      frame_starts_q <= '0;
       frame_count_q <= 32'd0;
     end else begin
-      frame_starts_q <= frame_starts_next;
       if (frame_start_event[0]) begin
         frame_count_q <= frame_count_q + 32'd1;
       end

@@ -95,18 +95,16 @@ module scl_stream_seq
 
   // per-stripe jobs
   job_t              job_head_q [4];    // job being worked on
-  job_t              job_next_q [4];    // job waiting behind it
-  job_t              job_last_q [4];    // job waiting behind that
-  logic [3:0][1:0]   job_count_q;
+  job_t              job_wait_q [4][3]; // jobs waiting behind it, oldest first
+  logic [3:0][2:0]   job_count_q;
   job_state_t        job_state_q [4];
   job_state_t        job_state_d [4];
   job_t              job_head_d [4];
-  job_t              job_next_d [4];
-  job_t              job_last_d [4];
+  job_t              job_wait_d [4][3];
   job_t              seq_head;
-  job_t              queue_head;
-  job_t              queue_next;
-  job_t              queue_last;
+  job_t              queue [4];
+  job_t              kept [4];
+  logic [2:0]        kept_count;
   job_t              w_request_head;
   job_t              r_request_head;
   job_t              swap_job;
@@ -114,7 +112,7 @@ module scl_stream_seq
   job_t              w_head_pick;
   logic [31:0]       event_beat;
   logic [31:0]       queue_beat;
-  logic [3:0][1:0]   job_count_d;
+  logic [3:0][2:0]   job_count_d;
   logic [3:0]        job_pop;
   logic [3:0]        end_fill;
 
@@ -253,7 +251,7 @@ module scl_stream_seq
       end_fill[s] = 1'b0;
       case (job_state_q[s])
         J_IDLE: begin
-          if (job_count_q[s] != 2'd0) begin
+          if (job_count_q[s] != 3'd0) begin
             if (seq_head.do_wb) begin
               job_state_d[s] = J_WB_WAIT;
             end else if (seq_head.do_load && enabled) begin
@@ -312,60 +310,63 @@ module scl_stream_seq
   // would discard. It keeps their writebacks, because the partition sends every beat of a released
   // half before it takes a LOAD_START for it. A load that has sent LOAD_START always runs to its
   // LOAD_END so the partition sees whole frames.
-  // Underruns on close line starts release a half every few cycles, so a waiting job that the
-  // cancelling has emptied is dropped to make room. Three entries then hold both owed writebacks
-  // and the newest load.
+  // A waiting job that the cancelling has emptied is dropped. What is left is at most the job being
+  // worked on, the two writebacks that a stripe can owe, and the newest load, so four entries never
+  // overflow.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      queue_head = job_head_q[s];
-      queue_next = job_next_q[s];
-      queue_last = job_last_q[s];
+      queue[0] = job_head_q[s];
+      for (int i = 1; i < 4; i++) begin
+        queue[i] = job_wait_q[s][i-1];
+      end
       queue_beat = up_data[s];
       swap_job = {swap_half[s], queue_beat[24], queue_beat[23:12], enabled, swap_next_row[s]};
       job_count_d[s] = job_count_q[s];
+
       if (swap_release[s]) begin
-        if (queue_head.half != swap_half[s]) begin
-          queue_head.do_load = 1'b0;
-        end
-        if (queue_next.half != swap_half[s]) begin
-          queue_next.do_load = 1'b0;
-        end
-        if (queue_last.half != swap_half[s]) begin
-          queue_last.do_load = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+          if (queue[i].half != swap_half[s]) begin
+            queue[i].do_load = 1'b0;
+          end
         end
       end
+
       if (job_pop[s]) begin
-        queue_head = queue_next;
-        queue_next = queue_last;
-        job_count_d[s] = job_count_d[s] - 2'd1;
+        for (int i = 0; i < 3; i++) begin
+          queue[i] = queue[i+1];
+        end
+        job_count_d[s] = job_count_d[s] - 3'd1;
       end
+
+      kept = queue;
+      kept_count = (job_count_d[s] != 3'd0) ? 3'd1 : 3'd0;
       if (swap_release[s]) begin
-        if (job_count_d[s] == 2'd3 && !queue_last.do_wb && !queue_last.do_load) begin
-          job_count_d[s] = 2'd2;
+        for (int i = 1; i < 4; i++) begin
+          if (3'(i) < job_count_d[s] && (queue[i].do_wb || queue[i].do_load)) begin
+            kept[kept_count[1:0]] = queue[i];
+            kept_count = kept_count + 3'd1;
+          end
         end
-        if (job_count_d[s] >= 2'd2 && !queue_next.do_wb && !queue_next.do_load) begin
-          queue_next = queue_last;
-          job_count_d[s] = job_count_d[s] - 2'd1;
-        end
-        if (job_count_d[s] == 2'd0) begin
-          queue_head = swap_job;
-        end else if (job_count_d[s] == 2'd1) begin
-          queue_next = swap_job;
+        queue = kept;
+        if (kept_count == 3'd4) begin
+          queue[3] = swap_job;
+          job_count_d[s] = 3'd4;
         end else begin
-          queue_last = swap_job;
-        end
-        if (job_count_d[s] != 2'd3) begin
-          job_count_d[s] = job_count_d[s] + 2'd1;
+          queue[kept_count[1:0]] = swap_job;
+          job_count_d[s] = kept_count + 3'd1;
         end
       end
+
       if (start) begin
-        queue_head = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
-        queue_next = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
-        job_count_d[s] = 2'd2;
+        queue[0] = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
+        queue[1] = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
+        job_count_d[s] = 3'd2;
       end
-      job_head_d[s] = queue_head;
-      job_next_d[s] = queue_next;
-      job_last_d[s] = queue_last;
+
+      job_head_d[s] = queue[0];
+      for (int i = 1; i < 4; i++) begin
+        job_wait_d[s][i-1] = queue[i];
+      end
     end
   end
 
@@ -386,8 +387,9 @@ module scl_stream_seq
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       job_head_q[s] <= job_head_d[s];
-      job_next_q[s] <= job_next_d[s];
-      job_last_q[s] <= job_last_d[s];
+      for (int i = 0; i < 3; i++) begin
+        job_wait_q[s][i] <= job_wait_d[s][i];
+      end
     end
   end
 
@@ -786,7 +788,7 @@ module scl_stream_seq
     idle_now = w_state_q == W_IDLE && r_state_q == R_IDLE && inflight_q == 5'd0 && drain_empty
         && !mul_busy && slot_valid_q == 4'd0 && !cmd_stage_valid_q;
     for (int s = 0; s < 4; s++) begin
-      if (job_state_q[s] != J_IDLE || job_count_q[s] != 2'd0) begin
+      if (job_state_q[s] != J_IDLE || job_count_q[s] != 3'd0) begin
         idle_now = 1'b0;
       end
     end

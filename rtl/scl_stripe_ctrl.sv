@@ -52,7 +52,7 @@ module scl_stripe_ctrl (
 
   import scl_pkg::*;
 
-  localparam int EVENT_DEPTH = 4;
+  localparam int EVENT_DEPTH = 6;
 
   // DISPATCH
   // Beats for the counter bank are taken only while the bank clock runs.
@@ -171,56 +171,77 @@ module scl_stripe_ctrl (
   end
 
   // EVENT QUEUE
-  // Swaps enter first; an underrun and a commit completion wait a cycle without a swap.
-  logic [EVENT_DEPTH-1:0][31:0] event_q;
-  logic [1:0]                   event_write_q;
-  logic [1:0]                   event_read_q;
+  // The queue holds SWAP events only. A swap without a valid release merges into the newest unsent
+  // swap without one, because the later release cancels the load that the earlier one asks for.
+  // At most two valid releases wait (one a half), so no more than five entries are ever used.
+  logic [EVENT_DEPTH-1:0][27:0] event_q;
+  logic [2:0]                   event_write_q;
+  logic [2:0]                   event_read_q;
   logic [2:0]                   event_count_q;
+  logic [2:0]                   event_tail;
+  logic [27:0]                  tail_beat;
+  logic                         tail_open;
+  logic                         merge;
+  logic                         push;
+  logic                         event_pop;
   logic                         underrun_pending_q;
   logic [11:0]                  underrun_row_q;
+  logic                         underrun_sent;
   logic                         done_pending_q;
-  logic                         push;
-  logic [31:0]                  push_beat;
-  logic                         event_pop;
+  logic                         done_sent;
 
-  assign push = (swap_event || underrun_pending_q || done_pending_q) && event_count_q != 3'(EVENT_DEPTH);
-  assign push_beat = swap_event ? swap_beat
-                     : underrun_pending_q ? {EV_UNDERRUN, 16'd0, underrun_row_q}
-                     : {EV_COMMIT_DONE, 28'd0};
+  assign event_tail = event_write_q == 3'd0 ? 3'(EVENT_DEPTH - 1) : event_write_q - 3'd1;
+  assign tail_beat = event_q[event_tail];
+  assign tail_open = event_count_q > 3'(event_pop);
+  assign merge = swap_event && !swap_beat[24] && tail_open && !tail_beat[24];
+  assign push = swap_event && !merge && event_count_q != 3'(EVENT_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       event_write_q <= '0;
       event_read_q <= '0;
       event_count_q <= '0;
+    end else begin
+      if (push) begin
+        event_write_q <= event_write_q == 3'(EVENT_DEPTH - 1) ? 3'd0 : event_write_q + 3'd1;
+      end
+      if (event_pop) begin
+        event_read_q <= event_read_q == 3'(EVENT_DEPTH - 1) ? 3'd0 : event_read_q + 3'd1;
+      end
+      event_count_q <= event_count_q + 3'(push) - 3'(event_pop);
+    end
+  end
+
+  // A merged swap keeps the release that still counts and every frame start.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      event_q[event_write_q] <= swap_beat[27:0];
+    end else if (merge && swap_beat[26]) begin
+      event_q[event_tail] <= {swap_beat[27] || tail_beat[27], swap_beat[26:0]};
+    end else if (merge) begin
+      event_q[event_tail][27] <= swap_beat[27] || tail_beat[27];
+    end
+  end
+
+  // UNDERRUN AND COMMIT DONE
+  // Each is one flag, sent after the queued swaps.
+  always_ff @(posedge clk) begin
+    if (rst) begin
       underrun_pending_q <= 1'b0;
       underrun_row_q <= '0;
       done_pending_q <= 1'b0;
     end else begin
-      if (push) begin
-        event_write_q <= event_write_q + 2'd1;
-      end
-      if (event_pop) begin
-        event_read_q <= event_read_q + 2'd1;
-      end
-      event_count_q <= event_count_q + 3'(push) - 3'(event_pop);
       if (underrun_event) begin
         underrun_pending_q <= 1'b1;
         underrun_row_q <= underrun_row;
-      end else if (push && !swap_event) begin
+      end else if (underrun_sent) begin
         underrun_pending_q <= 1'b0;
       end
       if (commit_done) begin
         done_pending_q <= 1'b1;
-      end else if (push && !swap_event && !underrun_pending_q) begin
+      end else if (done_sent) begin
         done_pending_q <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      event_q[event_write_q] <= push_beat;
     end
   end
 
@@ -228,12 +249,20 @@ module scl_stripe_ctrl (
   // Events first, then register replies, then writeback data.
   always_comb begin
     event_pop = 1'b0;
+    underrun_sent = 1'b0;
+    done_sent = 1'b0;
     wb_taken = 1'b0;
     up_valid = 1'b1;
+    up_kind = KIND_EVENT;
     if (event_count_q != 3'd0) begin
-      up_kind = KIND_EVENT;
-      up_data = event_q[event_read_q];
+      up_data = {EV_SWAP, event_q[event_read_q]};
       event_pop = up_ready;
+    end else if (underrun_pending_q) begin
+      up_data = {EV_UNDERRUN, 16'd0, underrun_row_q};
+      underrun_sent = up_ready;
+    end else if (done_pending_q) begin
+      up_data = {EV_COMMIT_DONE, 28'd0};
+      done_sent = up_ready;
     end else if (reply_valid_q) begin
       up_kind = KIND_REG;
       up_data = reply_q;
