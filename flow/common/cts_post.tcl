@@ -378,8 +378,9 @@ if {[info exists ::env(SCL_LEAF_SLEW_PS)]} {
 # mean of 537 ps and those of u_gate_reg/u_cell's deepest group at 627 ps, so the partition's registers spread
 # over 141 ps against the specification's 100 ps for the whole block. As in the top's tree step, delay buffers go
 # first in front of early root gates, then in front of the driver of every early leaf, until each leaf's mean is
-# within 10 ps of the arrival that 90% of the registers reach. Delay in front of a gate also moves its enable
-# check later, which its enable path can take.
+# within 5 ps of the arrival that 90% of the registers reach. Delay in front of a gate also moves its enable
+# check later, which its enable path can take. With 10 ps, run p18's tree spread 47.5 ps at SS against 45, from
+# a u_ctrl register left 10 ps before the target to the late far registers of u_pixel_in.
 proc cts_rise_arrival {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   set found ""
@@ -569,7 +570,7 @@ for {set pass 0} {$pass < 16} {incr pass} {
         set shifted 1
       }
     }
-    if {!$shifted && $target - [cts_mean_arrival $registers slow] > 10.0} {
+    if {!$shifted && $target - [cts_mean_arrival $registers slow] > 5.0} {
       cts_delay_pin $input $delay_cell
       lappend moved $net
     }
