@@ -190,7 +190,11 @@ module scl_cbank (
   assign pixel_use = tag_swap ? (match_active || match_other) : half_valid_q[active_q];
 
   assign load_start_half = head_data[27];
-  assign load_start_ok = take_load_start && !(swapped_q && load_start_half == active_q) && !(tag_swap && new_half == load_start_half);
+  // A LOAD_START for a half that owes writeback beats belongs to a load that a later release cancelled,
+  // since the top starts a load only after every beat of the half has reached it. Holding it would block
+  // the grants that free the half, so it is refused like one for the active half.
+  assign load_start_ok = take_load_start && !(swapped_q && load_start_half == active_q) && !(tag_swap && new_half == load_start_half)
+                         && !half_owes[load_start_half];
   assign load_complete = ld_open_q && !head_data[0] && ld_beats_q == {1'b0, cells, 1'b0};
   assign load_abandon = underrun && new_half == ld_half_q;
 
@@ -250,8 +254,8 @@ module scl_cbank (
   assign ld_room = ld_beats_q < {1'b0, cells, 1'b0};
   assign cell_ready = !ld_open_q || !ld_room || !ld_beats_q[0] || !ld_word_valid_q;
   assign load_end_ready = !ld_word_valid_q;
-  assign load_start_ready[0] = !ld_word_valid_q && !half_owes[0];
-  assign load_start_ready[1] = !ld_word_valid_q && !half_owes[1];
+  assign load_start_ready[0] = !ld_word_valid_q;
+  assign load_start_ready[1] = !ld_word_valid_q;
 
   always_ff @(posedge clk_bank) begin
     if (rst || take_enable) begin
