@@ -21,9 +21,7 @@ review of the corrected architecture found six more faults, and one more came up
 specification was written. The Murphi models of row streaming and of the counter loop then gave
 eight counterexamples, and the synthesis and layout runs and the RTL itself gave the later
 findings. Every fix is part of *SCL specification* and *SCL ports and
-registers*. The rows describe the RTL as frozen at commit 884737c, with the idle-power changes made after it
-(row 43). Where it does not follow a fix,
-the row says so and the specification lists it under Open points.
+registers*, and the RTL follows each of them.
 
 Each row gives the failing case, its severity, the fix and what covers it. Bench runs are named
 as in the bench's run list (``+test=NAME``). A bench run in the covering column means that the
@@ -88,10 +86,10 @@ uses for its check.
    :header: "No.", "Trace and failing case", "Severity", "Fix and outcome", "Covered by"
    :widths: 5, 37, 8, 32, 18
 
-   25, "A (row streaming, written swap rule). An underrun makes the other half active, and an early sof takes a released half back while its writeback runs. The writeback reads a half that the loop is updating.", serious, "Model: freeze the active half on an underrun, and let a half go active only after it has sent every writeback beat. The RTL keeps the written swap rule. It writes no update into an invalid half, so a writeback that an underrun meets reads its row as released. A half taken back by an early sof while it owes beats is still updated (open point).", "|axi_error| (early sof after an underrun: DRAM row 0 must hold one version)"
-   26, "B (row streaming, written swap rule, events one at a time). Swaps on consecutive lines overflow the partition's event queue.", serious, "Model: merge a new SWAP into an unsent one, and let the sequencer take each event at once. The RTL's sequencer takes events at once, and the partition keeps a four-entry queue without merging (open point).", "|timing| (a sof on every line, one pixel a line)"
+   25, "A (row streaming, written swap rule). An underrun makes the other half active, and an early sof takes a released half back while its writeback runs. The writeback reads a half that the loop is updating.", serious, "A half goes active again only once it has sent every writeback beat that it owes, and otherwise the swap underruns. The loop writes no update into an invalid half, so every writeback holds its row as released (model and RTL).", "|axi_error| (early sof after an underrun: DRAM row 0 must hold one version), ``take_back``, |murphi|"
+   26, "B (row streaming, written swap rule, events one at a time). Swaps on consecutive lines overflow the partition's event queue.", serious, "The queue holds SWAPs only, and a SWAP without a valid release merges into the newest unsent one without one. Six entries, at most five used, UNDERRUN and COMMIT_DONE as one flag each. The sequencer takes each event at once (model and RTL).", "|timing| (a sof on every line, one pixel a line), |murphi| (stream_bounds fills five entries)"
    27, "C (row streaming, load before writeback). A load overwrites a released half before it is written back.", serious, "LOAD_START only after every writeback beat of the half, and the partition holds it until then. The RTL does this.", "|timing| (early sofs with writeback and load in flight)"
-   28, "D (row streaming, no frame assumption). COMMIT arrives after its frame has started in one stripe, so the stripes apply it on different frames.", serious, "Model: COMMIT carries the frame number. The RTL sends COMMIT after the frame-start SWAPs that level the four counts, and each stripe applies it at its own next sof (open point).", "|commit| (one stripe on one-line frames)"
+   28, "D (row streaming, no frame assumption). COMMIT arrives after its frame has started in one stripe, so the stripes apply it on different frames.", serious, "COMMIT goes out once every stripe has reported a frame start after the request, and each stripe applies it at its next sof. Stripes in step switch on the same frame when frames are longer than 15 clk_pix cycles; the model shows stripes a frame apart switching at most one frame apart.", "|commit| (one stripe on one-line frames), ``commit_ahead``, |murphi|"
    29, "E (row streaming, pixel reset clears staging). A pixel reset clears the write staging after an AW was issued, its W beats are never sent, and the fabric deadlocks.", serious, "The write staging keeps its content and pointers until every W beat of each issued AW is sent. The RTL does this.", "|reset_axi| (pixel reset with a staged burst held at AW and at W)"
    30, "F (counter loop, no forwarding from the write queue). At width 32 without blanking, cell 0 is read again one cycle after the line's 32nd pixel and misses its update.", serious, "An update in its slot or held is forwarded to a read in the same cycle. The RTL does this.", "|raster| (32 x 8, rows without blanking)"
    31, "G (counter loop, runt lines update). A short line's update of cell 0 is still being formed when the next line reads cell 0.", serious, "Runt lines update nothing, and the first eight cells' updates are held until col = 31. The RTL does this.", "|timing| (4-pixel line and an immediate line start)"
@@ -152,6 +150,7 @@ Synthesis and layout
    76, "The builder left a register on a tree net that also drove nine leaf buffers; the leaf balance delayed that net's driver for the one early register and took the nine leaves under it about 43 ps late, and the tree step stopped at 66.1 ps of spread against 45 (first record run p16a).", serious, "The registers of a net that also drives tree cells go behind a buffer of their own before the balance (commit f9261f3): 41.7 ps on the same placement (trial p16a-rc and run p16).", "tree step of runs p16a and p16, trial p16a-rc"
    77, "The partition's global route stopped in the setup repair's incremental route with GRT-0183 (heap underflow during 3D maze routing) on the clock root net clknet_0_clk_pix, on twelve threads and again on four (run p16).", serious, "The tree's non-default rules are taken off the clock nets before global route (commit a7eb78b, 192 nets); the route then passed. The root nets are routed at default spacing from then on; their effect on the routed clock is not yet measured.", "global route of run p16"
    78, "The bank clock pins come 21 to 26 ps after the registers' mean at SS, the tree step's macro step delays only early pins, and 24 SRAM inputs fed straight from early registers keep up to -10.2 ps of hold at FF at global route, where setup leaves no room for a hold cell (u_cbank/bank_slot_word[11] at 216.9 ps to bank 1 clocked at 288.4 ps at FF, against a 50 ps hold time; run p16).", serious, "Open. Feeding late bank pins one stage earlier brought them within 9 ps of the mean and SRAM hold to +2.6 ps, but setup to -27.6 ps (trial p16-lf, not adopted). Read pin by pin (trial p16-dg), the eight address pins that miss hold have 43.7 to 91.5 ps of setup at SS: the mend took their BUFx2 hold cells out again under its 40 ps setup guard and never retried them, so the fix belongs in the mend. A cell at the pin costs up to 111.8 ps of setup at SS for 32 ps of hold at FF (trial p16-hc), so the mend now puts a cell that the pin cannot take further back on the hold path, where the short path does not share the long one, and takes a cell out again when it costs its driver's other loads setup (e300970). On p16-dg's global route the eight pins then read +20.8 to +31.5 ps of hold at FF and 36.9 ps or more of setup at SS, worst setup +2.9 ps (trial p16-hb2). Open until a routed run signs off with it (record run p17).", "global route of run p16; trials p16-lf, p16-dg, p16-hc, p16-hb and p16-hb2"
+   83, "With the six-entry event queue the partition's tree step read a clk_pix spread of 47.5 ps at SS against its 45 ps stage limit, from a u_ctrl event-queue register 10 ps before the leaves' target to the far registers of u_pixel_in (run p18, first attempt).", minor, "The leaf balance takes every leaf to within 5 ps of the 90% arrival instead of 10 ps (commit f1fc50a): 42.4 ps on the same placement.", "tree step of run p18"
 
 RTL
 ===
@@ -161,6 +160,10 @@ RTL
    :widths: 5, 37, 8, 32, 18
 
    37, "Video is disabled while a partition sends the writeback of a released half. The ENABLE beat with enable 0 clears the partition's writeback state, the sequencer waits for the rest of the row, and STATUS.BUSY stays 1 until a pixel reset.", serious, "Only an ENABLE beat with enable 1 or a reset drops the writeback state. The released half is written back to its last beat, BUSY clears and video can be enabled again.", "|raster| (disable during a running writeback of a 1920-wide row with W held, then a new enable)"
+   79, "A LOAD_END taken in the clk_pix cycle of the swap that underruns its row (WIDTH 32, LINES 16, R beats of row 2 held until 46 cycles before line 8) set the half valid: the row's first cell used zero counters, the rest loaded ones, and the row was written back without line 8's update of cell 0.", serious, "The underrun that abandons a load also discards a LOAD_END or cell beat taken in its cycle (commit 91e6f96).", "``load_end_underrun``"
+   80, "With two cell rows and a swap every 128 cycles, halves were taken back while they owed writebacks, a third release overwrote the partition's waiting writeback and the top's job list kept a job the partition no longer had: row 1's counters were written at row 0's address on every stripe.", serious, "The take-back rule of row 25, which bounds a stripe at two owed writebacks, and a job list of four entries that drops emptied jobs (commit 91e6f96).", "``take_back``, |murphi|"
+   81, "A commit requested while stripe 1, 2 or 3 ran one frame ahead was never sent while video ran, since the four frame-start counts never came equal; every partition register write was refused.", serious, "COMMIT waits for one frame start of every stripe after the request (row 28, commit 91e6f96).", "``commit_ahead``"
+   82, "The row-streaming model with four swaps deadlocks: after a take-back at a sof, the row start of line 4 releases the same half valid while a cancelled load's LOAD_START for it waits in the down buffer. The partition held that LOAD_START until the half's writeback beats were sent, and the top granted them only after that load's end.", serious, "A LOAD_START for a half that owes is refused with its load like one for the active half, since only a cancelled load can send it (commit 95da6d4). The model passes with six swaps, and fails as before with HOLD_OWED_LOAD=1.", "|murphi| (stream_faults, stream_bounds); no bench run yet"
 
 Runs
 ====
@@ -181,4 +184,7 @@ Runs
    |ports|, "First frame after enable, register traffic with video stopped and between row transfers, read replies meeting writeback beats, writes of all ones to every kind of register address with video stopped."
    |model|, "Cases written by the reference model (basic, sat, wide), checked pixel by pixel and against the DRAM map."
    ``gating``, "Gaps with moving data and flags inside cells and lines, a commit waiting across gaps, long idle with moving AXI inputs then traffic, memory latencies swept, each reset alone while idle, all resets in mid-traffic released in each order, and resets swept across a command crossing into clk_fab."
-   |murphi|, "Murphi models of the row-streaming protocol and of the counter loop, five bounded configurations."
+   ``load_end_underrun``, "A LOAD_END in the cycle of its row's underrun, swept over the fabric's delay of the row's R beats."
+   ``take_back``, "Two cell rows with a swap every 128 cycles and early sofs after row 1's first line: every write burst must carry its own row's counters."
+   ``commit_ahead``, "A commit requested while one stripe runs a frame ahead, for each stripe in turn."
+   |murphi|, "Murphi models of the row-streaming protocol and of the counter loop, six bounded configurations."

@@ -197,7 +197,8 @@ Changing curves or coefficients during video:
 
 #. Write the new values. They go to the shadow copies and do not disturb the running frame.
 #. Set CTRL.COMMIT and wait until it reads 0. All four stripes switch at the same frame start,
-   which is the second frame start after a request made in mid-frame.
+   the second after a request made in mid-frame, provided the frames are longer than the bound
+   in *SCL specification*, Registers, commit and enable.
 #. Do not write partition registers while the commit is pending. Such writes are refused and set
    STATUS.REFUSED.
 
@@ -224,11 +225,13 @@ The fabric port must provide the following.
   to the system's values for a normal, non-exclusive data access to DRAM.
 - A write response only once a later read of the same address returns the written data. The
   block relies on this when it reads a row back after writing it.
-- In-order completion for each direction, since the block uses one ID each way. Reads
-  outstanding are bounded by the read staging FIFO (128 beats, eight bursts of 16).
-- About 2.1 GB/s each way, averaged over a cell row (7.4 us at 8K), with a latency low enough for
-  each stripe's writeback and reload to finish within that row. A fabric that falls behind causes
-  underruns, which the block reports and survives.
+- In-order completion for each direction, since the block uses one ID each way. The block keeps
+  at most 16 bursts outstanding, reads and writes together, and at most eight of them reads,
+  which the read staging FIFO of 128 beats bounds.
+- About 2.1 GB/s each way, averaged over a cell row (7.4 us at 8K), with a latency on reads and
+  write responses no longer than the largest fabric latency without underrun given in *SCL
+  specification*, Bandwidth. A fabric that falls behind causes underruns, which the block reports
+  and survives.
 - Error responses are reported in STATUS and never retried. After a read error the cell row runs
   its four lines with zero counters, and its updates are lost.
 

@@ -200,14 +200,15 @@ beats as follows.
 - LOAD_START to a half that is not active opens a load into it. It sets the half's tag to the
   row, clears valid, sets loading and starts at cell 0. The top sends LOAD_START only while no
   load is open on that port, and only after it has received every writeback beat of that half.
-  A LOAD_START for a half that still owes writeback beats waits at the head of the receive buffer
-  until they are sent.
+  A LOAD_START for the active half, or for a half that still owes writeback beats, opens no load,
+  and the beats of its load are discarded up to its LOAD_END. Such a LOAD_START belongs to a load
+  that a later release cancelled.
 - A cell beat with a load open fills the next 32 bits of the half, cell by cell, low word first.
   Beats past 2N are dropped.
 - LOAD_END with a load open closes it and sets valid when error is 0, exactly 2N cell beats
-  arrived and the load was not abandoned by an underrun.
-- WB_GRANT makes the partition send the next n cell beats of the released half, starting from
-  cell 0 after each swap and no sooner than 32 cycles after it.
+  arrived and no underrun abandoned the load, before the LOAD_END or in its cycle.
+- WB_GRANT makes the partition send the next n cell beats of the half being written back,
+  starting from cell 0 of each writeback and no sooner than 32 cycles after the latest swap.
 - COMMIT and ENABLE act as in *SCL specification*, Registers, commit and enable.
 - A read header makes the partition send one read reply. A write header and its data beat write
   the shadow copy.
@@ -236,7 +237,7 @@ The top registers are reset by rst_pix_n only, since the register file runs on c
    0x018, ROW_STRIDE, [31:8], RW, 0, "Bytes between cell rows. Taken at enable."
    0x01C, STRIPE_STRIDE, [31:8], RW, 0, "Bytes between stripes of one row. Taken at enable."
    0x020, RD_STRIPE, [1:0], RW, 0, "Stripe whose partition registers are read"
-   0x024, FRAME_COUNT, [31:0], RO, 0, "Frames started by stripe 0 since the last enable. Wraps."
+   0x024, FRAME_COUNT, [31:0], RO, 0, "Frame starts of stripe 0 since the last enable, that is every valid sof while video is enabled. Two frame starts whose SWAP events merged count once. Wraps."
    0x028, ID, [31:0], RO, 0x53434C01, "Block identifier"
    0x02C to 0x3FC, reserved, , , 0, "Reads 0, writes ignored"
 
@@ -288,20 +289,22 @@ Where requests meet
    "Partition register write against a commit", "A write acknowledged before the COMMIT request is part of that commit. A write between the request and the last COMMIT_DONE is refused. It is acknowledged and dropped, and STATUS.REFUSED is set."
    "Shadow write while a commit is pending", "Refused as above. Reads are still served and return the shadow."
    "Top register write while a commit is pending", "Accepted as usual."
-   "COMMIT written while video runs, in frame N", "COMMIT goes to the partitions after the next frame-start SWAP that leaves the four stripes' frame-start counts equal, and each partition applies it at its next sof. A request in the middle of frame N applies at the sof of frame N+2."
+   "COMMIT written while video runs, in frame N", "COMMIT goes to the partitions once each stripe has reported a frame start after the request, and each partition applies it at its next sof. A request in the middle of frame N applies at the sof of frame N+2, within the frame-length bound of *SCL specification*, Registers, commit and enable."
    "COMMIT written while one is pending", "No further effect."
    "COMMIT and ENABLE set by one write while disabled", "The commit is sent first, at once, so it is applied before the first frame."
    "Disable while a commit waits for frame starts", "The COMMIT is sent at once and applied on arrival."
+   "Disable while a partition holds a COMMIT for its next sof", "Applied when the partition takes the disable."
+   "COMMIT applied on arrival against pixels in the pipeline", "The partition copies every register group in one cycle, at every stage. A pixel in the pipeline at that moment can use old values in its earlier levels and new ones in its later levels."
    "Write of WIDTH, LINES, BASE or a stride during video", "Stored and read back at once. It takes effect at the next change of ENABLE from 0 to 1."
    "ENABLE set while STATUS.BUSY is 1", "Not supported. Software waits for BUSY to read 0 before enabling again."
-   "Register access against row streaming on one stripe port", "The kinds interleave on the port, and each keeps its order. A register write between cell beats of a load does not move the load's cell pointer, and a read reply may come between writeback beats. Each waits only for the beats queued ahead of it on that port."
+   "Register access against row streaming on one stripe port", "The kinds interleave on the port, and each keeps its order. A register write between cell beats of a load does not move the load's cell pointer. On the up port a read reply waits only for events and goes ahead of writeback beats (see *SCL specification*, Stripe port). On the down port each waits only for the beats queued ahead of it."
    "AXI read after a write of the same row", "The read waits for the B response of the write's last burst. Reads and writes of different rows or stripes are issued in any order."
    "LOAD_START to the active half", "Discarded. No load is then open, so its cell beats and LOAD_END are discarded too."
    "Cell data with no load open", "Discarded."
    "LOAD_END with no load open", "Discarded."
-   "Load beats after an underrun abandoned the load", "Discarded until the next LOAD_START. Late data is not stored as the next row."
-   "SWAP and UNDERRUN events of one swap", "Either order. The top handles them independently."
-   "COMMIT_DONE and the SWAP of the sof that applied it", "Either order."
+   "Load beats in the cycle of the underrun that abandons their load, or after it", "Discarded until the next LOAD_START, LOAD_END included. Late data is not stored as the next row."
+   "SWAP and UNDERRUN events of one swap", "The SWAP comes first. Underruns that wait together are sent as one UNDERRUN with the newest row."
+   "COMMIT_DONE and the SWAP of the sof that applied it", "The SWAP comes first."
    "Disable while a writeback is in progress", "A half released before the disable is still written back to its last beat, and STATUS.BUSY clears after it. The two resident rows are not written back."
    "Reset during a register access", "rst_pix_n: the access waits and completes after the pixel domain leaves reset. rst_reg_n: the access may or may not have been carried out, and it is not acknowledged."
    "Reset during an AXI transfer", "rst_pix_n: the master completes the W beats owed and takes all outstanding R beats and B responses before the crossing is cleared. rst_fab_n: every transfer in flight is dropped on both sides, and loads in flight end with LOAD_END(error). A writeback that has started is granted to its end and its beats are dropped, so the row keeps its older DRAM copy. No STATUS bit records the dropped write or the failed load."

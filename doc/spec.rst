@@ -162,7 +162,9 @@ pixels). Once per cell and line the counter is updated from the value that the c
    c' = min(65535, max(0, c + sum_e - LEAK_e))
 
 A line of a cell row thus adds its stress and removes one leak. The counter saturates at both
-ends. A stressed cell cannot wrap, and an unstressed cell leaks down to zero.
+ends. A stressed cell cannot wrap, and an unstressed cell leaks down to zero. The LEAK of an update
+is the one in force for the pixel that read the cell's counters, so a cell read before the sof that
+applies a commit is updated with the old LEAK even when its update is formed after that sof.
 
 Raster, cells and counter banks
 ===============================
@@ -208,8 +210,7 @@ needed. All pixels of the cell on that line use the counters of that read.
 - A read of a cell whose update is held, or is still queued for its SRAM write, returns that
   update (forwarding).
 - While the active half is invalid (see `Row streaming`_), counter reads return zero without an
-  SRAM read, and no update is written into the half. A writeback of that half that is still
-  running therefore reads its row as it was released.
+  SRAM read, and no update is written into the half.
 
 Together these rules make the counters independent of timing. Once runt lines drop out, two reads
 of one cell are at least 32 valid pixels apart, and forwarding covers any update that has not
@@ -282,12 +283,23 @@ row is r = l/4.
 
 - If the active half holds row r (tag r, valid), it stays active and nothing is released. This
   happens when a sof comes within the first cell row.
-- Otherwise, if the other half holds row r, it becomes active.
-- If neither half holds it, the other half becomes active anyway, marked invalid. This is an
-  underrun. A load still running into that half is abandoned, and its later beats are discarded
-  until the next LOAD_START.
+- Otherwise, if the other half holds row r and owes no writeback beats, it becomes active.
+- In every other case the swap underruns. The other half becomes active anyway, marked invalid,
+  and the loop writes nothing into it. A load still running into that half is abandoned, and a
+  LOAD_END or cell beat taken in the cycle of the swap is discarded with it, as are its later
+  beats until the next LOAD_START. A writeback that the half owes goes on with the cells as
+  released.
 - The half that leaves active is released to streaming. The first swap after enable releases
   nothing, and an underrun at that swap activates half 0.
+
+A half owes writeback beats from its valid release until its last writeback beat has been sent up
+the stripe port. The partition sees it free from the cycle after the port sender takes that beat.
+A writeback therefore holds exactly one version of its row, the one at its release. A LOAD_START
+for a half that owes is refused with its load. It can only belong to a load that a later release
+cancelled, because the top starts a load after it has received every writeback beat of the half,
+and holding it would block the grants that free the half. A half that owes never goes active valid,
+so each half owes at most one writeback and a stripe at most two. The partition keeps one running
+and one waiting.
 
 At each swap the partition sends a SWAP event with the frame-start flag, whether a half was
 released, its index, whether it was valid (wb_valid), its row tag (wb_row), and the new row.
@@ -298,7 +310,7 @@ Writeback and load
 ------------------
 
 The sequencer takes each SWAP event as it arrives into the job list of its stripe (one job
-running and two waiting), and never queues events behind the work that they cause. A SWAP
+worked on and three waiting), and never queues events behind the work that they cause. A SWAP
 waiting behind writeback beats in the top's receive buffer would otherwise hold up the burst that
 the sequencer waits for. For each release it does the following.
 
@@ -306,11 +318,10 @@ the sequencer waits for. For each release it does the following.
    WB_GRANT bursts of up to 64 port beats (one AXI burst of 16 beats). On each grant the partition
    sends the next beats of the released half in cell order from cell 0, two beats a cell. It
    starts reading the half no sooner than 32 cycles after the swap, by which time the updates
-   still in the loop have landed. The partition keeps one writeback running and one waiting.
+   still in the loop have landed. The writebacks of a stripe follow the order of its releases.
 #. The top then loads row (new_row + 1) mod R into the released half, even when wb_valid was 0.
    It sends LOAD_START for that half only after it has received every writeback beat of the
-   half. The partition also holds a LOAD_START for a half that still owes beats until they are
-   sent. No cell is then overwritten before it has been read out. LOAD_START sets the tag, clears
+   half. No cell is then overwritten before it has been read out. LOAD_START sets the tag, clears
    valid, sets loading and resets the cell pointer. The cell beats fill cells in order, and
    LOAD_END sets valid only if it reports no error, exactly 2N beats arrived, and the load is
    still open.
@@ -318,11 +329,11 @@ the sequencer waits for. For each release it does the following.
    response back through the completion FIFO. In normal operation this rule does not wait. It
    binds at small rasters, where (new_row + 1) mod R can equal the row just released.
 
-A swap that makes a half active cancels the loads still aimed at that half, which the partition
-would discard, but keeps its writeback. A waiting job left with neither a writeback nor a load is
-dropped. Underruns on line starts a few cycles apart then cannot push out a writeback that is
-still owed. A load that has sent LOAD_START always runs to its LOAD_END, so the partition never
-sees a load without an end.
+A release cancels the loads aimed at the half that it makes active, which the partition would
+discard, and keeps every writeback. Waiting jobs left with neither a writeback nor a load are
+dropped, and the new job is appended. Four entries thus hold the job worked on, the two writebacks
+that a stripe can owe and the newest load. A load that has sent LOAD_START always runs to its
+LOAD_END, so the partition never sees a load without an end.
 
 At enable, the top sends the ENABLE beat to the four partitions and then loads row 0 into half 0
 and row 1 into half 1 of each stripe. Eight rows of 2 x WIDTH bytes pass the read staging FIFO at
@@ -339,9 +350,10 @@ Special cases
   after enable no half is active yet, and an underrun then activates half 0.
 - **Early sof.** A sof before line LINES restarts the frame at line 0 and swaps to row 0. The
   other half then normally holds the next row of the old frame, so row 0 underruns. If the other
-  half still holds row 0 valid, because its reload has not started, it becomes active again (see
-  `Open points`_). The row that was active is released and written back under its own tag. A sof
-  within the first cell row keeps row 0 active and releases nothing.
+  half still holds row 0 valid, because its reload has not started, it becomes active again once
+  it owes no writeback beats, and otherwise row 0 underruns (see `Swaps`_). The row that was
+  active is released and written back under its own tag. A sof within the first cell row keeps
+  row 0 active and releases nothing.
 - **Late sof (long frame).** Lines at and after LINES are outside the raster until the next sof.
   Row 0 of the next frame is already loaded, since the last row's swap requested it.
 - **Short line.** A line start before col reaches WIDTH ends the line. The partial last cell is
@@ -366,34 +378,13 @@ Protocol models
 
 The row streaming and the counter loop were model-checked in Murphi at the smallest sizes at which
 requests collide. The row-streaming model has two stripes, two rows of two beats and one credit
-each way, and the counter-loop model one partition at width 32 and 8 lines, cycle by cycle. ``make model`` runs five bounded configurations, and the results
-and what the models leave out are recorded in *Protocol models*. Among what is left out: video
-disable, register writes during a commit, widths above 32, partial last cells, and a fabric reset
-that leaves part of a write burst in DRAM. The rules above and in `Counter loop`_ include every
-model rule that the RTL follows. On an underrun the model freezes the active half, while the RTL
-makes the other half active and invalid (see `Swaps`_). The loop writes nothing into an invalid
-half, so a writeback that the underrun meets still reads its row as released. Each counterexample
+each way, and the counter-loop model one partition at width 32 and 8 lines, cycle by cycle.
+``make model`` runs six bounded configurations, and the results and what the models leave out are
+recorded in *Protocol models*. Among what is left out: timing (the 32-cycle wait after a swap),
+video disable, register writes during a commit, widths above 32, partial last cells, and a fabric
+reset that leaves part of a write burst in DRAM. The rules above include every rule of the models,
+and the models follow the RTL's swap, event, job-list and commit rules. Each counterexample
 of the models is a check in a bench run (*SCL design review*, Protocol models).
-
-Open points
------------
-
-The RTL was frozen at commit 884737c. It differs from the model's rules in the points below, and
-none has been settled. Where a run is named, the bench checks that case.
-
-- **Half taken back.** The model lets the other half go active only after it has sent every
-  writeback beat that it owes. In the RTL a valid half that still owes beats goes active again
-  when a swap asks for its row (early sof). The loop then updates cells that the writeback may not
-  have read yet, so the row in DRAM can mix two versions. The model fails this way with the
-  written swap rule. The axi_error run checks for one version at width 32.
-- **Events.** The model merges a new SWAP into an unsent one. The partition keeps a queue of four
-  events instead, and a SWAP that finds it full is lost. This needs four swaps while the up port
-  is blocked. The timing run sends a swap on every line, one pixel a line.
-- **Commit frame.** The model's COMMIT carries the frame number at whose sof it applies. The RTL's
-  COMMIT carries none, and each partition applies it at its next sof after it arrives (see
-  `Registers, commit and enable`_). A stripe whose next sof comes before the COMMIT reaches it
-  applies it one frame later than the others, and the stripes then differ for one frame. The
-  commit run covers frames of very different length.
 
 Stripe port
 ===========
@@ -402,6 +393,15 @@ The stripe port links the top and each partition, 32 bits each way. Down (top to
 carries cell data, partition register accesses and control beats (LOAD_START, LOAD_END, WB_GRANT,
 COMMIT, ENABLE). Up it carries cell data, register read replies and events (SWAP, COMMIT_DONE,
 UNDERRUN). Beats of one direction keep their order.
+
+The partition sends events first, then register read replies, then writeback beats. Its event
+queue has six entries and holds SWAP events only. A SWAP without a valid release (wb_valid 0)
+merges into the newest queued SWAP that is not being sent in that cycle and also has wb_valid 0.
+If the new SWAP releases a half, the entry takes the new SWAP's fields, and otherwise it keeps its
+own. The frame-start flag is the OR of both. The release merged away only asked for a load that
+the later release cancels. At most two valid releases can wait, one for each half, so at most five
+entries are used. UNDERRUN and COMMIT_DONE are one pending flag each, sent after the queued SWAPs,
+and UNDERRUN keeps the newest row. No event that the top needs is lost.
 
 Flow control is by credits. A sender starts with ``PORT_CREDITS`` credits after reset and sends a
 beat only with a credit. The receiver returns a credit as a one-cycle pulse when it frees an entry
@@ -436,23 +436,67 @@ Registers come in two groups.
   four shadows and reads return the shadow of the stripe selected by RD_STRIPE.
 
 Setting CTRL.COMMIT copies the shadows into their active copies. While video is disabled the top
-sends COMMIT at once and each partition applies it on arrival. While video runs the commit must
-reach all four partitions inside one frame.
+sends COMMIT at once, and each partition applies it on arrival, to every group in one cycle (see
+*SCL ports and registers*, Where requests meet). While video runs the steps are these.
 
-#. The top counts frame-start SWAP events for each stripe. After the request it waits for the
-   next frame-start event that leaves the four counts equal, and then sends COMMIT to all four.
-#. Each partition marks its shadow pending and applies it at its next sof, before the sof pixel
-   is processed, so all four switch on the same frame and no frame runs with half a curve. It
-   then sends COMMIT_DONE.
+#. After the request the top waits until each of the four stripes has reported a frame start (a
+   SWAP with the frame-start flag), and then sends COMMIT to all four.
+#. Each partition marks its shadow pending and applies it at its next sof, each group as the sof
+   pixel reaches the stage that uses it, so no frame runs with half a curve. It then sends
+   COMMIT_DONE. The COMMIT_DONE events of all four partitions clear CTRL.COMMIT.
 #. From the request until all four COMMIT_DONE events, a write to partition registers is
    refused. It is acknowledged, dropped and recorded in STATUS. A shadow can therefore not be
    changed between a commit and the sof that applies it.
 
-A commit requested in the middle of frame N is therefore sent after the four frame starts of
-frame N+1 and applies at the sof of frame N+2. The commit run checks this. A commit still waiting
-for frame starts is sent at once when video is disabled. The ENABLE beat
-follows a COMMIT beat on the same port, so a commit requested before enable is applied before the
-first frame.
+All four stripes switch on the same frame when every frame is longer than 15 clk_pix cycles and no
+beat waits ahead of the COMMIT in a partition's receive buffer. With shorter frames a stripe can
+switch one frame later. A commit requested in the middle of frame N is sent once the four stripes
+have reported the frame start of frame N+1, and it applies at the sof of frame N+2. The commit run
+checks this. A commit still waiting for frame starts is sent at once when video is disabled, and
+a partition that holds a COMMIT for its next sof applies it when it takes the disable. The
+ENABLE beat follows a COMMIT beat on the same port, so a commit requested before enable is applied
+before the first frame.
+
+Commit trip
+-----------
+
+The bound on the frame length is the trip of the last frame-start SWAP up and of the COMMIT down.
+We count it from the RTL for stripe 0, whose buses cross three channel stages each way. The sof
+pixel is at vi in cycle 0, and every part runs on clk_pix.
+
+.. csv-table::
+   :header: "Step", "Cycle"
+   :widths: 76, 24
+
+   "sof pixel in the input register (R0)", 1
+   "swap tag (R1), SWAP written into the partition's event queue", 2
+   "SWAP at the head of the queue, taken by the up sender", 3
+   "up sender's register, then three channel stages", 4 to 7
+   "top's receive register, frame start seen by the register file", 8
+   "commit register, COMMIT handed to the control beat slots", 9
+   "control beat slot, COMMIT taken by the down sender", 10
+   "down sender's register, then three channel stages", 11 to 14
+   "partition's receive register", 15
+   "COMMIT at the head of the receive buffer and taken", 16
+   "COMMIT pending, applied to a sof in R0", 17
+
+A sof that is at vi in cycle 16 or later takes the COMMIT, so a frame must be longer than 15
+cycles. The other stripes cross fewer stages and take the COMMIT one or two cycles sooner. In
+normal operation nothing waits on the way. The top takes every up beat in the cycle after it
+arrives, so the up sender never runs out of credits (see `Credit depth`_). Events leave ahead of
+replies and writeback beats, and a SWAP leaves the event queue in the cycle after it enters. The
+COMMIT leaves the top ahead of every beat but a register write's data beat, and no such beat is
+pending when COMMIT is set, because register accesses do not overlap. Beats sent ahead of the
+COMMIT, up to 15, are taken by the partition first. Register and control beats take a cycle each,
+but a load's cell beats, LOAD_START and LOAD_END wait for its bank writes, which stop for 32 cycles
+after each swap (see `Bank slots`_). In normal operation no load runs across a frame start. One
+does when the frame start underruns, and the abandoned load's remaining beats are then discarded
+ahead of the COMMIT, or when a sof within the first cell row keeps row 0 active while the other
+half loads.
+
+A simulation of the RTL of commit 91e6f96 confirms the bound. The four stripes ran in step, each
+frame one line of L valid pixels with a sof and no idle cycle, with 16 commits at different phases
+for each L from 4 to 72. The stripes switched on different frames only for L = 5, 7, 13, 14 and 15.
 
 Clocks, resets and modes
 ========================
@@ -807,7 +851,7 @@ Bandwidth
 ---------
 
 At 8K a frame is 9.17 M clk_pix cycles a stripe. With about 4,500 lines including vertical
-blanking, a line is about 2,040 cycles and a cell row of four lines about 8,100 cycles (7.4 us).
+blanking, a line is about 2,040 cycles and a cell row of four lines 8,160 cycles (7.42 us).
 
 .. csv-table::
    :header: "Item", "Figure"
@@ -819,8 +863,32 @@ blanking, a line is about 2,040 cycles and a cell row of four lines about 8,100 
    "AXI capacity, each way (16 bytes at 800 MHz)", 12.8 GB/s
    "stripe port, each way (4 bytes at 1.1 GHz)", 4.4 GB/s
    "read staging drain, in order over one port at a time", "4.4 GB/s, about twice the read need"
-   "port cycles a row period, each way, four stripes", "3,840 of about 8,100"
-   "worst order (load of a stripe after its own writeback, stripes served in turn)", "about 4,800 cycles plus fabric latency (estimate)"
+   "port cycles a row period, each way, four stripes", "3,840 of 8,160"
+   "AXI bursts in flight, reads and writes together (16-entry completion FIFO)", "16 (4 KB)"
+   "AXI read bursts in flight (read staging FIFO of 128 beats)", "8 (2 KB)"
+   "AXI bursts a row period, four stripes", "60 writeback and 60 load bursts of 256 bytes"
+   "largest fabric latency, derived", "about 720 ns (estimate)"
+   "largest fabric latency without underrun, simulated", "670 ns"
+
+The fabric latency L limits streaming because each burst holds its slot for about L. The
+sequencer serves one writeback and one load at a time, and it loads a stripe's half only after
+that stripe's writeback. The row period after a swap therefore holds these stretches in turn:
+
+- the first writeback alone, 15 bursts paced by the stripe port and its grants at about 72 ns a
+  burst (simulated), 1.08 us
+- three stretches in which one stripe's writeback and the previous stripe's load share the 16
+  slots, 30 bursts each, 3 x 30 / 16 = 5.6 latencies
+- the last load, 15 bursts through the 8 read slots, two latencies and the drain of eight bursts
+  at 64 cycles each (0.46 us)
+
+Each burst holds its slot for L and about 50 ns of beats and crossings (from the simulated
+stretches). The window needs 1.08 us + 0.46 us + 7.6 (L + 50 ns) to fit in 7.42 us, which gives the
+derived figure. The count leaves out the slot waits where one stretch hands over to the next. The
+simulation ran the RTL of commit 91e6f96 with a fixed latency on reads and write responses,
+1,920-pixel lines of 2,040 cycles and 12-line frames with two lines of vertical blanking. It ran
+without underrun at 670 ns, with 12 clk_pix cycles to spare at the tightest swap, and stripe 2
+underran in the first frame at 675 ns. The 16 slots that writebacks and loads share, rather than
+the read staging FIFO alone, set the figure.
 
 Credit depth
 ------------

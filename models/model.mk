@@ -9,12 +9,14 @@ MODEL_CC ?= cc
 # CONFIGURATIONS
 # Each run is one model with some of its constants changed. A run that finds an error, or takes more
 # than MODEL_TIME seconds, fails the target.
-MODEL_RUNS := stream_faults stream_errors stream_stripes stream_commit loop
+MODEL_RUNS := stream_faults stream_errors stream_stripes stream_bounds stream_commit loop
 
 stream_faults_SOURCE := row_stream
-stream_faults_SET := SWAPS=3 SWAPS_OTHER=0 RESETS=1 AXI_ERRORS=0
+stream_faults_SET := SWAPS=4 SWAPS_OTHER=0 RESETS=1 AXI_ERRORS=0
 stream_errors_SOURCE := row_stream
-stream_errors_SET := SWAPS=3 SWAPS_OTHER=0 RESETS=0 AXI_ERRORS=1
+stream_errors_SET := SWAPS=4 SWAPS_OTHER=0 RESETS=0 AXI_ERRORS=1
+stream_bounds_SOURCE := row_stream
+stream_bounds_SET := SWAPS=6 SWAPS_OTHER=0 RESETS=0 AXI_ERRORS=0
 stream_stripes_SOURCE := row_stream
 stream_stripes_SET := SWAPS=2 SWAPS_OTHER=2 RESETS=0 AXI_ERRORS=0
 stream_commit_SOURCE := row_stream

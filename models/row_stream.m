@@ -8,17 +8,15 @@ const
   RFIFO: 2;                 -- read staging room, beats (one burst)
   CMDS: 2;                  -- command FIFO pix to fab
   COMPS: 4;                 -- completion FIFO fab to pix
-  PEVENTS: 3;               -- partition event queue
-  TEVENTS: 2;               -- top event queue per stripe
+  PEVENTS: 5;               -- partition event queue entries in use (the RTL has six)
+  OWED: 2;                  -- writebacks a partition keeps, running and waiting
+  JOBS: 4;                  -- top job list per stripe
   VERSIONS: 2;
-  GARBAGE: VERSIONS;        -- data that is no version of its row
 
 -- FEATURES AND RULE SELECTION
--- WRITTEN_SWAP 1: an underrun makes the non-active half active and invalid, and the loop keeps writing into it.
--- EVENT_COALESCE 0: the sequencer takes the next event only when the work of the last one is done.
--- COMMIT_ASSUME 1: a frame outlasts the trip of its frame-start SWAP to the top and of a COMMIT back.
 -- BREAK_LOAD_FIRST 1: the sequencer may load a released half before writing it back.
 -- BREAK_PIX_CLEAR 1: a pixel reset clears the staging pointers at once.
+-- HOLD_OWED_LOAD 1: a LOAD_START for a half that owes writeback beats is held instead of discarded.
   COMMITS: 0;               -- commit requests and frame counting
   STREAMING: 1;             -- row loads and writebacks
   REG_READS: 0;             -- partition register reads
@@ -26,11 +24,9 @@ const
   SWAPS_OTHER: 4;           -- the same for the other stripes
   RESETS: 1;                -- pixel and fabric resets in one run
   AXI_ERRORS: 1;            -- SLVERR responses
-  WRITTEN_SWAP: 0;
-  EVENT_COALESCE: 1;
-  COMMIT_ASSUME: 1;
   BREAK_LOAD_FIRST: 0;
   BREAK_PIX_CLEAR: 0;
+  HOLD_OWED_LOAD: 0;
 
 type
   stripe_t: 0..STRIPES-1;
@@ -38,8 +34,8 @@ type
   row_t: 0..ROWS-1;
   beat_t: 0..BEATS-1;
   count_t: 0..BEATS+1;
-  data_t: 0..GARBAGE;
-  frame_t: 0..3;
+  data_t: 0..VERSIONS-1;
+  frames_t: 0..SWAPS+SWAPS_OTHER;
 
   down_kind_t: enum { D_ENABLE, D_LOAD_START, D_CELL, D_LOAD_END, D_GRANT, D_COMMIT, D_REG };
   up_kind_t: enum { U_SWAP, U_UNDERRUN, U_COMMIT_DONE, U_CELL, U_REPLY };
@@ -51,18 +47,16 @@ type
     index: beat_t;
     data: data_t;
     failed: boolean;        -- LOAD_END, and the R response of a cell beat
-    frame: frame_t;         -- COMMIT: apply at the start of this frame
   end;
 
   up_t: record
     kind: up_kind_t;
     frame_start: boolean;
     released: boolean;
-    half: half_t;           -- the half that is not active after the swap
+    half: half_t;           -- the released half
     wb_valid: boolean;
     wb_row: row_t;
-    new_row: row_t;
-    frame: frame_t;         -- frames started since enable, modulo 4
+    new_row: row_t;         -- SWAP with a release, and UNDERRUN
     row: row_t;             -- half tag of a cell beat
     index: beat_t;
     data: data_t;
@@ -83,42 +77,48 @@ type
     tag: row_t;
     count: count_t;         -- beats stored by the open load
     dirty: boolean;         -- released valid and not every beat sent
+    released: data_t;       -- version at the valid release
     data: array [beat_t] of data_t;
   end;
 
   partition_t: record
     enabled: boolean;
     sof_seen: boolean;
-    has_active: boolean;
+    swapped: boolean;       -- a swap since enable
     active: half_t;
     row: row_t;
-    frozen: boolean;
     lines_done: boolean;
-    frame: frame_t;
     halves: array [half_t] of half_state_t;
     load_open: boolean;
     load_half: half_t;
-    wb_half: half_t;
+    owed: array [0..OWED-1] of half_t;  -- running writeback first
+    owed_count: 0..OWED;
     wb_sent: count_t;
-    wb_grant: 0..2*BEATS;
+    wb_grant: 0..BEATS;
     events: array [0..PEVENTS-1] of up_t;
     event_count: 0..PEVENTS;
+    underrun_pending: boolean;
+    underrun_row: row_t;
+    done_pending: boolean;
     reply_owed: boolean;
     commit_pending: boolean;
-    commit_frame: frame_t;
+  end;
+
+  job_t: record
+    half: half_t;
+    do_wb: boolean;
+    wb_row: row_t;
+    do_load: boolean;
+    load_row: row_t;
   end;
 
   phase_t: enum { IDLE, WB, WB_CMD, LOAD };
 
   sequencer_t: record
-    want: array [half_t] of row_t;     -- undefined: nothing to load
-    have: array [half_t] of row_t;     -- undefined: unknown content
-    wb_owed: boolean;
-    owed_row: row_t;
-    wb_row: row_t;
-    events: array [0..TEVENTS-1] of up_t;
-    event_count: 0..TEVENTS;
+    jobs: array [0..JOBS-1] of job_t;   -- head is the job worked on
+    job_count: 0..JOBS;
     phase: phase_t;
+    wb_row: row_t;
     granted: boolean;
     received: count_t;
     drop: boolean;
@@ -129,8 +129,7 @@ type
     forwarded: count_t;
     load_error: boolean;
     failed: boolean;
-    frame: frame_t;
-    sof_seen: boolean;
+    commit_seen: boolean;               -- frame start since the request
     commit_done: boolean;
   end;
 
@@ -197,9 +196,11 @@ var
   -- ghosts
   latest: array [stripe_t] of array [row_t] of data_t;
   known: array [stripe_t] of array [row_t] of boolean;
-  started: array [stripe_t] of 0..SWAPS+SWAPS_OTHER;
-  applied: array [stripe_t] of 0..SWAPS+SWAPS_OTHER;
+  started: array [stripe_t] of frames_t;
+  applied: array [stripe_t] of frames_t;
   applied_valid: array [stripe_t] of boolean;
+  waited: array [stripe_t] of 0..3;    -- sofs since the request without the commit
+  in_step: boolean;                    -- every sof so far came in all stripes at once
 
 -- QUEUES
 procedure push_down(s: stripe_t; m: down_t);
@@ -293,15 +294,26 @@ begin
   undefine part[s].events[part[s].event_count];
 end;
 
-procedure pop_top_event(s: stripe_t);
+procedure pop_owed(s: stripe_t);
 begin
-  for i: 0..TEVENTS-1 do
-    if i + 1 < seq[s].event_count then
-      seq[s].events[i] := seq[s].events[i+1];
+  for i: 0..OWED-1 do
+    if i + 1 < part[s].owed_count then
+      part[s].owed[i] := part[s].owed[i+1];
     endif;
   endfor;
-  seq[s].event_count := seq[s].event_count - 1;
-  undefine seq[s].events[seq[s].event_count];
+  part[s].owed_count := part[s].owed_count - 1;
+  undefine part[s].owed[part[s].owed_count];
+end;
+
+procedure pop_job(s: stripe_t);
+begin
+  for i: 0..JOBS-1 do
+    if i + 1 < seq[s].job_count then
+      seq[s].jobs[i] := seq[s].jobs[i+1];
+    endif;
+  endfor;
+  seq[s].job_count := seq[s].job_count - 1;
+  undefine seq[s].jobs[seq[s].job_count];
 end;
 
 -- RESET STATES
@@ -310,19 +322,21 @@ begin
   undefine part[s];
   part[s].enabled := false;
   part[s].sof_seen := false;
-  part[s].has_active := false;
-  part[s].frozen := false;
+  part[s].swapped := false;
+  part[s].active := 1;
   part[s].lines_done := false;
-  part[s].frame := 0;
   for h: half_t do
     part[s].halves[h].valid := false;
     part[s].halves[h].dirty := false;
     part[s].halves[h].count := 0;
   endfor;
   part[s].load_open := false;
+  part[s].owed_count := 0;
   part[s].wb_sent := 0;
   part[s].wb_grant := 0;
   part[s].event_count := 0;
+  part[s].underrun_pending := false;
+  part[s].done_pending := false;
   part[s].reply_owed := false;
   part[s].commit_pending := false;
 end;
@@ -330,11 +344,9 @@ end;
 procedure clear_sequencer(s: stripe_t);
 begin
   undefine seq[s];
-  seq[s].wb_owed := false;
-  seq[s].event_count := 0;
+  seq[s].job_count := 0;
   seq[s].phase := IDLE;
-  seq[s].frame := 0;
-  seq[s].sof_seen := false;
+  seq[s].commit_seen := false;
   seq[s].commit_done := false;
 end;
 
@@ -348,14 +360,21 @@ begin
   undefine seq[s].forwarded;
   undefine seq[s].load_error;
   undefine seq[s].failed;
+  if !seq[s].jobs[0].do_wb then
+    pop_job(s);
+  endif;
 end;
 
 procedure end_wb_phase(s: stripe_t);
 begin
   seq[s].phase := IDLE;
+  undefine seq[s].wb_row;
   undefine seq[s].granted;
   undefine seq[s].received;
   undefine seq[s].drop;
+  if !seq[s].jobs[0].do_load then
+    pop_job(s);
+  endif;
 end;
 
 procedure clear_staging();
@@ -383,6 +402,15 @@ begin
       known[s][r] := false;
       undefine latest[s][r];
     endfor;
+  endfor;
+end;
+
+procedure clear_commit_ghosts();
+begin
+  for s: stripe_t do
+    applied_valid[s] := false;
+    undefine applied[s];
+    waited[s] := 0;
   endfor;
 end;
 
@@ -414,184 +442,178 @@ begin
   endif;
 end;
 
-procedure send_event(s: stripe_t; e: up_t);
+-- A SWAP without a valid release merges into the newest queued one without, keeping every frame start.
+procedure queue_swap(s: stripe_t; e: up_t);
 var
-  merged: boolean;
+  tail: 0..PEVENTS-1;
+  frame_start: boolean;
 begin
-  merged := false;
-  if EVENT_COALESCE = 1 then
-    for i: 0..PEVENTS-1 do
-      if !merged & i < part[s].event_count then
-        if part[s].events[i].kind = e.kind & e.kind = U_UNDERRUN then
-          merged := true;
-        elsif part[s].events[i].kind = e.kind & e.kind = U_SWAP then
-          -- one unsent SWAP absorbs the next; only one of them may release a half
-          assert !(part[s].events[i].released & e.released) "two releases in one merged SWAP";
-          if e.released then
-            part[s].events[i].released := true;
-            part[s].events[i].wb_valid := e.wb_valid;
-            part[s].events[i].wb_row := e.wb_row;
-          endif;
-          part[s].events[i].frame_start := part[s].events[i].frame_start | e.frame_start;
-          part[s].events[i].frame := e.frame;
-          part[s].events[i].half := e.half;
-          part[s].events[i].new_row := e.new_row;
-          merged := true;
-        endif;
+  if !e.wb_valid & part[s].event_count > 0 then
+    tail := part[s].event_count - 1;
+    if !part[s].events[tail].wb_valid then
+      frame_start := part[s].events[tail].frame_start | e.frame_start;
+      if e.released then
+        part[s].events[tail] := e;
       endif;
-    endfor;
+      part[s].events[tail].frame_start := frame_start;
+      return;
+    endif;
   endif;
-  if !merged then
-    assert part[s].event_count < PEVENTS "partition event queue overflows";
-    part[s].events[part[s].event_count] := e;
-    part[s].event_count := part[s].event_count + 1;
-  endif;
+  assert part[s].event_count < PEVENTS "partition event queue needs a sixth entry";
+  part[s].events[part[s].event_count] := e;
+  part[s].event_count := part[s].event_count + 1;
 end;
 
 procedure release(s: stripe_t; h: half_t; var e: up_t);
 begin
   e.released := true;
+  e.half := h;
   e.wb_valid := part[s].halves[h].valid;
   if part[s].halves[h].valid then
+    assert uniform(s, h) "released half holds cells of different versions";
+    assert part[s].owed_count < OWED "partition owes a third writeback";
     e.wb_row := part[s].halves[h].tag;
     part[s].halves[h].dirty := true;
-    part[s].wb_half := h;
-    part[s].wb_sent := 0;
+    part[s].halves[h].released := part[s].halves[h].data[0];
+    part[s].owed[part[s].owed_count] := h;
+    part[s].owed_count := part[s].owed_count + 1;
   endif;
 end;
 
 procedure swap(s: stripe_t; r: row_t; frame_start: boolean);
 var
   e: up_t;
-  found: boolean;
-  next: half_t;
-  underrun: boolean;
+  other: half_t;
 begin
   undefine e;
   e.kind := U_SWAP;
   e.frame_start := frame_start;
   e.released := false;
   e.wb_valid := false;
-  e.new_row := r;
-  e.frame := part[s].frame;
-  underrun := false;
+  other := 1 - part[s].active;
 
-  -- the active half keeps a row it already holds
-  if part[s].has_active
-     & part[s].halves[part[s].active].valid
-     & part[s].halves[part[s].active].tag = r
-     & !(part[s].load_open & part[s].load_half = part[s].active) then
-    part[s].frozen := false;
+  if part[s].halves[part[s].active].valid & part[s].halves[part[s].active].tag = r then
+    -- the active half keeps a row it already holds
     check_active(s);
   else
-    found := false;
-    for h: half_t do
-      if !found
-         & !(part[s].has_active & part[s].active = h)
-         & part[s].halves[h].valid
-         & part[s].halves[h].tag = r
-         & !(part[s].load_open & part[s].load_half = h)
-         & (WRITTEN_SWAP = 1 | !part[s].halves[h].dirty) then
-        found := true;
-        next := h;
-      endif;
-    endfor;
-
-    if found then
-      if part[s].has_active then
-        release(s, part[s].active, e);
-      endif;
-      part[s].has_active := true;
-      part[s].active := next;
-      part[s].frozen := false;
+    if part[s].swapped then
+      release(s, part[s].active, e);
+      e.new_row := r;
+    endif;
+    part[s].active := other;
+    -- a half that owes writeback beats is not taken back, so its writeback holds one version
+    if part[s].halves[other].valid & !part[s].halves[other].dirty & part[s].halves[other].tag = r then
       check_active(s);
-    elsif WRITTEN_SWAP = 1 then
-      -- the non-active half goes active and invalid, and its load is abandoned
-      underrun := true;
-      if part[s].has_active then
-        next := 1 - part[s].active;
-        release(s, part[s].active, e);
-      else
-        next := 0;
-      endif;
-      part[s].has_active := true;
-      part[s].active := next;
-      part[s].halves[next].valid := false;
-      if part[s].load_open & part[s].load_half = next then
-        part[s].load_open := false;
-      endif;
     else
-      -- the active half stays, frozen: zero counters and no update
-      underrun := true;
-      part[s].frozen := true;
+      part[s].halves[other].valid := false;
+      if !part[s].halves[other].dirty then
+        undefine part[s].halves[other].tag;
+        undefine part[s].halves[other].data;
+      endif;
+      if part[s].load_open & part[s].load_half = other then
+        part[s].load_open := false;
+        undefine part[s].load_half;
+      endif;
+      part[s].underrun_pending := true;
+      part[s].underrun_row := r;
     endif;
   endif;
 
+  part[s].swapped := true;
   part[s].row := r;
   part[s].lines_done := false;
-  if part[s].has_active then
-    e.half := 1 - part[s].active;
-  else
-    e.half := 1;
-  endif;
-  send_event(s, e);
+  queue_swap(s, e);
+end;
 
-  if underrun then
-    undefine e;
-    e.kind := U_UNDERRUN;
-    e.new_row := r;
-    send_event(s, e);
+procedure start_frame(s: stripe_t);
+var
+  other: stripe_t;
+begin
+  other := 1 - s;
+  if COMMITS = 1 then
+    started[s] := started[s] + 1;
   endif;
+  part[s].sof_seen := true;
+  if part[s].commit_pending then
+    part[s].commit_pending := false;
+    applied[s] := started[s];
+    applied_valid[s] := true;
+    if applied_valid[other] then
+      assert applied[s] <= applied[other] + 1 & applied[other] <= applied[s] + 1
+        "commit applied two frames apart";
+      assert !in_step | applied[s] = applied[other] "stripes in step apply a commit on different frames";
+    endif;
+    assert !part[s].done_pending "second COMMIT_DONE before the first is sent";
+    part[s].done_pending := true;
+  elsif commit_request & !applied_valid[s] then
+    assert waited[s] < 3 "commit not applied by the fourth sof after the request";
+    waited[s] := waited[s] + 1;
+  endif;
+  swap(s, 0, true);
 end;
 
 -- SEQUENCER
-function load_wanted(s: stripe_t; h: half_t): boolean;
+function write_pending(s: stripe_t; r: row_t): boolean;
 begin
-  return !isundefined(seq[s].want[h])
-         & (isundefined(seq[s].have[h]) | seq[s].have[h] != seq[s].want[h]);
+  return writes_out[s][r] > 0;
+end;
+
+function stripe_writes_pending(s: stripe_t): boolean;
+begin
+  for r: row_t do
+    if writes_out[s][r] > 0 then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 function sequencer_busy(s: stripe_t): boolean;
 begin
-  return seq[s].phase != IDLE | seq[s].wb_owed | load_wanted(s, 0) | load_wanted(s, 1);
+  return seq[s].phase != IDLE | seq[s].job_count > 0;
 end;
 
-procedure take_event(s: stripe_t);
+-- A release cancels the loads aimed at the half it makes active and drops waiting jobs left empty.
+procedure add_job(s: stripe_t; e: up_t);
 var
-  e: up_t;
+  kept: 0..JOBS;
 begin
-  e := seq[s].events[0];
-  pop_top_event(s);
-  switch e.kind
-  case U_SWAP:
-    if e.frame_start then
-      seq[s].sof_seen := true;
+  for i: 0..JOBS-1 do
+    if i < seq[s].job_count then
+      if seq[s].jobs[i].half != e.half & seq[s].jobs[i].do_load then
+        seq[s].jobs[i].do_load := false;
+        undefine seq[s].jobs[i].load_row;
+      endif;
     endif;
-    seq[s].frame := e.frame;
-    if e.released & e.wb_valid then
-      assert !seq[s].wb_owed "second writeback owed before the first is done";
-      seq[s].wb_owed := true;
-      seq[s].owed_row := e.wb_row;
-    endif;
-    if e.released then
-      undefine seq[s].have[e.half];
-    endif;
-    if STREAMING = 1 then
-      seq[s].want[e.half] := (e.new_row + 1) % ROWS;
-    endif;
-    undefine seq[s].want[1 - e.half];
-  case U_UNDERRUN:
-  case U_COMMIT_DONE:
-    seq[s].commit_done := true;
-  else
-    error "unexpected event kind";
-  endswitch;
-end;
+  endfor;
 
--- AXI
-function write_pending(s: stripe_t; r: row_t): boolean;
-begin
-  return writes_out[s][r] > 0;
+  kept := (seq[s].job_count > 0 ? 1 : 0);
+  for i: 1..JOBS-1 do
+    if i < seq[s].job_count then
+      if seq[s].jobs[i].do_wb | seq[s].jobs[i].do_load then
+        seq[s].jobs[kept] := seq[s].jobs[i];
+        kept := kept + 1;
+      endif;
+    endif;
+  endfor;
+  for i: 0..JOBS-1 do
+    if i >= kept then
+      undefine seq[s].jobs[i];
+    endif;
+  endfor;
+  seq[s].job_count := kept;
+
+  assert seq[s].job_count < JOBS "top job list needs a fifth entry";
+  seq[s].jobs[kept].half := e.half;
+  seq[s].jobs[kept].do_wb := e.wb_valid;
+  if e.wb_valid then
+    seq[s].jobs[kept].wb_row := e.wb_row;
+  endif;
+  seq[s].jobs[kept].do_load := STREAMING = 1;
+  if STREAMING = 1 then
+    seq[s].jobs[kept].load_row := (e.new_row + 1) % ROWS;
+  endif;
+  seq[s].job_count := kept + 1;
 end;
 
 -- START
@@ -611,10 +633,10 @@ begin
       latest[s][r] := 0;
       known[s][r] := true;
     endfor;
-    undefine applied[s];
-    applied_valid[s] := false;
     started[s] := 0;
   endfor;
+  clear_commit_ghosts();
+  in_step := true;
   top_enabled := false;
   read_pending := false;
   commit_request := false;
@@ -654,14 +676,17 @@ begin
     undefine m;
     m.kind := D_ENABLE;
     push_down(s, m);
-    undefine seq[s].have;
-    undefine seq[s].want;
     if STREAMING = 1 then
-      seq[s].want[0] := 0;
-      seq[s].want[1] := 1 % ROWS;
+      seq[s].jobs[0].half := 0;
+      seq[s].jobs[0].do_wb := false;
+      seq[s].jobs[0].do_load := true;
+      seq[s].jobs[0].load_row := 0;
+      seq[s].jobs[1].half := 1;
+      seq[s].jobs[1].do_wb := false;
+      seq[s].jobs[1].do_load := true;
+      seq[s].jobs[1].load_row := 1 % ROWS;
+      seq[s].job_count := 2;
     endif;
-    seq[s].frame := 0;
-    seq[s].sof_seen := false;
   endfor;
 end;
 
@@ -686,24 +711,25 @@ begin
   commit_request := true;
   commit_sent := false;
   for s: stripe_t do
+    seq[s].commit_seen := false;
     seq[s].commit_done := false;
-    applied_valid[s] := false;
-    undefine applied[s];
   endfor;
+  clear_commit_ghosts();
+end;
+
+function commit_due(): boolean;
+begin
+  return commit_request & !commit_sent & seq[0].commit_seen & seq[1].commit_seen;
 end;
 
 rule "top sends COMMIT"
-  top_enabled & commit_request & !commit_sent
-  & seq[0].sof_seen & seq[1].sof_seen
-  & seq[0].frame = seq[1].frame
-  & down[0].n < CREDITS & down[1].n < CREDITS
+  commit_due() & down[0].n < CREDITS & down[1].n < CREDITS
 ==>
 var
   m: down_t;
 begin
   undefine m;
   m.kind := D_COMMIT;
-  m.frame := (seq[0].frame + 2) % 4;
   for s: stripe_t do
     push_down(s, m);
   endfor;
@@ -714,13 +740,16 @@ rule "commit completes"
   commit_request & commit_sent & seq[0].commit_done & seq[1].commit_done
 ==>
 begin
+  for s: stripe_t do
+    assert applied_valid[s] "commit done in a stripe that did not apply it";
+  endfor;
   commit_request := false;
   commit_sent := false;
   for s: stripe_t do
+    seq[s].commit_seen := false;
     seq[s].commit_done := false;
-    applied_valid[s] := false;
-    undefine applied[s];
   endfor;
+  clear_commit_ghosts();
 end;
 
 -- VIDEO
@@ -740,7 +769,7 @@ function frame_start_in_flight(s: stripe_t): boolean;
 begin
   for i: 0..PEVENTS-1 do
     if i < part[s].event_count then
-      if part[s].events[i].kind = U_SWAP & part[s].events[i].frame_start then
+      if part[s].events[i].frame_start then
         return true;
       endif;
     endif;
@@ -755,16 +784,18 @@ begin
   return false;
 end;
 
+-- A frame outlasts the trip of its frame-start SWAP to the top and of the COMMIT back.
+function long_frame(s: stripe_t): boolean;
+begin
+  return COMMITS = 0 | (!commit_in_flight(s) & !frame_start_in_flight(s) & !commit_due());
+end;
+
 ruleset s: stripe_t do
   rule "sof"
-    part[s].enabled
+    part[s].enabled & long_frame(s) & swaps_left[s] > 0
     & ((COMMITS = 1 & s = 0) -> frame_lead <= 0)
     & ((COMMITS = 1 & s = 1) -> frame_lead >= 0)
-    & ((COMMITS = 1 & COMMIT_ASSUME = 1) -> !commit_in_flight(s) & !frame_start_in_flight(s))
-    & swaps_left[s] > 0
   ==>
-  var
-    e: up_t;
   begin
     swaps_left[s] := swaps_left[s] - 1;
     if COMMITS = 0 then
@@ -773,24 +804,8 @@ ruleset s: stripe_t do
     else
       frame_lead := frame_lead - 1;
     endif;
-    if COMMITS = 1 then
-      part[s].frame := (part[s].frame + 1) % 4;
-      started[s] := started[s] + 1;
-    endif;
-    part[s].sof_seen := true;
-    if part[s].commit_pending & part[s].frame = part[s].commit_frame then
-      part[s].commit_pending := false;
-      undefine part[s].commit_frame;
-      applied[s] := started[s];
-      applied_valid[s] := true;
-      if applied_valid[1 - s] then
-        assert applied[0] = applied[1] "commit applied on different frames";
-      endif;
-      undefine e;
-      e.kind := U_COMMIT_DONE;
-      send_event(s, e);
-    endif;
-    swap(s, 0, true);
+    in_step := false;
+    start_frame(s);
   end;
 
   rule "row start"
@@ -803,7 +818,8 @@ ruleset s: stripe_t do
   end;
 
   rule "lines of the active row update the counters"
-    part[s].enabled & part[s].sof_seen & part[s].has_active & !part[s].lines_done & !part[s].frozen
+    part[s].enabled & part[s].sof_seen & part[s].swapped & !part[s].lines_done
+    & part[s].halves[part[s].active].valid
   ==>
   var
     h: half_t;
@@ -811,30 +827,36 @@ ruleset s: stripe_t do
   begin
     h := part[s].active;
     part[s].lines_done := true;
-    if part[s].halves[h].valid then
-      assert uniform(s, h) "active half holds cells of different versions";
-      v := (part[s].halves[h].data[0] + 1) % VERSIONS;
-      for b: beat_t do
-        part[s].halves[h].data[b] := v;
-      endfor;
-      latest[s][part[s].halves[h].tag] := v;
-    elsif WRITTEN_SWAP = 1 then
-      for b: beat_t do
-        part[s].halves[h].data[b] := GARBAGE;
-      endfor;
-    endif;
+    assert uniform(s, h) "active half holds cells of different versions";
+    v := (part[s].halves[h].data[0] + 1) % VERSIONS;
+    for b: beat_t do
+      part[s].halves[h].data[b] := v;
+    endfor;
+    latest[s][part[s].halves[h].tag] := v;
   end;
 endruleset;
 
+rule "sof in every stripe"
+  COMMITS = 1 & frame_lead = 0 & swaps_left[0] > 0 & swaps_left[1] > 0
+  & part[0].enabled & part[1].enabled & long_frame(0) & long_frame(1)
+==>
+begin
+  for s: stripe_t do
+    swaps_left[s] := swaps_left[s] - 1;
+    start_frame(s);
+  endfor;
+end;
+
 -- PARTITION PORT
 ruleset s: stripe_t do
+  -- With HOLD_OWED_LOAD, a LOAD_START waits at the head of the receive buffer while its half owes writeback beats.
   rule "partition takes a down beat"
     down[s].n > 0
+    & !(HOLD_OWED_LOAD = 1 & down[s].q[0].kind = D_LOAD_START & part[s].halves[down[s].q[0].half].dirty)
   ==>
   var
     m: down_t;
     h: half_t;
-    e: up_t;
   begin
     m := down[s].q[0];
     pop_down(s);
@@ -845,12 +867,11 @@ ruleset s: stripe_t do
 
     case D_LOAD_START:
       assert part[s].enabled "LOAD_START while disabled";
-      if part[s].has_active & part[s].active = m.half then
+      if part[s].swapped & part[s].active = m.half | part[s].halves[m.half].dirty then
         -- the sequencer acted on a SWAP older than the last swap
         part[s].load_open := false;
         undefine part[s].load_half;
       else
-        assert !part[s].halves[m.half].dirty "load over a half not yet written back";
         part[s].load_open := true;
         part[s].load_half := m.half;
         part[s].halves[m.half].valid := false;
@@ -887,16 +908,12 @@ ruleset s: stripe_t do
 
     case D_GRANT:
       assert part[s].enabled "WB_GRANT while disabled";
-      assert !isundefined(part[s].wb_half) "WB_GRANT with no writeback owed";
-      assert part[s].halves[part[s].wb_half].dirty & part[s].wb_grant = 0 "WB_GRANT with no writeback owed";
+      assert part[s].owed_count > 0 & part[s].wb_grant = 0 "WB_GRANT with no writeback owed";
       part[s].wb_grant := BEATS;
 
     case D_COMMIT:
       assert !part[s].commit_pending "second COMMIT before the first is applied";
-      assert (m.frame + 4 - part[s].frame) % 4 = 1 | (m.frame + 4 - part[s].frame) % 4 = 2
-        "COMMIT arrives after its frame has started";
       part[s].commit_pending := true;
-      part[s].commit_frame := m.frame;
 
     case D_REG:
       assert !part[s].reply_owed "second register read before the reply";
@@ -907,7 +924,8 @@ ruleset s: stripe_t do
     endswitch;
   end;
 
-  rule "partition sends an event"
+  -- UP PORT, IN PRIORITY ORDER
+  rule "partition sends a SWAP"
     part[s].event_count > 0 & up[s].n < CREDITS
   ==>
   begin
@@ -915,8 +933,35 @@ ruleset s: stripe_t do
     pop_part_event(s);
   end;
 
+  rule "partition sends UNDERRUN"
+    part[s].event_count = 0 & part[s].underrun_pending & up[s].n < CREDITS
+  ==>
+  var
+    m: up_t;
+  begin
+    undefine m;
+    m.kind := U_UNDERRUN;
+    m.new_row := part[s].underrun_row;
+    push_up(s, m);
+    part[s].underrun_pending := false;
+    undefine part[s].underrun_row;
+  end;
+
+  rule "partition sends COMMIT_DONE"
+    part[s].event_count = 0 & !part[s].underrun_pending & part[s].done_pending & up[s].n < CREDITS
+  ==>
+  var
+    m: up_t;
+  begin
+    undefine m;
+    m.kind := U_COMMIT_DONE;
+    push_up(s, m);
+    part[s].done_pending := false;
+  end;
+
   rule "partition sends a register reply"
-    part[s].reply_owed & up[s].n < CREDITS
+    part[s].event_count = 0 & !part[s].underrun_pending & !part[s].done_pending
+    & part[s].reply_owed & up[s].n < CREDITS
   ==>
   var
     m: up_t;
@@ -928,17 +973,18 @@ ruleset s: stripe_t do
   end;
 
   rule "partition sends a writeback beat"
-    part[s].wb_grant > 0 & up[s].n < CREDITS
+    part[s].event_count = 0 & !part[s].underrun_pending & !part[s].done_pending & !part[s].reply_owed
+    & part[s].wb_grant > 0 & up[s].n < CREDITS
   ==>
   var
     m: up_t;
     h: half_t;
   begin
-    h := part[s].wb_half;
+    h := part[s].owed[0];
     assert part[s].halves[h].dirty "writeback of a half that is not owed";
-    assert !(part[s].has_active & part[s].active = h & !part[s].frozen & part[s].halves[h].valid)
-      "writeback reads a half that the loop is updating";
-    assert part[s].halves[h].data[part[s].wb_sent] != GARBAGE "writeback reads cells of another row";
+    assert !(part[s].active = h & part[s].halves[h].valid) "writeback reads a half that the loop is updating";
+    assert part[s].halves[h].data[part[s].wb_sent] = part[s].halves[h].released
+      "writeback beat is not the version released";
     undefine m;
     m.kind := U_CELL;
     m.row := part[s].halves[h].tag;
@@ -949,6 +995,9 @@ ruleset s: stripe_t do
     part[s].wb_sent := part[s].wb_sent + 1;
     if part[s].wb_sent = BEATS then
       part[s].halves[h].dirty := false;
+      undefine part[s].halves[h].released;
+      part[s].wb_sent := 0;
+      pop_owed(s);
     endif;
   end;
 endruleset;
@@ -957,8 +1006,6 @@ endruleset;
 ruleset s: stripe_t do
   rule "top takes an up beat"
     up[s].n > 0
-    & (up[s].q[0].kind = U_SWAP | up[s].q[0].kind = U_UNDERRUN | up[s].q[0].kind = U_COMMIT_DONE
-       -> seq[s].event_count < TEVENTS)
   ==>
   var
     m: up_t;
@@ -966,13 +1013,21 @@ ruleset s: stripe_t do
     m := up[s].q[0];
     pop_up(s);
     switch m.kind
-    case U_SWAP, U_UNDERRUN, U_COMMIT_DONE:
+    case U_SWAP:
       assert top_enabled "event while disabled";
-      seq[s].events[seq[s].event_count] := m;
-      seq[s].event_count := seq[s].event_count + 1;
-      if EVENT_COALESCE = 1 then
-        take_event(s);
+      if m.frame_start & commit_request then
+        seq[s].commit_seen := true;
       endif;
+      if m.released then
+        add_job(s, m);
+      endif;
+
+    case U_UNDERRUN:
+      assert top_enabled "event while disabled";
+
+    case U_COMMIT_DONE:
+      assert commit_request & commit_sent "COMMIT_DONE with no commit sent";
+      seq[s].commit_done := true;
 
     case U_REPLY:
       assert read_pending "register reply with no read";
@@ -997,7 +1052,6 @@ ruleset s: stripe_t do
       seq[s].received := seq[s].received + 1;
       if seq[s].received = BEATS then
         if seq[s].drop then
-          undefine seq[s].wb_row;
           end_wb_phase(s);
         else
           seq[s].phase := WB_CMD;
@@ -1009,21 +1063,24 @@ ruleset s: stripe_t do
     endswitch;
   end;
 
-  rule "sequencer takes an event"
-    seq[s].event_count > 0 & (EVENT_COALESCE = 1 | !sequencer_busy(s))
+  -- JOBS
+  rule "sequencer drops an empty job"
+    seq[s].phase = IDLE & seq[s].job_count > 0 & !seq[s].jobs[0].do_wb & !seq[s].jobs[0].do_load
   ==>
   begin
-    take_event(s);
+    pop_job(s);
   end;
 
+  -- The writer takes a stripe only when that stripe has no write without its B response.
   rule "sequencer starts a writeback"
-    seq[s].phase = IDLE & seq[s].wb_owed & !pix_reset
+    seq[s].phase = IDLE & seq[s].job_count > 0 & seq[s].jobs[0].do_wb
+    & !stripe_writes_pending(s) & !pix_reset
   ==>
   begin
     seq[s].phase := WB;
-    seq[s].wb_row := seq[s].owed_row;
-    undefine seq[s].owed_row;
-    seq[s].wb_owed := false;
+    seq[s].wb_row := seq[s].jobs[0].wb_row;
+    seq[s].jobs[0].do_wb := false;
+    undefine seq[s].jobs[0].wb_row;
     seq[s].granted := false;
     seq[s].received := 0;
     seq[s].drop := false;
@@ -1053,26 +1110,27 @@ ruleset s: stripe_t do
     cmds[cmd_count].row := seq[s].wb_row;
     cmd_count := cmd_count + 1;
     writes_out[s][seq[s].wb_row] := writes_out[s][seq[s].wb_row] + 1;
-    undefine seq[s].wb_row;
     end_wb_phase(s);
   end;
 
-  ruleset h: half_t do
-    rule "sequencer starts a load"
-      seq[s].phase = IDLE & (!seq[s].wb_owed | BREAK_LOAD_FIRST = 1) & load_wanted(s, h) & !pix_reset
-    ==>
-    begin
-      seq[s].phase := LOAD;
-      seq[s].load_half := h;
-      seq[s].load_row := seq[s].want[h];
-      undefine seq[s].have[h];
-      seq[s].started := false;
-      seq[s].issued := false;
-      seq[s].forwarded := 0;
-      seq[s].load_error := false;
-      seq[s].failed := false;
-    end;
-  endruleset;
+  -- The reader takes a load only once every write of its row has its B response back.
+  rule "sequencer starts a load"
+    seq[s].phase = IDLE & seq[s].job_count > 0 & seq[s].jobs[0].do_load
+    & (!seq[s].jobs[0].do_wb | BREAK_LOAD_FIRST = 1)
+    & !write_pending(s, seq[s].jobs[0].load_row) & !pix_reset
+  ==>
+  begin
+    seq[s].phase := LOAD;
+    seq[s].load_half := seq[s].jobs[0].half;
+    seq[s].load_row := seq[s].jobs[0].load_row;
+    seq[s].jobs[0].do_load := false;
+    undefine seq[s].jobs[0].load_row;
+    seq[s].started := false;
+    seq[s].issued := false;
+    seq[s].forwarded := 0;
+    seq[s].load_error := false;
+    seq[s].failed := false;
+  end;
 
   rule "sequencer sends LOAD_START"
     seq[s].phase = LOAD & !seq[s].started & down[s].n < CREDITS
@@ -1090,7 +1148,7 @@ ruleset s: stripe_t do
 
   rule "sequencer queues the read"
     seq[s].phase = LOAD & seq[s].started & !seq[s].issued & !seq[s].failed
-    & !write_pending(s, seq[s].load_row) & cmd_count < CMDS & !fab_frozen
+    & cmd_count < CMDS & !fab_frozen
   ==>
   begin
     cmds[cmd_count].write := false;
@@ -1135,9 +1193,6 @@ ruleset s: stripe_t do
     m.kind := D_LOAD_END;
     m.failed := seq[s].load_error | seq[s].failed;
     push_down(s, m);
-    if !m.failed then
-      seq[s].have[seq[s].load_half] := seq[s].load_row;
-    endif;
     end_load_phase(s);
   end;
 endruleset;
@@ -1198,7 +1253,7 @@ ruleset ok: boolean do
   ==>
   begin
     for b: beat_t do
-      assert w_data[b] = w_data[0] & w_data[b] != GARBAGE "DRAM row written with cells of different versions";
+      assert w_data[b] = w_data[0] "DRAM row written with cells of different versions";
     endfor;
     if ok then
       for b: beat_t do
@@ -1254,10 +1309,9 @@ begin
     down[s].n := 0;
     undefine up[s];
     up[s].n := 0;
-    undefine applied[s];
-    applied_valid[s] := false;
     started[s] := 0;
   endfor;
+  clear_commit_ghosts();
   top_enabled := false;
   read_pending := false;
   commit_request := false;
@@ -1323,7 +1377,6 @@ begin
     elsif seq[s].phase = WB_CMD then
       known[s][seq[s].wb_row] := false;
       undefine latest[s][seq[s].wb_row];
-      undefine seq[s].wb_row;
       end_wb_phase(s);
     endif;
   endfor;
@@ -1337,12 +1390,14 @@ begin
   fab_frozen := false;
 end;
 
+
 -- PROPERTIES
 function streaming_idle(): boolean;
 begin
   for s: stripe_t do
-    if down[s].n > 0 | up[s].n > 0 | part[s].event_count > 0 | part[s].wb_grant > 0
-       | seq[s].event_count > 0 | sequencer_busy(s) then
+    if down[s].n > 0 | up[s].n > 0 | part[s].event_count > 0 | part[s].underrun_pending
+       | part[s].done_pending | part[s].reply_owed | part[s].owed_count > 0 | part[s].wb_grant > 0
+       | sequencer_busy(s) then
       return false;
     endif;
   endfor;
@@ -1362,10 +1417,19 @@ invariant "staging reservation within room"
 
 -- Each cover holds trivially in a run without its feature.
 cover "commit applied in both stripes" COMMITS = 0 | (applied_valid[0] & applied_valid[1]);
-cover "row runs frozen after an underrun" part[0].frozen;
+cover "commit applied in step" COMMITS = 0 | (in_step & applied_valid[0] & applied_valid[1]);
+cover "commit applied on different frames" COMMITS = 0
+  | (applied_valid[0] & applied_valid[1] & applied[0] != applied[1]);
+cover "active half invalid after an underrun" part[0].swapped & !part[0].halves[part[0].active].valid;
+cover "underrun makes an owing half active" STREAMING = 0 | SWAPS < 3
+  | (part[0].swapped & part[0].halves[part[0].active].dirty);
+cover "partition owes two writebacks" STREAMING = 0 | SWAPS < 3 | part[0].owed_count = 2;
 cover "writeback beat in the write staging" STREAMING = 0 | wfifo_count > 0;
 cover "two stripes write back at once" STREAMING = 0 | SWAPS_OTHER < 2 | (seq[0].phase = WB & seq[1].phase = WB);
-cover "read waits for a write of its row" STREAMING = 0
-  | (seq[0].phase = LOAD & seq[0].started & !seq[0].issued & write_pending(0, seq[0].load_row));
+cover "load waits for a write of its row" STREAMING = 0
+  | (seq[0].phase = IDLE & seq[0].job_count > 0 & seq[0].jobs[0].do_load & !seq[0].jobs[0].do_wb
+     & write_pending(0, seq[0].jobs[0].load_row));
 cover "pixel reset drains the master" RESETS = 0 | (pix_reset & (aw_busy | ar_busy | b_pending));
 cover "fabric reset fails a load" RESETS = 0 | (fab_frozen & seq[0].phase = LOAD & seq[0].failed);
+cover "partition event queue full" HOLD_OWED_LOAD = 1 | SWAPS < 6 | part[0].event_count = PEVENTS;
+cover "top job list full" HOLD_OWED_LOAD = 1 | SWAPS < 6 | seq[0].job_count = JOBS;
