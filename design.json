@@ -98,10 +98,10 @@
       "+test=reset_alone +verilator+rand+reset+2 +verilator+seed+3",
       "+test=reset_reg_sweep +verilator+rand+reset+2 +verilator+seed+4",
       "+test=reset_axi_sweep +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=commit +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=raster +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=timing +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=axi_error +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=commit,commit_ahead +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=raster,take_back +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=timing,owed_load +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=axi_error,load_end_underrun +verilator+rand+reset+2 +verilator+seed+9",
       "+test=ports +verilator+rand+reset+2 +verilator+seed+10",
       "+test=model +case=basic,sat,wide +verilator+rand+reset+2 +verilator+seed+11",
       "+test=gating +verilator+rand+reset+2 +verilator+seed+12"

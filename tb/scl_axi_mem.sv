@@ -52,6 +52,8 @@ module scl_axi_mem (
   int r_gap_pct = 0;
   int r_latency = 24;                          // clk cycles from AR to first R beat
   int b_latency = 12;                          // clk cycles from last W beat to B
+  int r_latency_max = 0;                       // above the latency, each burst's latency is random up to this
+  int b_latency_max = 0;
   bit r_hold = 1'b0;                           // no R beat leaves while set
   longint r_hold_base = 0;                     // nor one of a burst that starts in this range
   longint r_hold_size = 0;
@@ -127,6 +129,11 @@ module scl_axi_mem (
     read_error.delete();
   endfunction
 
+  function automatic int latency(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
   function automatic bit chance(int pct);
     if (pct >= 100) return 1'b1;
     if (pct <= 0) return 1'b0;
@@ -172,6 +179,7 @@ module scl_axi_mem (
         if (w.strb[8 * half + byte_index]) value[8 * byte_index +: 8] = w.data[64 * half + 8 * byte_index +: 8];
       end
       mem[word] = value;
+      scl_tb.u_sb.note_written(word, value);
       if (write_count.exists(word)) write_count[word] = write_count[word] + 1;
       else write_count[word] = 1;
     end
@@ -275,7 +283,7 @@ module scl_axi_mem (
         end
         if (w.last || w_index == aw_queue[0].len) begin
           b = aw_queue.pop_front();
-          b.ready_cycle = cycle + b_latency;
+          b.ready_cycle = cycle + latency(b_latency, b_latency_max);
           b_queue.push_back(b);
           w_index = 0;
         end else begin
@@ -310,7 +318,7 @@ module scl_axi_mem (
         b.addr = longint'(araddr);
         b.len = int'(arlen);
         b.id = arid;
-        b.ready_cycle = cycle + r_latency;
+        b.ready_cycle = cycle + latency(r_latency, r_latency_max);
         b.error = 1'b0;
         if (r_error_bursts > 0) begin
           b.error = 1'b1;

@@ -12,6 +12,7 @@ module scl_pix_src (
   int palette = 0;                             // 0 mixed, 1 gray ramp, 2 saturated
   bit fixed_first = 1'b0;                      // the first pixel of a frame is mid gray on every stripe
   logic [3:0] sof_every_line = '0;             // these stripes start a frame at every line start
+  logic [3:0] stripe_on = '1;                  // stripes left out idle while the others take pixels
   longint pixels_sent = 0;
   realtime last_sof_time = 0;
   bit noisy_gaps = 1'b0;                       // gap cycles also carry random sol and sof
@@ -60,20 +61,22 @@ module scl_pix_src (
 
   // One clk cycle on all four stripes; rgb of idle cycles is random to show it is ignored.
   task automatic drive(input logic valid, input logic sol, input logic sof);
+    logic stripe_valid;
     logic stripe_sof;
     // Inputs change 100 ps after the edge. Driven on the edge itself, a netlist's input flops behind clock gates
     // took them one edge later than the RTL did in the zero-delay simulation.
     @(posedge clk); #0.1;
     if (valid && sof) last_sof_time = $realtime;
     for (int s = 0; s < 4; s++) begin
-      stripe_sof = (sof || (sol && sof_every_line[s])) && valid;
-      vi_valid[s] <= valid;
-      vi_sol[s] <= valid ? sol : noisy_gaps && $urandom % 2 == 1;
-      vi_sof[s] <= valid ? stripe_sof : noisy_gaps && $urandom % 2 == 1;
+      stripe_valid = valid && stripe_on[s];
+      stripe_sof = (sof || (sol && sof_every_line[s])) && stripe_valid;
+      vi_valid[s] <= stripe_valid;
+      vi_sol[s] <= stripe_valid ? sol : noisy_gaps && $urandom % 2 == 1;
+      vi_sof[s] <= stripe_valid ? stripe_sof : noisy_gaps && $urandom % 2 == 1;
       if (stripe_sof && fixed_first) vi_rgb[s] <= {12'd2000, 12'd2000, 12'd2000};
       else vi_rgb[s] <= random_rgb();
+      if (stripe_valid) pixels_sent++;
     end
-    if (valid) pixels_sent += 4;
   endtask
 
   // COMMAND SERVER

@@ -107,11 +107,6 @@ module scl_scoreboard (
   int frame_mismatches [4];
   int mismatch_frame [4];
 
-  // Stress sums of the last full line 0 of each stripe, taken while capture_sums is set.
-  bit capture_sums = 1'b0;
-  int captured_sums [4][CELLS][4];
-  int captured_cells [4];
-
   // EXPECTED DRAM
   logic [63:0] expected_map [longint];
   bit expected_written [longint];
@@ -143,7 +138,6 @@ module scl_scoreboard (
       sticky_unknown[s] = 1'b0;
       event_next[s] = 0;
       sofs_since_commit[s] = 0;
-      captured_cells[s] = 0;
       active_known[s] = 1'b0;
       measured_pixels[s] = 0;
       active_ns[s] = 0.0;
@@ -155,6 +149,9 @@ module scl_scoreboard (
       underrun_sticky[s] = 1'b0;
       underrun_total[s] = 0;
       swaps[s] = 0;
+      settle_pending[s] = 1'b0;
+      settled_loaded[s] = 0;
+      settled_underrun[s] = 0;
       reset_stripe(s);
     end
   end
@@ -175,6 +172,7 @@ module scl_scoreboard (
     frame_number[s] = 0;
     sof_before[s] = 0;
     active_half[s] = -1;
+    settle_pending[s] = 1'b0;
     for (int h = 0; h < 2; h++) begin
       half_valid[s][h] = 1'b0;
       half_loading[s][h] = 1'b0;
@@ -188,6 +186,7 @@ module scl_scoreboard (
   // Start judging stripe outputs afresh; earlier register events are forgotten.
   function automatic void resync(bit registers_lost);
     flush();
+    row_requested.delete();
     for (int s = 0; s < 4; s++) begin
       reset_stripe(s);
       underrun_sticky[s] = 1'b0;
@@ -442,7 +441,17 @@ module scl_scoreboard (
   endfunction
 
   // ROWS AND HALVES
+  // A load asked for soon after another load of the same row can meet that one's late data, which the memory's
+  // records do not tell apart, so its end is left to the outputs.
+  localparam int LOAD_REPEAT_CYCLES = 400;
+  realtime row_requested [int];                // key stripe * 65536 + row
+  bit half_repeat [4][2];
+
   function automatic void start_load(int s, int h, int row, realtime t_issue);
+    int key;
+    key = s * 65536 + row;
+    half_repeat[s][h] = row_requested.exists(key) && t_issue < row_requested[key] + LOAD_REPEAT_CYCLES * period_ns;
+    row_requested[key] = t_issue;
     half_tag[s][h] = row;
     half_valid[s][h] = 1'b0;
     half_loading[s][h] = 1'b1;
@@ -483,7 +492,7 @@ module scl_scoreboard (
                half_tag[s][h], half_issue[s][h], latest, missing, error);
     end
     if (error || missing || latest > t) return 0;
-    if (latest + LOAD_TAIL_CYCLES * period_ns <= t) return 1;
+    if (latest + LOAD_TAIL_CYCLES * period_ns <= t && !half_repeat[s][h]) return 1;
     return 2;
   endfunction
 
@@ -508,50 +517,14 @@ module scl_scoreboard (
       word = cell_word(raster[s], s, half_tag[s][h], c);
       expected_map[word] = half_cells[s][h][c];
       expected_written[word] = 1'b1;
+      if (version_checks) owed_versions[word].push_back(half_cells[s][h][c]);
     end
-  endfunction
-
-  // A released half keeps its tag and valid flag until the top's LOAD_START reaches it, which is after all its
-  // writeback beats have reached the top. A swap in that time finds the row still there.
-  function automatic bit reactivate(int s, int h, int row, realtime t);
-    realtime elapsed;
-    int cells;
-    if (!release_open[s][h] || half_tag_released[s][h] != row || !half_valid_released[s][h]) return 1'b0;
-    elapsed = t - release_time[s][h];
-    cells = int'(raster[s].width) / 4;
-    if (elapsed >= RELEASE_OPEN_MAX_CYCLES * period_ns) begin
-      release_open[s][h] = 1'b0;
-      return 1'b0;
-    end
-    if (elapsed >= (32 + 2 * cells + 8) * period_ns) begin
-      // a reload of the same row brings back the same cells, so only another row is in doubt
-      if (half_tag[s][h] == row) return 1'b0;
-      undecided(s, $sformatf("bench: stripe %0d row %0d asked again %0.1f ns after its release, too close to the reload to call",
-                             s, row, elapsed));
-      return 1'b0;
-    end
-    half_tag[s][h] = row;
-    half_valid[s][h] = 1'b1;
-    half_loading[s][h] = 1'b0;
-    for (int c = 0; c < cells; c++) half_cells[s][h][c] = cells_released[s][h][c];
-    release_open[s][h] = 1'b0;
-    note($sformatf("stripe %0d: row %0d taken back into its released half %0.1f ns after the release", s, row, elapsed));
-    return 1'b1;
   endfunction
 
   function automatic void swap(int s, int row, realtime t);
     int found;
     int previous;
-    found = -1;
-    for (int h = 0; h < 2; h++) begin
-      if (h != active_half[s] && reactivate(s, h, row, t)) found = h;
-    end
-    for (int h = 0; h < 2; h++) begin
-      if (half_tag[s][h] == row) begin
-        resolve(s, h, t);
-        if (half_valid[s][h]) found = h;
-      end
-    end
+    found = find_half(s, row, t);
     previous = active_half[s];
     swaps[s]++;
     if (scl_tb.u_mem.trace) $display("TRACE %0.1f swap stripe %0d row %0d", t, s, row);
@@ -563,12 +536,7 @@ module scl_scoreboard (
       half_valid[s][active_half[s]] = 1'b0;
       half_loading[s][active_half[s]] = 1'b0;
       half_tag[s][active_half[s]] = row;
-      if (!rows_uncertain[s]) begin
-        underrun_sticky[s] = 1'b1;
-        underrun_seen[s] = 1'b1;
-        underrun_total[s]++;
-        note($sformatf("stripe %0d: row %0d underruns (frame %0d)", s, row, frame_number[s]));
-      end
+      count_underrun(s, row);
     end
     // with the rows in doubt, any swap may underrun
     if (rows_uncertain[s]) begin
@@ -586,8 +554,191 @@ module scl_scoreboard (
     end
   endfunction
 
-  // released halves, until the reload surely reached them
-  localparam int RELEASE_OPEN_MAX_CYCLES = 400;
+  function automatic void count_underrun(int s, int row);
+    if (rows_uncertain[s]) return;
+    underrun_sticky[s] = 1'b1;
+    underrun_seen[s] = 1'b1;
+    underrun_total[s]++;
+    note($sformatf("stripe %0d: row %0d underruns (frame %0d)", s, row, frame_number[s]));
+  endfunction
+
+  // HALF AT A SWAP
+  // Where the ports cannot tell whether a half holds the row at its swap, the half is taken as valid and the
+  // row's outputs decide; the rest of the row is then judged against that choice. Followed stripes have
+  // no trusted output, so their rows become uncertain instead.
+  bit settle_pending [4];
+  int settle_row [4];
+  int settled_loaded [4];
+  int settled_underrun [4];
+
+  function automatic bit by_output(int s, string message);
+    if (strict[s] && check_outputs) return 1'b1;
+    undecided(s, message);
+    return 1'b0;
+  endfunction
+
+  // Half that holds the row at a swap, or -1 for an underrun.
+  function automatic int find_half(int s, int row, realtime t);
+    int state;
+    int cells;
+    bit other_loaded;
+    realtime elapsed;
+    cells = int'(raster[s].width) / 4;
+    if (settle_pending[s]) begin
+      undecided(s, $sformatf("bench: stripe %0d row %0d, no pixel of the row tells its counters from zero ones", s,
+                             settle_row[s]));
+    end
+    settle_pending[s] = 1'b0;
+    settle_row[s] = row;
+    if (active_half[s] >= 0 && half_valid[s][active_half[s]] && half_tag[s][active_half[s]] == row) begin
+      return active_half[s];
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (h == active_half[s]) continue;
+      if (half_doubt[s][h]) begin
+        undecided(s, $sformatf("bench: stripe %0d half %0d may have been ended by a fabric reset", s, h));
+      end
+
+      // loaded, loading or still resident
+      state = half_loading[s][h] ? load_state(s, h, t) : -1;
+      other_loaded = half_loading[s][h] && half_tag[s][h] != row && state == 1;
+      if (half_loading[s][h] && half_tag[s][h] == row && state == 1) begin
+        half_loading[s][h] = 1'b0;
+        half_valid[s][h] = 1'b1;
+        release_open[s][h] = 1'b0;
+        return h;
+      end
+      if (half_loading[s][h] && half_tag[s][h] == row && state == 2) begin
+        if (by_output(s, $sformatf("bench: stripe %0d row %0d load ended too close to the swap at %0.1f ns to call",
+                                   s, row, t))) begin
+          half_loading[s][h] = 1'b0;
+          half_valid[s][h] = 1'b1;
+          release_open[s][h] = 1'b0;
+          settle_pending[s] = 1'b1;
+          return h;
+        end
+      end
+      if (!half_loading[s][h] && half_valid[s][h] && half_tag[s][h] == row) begin
+        release_open[s][h] = 1'b0;
+        return h;
+      end
+
+      // Take-back. The released row stays in its half until the reload's LOAD_START arrives, but the half can
+      // go active again only once it owes no writeback beats. The last beat leaves no sooner than 32 cycles
+      // and two cycles a cell after the release, so an earlier swap underruns.
+      if (release_open[s][h] && !other_loaded && half_tag_released[s][h] == row && half_valid_released[s][h]) begin
+        elapsed = t - release_time[s][h];
+        if (elapsed >= (31 + 2 * cells) * period_ns) begin
+          if (by_output(s, $sformatf("bench: stripe %0d row %0d asked again %0.1f ns after its release, when its writeback may have ended",
+                                     s, row, elapsed))) begin
+            for (int c = 0; c < cells; c++) half_cells[s][h][c] = cells_released[s][h][c];
+            half_tag[s][h] = row;
+            half_loading[s][h] = 1'b0;
+            half_valid[s][h] = 1'b1;
+            release_open[s][h] = 1'b0;
+            settle_pending[s] = 1'b1;
+            return h;
+          end
+        end
+      end
+      if (half_loading[s][h] && half_tag[s][h] == row) resolve(s, h, t);
+    end
+    return -1;
+  endfunction
+
+  // The first pixel of the row whose output differs between the loaded counters and zero ones picks one. The
+  // pixels before it come out the same either way, and so do their stress sums. Updates that the model wrote
+  // into the half before an underrun is picked do not matter, since the half is then invalid.
+  function automatic void settle(int s, int cell_index, logic [35:0] rgb, logic [47:0] actual,
+                                 inout logic [63:0] counters);
+    logic [47:0] loaded;
+    logic [47:0] zero;
+    int stress [4];
+    int h;
+    h = active_half[s];
+    if (has_pending[s]) begin
+      settle_pending[s] = 1'b0;
+      fail($sformatf("bench: stripe %0d row %0d is settled at a sof that may apply a commit", s, settle_row[s]));
+      return;
+    end
+    decompose(active[s], rgb, counters, loaded, stress);
+    decompose(active[s], rgb, 64'd0, zero, stress);
+    if (loaded == zero) return;
+    settle_pending[s] = 1'b0;
+    if (actual == zero) begin
+      half_valid[s][h] = 1'b0;
+      counters = '0;
+      for (int c = 0; c <= cell_index; c++) line_read[s][c] = '0;
+      settled_underrun[s]++;
+      count_underrun(s, settle_row[s]);
+    end else begin
+      settled_loaded[s]++;
+    end
+  endfunction
+
+  // WRITEBACK VERSIONS
+  // Each valid release owes its row's cells to DRAM, and every word that the fabric writes must be the oldest
+  // version still owed to that word.
+  bit version_checks = 1'b0;
+  logic [63:0] owed_versions [longint][$];
+
+  function automatic string word_name(longint word);
+    longint offset;
+    raster_t r;
+    r = raster[0];
+    offset = (word <<< 3) - longint'(r.base);
+    if (offset < 0 || r.row_stride == 0 || r.stripe_stride == 0) return $sformatf("word %h", word);
+    return $sformatf("stripe %0d row %0d cell %0d", (offset % longint'(r.row_stride)) / longint'(r.stripe_stride),
+                     offset / longint'(r.row_stride), (offset % longint'(r.stripe_stride)) / 8);
+  endfunction
+
+  // Rows of the same stripe and cell that hold this value now or in a release still owed.
+  function automatic string rows_holding(longint word, logic [63:0] value);
+    string rows;
+    longint other;
+    rows = "";
+    for (int k = -64; k <= 64; k++) begin
+      other = word + k * (longint'(raster[0].row_stride) >>> 3);
+      if (k == 0 || !expected_map.exists(other)) continue;
+      if (expected_map[other] == value) rows = {rows, " ", word_name(other)};
+      else if (owed_versions.exists(other)) begin
+        foreach (owed_versions[other][i]) if (owed_versions[other][i] == value) rows = {rows, " ", word_name(other)};
+      end
+    end
+    return (rows == "") ? "" : {", the counters of", rows};
+  endfunction
+
+  function automatic void note_written(longint word, logic [63:0] value);
+    logic [63:0] owed;
+    if (!version_checks) return;
+    if (!owed_versions.exists(word) || owed_versions[word].size() == 0) begin
+      fail($sformatf("DRAM %s written with %h, but no valid release of that row owes a writeback%s", word_name(word),
+                     value, rows_holding(word, value)));
+      return;
+    end
+    owed = owed_versions[word].pop_front();
+    if (value != owed) begin
+      fail($sformatf("DRAM %s written with %h, the release owed there holds %h%s", word_name(word), value, owed,
+                     rows_holding(word, value)));
+    end
+  endfunction
+
+  // Every release still owed once streaming is idle was lost.
+  function automatic void check_versions(string what);
+    int missing;
+    missing = 0;
+    foreach (owed_versions[word]) begin
+      if (owed_versions[word].size() == 0) continue;
+      missing++;
+      if (missing <= 6) begin
+        fail($sformatf("%s: DRAM %s never received %0d released version(s), the next %h", what, word_name(word),
+                       owed_versions[word].size(), owed_versions[word][0]));
+      end
+    end
+    if (missing > 6) fail($sformatf("%s: %0d words lost released versions in all", what, missing));
+  endfunction
+
+  // released halves, until a swap takes them or a reload of another row surely reached them
   bit release_open [4][2];
   realtime release_time [4][2];
   int half_tag_released [4][2];
@@ -597,10 +748,6 @@ module scl_scoreboard (
   // LINES
   function automatic void end_line(int s);
     if (!line_open[s]) return;
-    if (capture_sums && line_number[s] == 0 && line_pixels[s] >= 32) begin
-      for (int c = 0; c < line_cells[s]; c++) captured_sums[s][c] = line_sum[s][c];
-      captured_cells[s] = line_cells[s];
-    end
     if (line_pixels[s] >= 32 && line_half[s] >= 0) begin
       for (int c = 0; c < line_cells[s]; c++) begin
         half_cells[s][line_half[s]][c] = leak_update(active[s], line_read[s][c], line_sum[s][c]);
@@ -752,6 +899,7 @@ module scl_scoreboard (
         line_cells[s] = cell_index + 1;
       end
       counters = line_read[s][cell_index];
+      if (settle_pending[s]) settle(s, cell_index, p.rgb, actual, counters);
     end
 
     // Outputs of a followed stripe are not judged, and its commit is taken to apply at the first sof that may.
@@ -767,7 +915,8 @@ module scl_scoreboard (
       decompose(active[s], p.rgb, counters, other, stress_other);
       decompose(pending[s].coeff, p.rgb, counters, wrgb, stress);
       if (wrgb == other) begin
-        fail($sformatf("bench: stripe %0d cannot tell whether the commit applied at this sof", s));
+        fail($sformatf("bench: stripe %0d cannot tell whether the commit applied at this sof (rgb %h gives %h either way)", s,
+                       p.rgb, wrgb));
       end else if (actual == other) begin
         fail($sformatf("stripe %0d: commit requested at %0.1f ns not applied at the sof at %0.1f ns, which follows the frame-start SWAPs that came after it",
                        s, pending[s].t_request, t_in));
@@ -781,7 +930,8 @@ module scl_scoreboard (
       decompose(active[s], p.rgb, counters, other, stress_other);
       decompose(pending[s].coeff, p.rgb, counters, wrgb, stress);
       if (wrgb == other) begin
-        fail($sformatf("bench: stripe %0d cannot tell whether the commit applied at this sof", s));
+        fail($sformatf("bench: stripe %0d cannot tell whether the commit applied at this sof (rgb %h gives %h either way)", s,
+                       p.rgb, wrgb));
         commit_now = 1'b1;
       end else if (actual == wrgb) begin
         commit_now = 1'b1;
@@ -993,6 +1143,7 @@ module scl_scoreboard (
     scl_tb.u_mem.clear_records();
     expected_map.delete();
     expected_written.delete();
+    owed_versions.delete();
     for (int row = 0; row < int'(r.lines) / 4; row++) begin
       for (int s = 0; s < 4; s++) begin
         for (int c = 0; c < int'(r.width) / 4; c++) begin
@@ -1021,6 +1172,7 @@ module scl_scoreboard (
     scl_tb.u_mem.clear_records();
     expected_map.delete();
     expected_written.delete();
+    owed_versions.delete();
     n = int'(r.width) / 4;
     for (int row = 0; row < int'(r.lines) / 4; row++) begin
       for (int s = 0; s < 4; s++) begin

@@ -622,8 +622,10 @@ module scl_tb;
   endtask
 
   // VERDICT
-  realtime watchdog_ns = 2.0e6;
+  realtime watchdog_ns = 2.0e6;                // from the start of the running test
+  realtime test_start_ns = 0.0;
   string test_name = "workload";
+  string run_list [$];                         // the tests that test_name names
   real figure_gpixel = -1.0;
 
   task automatic finish_run();
@@ -650,7 +652,7 @@ module scl_tb;
         fail("too many errors, so the run stops here");
         finish_run();
       end
-      if ($realtime > watchdog_ns) begin
+      if ($realtime - test_start_ns > watchdog_ns) begin
         fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
         finish_run();
       end
@@ -707,18 +709,39 @@ module scl_tb;
 
     power_up();
 
-    foreach (test_names[i]) if (test_names[i] == test_name) test_index = i;
-    if (test_index < 0) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
+    // A run can name several tests, separated by commas, which then run in turn.
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == 8'h2c) begin
+          run_list.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
     end
-    wait (test_finished);
+
+    foreach (run_list[k]) begin
+      int index;
+      index = -1;
+      foreach (test_names[i]) if (test_names[i] == run_list[k]) index = i;
+      if (index < 0) begin
+        fail($sformatf("unknown test %s", run_list[k]));
+        finish_run();
+      end
+      test_finished = 1'b0;
+      test_start_ns = $realtime;
+      watchdog_ns = 2.0e6;
+      test_index = index;
+      wait (test_finished);
+    end
     finish_run();
   end
 
   // Each run has its own process, which keeps each one's generated code apart.
-  string test_names [12] = '{"workload", "idle", "reset_alone", "reset_reg_sweep", "reset_axi_sweep", "commit",
-                             "raster", "timing", "axi_error", "ports", "model", "gating"};
+  string test_names [16] = '{"workload", "idle", "reset_alone", "reset_reg_sweep", "reset_axi_sweep", "commit",
+                             "raster", "timing", "axi_error", "ports", "model", "gating", "load_end_underrun",
+                             "take_back", "commit_ahead", "owed_load"};
   int test_index = -1;
   bit test_finished = 1'b0;
 
@@ -791,6 +814,30 @@ module scl_tb;
   initial begin : run_gating
     wait (test_index == 11);
     test_gating();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_load_end_underrun
+    wait (test_index == 12);
+    test_load_end_underrun();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_take_back
+    wait (test_index == 13);
+    test_take_back();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_commit_ahead
+    wait (test_index == 14);
+    test_commit_ahead();
+    test_finished = 1'b1;
+  end
+
+  initial begin : run_owed_load
+    wait (test_index == 15);
+    test_owed_load();
     test_finished = 1'b1;
   end
 

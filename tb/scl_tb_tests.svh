@@ -562,8 +562,8 @@
 
     // Early sofs while the writeback of row 0 and the load of row 2 are in flight: the released half must be
     // written back before a load or the loop touches it again (row-streaming model, trace C, BREAK_LOAD_FIRST=1).
-    // Before the reload can have reached the released half, the sof takes row 0 back from it; long after, row 0
-    // underruns.
+    // Row 0 underruns at each of these sofs, at first because its half still owes writeback beats and long
+    // after because the reload of row 2 has replaced it.
     foreach (early_delays[i]) begin
       bring_up(r, random_coeff(), 1, 1'b0);
       for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 64, l == 0, 0, 100);
@@ -657,21 +657,17 @@
   endtask
 
   // Row 1 is held in the fabric from enable on, so line 4 underruns and row 0 is released for writeback. An
-  // early sof then asks for row 0 while that writeback may still run. Whichever half the partition picks, DRAM
-  // row 0 must hold one version of the row: the one released at line 4, or that one after the single full line
-  // that follows the early sof (row-streaming model, trace A, WRITTEN_SWAP=1).
+  // early sof then asks for row 0 while that writeback may still run. The released half cannot go active again
+  // while it owes writeback beats, so DRAM row 0 must hold the version released at line 4, written once
+  // (row-streaming model, trace A, WRITTEN_SWAP=1).
   task automatic test_early_sof_after_underrun();
     raster_t r;
     coeff_t g;
     int delays [4] = '{2, 20, 34, 1200};
     longint word;
-    logic [63:0] released;
-    logic [63:0] later;
     int same_released;
-    int same_later;
-    int written;
+    int written_once;
     int cells;
-    logic [63:0] original [4][8];
     r = make_raster(32, 8, 40'h00_0d00_0000);
     cells = 8;
     g = random_coeff();
@@ -684,16 +680,13 @@
       bring_up_hold_size = longint'(r.row_stride);
       bring_up(r, g, 1, 1'b0, 1'b1, i == 0);
       bring_up_hold_size = 0;
-      for (int s = 0; s < 4; s++) for (int c = 0; c < cells; c++) original[s][c] = u_sb.expected_map[cell_word(r, s, 0, c)];
       for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 32, l == 0, 0, 0);
       u_src.queue(u_src.COMMAND_LINE, (delays[i] < 32) ? delays[i] : 32, 1'b0, 0, (delays[i] > 64) ? delays[i] - 32 : 0);
       if (delays[i] > 32 && delays[i] <= 64) u_src.queue(u_src.COMMAND_LINE, delays[i] - 32, 1'b0, 0, 0);
-      u_sb.capture_sums = 1'b1;
       u_src.queue(u_src.COMMAND_LINE, 32, 1'b1, 0, 0);
       u_src.queue(u_src.COMMAND_LINE, 3, 1'b0, 0, 0);
       u_src.queue(u_src.COMMAND_IDLE, 400);
       u_src.wait_done();
-      u_sb.capture_sums = 1'b0;
       u_mem.r_hold_size = 0;
       wait_streaming_idle("after the early sof");
       reg_write(top_reg(REG_CTRL), 32'd0);
@@ -701,36 +694,15 @@
       u_sb.flush();
       for (int s = 0; s < 4; s++) begin
         same_released = 0;
-        same_later = 0;
-        written = 0;
+        written_once = 0;
         for (int c = 0; c < cells; c++) begin
           word = cell_word(r, s, 0, c);
-          released = u_sb.expected_map[word];
-          later = leak_update(g, released, u_sb.captured_sums[s][c]);
-          if (u_mem.read_word(word) == released) same_released++;
-          if (u_mem.read_word(word) == later) same_later++;
-          if (u_mem.write_count.exists(word)) written++;
+          if (u_mem.read_word(word) == u_sb.expected_map[word]) same_released++;
+          if (u_mem.write_count.exists(word) && u_mem.write_count[word] == 1) written_once++;
         end
-        // a row taken back before its writeback began stays resident, and the disable drops it
-        if (written == 0 && same_released != cells) begin
-          note($sformatf("stripe %0d: row 0 was taken back before its writeback and never written", s));
-          for (int c = 0; c < cells; c++) begin
-            word = cell_word(r, s, 0, c);
-            if (u_mem.read_word(word) != original[s][c]) begin
-              fail($sformatf("%sstripe %0d: DRAM row 0 cell %0d changed with no write", scenario, s, c));
-            end
-            u_sb.expected_map[word] = original[s][c];
-            u_sb.expected_written.delete(word);
-          end
-        end else if (same_later == cells && same_released != cells) begin
-          note($sformatf("stripe %0d: row 0 was written back after the line that followed the early sof", s));
-          for (int c = 0; c < cells; c++) begin
-            word = cell_word(r, s, 0, c);
-            u_sb.expected_map[word] = u_mem.read_word(word);
-          end
-        end else if (same_released != cells) begin
-          fail($sformatf("%sstripe %0d: DRAM row 0 mixes versions, %0d of %0d cells as released at line 4 and %0d after the next line",
-                         scenario, s, same_released, cells, same_later));
+        if (same_released != cells || written_once != cells) begin
+          fail($sformatf("%sstripe %0d: DRAM row 0 has %0d of %0d cells as released at line 4, %0d written once",
+                         scenario, s, same_released, cells, written_once));
         end
       end
       finish_scenario($sformatf("early sof %0d cycles after an underrun", delays[i]));
@@ -1155,4 +1127,206 @@
     end
     scenario = "";
     light_checks = 1'b0;
+  endtask
+
+  // LOAD END AT AN UNDERRUN
+  // Row 2's reads are held until d cycles before line 8, so its load ends close to the swap of line 8 and, at
+  // some d, the partition takes its LOAD_END in the cycle of the swap. The row must then underrun on all four
+  // lines, with zero counters and no update, and must not be written back.
+  task automatic test_load_end_underrun();
+    raster_t r;
+    coeff_t g;
+    int line_cycles;
+    watchdog_ns = 400000.0;
+    r = make_raster(32, 16, 40'h00_0e00_0000, 256, 1024);
+    u_mem.r_latency = 4;
+    u_mem.b_latency = 4;
+    g = random_coeff();
+    // any counter above zero moves drive, so the outputs tell a loaded row from an underrun
+    g.thresh = 16'd0;
+    bring_up(r, g, 1, 1'b0);
+    u_sb.version_checks = 1'b1;
+    line_cycles = 32 + 200;
+
+    for (int d = 10; d <= 97; d += 3) begin
+      u_mem.r_hold_base = longint'(r.base) + 2 * longint'(r.row_stride);
+      u_mem.r_hold_size = longint'(r.row_stride);
+      u_src.queue_frames(1, 32, 16, 200, 0, 300);
+      @(posedge vi_sof[0]);
+      wait_pixel_cycles(8 * line_cycles - d);
+      u_mem.r_hold_size = 0;
+      u_src.wait_done();
+    end
+
+    wait_streaming_idle("row 2 ending at its swap");
+    reg_write(top_reg(REG_CTRL), 32'd0);
+    wait_streaming_idle("row 2 ending at its swap, disabled");
+    u_sb.check_versions("row 2 ending at its swap");
+    u_sb.version_checks = 1'b0;
+    finish_scenario("row 2 ending at its swap");
+    note($sformatf("rows decided by their outputs: %0d loaded, %0d underrun", u_sb.settled_loaded[0]
+                   + u_sb.settled_loaded[1] + u_sb.settled_loaded[2] + u_sb.settled_loaded[3], u_sb.settled_underrun[0]
+                   + u_sb.settled_underrun[1] + u_sb.settled_underrun[2] + u_sb.settled_underrun[3]));
+  endtask
+
+  // TAKE-BACK
+  // Frames without blanking, with a swap every 128 cycles and a fabric of random latency, so that halves are
+  // asked back while they still owe writeback beats. Every write must carry the counters of the row at its
+  // address as released, each valid release once and in order.
+  task automatic test_take_back();
+    raster_t r;
+    coeff_t g;
+    int lines [3] = '{12, 16, 24};
+    watchdog_ns = 400000.0;
+    u_mem.r_latency = 2;
+    u_mem.r_latency_max = 30;
+    u_mem.b_latency = 2;
+    u_mem.b_latency_max = 30;
+    g = random_coeff();
+    // any counter above zero moves drive, so the outputs tell a loaded row from an underrun
+    g.thresh = 16'd0;
+    r = make_raster(32, 8, 40'h00_0f00_0000);
+    bring_up(r, g, 1, 1'b0);
+    u_sb.version_checks = 1'b1;
+    for (int f = 0; f < 6; f++) begin
+      for (int l = 0; l < 8; l++) u_src.queue(u_src.COMMAND_LINE, 32, l == 0, 0, 0);
+    end
+    u_src.queue(u_src.COMMAND_IDLE, 300);
+    u_src.wait_done();
+    finish_take_back("six frames without blanking");
+
+    // frames restarted by a sof right after row 1's first line
+    foreach (lines[i]) begin
+      r = make_raster(32, lines[i], 40'h00_0f00_0000);
+      program_raster(r);
+      bring_up(r, g, 1, 1'b0, 1'b0, 1'b0);
+      u_sb.version_checks = 1'b1;
+      for (int f = 0; f < 6; f++) begin
+        for (int l = 0; l < 5; l++) u_src.queue(u_src.COMMAND_LINE, 32, l == 0, 0, 0);
+      end
+      u_src.queue(u_src.COMMAND_IDLE, 300);
+      u_src.wait_done();
+      finish_take_back($sformatf("%0d lines, a sof after line 4", lines[i]));
+    end
+    u_mem.r_latency_max = 0;
+    u_mem.b_latency_max = 0;
+  endtask
+
+  task automatic finish_take_back(string what);
+    wait_streaming_idle(what);
+    reg_write(top_reg(REG_CTRL), 32'd0);
+    wait_streaming_idle({what, ", disabled"});
+    u_sb.flush();
+    u_sb.check_versions(what);
+    u_sb.version_checks = 1'b0;
+    finish_scenario(what);
+  endtask
+
+  // COMMIT WITH ONE STRIPE AHEAD
+  // Stripe K runs one frame more than the others, so their frame counts never agree again. A commit must
+  // still go out once every stripe has reported a frame start after the request.
+  task automatic test_commit_ahead();
+    raster_t r;
+    coeff_t g;
+    coeff_t next;
+    logic [31:0] data;
+    realtime requested;
+    realtime limit_ns;
+    bit cleared;
+    watchdog_ns = 600000.0;
+    u_src.fixed_first = 1'b1;
+    r = make_raster(32, 8, 40'h00_1000_0000);
+    g = random_coeff();
+    bring_up(r, g, 1, 1'b0);
+    // about two frames of 8 lines of 412 cycles and 100 idle cycles
+    limit_ns = 2.5 * (8 * 412 + 100) * period_ns;
+
+    for (int k = 0; k < 4; k++) begin
+      if (k > 0) bring_up(r, g, 1, 1'b0, 1'b0, 1'b0);
+      frames(1, 32, 8, 380, 0, 100);
+
+      // a one-line frame on stripe K alone
+      u_src.stripe_on = 4'(1 << k);
+      u_src.line(32, 1'b1, 0, 380);
+      u_src.stripe_on = '1;
+      frames(2, 32, 8, 380, 0, 100);
+
+      // a new set but the curves, committed during video
+      next = random_coeff();
+      next.bp = g.bp;
+      next.base = g.base;
+      next.slope = g.slope;
+      g = next;
+      program_coeff(g, 1'b0);
+      u_sb.free_commits = 1'b1;
+      u_src.queue_frames(6, 32, 8, 380, 0, 100);
+      reg_write(top_reg(REG_CTRL), 32'd3);
+      requested = $realtime;
+      cleared = 1'b0;
+      while (!cleared && $realtime < requested + limit_ns) begin
+        reg_read(top_reg(REG_CTRL), data);
+        cleared = !data[1];
+      end
+      if (!cleared) begin
+        fail($sformatf("stripe %0d a frame ahead: CTRL.COMMIT still 1 %0.1f ns after the request", k, limit_ns));
+      end else begin
+        g.tol = 12'(50 + ($urandom % 700));
+        reg_write(part_reg(int'(PREG_TOL)), {20'd0, g.tol});
+        reg_expect(part_reg(int'(PREG_TOL)), {20'd0, g.tol}, 32'hffff_ffff,
+                   $sformatf("stripe %0d a frame ahead, write after the commit", k));
+      end
+      u_src.wait_done();
+      u_sb.free_commits = 1'b0;
+      finish_scenario($sformatf("commit with stripe %0d a frame ahead", k));
+      // the disable sends a commit still waiting
+      if (!cleared) wait_commit_clear("commit after the disable");
+    end
+    u_src.fixed_first = 1'b0;
+  endtask
+
+  // LOAD_START FOR A HALF THAT OWES
+  // Row 0 is released valid at line 4, and a sof d cycles later takes it back once its writeback has been sent.
+  // The reload of row 0 can then have sent its LOAD_START before the top sees the sof's SWAP. Line 4 of the new
+  // frame comes 16 cycles after the sof, before that LOAD_START leaves the down buffer, and releases half 0
+  // valid again, so the LOAD_START finds a half that owes. It must be refused with its beats, and streaming
+  // must go on (row-streaming model, HOLD_OWED_LOAD=1, here reached through a valid release). The reader
+  // serves the stripes' reloads one after another, so each stripe has its own window of d: 89 to 100 for
+  // stripe 3, 141 to 156 for stripe 0, 194 to 207 for stripe 1 and 249 to 262 for stripe 2.
+  task automatic test_owed_load();
+    raster_t r;
+    coeff_t g;
+    logic [31:0] data;
+    int delays [8] = '{92, 97, 145, 152, 198, 203, 252, 258};
+    watchdog_ns = 300000.0;
+    r = make_raster(32, 8, 40'h00_1100_0000);
+    g = random_coeff();
+    // any counter above zero moves drive, so the outputs tell a loaded row from an underrun
+    g.thresh = 16'd0;
+    bring_up(r, g, 1, 1'b0);
+    u_sb.version_checks = 1'b1;
+
+    foreach (delays[i]) begin
+      for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 32, l == 0, 0, 40);
+      u_src.queue(u_src.COMMAND_LINE, 32, 1'b0, 0, delays[i] - 32);
+      for (int l = 0; l < 4; l++) u_src.queue(u_src.COMMAND_LINE, 4, l == 0, 0, 0);
+      for (int l = 4; l < 8; l++) u_src.queue(u_src.COMMAND_LINE, 32, 1'b0, 0, 40);
+      u_src.queue(u_src.COMMAND_IDLE, 400);
+      u_src.wait_done();
+      wait_streaming_idle($sformatf("sof %0d cycles after line 4", delays[i]), 40);
+      if (streaming_stuck) break;
+    end
+
+    frames(2, 32, 8, 40, 0, 300);
+    wait_streaming_idle("frames after the owed loads");
+    reg_write(top_reg(REG_CTRL), 32'd0);
+    wait_streaming_idle("owed loads, disabled");
+    if (streaming_stuck) begin
+      u_src.idle(2000);
+      reg_read(top_reg(REG_STATUS), data);
+      if (data[9]) fail("owed loads: STATUS.BUSY still 1 2000 cycles after the disable");
+    end
+    u_sb.flush();
+    u_sb.check_versions("owed loads");
+    u_sb.version_checks = 1'b0;
+    finish_scenario("LOAD_START for a half that owes");
   endtask
