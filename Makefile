@@ -5,7 +5,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all model cases test-model bench bench-stripe bench-top early ci signoff views clean-signoff \
+.PHONY: all measure model cases test-model bench bench-stripe bench-top early ci signoff views clean-signoff \
   signoff-checks signoff-idle signoff-idle-stripe signoff-idle-top
 
 all: signoff
@@ -20,6 +20,20 @@ TECHSETUP_RC_MACROS ?= fakeram7_128x64 fakeregfile_128x64
 -include flow/scl_top/top.mk
 -include flow/common/eco.mk
 -include checks.mk
+
+# MEASUREMENTS
+# The specification's fabric latency and commit trip figures, outside CI: a fixed fabric latency on an 8K-timed
+# raster (670 ns passes, 675 ns underruns), and one-line frames of L pixels with commits at 16 phases.
+MEASURE_DIR := build/measure
+
+measure:
+	mkdir -p $(MEASURE_DIR)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module scl_measure_tb \
+	  -Mdir $(MEASURE_DIR)/obj $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+	  tb/models/fakeram7_128x64.sv tb/models/fakeregfile_128x64.sv tests/measure/scl_icg_model.sv \
+	  tests/measure/scl_measure_tb.sv -o measure > $(MEASURE_DIR)/build.log 2>&1
+	for latency in 670 675; do $(MEASURE_DIR)/obj/measure +test=latency +latency_ns=$$latency +frames=3 | grep "^RESULT\|^UNDERRUN"; done
+	$(MEASURE_DIR)/obj/measure +test=sweep +low=4 +high=72 | grep "^RESULT"
 
 # REFERENCE MODEL
 cases:

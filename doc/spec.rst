@@ -494,9 +494,9 @@ does when the frame start underruns, and the abandoned load's remaining beats ar
 ahead of the COMMIT, or when a sof within the first cell row keeps row 0 active while the other
 half loads.
 
-A simulation of the RTL of commit 91e6f96 confirms the bound. The four stripes ran in step, each
-frame one line of L valid pixels with a sof and no idle cycle, with 16 commits at different phases
-for each L from 4 to 72. The stripes switched on different frames only for L = 5, 7, 13, 14 and 15.
+``make measure`` confirms the bound (run on the RTL of commit 95da6d4). The four stripes run in
+step, each frame one line of L valid pixels with a sof and no idle cycle, with 16 commits at
+different phases for each L from 4 to 72. The stripes switched on different frames only for L = 5, 7, 13, 14 and 15.
 
 Clocks, resets and modes
 ========================
@@ -884,10 +884,10 @@ that stripe's writeback. The row period after a swap therefore holds these stret
 Each burst holds its slot for L and about 50 ns of beats and crossings (from the simulated
 stretches). The window needs 1.08 us + 0.46 us + 7.6 (L + 50 ns) to fit in 7.42 us, which gives the
 derived figure. The count leaves out the slot waits where one stretch hands over to the next. The
-simulation ran the RTL of commit 91e6f96 with a fixed latency on reads and write responses,
-1,920-pixel lines of 2,040 cycles and 12-line frames with two lines of vertical blanking. It ran
-without underrun at 670 ns, with 12 clk_pix cycles to spare at the tightest swap, and stripe 2
-underran in the first frame at 675 ns. The 16 slots that writebacks and loads share, rather than
+simulation (``make measure``, run on the RTL of commit 95da6d4) has a fixed latency on reads and
+write responses, 1,920-pixel lines of 2,040 cycles and 12-line frames with two lines of vertical
+blanking. It runs without underrun at 670 ns, with 13 clk_pix cycles to spare at the tightest swap,
+and stripe 2 underruns in the first frame at 675 ns. The 16 slots that writebacks and loads share, rather than
 the read staging FIFO alone, set the figure.
 
 Credit depth

@@ -118,7 +118,8 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make model` | Murphi models (outside CI; about seven minutes) |
+| `make model` | Murphi models (outside CI; about ten minutes) |
+| `make measure` | the specification's fabric-latency and commit-trip figures from a measurement bench on an 8K-timed raster (outside CI; about five minutes) |
 | `make cases` | regenerate `tests/cases/` from the reference model |
 | `make stripe-place`, `stripe-cts`, `stripe-route`, `stripe-final` | partition flow, stage by stage |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | top flow, stage by stage |
