@@ -95,15 +95,16 @@ module scl_stream_seq
 
   // per-stripe jobs
   job_t              job_head_q [4];    // job being worked on
-  job_t              job_wait_q [4][3]; // jobs waiting behind it, oldest first
+  logic [80:0]       job_wait_q [4];    // three jobs waiting behind it, oldest lowest
   logic [3:0][2:0]   job_count_q;
   job_state_t        job_state_q [4];
   job_state_t        job_state_d [4];
   job_t              job_head_d [4];
-  job_t              job_wait_d [4][3];
+  logic [80:0]       job_wait_d [4];
   job_t              seq_head;
-  job_t              queue [4];
-  job_t              kept [4];
+  logic [107:0]      queue;             // four jobs, the one worked on lowest
+  logic [107:0]      kept;
+  job_t              entry;
   logic [2:0]        kept_count;
   job_t              w_request_head;
   job_t              r_request_head;
@@ -315,26 +316,24 @@ module scl_stream_seq
   // overflow.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      queue[0] = job_head_q[s];
-      for (int i = 1; i < 4; i++) begin
-        queue[i] = job_wait_q[s][i-1];
-      end
+      queue = {job_wait_q[s], job_head_q[s]};
+      entry = queue[0 +: 27];
       queue_beat = up_data[s];
       swap_job = {swap_half[s], queue_beat[24], queue_beat[23:12], enabled, swap_next_row[s]};
       job_count_d[s] = job_count_q[s];
 
       if (swap_release[s]) begin
         for (int i = 0; i < 4; i++) begin
-          if (queue[i].half != swap_half[s]) begin
-            queue[i].do_load = 1'b0;
+          entry = queue[27 * i +: 27];
+          if (entry.half != swap_half[s]) begin
+            entry.do_load = 1'b0;
           end
+          queue[27 * i +: 27] = entry;
         end
       end
 
       if (job_pop[s]) begin
-        for (int i = 0; i < 3; i++) begin
-          queue[i] = queue[i+1];
-        end
+        queue[80:0] = queue[107:27];
         job_count_d[s] = job_count_d[s] - 3'd1;
       end
 
@@ -342,31 +341,30 @@ module scl_stream_seq
       kept_count = (job_count_d[s] != 3'd0) ? 3'd1 : 3'd0;
       if (swap_release[s]) begin
         for (int i = 1; i < 4; i++) begin
-          if (3'(i) < job_count_d[s] && (queue[i].do_wb || queue[i].do_load)) begin
-            kept[kept_count[1:0]] = queue[i];
+          entry = queue[27 * i +: 27];
+          if (3'(i) < job_count_d[s] && (entry.do_wb || entry.do_load)) begin
+            kept[27 * kept_count[1:0] +: 27] = entry;
             kept_count = kept_count + 3'd1;
           end
         end
         queue = kept;
         if (kept_count == 3'd4) begin
-          queue[3] = swap_job;
+          queue[81 +: 27] = swap_job;
           job_count_d[s] = 3'd4;
         end else begin
-          queue[kept_count[1:0]] = swap_job;
+          queue[27 * kept_count[1:0] +: 27] = swap_job;
           job_count_d[s] = kept_count + 3'd1;
         end
       end
 
       if (start) begin
-        queue[0] = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
-        queue[1] = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
+        queue[0 +: 27] = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
+        queue[27 +: 27] = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
         job_count_d[s] = 3'd2;
       end
 
-      job_head_d[s] = queue[0];
-      for (int i = 1; i < 4; i++) begin
-        job_wait_d[s][i-1] = queue[i];
-      end
+      job_head_d[s] = queue[0 +: 27];
+      job_wait_d[s] = queue[107:27];
     end
   end
 
@@ -387,9 +385,7 @@ module scl_stream_seq
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       job_head_q[s] <= job_head_d[s];
-      for (int i = 0; i < 3; i++) begin
-        job_wait_q[s][i] <= job_wait_d[s][i];
-      end
+      job_wait_q[s] <= job_wait_d[s];
     end
   end
 

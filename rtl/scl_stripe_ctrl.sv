@@ -219,7 +219,7 @@ module scl_stripe_ctrl (
     end else if (merge && swap_beat[26]) begin
       event_q[event_tail] <= {swap_beat[27] || tail_beat[27], swap_beat[26:0]};
     end else if (merge) begin
-      event_q[event_tail][27] <= swap_beat[27] || tail_beat[27];
+      event_q[event_tail] <= {swap_beat[27] || tail_beat[27], tail_beat[26:0]};
     end
   end
 
