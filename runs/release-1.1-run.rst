@@ -391,5 +391,10 @@ Top t17
   hold cell, and routed the level again from its guides: setup +45.1 ps at SS, hold +14.3 ps at SS and +3.7 ps at
   FF (lower than before the round; not traced), no slew violation, worst clock pin 56.6 ps at SS.
 
+The top's sign-off had passed every check up to LVS and equivalence, with drc, mutants and rtl still running,
+when the session ended. The machine was replaced and the build folder with it, so t17 has no sign-off result and
+the record of p17 and t17 was not committed. Release 1.1 was then deferred behind the row-streaming fixes
+(runs/row-streaming-run.rst).
+
 The picture ``runs/pictures/scl_stripe_p17_final.png`` is p17's signed-off partition (its ``6_final.def`` after the
 ECO round), drawn by ``scripts/layout_picture.py`` (generated file).

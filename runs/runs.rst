@@ -669,3 +669,25 @@ run decided something.
      - --
      - --
      - release-1.1-run
+   * - p18
+     - scl_stripe
+     - 91e6f96 RTL, f1fc50a flow (bench of 5b7a02f without owed_load)
+     - sign-off: SIGNOFF PASS with ``--record``; tree spread 42.4 ps at SS (47.5 ps with the 10 ps leaf balance), 4,228 hold cells at global route, ECO round for one slew
+     - +31.2
+     - 0
+     - +23.7 / +9.6
+     - 0
+     - 0
+     - 5,306.6
+     - row-streaming-run
+   * - t18
+     - scl_top
+     - 91e6f96 RTL, f1fc50a flow (bench of 5b7a02f without owed_load)
+     - sign-off: SIGNOFF PASS with ``--record``; ECO round for hold at FF and one slew; skew 111.1 ps at SS and flat hold -6.1 ps at FF fail
+     - +42.2
+     - 0
+     - +26.8 / +7.9
+     - 0
+     - 0
+     - 3,288.1
+     - row-streaming-run
