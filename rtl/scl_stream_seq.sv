@@ -102,9 +102,11 @@ module scl_stream_seq
   job_t              job_head_d [4];
   logic [80:0]       job_wait_d [4];
   job_t              seq_head;
-  logic [107:0]      queue;             // four jobs, the one worked on lowest
-  logic [107:0]      kept;
-  job_t              entry;
+  job_t              queue_0;           // job worked on
+  job_t              queue_1;
+  job_t              queue_2;
+  job_t              queue_3;
+  logic [2:0]        keep;              // waiting jobs 1 to 3 that stay
   logic [2:0]        kept_count;
   job_t              w_request_head;
   job_t              r_request_head;
@@ -316,55 +318,69 @@ module scl_stream_seq
   // overflow.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      queue = {job_wait_q[s], job_head_q[s]};
-      entry = queue[0 +: 27];
+      queue_0 = job_head_q[s];
+      queue_1 = job_wait_q[s][26:0];
+      queue_2 = job_wait_q[s][53:27];
+      queue_3 = job_wait_q[s][80:54];
       queue_beat = up_data[s];
       swap_job = {swap_half[s], queue_beat[24], queue_beat[23:12], enabled, swap_next_row[s]};
       job_count_d[s] = job_count_q[s];
 
       if (swap_release[s]) begin
-        for (int i = 0; i < 4; i++) begin
-          entry = queue[27 * i +: 27];
-          if (entry.half != swap_half[s]) begin
-            entry.do_load = 1'b0;
-          end
-          queue[27 * i +: 27] = entry;
+        if (queue_0.half != swap_half[s]) begin
+          queue_0.do_load = 1'b0;
+        end
+        if (queue_1.half != swap_half[s]) begin
+          queue_1.do_load = 1'b0;
+        end
+        if (queue_2.half != swap_half[s]) begin
+          queue_2.do_load = 1'b0;
+        end
+        if (queue_3.half != swap_half[s]) begin
+          queue_3.do_load = 1'b0;
         end
       end
 
       if (job_pop[s]) begin
-        queue[80:0] = queue[107:27];
+        queue_0 = queue_1;
+        queue_1 = queue_2;
+        queue_2 = queue_3;
         job_count_d[s] = job_count_d[s] - 3'd1;
       end
 
-      kept = queue;
+      keep[0] = job_count_d[s] > 3'd1 && (queue_1.do_wb || queue_1.do_load);
+      keep[1] = job_count_d[s] > 3'd2 && (queue_2.do_wb || queue_2.do_load);
+      keep[2] = job_count_d[s] > 3'd3 && (queue_3.do_wb || queue_3.do_load);
       kept_count = (job_count_d[s] != 3'd0) ? 3'd1 : 3'd0;
       if (swap_release[s]) begin
-        for (int i = 1; i < 4; i++) begin
-          entry = queue[27 * i +: 27];
-          if (3'(i) < job_count_d[s] && (entry.do_wb || entry.do_load)) begin
-            kept[27 * kept_count[1:0] +: 27] = entry;
-            kept_count = kept_count + 3'd1;
+        case (keep)
+          3'b010: queue_1 = queue_2;
+          3'b100: queue_1 = queue_3;
+          3'b101: queue_2 = queue_3;
+          3'b110: begin
+            queue_1 = queue_2;
+            queue_2 = queue_3;
           end
-        end
-        queue = kept;
-        if (kept_count == 3'd4) begin
-          queue[81 +: 27] = swap_job;
-          job_count_d[s] = 3'd4;
-        end else begin
-          queue[27 * kept_count[1:0] +: 27] = swap_job;
-          job_count_d[s] = kept_count + 3'd1;
-        end
+          default: ;
+        endcase
+        kept_count = kept_count + 3'(keep[0]) + 3'(keep[1]) + 3'(keep[2]);
+        case (kept_count)
+          3'd0: queue_0 = swap_job;
+          3'd1: queue_1 = swap_job;
+          3'd2: queue_2 = swap_job;
+          default: queue_3 = swap_job;
+        endcase
+        job_count_d[s] = (kept_count == 3'd4) ? 3'd4 : kept_count + 3'd1;
       end
 
       if (start) begin
-        queue[0 +: 27] = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
-        queue[27 +: 27] = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
+        queue_0 = {1'b0, 1'b0, 12'd0, 1'b1, 12'd0};
+        queue_1 = {1'b1, 1'b0, 12'd0, 1'b1, 12'd1};
         job_count_d[s] = 3'd2;
       end
 
-      job_head_d[s] = queue[0 +: 27];
-      job_wait_d[s] = queue[107:27];
+      job_head_d[s] = queue_0;
+      job_wait_d[s] = {queue_3, queue_2, queue_1};
     end
   end
 
