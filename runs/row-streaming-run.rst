@@ -112,9 +112,12 @@ scan            every chain                                 pass
 idle-power      13.6% (limit 15%)                           pass
 =============== ========================================== ======
 
-The Icarus failure is a limit of the simulator's parser, not of the function. Commit b38460d writes the job list
-as flat fields and the merged event entry whole; the bench passes on it unchanged and check-xcheck passes. No
-formal equivalence between the two texts was run.
+The Icarus failure is a limit of the simulator's parser, not of the function. Commit b38460d wrote the job list
+as flat fields with variable part-selects and the merged event entry whole. Icarus and the bench (Verilator)
+passed it, but in CI the top's mutant run without a mutant, on the RTL as Yosys reads it, failed take_back with
+row 1's counters written at row 0; this was not traced further. Commit 8c08e4b writes the job list as four job
+registers and keeps the waiting ones by a case on which stay; the bench, the mutant runs and check-xcheck pass
+on it. No formal equivalence between these texts and that of 91e6f96 was run.
 
 Skew and flat timing fail on the same registers. The latest clk_pix arrival of the whole block is the top's
 ``u_link3/u_up_edge/out_kind[0]`` at 743.8 ps at SS, 56.7 ps after the latest top register of the tree step
@@ -128,8 +131,9 @@ arrival, or a hold margin on these endpoints that covers the view's error. Neith
 What is open
 ------------
 
-- The layouts hold the RTL of 91e6f96. Commits 95da6d4 (a LOAD_START for a half that owes is refused) and
-  b38460d (the same function written for Icarus) are RTL only, and the next ``make signoff`` builds them.
+- The layouts hold the RTL of 91e6f96. Commits 95da6d4 (a LOAD_START for a half that owes is refused), b38460d
+  and 8c08e4b (the job list and event queue written for Icarus and Yosys) are RTL only, and the next
+  ``make signoff`` builds them.
 - The skew through the hierarchy (111.1 ps) and flat hold (-6.1 ps) above.
 - This run is a record run. A release needs a second run with ``--release`` from a clean checkout of the commit
   that holds its record, and none was run.
