@@ -149,7 +149,7 @@ Synthesis and layout
    75, "A register that placement put 49 um from its leaf buffer, under the tree step's 50 um wire limit and on the largest buffer, read 32.6 ps at the placement estimate, but the router took the leaf over 141 um and sign-off read 100.6 ps at TT against 60 ps (u_regs/cr_q[11], run p15).", serious, "The tree step gives every register more than 40 um from its leaf buffer a buffer of its own, fed in front of that buffer (commit df1dbea): four registers on p15's placement and nine on p16's, the tree's spread unchanged by it (trials p15-c1 and p16a-rb).", "tree-step trials p15-c1, p16a-rb; tree of run p16; sign-off clocks not yet run on a layout with the fix"
    76, "The builder left a register on a tree net that also drove nine leaf buffers; the leaf balance delayed that net's driver for the one early register and took the nine leaves under it about 43 ps late, and the tree step stopped at 66.1 ps of spread against 45 (first record run p16a).", serious, "The registers of a net that also drives tree cells go behind a buffer of their own before the balance (commit f9261f3): 41.7 ps on the same placement (trial p16a-rc and run p16).", "tree step of runs p16a and p16, trial p16a-rc"
    77, "The partition's global route stopped in the setup repair's incremental route with GRT-0183 (heap underflow during 3D maze routing) on the clock root net clknet_0_clk_pix, on twelve threads and again on four (run p16).", serious, "The tree's non-default rules are taken off the clock nets before global route (commit a7eb78b, 192 nets); the route then passed. The root nets are routed at default spacing from then on; their effect on the routed clock is not yet measured.", "global route of run p16"
-   78, "The bank clock pins come 21 to 26 ps after the registers' mean at SS, the tree step's macro step delays only early pins, and 24 SRAM inputs fed straight from early registers keep up to -10.2 ps of hold at FF at global route, where setup leaves no room for a hold cell (u_cbank/bank_slot_word[11] at 216.9 ps to bank 1 clocked at 288.4 ps at FF, against a 50 ps hold time; run p16).", serious, "Open. Feeding late bank pins one stage earlier brought them within 9 ps of the mean and SRAM hold to +2.6 ps, but setup to -27.6 ps (trial p16-lf, not adopted). Read pin by pin (trial p16-dg), the eight address pins that miss hold have 43.7 to 91.5 ps of setup at SS: the mend took their BUFx2 hold cells out again under its 40 ps setup guard and never retried them, so the fix belongs in the mend. A cell at the pin costs up to 111.8 ps of setup at SS for 32 ps of hold at FF (trial p16-hc), so the mend now puts a cell that the pin cannot take further back on the hold path, where the short path does not share the long one, and takes a cell out again when it costs its driver's other loads setup (e300970). On p16-dg's global route the eight pins then read +20.8 to +31.5 ps of hold at FF and 36.9 ps or more of setup at SS, worst setup +2.9 ps (trial p16-hb2). Open until a routed run signs off with it (record run p17).", "global route of run p16; trials p16-lf, p16-dg, p16-hc, p16-hb and p16-hb2"
+   78, "The bank clock pins come 21 to 26 ps after the registers' mean at SS, the tree step's macro step delays only early pins, and 24 SRAM inputs fed straight from early registers keep up to -10.2 ps of hold at FF at global route, where setup leaves no room for a hold cell (u_cbank/bank_slot_word[11] at 216.9 ps to bank 1 clocked at 288.4 ps at FF, against a 50 ps hold time; run p16).", serious, "Feeding late bank pins one stage earlier brought them within 9 ps of the mean and SRAM hold to +2.6 ps, but setup to -27.6 ps (trial p16-lf, not adopted). Read pin by pin (trial p16-dg), the eight address pins that miss hold have 43.7 to 91.5 ps of setup at SS: the mend took their BUFx2 hold cells out again under its 40 ps setup guard and never retried them, so the fix belongs in the mend. A cell at the pin costs up to 111.8 ps of setup at SS for 32 ps of hold at FF (trial p16-hc), so the mend now puts a cell that the pin cannot take further back on the hold path, where the short path does not share the long one, and takes a cell out again when it costs its driver's other loads setup (e300970). On p16-dg's global route the eight pins then read +20.8 to +31.5 ps of hold at FF and 36.9 ps or more of setup at SS, worst setup +2.9 ps (trial p16-hb2). Run p18 signed off with this mend: hold +9.6 ps at FF and +23.7 ps at SS over every endpoint, SRAM inputs included.", "global route of run p16; trials p16-lf, p16-dg, p16-hc, p16-hb and p16-hb2; sign-off of run p18"
    83, "With the six-entry event queue the partition's tree step read a clk_pix spread of 47.5 ps at SS against its 45 ps stage limit, from a u_ctrl event-queue register 10 ps before the leaves' target to the far registers of u_pixel_in (run p18, first attempt).", minor, "The leaf balance takes every leaf to within 5 ps of the 90% arrival instead of 10 ps (commit f1fc50a): 42.4 ps on the same placement.", "tree step of run p18"
 
 RTL
@@ -163,7 +163,7 @@ RTL
    79, "A LOAD_END taken in the clk_pix cycle of the swap that underruns its row (WIDTH 32, LINES 16, R beats of row 2 held until 46 cycles before line 8) set the half valid: the row's first cell used zero counters, the rest loaded ones, and the row was written back without line 8's update of cell 0.", serious, "The underrun that abandons a load also discards a LOAD_END or cell beat taken in its cycle (commit 91e6f96).", "``load_end_underrun``"
    80, "With two cell rows and a swap every 128 cycles, halves were taken back while they owed writebacks, a third release overwrote the partition's waiting writeback and the top's job list kept a job the partition no longer had: row 1's counters were written at row 0's address on every stripe.", serious, "The take-back rule of row 25, which bounds a stripe at two owed writebacks, and a job list of four entries that drops emptied jobs (commit 91e6f96).", "``take_back``, |murphi|"
    81, "A commit requested while stripe 1, 2 or 3 ran one frame ahead was never sent while video ran, since the four frame-start counts never came equal; every partition register write was refused.", serious, "COMMIT waits for one frame start of every stripe after the request (row 28, commit 91e6f96).", "``commit_ahead``"
-   82, "The row-streaming model with four swaps deadlocks: after a take-back at a sof, the row start of line 4 releases the same half valid while a cancelled load's LOAD_START for it waits in the down buffer. The partition held that LOAD_START until the half's writeback beats were sent, and the top granted them only after that load's end.", serious, "A LOAD_START for a half that owes is refused with its load like one for the active half, since only a cancelled load can send it (commit 95da6d4). The model passes with six swaps, and fails as before with HOLD_OWED_LOAD=1.", "|murphi| (stream_faults, stream_bounds); no bench run yet"
+   82, "The row-streaming model with four swaps deadlocks: after a take-back at a sof, the row start of line 4 releases the same half valid while a cancelled load's LOAD_START for it waits in the down buffer. The partition held that LOAD_START until the half's writeback beats were sent, and the top granted them only after that load's end.", serious, "A LOAD_START for a half that owes is refused with its load like one for the active half, since only a cancelled load can send it (commit 95da6d4). The model passes with six swaps, and fails as before with HOLD_OWED_LOAD=1. Not in the layouts of runs p18 and t18.", "``owed_load`` (deadlocks on 91e6f96), |murphi| (stream_faults, stream_bounds)"
 
 Runs
 ====
@@ -184,7 +184,8 @@ Runs
    |ports|, "First frame after enable, register traffic with video stopped and between row transfers, read replies meeting writeback beats, writes of all ones to every kind of register address with video stopped."
    |model|, "Cases written by the reference model (basic, sat, wide), checked pixel by pixel and against the DRAM map."
    ``gating``, "Gaps with moving data and flags inside cells and lines, a commit waiting across gaps, long idle with moving AXI inputs then traffic, memory latencies swept, each reset alone while idle, all resets in mid-traffic released in each order, and resets swept across a command crossing into clk_fab."
-   ``load_end_underrun``, "A LOAD_END in the cycle of its row's underrun, swept over the fabric's delay of the row's R beats."
-   ``take_back``, "Two cell rows with a swap every 128 cycles and early sofs after row 1's first line: every write burst must carry its own row's counters."
-   ``commit_ahead``, "A commit requested while one stripe runs a frame ahead, for each stripe in turn."
+   ``load_end_underrun``, "A LOAD_END in the cycle of its row's underrun, swept over the fabric's delay of the row's R beats (run after axi_error)."
+   ``take_back``, "Two cell rows with a swap every 128 cycles and early sofs after row 1's first line: every write burst must carry its own row's counters (run after raster)."
+   ``commit_ahead``, "A commit requested while one stripe runs a frame ahead, for each stripe in turn (run after commit)."
+   ``owed_load``, "A cancelled load's LOAD_START reaching a half that owes writeback beats, after a take-back at a sof and a row start 16 cycles later (run after timing)."
    |murphi|, "Murphi models of the row-streaming protocol and of the counter loop, six bounded configurations."
