@@ -59,7 +59,7 @@ sign-offs ran the bench of 5b7a02f without its owed_load test, whose fix (95da6d
 | partition die area | goal at most 13,930 um2 | 12,658.7 um2 (69.768 x 181.44 um) | p18 |
 | top channels | at most 12 um | 10.8 um | check-channels on t18 |
 | static IR drop, both levels added | 2% a rail | VDD 1.069% + 0.228%, VSS 1.136% + 0.225%: 1.361% at most | check-ir-drop on t18 with p18 |
-| RC correlation, nets over 20 um | 5% median, 15% at p90 | not measured on p18 and t18; partition 12.4% / 36.3% and top 13.0% / 49.1% on release 1.0 (fails; runs/rc-correlation.rst) | `make techsetup-rc-check` on p12 and t12 |
+| RC correlation, nets over 20 um | 5% median, 15% at p90 | partition 12.6% median and 34.2% at p90, top 13.0% and 49.6% (fails; release 1.0: 12.4% / 36.3% and 13.0% / 49.1%; runs/rc-correlation.rst) | `make techsetup-rc-check` on p18 and t18 |
 | stage margins hold at sign-off | no endpoint | none at either level | check-stage-margin on p18 and t18 |
 | partition size | about 24,000 cells (estimate) | 29,789 synthesized, 27,849 at sign-off with buffers and ties aside | p18 |
 | top size, own logic | about 13,000 cells (estimate) | 17,571 synthesized, 16,156 at sign-off with buffers and ties aside | t18 |
