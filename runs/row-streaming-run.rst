@@ -126,7 +126,14 @@ Skew and flat timing fail on the same registers. The latest clk_pix arrival of t
 which capture the partitions' up ports. Read against the partition's timing view, the top's sign-off saw
 these endpoints at +7.88 ps or more, so the view is about 14 ps optimistic there. The top's up-edge registers
 grew later from the tree step to the routed layout; the next top run needs their clocks held to the tree step's
-arrival, or a hold margin on these endpoints that covers the view's error. Neither was tried in this run.
+arrival, or a hold margin on these endpoints that covers the view's error. Neither was tried in this run. The
+flat path at FF (check-flat-timing's report on these layouts)::
+
+    330.6  u_stripe3/u_port_tx/out_data[0]$_SDFFCE_PP0P_/CLK   launch, partition 3
+    446.2  u_link3/u_up_edge/out_data[0]$_DFFE_PP_/D            after five BUFx2 hold cells
+    444.7  u_link3/u_up_edge/out_data[0]$_DFFE_PP_/CLK          capture clock, 93.6 ps after the
+                                                                top registers' mean of the tree step
+     -6.1  slack (VIOLATED)
 
 What is open
 ------------
