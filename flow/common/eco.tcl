@@ -13,6 +13,10 @@ foreach corner $::env(CORNERS) {
 # The port budgets count from the mean clock arrival, which needs the tree and its parasitics: read the SDC last.
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(SCL_SDC)
+# The top's flow-only hold margin on the registers that capture partition outputs (hold_margin.tcl).
+if {[info exists ::env(SCL_HOLD_MARGIN_TCL)]} {
+  source $::env(SCL_HOLD_MARGIN_TCL)
+}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

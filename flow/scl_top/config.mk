@@ -50,6 +50,8 @@ include $(TOP_ROOT)/build/techsetup/techsetup.mk
 export LAYER_PARASITICS_FILE = $(TECHSETUP_RC_TCL)
 export CTS_BUF_LIST = $(TECHSETUP_CTS_BUF_LIST)
 export HOLD_SLACK_MARGIN = $(TECHSETUP_HOLD_MARGIN_PS)
+# More hold margin on the registers that capture partition outputs, in the tree step and the ECO round.
+export SCL_HOLD_MARGIN_TCL = $(TOP_ROOT)/flow/scl_top/hold_margin.tcl
 
 # SYNTHESIS
 # ABC maps for the clk_pix period less the synthesis margin.

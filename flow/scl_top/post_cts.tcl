@@ -678,6 +678,7 @@ set ::top_figures_after_feeds [top_clock_range slow]
 # TIMING AFTER THE TREE
 # The port budgets count from the mean clock arrival, which exists only now: read the SDC again.
 read_sdc $::env(SCL_SDC)
+source $::env(SCL_HOLD_MARGIN_TCL)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Both repairs are meant to be bounded. With all 719 failing endpoints of the first tree the setup repair was

@@ -46,7 +46,7 @@ TOP_MACRO_INPUTS = $(TOP_REPO)/flow/scl_top/macros.tcl
 TOP_PDN_INPUTS = $(TOP_REPO)/flow/scl_top/pdn.tcl
 TOP_PLACE_INPUTS = $(addprefix $(TOP_REPO)/flow/,scl_top/post_global_place.tcl common/scan_stitch.tcl)
 TOP_DETAIL_PLACE_INPUTS = $(TOP_REPO)/flow/scl_top/post_detail_place.tcl
-TOP_CTS_INPUTS = $(addprefix $(TOP_REPO)/flow/scl_top/,pre_cts.tcl post_cts.tcl) $(TOP_SDC) \
+TOP_CTS_INPUTS = $(addprefix $(TOP_REPO)/flow/scl_top/,pre_cts.tcl post_cts.tcl hold_margin.tcl) $(TOP_SDC) \
   $(TOP_STRIPE_VIEWS)/scl_stripe_slow.lib $(TOP_STRIPE_VIEWS)/scl_stripe_fast.lib
 TOP_GRT_INPUTS = $(addprefix $(TOP_REPO)/flow/scl_top/,pre_global_route.tcl post_global_route.tcl)
 TOP_FINAL_INPUTS = $(TOP_REPO)/flow/scl_top/post_final_report.tcl $(wildcard $(TOP_STRIPE_VIEWS)/6_final.gds)
