@@ -380,6 +380,64 @@ foreach gate $root_gates {
     [llength $registers] $late $buffers]
 }
 top_update
+
+# LATE REGISTER-GROUP GATES
+# The balance below only delays. A register-group gate far from its tree buffer sits behind a chain of
+# long-wire repeaters, and its registers stay late: on run t18, the 34 registers behind u_link3/u_up_edge's gate
+# came 41 ps after every other register of the block at SS and set both the skew through the hierarchy (111.1
+# ps) and the flat hold miss. Such a gate, with its repeater chain, is fed from the input net of the tree buffer
+# in front of the chain instead, one level up, as long as that takes its latest register nearer the target by
+# more than half that buffer's delay, at most two levels. The balance that follows delays it again if it comes
+# out early.
+set advanced 0
+foreach net [dict keys $parents] {
+  set driver [top_driver [$::top_block findNet $net]]
+  if {$driver eq "NULL" || ![top_is_gate [$driver getInst]] || [$driver getInst] in $root_gates} {
+    continue
+  }
+  set gate [$driver getInst]
+  set registers [top_tree_registers [$::top_block findNet $net]]
+  if {![llength $registers]} {
+    continue
+  }
+  # One timing update serves every gate: a move changes the others' arrivals by a load on a tree net only, and
+  # a second level is judged by the first level's saving.
+  set late [tcl::mathfunc::max {*}[lmap pin $registers {top_arrival $pin slow}]]
+  for {set level 0} {$level < 2} {incr level} {
+    # Up the chain of single-load repeaters to the first net with other loads, whose driver must be a buffer.
+    set head [$gate findITerm CLK]
+    set above [$head getNet]
+    while {1} {
+      set loads [llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      set up [top_driver $above]
+      if {$loads != 1 || $up eq "NULL" || ![top_is_buffer [$up getInst]]} {
+        break
+      }
+      set head [[$up getInst] findITerm A]
+      set above [$head getNet]
+    }
+    set up [top_driver $above]
+    if {$loads < 2 || $up eq "NULL" || ![top_is_buffer [$up getInst]]} {
+      break
+    }
+    set buffer [$up getInst]
+    set feed [[$buffer findITerm A] getNet]
+    set saved [expr {[top_arrival [$buffer getName]/Y slow] - [top_arrival [$buffer getName]/A slow]}]
+    if {$late - $target <= $saved / 2.0} {
+      break
+    }
+    $head disconnect
+    $head connect $feed
+    set child [[top_driver_of [$head getInst]] getNet]
+    dict set parents [$child getName] [$feed getName]
+    incr advanced
+    top_log [format "late gate %s: latest register at %.1f ps, target %.1f; %s/%s fed ahead of %s (%.1f ps)" \
+      [$gate getName] $late $target [[$head getInst] getName] [[$head getMTerm] getName] [$buffer getName] $saved]
+    set late [expr {$late - $saved}]
+  }
+}
+top_log "late register-group gates advanced: $advanced levels"
+top_update
 set gates 0
 foreach net [dict keys $parents] {
   set driver [top_driver [$::top_block findNet $net]]
