@@ -555,6 +555,87 @@ dict for {gate pins} $gate_pins {
     $buffers]
 }
 
+# LATE REGISTER-GROUP GATES
+# The balance only delays. The builder's own balance can leave a register-group gate deep behind delay buffers
+# and a long-wire repeater: on the placement of the RTL of commit 8c08e4b, u_regs/_2918_ sat behind u_regs's
+# delay buffer and repeater, and its registers came 45 ps after the target (the tree spread 58.9 ps at SS against
+# 45). Such a gate, with its chain of single-load repeaters, is fed from the input net of the tree buffer in front
+# of it instead, one level up, as long as that takes its latest register nearer the target by more than half
+# that buffer's delay, at most two levels. The leaf passes below delay it again if it comes out early.
+proc cts_tree_registers {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[cts_is_buffer $inst] || ([cts_is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK")} {
+        set output [cts_output $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {![cts_is_gate $inst] && ![[$inst getMaster] isBlock]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set advanced 0
+foreach net [dict keys $parents] {
+  set driver [cts_output_driver [$block findNet $net]]
+  if {$driver eq "NULL" || ![cts_is_gate [$driver getInst]] || [dict exists $gate_pins [[$driver getInst] getName]]} {
+    continue
+  }
+  set gate [$driver getInst]
+  set registers [cts_tree_registers [$block findNet $net]]
+  if {![llength $registers]} {
+    continue
+  }
+  # One timing update serves every gate: a move changes the others' arrivals by a load on a tree net only, and
+  # a second level is judged by the first level's saving.
+  set late [tcl::mathfunc::max {*}[lmap pin $registers {cts_rise_arrival $pin slow}]]
+  for {set level 0} {$level < 2} {incr level} {
+    # Up the chain of single-load repeaters to the first net with other loads, whose driver must be a buffer.
+    set head [$gate findITerm CLK]
+    set above [$head getNet]
+    while {1} {
+      set loads [llength [lmap iterm [$above getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      set up [cts_output_driver $above]
+      if {$loads != 1 || $up eq "NULL" || ![cts_is_buffer [$up getInst]]} {
+        break
+      }
+      set head [[$up getInst] findITerm A]
+      set above [$head getNet]
+    }
+    set up [cts_output_driver $above]
+    if {$loads < 2 || $up eq "NULL" || ![cts_is_buffer [$up getInst]]} {
+      break
+    }
+    set buffer [$up getInst]
+    set feed [[$buffer findITerm A] getNet]
+    set saved [expr {[cts_rise_arrival [get_pins [$buffer getName]/Y] slow] - \
+      [cts_rise_arrival [get_pins [$buffer getName]/A] slow]}]
+    if {$late - $target <= $saved / 2.0} {
+      break
+    }
+    $head disconnect
+    $head connect $feed
+    dict set parents [[[cts_output [$head getInst]] getNet] getName] [$feed getName]
+    incr advanced
+    puts [format "cts: late gate %s: latest register at %.1f ps, target %.1f; %s/%s fed ahead of %s (%.1f ps)" \
+      [$gate getName] $late $target [[$head getInst] getName] [[$head getMTerm] getName] [$buffer getName] $saved]
+    set late [expr {$late - $saved}]
+  }
+}
+puts "cts: late register-group gates advanced: $advanced levels"
+
 # Leaves, one buffer a pass; a leaf below one delayed in the same pass waits for the next.
 for {set pass 0} {$pass < 16} {incr pass} {
   estimate_parasitics -placement
