@@ -77,7 +77,10 @@ ECO_ORFS = nice -n 10 timeout $(ECO_TIMEOUT) $(MAKE) --no-print-directory -f $(F
 STRIPE_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_stripe/config.mk OR_SEED=7 \
   ECO_CLOCK_SLEW_PS=$(STRIPE_ECO_CLOCK_SLEW_PS) ECO_REROUTE=$(STRIPE_ECO_REROUTE) \
   PLATFORM_TCL=$(ECO_ROOT)/flow/scl_stripe/suppressions.tcl
+# The top's round closes the partition gaps on M2 and M3 for its global route as the stage does (the stage's
+# repair hook in the same file does not act, since the round calls no repair_timing_helper).
 TOP_ECO_ORFS = $(ECO_ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/scl_top/config.mk OR_SEED=11 \
+  SCL_ECO_GRT_TCL=$(ECO_ROOT)/flow/scl_top/pre_global_route.tcl \
   ECO_REROUTE=$(TOP_ECO_REROUTE) TOP_STRIPE_VIEWS=$(TOP_ECO_STRIPE_VIEWS)
 
 # ECO ROUND

@@ -47,6 +47,14 @@ proc eco_report {label} {
 source [file join [file dirname [file normalize [info script]]] eco_clock_slew.tcl]
 file delete $::env(REPORTS_DIR)/eco.rpt
 eco_report before
+# The source's worst slacks and slew count, which the round must not make worse (see the end).
+set ::eco_before {}
+foreach name [sta::scenes] {
+  set scene [sta::find_scene $name]
+  dict set ::eco_before $name max [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  dict set ::eco_before $name min [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+}
+set ::eco_before_slew [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_hold_before.rpt
 
@@ -107,6 +115,12 @@ foreach net [$block getNets] {
 
 # INCREMENTAL GLOBAL ROUTE
 # The global router follows every net that the repairs and the placer change from here on.
+# The level's own global-route region adjustments (the top's partition gaps) hold for the wires that the round
+# routes again: without them, on run t19, a slew buffer's new wire to u_gate_always/u_cell_north/ENA took M3
+# over a partition gap and sign-off read 0.347 ns of slew against 0.32.
+if {[info exists ::env(SCL_ECO_GRT_TCL)]} {
+  source $::env(SCL_ECO_GRT_TCL)
+}
 log_cmd remove_fillers
 log_cmd global_route -start_incremental
 
@@ -372,13 +386,38 @@ foreach name [sta::scenes] {
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   lappend failures "slew or capacitance"
 }
-# A residue is reported, not fatal: the routed database is better than its source, and sign-off judges it.
+# A residue is reported, not fatal, where the round left the level no worse than its source: sign-off judges it.
+# A round that makes a worst slack worse where it ends below zero, or adds slew or capacitance violations, is not
+# adopted: on run t19 the round's full reroute read setup -37.3 ps and hold -25.0 ps at SS against the source's
+# +39.7 and +10.7 ps.
+set worse {}
+foreach name [sta::scenes] {
+  set scene [sta::find_scene $name]
+  foreach {side check} {max setup min hold} {
+    set after [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    set before [dict get $::eco_before $name $side]
+    if {$after < 0 && $after < $before} {
+      lappend worse [format "%s at %s %.2f ps against %.2f ps" $check $name $after $before]
+    }
+  }
+}
+set slew_after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$slew_after > $::eco_before_slew} {
+  lappend worse "slew or capacitance violations $slew_after against $::eco_before_slew"
+}
 set report [open $::env(REPORTS_DIR)/eco.rpt a]
 if {[llength $failures]} {
   puts $report "eco: timing still fails after the ECO: [join $failures {, }]"
   puts "eco: timing still fails after the ECO: [join $failures {, }]"
 } else {
   puts $report "eco: timing passes after the ECO"
+}
+if {[llength $worse]} {
+  puts $report "eco: not adopted, worse than its source: [join $worse {; }]"
+  puts "eco: not adopted, worse than its source: [join $worse {; }]"
+  close $report
+  file delete -force $::env(RESULTS_DIR)/eco_routed.odb $::env(RESULTS_DIR)/eco_routed.sdc
+  error "eco: the round is worse than its source and is not adopted"
 }
 close $report
 

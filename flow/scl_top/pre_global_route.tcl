@@ -3,7 +3,9 @@
 # between two partitions, with no rows, so no repeater can stand in it. The router put the enable and scan-enable
 # wires of the always-on gate's north clone on M3 for 187 um there (run t13): 0.411 ns of slew at
 # sign-off against 0.32 ns, with 36 ohm/um on M3 against 19 on M5 and 13 on M7 (the techsetup's layer RC), and
-# no repair can mend it. M2 and M3 are closed in the gaps, so that such wires take the upper vertical layers.
+# no repair can mend it. M2, M3 and M5 are closed in the gaps, so that such wires take M7. On M5 (run t19) the
+# scan-enable of that gate, driven by a BUFx16f over 183 um, still read 0.402 ns at sign-off; M7 has 13 ohm/um
+# and 0.147 fF/um against M5's 19 ohm/um and 0.172 fF/um.
 set gap_block [ord::get_db_block]
 set gap_dbu [$gap_block getDbUnitsPerMicron]
 set gap_boxes {}
@@ -23,10 +25,10 @@ foreach left [lrange $gap_boxes 0 end-1] right [lrange $gap_boxes 1 end] {
   }
   set region [list [expr {$lx1 / double($gap_dbu)}] [expr {max($ly0, $ry0) / double($gap_dbu)}] \
     [expr {$rx0 / double($gap_dbu)}] [expr {min($ly1, $ry1) / double($gap_dbu)}]]
-  foreach layer {M2 M3} {
+  foreach layer {M2 M3 M5} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
-  puts "grt: M2 and M3 closed in the partition gap [join $region { }] um"
+  puts "grt: M2, M3 and M5 closed in the partition gap [join $region { }] um"
   incr gap_count
 }
 if {$gap_count != [llength $gap_boxes] - 1} {
