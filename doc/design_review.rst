@@ -151,6 +151,9 @@ Synthesis and layout
    77, "The partition's global route stopped in the setup repair's incremental route with GRT-0183 (heap underflow during 3D maze routing) on the clock root net clknet_0_clk_pix, on twelve threads and again on four (run p16).", serious, "The tree's non-default rules are taken off the clock nets before global route (commit a7eb78b, 192 nets); the route then passed. The root nets are routed at default spacing from then on; their effect on the routed clock is not yet measured.", "global route of run p16"
    78, "The bank clock pins come 21 to 26 ps after the registers' mean at SS, the tree step's macro step delays only early pins, and 24 SRAM inputs fed straight from early registers keep up to -10.2 ps of hold at FF at global route, where setup leaves no room for a hold cell (u_cbank/bank_slot_word[11] at 216.9 ps to bank 1 clocked at 288.4 ps at FF, against a 50 ps hold time; run p16).", serious, "Feeding late bank pins one stage earlier brought them within 9 ps of the mean and SRAM hold to +2.6 ps, but setup to -27.6 ps (trial p16-lf, not adopted). Read pin by pin (trial p16-dg), the eight address pins that miss hold have 43.7 to 91.5 ps of setup at SS: the mend took their BUFx2 hold cells out again under its 40 ps setup guard and never retried them, so the fix belongs in the mend. A cell at the pin costs up to 111.8 ps of setup at SS for 32 ps of hold at FF (trial p16-hc), so the mend now puts a cell that the pin cannot take further back on the hold path, where the short path does not share the long one, and takes a cell out again when it costs its driver's other loads setup (e300970). On p16-dg's global route the eight pins then read +20.8 to +31.5 ps of hold at FF and 36.9 ps or more of setup at SS, worst setup +2.9 ps (trial p16-hb2). Run p18 signed off with this mend: hold +9.6 ps at FF and +23.7 ps at SS over every endpoint, SRAM inputs included.", "global route of run p16; trials p16-lf, p16-dg, p16-hc, p16-hb and p16-hb2; sign-off of run p18"
    83, "With the six-entry event queue the partition's tree step read a clk_pix spread of 47.5 ps at SS against its 45 ps stage limit, from a u_ctrl event-queue register 10 ps before the leaves' target to the far registers of u_pixel_in (run p18, first attempt).", minor, "The leaf balance takes every leaf to within 5 ps of the 90% arrival instead of 10 ps (commit f1fc50a): 42.4 ps on the same placement.", "tree step of run p18"
+   84, "On the partition placement of the RTL of 8c08e4b the tree step spread clk_pix 58.9 ps at SS against its 45 ps stage limit: the gates of u_regs sat behind the builder's delay buffers, 45 ps after the leaves' target, and the leaf balance only delays.", serious, "A register-group gate whose latest register lies later than the target by more than half the delay of the tree buffer in front of it is fed ahead of that buffer, up to two levels, before the leaf passes (commit 6be9f08): 38.0 ps on the same placement, and in runs p19 and p20.", "partition tree step of runs p19 and p20 (runs/relayout-run.rst)"
+   85, "The top's u_link3/u_up_edge registers, which capture partition 3's up port, were clocked 41 ps after every other top register already at the tree step of t18 and 56.7 ps after at sign-off: skew through the hierarchy read 111.1 ps at SS against 100 ps, and flat hold -6.1 ps at FF where the top's sign-off against the partition's fast view read +7.9 ps.", serious, "The late-gate feed in the top's tree step (commit c02bfe5: u_link3 fed two levels up, u_link0 one) and 15 ps more hold uncertainty in the flow on the 144 registers that capture partition outputs (commit ee6a8b9). Run t21 with p20: skew 73.8 ps at SS, flat hold +4.3 ps at FF.", "check-skew and check-flat-timing on t21 with p20"
+   86, "In run t19 the north always-on gate's scan-enable crossed between partitions 1 and 2 on 183 um of M5 and read 0.402 ns of slew at sign-off against 0.32 ns; the ECO round then left setup -37.3 ps and hold -25.0 ps at SS from +39.7 and +10.7 ps, and the flow adopted it.", serious, "M2, M3 and M5 closed in the partition gaps so that crossings take M7, in the top's global route and in its ECO round; a round that leaves a worst slack below zero and worse than before, or adds slew or capacitance violations, is not adopted (commit ecd6d53). Run t21: sign-off electrical and slack pass.", "top sign-off of run t21"
 
 RTL
 ===

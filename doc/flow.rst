@@ -108,10 +108,10 @@ What a block sets itself
    power grid, "``PDN_TCL``: rails, straps, the layers of the supply pins and the macro grids"
    placement, "density, the scan stitch by location (``SCAN_CHAINS``), region groups. The stitch puts a synchroniser's second stage right behind its first stage, so that no chain or lockup latch takes a first stage's output (its name pattern, ``stage_q[0]``, must match the netlist's escaped names)"
    clock tree, "the hooks around the builder (macro clock pins, port-register skew, repairs with the set-up's margins and hold cells), with the flow's own repair skipped. In both levels, a register-group gate whose latest register lies later than the balance's target by more than half the delay of the tree buffer in front of it (or in front of its chain of single-load repeaters) is fed ahead of that buffer, up to two levels, before the balance delays the early leaves: the balance only delays. On the partition placement of the RTL of 8c08e4b this took the tree's spread from 58.9 to 38.0 ps at SS (u_regs's gates had sat 45 ps after the target behind the builder's delay buffers), and on t18's placement it took the top's latest register from 687.1 to 668.2 ps at SS at the tree step, with u_link3/u_up_edge's 34 registers, 41 ps behind every other register of the block before, now inside the spread. In the partition, a leaf buffer whose slowest register clock pin reads over ``SCL_LEAF_SLEW_PS`` (45 ps) at SS after the tree takes the next size of the tree's buffer list, up to two sizes, before the balance (run p10's worst leaf read 54.4 ps at SS after the tree and 60.4 ps at TT after routing). ``flow/common/hold_mend.tcl`` bounds the resizer's hold repair and puts a hold cell in front of each endpoint that it leaves: the resizer stalled on endpoints it could not mend in the partition (fifth-pass record)"
-   global route, "the partition's ``pre_global_route.tcl`` sets the layer adjustments and replaces the stage's repair by the setup repair and hold cells in front of endpoints, each pass between incremental global routes. The top's runs the stage's own repair and then a detailed placement and a full global route, since after the repair's hold buffers the incremental route of the release run ended with congestion (GRT-0116)"
+   global route, "the partition's ``pre_global_route.tcl`` sets the layer adjustments and replaces the stage's repair by the setup repair and hold cells in front of endpoints, each pass between incremental global routes. The top's runs the stage's own repair and then a detailed placement and a full global route, since after the repair's hold buffers the incremental route of the release run ended with congestion (GRT-0116). The top's ``pre_global_route.tcl`` closes M2, M3 and M5 in the 1.6 um gaps between partitions, so that a wire crossing from the south channel to the north one takes M7: on run t19 the scan-enable of the north always-on gate crossed on 183 um of M5 and read 0.402 ns of slew at sign-off against 0.32 ns"
    hold margins at a level's boundary, "the top's ``hold_margin.tcl``, sourced after each reading of the SDC in the tree step and in the ECO round (``SCL_HOLD_MARGIN_TCL``), gives the registers that capture a partition output 15 ps more hold uncertainty than their clock's, with the clock's setup uncertainty kept, since a pin's uncertainty replaces its clock's in OpenSTA. Flat timing of runs t18 and p18 read one of them 14 ps worse than the top's sign-off against the partition's fast view (-6.1 ps at FF). Sign-off's SDC is unchanged"
    routing, "routing layers, slew margin, the detailed router's pass limit and thread count"
-   ECO, "``flow/common/eco.mk``: setup margin (30 ps), slew margin (20% on the routed parasitics), clock-slew threshold and buffer, reroute of the whole level or of changed nets. The clock-slew trigger reads the pins that sign-off judges (register, latch and macro clock pins, not a clock gate's input) at SS: 60 ps at the top, 80 ps in the partition, whose register clock pins read 0.64 to 0.70 of their SS slew at TT (run p10)"
+   ECO, "``flow/common/eco.mk``: setup margin (30 ps), slew margin (20% on the routed parasitics), clock-slew threshold and buffer, reroute of the whole level or of changed nets. The clock-slew trigger reads the pins that sign-off judges (register, latch and macro clock pins, not a clock gate's input) at SS: 60 ps at the top, 80 ps in the partition, whose register clock pins read 0.64 to 0.70 of their SS slew at TT (run p10). The top's round routes with the gap metal of the top's global route (``SCL_ECO_GRT_TCL``). A round is not adopted (it stops and writes no ``6_1_fill.odb``, so the routed layout stays final) when it leaves a worst setup or hold slack below zero and worse than before it, or more slew or capacitance violations than before: run t19's round went from +39.7 ps setup and +10.7 ps hold at SS to -37.3 ps and -25.0 ps and was adopted"
    reports, "each stage's hook calls ``write_stage_endpoints STAGE`` (``scripts/stage_endpoints.tcl``) for the stage-margin check"
 
 Checking the set-up on a new block

@@ -303,3 +303,15 @@ SPEF equal byte for byte to the one from ``5_1_grt.odb``, and on a database with
 stops (EST-0005). ``scripts/techsetup_rc_fit.py`` fits the same layer capacitances within 0.01% either way.
 An ECO round that routes again was not tried, so whether its database still keeps the global-route stage's route
 is not known.
+
+Runs p20 and t21
+----------------
+
+``make techsetup-rc-check`` on the signed-off layouts of the record run (``6_final.odb``, after each level's
+ECO round; the top with the partition's slow Liberty view as ``TECHSETUP_RC_LIBS``) fails as before:
+
+- partition p20: median 12.6%, 90th percentile 33.5%, signed median +1.7%, over 3,181 nets over 20 um;
+- top t21: median 12.6%, 90th percentile 50.2%, signed median +6.9%, over 2,281 nets over 20 um.
+
+Both rounds routed their level again, so these databases are not the global-route stage's own; whether they
+still keep that stage's route, which the dump estimates on, was not checked.

@@ -56,20 +56,20 @@ signoff/scl_stripe.toml -j 6 --record``, 02:12 UTC)::
 
     SIGNOFF PASS scl_stripe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-======================================= ============ ============
-figure                                  p17 (e300970) p18
-======================================= ============ ============
-setup at SS                             +39.9 ps     +31.2 ps
-hold (worst corner)                     +8.3 ps      +9.6 ps (FF)
-tree spread at the tree step, SS        41.7 ps      42.4 ps
-hold cells at global route              3,165        4,228
-synthesized cells                       --           29,789
-cell area                               5,150.5 um2  5,306.6 um2
-power (bench workload, TT)              40.99 mW     41.22 mW
-static IR drop                          --           0.228%
-bench lines / branches                  --           99.76% / 98.81%
-mutants caught, all / control           --           86.7% / 85.0%
-======================================= ============ ============
+======================================= ============== ============
+figure                                  p17 (e300970)  p18
+======================================= ============== ============
+setup at SS                             +39.9 ps       +31.2 ps
+hold (worst corner)                     +8.3 ps        +9.6 ps (FF)
+tree spread at the tree step, SS        41.7 ps        42.4 ps
+hold cells at global route              3,165          4,228
+synthesized cells                       --             29,789
+cell area                               5,150.5 um2    5,306.6 um2
+power (bench workload, TT)              40.99 mW       41.22 mW
+static IR drop                          --             0.228%
+bench lines / branches                  --             99.76% / 98.81%
+mutants caught, all / control           --             86.7% / 85.0%
+======================================= ============== ============
 
 Top t18
 -------
@@ -139,8 +139,8 @@ What is open
 ------------
 
 - The layouts hold the RTL of 91e6f96. Commits 95da6d4 (a LOAD_START for a half that owes is refused), b38460d
-  and 8c08e4b (the job list and event queue written for Icarus and Yosys) are RTL only, and the next
-  ``make signoff`` builds them.
+  and 8c08e4b (the job list and event queue written for Icarus and Yosys) are RTL only here; runs p20 and t21
+  lay them out (runs/relayout-run.rst).
 - The skew through the hierarchy (111.1 ps) and flat hold (-6.1 ps) above.
 - This run is a record run. A release needs a second run with ``--release`` from a clean checkout of the commit
   that holds its record, and none was run.

@@ -691,3 +691,58 @@ run decided something.
      - 0
      - 3,288.1
      - row-streaming-run
+   * - p19
+     - scl_stripe
+     - 8c08e4b RTL, 6be9f08 flow
+     - sign-off: SIGNOFF PASS with ``--record`` (record lost with the machine); tree spread 38.0 ps at SS after the late-gate feeds (58.9 ps before), 4,068 hold cells at global route, ECO round for setup (-47.5 ps at extraction)
+     - +19.5
+     - 0
+     - +26.3 / +10.3
+     - 0
+     - 0
+     - 5,344.8
+     - relayout-run
+   * - t19
+     - scl_top
+     - 8c08e4b RTL, 6be9f08 flow
+     - sign-off: SIGNOFF FAIL; extraction +39.7 ps setup and +10.7 ps hold at SS, the adopted ECO round -37.3 ps and -25.0 ps, and the north always-on gate's SE read 0.347 ns of slew (0.402 ns before the round) on 183 um of M5 through a partition gap
+     - -37.3
+     - --
+     - -25.0 / -7.5
+     - 0
+     - 0
+     - --
+     - relayout-run
+   * - t20
+     - scl_top
+     - 8c08e4b RTL, ecd6d53 flow (from t19's tree step)
+     - detailed route: the gaps closed to M2, M3 and M5, 467 hold buffers at global route; lost with the machine during the detailed route
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - relayout-run
+   * - p20
+     - scl_stripe
+     - 8c08e4b RTL, ecd6d53 flow
+     - sign-off: SIGNOFF PASS with ``--record``; every stage repeats p19 (tree spread 38.0 ps, extraction -47.45 ps, ECO round to +18.8 ps)
+     - +19.5
+     - 0
+     - +26.3 / +10.3
+     - 0
+     - 0
+     - 5,344.8
+     - relayout-run
+   * - t21
+     - scl_top
+     - 8c08e4b RTL, ecd6d53 flow; sign-off at 424f09c (bump sources of the 328.32 um die)
+     - sign-off: SIGNOFF PASS with ``--record``; ECO round for 12 slew violations and hold at FF; skew 73.8 ps at SS and flat timing (+11.4 ps setup, +4.3 ps hold) pass
+     - +24.7
+     - 0
+     - +22.5 / +14.3
+     - 0
+     - 0
+     - 3,290.4
+     - relayout-run

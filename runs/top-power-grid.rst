@@ -22,7 +22,9 @@ the east edge) is held in constants. For the t8 die the output equals the hand-t
 configuration, line for line and as parsed. With ``--layout`` the script checks each point against the M9
 wires of its net in a DEF. On the t8 final DEF every point lands on its strap, and with the M9 offset moved
 by 2 um all 512 points are reported off their straps and the script fails. For the grown die (about
-335 x 209.5 um, core origin unchanged) the points stay the same, because no further column or row fits.
+335 x 209.5 um, core origin unchanged) the points stay the same, because no further column or row fits. That was
+reasoned, not run, and it does not hold for the die as built now (328.32 x 205.2 um): the generator gives it
+a ninth VSS column at x 318.064 um, which the committed file lacked until run t21 (runs/relayout-run.rst).
 
 Where the drop accrues
 ----------------------
